@@ -1,0 +1,232 @@
+Frydek-BHS specification
+========================
+
+Frydek-BHS is the beam-hopping dwell scheduler of a DVB-S2X gateway modulator.
+It takes baseband frames from the encapsulator on one 64-bit AXI4-Stream, holds them per beam in a 64 KB cell buffer, and feeds four carrier streams to the modulator.
+Each carrier engine walks its hopping plan dwell by dwell and fills every dwell with whole frames of the dwell's beam, dummy frames and guard words.
+The block is closed flat in IHP SG13G2 at 127.5 MHz as one level, ``frydek_bhs``, with 21 SRAM macros.
+What is seen at the ports and registers is defined in the interface note; this document describes how the block is built.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - beams (``NUM_BEAMS``)
+     - 64, the sizing parameter; every per-beam structure scales with it
+   * - carriers
+     - 4
+   * - cells
+     - 1024 of 64 bytes, striped over 16 payload banks
+   * - descriptors
+     - 512, in rings of floor(512 / ``NUM_BEAMS``) per beam (8 at 64 beams)
+   * - plan entries
+     - 128 per carrier, in an active and a shadow plan
+   * - scan chains
+     - 15 on ``clk``, 1 on ``ring_clk``
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional period
+     - shift period
+     - domain
+   * - ``clk``
+     - 7.843 ns
+     - 40 ns
+     - everything but the ring node
+   * - ``ring_clk``
+     - 25 ns
+     - 40 ns
+     - ring node, asynchronous to ``clk``
+
+``rst_n`` and ``ring_rst_n`` assert asynchronously and release through ``bhs_reset_sync`` in their own domain.
+In functional mode ``scan_en`` and ``test_mode`` are 0; in shift mode both are 1 and the tester drives both clocks at 25 MHz.
+Capture is timed by the functional mode.
+In test mode the reset synchronizers pass the reset port straight through, so the tester controls the resets.
+
+Every crossing between the domains goes through a wrapper: ``bhs_sync`` (two flops), ``bhs_reset_sync`` and ``bhs_async_fifo`` (Gray pointers).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - module
+     - function
+   * - ``bhs_ingress``
+     - admission, cell assembly in two 512-bit buffers, cell allocation, cell and link writes, enqueue
+   * - ``bhs_free_map``
+     - 1024-bit free-cell bitmap, pipelined find-first, free count, five free ports
+   * - ``bhs_queue_state``
+     - per-beam state in flops, update merge, refill requests, the admission select and the four carrier selects, flush of unmapped beams
+   * - ``bhs_desc_store``
+     - descriptor macro, writes ahead of refills
+   * - ``bhs_bank_array``
+     - 16 payload and 2 link macros, the bank schedule, bank-side registers, the drain
+   * - ``bhs_carrier`` (x4)
+     - plan walker, dwell timer, fit loop, lookahead, streaming, cell frees, cut and drop hand-off to the drain, output
+   * - ``bhs_plan_store``
+     - active and shadow plan macros, swap, 4-slot read schedule, entry 0 prefetch at commit
+   * - ``bhs_config``
+     - register file, shadows of map, offsets, longest frames and superframe length, commit and swap, quota, counters
+   * - ``bhs_ring_node``
+     - ring pass-through, command decode, crossing FIFOs to and from ``clk``
+   * - wrappers
+     - ``bhs_sram_512x64``, ``bhs_sram_512x32``, ``bhs_sram_512x16``, ``bhs_clock_gate``, ``bhs_sync``, ``bhs_reset_sync``, ``bhs_async_fifo``; the only modules that hold kit cells
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 8 42
+
+   * - use
+     - macro
+     - count
+     - organisation
+   * - payload
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 16
+     - cell c in row c[9:1], half c[0] of every bank; bank j holds piece j (carrier word j of the cell)
+   * - links
+     - ``RM_IHPSG13_1P_512x16_c2_bm_bist``
+     - 2
+     - next cell of cell c in macro c[0], row c[9:1], bits 9:0
+   * - descriptors
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 1
+     - beam b's ring in rows b*8 to b*8+7; head cell in bits 9:0, length in 19:10, MODCOD in 26:20
+   * - plans
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 2
+     - active and shadow; carrier k in rows 128k to 128k+127, entry layout as the ``PLAN`` register
+
+Every macro sits behind a wrapper that registers its inputs and registers its outputs beside its pins with no logic in between.
+The slow-corner clock-to-output of these macros is 6.4 to 6.7 ns of the 7.843 ns period, so the output register is a rule.
+A request presented to a wrapper in cycle t reaches the macro in cycle t+1, and the read data is on the wrapper's output in cycle t+3.
+BIST inputs are tied inactive and ``A_DLY`` is tied to 1.
+
+Bank schedule
+-------------
+
+``bhs_bank_array`` runs a free-running phase counter p = t mod 6, reset to 0.
+Each requester presents its request in the cycle of its own phase, and ``bhs_bank_array`` tells it so with a strobe (``carrier_slot[k]``, ``ingress_slot``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - owner
+   * - 0
+     - carrier 0
+   * - 1
+     - carrier 1
+   * - 2
+     - ingress
+   * - 3
+     - carrier 2
+   * - 4
+     - carrier 3
+   * - 5
+     - ingress
+
+There is no arbitration, so no requester ever waits on another.
+A cell write uses all sixteen banks at row c[9:1] with the bit mask on half c[0], and writes the link of cell c in link macro c[0].
+A cell read uses all sixteen banks and link macro c[0] at row c[9:1].
+Read data appears on the shared read bus (``rd_data``, ``rd_link``) with ``rd_valid[k]`` in cycle t+3 for a request presented in cycle t; the half selected by c[0] is muxed after the bank-side registers, and the carrier captures the bus into a cell buffer at the end of cycle t+3.
+The ingress gets a cell write every 3 cycles against a worst need of one every 4 (back-to-back 1-slot frames, each in a cell of its own), and each carrier a read every 6 cycles against a need of one every 16 words.
+
+The drain uses the link macros in cycles whose owner presents no request.
+It holds a queue of chains (head cell, number of cells) pushed by the carriers and by the queue state's flush.
+For a chain of n cells it reads the link of each cell but the last, and frees every cell on the free map's drain port, one a cycle at most.
+It never delays a carrier fetch or an ingress write, because it uses only idle cycles.
+
+Free map
+--------
+
+``bhs_free_map`` holds one bit per cell, all free after reset, and a count of free cells.
+It offers the lowest free cell (``alloc_valid``, ``alloc_cell``) from a pipelined find-first over 16 groups of 64 bits.
+A take (``alloc_take``) clears the offered cell, and the offer is withdrawn until the search has seen the take; the ingress needs an offer at most every 3 cycles.
+The five free ports (one per carrier and the drain) set their cells' bits at the end of the cycle, so a freed cell is offered at cycle n+1 at the earliest.
+
+Queue state
+-----------
+
+Per beam, in flops: descriptor ring head and tail, frame count, queued cell count, the head cache (valid, length, MODCOD, head cell), the refill-pending flag, and the active map entry, delay offset and longest frame.
+
+- Enqueue (``enq_valid``) writes the descriptor at the tail row, advances the tail, adds one to the frame count and adds ceil(L/2) to the cell count.
+  If the frame count after the merge of this cycle's enqueue and dequeue is 1 and the head cache is empty or being dequeued, the head cache is loaded directly from the enqueue.
+- Dequeue (``deq[k]`` from the carrier, or the flush) advances the head, subtracts one frame and the frame's cells, and invalidates the head cache.
+- A refill is requested for a beam whenever its frame count after the merge is 1 or more, its head cache is invalid and no refill is pending; beams are served round robin.
+  The returned descriptor loads the head cache.
+- The admission select returns the state of ``adm_beam``; each carrier select returns the state of ``sel_beam[k]`` combinationally, so the carrier's fit loop completes in one cycle.
+- At ``swap`` the active map, offsets and longest frames load from the shadows.
+- The flush dequeues, one frame at a time, the head of any beam that is not mapped in the active map and has a valid head cache, pushes its cells to the drain as a chain and counts it.
+  This covers the beams that a swap leaves unmapped and frames enqueued for a beam that is no longer mapped.
+
+Only the carrier that the active map names dequeues a beam, and the flush only takes unmapped beams, so two dequeues of one beam never meet.
+The descriptor store serves writes ahead of refills, and the queue state issues a refill only for a row that an enqueue has already presented, so a refill never reads a row before its enqueue has written it.
+The refill bound is 8 cycles from the cycle the head cache becomes invalid to the cycle the head cache is loaded, with at most 5 requesters.
+The queue manager's ordering rules were model-checked before this RTL was written (see the model-check note).
+
+Carrier engine
+--------------
+
+Each carrier answers every request with one word, 4 cycles after it is sampled:
+
+1. request and pulse sampled;
+2. timeline and fit loop;
+3. word select from the cell buffers and markers;
+4. output register.
+
+The timeline follows the interface note: dwell data parts from the plan, offsets and ``SF_SLOTS``, guard between them, dummy frames after the plan's end.
+The plan walker keeps the current entry and prefetches the next from ``bhs_plan_store``; entry 0 is kept in the carrier, loaded from the prefetch at each swap, so a new superframe starts without a read.
+
+The fit loop runs in one cycle at the first word of every slot of a data part where no frame is in progress.
+It selects the dwell beam's state (64-way, in ``bhs_queue_state``), checks that the beam is mapped to this carrier, the head cache is valid, the head frame's first cell is in the lookahead buffer, and the length fits the remaining slots (13-bit compare), and updates the remaining-slot counter.
+If the frame fits it is dequeued; otherwise one dummy slot is sent.
+A head frame longer than the beam's active longest frame is dequeued and handed to the drain, and counted.
+
+Each carrier has two 512-bit cell buffers.
+A frame streams from one buffer while the next cell of the frame, found from the link read with the current cell, is fetched into the other in the carrier's schedule cycle.
+While the last cell of the current frame streams, or as soon as a data part ends, the other buffer fetches the head cell of the head frame of the beam of the current or next data part (the lookahead).
+A cell is freed on the carrier's free port when it is loaded for a dequeued frame, or, for the lookahead cell, when its frame is dequeued.
+At a cut, the carrier hands the cells of the cut frame that it has not loaded to the drain as a chain.
+
+Plans, ring and configuration
+-----------------------------
+
+The ring node passes words for other nodes through one ``ring_clk`` register stage, decodes commands for node 2, and moves them to ``clk`` through an 8-deep ``bhs_async_fifo``; read responses return through a second one and leave in the first idle ring slot.
+``bhs_config`` executes one command a cycle at most, in order.
+A commit arms the swap; the swap happens at the first pulse sampled at least 16 cycles after the commit executes, else at the pulse after it.
+At commit, ``bhs_plan_store`` reads entry 0 of every carrier from the shadow macro, so the first dwell after the swap starts on time.
+The plan store reads the active macro on a 4-cycle schedule, cycle t mod 4 = k for carrier k, and answers 3 cycles after the read is issued.
+
+Each crossing FIFO is reset as a unit.
+Within each domain, the other domain's reset arrives through ``bhs_sync`` as a synchronous clear that empties that side and blocks its transfers; the Gray pointer synchronizers have three stages, one more than the clear's, so the clear acts before a reset pointer can be seen.
+A reset of either domain thus empties both FIFOs, and commands in flight are lost.
+Until each side has seen the other out of reset, the ring node refuses commands.
+
+Limits and errors
+-----------------
+
+The rules of admission, early and late ``in_tlast``, drops, flushes and cuts are in the interface note.
+Before the first commit no beam is mapped, so nothing is admitted and every carrier sends dummy frames.
+
+Test structures
+---------------
+
+Every flop becomes a scan flop, stitched by location after the first global placement into 15 chains on ``clk`` and one on ``ring_clk``; no chain ends on a synchronizer's first stage.
+Clock gates are ``sg13g2_slgcp_1`` behind ``bhs_clock_gate``, with the test enable on ``scan_en``.
+Every register bank with a load enable is gated: carrier cell buffers, ingress assembly buffers, per-beam queue state and the configuration shadows.
