@@ -1,6 +1,7 @@
-// Two-flop synchronizer for level signals from another clock domain.
+// Flop chain synchronizer for level signals from another clock domain.
 module bhs_sync #(
   parameter int WIDTH = 1,
+  parameter int STAGES = 2,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic             clk,
@@ -9,19 +10,21 @@ module bhs_sync #(
   output logic [WIDTH-1:0] q
 );
 
-  logic [WIDTH-1:0] stage1;
-  logic [WIDTH-1:0] stage2;
+  logic [WIDTH-1:0] stage [STAGES];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage1 <= RESET_VALUE;
-      stage2 <= RESET_VALUE;
+      for (int i = 0; i < STAGES; i++) begin
+        stage[i] <= RESET_VALUE;
+      end
     end else begin
-      stage1 <= d;
-      stage2 <= stage1;
+      stage[0] <= d;
+      for (int i = 1; i < STAGES; i++) begin
+        stage[i] <= stage[i-1];
+      end
     end
   end
 
-  assign q = stage2;
+  assign q = stage[STAGES-1];
 
 endmodule
