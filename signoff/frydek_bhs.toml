@@ -1,0 +1,31 @@
+include = "signoff/frydek_bhs.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/synth/frydek_bhs.synth.v"
+def = "build/route/frydek_bhs.route.def"
+gds = "build/gds/frydek_bhs.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/frydek_bhs_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/frydek_bhs_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
