@@ -218,6 +218,66 @@ Within each domain, the other domain's reset arrives through ``bhs_sync`` as a s
 A reset of either domain thus empties both FIFOs, and commands in flight are lost.
 Until each side has seen the other out of reset, the ring node refuses commands.
 
+Ring node
+~~~~~~~~~
+
+Every input word is registered on entry, and the output register is loaded one ``ring_clk`` cycle later.
+A command for node 2 is accepted when the command FIFO's ring side is open and not full.
+Otherwise it leaves in its own slot with bit 57 set.
+An output slot carries a response when its input slot held no word or held a command that was accepted, so a read can be answered in the slot that a later command of the same burst frees.
+
+A core reset can be shorter than one ``ring_clk`` period, so a plain synchronized reset could be missed by the ring side.
+We therefore reset each crossing FIFO through a handshake on both sides:
+
+- Each side has an up flag that its own reset clears, and two ``bhs_sync`` chains.
+  One carries the other side's up flag, and the other (reset to 1) echoes back the other side's view of this side's flag.
+- A side sets its up flag only once the echo has shown the flag seen low, so the other side notices every reset, however short.
+- A side is open while its own flag is up, the echo shows it seen up, and it sees the other side's flag up.
+- A side that is not open holds its Gray and binary pointers at zero and accepts no transfer.
+
+The pointer synchronizers have three stages, so a side closes before the other side's reset pointer can reach it.
+Nothing in one domain is cleared asynchronously by the other domain's reset.
+The FIFO storage has no reset and is written only in a slot that the reader cannot be reading.
+
+Note that a command already in the command FIFO when ``ring_rst_n`` asserts can still execute in the two or three ``clk`` cycles before the core side closes, and a response already in the response FIFO when ``rst_n`` asserts can still leave in the next two or three ``ring_clk`` cycles.
+Every later command and response in flight is lost.
+While the response FIFO is closed, ``rsp_ready`` is high and the core's response is dropped, so a read held in ``bhs_config`` across a ring reset never reaches the ring.
+
+The FIFO storage entries are gated with ``test_mode`` as the test enable, because the ring node has no ``scan_en`` port.
+
+Configuration
+~~~~~~~~~~~~~
+
+``bhs_config`` takes a command from the FIFO into a command register and executes it in the next cycle.
+A write executes in that cycle, and a read waits there until the response register is free, so one command a cycle is executed when no read is held.
+The read data is registered with the address and goes to the response FIFO.
+
+- ``commit`` is a registered pulse, high in the first cycle in which ``STATUS`` shows the swap pending.
+  A cycle counter starts at 0 in that cycle and stops at 15.
+  ``swap`` is ``sf_pulse`` while pending with the counter at 15, so the first possible swap cycle is 16 cycles after the commit write is decoded.
+- A write to ``COMMIT`` with bit 0 clear does nothing while idle, but is refused and counted while pending.
+- Beam registers at or above ``NUM_BEAMS`` are not registers, so a write to one is ignored and never counted as refused.
+- ``STATUS`` bit 1 comes from a flag in ``bhs_config`` that the first swap after reset sets.
+- Event pulses are registered before the counter adders, so a counter reflects an event one cycle later.
+  Vector events add their number of ones.
+- There is one clock gate per beam for its map, offset and longest-frame shadows, and one each for ``SF_SLOTS`` (shadow and active), ``CELL_QUOTA``, every counter, the plan write register, the command register and the response register.
+  The gates of banks with a reset value are also open while ``rst_n`` is low, so a simulator that sees no reset edge at time zero still loads the reset value.
+
+Plan store
+~~~~~~~~~~
+
+Macro 0 holds the active plan after reset and macro 1 the shadow.
+The roles flip at every swap, so the new shadow holds the plan that was active before.
+Since no plan is active until the first swap, the reset roles are not visible at the ports.
+A two-bit phase counter, 0 in the first cycle after reset, gives the carrier read schedule.
+``plan_ack[k]`` is ``plan_req[k]`` in phase k and is combinational, so the carrier sees it in the cycle the read is issued.
+The macro that served each read is carried down the three-cycle read pipeline, so a read issued in the swap cycle still returns the old plan's entry.
+
+The entry 0 prefetch reads rows 0, 128, 256 and 384 of the shadow macro in the four cycles after the ``commit`` pulse.
+``first_valid`` rises 8 cycles after the ``commit`` pulse, well before the earliest swap, and drops at the end of the swap cycle.
+Config writes reach the shadow macro in order through the same input register, and writes are refused from the commit on, so a write and a prefetch read never meet.
+The ``first_entry`` registers load through a hold multiplexer, without a clock gate, because the plan store has no ``scan_en`` port.
+
 Limits and errors
 -----------------
 
