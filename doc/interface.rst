@@ -215,8 +215,8 @@ The ring node leaves reset at the second rising edge of ``ring_clk`` after ``rin
      - all registers and counters return to their reset values; no plan is active
      - registers keep their values
    * - in flight
-     - ring commands and responses in the crossing FIFOs are lost
-     - ring commands and responses in the crossing FIFOs are lost
+     - read responses waiting in the crossing FIFO may still leave during the first 3 ``ring_clk`` cycles after ``rst_n`` asserts; later ones are lost
+     - commands waiting in the crossing FIFO may still execute during the first 3 ``clk`` cycles after ``ring_rst_n`` asserts; later ones are lost
 
 A command for this node is accepted only when both domains are out of reset and the command FIFO has room; otherwise it passes on with the refused bit set, unexecuted.
 
@@ -307,7 +307,8 @@ Addresses are word addresses. Reads of an address that is not listed return 0, a
      - plan entry e of carrier k: bits 6:0 beam, 19:7 dwell slots D, 27:20 guard slots G, 31 last; reads 0
 
 Reads of a shadowed register return the shadow.
-Beam registers with b at or above ``NUM_BEAMS`` read 0 and ignore writes.
+Beam registers with b at or above ``NUM_BEAMS`` read 0 and ignore writes, which are not counted as refused.
+A ``COMMIT`` write with bit 0 clear does nothing, except while a swap is pending, when it is refused and counted like any other.
 
 .. list-table::
    :header-rows: 1

@@ -4,6 +4,7 @@ module bhs_plan_store
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
 
   input  logic                       plan_wr_valid,
   input  logic [8:0]                 plan_wr_addr,
@@ -144,13 +145,20 @@ module bhs_plan_store
   assign rd_data = macro_data[read_macro[READ_DELAY-1]];
 
   // FIRST ENTRIES
-  // The store has no scan enable port, so these banks load through a hold multiplexer.
   for (genvar k = 0; k < NUM_CARRIERS; k++) begin : g_first
     logic load;
+    logic first_clk;
 
     assign load = fetch_valid[READ_DELAY-1] & (fetch_carrier[READ_DELAY-1] == CARRIER_W'(k));
 
-    always_ff @(posedge clk) begin
+    bhs_clock_gate u_first_gate (
+      .clk(clk),
+      .enable(load),
+      .test_enable(scan_en),
+      .gated_clk(first_clk)
+    );
+
+    always_ff @(posedge first_clk) begin
       if (load) begin
         first_entry[k*32 +: 32] <= macro_data[~active_macro];
       end

@@ -7,6 +7,7 @@ module bhs_ring_node
   input  logic        clk,
   input  logic        core_rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        ring_in_valid,
   input  logic [63:0] ring_in_data,
@@ -99,11 +100,10 @@ module bhs_ring_node
   end
 
   // COMMANDS TO THE CORE
-  // The ring node has no scan enable, so test_mode opens the storage clock gates in test.
   bhs_async_fifo #(
     .WIDTH(CMD_W)
   ) u_cmd_fifo (
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .wr_clk(ring_clk),
     .wr_rst_n(ring_reset_n),
     .wr_push(for_node),
@@ -125,7 +125,7 @@ module bhs_ring_node
   bhs_async_fifo #(
     .WIDTH(RSP_W)
   ) u_rsp_fifo (
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .wr_clk(clk),
     .wr_rst_n(core_rst_n),
     .wr_push(rsp_valid),

@@ -113,6 +113,7 @@ module frydek_bhs
     .clk(clk),
     .core_rst_n(core_rst_n),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .ring_in_valid(ring_in_valid),
     .ring_in_data(ring_in_data),
     .ring_out_valid(ring_out_valid),
@@ -205,6 +206,7 @@ module frydek_bhs
   bhs_plan_store u_plan_store (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .plan_wr_valid(plan_wr_valid),
     .plan_wr_addr(plan_wr_addr),
     .plan_wr_data(plan_wr_data),
