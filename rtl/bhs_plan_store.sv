@@ -148,6 +148,7 @@ module bhs_plan_store
   for (genvar k = 0; k < NUM_CARRIERS; k++) begin : g_first
     logic load;
     logic first_clk;
+    logic [31:0] first_q;
 
     assign load = fetch_valid[READ_DELAY-1] & (fetch_carrier[READ_DELAY-1] == CARRIER_W'(k));
 
@@ -160,9 +161,11 @@ module bhs_plan_store
 
     always_ff @(posedge first_clk) begin
       if (load) begin
-        first_entry[k*32 +: 32] <= macro_data[~active_macro];
+        first_q <= macro_data[~active_macro];
       end
     end
+
+    assign first_entry[k*32 +: 32] = first_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
