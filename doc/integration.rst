@@ -1,0 +1,105 @@
+Frydek-BHS integration notes
+============================
+
+``frydek_bhs`` is one flat hard block in IHP SG13G2 with 21 SRAM macros.
+These notes give what the chip needs to place, power, clock and time it.
+Ports, registers and behaviour are in the interface note.
+
+Outline and pins
+----------------
+
+The outline is a rectangle of about 1.6:1, wider than tall, set at RTL freeze from the trial placement at 62% starting utilization; it never grows after that.
+The physical design note gives the die and core sizes of the current layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - neighbour
+   * - west
+     - ``in_*``
+     - encapsulator
+   * - east
+     - ``car{k}_*`` (k = 0 to 3), ``sf_pulse``
+     - modulator and timing unit
+   * - south
+     - ``ring_*``, ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``scan_*``, ``test_mode``
+     - register ring, clock and reset, test controller
+
+Signal pins are on Metal2 to Metal5 inside the die edge; the block routes signals on Metal1 to Metal5.
+
+Power
+-----
+
+The block's supply pins are its TopMetal1 vertical straps of ``VDD`` and ``VSS``.
+TopMetal2 belongs to the chip and the block draws nothing on it.
+We assume the chip runs TopMetal2 straps of ``VDD`` and ``VSS`` horizontally over the block, each net every 100 um, joined to our TopMetal1 straps by vias at every crossing.
+Our static IR-drop figure is taken with sources at those crossings and stays within 3% per rail.
+The drop in the chip's own grid adds to ours, so the chip's budget for its grid is what its own limit leaves after our 3%.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - functional
+     - shift
+     - notes
+   * - ``clk``
+     - 127.5 MHz
+     - 25 MHz
+     - enters on the south edge under the centre band
+   * - ``ring_clk``
+     - 40 MHz
+     - 25 MHz
+     - asynchronous to ``clk``; local to the ring node
+   * - ``rst_n``
+     - asynchronous assert
+     -
+     - released inside on ``clk``
+   * - ``ring_rst_n``
+     - asynchronous assert
+     -
+     - released inside on ``ring_clk``
+
+Either reset may be asserted alone; the other domain keeps running, as the interface note states.
+
+Timing budgets
+--------------
+
+Every port is registered inside the block.
+Budgets count from the mean clock arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside delay (functional)
+   * - ``in_*``
+     - ``clk``
+     - 3.1 ns, in and out
+   * - ``car{k}_*``
+     - ``clk``
+     - 3.5 ns, in and out
+   * - ``sf_pulse``
+     - ``clk``
+     - 4.3 ns in
+   * - ``ring_*``
+     - ``ring_clk``
+     - 11 ns, in and out
+   * - every port in shift mode
+     - both
+     - 30% of 40 ns
+
+Each port is budgeted against a ``sg13g2_buf_4`` driver and a 20 fF load.
+
+Test
+----
+
+In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz.
+Chains 0 to 14 run on ``clk`` and chain 15 on ``ring_clk``, from ``scan_in[i]`` to ``scan_out[i]``.
+In test mode both reset synchronizers pass their reset port straight through.
