@@ -1,0 +1,95 @@
+ROOT ?= $(CURDIR)
+BUILD ?= $(ROOT)/build
+THREADS ?= 8
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr -threads $(THREADS) -exit
+LAYPNR_VERSION := $(shell laypnr -version 2>/dev/null)
+OPENROAD ?= openroad -threads $(THREADS) -no_init -exit
+
+TOP := frydek_bhs
+FUNC_SDC := constraints/frydek_bhs_func.sdc
+SHIFT_SDC := constraints/frydek_bhs_shift.sdc
+SYNTH_DIR := $(BUILD)/synth
+FLOORPLAN_DIR := $(BUILD)/floorplan
+PLACE_DIR := $(BUILD)/place
+PLACE_STEPS := global stitch incremental repair detail
+
+.PHONY: synth floorplan place check-floorplan picture FORCE
+.DELETE_ON_ERROR:
+
+# STAMPS
+# A stage runs again when the content of one of its inputs changes, whatever the files' dates say. The stamp holds
+# the inputs' hashes and is rewritten only when they differ, so its date moves only then.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo "$(STAMP_WORDS)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs a stage's command with its log beside the results, and shows the log's end if it fails.
+define logged
+	@mkdir -p $(@D)
+	@echo "$(1): $(2)"
+	@$(2) > $(@D)/$(1).log 2>&1 || { tail -40 $(@D)/$(1).log; exit 1; }
+endef
+
+# SYNTHESIS
+$(SYNTH_DIR)/synth.stamp: STAMP_WORDS = $(shell $(GATESYN) --version) $(RTL_FILES)
+$(SYNTH_DIR)/synth.stamp: tools/synth.tcl $(FUNC_SDC) $(RTL_FILES) FORCE
+	$(stamp)
+
+$(SYNTH_DIR)/$(TOP).synth.v: $(SYNTH_DIR)/synth.stamp
+	rm -rf $(SYNTH_DIR)/stages
+	$(call logged,synth,$(GATESYN) tools/synth.tcl $@ $(FUNC_SDC) $(TOP) $(RTL_FILES))
+
+synth: $(SYNTH_DIR)/$(TOP).synth.v
+
+# FLOORPLAN
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/libraries.tcl flow/scan.tcl flow/macros.tcl flow/pdn.tcl flow/pins.tcl
+
+$(FLOORPLAN_DIR)/floorplan.stamp: STAMP_WORDS = $(LAYPNR_VERSION)
+$(FLOORPLAN_DIR)/floorplan.stamp: $(SYNTH_DIR)/$(TOP).synth.v $(FUNC_SDC) $(FLOORPLAN_SCRIPTS) FORCE
+	$(stamp)
+
+$(FLOORPLAN_DIR)/$(TOP).floorplan.odb: $(FLOORPLAN_DIR)/floorplan.stamp
+	$(call logged,floorplan,env NETLIST=$(SYNTH_DIR)/$(TOP).synth.v RESULT_DIR=$(@D) $(LAYPNR) flow/floorplan.tcl)
+
+floorplan: $(FLOORPLAN_DIR)/$(TOP).floorplan.odb
+
+# PLACEMENT
+# Each step reads the database of the step before it. The last step's results are the placed design.
+PLACE_INPUT_global := $(FLOORPLAN_DIR)/$(TOP).floorplan.odb
+PLACE_INPUT_stitch := $(PLACE_DIR)/$(TOP).global.odb
+PLACE_INPUT_incremental := $(PLACE_DIR)/$(TOP).stitch.odb
+PLACE_INPUT_repair := $(PLACE_DIR)/$(TOP).incremental.odb
+PLACE_INPUT_detail := $(PLACE_DIR)/$(TOP).repair.odb
+PLACE_OUTPUT_global := $(TOP).global
+PLACE_OUTPUT_stitch := $(TOP).stitch
+PLACE_OUTPUT_incremental := $(TOP).incremental
+PLACE_OUTPUT_repair := $(TOP).repair
+PLACE_OUTPUT_detail := $(TOP).place
+
+define place_step
+$(PLACE_DIR)/$(1).stamp: STAMP_WORDS = $$(LAYPNR_VERSION)
+$(PLACE_DIR)/$(1).stamp: $(PLACE_INPUT_$(1)) $(FUNC_SDC) flow/place.tcl flow/libraries.tcl flow/scan.tcl FORCE
+	$$(stamp)
+
+$(PLACE_DIR)/$(PLACE_OUTPUT_$(1)).odb: $(PLACE_DIR)/$(1).stamp
+	$$(call logged,$(1),env INPUT_DB=$(PLACE_INPUT_$(1)) STEP=$(1) OUTPUT=$(PLACE_DIR)/$(PLACE_OUTPUT_$(1)) RESULT_DIR=$(PLACE_DIR) $$(LAYPNR) flow/place.tcl)
+endef
+$(foreach step,$(PLACE_STEPS),$(eval $(call place_step,$(step))))
+
+place: $(PLACE_DIR)/$(TOP).place.odb
+
+# CHECKS AND PICTURE
+check-floorplan: $(PLACE_DIR)/$(TOP).place.odb
+	CHECK_DEF=$(PLACE_DIR)/$(TOP).place.def CHECK_NETLIST=$(SYNTH_DIR)/$(TOP).synth.v \
+	  $(LAYPNR) scripts/check_floorplan.tcl
+
+PICTURE_DEF ?= $(PLACE_DIR)/$(TOP).place.def
+
+picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE=doc/layout.png PICTURE_WIDTH=640 \
+	  $(OPENROAD) flow/picture.tcl > $(BUILD)/picture.log 2>&1
