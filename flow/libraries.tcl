@@ -1,0 +1,13 @@
+# SLOW CORNER
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set macro_masters {
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_512x16_c2_bm_bist
+}
+
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach master $macro_masters {
+  read_liberty $sram_dir/lib/${master}_slow_1p08V_125C.lib
+}

@@ -1,0 +1,343 @@
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set macro_masters {
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_512x16_c2_bm_bist
+}
+
+# TARGETS
+set target_utilization 0.62
+set utilization_tolerance 0.01
+set target_aspect 1.6
+set aspect_tolerance 0.03
+set least_halo 1.0
+set least_channel 40.0
+set chain_count 16
+set ring_chain 15
+set top_signal_layer Metal5
+set first_stage_pattern {\.stage\[0\]|\.stage1(\$|$)}
+set edges {
+  left   {in_*}
+  right  {car* sf_pulse}
+  bottom {ring_* clk rst_n scan_* test_mode}
+}
+
+set failures 0
+proc fail {text} {
+  global failures
+  puts "FAIL $text"
+  incr failures
+}
+proc pass {text} {
+  puts "ok   $text"
+}
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach master $macro_masters {
+  read_lef $sram_dir/lef/$master.lef
+}
+read_def $::env(CHECK_DEF)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  global dbu
+  expr {double($value) / $dbu}
+}
+
+# OUTLINE
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+set aspect [expr {$core_width / $core_height}]
+if {abs($aspect / $target_aspect - 1) <= $aspect_tolerance} {
+  pass [format "core %.1f x %.1f um, aspect %.3f" $core_width $core_height $aspect]
+} else {
+  fail [format "core %.1f x %.1f um has an aspect of %.3f, not %.2f within %.0f%%" \
+    $core_width $core_height $aspect $target_aspect [expr {100 * $aspect_tolerance}]]
+}
+
+# UTILIZATION
+# The outline follows from the synthesized netlist, counted cell by cell with the sizes of the LEF.
+set synthesized_area 0.0
+set netlist [open $::env(CHECK_NETLIST)]
+while {[gets $netlist line] >= 0} {
+  if {[regexp {^\s*((?:sg13g2|RM_IHPSG13)_\w+)\s} $line -> master_name]} {
+    set master [$db findMaster $master_name]
+    if {$master ne "NULL"} {
+      set synthesized_area [expr {$synthesized_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+  }
+}
+close $netlist
+set core_area [expr {$core_width * $core_height}]
+set start [expr {$synthesized_area / $core_area}]
+if {abs($start - $target_utilization) <= $utilization_tolerance} {
+  pass [format "starting utilization %.3f of the synthesized %.0f um2" $start $synthesized_area]
+} else {
+  fail [format "starting utilization %.3f (%.0f um2 synthesized), not %.2f" $start $synthesized_area $target_utilization]
+}
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+puts [format "     placed utilization %.3f" [expr {$placed_area / $core_area}]]
+
+# MACROS
+# Every macro stands in R0, with the pin edge at its foot facing a channel of rows that no other macro blocks.
+set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+if {[llength $macros] != 21} {
+  fail "[llength $macros] macros, not 21"
+}
+set before $failures
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {[$inst getOrient] ne "R0"} {
+    fail "$name stands in [$inst getOrient], so its pins do not face the channel below it"
+  }
+  if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
+    fail "$name is not fixed"
+  }
+
+  set halo [$inst getHalo]
+  set margins {0 0 0 0}
+  if {$halo eq "NULL"} {
+    fail "$name has no halo"
+  } else {
+    set margins [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]
+    if {[um [tcl::mathfunc::min {*}$margins]] < $least_halo} {
+      fail "$name has a halo of [lmap side $margins { um $side }] um, under $least_halo um"
+    }
+  }
+  set keep_out [list [expr {[$box xMin] - [lindex $margins 0]}] [expr {[$box yMin] - [lindex $margins 1]}] \
+    [expr {[$box xMax] + [lindex $margins 2]}] [expr {[$box yMax] + [lindex $margins 3]}]]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] < [lindex $keep_out 2] && [$row_box xMax] > [lindex $keep_out 0] &&
+        [$row_box yMin] < [lindex $keep_out 3] && [$row_box yMax] > [lindex $keep_out 1]} {
+      fail "row [$row getName] runs into $name or its halo"
+      break
+    }
+  }
+
+  set channel [list [$box xMin] [expr {[$box yMin] - round($least_channel * $dbu)}] [$box xMax] [$box yMin]]
+  if {[lindex $channel 1] < [$core yMin]} {
+    fail "$name has under $least_channel um of core below its pins"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$other_box xMin] < [lindex $channel 2] && [$other_box xMax] > [lindex $channel 0] &&
+        [$other_box yMin] < [lindex $channel 3] && [$other_box yMax] > [lindex $channel 1]} {
+      fail "[$other getName] closes the channel below the pins of $name"
+    }
+  }
+}
+
+if {$failures == $before} {
+  pass "every macro in R0 with a halo of $least_halo um or more and $least_channel um of rows below its pins"
+}
+
+# PAYLOAD COLUMNS
+set columns {}
+foreach inst $macros {
+  if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist" &&
+      [regexp {\[(\d+)\\?\]} [$inst getName] -> piece]} {
+    dict lappend columns [expr {$piece < 8 ? "west" : "east"}] [um [[$inst getBBox] xMin]]
+  }
+}
+if {[dict size $columns] == 2 && [llength [lsort -unique [dict get $columns west]]] == 1 &&
+    [llength [lsort -unique [dict get $columns east]]] == 1 &&
+    [llength [dict get $columns west]] == 8 && [llength [dict get $columns east]] == 8 &&
+    [lindex [dict get $columns west] 0] < [lindex [dict get $columns east] 0]} {
+  pass "payload pieces 0 to 7 in the west column and 8 to 15 in the east one"
+} else {
+  fail "payload strips do not stand in two columns of eight, pieces 0 to 7 west: $columns"
+}
+
+# PIN SIDES
+set before $failures
+foreach {edge patterns} $edges {
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![llength [lmap pattern $patterns { expr {[string match $pattern $name] ? 1 : [continue]} }]]} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach pin_box [$bpin getBoxes] {
+        set layer [[$pin_box getTechLayer] getName]
+        set on_edge [switch $edge {
+          left   { expr {[$pin_box xMin] == [$die xMin]} }
+          right  { expr {[$pin_box xMax] == [$die xMax]} }
+          bottom { expr {[$pin_box yMin] == [$die yMin]} }
+        }]
+        if {!$on_edge} {
+          fail "pin $name is not on the $edge edge"
+        }
+        if {[[$pin_box getTechLayer] getRoutingLevel] > [[[$db getTech] findLayer $top_signal_layer] getRoutingLevel]} {
+          fail "pin $name is on $layer, above $top_signal_layer"
+        }
+      }
+    }
+  }
+}
+
+if {$failures == $before} {
+  pass "ingress pins west, carrier pins east, ring, clock, reset and test pins south"
+}
+
+# SCAN CHAINS
+# Each chain runs from scan_in[i] through the SCD pins of its flops to scan_out[i], through buffers only.
+proc is_scan_flop {inst} {
+  expr {[$inst findITerm SCD] ne "NULL"}
+}
+proc is_buffer {inst} {
+  string match {sg13g2_[bi][un][fv]_*} [[$inst getMaster] getName]
+}
+proc scan_stops {net} {
+  set stops {}
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend stops [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SCD"} {
+      lappend stops [list flop $inst]
+    } elseif {[is_buffer $inst]} {
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend stops {*}[scan_stops [$output getNet]]
+      }
+    }
+  }
+  return $stops
+}
+
+# The clock port that reaches a flop through buffers and clock gates.
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set stitched 0
+set chains 0
+for {set index 0} {$index < $chain_count} {incr index} {
+  set port [$block findBTerm "scan_in\[$index\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    fail "scan_in\[$index\] is missing or open"
+    continue
+  }
+  set expected_clock [expr {$index == $ring_chain ? "ring_clk" : "clk"}]
+  set stops [scan_stops [$port getNet]]
+  set length 0
+  set last ""
+  set broken ""
+  while {1} {
+    if {[llength $stops] != 1} {
+      set broken "leads into [llength $stops] ways after $length flops: [lmap stop $stops { expr {[lindex $stop 0] eq "flop" ? [[lindex $stop 1] getName] : [lindex $stop 1]} }]"
+      break
+    }
+    lassign [lindex $stops 0] kind object
+    if {$kind eq "port"} {
+      if {$object ne "scan_out\[$index\]"} {
+        set broken "ends on $object"
+      }
+      break
+    }
+    incr length
+    set last $object
+    if {[clock_source $object] ne $expected_clock} {
+      set broken "holds [$object getName], which is not clocked by $expected_clock"
+      break
+    }
+    set q [[$object findITerm Q] getNet]
+    if {$q eq "NULL" || $length > 100000} {
+      set broken "stops at [$object getName]"
+      break
+    }
+    set stops [scan_stops $q]
+  }
+  if {$broken ne ""} {
+    fail "chain $index $broken"
+    continue
+  }
+  if {$last ne "" && [regexp $first_stage_pattern [string map {\\ ""} [$last getName]]]} {
+    fail "chain $index ends on the synchronizer's first stage [$last getName]"
+    continue
+  }
+  incr chains
+  incr stitched $length
+  puts "     chain $index on $expected_clock: $length flops"
+}
+set scan_flops [llength [lmap inst [$block getInsts] { expr {[is_scan_flop $inst] ? 1 : [continue]} }]]
+if {$chains == $chain_count && $stitched == $scan_flops} {
+  pass "$chains chains hold all $scan_flops scan flops, none ending on a synchronizer's first stage"
+} else {
+  fail "$chains good chains of $chain_count hold $stitched of $scan_flops scan flops"
+}
+
+# LAYERS
+# Signals stay on Metal5 and below. The grid draws on Metal1, Metal5 and TopMetal1, never on TopMetal2.
+set flow_layers [exec grep -h -o {set_routing_layers -signal [A-Za-z0-9]*-[A-Za-z0-9]*} flow/floorplan.tcl]
+if {[regexp {\-signal Metal[1-5]-(\w+)$} $flow_layers -> top] && $top eq $top_signal_layer} {
+  pass "the flow routes signals on [lindex $flow_layers end]"
+} else {
+  fail "the flow's routing layers are '$flow_layers', not within Metal1-$top_signal_layer"
+}
+set grid_layers {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} {
+        dict set grid_layers [[$wire getTechLayer] getName] 1
+      }
+    }
+  }
+}
+set grid_layers [lsort [dict keys $grid_layers]]
+if {$grid_layers eq {Metal1 Metal5 TopMetal1}} {
+  pass "the grid draws on $grid_layers"
+} else {
+  fail "the grid draws on {$grid_layers}, not Metal1, Metal5 and TopMetal1"
+}
+
+if {$failures} {
+  puts "floorplan check: $failures failures"
+  exit 1
+}
+puts "floorplan check: passed"

@@ -1,0 +1,75 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN frydek_bhs ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 520000 520000 ) ;
+ROW ROW_0 CoreSite 20000 20000 N DO 1000 BY 1 STEP 480 0 ;
+ROW ROW_1 CoreSite 20000 23780 FS DO 1000 BY 1 STEP 480 0 ;
+ROW ROW_2 CoreSite 20000 27560 N DO 1000 BY 1 STEP 480 0 ;
+ROW ROW_3 CoreSite 20000 31340 FS DO 1000 BY 1 STEP 480 0 ;
+ROW ROW_4 CoreSite 20000 35120 N DO 1000 BY 1 STEP 480 0 ;
+ROW ROW_5 CoreSite 20000 38900 FS DO 1000 BY 1 STEP 480 0 ;
+ROW ROW_6 CoreSite 20000 42680 N DO 1000 BY 1 STEP 480 0 ;
+ROW ROW_7 CoreSite 20000 46460 FS DO 1000 BY 1 STEP 480 0 ;
+ROW ROW_8 CoreSite 20000 50240 N DO 1000 BY 1 STEP 480 0 ;
+ROW ROW_9 CoreSite 20000 54020 FS DO 1000 BY 1 STEP 480 0 ;
+ROW ROW_10 CoreSite 20000 57800 N DO 1000 BY 1 STEP 480 0 ;
+ROW ROW_11 CoreSite 20000 61580 FS DO 1000 BY 1 STEP 480 0 ;
+ROW ROW_12 CoreSite 20000 65360 N DO 1000 BY 1 STEP 480 0 ;
+ROW ROW_13 CoreSite 20000 69140 FS DO 1000 BY 1 STEP 480 0 ;
+ROW ROW_14 CoreSite 20000 72920 N DO 1000 BY 1 STEP 480 0 ;
+ROW ROW_15 CoreSite 20000 76700 FS DO 1000 BY 1 STEP 480 0 ;
+ROW ROW_16 CoreSite 20000 80480 N DO 1000 BY 1 STEP 480 0 ;
+ROW ROW_17 CoreSite 20000 84260 FS DO 1000 BY 1 STEP 480 0 ;
+ROW ROW_18 CoreSite 20000 88040 N DO 1000 BY 1 STEP 480 0 ;
+ROW ROW_19 CoreSite 20000 91820 FS DO 1000 BY 1 STEP 480 0 ;
+ROW ROW_20 CoreSite 20000 95600 N DO 1000 BY 1 STEP 480 0 ;
+ROW ROW_21 CoreSite 20000 99380 FS DO 1000 BY 1 STEP 480 0 ;
+ROW ROW_22 CoreSite 20000 103160 N DO 1000 BY 1 STEP 480 0 ;
+ROW ROW_23 CoreSite 20000 106940 FS DO 1000 BY 1 STEP 480 0 ;
+ROW ROW_24 CoreSite 20000 110720 N DO 1000 BY 1 STEP 480 0 ;
+ROW ROW_25 CoreSite 20000 114500 FS DO 1000 BY 1 STEP 480 0 ;
+ROW ROW_26 CoreSite 20000 118280 N DO 1000 BY 1 STEP 480 0 ;
+ROW ROW_27 CoreSite 20000 122060 FS DO 1000 BY 1 STEP 480 0 ;
+ROW ROW_28 CoreSite 20000 125840 N DO 1000 BY 1 STEP 480 0 ;
+ROW ROW_29 CoreSite 20000 129620 FS DO 1000 BY 1 STEP 480 0 ;
+ROW ROW_30 CoreSite 20000 133400 N DO 1000 BY 1 STEP 480 0 ;
+ROW ROW_31 CoreSite 20000 137180 FS DO 1000 BY 1 STEP 480 0 ;
+ROW ROW_32 CoreSite 20000 140960 N DO 1000 BY 1 STEP 480 0 ;
+ROW ROW_33 CoreSite 20000 144740 FS DO 1000 BY 1 STEP 480 0 ;
+ROW ROW_34 CoreSite 20000 148520 N DO 1000 BY 1 STEP 480 0 ;
+ROW ROW_35 CoreSite 20000 152300 FS DO 1000 BY 1 STEP 480 0 ;
+ROW ROW_36 CoreSite 20000 156080 N DO 1000 BY 1 STEP 480 0 ;
+ROW ROW_37 CoreSite 20000 159860 FS DO 1000 BY 1 STEP 480 0 ;
+ROW ROW_38 CoreSite 20000 163640 N DO 1000 BY 1 STEP 480 0 ;
+ROW ROW_39 CoreSite 20000 167420 FS DO 1000 BY 1 STEP 480 0 ;
+COMPONENTS 3 ;
+- u_bank_array.g_payload\[0\].u_payload.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 20000 60000 ) FS ;
+- chain_head sg13g2_sdfrbpq_1 + PLACED ( 100000 20000 ) N ;
+- chain_tail sg13g2_sdfrbpq_1 + PLACED ( 200000 20000 ) N ;
+END COMPONENTS
+PINS 5 ;
+- clk + NET clk + DIRECTION INPUT + USE SIGNAL
+  + LAYER Metal2 ( -130 0 ) ( 130 520 ) + PLACED ( 260000 0 ) N ;
+- in_tvalid + NET in_tvalid + DIRECTION INPUT + USE SIGNAL
+  + LAYER Metal3 ( -260 -100 ) ( 260 100 ) + PLACED ( 519740 300000 ) N ;
+- scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
+  + LAYER Metal2 ( -130 0 ) ( 130 520 ) + PLACED ( 270000 0 ) N ;
+- scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
+  + LAYER Metal2 ( -130 0 ) ( 130 520 ) + PLACED ( 280000 0 ) N ;
+- scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
+  + LAYER TopMetal1 ( -130 0 ) ( 130 520 ) + PLACED ( 290000 0 ) N ;
+END PINS
+SPECIALNETS 1 ;
+- VDD ( * VDD ) + USE POWER
+  + ROUTED TopMetal2 2000 + SHAPE STRIPE ( 0 400000 ) ( 520000 400000 ) ;
+END SPECIALNETS
+NETS 5 ;
+- clk ( PIN clk ) ( chain_head CLK ) ( chain_tail CLK ) + USE SIGNAL ;
+- scan_en ( PIN scan_en ) ( chain_head SCE ) ( chain_tail SCE ) + USE SIGNAL ;
+- scan_in[0] ( PIN scan_in[0] ) ( chain_head SCD ) + USE SIGNAL ;
+- head_q ( chain_head Q ) ( chain_tail SCD ) ( chain_tail D ) + USE SIGNAL ;
+- scan_out[0] ( PIN scan_out[0] ) ( chain_tail Q ) + USE SIGNAL ;
+END NETS
+END DESIGN
