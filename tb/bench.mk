@@ -1,0 +1,40 @@
+# Testbench runs in Verilator: `make bench` builds once and runs every case.
+
+BENCH_BUILD := $(BUILD)/bench
+BENCH_THREADS ?= 4
+BENCH_RUNS := workload reset_core reset_ring short_frames enq_deq dwells unmap commit_sweep admission pulses random-1 random-2
+BENCH_PERIOD_NS ?= 7.843
+
+BENCH_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+BENCH_MODELS := tb/models/sg13g2_slgcp_1.v \
+  $(BENCH_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(BENCH_SRAM)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+  $(BENCH_SRAM)/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
+  $(BENCH_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+BENCH_TB := tb/bhs_ref_model.sv tb/frydek_bhs_tb.sv
+
+# The design's own list comes from design.json once it exists.
+BENCH_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
+ifeq ($(strip $(BENCH_RTL)),)
+BENCH_RTL := rtl/bhs_pkg.sv $(filter-out rtl/bhs_pkg.sv rtl/frydek_bhs.sv,$(wildcard rtl/*.sv)) rtl/frydek_bhs.sv
+endif
+
+bench_plusargs = $(if $(findstring random-,$(1)),+test=random +seed=$(subst random-,,$(1)),+test=$(1))
+
+.PHONY: bench bench-build $(addprefix bench-,$(BENCH_RUNS))
+
+$(BENCH_BUILD)/frydek_bhs_tb: $(BENCH_RTL) $(BENCH_TB) $(filter tb/%,$(BENCH_MODELS))
+	@mkdir -p $(BENCH_BUILD)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL \
+	  -j $(BENCH_THREADS) --top-module frydek_bhs_tb --Mdir $(BENCH_BUILD)/obj -o ../frydek_bhs_tb \
+	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) > $(BENCH_BUILD)/build.log 2>&1 || (tail -40 $(BENCH_BUILD)/build.log; false)
+
+bench-build: $(BENCH_BUILD)/frydek_bhs_tb
+
+$(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_BUILD)/frydek_bhs_tb
+	@$(BENCH_BUILD)/frydek_bhs_tb $(call bench_plusargs,$*) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/$*.log 2>&1; \
+	  last=$$(tail -n 1 $(BENCH_BUILD)/$*.log); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_BUILD)/$*.log; then echo "pass $*"; \
+	  else echo "FAIL $*"; grep -m 5 -E "check failed|BENCH FAIL|Error" $(BENCH_BUILD)/$*.log; false; fi
+
+bench: $(addprefix bench-,$(BENCH_RUNS))

@@ -1,0 +1,1340 @@
+module frydek_bhs_tb;
+  import bhs_pkg::*;
+  import bhs_ref_model::*;
+
+  // CLOCKS AND RESETS
+  real period_ns = 7.843;
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  // PORTS
+  logic        in_tvalid = 1'b0;
+  logic        in_tready;
+  logic [63:0] in_tdata = '0;
+  logic        in_tlast = 1'b0;
+  logic [23:0] in_tuser = '0;
+  logic [3:0]  car_req = '0;
+  logic [3:0]  car_valid;
+  logic [31:0] car_data[4];
+  logic [3:0]  car_sosf;
+  logic [3:0]  car_sod;
+  logic [3:0]  car_sof;
+  logic [1:0]  car_kind[4];
+  logic [6:0]  car_beam[4];
+  logic [6:0]  car_modcod[4];
+  logic        sf_pulse = 1'b0;
+  logic        ring_in_valid = 1'b0;
+  logic [63:0] ring_in_data = '0;
+  logic        ring_out_valid;
+  logic [63:0] ring_out_data;
+  logic [15:0] scan_out;
+
+  frydek_bhs dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(16'h0000),
+    .scan_out(scan_out),
+    .in_tvalid(in_tvalid),
+    .in_tready(in_tready),
+    .in_tdata(in_tdata),
+    .in_tlast(in_tlast),
+    .in_tuser(in_tuser),
+    .car0_req(car_req[0]),
+    .car0_valid(car_valid[0]),
+    .car0_data(car_data[0]),
+    .car0_sosf(car_sosf[0]),
+    .car0_sod(car_sod[0]),
+    .car0_sof(car_sof[0]),
+    .car0_kind(car_kind[0]),
+    .car0_beam(car_beam[0]),
+    .car0_modcod(car_modcod[0]),
+    .car1_req(car_req[1]),
+    .car1_valid(car_valid[1]),
+    .car1_data(car_data[1]),
+    .car1_sosf(car_sosf[1]),
+    .car1_sod(car_sod[1]),
+    .car1_sof(car_sof[1]),
+    .car1_kind(car_kind[1]),
+    .car1_beam(car_beam[1]),
+    .car1_modcod(car_modcod[1]),
+    .car2_req(car_req[2]),
+    .car2_valid(car_valid[2]),
+    .car2_data(car_data[2]),
+    .car2_sosf(car_sosf[2]),
+    .car2_sod(car_sod[2]),
+    .car2_sof(car_sof[2]),
+    .car2_kind(car_kind[2]),
+    .car2_beam(car_beam[2]),
+    .car2_modcod(car_modcod[2]),
+    .car3_req(car_req[3]),
+    .car3_valid(car_valid[3]),
+    .car3_data(car_data[3]),
+    .car3_sosf(car_sosf[3]),
+    .car3_sod(car_sod[3]),
+    .car3_sof(car_sof[3]),
+    .car3_kind(car_kind[3]),
+    .car3_beam(car_beam[3]),
+    .car3_modcod(car_modcod[3]),
+    .sf_pulse(sf_pulse),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data)
+  );
+
+  // RUN STATE
+  bhs_model model;
+  bhs_random rng;
+  bhs_random ring_rng;
+  string test_name = "workload";
+  int seed = 1;
+  longint cycle = 0;
+  longint watchdog_limit = 40000;
+  bit finishing = 1'b0;
+
+  // The ring clock starts at an odd phase so that its edges drift across the core clock.
+  initial begin
+    #(1.0);
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #(3.7);
+    forever #(12.5) ring_clk = ~ring_clk;
+  end
+
+  // FAILURE
+  function automatic void finish_fail(string text);
+    if (finishing) return;
+    finishing = 1'b1;
+    $display("[%0t] cycle %0d: %s", $time, cycle, text);
+    $display("BENCH FAIL");
+    $error("%s", text);
+    $finish;
+  endfunction
+
+  // INGRESS SOURCE
+  typedef struct {
+    int beam;
+    int modcod;
+    int slots;
+    int words;
+    longint not_before;
+  } frame_spec_t;
+
+  frame_spec_t source_queue[$];
+  frame_spec_t source_frame;
+  bit source_busy = 1'b0;
+  bit source_presenting = 1'b0;
+  int source_index = 0;
+  int source_seq = 0;
+  int source_frame_seq = 0;
+  int source_gap_percent = 0;
+  longint ingress_offered = 0;
+  longint ingress_taken = 0;
+  bit ingress_measure = 1'b0;
+  bit tready_must_hold = 1'b0;
+
+  function automatic void queue_frame(int beam, int modcod, int slots, int words = -1, longint not_before = 0);
+    frame_spec_t spec;
+    spec.beam = beam;
+    spec.modcod = modcod;
+    spec.slots = slots;
+    spec.words = (words < 0) ? 4 * slots : words;
+    spec.not_before = not_before;
+    source_queue.push_back(spec);
+  endfunction
+
+  function automatic void present_word();
+    logic [23:0] user;
+    int low = 2 * source_index;
+    in_tvalid = 1'b1;
+    in_tdata = {payload_word(source_frame.beam, source_frame_seq, low + 1),
+                payload_word(source_frame.beam, source_frame_seq, low)};
+    in_tlast = (source_index == source_frame.words - 1);
+    user[6:0] = source_frame.beam[6:0];
+    user[13:7] = source_frame.modcod[6:0];
+    user[23:14] = source_frame.slots[9:0];
+    // TUSER is only read on the first word, so the others carry noise.
+    in_tuser = (source_index == 0) ? user : 24'(rng.next());
+    source_presenting = 1'b1;
+  endfunction
+
+  // Drop the frame in progress, as an upstream would at a reset.
+  function automatic void source_abort();
+    source_busy = 1'b0;
+    source_presenting = 1'b0;
+    in_tvalid = 1'b0;
+  endfunction
+
+  // CARRIER REQUESTS AND PULSES
+  int request_percent[4] = '{100, 100, 100, 100};
+  longint pulse_next = -1;
+  longint pulse_period = 0;
+
+  always @(negedge clk) begin
+    sf_pulse = (cycle + 1 == pulse_next);
+    for (int k = 0; k < 4; k++) begin
+      car_req[k] = (request_percent[k] >= 100) ? 1'b1 : (request_percent[k] <= 0) ? 1'b0 : rng.chance(request_percent[k]);
+    end
+    if (!source_presenting && rst_n) begin
+      if (!source_busy && source_queue.size() != 0 && source_queue[0].not_before <= cycle + 1) begin
+        source_frame = source_queue.pop_front();
+        source_busy = 1'b1;
+        source_index = 0;
+        source_frame_seq = source_seq;
+        source_seq = (source_seq + 1) % 8192;
+      end
+      if (source_busy && !(source_gap_percent > 0 && rng.chance(source_gap_percent))) begin
+        present_word();
+      end else begin
+        in_tvalid = 1'b0;
+      end
+    end
+  end
+
+  // CORE CYCLE
+  bit core_reset_seen = 1'b1;
+  longint tready_due = -1;
+  bit tready_seen = 1'b0;
+
+  always @(posedge clk) begin
+    cycle++;
+
+    // RESET EDGES
+    if (!rst_n && !core_reset_seen) begin
+      core_reset_seen = 1'b1;
+      model.core_reset_assert(cycle);
+      ring_core_reset();
+    end else if (rst_n && core_reset_seen) begin
+      core_reset_seen = 1'b0;
+      model.core_reset_release(cycle);
+      tready_due = cycle + 1 + 8;
+      tready_seen = 1'b0;
+    end
+    model.tick(cycle);
+
+    // PULSE
+    if (sf_pulse) begin
+      model.pulse(cycle);
+      if (pulse_period > 0) pulse_next = cycle + pulse_period;
+    end
+
+    // CARRIERS
+    for (int k = 0; k < 4; k++) begin
+      if (car_req[k]) model.carriers[k].request(cycle, model.core_answers(cycle));
+    end
+    for (int k = 0; k < 4; k++) begin
+      model.carriers[k].answer(cycle, car_valid[k], car_data[k], car_sosf[k], car_sod[k], car_sof[k],
+                               car_kind[k], car_beam[k], car_modcod[k]);
+    end
+
+    // INGRESS
+    if (in_tready !== 1'b0 && in_tready !== 1'b1 && rst_n) model.fail("in_tready is unknown");
+    if (core_reset_seen || cycle <= model.core_leave_edge) begin
+      if (in_tready !== 1'b0) model.fail("in_tready high while the core is in reset");
+    end else if (tready_due > 0 && !tready_seen) begin
+      if (in_tready === 1'b1) tready_seen = 1'b1;
+      else if (cycle >= tready_due && in_tvalid) model.fail("in_tready not back within 8 cycles of the reset");
+    end
+    if (ingress_measure && in_tvalid) begin
+      ingress_offered++;
+      if (in_tready === 1'b1) ingress_taken++;
+    end
+    if (tready_must_hold && in_tvalid && in_tready !== 1'b1) model.fail("in_tready dropped under a continuous stream");
+    if (in_tvalid && in_tready === 1'b1) begin
+      model.ingress_word(cycle, in_tdata, in_tlast, in_tuser);
+      source_presenting = 1'b0;
+      source_index++;
+      if (source_index == source_frame.words) source_busy = 1'b0;
+    end
+
+    if (cycle > watchdog_limit) model.fail($sformatf("watchdog: run still going after %0d cycles", watchdog_limit));
+    if (model.failed) finish_fail(model.first_failure);
+  end
+
+  // RING MASTER
+  bhs_ring_command ring_queue[$];
+  bhs_ring_command ring_reads[$];
+  int ring_foreign_percent = 30;
+  longint ring_edge = 0;
+  bit ring_reset_seen = 1'b1;
+  longint ring_reset_edge = 0;
+  longint ring_leave_edge = NEVER;
+  longint ring_passed = 0;
+
+  // Word driven at the last falling edge, and the one sampled at the edge before.
+  int ring_drive_kind = 0;
+  bhs_ring_command ring_drive_command;
+  int ring_last_kind = 0;
+  logic [63:0] ring_last_data;
+  bhs_ring_command ring_last_command;
+
+  always @(negedge ring_clk) begin
+    ring_drive_command = null;
+    if (ring_queue.size() != 0) begin
+      ring_drive_command = ring_queue.pop_front();
+      ring_in_valid = 1'b1;
+      ring_in_data = ring_drive_command.word();
+      ring_drive_kind = 2;
+    end else if (ring_rng.chance(ring_foreign_percent)) begin
+      logic [63:0] word;
+      int node;
+      word = {ring_rng.next(), ring_rng.next()};
+      node = ring_rng.range(0, 15);
+      word[63:60] = node[3:0];
+      if (node == 2) word[RING_RESPONSE_BIT] = 1'b1;
+      ring_in_valid = 1'b1;
+      ring_in_data = word;
+      ring_drive_kind = 1;
+    end else begin
+      ring_in_valid = 1'b0;
+      ring_in_data = {ring_rng.next(), ring_rng.next()};
+      ring_drive_kind = 0;
+    end
+  end
+
+  function automatic void ring_core_reset();
+    foreach (ring_reads[i]) ring_reads[i].optional = 1'b1;
+  endfunction
+
+  function automatic void ring_response(logic [63:0] word);
+    int addr = int'(word[47:32]);
+    if (word[63:60] != RING_NODE || !word[RING_READ_BIT] || !word[RING_RESPONSE_BIT] || word[RING_REFUSED_BIT] ||
+        word[56:48] != 0) begin
+      model.fail($sformatf("ring word %h in a free slot is not a response of this node", word));
+      return;
+    end
+    while (ring_reads.size() != 0 && ring_reads[0].optional && ring_reads[0].addr != addr) begin
+      ring_reads[0].state = 5;
+      void'(ring_reads.pop_front());
+    end
+    if (ring_reads.size() == 0) begin
+      model.fail($sformatf("ring response %h without a read", word));
+      return;
+    end
+    if (ring_reads[0].addr != addr) begin
+      model.fail($sformatf("ring response for %h while the read of %h is due", addr, ring_reads[0].addr));
+      return;
+    end
+    ring_reads[0].answer = word[31:0];
+    ring_reads[0].state = 4;
+    if (!ring_reads[0].optional) model.check_read(addr, word[31:0], ring_reads[0].t_sample, model.now);
+    void'(ring_reads.pop_front());
+  endfunction
+
+  always @(posedge ring_clk) begin
+    bit in_reset_window;
+    ring_edge++;
+
+    // RESET EDGES
+    if (!ring_rst_n && !ring_reset_seen) begin
+      ring_reset_seen = 1'b1;
+      ring_reset_edge = ring_edge;
+      ring_leave_edge = NEVER;
+      model.ring_reset(model.now);
+      foreach (ring_reads[i]) ring_reads[i].optional = 1'b1;
+    end else if (ring_rst_n && ring_reset_seen) begin
+      ring_reset_seen = 1'b0;
+      ring_leave_edge = ring_edge + 1;
+    end
+
+    // OUTPUT AGAINST THE WORD SAMPLED AT THE EDGE BEFORE
+    in_reset_window = (ring_edge >= ring_reset_edge && ring_edge <= ring_leave_edge + 1);
+    if (in_reset_window) begin
+      if (ring_out_valid !== 1'b0) model.fail("ring_out_valid high while the ring node is in reset");
+      if (ring_last_kind == 2) begin
+        ring_last_command.state = 5;
+        if (ring_last_command.read) begin
+          ring_last_command.optional = 1'b1;
+          ring_reads.push_back(ring_last_command);
+        end else begin
+          model.ring_write(ring_last_command.addr, ring_last_command.data, ring_last_command.t_sample, 1'b1);
+        end
+      end
+    end else if (ring_out_valid !== 1'b0 && ring_out_valid !== 1'b1) begin
+      model.fail("ring_out_valid is unknown");
+    end else if (ring_last_kind == 1) begin
+      if (ring_out_valid !== 1'b1 || ring_out_data !== ring_last_data) begin
+        model.fail($sformatf("passing ring word %h came out as %b %h", ring_last_data, ring_out_valid, ring_out_data));
+      end
+      ring_passed++;
+    end else if (ring_last_kind == 2) begin
+      logic [63:0] refused_word;
+      refused_word = ring_last_data;
+      refused_word[RING_REFUSED_BIT] = 1'b1;
+      if (ring_out_valid === 1'b1 && ring_out_data === refused_word) begin
+        ring_last_command.state = 3;
+        if (!ring_last_command.may_refuse) begin
+          model.fail($sformatf("ring command %h refused", ring_last_data));
+        end
+      end else begin
+        ring_last_command.state = 2;
+        if (ring_last_command.must_refuse) model.fail($sformatf("ring command %h accepted during a core reset", ring_last_data));
+        if (ring_last_command.read) begin
+          if (ring_last_command.may_refuse) ring_last_command.optional = 1'b1;
+          ring_reads.push_back(ring_last_command);
+        end else begin
+          model.ring_write(ring_last_command.addr, ring_last_command.data, ring_last_command.t_sample, 1'b0);
+        end
+        if (ring_out_valid === 1'b1) ring_response(ring_out_data);
+      end
+    end else if (ring_out_valid === 1'b1) begin
+      ring_response(ring_out_data);
+    end
+
+    // READ TIMEOUT
+    if (ring_reads.size() != 0 && !ring_reads[0].optional && ring_edge - ring_reads[0].ring_edge > 200) begin
+      model.fail($sformatf("no response to the read of %h", ring_reads[0].addr));
+    end
+
+    // WORD SAMPLED AT THIS EDGE
+    ring_last_kind = ring_drive_kind;
+    ring_last_data = ring_in_data;
+    ring_last_command = ring_drive_command;
+    if (!ring_rst_n) ring_last_kind = 0;
+    if (ring_drive_kind == 2) begin
+      ring_drive_command.state = 1;
+      ring_drive_command.t_sample = model.now;
+      ring_drive_command.ring_edge = ring_edge;
+      ring_drive_command.may_refuse = model.ring_may_refuse(model.now) ||
+                                      (ring_edge >= ring_reset_edge && ring_edge <= ring_leave_edge + 8);
+      ring_drive_command.must_refuse = model.ring_must_refuse(model.now);
+    end
+    ring_drive_kind = 0;
+    if (model.failed) finish_fail(model.first_failure);
+  end
+
+  // RING TASKS
+  function automatic bhs_ring_command ring_post(bit read, int addr, logic [31:0] data = 32'h0);
+    bhs_ring_command command = new(read, addr, data);
+    ring_queue.push_back(command);
+    return command;
+  endfunction
+
+  task automatic ring_wait(bhs_ring_command command, int done_state);
+    while (command.state < done_state) @(posedge ring_clk);
+  endtask
+
+  task automatic write_reg(int addr, logic [31:0] data);
+    bhs_ring_command command = ring_post(1'b0, addr, data);
+    ring_wait(command, 2);
+    if (command.state != 2) model.fail($sformatf("ring write of %h refused", addr));
+  endtask
+
+  task automatic read_reg(int addr, output logic [31:0] data);
+    bhs_ring_command command = ring_post(1'b1, addr);
+    ring_wait(command, 3);
+    if (command.state == 3) model.fail($sformatf("ring read of %h refused", addr));
+    ring_wait(command, 4);
+    data = command.answer;
+  endtask
+
+  task automatic read_check(int addr);
+    logic [31:0] value;
+    read_reg(addr, value);
+  endtask
+
+  // Reads every counter and STATUS; the model checks each answer.
+  task automatic read_counters(output logic [31:0] values[NUM_COUNTERS]);
+    bhs_ring_command commands[NUM_COUNTERS];
+    bhs_ring_command status = ring_post(1'b1, REG_STATUS);
+    for (int i = 0; i < NUM_COUNTERS; i++) commands[i] = ring_post(1'b1, REG_COUNTER_BASE + i);
+    for (int i = 0; i < NUM_COUNTERS; i++) begin
+      ring_wait(commands[i], 3);
+      if (commands[i].state == 3) model.fail("counter read refused");
+      ring_wait(commands[i], 4);
+      values[i] = commands[i].answer;
+    end
+    ring_wait(status, 4);
+  endtask
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // CONFIGURATION HELPERS
+  typedef struct {
+    int beam;
+    int dwell;
+    int guard;
+  } dwell_t;
+
+  dwell_t plans[4][$];
+
+  function automatic void add_dwell(int carrier, int beam, int dwell, int guard);
+    dwell_t entry;
+    entry.beam = beam;
+    entry.dwell = dwell;
+    entry.guard = guard;
+    plans[carrier].push_back(entry);
+  endfunction
+
+  function automatic logic [31:0] plan_word(dwell_t entry, bit last);
+    logic [31:0] word = '0;
+    word[PLAN_DWELL_LSB-1:PLAN_BEAM_LSB] = entry.beam[6:0];
+    word[PLAN_GUARD_LSB-1:PLAN_DWELL_LSB] = entry.dwell[12:0];
+    word[PLAN_LAST_BIT-1:PLAN_GUARD_LSB] = entry.guard[7:0];
+    word[PLAN_LAST_BIT] = last;
+    return word;
+  endfunction
+
+  // Writes the plans of every carrier; a carrier without dwells gets one of an unused beam.
+  task automatic write_plans();
+    for (int k = 0; k < 4; k++) begin
+      if (plans[k].size() == 0) add_dwell(k, 127, 4, 1);
+      for (int e = 0; e < plans[k].size(); e++) begin
+        write_reg(REG_PLAN_BASE + PLAN_ENTRIES * k + e, plan_word(plans[k][e], e == plans[k].size() - 1));
+      end
+    end
+  endtask
+
+  function automatic void clear_plans();
+    for (int k = 0; k < 4; k++) plans[k].delete();
+  endfunction
+
+  task automatic set_beam(int beam, int carrier, bit mapped, int offset, int longest);
+    write_reg(REG_MAP_BASE + beam, {29'h0, mapped, carrier[1:0]});
+    write_reg(REG_OFFSET_BASE + beam, offset);
+    write_reg(REG_LONGEST_BASE + beam, longest);
+  endtask
+
+  task automatic commit_and_swap();
+    int swaps_before = model.swaps;
+    write_reg(REG_COMMIT, 1);
+    while (model.swaps == swaps_before) @(posedge clk);
+  endtask
+
+  task automatic start_pulses(int first, int period);
+    pulse_next = cycle + first;
+    pulse_period = period;
+  endtask
+
+  task automatic wait_pulses(int count);
+    int target = model.sf_count + count;
+    while (model.sf_count < target) @(posedge clk);
+  endtask
+
+  task automatic wait_source_idle();
+    while (source_queue.size() != 0 || source_busy) @(posedge clk);
+  endtask
+
+  task automatic reset_core(int length);
+    @(negedge clk);
+    rst_n = 1'b0;
+    source_abort();
+    repeat (length) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // Both domains start in reset, with the clocks running.
+  task automatic start_up();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    cycles(6);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    cycles(16);
+  endtask
+
+  // END OF A RUN
+  task automatic finish_run();
+    int waited = 0;
+    cycles(16);
+    while (ring_reads.size() != 0 && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    cycles(8);
+    if (model.failed) finish_fail(model.first_failure);
+    $display("run %s: %0d cycles, %0d frames, %0d passing ring words", test_name, cycle, model.frames.size(), ring_passed);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  task automatic expect_delivered();
+    int left = model.undelivered();
+    if (left != 0) model.fail($sformatf("%0d admitted frames were never sent", left));
+  endtask
+
+  // TRAFFIC FEEDER
+  bit feed_enable = 1'b0;
+  int feed_beams[$];
+  int feed_min_slots = 1;
+  int feed_max_slots = 8;
+  int feed_odd_percent = 0;
+  int feed_next = 0;
+
+  always @(posedge clk) begin
+    if (feed_enable && source_queue.size() < 2 && feed_beams.size() != 0) begin
+      int beam;
+      int slots;
+      int words;
+      beam = feed_beams[feed_next];
+      slots = rng.range(feed_min_slots, feed_max_slots);
+      words = 4 * slots;
+      feed_next = (feed_next + 1) % feed_beams.size();
+      if (feed_odd_percent > 0 && rng.chance(feed_odd_percent)) begin
+        words = rng.chance(50) ? rng.range(1, 4 * slots) : 4 * slots + rng.range(1, 6);
+      end
+      queue_frame(beam, rng.range(0, 127), slots, words);
+    end
+  end
+
+  task automatic stop_feed();
+    feed_enable = 1'b0;
+    wait_source_idle();
+  endtask
+
+  // BACKGROUND READS
+  bit reader_enable = 1'b0;
+  int reader_interval = 150;
+
+  always @(posedge clk) begin
+    if (reader_enable && cycle % reader_interval == 0 && ring_queue.size() == 0 && ring_reads.size() < 3) begin
+      int pick;
+      int addr;
+      pick = rng.range(0, 9);
+      case (pick)
+        0: addr = REG_ID;
+        1, 2: addr = REG_STATUS;
+        3, 4: addr = REG_COUNTER_BASE + rng.range(0, 15);
+        5: addr = REG_MAP_BASE + rng.range(0, 15);
+        6: addr = REG_OFFSET_BASE + rng.range(0, 15);
+        7: addr = REG_LONGEST_BASE + rng.range(0, 15);
+        8: addr = rng.chance(50) ? REG_SF_SLOTS : REG_CELL_QUOTA;
+        default: addr = rng.chance(50) ? 16'h0005 : REG_PLAN_BASE + rng.range(0, 511);
+      endcase
+      void'(ring_post(1'b1, addr));
+    end
+  end
+
+  // Reads until the node accepts, for the cycles around a reset.
+  task automatic read_retry(int addr, int tries);
+    for (int i = 0; i < tries; i++) begin
+      bhs_ring_command command = ring_post(1'b1, addr);
+      ring_wait(command, 3);
+      if (command.state != 3) begin
+        ring_wait(command, 4);
+        return;
+      end
+    end
+    model.fail($sformatf("ring read of %h still refused after %0d tries", addr, tries));
+  endtask
+
+  // WORKLOAD
+  // Sixteen beams, four dwells on every carrier, frames of 2 to 60 slots at one word a cycle.
+  task automatic run_workload();
+    int period = 4 * 96 * 8 + 16;
+    logic [31:0] counters[NUM_COUNTERS];
+    longint drops;
+    real ingress_rate;
+    real carrier_rate = 1.0;
+    longint load_end;
+    watchdog_limit = 20000;
+    clear_plans();
+    for (int b = 0; b < 16; b++) set_beam(b, b / 4, 1'b1, (b % 4 == 0) ? 1 : 0, 60);
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < 4; i++) add_dwell(k, 4 * k + i, 96, 2);
+    end
+    write_plans();
+    start_pulses(60, period);
+    commit_and_swap();
+
+    // LOAD
+    for (int b = 0; b < 16; b++) feed_beams.push_back(b);
+    feed_min_slots = 2;
+    feed_max_slots = 60;
+    feed_enable = 1'b1;
+    cycles(2);
+    ingress_measure = 1'b1;
+    tready_must_hold = 1'b1;
+    load_end = cycle + 3 * period;
+    while (cycle < load_end) @(posedge clk);
+    stop_feed();
+    ingress_measure = 1'b0;
+    tready_must_hold = 1'b0;
+
+    // DRAIN
+    wait_pulses(2);
+    cycles(100);
+    read_counters(counters);
+    expect_delivered();
+
+    // FIGURES
+    drops = model.undelivered();
+    for (int i = CNT_REFUSED_MAP; i <= CNT_REFUSED_QUOTA; i++) drops += counters[i];
+    drops += counters[CNT_DROPPED] + counters[CNT_FLUSHED] + counters[CNT_CUT];
+    ingress_rate = (ingress_offered == 0) ? 0.0 : real'(ingress_taken) / real'(ingress_offered);
+    for (int k = 0; k < 4; k++) begin
+      real rate = real'(model.carriers[k].answers) / real'(model.carriers[k].requests);
+      if (rate < carrier_rate) carrier_rate = rate;
+    end
+    $display("ingress: %0d words taken in %0d offered cycles; %0d frames sent", ingress_taken, ingress_offered, counters[CNT_SENT]);
+    $display("FIGURE ingress_words_per_cycle %0.3f", ingress_rate);
+    $display("FIGURE carrier_words_per_cycle %0.3f", carrier_rate);
+    $display("FIGURE workload_drops %0d", drops);
+    if (ingress_rate < 1.0 || carrier_rate < 1.0 || drops != 0) model.fail("workload below its targets");
+  endtask
+
+  // SHARED SMALL CONFIGURATION
+  // Eight beams, two dwells on every carrier, a superframe of 96 slots.
+  task automatic small_config(int offset_beam0);
+    clear_plans();
+    for (int b = 0; b < 8; b++) set_beam(b, b / 2, 1'b1, (b == 0) ? offset_beam0 : 0, 22);
+    for (int k = 0; k < 4; k++) begin
+      add_dwell(k, 2 * k, 48, 2);
+      add_dwell(k, 2 * k + 1, 48, 2);
+    end
+    write_plans();
+    write_reg(REG_SF_SLOTS, 0);
+  endtask
+
+  function automatic void small_feed();
+    feed_beams.delete();
+    for (int b = 0; b < 8; b++) feed_beams.push_back(b);
+    feed_min_slots = 1;
+    feed_max_slots = 22;
+    feed_next = 0;
+    source_gap_percent = 10;
+    feed_enable = 1'b1;
+  endfunction
+
+  // CORE RESET ALONE
+  task automatic run_reset_core();
+    int period = 96 * 8 + 8;
+    logic [31:0] counters[NUM_COUNTERS];
+    watchdog_limit = 9000;
+    ring_foreign_percent = 40;
+    small_config(0);
+    start_pulses(40, period);
+    commit_and_swap();
+    small_feed();
+    reader_enable = 1'b1;
+    cycles(period + period / 2);
+
+    // RESET IN MID-TRAFFIC
+    reader_enable = 1'b0;
+    void'(ring_post(1'b1, REG_STATUS));
+    void'(ring_post(1'b1, REG_COUNTER_BASE + CNT_ADMITTED));
+    @(negedge clk);
+    rst_n = 1'b0;
+    source_abort();
+    cycles(20);
+    void'(ring_post(1'b0, REG_MAP_BASE + 3, 32'h4));
+    void'(ring_post(1'b1, REG_ID));
+    void'(ring_post(1'b0, REG_COMMIT, 32'h1));
+    cycles(20);
+
+    // ACCESS ON EVERY PORT FROM THE FIRST CYCLE
+    // The source and the carriers keep requesting through the release.
+    for (int i = 0; i < 12; i++) void'(ring_post(1'b1, REG_ID));
+    @(negedge clk);
+    rst_n = 1'b1;
+    cycles(60);
+
+    // RESET VALUES
+    read_retry(REG_STATUS, 20);
+    for (int b = 0; b < 8; b++) begin
+      read_check(REG_MAP_BASE + b);
+      read_check(REG_OFFSET_BASE + b);
+      read_check(REG_LONGEST_BASE + b);
+    end
+    read_check(REG_SF_SLOTS);
+    read_check(REG_CELL_QUOTA);
+    read_counters(counters);
+    if (counters[CNT_REFUSED_MAP] == 0) model.fail("no frame refused after the core reset");
+
+    // BACK TO WORK
+    small_config(0);
+    commit_and_swap();
+    reader_enable = 1'b1;
+    cycles(period);
+    stop_feed();
+    reader_enable = 1'b0;
+    wait_pulses(2);
+    expect_delivered();
+    read_counters(counters);
+  endtask
+
+  // RING RESET ALONE
+  task automatic run_reset_ring();
+    int period = 96 * 8 + 8;
+    logic [31:0] counters[NUM_COUNTERS];
+    bhs_ring_command burst[$];
+    watchdog_limit = 9000;
+    ring_foreign_percent = 40;
+    small_config(0);
+    start_pulses(40, period);
+    commit_and_swap();
+    small_feed();
+    cycles(period / 2);
+
+    // SHADOWS WRITTEN WITHOUT A COMMIT
+    for (int b = 20; b < 24; b++) begin
+      write_reg(REG_MAP_BASE + b, 4 + b % 4);
+      write_reg(REG_OFFSET_BASE + b, b - 15);
+    end
+    write_reg(REG_OFFSET_BASE + 0, 9);
+    for (int b = 20; b < 24; b++) read_check(REG_OFFSET_BASE + b);
+
+    // RESET WITH COMMANDS IN FLIGHT
+    for (int i = 0; i < 8; i++) begin
+      burst.push_back(ring_post(1'b0, REG_OFFSET_BASE + 24 + i, 100 + i));
+      if (i % 2 == 1) burst.push_back(ring_post(1'b1, REG_COUNTER_BASE + i));
+    end
+    while (burst[4].state == 0) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (3) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+
+    // COMMANDS FROM THE FIRST CYCLE AFTER
+    for (int i = 0; i < 12; i++) void'(ring_post(1'b1, REG_ID));
+    repeat (14) @(posedge ring_clk);
+    read_retry(REG_STATUS, 10);
+    for (int b = 20; b < 32; b++) read_check(REG_OFFSET_BASE + b);
+    for (int b = 20; b < 24; b++) read_check(REG_MAP_BASE + b);
+    read_check(REG_OFFSET_BASE + 0);
+
+    // NO FALSE SWAP, CARRIERS UNTOUCHED
+    wait_pulses(1);
+    read_check(REG_STATUS);
+    cycles(200);
+
+    // THE SHADOWS STILL COMMIT
+    write_plans();
+    commit_and_swap();
+    cycles(period);
+    stop_feed();
+    wait_pulses(2);
+    expect_delivered();
+    read_counters(counters);
+  endtask
+
+  // SHORT FRAMES
+  task automatic run_short_frames();
+    int period = 96 * 8 + 8;
+    longint load_end;
+    logic [31:0] counters[NUM_COUNTERS];
+    watchdog_limit = 12000;
+
+    // BACK-TO-BACK ONE-SLOT FRAMES
+    clear_plans();
+    for (int b = 0; b < 16; b++) set_beam(b, b / 4, 1'b1, 0, 8);
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < 4; i++) add_dwell(k, 4 * k + i, 24, 2);
+    end
+    write_plans();
+    start_pulses(40, period);
+    commit_and_swap();
+    for (int b = 0; b < 16; b++) feed_beams.push_back(b);
+    feed_min_slots = 1;
+    feed_max_slots = 1;
+    feed_enable = 1'b1;
+    cycles(2);
+    ingress_measure = 1'b1;
+    tready_must_hold = 1'b1;
+    load_end = cycle + 2400;
+    while (cycle < load_end) @(posedge clk);
+    stop_feed();
+    ingress_measure = 1'b0;
+    tready_must_hold = 1'b0;
+    $display("one-slot frames: %0d words taken in %0d offered cycles", ingress_taken, ingress_offered);
+    if (ingress_taken != ingress_offered) model.fail("ingress below one word a cycle with one-slot frames");
+    wait_pulses(2);
+    expect_delivered();
+
+    // DUMMIES BETWEEN FRAMES OF 1 TO 6 SLOTS
+    // Beam L-1 carries six frames of L slots; its dwell follows a long idle dwell so all are queued.
+    clear_plans();
+    for (int b = 0; b < 6; b++) set_beam(b, 0, 1'b1, 0, 6);
+    for (int b = 6; b < 16; b++) set_beam(b, 0, 1'b0, 0, 0);
+    add_dwell(0, 15, 100, 2);
+    for (int b = 0; b < 6; b++) add_dwell(0, b, 6 * (b + 1) + 12, 2);
+    write_plans();
+    pulse_period = 310 * 8;
+    commit_and_swap();
+    for (int b = 0; b < 6; b++) begin
+      for (int i = 0; i < 6; i++) queue_frame(b, b + 1, b + 1);
+    end
+    model.carriers[0].measuring = 1'b1;
+    wait_pulses(1);
+    model.carriers[0].measuring = 1'b0;
+    for (int slots = 1; slots <= 6; slots++) begin
+      int gaps = model.carriers[0].gaps_counted.exists(slots) ? model.carriers[0].gaps_counted[slots] : 0;
+      int dummies = model.carriers[0].dummies_between.exists(slots) ? model.carriers[0].dummies_between[slots] : 0;
+      $display("frames of %0d slots: %0d dummies over %0d gaps", slots, dummies, gaps);
+      if (gaps != 5) model.fail($sformatf("frames of %0d slots did not follow each other in one dwell", slots));
+      if (slots >= 4 && dummies != 0) model.fail($sformatf("dummies between frames of %0d slots", slots));
+    end
+    expect_delivered();
+    read_counters(counters);
+  endtask
+
+  // ENQUEUE AGAINST DEQUEUE
+  // Frame A waits alone on beam 1 and leaves at slot 2; frame B lands around that cycle.
+  task automatic run_enq_deq();
+    int period = 20 * 8;
+    longint pulse;
+    logic [31:0] counters[NUM_COUNTERS];
+    watchdog_limit = 9000;
+    clear_plans();
+    set_beam(1, 0, 1'b1, 0, 4);
+    add_dwell(0, 1, 12, 2);
+    write_plans();
+    start_pulses(40, period);
+    commit_and_swap();
+    pulse = model.pulse_cycle(model.sf_count - 1);
+    for (int delta = -24; delta <= 16; delta++) begin
+      longint next = pulse + period;
+      int a_slots = (delta % 2 == 0) ? 1 : 2;
+      queue_frame(1, 1, a_slots, -1, next - 40);
+      queue_frame(1, 2, 1, -1, next + 16 + delta - 3);
+      wait_pulses(1);
+      pulse = model.pulse_cycle(model.sf_count - 1);
+      if (pulse != next) model.fail("bench: pulse off its schedule");
+    end
+    wait_pulses(2);
+    expect_delivered();
+    read_counters(counters);
+  endtask
+
+  // DWELLS, OFFSETS AND OVERLAPS
+  task automatic run_dwells();
+    int period = 452 * 8 + 16;
+    logic [31:0] counters[NUM_COUNTERS];
+    int offsets[10] = '{0, 0, 0, 5, 2, 0, 8, 8, 0, 0};
+    int longest[10] = '{0, 118, 38, 26, 26, 28, 28, 28, 28, 90};
+    watchdog_limit = 12000;
+    clear_plans();
+    for (int b = 1; b < 10; b++) set_beam(b, 0, 1'b1, offsets[b], longest[b]);
+    add_dwell(0, 1, 20, 2);    // short dwell of beam 1
+    add_dwell(0, 2, 40, 2);
+    add_dwell(0, 1, 120, 2);   // long dwell of beam 1
+    add_dwell(0, 3, 30, 4);    // shifted by 5 after an unshifted dwell
+    add_dwell(0, 4, 30, 4);    // overlap of 3 inside a guard of 4
+    add_dwell(0, 5, 30, 2);    // overlap of 2 consumes the whole guard
+    add_dwell(0, 6, 30, 2);    // shifted by 8
+    add_dwell(0, 7, 30, 2);    // starts right after a shifted dwell
+    add_dwell(0, 8, 30, 2);    // overlap of 8 does not fit the guard
+    add_dwell(0, 9, 92, 2);
+    write_plans();
+    start_pulses(40, period);
+    commit_and_swap();
+
+    // FRAMES FOR EVERY DWELL
+    queue_frame(2, 10, 5);
+    queue_frame(2, 11, 7);
+    queue_frame(3, 12, 26);
+    queue_frame(4, 13, 24);
+    queue_frame(5, 14, 28);
+    queue_frame(6, 15, 28);
+    queue_frame(7, 16, 28);
+    queue_frame(8, 17, 20);
+    queue_frame(9, 18, 45);
+    queue_frame(9, 19, 45);
+
+    // A frame longer than the short dwell arrives after the long dwell has passed.
+    queue_frame(1, 20, 100, -1, cycle + 1500);
+    queue_frame(1, 21, 10);
+    wait_pulses(2);
+    cycles(100);
+    expect_delivered();
+    read_counters(counters);
+  endtask
+
+  // UNMAPPING BEAMS WITH QUEUED FRAMES
+  task automatic run_unmap();
+    int period = 90 * 8;
+    logic [31:0] counters[NUM_COUNTERS];
+    watchdog_limit = 12000;
+    clear_plans();
+    set_beam(1, 0, 1'b1, 0, 38);
+    set_beam(5, 0, 1'b1, 0, 512);
+    set_beam(2, 2, 1'b1, 0, 38);
+    set_beam(3, 2, 1'b1, 0, 38);
+    set_beam(4, 1, 1'b1, 0, 38);
+    add_dwell(0, 1, 40, 2);
+    add_dwell(0, 5, 40, 2);
+    add_dwell(1, 4, 40, 2);
+    add_dwell(2, 3, 40, 2);
+    write_plans();
+    request_percent[1] = 0;
+    start_pulses(40, period);
+    commit_and_swap();
+
+    // FRAMES THAT NO CARRIER TAKES
+    for (int i = 0; i < 3; i++) begin
+      queue_frame(2, 1, 10);
+      queue_frame(4, 2, 10);
+    end
+    for (int i = 0; i < 2; i++) begin
+      queue_frame(1, 3, 10);
+      queue_frame(3, 4, 10);
+    end
+    wait_source_idle();
+    wait_pulses(2);
+    cycles(40);
+    read_check(REG_STATUS);
+
+    // UNMAP BY A COMMIT
+    write_reg(REG_MAP_BASE + 2, 0);
+    write_reg(REG_MAP_BASE + 4, 0);
+    write_plans();
+    commit_and_swap();
+    cycles(period - 100);
+    read_check(REG_STATUS);
+    read_check(REG_COUNTER_BASE + CNT_FLUSHED);
+
+    // LONG FRAME UNMAPPED WHILE ARRIVING
+    queue_frame(5, 5, 512);
+    while (!source_busy || source_index < 40) @(posedge clk);
+    write_reg(REG_MAP_BASE + 5, 0);
+    write_plans();
+    commit_and_swap();
+    if (!source_busy) model.fail("bench: the long frame ended before the swap");
+    wait_source_idle();
+    cycles(period);
+
+    // MAPPED AGAIN LATER
+    write_reg(REG_MAP_BASE + 5, 4);
+    write_plans();
+    commit_and_swap();
+    queue_frame(5, 6, 8);
+    wait_pulses(2);
+    cycles(200);
+    read_check(REG_STATUS);
+    expect_delivered();
+    read_counters(counters);
+    if (counters[CNT_FLUSHED] != 7) model.fail($sformatf("FLUSHED is %0d after seven flushed frames", counters[CNT_FLUSHED]));
+  endtask
+
+  // COMMIT AGAINST THE PULSE
+  // Plans X and Y differ at word 0 of every carrier, so the swap shows at once.
+  task automatic sweep_plan(bit plan_y);
+    clear_plans();
+    for (int k = 0; k < 4; k++) begin
+      if (plan_y) begin
+        add_dwell(k, k + 5, 6, 2);
+        add_dwell(k, k + 1, 6, 1);
+      end else begin
+        add_dwell(k, k + 1, 6, 2);
+        add_dwell(k, k + 5, 6, 1);
+      end
+    end
+    write_plans();
+    for (int b = 5; b < 9; b++) write_reg(REG_OFFSET_BASE + b, plan_y ? 1 : 0);
+  endtask
+
+  task automatic run_commit_sweep();
+    int distances[$];
+    bit plan_y = 1'b0;
+    logic [31:0] counters[NUM_COUNTERS];
+    watchdog_limit = 16000;
+    for (int b = 1; b < 5; b++) set_beam(b, b - 1, 1'b1, 0, 4);
+    for (int b = 5; b < 9; b++) set_beam(b, b - 5, 1'b1, 0, 4);
+    sweep_plan(plan_y);
+    start_pulses(60, 0);
+    commit_and_swap();
+    for (int b = 1; b < 9; b++) feed_beams.push_back(b);
+    feed_min_slots = 1;
+    feed_max_slots = 4;
+    source_gap_percent = 70;
+    feed_enable = 1'b1;
+    for (int d = 2; d <= 20; d++) distances.push_back(d);
+    for (int d = 24; d <= 52; d += 4) distances.push_back(d);
+
+    foreach (distances[i]) begin
+      int d = distances[i];
+      int swaps_before = model.swaps;
+      bhs_ring_command commit;
+      bhs_ring_command refused[$];
+      longint last_sample;
+      plan_y = !plan_y;
+      sweep_plan(plan_y);
+
+      // COMMIT d CYCLES BEFORE THE PULSE
+      commit = ring_post(1'b0, REG_COMMIT, 1);
+      void'(ring_post(1'b1, REG_STATUS));
+      ring_wait(commit, 1);
+      pulse_next = commit.t_sample + d;
+      last_sample = commit.t_sample;
+
+      // WRITES WHILE PENDING
+      if (d < 16 && i % 2 == 0) begin
+        refused.push_back(ring_post(1'b0, REG_MAP_BASE + 1, 0));
+        refused.push_back(ring_post(1'b0, REG_OFFSET_BASE + 2, 3));
+        refused.push_back(ring_post(1'b0, REG_PLAN_BASE, 32'h0));
+        refused.push_back(ring_post(1'b0, REG_LONGEST_BASE + 3, 1));
+        refused.push_back(ring_post(1'b0, REG_COMMIT, 1));
+        foreach (refused[j]) begin
+          ring_wait(refused[j], 2);
+          last_sample = refused[j].t_sample;
+        end
+        read_check(REG_MAP_BASE + 1);
+      end
+
+      while (cycle < commit.t_sample + d + 8) @(posedge clk);
+      if (model.swaps == swaps_before) begin
+        pulse_next = max2(cycle + 110, last_sample + CROSSING_BOUND + SWAP_MARGIN + 4);
+        while (model.swaps == swaps_before) @(posedge clk);
+      end
+      if (d < 16 && model.sf_count < 2) model.fail("bench: sweep lost its pulses");
+      cycles(110);
+    end
+    stop_feed();
+    pulse_next = cycle + 20;
+    cycles(200);
+    read_counters(counters);
+    if (counters[CNT_WRITES_REFUSED] == 0) model.fail("no write refused while a swap was pending");
+  endtask
+
+  // ADMISSION
+  task automatic run_admission();
+    int period = 50 * 8;
+    logic [31:0] counters[NUM_COUNTERS];
+    watchdog_limit = 16000;
+    clear_plans();
+    set_beam(1, 0, 1'b1, 0, 20);
+    set_beam(20, 3, 1'b1, 0, 512);
+    set_beam(21, 3, 1'b1, 0, 8);
+    set_beam(22, 3, 1'b1, 0, 8);
+    add_dwell(0, 1, 40, 2);
+    add_dwell(3, 20, 10, 1);
+    write_plans();
+    request_percent[3] = 0;
+    start_pulses(40, period);
+    commit_and_swap();
+
+    // REFUSED BY MAP AND LENGTH
+    queue_frame(10, 1, 4);
+    if (NUM_BEAMS < 128) queue_frame(NUM_BEAMS, 1, 4);
+    queue_frame(127, 1, 4);
+    queue_frame(10, 1, 0, 1);
+    queue_frame(1, 1, 0, 1);
+    queue_frame(1, 1, 600, 8);
+    queue_frame(1, 1, 21);
+
+    // EARLY AND LATE TLAST
+    queue_frame(1, 7, 4, 10);
+    queue_frame(1, 8, 2, 12);
+    queue_frame(10, 1, 4, 3);
+    queue_frame(10, 1, 1, 6);
+    wait_source_idle();
+    cycles(50);
+
+    // NO DESCRIPTOR
+    for (int i = 0; i <= DESC_PER_BEAM; i++) queue_frame(21, 2, 1);
+    wait_source_idle();
+    cycles(40);
+
+    // QUOTA
+    write_reg(REG_CELL_QUOTA, 10);
+    cycles(CROSSING_BOUND + 8);
+    for (int i = 0; i < 3; i++) queue_frame(22, 3, 8);
+    wait_source_idle();
+    cycles(40);
+    write_reg(REG_CELL_QUOTA, 1024);
+    cycles(CROSSING_BOUND + 8);
+
+    // NO CELLS
+    // Padded frames reserve their cells at admission, so four need no long stream.
+    for (int i = 0; i < 4; i++) queue_frame(20, 4, 512, 1);
+    queue_frame(20, 5, 2);
+    wait_source_idle();
+    cycles(1200);
+    read_check(REG_STATUS);
+    read_counters(counters);
+    if (counters[CNT_REFUSED_CELLS] != 1 || counters[CNT_REFUSED_DESC] != 1 || counters[CNT_REFUSED_QUOTA] != 1) begin
+      model.fail("a refusal reason was not seen exactly once");
+    end
+
+    // FREE EVERYTHING
+    write_reg(REG_MAP_BASE + 20, 0);
+    write_reg(REG_MAP_BASE + 21, 0);
+    write_reg(REG_MAP_BASE + 22, 0);
+    write_plans();
+    commit_and_swap();
+    cycles(1500);
+    read_check(REG_STATUS);
+    expect_delivered();
+    read_counters(counters);
+  endtask
+
+  // PULSES
+  task automatic run_pulses();
+    int period = 70 * 8;
+    logic [31:0] counters[NUM_COUNTERS];
+    watchdog_limit = 12000;
+    clear_plans();
+    set_beam(1, 0, 1'b1, 0, 38);
+    set_beam(2, 0, 1'b1, 6, 22);
+    add_dwell(0, 1, 40, 2);
+    add_dwell(0, 2, 30, 2);
+    write_plans();
+    write_reg(REG_SF_SLOTS, 70);
+    start_pulses(40, period);
+    commit_and_swap();
+
+    // LAST DWELL LIMITED BY SF_SLOTS
+    for (int i = 0; i < 3; i++) queue_frame(2, 1, 22);
+    queue_frame(1, 2, 30);
+    wait_pulses(3);
+
+    // EARLY PULSE CUTS A FRAME
+    queue_frame(1, 3, 30);
+    wait_pulses(1);
+    pulse_period = 0;
+    pulse_next = model.pulse_cycle(model.sf_count - 1) + 120;
+    while (cycle < pulse_next + 4) @(posedge clk);
+
+    // LATE AND MISSING PULSES
+    pulse_next = cycle + period + 200;
+    wait_pulses(1);
+    pulse_next = cycle + 2 * period;
+    wait_pulses(1);
+    pulse_period = period;
+    pulse_next = cycle + period;
+    queue_frame(1, 4, 30);
+    queue_frame(2, 5, 22);
+    wait_pulses(3);
+    cycles(300);
+    read_check(REG_STATUS);
+    expect_delivered();
+    read_counters(counters);
+    if (counters[CNT_CUT] != 1) model.fail($sformatf("CUT is %0d after one early pulse", counters[CNT_CUT]));
+  endtask
+
+  // RANDOM TRAFFIC
+  task automatic random_config(output int period);
+    int carrier_of[16];
+    bit mapped[16];
+    int offset[16];
+    int longest[16];
+    int plan_slots[4];
+    int longest_plan = 0;
+    bhs_config trial = new();
+    bhs_timeline line = new();
+    clear_plans();
+    for (int b = 0; b < 16; b++) begin
+      carrier_of[b] = rng.range(0, 3);
+      mapped[b] = (b < 12) && rng.chance(90);
+      offset[b] = rng.chance(40) ? rng.range(1, 6) : 0;
+    end
+    for (int k = 0; k < 4; k++) begin
+      int count = rng.range(2, 5);
+      plan_slots[k] = 0;
+      for (int i = 0; i < count; i++) begin
+        int beam = rng.range(0, 13);
+        int dwell = rng.range(6, 60);
+        int guard = rng.range(0, 4);
+        for (int tries = 0; tries < 8 && carrier_of[beam] != k && rng.chance(85); tries++) beam = rng.range(0, 13);
+        add_dwell(k, beam, dwell, guard);
+        plan_slots[k] += dwell;
+      end
+      if (plan_slots[k] + 6 > longest_plan) longest_plan = plan_slots[k] + 6;
+    end
+
+    // LONGEST FRAMES FROM THE DATA PARTS
+    for (int b = 0; b < 16; b++) trial.offset[b] = offset[b];
+    trial.sf_slots = rng.chance(50) ? 0 : longest_plan - rng.range(0, 10);
+    for (int k = 0; k < 4; k++) begin
+      for (int e = 0; e < plans[k].size(); e++) begin
+        trial.plan[k][e] = plan_word(plans[k][e], e == plans[k].size() - 1);
+        trial.plan_known[k][e] = 1'b1;
+      end
+    end
+    for (int b = 0; b < 16; b++) longest[b] = 0;
+    for (int k = 0; k < 4; k++) begin
+      line.build(trial, k);
+      foreach (line.parts[p]) begin
+        int beam = line.parts[p].beam;
+        int length = line.parts[p].data_end - line.parts[p].data_start;
+        if (beam < 16 && carrier_of[beam] == k && length > longest[beam]) longest[beam] = length;
+      end
+    end
+    for (int b = 0; b < 16; b++) begin
+      int limit = (longest[b] == 0) ? 8 : longest[b];
+      if (limit > 60) limit = 60;
+      set_beam(b, carrier_of[b], mapped[b], offset[b], rng.chance(70) ? limit : rng.range(1, limit));
+    end
+    write_plans();
+    write_reg(REG_SF_SLOTS, trial.sf_slots);
+    if (rng.chance(30)) write_reg(REG_CELL_QUOTA, rng.range(60, 1024));
+    period = (longest_plan + rng.range(-6, 16)) * 8;
+    if (period < 200) period = 200;
+  endtask
+
+  task automatic run_random();
+    int period;
+    longint run_end;
+    logic [31:0] counters[NUM_COUNTERS];
+    watchdog_limit = 16000;
+    ring_foreign_percent = rng.range(0, 50);
+    random_config(period);
+    start_pulses(40, period);
+    commit_and_swap();
+    for (int b = 0; b < 14; b++) feed_beams.push_back(b);
+    feed_next = rng.range(0, 13);
+    feed_min_slots = 1;
+    feed_max_slots = 40;
+    feed_odd_percent = 5;
+    source_gap_percent = rng.range(0, 30);
+    for (int k = 0; k < 4; k++) request_percent[k] = rng.chance(40) ? 100 : rng.range(70, 99);
+    feed_enable = 1'b1;
+    reader_enable = 1'b1;
+    run_end = cycle + 5000;
+    while (cycle < run_end) @(posedge clk);
+
+    // A NEW PLAN IN MID-RUN
+    reader_enable = 1'b0;
+    random_config(period);
+    wait_pulses(1);
+    commit_and_swap();
+    pulse_period = period;
+    reader_enable = 1'b1;
+    run_end = cycle + 5000;
+    while (cycle < run_end) @(posedge clk);
+    stop_feed();
+    reader_enable = 1'b0;
+    wait_pulses(2);
+    cycles(100);
+    read_counters(counters);
+  endtask
+
+  // RUN SELECTION
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    model = new();
+    rng = new(seed);
+    ring_rng = new(seed * 7 + 3);
+    start_up();
+    case (test_name)
+      "workload": run_workload();
+      "reset_core": run_reset_core();
+      "reset_ring": run_reset_ring();
+      "short_frames": run_short_frames();
+      "enq_deq": run_enq_deq();
+      "dwells": run_dwells();
+      "unmap": run_unmap();
+      "commit_sweep": run_commit_sweep();
+      "admission": run_admission();
+      "pulses": run_pulses();
+      "random": run_random();
+      default: finish_fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
