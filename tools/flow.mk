@@ -81,7 +81,10 @@ $(PLACE_DIR)/$(PLACE_OUTPUT_$(1)).odb: $(PLACE_DIR)/$(1).stamp
 endef
 $(foreach step,$(PLACE_STEPS),$(eval $(call place_step,$(step))))
 
-place: $(PLACE_DIR)/$(TOP).place.odb
+$(PLACE_DIR)/place.failing.tsv: $(PLACE_DIR)/$(TOP).place.odb tools/place_report.tcl
+	$(call logged,place_report,env INPUT_DB=$< RESULT_DIR=$(@D) $(LAYPNR) tools/place_report.tcl)
+
+place: $(PLACE_DIR)/$(TOP).place.odb $(PLACE_DIR)/place.failing.tsv
 
 # CHECKS AND PICTURE
 check-floorplan: $(PLACE_DIR)/$(TOP).place.odb
