@@ -26,23 +26,28 @@ switch $step {
 
   repair {
     # DESIGN REPAIR
-    # The scan enable is held by case analysis in both modes and would keep every load without -case_ports.
+    # Case analysis holds the scan enable in both modes, and repair leaves a held net unbuffered. Freed here, the
+    # scan enable gets a buffer tree like any other net of its fanout.
+    unset_case_analysis [get_ports scan_en]
     estimate_parasitics -placement
-    repair_design -case_ports
+    repair_design
   }
 
   detail {
     # DETAILED PLACEMENT
     detailed_placement
-    check_placement -verbose
     optimize_mirroring
+    check_placement -verbose
+
+    # REPORTS
+    set report $::env(RESULT_DIR)/place
     estimate_parasitics -placement
-    report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
-      > $::env(RESULT_DIR)/place_paths.txt
-    report_wns > $::env(RESULT_DIR)/place_slack.txt
-    report_tns >> $::env(RESULT_DIR)/place_slack.txt
-    report_design_area >> $::env(RESULT_DIR)/place_slack.txt
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(RESULT_DIR)/place_limits.txt
+    report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} > $report.paths.txt
+    report_checks -path_delay max -group_path_count 2000 -format end -slack_max 0 > $report.endpoints.txt
+    report_wns > $report.slack.txt
+    report_tns >> $report.slack.txt
+    report_design_area >> $report.slack.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.limits.txt
   }
 }
 
