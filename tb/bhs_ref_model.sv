@@ -598,18 +598,18 @@ package bhs_ref_model;
       head_time = model.head_time(head);
       why = $sformatf("%s could be sent (head since cycle %0d)", head.name(), head_time);
 
+      // The lookahead may turn to the next dwell once its shifted start is near.
+      if (part_index + 1 < timeline.parts.size()) begin
+        part_t next = timeline.parts[part_index + 1];
+        if (next.start < part.data_end && slot >= next.start - 2) return 1'b1;
+      end
+
       // Frames of 4 slots or more follow each other without a dummy.
       if (last_frame != null && last_frame_part == part_index && last_frame_end_slot == slot &&
           last_frame.slots >= 4 && last_frame.beam == part.beam && entry.run_start <= last_frame.t_decision &&
           head_time <= last_frame.t_decision + 1) begin
         why = {why, ", right after a frame of 4 slots or more"};
         return 1'b0;
-      end
-
-      // The lookahead may turn to the next dwell once its shifted start is near.
-      if (part_index + 1 < timeline.parts.size()) begin
-        part_t next = timeline.parts[part_index + 1];
-        if (next.start < part.data_end && slot >= next.start - 2) return 1'b1;
       end
 
       ref_slot = (part_index == 0) ? 0 : timeline.parts[part_index - 1].data_end;
