@@ -117,6 +117,53 @@ The slow-corner clock-to-output of these macros is 6.4 to 6.7 ns of the 7.843 ns
 A request presented to a wrapper in cycle t reaches the macro in cycle t+1, and the read data is on the wrapper's output in cycle t+3.
 BIST inputs are tied inactive and ``A_DLY`` is tied to 1.
 
+Ingress
+-------
+
+``bhs_ingress`` counts the words of each frame at the port, so the TLAST events and the admission decision come a fixed number of cycles after the words that cause them, whatever the state of the buffers behind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - pulse
+   * - ``ev_early_tlast``, ``ev_late_tlast``
+     - cycle n+1 for an ``in_tlast`` word transferred in cycle n
+   * - admission (``ev_admitted`` or one ``ev_refused_*``)
+     - cycle n+2 for a first word transferred in cycle n
+   * - ``enq_valid``
+     - the cycle after the frame's last cell write is taken
+
+Words pass through a skid buffer of 2 entries.
+``in_tready`` is a flop, high when the buffer holds fewer than 2 words after the current cycle, so the one word that can follow its fall always has room.
+Words past the stated length are accepted at the port and never enter the buffer.
+
+We decide admission in two stages:
+
+- In the cycle a first word is transferred, its beam, MODCOD and length are loaded, and the beam drives ``adm_beam`` from the next cycle.
+- In the next cycle the rules are applied to the queue state select, the cell quota and the free count as they are in that cycle.
+  The frames of the beam not yet enqueued are counted from the decided frames and from the frame whose ``enq_valid`` is high in that cycle, so they agree with the queue state, which has not yet seen that enqueue.
+  The queue state select is followed only by compares, because the room left for the frame is worked out from local flops.
+
+A first word can come in every cycle, since each decision sees the one before it.
+A frame with L = 0 is refused for its length and counted in ``LATE_TLAST``, because even its first word lies past its stated length.
+
+An admitted frame reserves ceil(L/2) cells, and a frame passes the cell rule when the free count, less the cells reserved and not yet taken, covers its own need.
+The reservation reaches its counter a cycle after the decision, so the next decision adds it directly.
+Cells are taken from the free map only against the reservation and in frame order, into a queue of 2.
+The cell behind a frame's cell in that queue is therefore its next cell, and it is written as the link.
+
+Each word is stored in one of two 512-bit assembly buffers, ingress word i of a cell in pieces 2i and 2i+1.
+A buffer is written when its cell is full or its frame ends, and words that were never stored are written as zeros.
+The odd-length frame's last cell and the rest of the cell that holds an early ``in_tlast`` are padded this way.
+After an early ``in_tlast`` the same buffer is written again, with every word masked, once for each remaining cell of the stated length.
+Refused frames pass through the buffers in the same way and are dropped without a write.
+
+Decided frames wait in a list of 4 until their last cell is written or dropped.
+That is enough, because every decided frame still holds a skid entry or an assembly buffer.
+``wr_valid`` is a flop and drops for one cycle after each write, which costs nothing because the ingress slots are 3 cycles apart.
+Back-to-back frames of one slot and long frames both run at one word a cycle.
+
 Bank schedule
 -------------
 
@@ -152,6 +199,20 @@ It holds a queue of chains (head cell, number of cells) pushed by the carriers a
 For a chain of n cells it reads the link of each cell but the last, and frees every cell on the free map's drain port, one a cycle at most.
 It never delays a carrier fetch or an ingress write, because it uses only idle cycles.
 
+We built the schedule as follows:
+
+- The phase counter is one-hot, so each carrier strobe is a flop of the counter, and ``ingress_slot`` is a flop of its own.
+- Half 0 of a row is bits 31:0.
+  A carrier read is presented to the wrappers in the cycle it is taken, and the half select after their output registers drives ``rd_data`` and ``rd_link`` in cycle t+3.
+- A write with ``wr_link_valid`` low leaves the link of that cell as it was, since the link of a frame's last cell is never read.
+- A push is granted round robin among the ports that are waiting, and the grant is a flop.
+  It is given only when the chain queue of 8 will have room, and only to a port whose request is still held, so every grant is used.
+  A chain holds one cell or more.
+- The drain walks one chain at a time.
+  It frees a cell when that cell's link read returns, so the cell cannot be reused before its link has been read, and it frees the last cell without a read.
+  With idle slots a walk takes 4 cycles a cell.
+- The bank array has no ``scan_en`` port, so the chain queue loads through hold multiplexers, without clock gates.
+
 Free map
 --------
 
@@ -159,6 +220,12 @@ Free map
 It offers the lowest free cell (``alloc_valid``, ``alloc_cell``) from a pipelined find-first over 16 groups of 64 bits.
 A take (``alloc_take``) clears the offered cell, and the offer is withdrawn until the search has seen the take; the ingress needs an offer at most every 3 cycles.
 The five free ports (one per carrier and the drain) set their cells' bits at the end of the cycle, so a freed cell is offered at cycle n+1 at the earliest.
+
+The first search stage registers, for each group, whether it holds a free cell and the lowest one, and the second registers the lowest group's cell as the offer.
+The offer thus shows the bitmap of two cycles before, so it is withheld for the two cycles after a take.
+Offers can be taken every 3 cycles, and a freed cell is offered 3 cycles after its free at the earliest.
+``free_count`` adds the frees of the cycle and subtracts its take, so several events in one cycle are counted exactly.
+The free map has no ``scan_en`` port, and its bitmap is set and cleared bit by bit, so it has no clock gates.
 
 Queue state
 -----------
