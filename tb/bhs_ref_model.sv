@@ -1049,6 +1049,7 @@ package bhs_ref_model;
       end
       // A write that may have executed before a swap that came before its acceptance was seen.
       if (maybe_lost || last_swap_cycle >= t_lo) maybe_value[addr] = entry.old_value;
+      else if (maybe_value.exists(addr)) maybe_value.delete(addr);
       writes.push_back(entry);
     endfunction
 

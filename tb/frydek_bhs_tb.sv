@@ -278,7 +278,8 @@ module frydek_bhs_tb;
 
   always @(negedge ring_clk) begin
     ring_drive_command = null;
-    if (ring_queue.size() != 0) begin
+    // Reads are held back while six responses are due, so the response side never fills.
+    if (ring_queue.size() != 0 && ring_rst_n && !(ring_queue[0].read && ring_reads.size() >= 5)) begin
       ring_drive_command = ring_queue.pop_front();
       ring_in_valid = 1'b1;
       ring_in_data = ring_drive_command.word();
@@ -398,8 +399,10 @@ module frydek_bhs_tb;
     ring_last_kind = ring_drive_kind;
     ring_last_data = ring_in_data;
     ring_last_command = ring_drive_command;
-    if (!ring_rst_n) ring_last_kind = 0;
-    if (ring_drive_kind == 2) begin
+    if (!ring_rst_n) begin
+      ring_last_kind = 0;
+      if (ring_drive_kind == 2) ring_drive_command.state = 5;
+    end else if (ring_drive_kind == 2) begin
       ring_drive_command.state = 1;
       ring_drive_command.t_sample = model.now;
       ring_drive_command.ring_edge = ring_edge;
@@ -432,12 +435,15 @@ module frydek_bhs_tb;
     model.fail($sformatf("ring write of %h refused on every try", addr));
   endtask
 
+  // A read whose response a reset may have taken is given up after a while and sent again.
   task automatic read_reg(int addr, output logic [31:0] data);
     for (int tries = 0; tries < 40; tries++) begin
       bhs_ring_command command = ring_post(1'b1, addr);
       ring_wait(command, 2);
-      if (command.state != 3) begin
-        ring_wait(command, 4);
+      for (int wait_count = 0; command.state == 2 && (!command.optional || wait_count < 250); wait_count++) begin
+        @(posedge ring_clk);
+      end
+      if (command.state == 4) begin
         data = command.answer;
         return;
       end
@@ -962,7 +968,33 @@ module frydek_bhs_tb;
   task automatic run_unmap();
     int period = 90 * 8;
     logic [31:0] counters[NUM_COUNTERS];
-    watchdog_limit = 12000;
+    watchdog_limit = 16000;
+
+    // BEAM MOVED AWAY FROM A CARRIER THAT HOLDS ITS HEAD CELL
+    // Carrier 1 holds the first cell of a frame that does not fit its dwell; after the swap carrier 0
+    // sends that frame and the freed cell goes to a frame of beam 0, which carrier 1 then sends.
+    clear_plans();
+    set_beam(1, 1, 1'b1, 0, 3);
+    add_dwell(1, 1, 4, 2);
+    add_dwell(0, 9, 30, 2);
+    write_plans();
+    start_pulses(40, 40 * 8);
+    commit_and_swap();
+    queue_frame(1, 11, 3);
+    wait_pulses(2);
+    clear_plans();
+    set_beam(1, 0, 1'b1, 0, 3);
+    set_beam(0, 1, 1'b1, 0, 8);
+    add_dwell(0, 1, 10, 2);
+    add_dwell(1, 7, 20, 2);
+    add_dwell(1, 0, 10, 2);
+    write_plans();
+    commit_and_swap();
+    queue_frame(0, 12, 1, -1, cycle + 60);
+    wait_pulses(2);
+    expect_delivered();
+
+    // BEAMS UNMAPPED WITH QUEUED FRAMES
     clear_plans();
     set_beam(1, 0, 1'b1, 0, 38);
     set_beam(5, 0, 1'b1, 0, 512);
@@ -975,7 +1007,7 @@ module frydek_bhs_tb;
     add_dwell(2, 3, 40, 2);
     write_plans();
     request_percent[1] = 0;
-    start_pulses(40, period);
+    pulse_period = period;
     commit_and_swap();
 
     // FRAMES THAT NO CARRIER TAKES
