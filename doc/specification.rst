@@ -244,7 +244,11 @@ Per beam, in flops: descriptor ring head and tail, frame count, queued cell coun
 
 Only the carrier that the active map names dequeues a beam, and the flush only takes unmapped beams, so two dequeues of one beam never meet.
 The descriptor store serves writes ahead of refills, and the queue state issues a refill only for a row that an enqueue has already presented, so a refill never reads a row before its enqueue has written it.
-The refill bound is 8 cycles from the cycle the head cache becomes invalid to the cycle the head cache is loaded, with at most 5 requesters.
+A lone refill takes 5 cycles, counted from the first cycle with an invalid head cache to the cycle in which the response loads it.
+Each refill ahead of it in the round robin adds a cycle, and so does each descriptor write while it waits.
+When four carriers and the flush empty five heads in one cycle, the last head is loaded after 12 cycles.
+The flush and a move of a beam between carriers can free a cell that a carrier still holds in its lookahead buffer, and the cell can come back as the head cell of a later frame.
+Every carrier therefore discards its lookahead at a swap.
 The queue manager's ordering rules were model-checked before this RTL was written (see the model-check note).
 
 Carrier engine
