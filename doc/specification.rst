@@ -16,13 +16,13 @@ Sizes
    * - item
      - size
    * - beams (``NUM_BEAMS``)
-     - 64, the sizing parameter; every per-beam structure scales with it
+     - 46, the sizing parameter; every per-beam structure scales with it
    * - carriers
      - 4
    * - cells
      - 1024 of 64 bytes, striped over 16 payload banks
    * - descriptors
-     - 512, in rings of floor(512 / ``NUM_BEAMS``) per beam (8 at 64 beams)
+     - 512, in rings of D = floor(512 / ``NUM_BEAMS``) per beam (11 at 46 beams)
    * - plan entries
      - 128 per carrier, in an active and a shadow plan
    * - scan chains
@@ -106,7 +106,7 @@ Memories
    * - descriptors
      - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
      - 1
-     - beam b's ring in rows b*8 to b*8+7; head cell in bits 9:0, length in 19:10, MODCOD in 26:20
+     - beam b's ring in rows b*D to b*D+D-1; head cell in bits 9:0, length in 19:10, MODCOD in 26:20
    * - plans
      - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
      - 2
@@ -265,7 +265,7 @@ The timeline follows the interface note: dwell data parts from the plan, offsets
 The plan walker keeps the current entry and prefetches the next from ``bhs_plan_store``; entry 0 is kept in the carrier, loaded from the prefetch at each swap, so a new superframe starts without a read.
 
 The fit loop runs in one cycle at the first word of every slot of a data part where no frame is in progress.
-It selects the dwell beam's state (64-way, in ``bhs_queue_state``), checks that the beam is mapped to this carrier, the head cache is valid, the head frame's first cell is in the lookahead buffer, and the length fits the remaining slots (13-bit compare), and updates the remaining-slot counter.
+It selects the dwell beam's state (one of ``NUM_BEAMS``, in ``bhs_queue_state``), checks that the beam is mapped to this carrier, the head cache is valid, the head frame's first cell is in the lookahead buffer, and the length fits the remaining slots (13-bit compare), and updates the remaining-slot counter.
 If the frame fits it is dequeued; otherwise one dummy slot is sent.
 A head frame longer than the beam's active longest frame is dequeued and handed to the drain, and counted.
 

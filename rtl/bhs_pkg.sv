@@ -2,7 +2,7 @@
 package bhs_pkg;
 
   // SIZING
-  localparam int NUM_BEAMS = 64;                     // set from the first synthesis, 16 to 72
+  localparam int NUM_BEAMS = 46;                     // set once from the first synthesis, allowed 16 to 72
   localparam int BEAM_W = 7;
   localparam int NUM_CARRIERS = 4;
   localparam int NUM_CELLS = 1024;
