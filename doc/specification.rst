@@ -251,6 +251,17 @@ The flush and a move of a beam between carriers can free a cell that a carrier s
 Every carrier therefore discards its lookahead at a swap.
 The queue manager's ordering rules were model-checked before this RTL was written (see the model-check note).
 
+The descriptor write leaves in the cycle of its enqueue (``dw_valid`` is ``enq_valid``), at row b * ``DESC_PER_BEAM`` plus the tail, and ``rf_ready`` is low in that cycle only.
+The refill need is read from the flops, so it is seen in the cycle after the merge that empties the head cache.
+The round robin starts at the beam after the last grant, and the request is registered and held on ``rf_row`` and ``rf_beam`` until it is taken.
+The pending flag is set when the request is loaded and cleared by its response.
+A carrier asserts ``deq[k]`` in the cycle whose select outputs it decided on.
+Each beam's registers have one clock gate, and its enable uses "a carrier selects this beam and its head is valid" in place of ``deq``, which arrives late.
+The flush takes the lowest-numbered beam that qualifies, because only frames admitted before the unmapping can still arrive, so no beam waits for long.
+It holds ``fl_head`` and ``fl_cells`` (ceil(L/2)) until ``fl_ready``, and ``ev_flushed`` pulses in the cycle after the frame is taken.
+After reset every beam is unmapped with offset and longest frame 0, as the registers are, and the head cache data is not reset.
+A select of a beam at or above ``NUM_BEAMS`` returns zeros.
+
 Carrier engine
 --------------
 
