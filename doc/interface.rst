@@ -167,7 +167,9 @@ Word j of a frame is carrier word j of the ingress frame.
 A frame is sent only within a data part of its beam's dwell on the carrier that its beam is mapped to, never past the data part's end, and a beam's frames leave in their enqueue order.
 
 At each slot of a data part where no frame is in progress, the carrier sends the beam's head frame when the beam is mapped to it, the frame's first cell is in its lookahead buffer and the frame fits in the remaining slots of the data part; otherwise it sends one dummy frame and decides again at the next slot.
-The lookahead buffer is loaded with the head frame's first cell no later than 16 cycles after the frame has become the head of the beam of the current or next data part, provided the other cell buffer is free; so whenever G(e) is at least 2 and requests come every cycle, a queued frame is ready at DS(e).
+A frame's descriptor reaches its beam's head no later than 12 cycles after the frame before it is dequeued (at once if the frame is enqueued into an empty queue).
+The head frame's first cell is then in the carrier's lookahead buffer no later than 9 cycles after the latest of three events: the descriptor reaching the head, the beam becoming the beam of the carrier's current or next data part, and the other cell buffer becoming free.
+So when requests come every cycle, a frame already at its beam's head is ready at DS(e) whenever G(e) is at least 2 slots after any overlap, and any queued frame is ready whenever G(e) is at least 3.
 While a frame's last cell streams, the other buffer fetches the next head cell, so frames of 4 slots or more follow each other without a dummy between them when requests come every cycle.
 A head frame that is longer than its beam's active longest frame is never sent: it is dropped and counted in ``DROPPED``.
 A head frame that does not fit the remaining slots waits for a later dwell of its beam.
