@@ -265,26 +265,52 @@ A select of a beam at or above ``NUM_BEAMS`` returns zeros.
 Carrier engine
 --------------
 
-Each carrier answers every request with one word, 4 cycles after it is sampled:
+Each carrier answers every request with one word, 4 cycles after it is sampled.
+A request passes four registers:
 
-1. request and pulse sampled;
-2. timeline and fit loop;
-3. word select from the cell buffers and markers;
-4. output register.
+1. request sampled;
+2. request registered again, while the pulse resets the timeline;
+3. timeline, fit loop and markers;
+4. word select from the cell buffers into the output register.
+
+We register the request a second time before the timeline, because a swap shows the new map, offsets, longest frames and ``SF_SLOTS`` only in the cycle after the pulse, and word 0 must meet them.
+The word select is a choice of one 32-bit piece out of two buffers and shares its cycle with the output register.
 
 The timeline follows the interface note: dwell data parts from the plan, offsets and ``SF_SLOTS``, guard between them, dummy frames after the plan's end.
-The plan walker keeps the current entry and prefetches the next from ``bhs_plan_store``; entry 0 is kept in the carrier, loaded from the prefetch at each swap, so a new superframe starts without a read.
+The plan walker (``bhs_carrier_walker``) places one data part at a time and places the next part while the current one runs, so the next part takes over in the cycle after the current one is given out.
+It reads a candidate dwell's offset by pointing ``sel_beam`` at the candidate's beam for one cycle.
+Such a probe is placed only in a cycle whose word is not the first of a slot, so it never meets a fit decision, and the lookahead starts no read in that cycle.
+Once T + D reaches ``SF_SLOTS``, no later dwell can have a data part, and the walk ends there.
+Entry 0 is kept in the carrier and loaded from ``first_entry`` at each swap.
+Entries 1 and up come through a two-entry prefetch queue (``bhs_carrier_plan_fetch``).
+When a superframe's plan is done, the queue reads entries 1 and 2 again, and a pulse without a swap keeps them.
+Word 0 can reach the timeline before entry 0 is placed, so slot 0 is judged directly from entry 0 and the offset that the select returns in that cycle.
 
 The fit loop runs in one cycle at the first word of every slot of a data part where no frame is in progress.
-It selects the dwell beam's state (one of ``NUM_BEAMS``, in ``bhs_queue_state``), checks that the beam is mapped to this carrier, the head cache is valid, the head frame's first cell is in the lookahead buffer, and the length fits the remaining slots (13-bit compare), and updates the remaining-slot counter.
+It selects the dwell beam's state (one of ``NUM_BEAMS``, in ``bhs_queue_state``), checks that the beam is mapped to this carrier, the head cache is valid, the head frame's first cell is in the lookahead buffer, and the length fits the slots from this one to E (13-bit compare), and records the first slot that the frame or dummy leaves free.
 If the frame fits it is dequeued; otherwise one dummy slot is sent.
 A head frame longer than the beam's active longest frame is dequeued and handed to the drain, and counted.
+Dequeues and drops wait while the carrier's drain register is full or a cut waits for a read, so a cut always finds the register empty.
 
-Each carrier has two 512-bit cell buffers.
+Each carrier has two 512-bit cell buffers (``bhs_carrier_buffers``).
 A frame streams from one buffer while the next cell of the frame, found from the link read with the current cell, is fetched into the other in the carrier's schedule cycle.
 While the last cell of the current frame streams, or as soon as a data part ends, the other buffer fetches the head cell of the head frame of the beam of the current or next data part (the lookahead).
 A cell is freed on the carrier's free port when it is loaded for a dequeued frame, or, for the lookahead cell, when its frame is dequeued.
 At a cut, the carrier hands the cells of the cut frame that it has not loaded to the drain as a chain.
+
+We had to fix these points of the lookahead and the cut:
+
+- A read into a buffer is raised once the last word that the buffer still has to send has been sampled in stage 1. A read lands 4 cycles after it is raised at the earliest, so that word is always selected first, however the requests are spaced.
+- The fit loop accepts a lookahead whose data arrives in the decision cycle, because the frame's first word is selected in the cycle after. A lookahead read is raised in the cycle in which the head shows in the select, waits up to 5 cycles for the carrier's bank slot and lands 3 cycles later, so the fit loop can use it 9 cycles after the head appears.
+- With both rules, the read for an odd frame's successor, whose last cell streams only 8 words, lands no later than the next decision at one request per cycle. Frames of 3 slots or more therefore follow each other without a dummy, odd or even.
+- No lookahead is read for a head frame longer than the beam's longest frame. The lookahead is dropped at a swap and when its frame is dropped, and a dropped lookahead is never freed.
+- When the next part's shifted start lies inside the current part, the lookahead turns to the next part's beam from slot S - 2 on, as soon as the current part's head can no longer follow the frame in progress. The current part's remaining slots are then dummy frames.
+- At a cut, a read of the cut frame that is still pending is withdrawn and the chain starts at its cell. A read that is already taken is waited for, its cell is freed on arrival, and the chain starts at its link. A lookahead read in flight lands and is ignored if the lookahead was dropped.
+
+Two cases fall short of the interface note, because the plan store reads one entry per carrier every 4 cycles:
+
+- When entry 0 has no data part, the guard words of slot 0 that come before the walker has placed the first data part name entry 0's beam. With entries kept from the previous superframe this covers about 4 words, and after a swap up to one slot.
+- Guard words name the next part's beam only after the walker has passed the dwells without a data part that lie before it. The walker passes about one such dwell every 4 cycles while the current part runs, so a run of them after a short part can leave guard words naming an earlier candidate's beam.
 
 Plans, ring and configuration
 -----------------------------

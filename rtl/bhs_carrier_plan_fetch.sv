@@ -1,0 +1,112 @@
+// Prefetch of one carrier's plan entries from the active plan.
+module bhs_carrier_plan_fetch (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        enable,        // reads allowed
+  input  logic        restart,       // drop held entries and read again from entry 1
+  input  logic        pop,           // head entry taken
+  output logic        entry_valid,
+  output logic [31:0] entry,
+
+  output logic        plan_req,
+  output logic [6:0]  plan_entry,
+  input  logic        plan_ack,
+  input  logic        plan_rsp_valid,
+  input  logic [31:0] plan_rsp_data
+);
+
+  localparam int DEPTH = 2;
+
+  logic [7:0]  next_index;           // 1 to 128, 128 when the plan is exhausted
+  logic        waiting;              // read issued, response due
+  logic        stale;                // outstanding read belongs to the run before a restart
+  logic [1:0]  count;
+  logic        write_slot;
+  logic        read_slot;
+  logic        push;
+  logic        issue;
+  logic [1:0]  slot_load;
+  logic [1:0]  slot_clk;
+
+  // READS
+  // A request stays up until it is acknowledged, so a restart lets it finish and drops its answer.
+  assign push = waiting & plan_rsp_valid & ~stale & ~restart;
+  assign issue = enable & ~restart & ~plan_req & ~waiting & ~next_index[7] & (count < 2'(DEPTH));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      plan_req <= 1'b0;
+      plan_entry <= '0;
+      waiting <= 1'b0;
+      stale <= 1'b0;
+      next_index <= 8'd1;
+    end else begin
+      if (issue) begin
+        plan_req <= 1'b1;
+        plan_entry <= next_index[6:0];
+      end else if (plan_ack) begin
+        plan_req <= 1'b0;
+      end
+
+      if (plan_req & plan_ack) begin
+        waiting <= 1'b1;
+      end else if (plan_rsp_valid) begin
+        waiting <= 1'b0;
+      end
+
+      if (restart) begin
+        stale <= plan_req | (waiting & ~plan_rsp_valid);
+      end else if (waiting & plan_rsp_valid) begin
+        stale <= 1'b0;
+      end
+
+      if (restart) begin
+        next_index <= 8'd1;
+      end else if (plan_req & plan_ack & ~stale) begin
+        next_index <= next_index + 8'd1;
+      end
+    end
+  end
+
+  // ENTRY QUEUE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
+    end else if (restart) begin
+      count <= '0;
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
+    end else begin
+      count <= count + 2'(push) - 2'(pop);
+      write_slot <= write_slot ^ push;
+      read_slot <= read_slot ^ pop;
+    end
+  end
+
+  for (genvar s = 0; s < DEPTH; s++) begin : g_slot
+    logic [31:0] data;
+
+    assign slot_load[s] = push & (write_slot == 1'(s));
+
+    bhs_clock_gate u_gate (
+      .clk(clk),
+      .enable(slot_load[s]),
+      .test_enable(scan_en),
+      .gated_clk(slot_clk[s])
+    );
+
+    always_ff @(posedge slot_clk[s]) begin
+      if (slot_load[s]) begin
+        data <= plan_rsp_data;
+      end
+    end
+  end
+
+  assign entry_valid = count != '0;
+  assign entry = read_slot ? g_slot[1].data : g_slot[0].data;
+
+endmodule

@@ -1,0 +1,331 @@
+// Plan walker that places each dwell's data part from the plan, the offsets and SF_SLOTS.
+module bhs_carrier_walker
+  import bhs_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+
+  // SUPERFRAME AND CONFIGURATION
+  input  logic                sf_pulse,
+  input  logic                swap,
+  input  logic                plan_active,
+  input  logic                first_valid,
+  input  logic [31:0]         first_entry,
+  input  logic [SLOT_W-1:0]   sf_slots,
+
+  // QUEUE STATE SELECT
+  output logic [BEAM_W-1:0]   sel_beam,
+  input  logic [OFFSET_W-1:0] sel_offset,
+  input  logic                probe_safe,    // no fit decision in the next cycle
+  output logic                probing,       // sel_beam shows a beam whose offset is being read
+
+  // ENTRIES 1 AND UP
+  input  logic                entry_valid,
+  input  logic [31:0]         entry,
+  output logic                entry_pop,
+  output logic                fetch_enable,
+  output logic                fetch_restart,
+
+  // TIMELINE
+  input  logic [SLOT_W:0]     slot,
+  input  logic [SLOT_W:0]     filled_to,     // first slot not yet given out
+  input  logic                hand_over,     // serve the next part's beam from now on
+  output logic                plan_on,       // this superframe runs a plan
+  output logic                part_valid,
+  output logic [BEAM_W-1:0]   part_beam,
+  output logic [SLOT_W:0]     part_start,    // DS
+  output logic [SLOT_W:0]     part_end,      // E
+  output logic [SLOT_W:0]     part_sod,
+  output logic                handed_over,
+  output logic                part_over,     // current part fully given out
+  output logic                next_near,     // the next part's shifted start is inside this part and close
+  output logic                plan_done,     // no data part follows
+  output logic                first_open,    // entry 0 not yet placed
+  output logic                first_data,    // slot 0 is in a data part
+  output logic                first_sod,
+  output logic                first_dummy,   // no data part in the superframe
+  output logic [DWELL_W-1:0]  first_left     // data slots from slot 0
+);
+
+  typedef enum logic [2:0] {
+    W_IDLE,
+    W_LOAD,
+    W_PROBE,
+    W_CAPTURE,
+    W_EVAL,
+    W_END
+  } walk_e;
+
+  walk_e               state;
+  logic [31:0]         entry0;
+  logic                entry0_load;
+  logic                entry0_clk;
+  logic [31:0]         start_entry;
+  logic                wrapped;       // entries 1 and up were read again for the next superframe
+  logic                part_final;    // no dwell after the current part has data
+
+  // Candidate dwell
+  logic [BEAM_W-1:0]   cand_beam;
+  logic                cand_last;
+  logic [6:0]          cand_index;
+  logic [SLOT_W-1:0]   cand_nominal;      // T
+  logic [SLOT_W-1:0]   cand_nominal_end;  // T + D
+  logic [SLOT_W-1:0]   cand_guard_end;    // T + G
+  logic [OFFSET_W-1:0] offset_q;
+  logic [SLOT_W:0]     data_end;          // DE of the last placed part
+
+  // Next part, placed while the current one runs
+  logic                next_valid;
+  logic [BEAM_W-1:0]   next_beam;
+  logic [SLOT_W:0]     next_shifted;      // S
+  logic [SLOT_W:0]     next_start;
+  logic [SLOT_W:0]     next_end;
+  logic [SLOT_W:0]     next_sod;
+  logic                next_final;
+
+  logic [SLOT_W:0]     shifted;
+  logic [SLOT_W:0]     stop_full;
+  logic [SLOT_W:0]     guard_end;
+  logic [SLOT_W:0]     stop;
+  logic [SLOT_W:0]     data_start;
+  logic [SLOT_W:0]     sod_slot;
+  logic                has_data;
+  logic                final_dwell;
+  logic                limit_on;
+  logic                place_current;
+  logic                enter_end;
+  logic                probe_start;
+  logic [BEAM_W-1:0]   target_beam;
+
+  logic [BEAM_W-1:0]   entry_beam;
+  logic [DWELL_W-1:0]  entry_dwell;
+  logic [GUARD_W-1:0]  entry_guard;
+  logic [DWELL_W-1:0]  first_dwell;
+  logic [GUARD_W-1:0]  first_guard;
+  logic                first_has_data;
+  logic                first_final;
+  logic [SLOT_W-1:0]   limit_after_guard;
+
+  assign limit_on = sf_slots != '0;
+
+  // ENTRY 0
+  // The carrier keeps its own copy, so a pulse needs no plan read.
+  assign entry0_load = swap & first_valid;
+  assign start_entry = entry0_load ? first_entry : entry0;
+
+  bhs_clock_gate u_entry0_gate (
+    .clk(clk),
+    .enable(entry0_load),
+    .test_enable(scan_en),
+    .gated_clk(entry0_clk)
+  );
+
+  always_ff @(posedge entry0_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry0 <= '0;
+    end else if (entry0_load) begin
+      entry0 <= first_entry;
+    end
+  end
+
+  // SLOT 0 FROM ENTRY 0
+  // Word 0 can reach the timeline before entry 0 is placed, so slot 0 is judged directly from the
+  // offset that the select returns in that cycle.
+  assign first_dwell = entry0[PLAN_GUARD_LSB-1:PLAN_DWELL_LSB];
+  assign first_guard = entry0[PLAN_GUARD_LSB+GUARD_W-1:PLAN_GUARD_LSB];
+  assign limit_after_guard = sf_slots - SLOT_W'(first_guard);
+  assign first_has_data = (first_dwell > DWELL_W'(first_guard))
+                          & (~limit_on | ((sf_slots > SLOT_W'(first_guard)) & (limit_after_guard > SLOT_W'(sel_offset))));
+  assign first_final = entry0[PLAN_LAST_BIT] | (limit_on & (SLOT_W'(first_dwell) >= sf_slots));
+  assign first_data = (sel_offset == '0) & (first_guard == '0) & (first_dwell != '0);
+  assign first_sod = (sel_offset == '0) & first_has_data;
+  assign first_dummy = ~first_has_data & first_final;
+  assign first_left = (limit_on & (sf_slots < SLOT_W'(first_dwell))) ? DWELL_W'(sf_slots) : first_dwell;
+
+  // PART PLACEMENT
+  assign shifted = {1'b0, cand_nominal} + (SLOT_W+1)'(offset_q);
+  assign stop_full = {1'b0, cand_nominal_end} + (SLOT_W+1)'(offset_q);
+  assign guard_end = {1'b0, cand_guard_end} + (SLOT_W+1)'(offset_q);
+  assign stop = (limit_on & ({1'b0, sf_slots} < stop_full)) ? {1'b0, sf_slots} : stop_full;
+  assign data_start = (guard_end > data_end) ? guard_end : data_end;
+  assign sod_slot = (shifted > data_end) ? shifted : data_end;
+  assign has_data = stop > data_start;
+
+  // Once T + D reaches SF_SLOTS, every later dwell starts at or after the limit.
+  assign final_dwell = cand_last | (cand_index == 7'(PLAN_ENTRIES - 1)) | (limit_on & (cand_nominal_end >= sf_slots));
+
+  assign part_over = part_valid & (filled_to >= part_end);
+  assign place_current = ~part_valid | part_over;
+  assign next_near = next_valid & (next_shifted < part_end) & ((slot + (SLOT_W+1)'(2)) >= next_shifted);
+
+  assign entry_beam = entry[PLAN_DWELL_LSB-1:PLAN_BEAM_LSB];
+  assign entry_dwell = entry[PLAN_GUARD_LSB-1:PLAN_DWELL_LSB];
+  assign entry_guard = entry[PLAN_GUARD_LSB+GUARD_W-1:PLAN_GUARD_LSB];
+  assign entry_pop = (state == W_LOAD) & entry_valid & ~sf_pulse;
+
+  assign enter_end = ~sf_pulse
+                     & (((state == W_EVAL) & ~has_data & final_dwell & place_current)
+                        | (part_over & ~next_valid & part_final));
+
+  // OFFSET PROBE
+  // While a part runs, sel_beam leaves its beam for one cycle to read a candidate's offset, and
+  // only in a cycle that cannot hold a fit decision.
+  assign probe_start = (state == W_PROBE) & (probe_safe | ~part_valid) & ~sf_pulse;
+  assign probing = (state == W_CAPTURE) & part_valid;
+
+  // Beam that the select serves from the next cycle on.
+  always_comb begin
+    if (part_over & next_valid) begin
+      target_beam = next_beam;
+    end else if (part_valid & ~part_over) begin
+      target_beam = (handed_over | hand_over) ? next_beam : part_beam;
+    end else if ((state == W_END) | enter_end | (part_over & part_final)) begin
+      target_beam = entry0[PLAN_DWELL_LSB-1:PLAN_BEAM_LSB];
+    end else begin
+      target_beam = cand_beam;
+    end
+  end
+
+  // Entries 1 and up are read again for the next superframe once the plan is done; a pulse
+  // without a swap keeps them.
+  assign fetch_enable = plan_on;
+  assign fetch_restart = (sf_pulse & (swap | ~wrapped)) | enter_end;
+
+  // WALK
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= W_IDLE;
+      plan_on <= 1'b0;
+      first_open <= 1'b0;
+      wrapped <= 1'b0;
+      sel_beam <= '0;
+      part_valid <= 1'b0;
+      part_final <= 1'b0;
+      handed_over <= 1'b0;
+      next_valid <= 1'b0;
+      cand_beam <= '0;
+    end else if (sf_pulse) begin
+      state <= (plan_active | swap) ? W_CAPTURE : W_IDLE;
+      plan_on <= plan_active | swap;
+      first_open <= plan_active | swap;
+      wrapped <= 1'b0;
+      sel_beam <= start_entry[PLAN_DWELL_LSB-1:PLAN_BEAM_LSB];
+      part_valid <= 1'b0;
+      handed_over <= 1'b0;
+      next_valid <= 1'b0;
+      cand_beam <= start_entry[PLAN_DWELL_LSB-1:PLAN_BEAM_LSB];
+    end else begin
+      sel_beam <= probe_start ? cand_beam : target_beam;
+
+      // Current part ends: the next one takes over at once.
+      if (part_over) begin
+        part_valid <= next_valid;
+        part_final <= next_valid & next_final;
+        handed_over <= 1'b0;
+        next_valid <= 1'b0;
+        if (next_valid & ~next_final) begin
+          state <= W_LOAD;
+        end
+        if (~next_valid & part_final) begin
+          state <= W_END;
+        end
+      end else if (hand_over) begin
+        handed_over <= 1'b1;
+      end
+
+      case (state)
+        W_LOAD: begin
+          if (entry_pop) begin
+            cand_beam <= entry_beam;
+            state <= W_PROBE;
+          end
+        end
+
+        W_PROBE: begin
+          if (probe_start) begin
+            state <= W_CAPTURE;
+          end
+        end
+
+        W_CAPTURE: begin
+          state <= W_EVAL;
+        end
+
+        W_EVAL: begin
+          first_open <= 1'b0;
+          if (has_data & place_current) begin
+            part_valid <= 1'b1;
+            part_final <= final_dwell;
+            state <= final_dwell ? W_IDLE : W_LOAD;
+          end else if (has_data) begin
+            next_valid <= 1'b1;
+            state <= W_IDLE;
+          end else if (final_dwell) begin
+            part_final <= 1'b1;
+            state <= place_current ? W_END : W_IDLE;
+          end else begin
+            state <= W_LOAD;
+          end
+        end
+
+        default: ;
+      endcase
+
+      // Before the next superframe the lookahead serves entry 0's beam.
+      if (enter_end) begin
+        wrapped <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sf_pulse) begin
+      data_end <= '0;
+      cand_last <= start_entry[PLAN_LAST_BIT];
+      cand_index <= '0;
+      cand_nominal <= '0;
+      cand_nominal_end <= SLOT_W'(start_entry[PLAN_GUARD_LSB-1:PLAN_DWELL_LSB]);
+      cand_guard_end <= SLOT_W'(start_entry[PLAN_GUARD_LSB+GUARD_W-1:PLAN_GUARD_LSB]);
+    end else begin
+      if (part_over) begin
+        part_beam <= next_beam;
+        part_start <= next_start;
+        part_end <= next_end;
+        part_sod <= next_sod;
+      end
+
+      if (entry_pop) begin
+        cand_last <= entry[PLAN_LAST_BIT];
+        cand_index <= cand_index + 7'd1;
+        cand_nominal <= cand_nominal_end;
+        cand_nominal_end <= cand_nominal_end + SLOT_W'(entry_dwell);
+        cand_guard_end <= cand_nominal_end + SLOT_W'(entry_guard);
+      end
+
+      if (state == W_CAPTURE) begin
+        offset_q <= sel_offset;
+      end
+
+      if ((state == W_EVAL) & has_data) begin
+        data_end <= stop;
+        if (place_current) begin
+          part_beam <= cand_beam;
+          part_start <= data_start;
+          part_end <= stop;
+          part_sod <= sod_slot;
+        end else begin
+          next_beam <= cand_beam;
+          next_shifted <= shifted;
+          next_start <= data_start;
+          next_end <= stop;
+          next_sod <= sod_slot;
+          next_final <= final_dwell;
+        end
+      end
+    end
+  end
+
+  assign plan_done = state == W_END;
+
+endmodule
