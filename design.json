@@ -17,23 +17,49 @@
     "rtl/bhs_plan_store.sv",
     "rtl/bhs_config.sv",
     "rtl/bhs_ring_node.sv",
+    "rtl/bhs_carrier_buffers.sv",
+    "rtl/bhs_carrier_plan_fetch.sv",
+    "rtl/bhs_carrier_walker.sv",
     "rtl/bhs_carrier.sv",
     "rtl/frydek_bhs.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.843, "target_ns": 7.843},
-    {"port": "ring_clk", "period_ns": 25.0, "target_ns": 25.0}
+    {
+      "port": "clk",
+      "period_ns": 7.843,
+      "target_ns": 7.843
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "frydek_bhs_tb",
-    "files": ["tb/bhs_ref_model.sv", "tb/frydek_bhs_tb.sv"],
+    "files": [
+      "tb/bhs_ref_model.sv",
+      "tb/frydek_bhs_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/bhs_ref_model.sv",
@@ -45,8 +71,17 @@
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "tools/flow.mk",
-    "sdc": ["constraints/frydek_bhs_func.sdc", "constraints/frydek_bhs_shift.sdc"]
+    "sdc": [
+      "constraints/frydek_bhs_func.sdc",
+      "constraints/frydek_bhs_shift.sdc"
+    ]
   },
-  "goal": {"figure": "bench_carrier_words_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_carrier_words_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

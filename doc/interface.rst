@@ -156,6 +156,7 @@ Where a dwell's shifted start lies inside the previous dwell's data part, its gu
 
 Every slot before DE of the last dwell that lies in no data part is a guard slot.
 Guard words carry ``kind`` guard, zero data, and the beam of the next dwell that has a data part.
+Where dwells without a data part lie before that dwell, the guard words may instead carry the beam of any of those dwells.
 Slots from DE of the last dwell up to the next pulse are dummy frames of one slot with beam 0.
 
 ``car{k}_sod`` marks the first word of slot max(S(e), DE(e-1)) for every dwell e that has a data part.
