@@ -101,3 +101,57 @@ foreach master [list $payload_master $link_master $table_master] {
   }
 }
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+
+# OUTPUT REGISTERS
+# The macros' clock-to-output leaves no time for wire, so each output register stands under its A_DOUT pin, in the
+# two free rows below the halo, alternately, and stays there.
+proc row_at {x y} {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] <= $x && $x < [$box xMax] && [$box yMin] <= $y && $y < [$box yMax]} {
+      return $row
+    }
+  }
+  return "NULL"
+}
+
+foreach master [list $payload_master $link_master $table_master] {
+  foreach inst [macros_of $master] {
+    set bottom [[$inst getBBox] yMin]
+    set middle [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]
+    set rows [list [row_at $middle [expr {$bottom - round(1.5 * $row_height * $dbu)}]] \
+      [row_at $middle [expr {$bottom - round(2.5 * $row_height * $dbu)}]]]
+    set row_end {}
+    set placed 0
+    set pins [lmap iterm [$inst getITerms] {
+      expr {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}
+    }]
+    set pins [lsort -integer -command {apply {{a b} { expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]} }}} $pins]
+    foreach iterm $pins {
+      set register "NULL"
+      foreach load [[$iterm getNet] getITerms] {
+        if {[[$load getMTerm] getName] eq "D" && [[$load getInst] findITerm SCD] ne "NULL"} {
+          set register [$load getInst]
+        }
+      }
+      if {$register eq "NULL"} {
+        continue
+      }
+      set row [lindex $rows [expr {$placed % 2}]]
+      set origin [$row getOrigin]
+      set site [[$row getSite] getWidth]
+      set width [[$register getMaster] getWidth]
+      set pin_x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
+      set x [expr {[lindex $origin 0] + $site * round(($pin_x - $width / 2 - [lindex $origin 0]) / double($site))}]
+      if {[dict exists $row_end $row] && $x < [dict get $row_end $row]} {
+        set x [dict get $row_end $row]
+      }
+      dict set row_end $row [expr {$x + $width}]
+      $register setOrient [$row getOrient]
+      $register setLocation $x [lindex $origin 1]
+      $register setPlacementStatus FIRM
+      incr placed
+    }
+    puts "macros: [$inst getName] has $placed output registers under its pins"
+  }
+}

@@ -31,6 +31,13 @@ switch $step {
     unset_case_analysis [get_ports scan_en]
     estimate_parasitics -placement
     repair_design
+
+    # TIMING REPAIR
+    # The fit loop and the crossbar leave the buffers of repair_design slow on long wires, so setup is repaired here
+    # too. The scan enable stays free for it: held at 0, repair left the fit loop's paths from the superframe length
+    # 1.95 ns short, and free it closed them.
+    estimate_parasitics -placement
+    repair_timing -setup
   }
 
   detail {
