@@ -31,9 +31,10 @@ $(BENCH_BUILD)/frydek_bhs_tb: $(BENCH_RTL) $(BENCH_TB) $(filter tb/%,$(BENCH_MOD
 
 bench-build: $(BENCH_BUILD)/frydek_bhs_tb
 
+# The closing report of Verilator follows BENCH PASS; its lines begin with "- ".
 $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_BUILD)/frydek_bhs_tb
 	@$(BENCH_BUILD)/frydek_bhs_tb $(call bench_plusargs,$*) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/$*.log 2>&1; \
-	  last=$$(tail -n 1 $(BENCH_BUILD)/$*.log); \
+	  last=$$(grep -v '^- ' $(BENCH_BUILD)/$*.log | tail -n 1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_BUILD)/$*.log; then echo "pass $*"; \
 	  else echo "FAIL $*"; grep -m 5 -E "check failed|BENCH FAIL|Error" $(BENCH_BUILD)/$*.log; false; fi
 

@@ -11,7 +11,8 @@ package bhs_ref_model;
   localparam int CROSSING_BOUND = 28;      // ring sample to execution in the core
   localparam int SWAP_MARGIN = 16;
   localparam int FLUSH_BOUND = 512;
-  localparam int DRAIN_BOUND = 256;
+  localparam int DRAIN_BOUND = 64;         // plus DRAIN_CYCLES for every cell queued for the drain
+  localparam int DRAIN_CYCLES = 6;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
   localparam int MAX_SLOTS = 512;
 
@@ -164,13 +165,19 @@ package bhs_ref_model;
       parts.delete();
       complete = 1'b1;
       for (int e = 0; e < PLAN_ENTRIES; e++) begin
-        logic [31:0] entry = cfg.plan[carrier][e];
-        int beam = int'(entry[PLAN_DWELL_LSB-1:PLAN_BEAM_LSB]);
-        int dwell = int'(entry[PLAN_GUARD_LSB-1:PLAN_DWELL_LSB]);
-        int guard = int'(entry[PLAN_LAST_BIT-1:PLAN_GUARD_LSB]);
-        int shifted = nominal + cfg.beam_offset(beam);
-        int stop = shifted + dwell;
+        logic [31:0] entry;
+        int beam;
+        int dwell;
+        int guard;
+        int shifted;
+        int stop;
         int data_start;
+        entry = cfg.plan[carrier][e];
+        beam = int'(entry[PLAN_DWELL_LSB-1:PLAN_BEAM_LSB]);
+        dwell = int'(entry[PLAN_GUARD_LSB-1:PLAN_DWELL_LSB]);
+        guard = int'(entry[PLAN_LAST_BIT-1:PLAN_GUARD_LSB]);
+        shifted = nominal + cfg.beam_offset(beam);
+        stop = shifted + dwell;
         if (!cfg.plan_known[carrier][e]) complete = 1'b0;
         if (cfg.sf_slots != 0 && stop > cfg.sf_slots) stop = cfg.sf_slots;
         data_start = (shifted + guard > data_end_prev) ? shifted + guard : data_end_prev;
@@ -200,6 +207,7 @@ package bhs_ref_model;
     int beam;
     int modcod;
     int slots;
+    int cells;
     int words_in;         // ingress words stored, at most 4L
     bit complete;
     bit early;
@@ -216,6 +224,7 @@ package bhs_ref_model;
     longint t_done;       // request cycle of the last word sent
     longint t_fate_lo;
     longint t_fate_hi;
+    longint t_release;    // latest cycle its cells are free after a flush, cut or drop
     int carrier;
 
     function new();
@@ -226,6 +235,7 @@ package bhs_ref_model;
       t_done = NEVER;
       t_fate_lo = NEVER;
       t_fate_hi = NEVER;
+      t_release = NEVER;
       t_last = NEVER;
       carrier = -1;
     endfunction
@@ -263,7 +273,7 @@ package bhs_ref_model;
     function longint release_hi();
       case (fate)
         FATE_SENT: return (t_done == NEVER) ? NEVER : t_done + 2;
-        FATE_CUT, FATE_FLUSHED, FATE_DROPPED: return (t_fate_hi == NEVER) ? NEVER : t_fate_hi + DRAIN_BOUND;
+        FATE_CUT, FATE_FLUSHED, FATE_DROPPED: return t_release;
         FATE_REFUSED: return t_first;
         default: return NEVER;
       endcase
@@ -564,9 +574,11 @@ package bhs_ref_model;
           item = 2;
           return;
         end
-        if (measuring && last_frame != null && last_frame_part == part_index && last_frame.slots == found.slots) begin
-          dummies_between[found.slots] += run_dummies;
-          gaps_counted[found.slots] += 1;
+        if (measuring && last_frame != null) begin
+          if (last_frame_part == part_index && last_frame.slots == found.slots) begin
+            dummies_between[found.slots] += run_dummies;
+            gaps_counted[found.slots] += 1;
+          end
         end
         run_dummies = 0;
         frame = found;
@@ -600,16 +612,19 @@ package bhs_ref_model;
 
       // The lookahead may turn to the next dwell once its shifted start is near.
       if (part_index + 1 < timeline.parts.size()) begin
-        part_t next = timeline.parts[part_index + 1];
+        part_t next;
+        next = timeline.parts[part_index + 1];
         if (next.start < part.data_end && slot >= next.start - 2) return 1'b1;
       end
 
       // Frames of 4 slots or more follow each other without a dummy.
-      if (last_frame != null && last_frame_part == part_index && last_frame_end_slot == slot &&
-          last_frame.slots >= 4 && last_frame.beam == part.beam && entry.run_start <= last_frame.t_decision &&
-          head_time <= last_frame.t_decision + 1) begin
-        why = {why, ", right after a frame of 4 slots or more"};
-        return 1'b0;
+      if (last_frame != null) begin
+        if (last_frame_part == part_index && last_frame_end_slot == slot && last_frame.slots >= 4 &&
+            last_frame.beam == part.beam && entry.run_start <= last_frame.t_decision &&
+            head_time <= last_frame.t_decision + 1) begin
+          why = {why, ", right after a frame of 4 slots or more"};
+          return 1'b0;
+        end
       end
 
       ref_slot = (part_index == 0) ? 0 : timeline.parts[part_index - 1].data_end;
@@ -797,6 +812,7 @@ package bhs_ref_model;
       admit_queue.delete();
       enqueue_queue.delete();
       events.delete();
+      drain_until = 0;
     endfunction
 
     // CLOCK
@@ -970,15 +986,18 @@ package bhs_ref_model;
       if (addr == REG_CELL_QUOTA) return 32'(cell_quota);
       if (addr == REG_SF_SLOTS) return 32'(shadow.sf_slots);
       if (addr >= REG_MAP_BASE && addr < REG_MAP_BASE + 256) begin
-        int b = addr - REG_MAP_BASE;
+        int b;
+        b = addr - REG_MAP_BASE;
         return (b < NUM_BEAMS) ? 32'(shadow.map[b]) : 32'h0;
       end
       if (addr >= REG_OFFSET_BASE && addr < REG_OFFSET_BASE + 256) begin
-        int b = addr - REG_OFFSET_BASE;
+        int b;
+        b = addr - REG_OFFSET_BASE;
         return (b < NUM_BEAMS) ? 32'(shadow.offset[b]) : 32'h0;
       end
       if (addr >= REG_LONGEST_BASE && addr < REG_LONGEST_BASE + 256) begin
-        int b = addr - REG_LONGEST_BASE;
+        int b;
+        b = addr - REG_LONGEST_BASE;
         return (b < NUM_BEAMS) ? 32'(shadow.longest[b]) : 32'h0;
       end
       return 32'h0;
@@ -1040,7 +1059,8 @@ package bhs_ref_model;
         shadow.longest[addr - REG_LONGEST_BASE] = int'(data[9:0]);
         entry.new_value = 32'(data[9:0]);
       end else if (addr >= REG_PLAN_BASE && addr < REG_PLAN_BASE + NUM_CARRIERS * PLAN_ENTRIES) begin
-        int index = addr - REG_PLAN_BASE;
+        int index;
+        index = addr - REG_PLAN_BASE;
         shadow.plan[index / PLAN_ENTRIES][index % PLAN_ENTRIES] = data;
         shadow.plan_known[index / PLAN_ENTRIES][index % PLAN_ENTRIES] = !maybe_lost;
         entry.new_value = 32'h0;
@@ -1063,7 +1083,8 @@ package bhs_ref_model;
           end else begin
             maybe_value[writes[i].addr] = writes[i].old_value;
             if (writes[i].addr >= REG_PLAN_BASE) begin
-              int index = writes[i].addr - REG_PLAN_BASE;
+              int index;
+              index = writes[i].addr - REG_PLAN_BASE;
               shadow.plan_known[index / PLAN_ENTRIES][index % PLAN_ENTRIES] = 1'b0;
             end
           end
@@ -1085,7 +1106,9 @@ package bhs_ref_model;
         int high;
         bit pending_either = swap_open || changed_within(pending_changes, t0, t1);
         bit active_either = swap_open || changed_within(active_changes, t0, t1);
-        free_range(t0, t1, low, high);
+        held_cells(t0, t1);
+        low = NUM_CELLS - held_max;
+        high = NUM_CELLS - held_min;
         if ((value & ~32'h07ff_0003) != 0) fail($sformatf("STATUS %h has bits set outside its fields", value));
         if (!pending_either && value[0] !== pending) fail($sformatf("STATUS pending %b, want %b", value[0], pending));
         if (!active_either && value[1] !== active.plan_active) fail($sformatf("STATUS active %b, want %b", value[1], active.plan_active));
@@ -1104,7 +1127,8 @@ package bhs_ref_model;
         return;
       end
       begin
-        logic [31:0] want = register_value(addr);
+        logic [31:0] want;
+        want = register_value(addr);
         if (value !== want && !(maybe_value.exists(addr) && value === maybe_value[addr])) begin
           fail($sformatf("register %h reads %h, want %h", addr, value, want));
         end
@@ -1114,12 +1138,14 @@ package bhs_ref_model;
     // INGRESS
     function void ingress_word(longint n, logic [63:0] tdata, logic tlast, logic [23:0] tuser);
       if (arriving == null) begin
-        bhs_frame f = new();
+        bhs_frame f;
+        f = new();
         f.id = frames.size();
         f.seq = int'(tdata[24:12]);
         f.beam = int'(tuser[6:0]);
         f.modcod = int'(tuser[13:7]);
         f.slots = int'(tuser[23:14]);
+        f.cells = cells_of(f.slots);
         f.t_first = n;
         frames.push_back(f);
         beam_queue[f.beam].push_back(f.id);
@@ -1157,12 +1183,13 @@ package bhs_ref_model;
       int used_max = 0;
       int used_min = 0;
       foreach (frames[i]) begin
-        bhs_frame o = frames[i];
+        bhs_frame o;
+        o = frames[i];
         if (o.id >= f.id) break;
         if (o.adm == ADM_NO) continue;
         if (o.release_hi() < t0) continue;
-        used_max += cells_of(o.slots);
-        if (o.adm == ADM_YES && o.fate == FATE_QUEUED && o.dequeue_lo(horizon()) > t1) used_min += cells_of(o.slots);
+        used_max += o.cells;
+        if (o.adm == ADM_YES && o.fate == FATE_QUEUED && o.dequeue_lo(horizon()) > t1) used_min += o.cells;
       end
       if (NUM_CELLS - used_max >= need) return RULE_PASS;
       if (NUM_CELLS - used_min < need) return RULE_FAIL;
@@ -1173,7 +1200,8 @@ package bhs_ref_model;
       int count_max = 0;
       int count_min = 0;
       for (int i = 0; i < beam_queue[f.beam].size(); i++) begin
-        bhs_frame o = frames[beam_queue[f.beam][i]];
+        bhs_frame o;
+        o = frames[beam_queue[f.beam][i]];
         if (o.id >= f.id) break;
         if (o.adm == ADM_NO) continue;
         if (o.dequeue_hi() < t0) continue;
@@ -1189,12 +1217,13 @@ package bhs_ref_model;
       int count_max = 0;
       int count_min = 0;
       for (int i = 0; i < beam_queue[f.beam].size(); i++) begin
-        bhs_frame o = frames[beam_queue[f.beam][i]];
+        bhs_frame o;
+        o = frames[beam_queue[f.beam][i]];
         if (o.id >= f.id) break;
         if (o.adm == ADM_NO) continue;
         if (o.dequeue_hi() < t0) continue;
-        count_max += cells_of(o.slots);
-        if (o.adm == ADM_YES && o.dequeue_lo(horizon()) > t1) count_min += cells_of(o.slots);
+        count_max += o.cells;
+        if (o.adm == ADM_YES && o.dequeue_lo(horizon()) > t1) count_min += o.cells;
       end
       if (count_max + need <= cell_quota) return RULE_PASS;
       if (count_min + need > cell_quota) return RULE_FAIL;
@@ -1262,21 +1291,34 @@ package bhs_ref_model;
         f.fate = FATE_FLUSHED;
         f.t_fate_lo = f.t_last;
         f.t_fate_hi = f.enqueue_hi() + FLUSH_BOUND;
+        queue_drain(f);
         if (last_removal[f.beam] < f.t_fate_hi) last_removal[f.beam] = f.t_fate_hi;
-      end else if (last_swap_cycle >= f.t_last && active_before_swap != null && !active_before_swap.mapped(f.beam)) begin
-        f.flush_maybe = 1'b1;
+      end else if (last_swap_cycle >= f.t_last && active_before_swap != null) begin
+        if (!active_before_swap.mapped(f.beam)) f.flush_maybe = 1'b1;
       end
+    endfunction
+
+    // Cells of flushed, cut and dropped frames are freed by the drain, one chain after another.
+    longint drain_until;
+
+    function void queue_drain(bhs_frame f);
+      longint start;
+      start = max2(drain_until, f.t_fate_hi);
+      f.t_release = start + DRAIN_BOUND + DRAIN_CYCLES * f.cells;
+      drain_until = f.t_release;
     endfunction
 
     function void flush_unmapped(longint n);
       foreach (frames[i]) begin
-        bhs_frame f = frames[i];
+        bhs_frame f;
+        f = frames[i];
         if (f.fate != FATE_QUEUED || f.adm == ADM_NO) continue;
         if (active.mapped(f.beam)) continue;
         if (!f.complete || f.enqueue_hi() > n) continue;
         f.fate = FATE_FLUSHED;
         f.t_fate_lo = n;
         f.t_fate_hi = n + FLUSH_BOUND;
+        queue_drain(f);
         if (last_removal[f.beam] < f.t_fate_hi) last_removal[f.beam] = f.t_fate_hi;
       end
     endfunction
@@ -1284,7 +1326,8 @@ package bhs_ref_model;
     // BEAM QUEUES
     function bhs_frame head_of(int beam);
       for (int i = 0; i < beam_queue[beam].size(); i++) begin
-        bhs_frame f = frames[beam_queue[beam][i]];
+        bhs_frame f;
+        f = frames[beam_queue[beam][i]];
         if (f.pending()) return f;
       end
       return null;
@@ -1303,7 +1346,8 @@ package bhs_ref_model;
         return null;
       end
       for (int i = 0; i < beam_queue[beam].size(); i++) begin
-        bhs_frame f = frames[beam_queue[beam][i]];
+        bhs_frame f;
+        f = frames[beam_queue[beam][i]];
         if (f.seq == seq && (f.fate == FATE_QUEUED || f.fate == FATE_FLUSHED)) begin
           found = f;
           break;
@@ -1326,7 +1370,8 @@ package bhs_ref_model;
 
       // Every earlier frame of the beam must have a reason to be missing.
       for (int i = 0; i < beam_queue[beam].size(); i++) begin
-        bhs_frame f = frames[beam_queue[beam][i]];
+        bhs_frame f;
+        f = frames[beam_queue[beam][i]];
         if (f.id >= found.id) break;
         if (!f.pending()) continue;
         if (f.adm == ADM_MAYBE) begin
@@ -1336,13 +1381,17 @@ package bhs_ref_model;
           f.fate = FATE_DROPPED;
           f.t_fate_lo = f.t_last;
           f.t_fate_hi = n;
+          queue_drain(f);
         end else if (f.flush_maybe) begin
           f.fate = FATE_FLUSHED;
           f.t_fate_lo = f.t_last;
           f.t_fate_hi = n;
+          queue_drain(f);
         end else begin
           fail($sformatf("%s overtaken by %s at request cycle %0d", f.name(), found.name(), n));
+          dump_beam(beam);
           f.fate = FATE_DROPPED;
+          queue_drain(f);
         end
       end
       found.adm = ADM_YES;
@@ -1355,9 +1404,23 @@ package bhs_ref_model;
       return found;
     endfunction
 
+    function void dump_beam(int beam);
+      for (int i = 0; i < frames.size(); i++) begin
+        bhs_frame f;
+        f = frames[i];
+        if (f.beam == beam && f.t_first > now - 3000) begin
+          $display("  %s first %0d last %0d admission %s fate %s decision %0d", f.name(), f.t_first, f.t_last,
+                   f.adm.name(), f.fate.name(), f.t_decision);
+        end
+      end
+    endfunction
+
+    // Frames that left long ago no longer count in any admission window.
     function void prune(int beam);
-      while (beam_queue[beam].size() != 0 && !frames[beam_queue[beam][0]].pending() &&
-             frames[beam_queue[beam][0]].evaluated) begin
+      while (beam_queue[beam].size() != 0) begin
+        bhs_frame f;
+        f = frames[beam_queue[beam][0]];
+        if (f.pending() || !f.evaluated || f.dequeue_hi() >= now - 64) break;
         void'(beam_queue[beam].pop_front());
       end
     endfunction
@@ -1366,6 +1429,7 @@ package bhs_ref_model;
       f.fate = FATE_CUT;
       f.t_fate_lo = pulse_cycle - 1;
       f.t_fate_hi = n + 2;
+      queue_drain(f);
       add_event(CNT_CUT, pulse_cycle - 1, n + 2, 1'b1);
     endfunction
 
@@ -1380,16 +1444,20 @@ package bhs_ref_model;
         if (events[i].t_lo <= t1) high++;
       end
       foreach (frames[i]) begin
-        bhs_frame f = frames[i];
-        longint a_lo = f.t_first;
-        longint a_hi = f.t_first + ADMIT_BOUND;
+        bhs_frame f;
+        longint a_lo;
+        longint a_hi;
+        f = frames[i];
+        a_lo = f.t_first;
+        a_hi = f.t_first + ADMIT_BOUND;
         case (counter)
           CNT_ADMITTED: begin
             if (f.adm == ADM_YES && f.evaluated && a_hi <= t0) low++;
             if (f.adm != ADM_NO && a_lo <= t1) high++;
           end
           CNT_REFUSED_MAP, CNT_REFUSED_LENGTH, CNT_REFUSED_CELLS, CNT_REFUSED_DESC, CNT_REFUSED_QUOTA: begin
-            int mask = 1 << (counter - CNT_REFUSED_MAP);
+            int mask;
+            mask = 1 << (counter - CNT_REFUSED_MAP);
             if (f.adm == ADM_NO && f.reasons == mask && a_hi <= t0) low++;
             if ((!f.evaluated || (f.adm != ADM_YES && (f.reasons & mask) != 0)) && a_lo <= t1) high++;
           end
@@ -1423,23 +1491,26 @@ package bhs_ref_model;
     endfunction
 
     // Free cells seen by a read between cycles t0 and t1.
-    function void free_range(longint t0, longint t1, output int low, output int high);
-      int used_max = 0;
-      int used_min = 0;
-      foreach (frames[i]) begin
-        bhs_frame f = frames[i];
-        if (f.adm == ADM_NO) continue;
-        if (f.t_first > t1) continue;
-        if (f.release_hi() < t0) continue;
-        used_max += cells_of(f.slots);
-        if (f.adm == ADM_YES && f.evaluated && f.fate == FATE_QUEUED && f.complete &&
-            f.enqueue_hi() <= t0 && f.dequeue_lo(horizon()) > t1) begin
-          used_min += cells_of(f.slots);
+    // Cells surely and possibly held by frames in a read between cycles t0 and t1.
+    // The sums are members and the caller subtracts them, because Verilator 5.046 folded
+    // a local sum to its start value when the subtraction sat in this function.
+    int held_max;
+    int held_min;
+
+    function void held_cells(longint t0, longint t1);
+      held_max = 0;
+      held_min = 0;
+      for (int i = 0; i < frames.size(); i++) begin
+        bhs_frame f;
+        f = frames[i];
+        if (f.adm != ADM_NO && f.t_first <= t1 && f.release_hi() >= t0) begin
+          held_max += f.cells;
+          if (f.adm == ADM_YES && f.evaluated && f.fate == FATE_QUEUED && f.complete &&
+              f.enqueue_hi() <= t0 && f.dequeue_lo(horizon()) > t1) begin
+            held_min += f.cells;
+          end
         end
       end
-      low = NUM_CELLS - used_max;
-      high = NUM_CELLS - used_min;
-      if (low < 0) low = 0;
     endfunction
 
     // Admitted frames that are still queued.

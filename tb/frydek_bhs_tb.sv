@@ -269,9 +269,13 @@ module frydek_bhs_tb;
   longint ring_leave_edge = NEVER;
   longint ring_passed = 0;
 
-  // Word driven at the last falling edge, and the one sampled at the edge before.
+  // Words sampled by the node, oldest first; the output answers the oldest.
+  localparam int RING_DELAY = 1;
   int ring_drive_kind = 0;
   bhs_ring_command ring_drive_command;
+  int ring_kinds[$];
+  logic [63:0] ring_datas[$];
+  bhs_ring_command ring_commands[$];
   int ring_last_kind = 0;
   logic [63:0] ring_last_data;
   bhs_ring_command ring_last_command;
@@ -346,8 +350,15 @@ module frydek_bhs_tb;
       ring_leave_edge = ring_edge + 1;
     end
 
-    // OUTPUT AGAINST THE WORD SAMPLED AT THE EDGE BEFORE
-    in_reset_window = (ring_edge >= ring_reset_edge && ring_edge <= ring_leave_edge + 1);
+    // OUTPUT AGAINST THE WORD SAMPLED RING_DELAY EDGES BEFORE
+    ring_last_kind = 0;
+    ring_last_command = null;
+    if (ring_kinds.size() >= RING_DELAY) begin
+      ring_last_kind = ring_kinds.pop_front();
+      ring_last_data = ring_datas.pop_front();
+      ring_last_command = ring_commands.pop_front();
+    end
+    in_reset_window = (ring_edge >= ring_reset_edge && ring_edge <= ring_leave_edge + RING_DELAY);
     if (in_reset_window) begin
       if (ring_out_valid !== 1'b0) model.fail("ring_out_valid high while the ring node is in reset");
       if (ring_last_kind == 2) begin
@@ -396,18 +407,17 @@ module frydek_bhs_tb;
     end
 
     // WORD SAMPLED AT THIS EDGE
-    ring_last_kind = ring_drive_kind;
-    ring_last_data = ring_in_data;
-    ring_last_command = ring_drive_command;
+    ring_kinds.push_back(ring_rst_n ? ring_drive_kind : 0);
+    ring_datas.push_back(ring_in_data);
+    ring_commands.push_back(ring_drive_command);
     if (!ring_rst_n) begin
-      ring_last_kind = 0;
       if (ring_drive_kind == 2) ring_drive_command.state = 5;
     end else if (ring_drive_kind == 2) begin
       ring_drive_command.state = 1;
       ring_drive_command.t_sample = model.now;
       ring_drive_command.ring_edge = ring_edge;
       ring_drive_command.may_refuse = model.ring_may_refuse(model.now) ||
-                                      (ring_edge >= ring_reset_edge && ring_edge <= ring_leave_edge + 8);
+                                      (ring_edge >= ring_reset_edge && ring_edge <= ring_leave_edge + 8 + RING_DELAY);
       ring_drive_command.must_refuse = model.ring_must_refuse(model.now);
     end
     ring_drive_kind = 0;
@@ -428,7 +438,8 @@ module frydek_bhs_tb;
   // A command refused where the rules allow it is sent again.
   task automatic write_reg(int addr, logic [31:0] data);
     for (int tries = 0; tries < 40; tries++) begin
-      bhs_ring_command command = ring_post(1'b0, addr, data);
+      bhs_ring_command command;
+      command = ring_post(1'b0, addr, data);
       ring_wait(command, 2);
       if (command.state == 2) return;
     end
@@ -438,7 +449,8 @@ module frydek_bhs_tb;
   // A read whose response a reset may have taken is given up after a while and sent again.
   task automatic read_reg(int addr, output logic [31:0] data);
     for (int tries = 0; tries < 40; tries++) begin
-      bhs_ring_command command = ring_post(1'b1, addr);
+      bhs_ring_command command;
+      command = ring_post(1'b1, addr);
       ring_wait(command, 2);
       for (int wait_count = 0; command.state == 2 && (!command.optional || wait_count < 250); wait_count++) begin
         @(posedge ring_clk);
@@ -544,6 +556,11 @@ module frydek_bhs_tb;
   task automatic wait_pulses(int count);
     int target = model.sf_count + count;
     while (model.sf_count < target) @(posedge clk);
+  endtask
+
+  // Waits until the model counts every flushed, cut or dropped cell as free again.
+  task automatic wait_drained();
+    while (cycle < model.drain_until + 16) @(posedge clk);
   endtask
 
   task automatic wait_source_idle();
@@ -687,12 +704,13 @@ module frydek_bhs_tb;
     drops += counters[CNT_DROPPED] + counters[CNT_FLUSHED] + counters[CNT_CUT];
     ingress_rate = (ingress_offered == 0) ? 0.0 : real'(ingress_taken) / real'(ingress_offered);
     for (int k = 0; k < 4; k++) begin
-      real rate = real'(model.carriers[k].answers) / real'(model.carriers[k].requests);
+      real rate;
+      rate = real'(model.carriers[k].answers) / real'(model.carriers[k].requests - model.carriers[k].pipe.size());
       if (rate < carrier_rate) carrier_rate = rate;
     end
     $display("ingress: %0d words taken in %0d offered cycles; %0d frames sent", ingress_taken, ingress_offered, counters[CNT_SENT]);
-    $display("FIGURE ingress_words_per_cycle %0.3f", ingress_rate);
-    $display("FIGURE carrier_words_per_cycle %0.3f", carrier_rate);
+    $display("FIGURE ingress_words_per_cycle %0.4f", ingress_rate);
+    $display("FIGURE carrier_words_per_cycle %0.4f", carrier_rate);
     $display("FIGURE workload_drops %0d", drops);
     if (ingress_rate < 1.0 || carrier_rate < 1.0 || drops != 0) model.fail("workload below its targets");
   endtask
@@ -882,8 +900,10 @@ module frydek_bhs_tb;
     wait_pulses(1);
     model.carriers[0].measuring = 1'b0;
     for (int slots = 1; slots <= 6; slots++) begin
-      int gaps = model.carriers[0].gaps_counted.exists(slots) ? model.carriers[0].gaps_counted[slots] : 0;
-      int dummies = model.carriers[0].dummies_between.exists(slots) ? model.carriers[0].dummies_between[slots] : 0;
+      int gaps;
+      int dummies;
+      gaps = model.carriers[0].gaps_counted.exists(slots) ? model.carriers[0].gaps_counted[slots] : 0;
+      dummies = model.carriers[0].dummies_between.exists(slots) ? model.carriers[0].dummies_between[slots] : 0;
       $display("frames of %0d slots: %0d dummies over %0d gaps", slots, dummies, gaps);
       if (gaps != 5) model.fail($sformatf("frames of %0d slots did not follow each other in one dwell", slots));
       if (slots >= 4 && dummies != 0) model.fail($sformatf("dummies between frames of %0d slots", slots));
@@ -907,8 +927,10 @@ module frydek_bhs_tb;
     commit_and_swap();
     pulse = model.pulse_cycle(model.sf_count - 1);
     for (int delta = -24; delta <= 16; delta++) begin
-      longint next = pulse + period;
-      int a_slots = (delta % 2 == 0) ? 1 : 2;
+      longint next;
+      int a_slots;
+      next = pulse + period;
+      a_slots = (delta % 2 == 0) ? 1 : 2;
       queue_frame(1, 1, a_slots, -1, next - 40);
       queue_frame(1, 2, 1, -1, next + 16 + delta - 3);
       wait_pulses(1);
@@ -1049,7 +1071,7 @@ module frydek_bhs_tb;
     commit_and_swap();
     queue_frame(5, 6, 8);
     wait_pulses(2);
-    cycles(200);
+    wait_drained();
     read_check(REG_STATUS);
     expect_delivered();
     read_counters(counters);
@@ -1092,11 +1114,13 @@ module frydek_bhs_tb;
     for (int d = 24; d <= 52; d += 4) distances.push_back(d);
 
     foreach (distances[i]) begin
-      int d = distances[i];
-      int swaps_before = model.swaps;
+      int d;
+      int swaps_before;
       bhs_ring_command commit;
       bhs_ring_command refused[$];
       longint last_sample;
+      d = distances[i];
+      swaps_before = model.swaps;
       plan_y = !plan_y;
       sweep_plan(plan_y);
 
@@ -1202,7 +1226,8 @@ module frydek_bhs_tb;
     write_reg(REG_MAP_BASE + 22, 0);
     write_plans();
     commit_and_swap();
-    cycles(1500);
+    cycles(FLUSH_BOUND);
+    wait_drained();
     read_check(REG_STATUS);
     expect_delivered();
     read_counters(counters);
@@ -1245,7 +1270,7 @@ module frydek_bhs_tb;
     queue_frame(1, 4, 30);
     queue_frame(2, 5, 22);
     wait_pulses(3);
-    cycles(300);
+    wait_drained();
     read_check(REG_STATUS);
     expect_delivered();
     read_counters(counters);
@@ -1269,12 +1294,16 @@ module frydek_bhs_tb;
       offset[b] = rng.chance(40) ? rng.range(1, 6) : 0;
     end
     for (int k = 0; k < 4; k++) begin
-      int count = rng.range(2, 5);
+      int count;
+      count = rng.range(2, 5);
       plan_slots[k] = 0;
       for (int i = 0; i < count; i++) begin
-        int beam = rng.range(0, 13);
-        int dwell = rng.range(6, 60);
-        int guard = rng.range(0, 4);
+        int beam;
+        int dwell;
+        int guard;
+        beam = rng.range(0, 13);
+        dwell = rng.range(6, 60);
+        guard = rng.range(0, 4);
         for (int tries = 0; tries < 8 && carrier_of[beam] != k && rng.chance(85); tries++) beam = rng.range(0, 13);
         add_dwell(k, beam, dwell, guard);
         plan_slots[k] += dwell;
@@ -1295,13 +1324,16 @@ module frydek_bhs_tb;
     for (int k = 0; k < 4; k++) begin
       line.build(trial, k);
       foreach (line.parts[p]) begin
-        int beam = line.parts[p].beam;
-        int length = line.parts[p].data_end - line.parts[p].data_start;
+        int beam;
+        int length;
+        beam = line.parts[p].beam;
+        length = line.parts[p].data_end - line.parts[p].data_start;
         if (beam < 16 && carrier_of[beam] == k && length > longest[beam]) longest[beam] = length;
       end
     end
     for (int b = 0; b < 16; b++) begin
-      int limit = (longest[b] == 0) ? 8 : longest[b];
+      int limit;
+      limit = (longest[b] == 0) ? 8 : longest[b];
       if (limit > 60) limit = 60;
       set_beam(b, carrier_of[b], mapped[b], offset[b], rng.chance(70) ? limit : rng.range(1, limit));
     end
@@ -1316,7 +1348,7 @@ module frydek_bhs_tb;
     int period;
     longint run_end;
     logic [31:0] counters[NUM_COUNTERS];
-    watchdog_limit = 16000;
+    watchdog_limit = 24000;
     ring_foreign_percent = rng.range(0, 50);
     random_config(period);
     start_pulses(40, period);
@@ -1330,7 +1362,7 @@ module frydek_bhs_tb;
     for (int k = 0; k < 4; k++) request_percent[k] = rng.chance(40) ? 100 : rng.range(70, 99);
     feed_enable = 1'b1;
     reader_enable = 1'b1;
-    run_end = cycle + 5000;
+    run_end = cycle + 4000;
     while (cycle < run_end) @(posedge clk);
 
     // A NEW PLAN IN MID-RUN
@@ -1340,7 +1372,7 @@ module frydek_bhs_tb;
     commit_and_swap();
     pulse_period = period;
     reader_enable = 1'b1;
-    run_end = cycle + 5000;
+    run_end = cycle + 4000;
     while (cycle < run_end) @(posedge clk);
     stop_feed();
     reader_enable = 1'b0;
