@@ -53,18 +53,10 @@ module bhs_ring_node
     .rst_n_out(ring_reset_n)
   );
 
-  // INPUT REGISTER
-  always_ff @(posedge ring_clk or negedge ring_reset_n) begin
-    if (!ring_reset_n) begin
-      in_valid <= 1'b0;
-    end else begin
-      in_valid <= ring_in_valid;
-    end
-  end
-
-  always_ff @(posedge ring_clk) begin
-    in_word <= ring_in_data;
-  end
+  // INPUT
+  // Words pass through the output register alone, so the input is decoded straight from the ports.
+  assign in_valid = ring_in_valid;
+  assign in_word = ring_in_data;
 
   // DECODE
   assign for_node = in_valid & (in_word[63:RING_NODE_LSB] == RING_NODE) & ~in_word[RING_RESPONSE_BIT];
