@@ -56,9 +56,20 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 60,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=short_frames",
+      "+test=enq_deq",
+      "+test=dwells",
+      "+test=unmap",
+      "+test=commit_sweep",
+      "+test=admission",
+      "+test=pulses",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
