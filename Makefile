@@ -7,18 +7,9 @@ BUILD := $(ROOT)/build
 CONFIG := signoff/frydek_bhs.toml
 THREADS ?= 8
 
-.PHONY: all lint signoff signoff-early ci ci-signoff clean
+.PHONY: all signoff signoff-early ci ci-signoff clean
 
 all: place
-
-# LINT
-SRAM_MODELS := $(foreach m,512x64 512x32 512x16,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_$(m)_c2_bm_bist.v) \
-  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-
-lint:
-	verilator --lint-only -Wall -Wno-fatal -DFUNCTIONAL --top-module frydek_bhs \
-	  $(RTL_FILES) $(SRAM_MODELS) tb/models/sg13g2_slgcp_1.v 2>&1 | grep -v RM_IHPSG13 | grep -E '^%(Warning|Error)' ; true
 
 # SIGN-OFF
 # A run empties its output folder, so partial runs get folders of their own.
