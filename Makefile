@@ -1,6 +1,3 @@
-# Frydek-BHS block build
-# Every result is rebuilt from the committed files into build/.
-
 SHELL := /bin/bash
 ROOT := $(CURDIR)
 BUILD := $(ROOT)/build
