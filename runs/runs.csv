@@ -1,3 +1,11 @@
 run,stage,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 synth_b64,synthesis,118176,0.02,0,,,,4654926,first full synthesis at NUM_BEAMS = 64; slack is the synthesis estimate
 place_b64,placement,157161,-3.95,-3206.6,,18% of die over 100%,,5259963,first full placement at NUM_BEAMS = 64; check_routability fails
+place_b46_regions,placement,,-8.49,-22111.7,,not routable,,5152940,46 beams; units held in their bands by placement regions; abandoned
+place_b46_flat,placement,,-2.06,-1301.7,,routable,,4967912,46 beams; flat netlist; output registers under the macro pins; no timing repair
+place_b46_held,placement,,-1.95,-2709.9,,routable,,5021839,as place_b46_flat with setup repair while scan_en is held at 0
+place_b46,placement,136293,0.00,0,,7% of die over 100%,,5034573,column floorplan; setup repair with scan_en free; worst slack +0.13 ns
+fp_columns_s1,placement,,-0.58,-0.59,,6% of die over 100%,,5015616,column floorplan against fp_array on one netlist; seed 0
+fp_columns_s7,placement,,-0.72,-91.3,,8% of die over 100%,,5055854,column floorplan; seed 7
+fp_array_s1,placement,,0.00,0,,2% of die over 100%,,4964925,4 x 4 strip array in the north half; seed 0; worst slack +0.52 ns
+fp_array_s7,placement,,0.00,0,,2% of die over 100%,,4959948,4 x 4 strip array; seed 7; worst slack +0.39 ns
