@@ -7,7 +7,7 @@ We placed the same 46-beam netlist (one synthesis, 108,779 cells) both ways, eac
 rest of the flow unchanged.
 
 The array variant stands the strips in four rows of four under the core's top edge, in R0 with their pins facing the
-channel below each row, 61 um apart across.
+channel below each row, 55 um apart across.
 The link, descriptor and plan macros stand in a row under the array, pins down, with the logic south of them.
 Its script was a copy of the macro placement kept outside the repository.
 
