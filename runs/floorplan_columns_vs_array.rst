@@ -3,7 +3,7 @@ Columns against a 4 x 4 array
 
 The plan puts the sixteen payload strips in two columns of eight in the middle of the core, and asks for a judgement
 against a 4 x 4 array of strips in the north half, by the congestion map and the worst paths at placement.
-We placed the same 46-beam netlist (one synthesis, 108,726 cells) both ways, each with two placement seeds, with the
+We placed the same 46-beam netlist (one synthesis, 109,220 cells) both ways, each with two placement seeds, with the
 rest of the flow unchanged.
 
 The array variant stands the strips in four rows of four under the core's top edge, in R0 with their pins facing the
