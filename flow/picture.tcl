@@ -8,13 +8,14 @@ foreach master {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist 
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells, macros and pins only: the supply grid and the wires would cover the placement at this size.
+# Macros and the placement density: single cells are too small to draw at this size, and the supply grid and the
+# wires would cover the rest.
 gui::show {
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Instances/*" visible true
-  gui::set_display_controls "Layers/Metal1" visible true
   gui::set_display_controls "Misc/Instances/Pins" visible false
-  gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
+  gui::set_heatmap Placement rebuild
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
   save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE)
 } false
