@@ -5,7 +5,9 @@ package bhs_ref_model;
   // The interface gives no figure for these, so each is set well above what a
   // pipelined design needs and only widens the set of accepted outcomes.
   localparam int LATENCY = 4;
-  localparam int LOOKAHEAD_CYCLES = 16;
+  localparam int HEAD_CYCLES = 12;         // dequeue to the next descriptor at the head
+  localparam int LOOKAHEAD_CYCLES = 9;     // latest event to the first cell in the lookahead buffer
+  localparam int EVENT_SLACK = 2;          // request cycle against fit cycle, both ways
   localparam int ADMIT_BOUND = 4;          // first ingress word to the admission decision
   localparam int ENQUEUE_BOUND = 24;       // last ingress word to the enqueue
   localparam int CROSSING_BOUND = 28;      // ring sample to execution in the core
@@ -152,6 +154,7 @@ package bhs_ref_model;
     int data_start;  // DS
     int data_end;    // E
     int sod_slot;
+    logic [127:0] skipped;  // beams of earlier dwells without a data part
   } part_t;
 
   class bhs_timeline;
@@ -162,6 +165,7 @@ package bhs_ref_model;
     function void build(bhs_config cfg, int carrier);
       int nominal = 0;
       int data_end_prev = 0;
+      logic [127:0] skipped = '0;
       parts.delete();
       complete = 1'b1;
       for (int e = 0; e < PLAN_ENTRIES; e++) begin
@@ -190,8 +194,11 @@ package bhs_ref_model;
           part.data_start = data_start;
           part.data_end = stop;
           part.sod_slot = (shifted > data_end_prev) ? shifted : data_end_prev;
+          part.skipped = skipped;
           parts.push_back(part);
           data_end_prev = stop;
+        end else begin
+          skipped[beam] = 1'b1;
         end
         nominal += dwell;
         if (entry[PLAN_LAST_BIT]) break;
@@ -523,8 +530,11 @@ package bhs_ref_model;
           item = 0;
         end
         item = 0;
+        want_beam = 7'(timeline.parts[part_index].beam);
+        // Guard words may carry the beam of a skipped dwell instead.
+        if (beam !== want_beam && timeline.parts[part_index].skipped[beam] === 1'b1) want_beam = beam;
         compare(n, entry.word, data, sosf, sod, sof, kind, beam, modcod,
-                '0, want_sosf, want_sod, 1'b0, KIND_GUARD, 7'(timeline.parts[part_index].beam), '0, 1'b1);
+                '0, want_sosf, want_sod, 1'b0, KIND_GUARD, want_beam, '0, 1'b1);
         return;
       end
 
@@ -599,6 +609,7 @@ package bhs_ref_model;
       longint n = entry.cycle;
       int ref_slot;
       longint ref_cycle;
+      longint due;
       why = "";
       if (!cfg.mapped_to(part.beam, carrier)) return 1'b1;
       head = model.head_of(part.beam);
@@ -621,22 +632,19 @@ package bhs_ref_model;
       if (last_frame != null) begin
         if (last_frame_part == part_index && last_frame_end_slot == slot && last_frame.slots >= 4 &&
             last_frame.beam == part.beam && entry.run_start <= last_frame.t_decision &&
-            head_time <= last_frame.t_decision + 1) begin
+            head.enqueue_hi() <= last_frame.t_decision) begin
           why = {why, ", right after a frame of 4 slots or more"};
           return 1'b0;
         end
       end
 
+      // First cell due LOOKAHEAD_CYCLES after the head, the end of the previous data part and the free buffer.
       ref_slot = (part_index == 0) ? 0 : timeline.parts[part_index - 1].data_end;
-      if (part.start < ref_slot) ref_slot = part.start;
-      if (ref_slot < 0) ref_slot = 0;
       if (!slot_cycle.exists(ref_slot)) return 1'b1;
       ref_cycle = slot_cycle[ref_slot];
-      if (head_time + LOOKAHEAD_CYCLES + 1 <= n && free_from + LOOKAHEAD_CYCLES + 2 <= n &&
-          ref_cycle + LOOKAHEAD_CYCLES <= n) begin
-        why = {why, $sformatf(", lookahead due by cycle %0d",
-                              max2(max2(head_time + LOOKAHEAD_CYCLES + 1, free_from + LOOKAHEAD_CYCLES + 2),
-                                   ref_cycle + LOOKAHEAD_CYCLES))};
+      due = max2(max2(head_time, free_from), ref_cycle) + LOOKAHEAD_CYCLES + EVENT_SLACK;
+      if (due <= n) begin
+        why = {why, $sformatf(", lookahead due by cycle %0d", due)};
         return 1'b0;
       end
       return 1'b1;
@@ -648,10 +656,12 @@ package bhs_ref_model;
                           logic [1:0] want_kind, logic [6:0] want_beam, logic [6:0] want_modcod, bit any_modcod);
       if (data !== want_data || sosf !== want_sosf || sod !== want_sod || sof !== want_sof ||
           kind !== want_kind || beam !== want_beam || (!any_modcod && modcod !== want_modcod)) begin
-        fail($sformatf({"word %0d of superframe %0d (answer cycle %0d): got data %h sosf %b sod %b sof %b kind %0d beam %0d modcod %0d,",
-                        " want data %h sosf %b sod %b sof %b kind %0d beam %0d modcod %0d"},
-                       word, sf, n + LATENCY, data, sosf, sod, sof, kind, beam, modcod,
-                       want_data, want_sosf, want_sod, want_sof, want_kind, want_beam, want_modcod));
+        string got;
+        string want;
+        got = $sformatf("data %h sosf %b sod %b sof %b kind %0d beam %0d modcod %0d", data, sosf, sod, sof, kind, beam, modcod);
+        want = $sformatf("data %h sosf %b sod %b sof %b kind %0d beam %0d modcod %0d", want_data, want_sosf, want_sod,
+                         want_sof, want_kind, want_beam, want_modcod);
+        fail($sformatf("word %0d of superframe %0d (answer cycle %0d): got %s, want %s", word, sf, n + LATENCY, got, want));
       end
     endfunction
   endclass
@@ -966,7 +976,8 @@ package bhs_ref_model;
       line.build(cfg, carrier);
       if (line.parts.size() == 0) return kind === KIND_DUMMY && beam === 0;
       if (line.parts[0].data_start > 0) begin
-        return kind === KIND_GUARD && beam === line.parts[0].beam && sod === (line.parts[0].sod_slot == 0);
+        return kind === KIND_GUARD && (beam === line.parts[0].beam || line.parts[0].skipped[beam] === 1'b1) &&
+               sod === (line.parts[0].sod_slot == 0);
       end
       return kind !== KIND_GUARD && beam === line.parts[0].beam;
     endfunction
@@ -1333,8 +1344,9 @@ package bhs_ref_model;
       return null;
     endfunction
 
+    // Latest cycle the frame's descriptor reaches the head of its beam.
     function longint head_time(bhs_frame f);
-      return max2(f.enqueue_hi(), last_removal[f.beam]);
+      return max2(f.enqueue_hi(), last_removal[f.beam] + HEAD_CYCLES);
     endfunction
 
     // A data frame starts on a carrier; returns the frame, or null after a failure.

@@ -6,8 +6,8 @@ module frydek_bhs_tb;
   real period_ns = 7.843;
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
 
   // PORTS
   logic        in_tvalid = 1'b0;
@@ -575,7 +575,7 @@ module frydek_bhs_tb;
     rst_n = 1'b1;
   endtask
 
-  // Both domains start in reset, with the clocks running.
+  // Both resets fall at time 0, so that the asynchronous resets see an edge in a four-state simulator.
   task automatic start_up();
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
@@ -984,6 +984,19 @@ module frydek_bhs_tb;
     cycles(100);
     expect_delivered();
     read_counters(counters);
+
+    // The interface guarantees the D-G frame after an overlap that takes the whole guard only
+    // when at least 2 guard slots remain, so its slot is reported rather than checked.
+    foreach (model.frames[i]) begin
+      if (model.frames[i].beam == 5 && model.frames[i].t_decision != NEVER) begin
+        longint start = 0;
+        for (int p = 0; p < model.sf_count; p++) begin
+          if (model.pulse_cycle(p) <= model.frames[i].t_decision) start = model.pulse_cycle(p);
+        end
+        $display("beam 5 frame of 28 slots sent at slot %0d of its superframe; its data part starts at slot 242",
+                 (model.frames[i].t_decision - start) / 8);
+      end
+    end
   endtask
 
   // UNMAPPING BEAMS WITH QUEUED FRAMES
