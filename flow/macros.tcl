@@ -29,7 +29,7 @@ proc name_index {inst} {
 }
 
 proc place_at {inst x y} {
-  global dbu site_width
+  global site_width
   set x [expr {$site_width * round($x / $site_width)}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
@@ -51,8 +51,7 @@ set band_width [expr {($core_right - $core_left - 2 * $strip_width) / 3}]
 set column_bottom [expr {$core_bottom + $row_height * round(($core_top - $core_bottom - $strips_per_column * $strip_pitch) / 2 / $row_height)}]
 set column_x [list [expr {$core_left + $band_width}] [expr {$core_left + 2 * $band_width + $strip_width}]]
 
-set payload [lsort -command {apply {{a b} { expr {[name_index $a] - [name_index $b]} }}} [macros_of $payload_master]]
-foreach inst $payload {
+foreach inst [macros_of $payload_master] {
   set piece [name_index $inst]
   set column [expr {$piece / $strips_per_column}]
   set level [expr {$piece % $strips_per_column}]
