@@ -90,6 +90,7 @@ no time for wire.
 In ``place_b46`` the macro read has 0.52 ns of slack with ideal clocks.
 
 Every macro has a halo of 10 um on its sides and 2 um at its foot and top, and the rows are cut to it.
+The kit has no tap or end-cap cells, so cutting the rows is all that the macros need.
 
 Pins
 ----
