@@ -1,0 +1,278 @@
+Frydek-BHS verification
+=======================
+
+The testbench ``frydek_bhs_tb`` (``tb/frydek_bhs_tb.sv``) drives ``frydek_bhs`` at its ports and checks every carrier word, every ring word and every register read against a reference model, the package ``bhs_ref_model`` (``tb/bhs_ref_model.sv``).
+We wrote both from the interface note alone, so the bench knows nothing of the units inside the block.
+Where the note bounds a timing but does not fix it, the bench accepts every outcome the note allows and checks the bound.
+
+Testbench
+---------
+
+The bench has four drivers, all driven on the falling edge of their clock:
+
+- an AXI4-Stream source that sends frames back to back or with gaps, with noise on ``in_tuser`` after the first word;
+- one requester per carrier, asking every cycle or at a set rate;
+- the superframe pulse, periodic or placed by the run;
+- a ring master that sends commands for node 2 and, in a set share of the other ring cycles, words of other nodes and response words of other nodes.
+
+Every carrier word of a frame carries its beam in bits 31:25, the frame number in bits 24:12 and the word index in bits 11:0, so a word out of place is found at once.
+
+The model keeps, per carrier and superframe, the dwell timeline computed from the plan, the offsets and ``SF_SLOTS`` exactly as the note defines it (nominal start, shifted start, data start, end, ``sod`` slot).
+It keeps, per beam, the frames in the order of their first words, with their admission and fate.
+Admission follows the five rules of the note in order.
+When a rule depends on a dequeue or a swap that falls within a few cycles of the first word, the frame is held as possibly admitted until the carriers show it or show a later frame of its beam.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - check
+     - rule
+   * - latency
+     - ``car{k}_valid`` exactly 4 cycles after every sampled request and never otherwise; all other carrier outputs 0 while it is low
+   * - timeline
+     - ``sosf``, ``sod``, guard slots, data parts, one-slot dummies with beam 0 after the plan and before any plan, all exact; guard words carry the beam of the next dwell with a data part or of an earlier dwell without one
+   * - frames
+     - only in a data part of their beam's dwell on the carrier the active map names, never past its end, whole, in order per beam, MODCOD and every payload word exact, zeros after an early ``in_tlast``, never before their last ingress word
+   * - lost frames
+     - refused, flushed, dropped and cut frames never appear; every frame the model knows to be admitted is sent or has a reason to be missing
+   * - dummies
+     - a dummy stands where a queued head frame fits only as the lookahead rule below allows
+   * - ring
+     - other nodes' words and response words leave one ``ring_clk`` cycle later unchanged; refused commands leave with bit 57 set; responses are well formed, in command order and only in free slots
+   * - registers
+     - ``ID``, shadows, ``CELL_QUOTA`` and unlisted addresses exact; ``STATUS`` and the counters within the range the model allows for the read's window
+   * - resets
+     - the reset table of the note: ``in_tready`` low and no answers while the core is in reset, ``in_tready`` back within 8 cycles, answers from the cycle after the core leaves reset, idle ring outputs during a ring reset, commands refused while the core is in reset, reset values afterwards
+
+A counter read is checked against a range.
+Its low end counts the events that surely happened before the read was sampled on the ring, and its high end the events that may have happened before its response came back.
+The swap is told from word 0 of the superframe, so runs that race a commit against a pulse use plans whose first words differ on every carrier.
+
+The dummy rule reads the note's lookahead bound.
+A dummy in a data part fails the bench when the beam's head frame is surely admitted, is not longer than the beam's longest frame, fits the remaining slots, and one of these holds:
+
+- the previous frame of the same beam in this data part had 4 slots or more, ended at this slot, requests came every cycle since it started, and the head was already queued when it left;
+- 9 cycles, plus 2 for the offset between request and fit cycles, have passed since the latest of: the head reaching its beam's head (12 cycles after the frame before it left, or its enqueue), the first word after the previous data part, and the start of the last cell of the previous frame on the carrier.
+
+Where the shifted start of the next dwell lies inside the current data part, a dummy is always accepted from two slots before that start, because the lookahead may turn to the next beam there.
+
+Bounds the bench assumes
+------------------------
+
+The note gives no figure for the following, so the bench uses generous values that only widen what it accepts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interval
+     - bound
+   * - last ingress word to the enqueue
+     - 24 cycles, plus 4 cycles per cell after an early ``in_tlast``
+   * - first ingress word to the admission decision
+     - 4 cycles
+   * - ring sample of a command to its execution in the core
+     - 28 cycles
+   * - swap or enqueue to a flush
+     - 512 cycles
+   * - flush, cut or drop to the last freed cell
+     - 64 cycles plus 6 cycles per cell waiting for the drain
+   * - commands may be refused after the core leaves reset
+     - 48 cycles
+   * - commands may be refused after the ring node leaves reset
+     - 8 ``ring_clk`` cycles
+   * - ring command to its read response
+     - 200 ``ring_clk`` cycles
+
+Runs
+----
+
+Each run is selected with ``+test=NAME`` and, for the random runs, ``+seed=N``.
+Every run has a watchdog, checks everything above in every cycle and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+The findings R1 to R9 and C1 to C6 are those of ``doc/design_review.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 62 24
+
+   * - run
+     - stimulus and purpose
+     - covers
+   * - ``workload``
+     - sixteen beams on four carriers, four dwells of 96 slots each, frames of 2 to 60 slots offered every cycle for three superframes while every carrier requests every cycle, then drained; prints ``ingress_words_per_cycle``, ``carrier_words_per_cycle`` and ``workload_drops``, and gives the activity for power
+     - sustained rate, R2, R6
+   * - ``reset_core``
+     - ``rst_n`` alone in mid-traffic with reads in flight and commands sent during the reset, the source and all carriers active from the first cycle after it, reset values read back, then a new plan
+     - R5, C2
+   * - ``reset_ring``
+     - shadows written without a commit, then ``ring_rst_n`` alone with writes and reads in flight, commands from the first ``ring_clk`` cycle after it, shadows read back, no swap, and the shadows committed at the end
+     - R5, C2
+   * - ``short_frames``
+     - one-slot frames on sixteen beams at one word a cycle with ``in_tready`` held high, then six frames each of 1 to 6 slots queued ahead of their dwells, with the dummies between them counted
+     - R2, R8, C4
+   * - ``enq_deq``
+     - a one-frame beam whose frame leaves at slot 2 while the next frame's last word lands from 24 cycles before to 16 cycles after that decision
+     - R1
+   * - ``dwells``
+     - short and long dwells of one beam with a frame that waits for the long one, unequal offsets on neighbouring dwells, an overlap inside a guard, an overlap that takes the whole guard of a dwell whose head frame is D-G slots, an overlap larger than the guard, a D-G frame right after a shifted dwell, two 45-slot frames in a 90-slot data part
+     - R3, R6, C1, C4
+   * - ``unmap``
+     - a beam moved to another carrier while the first carrier holds its head cell, whose freed cell then goes to a frame that the first carrier sends; a commit that unmaps two beams with queued frames; a 512-slot frame whose beam is unmapped by a swap while it arrives and mapped again later
+     - R4, C5, ``tests/cases/model_stale_lookahead.txt``
+   * - ``commit_sweep``
+     - commits sampled 2 to 52 cycles before a pulse, alternating two plans; shadow, plan, longest-frame and commit writes while the swap is pending
+     - R7, C6
+   * - ``admission``
+     - every refusal reason, rule order, early and late ``in_tlast`` on admitted and refused frames, descriptor ring and quota limits, the cell limit with padded 512-slot frames, counters read over the ring
+     - R3, R4
+   * - ``pulses``
+     - the last dwell cut short by ``SF_SLOTS`` when its offset pushes it past the end, an early pulse that cuts a frame, a late pulse and a missing pulse
+     - C3
+   * - ``random`` (seeds 1 and 2)
+     - random maps, offsets, plans, longest frames, ``SF_SLOTS``, quota, frame lengths, ``in_tlast`` errors, request rates and source gaps, with a second plan committed halfway and register reads throughout
+     - all
+
+R9 (hold at the SRAM inputs) is a timing finding and is covered by the routed runs, not by the testbench.
+
+The note guarantees a frame at DS(e) only when at least 2 guard slots remain after an overlap.
+The overlap in ``dwells`` that takes the whole guard of dwell 5 leaves none, so there the bench reports the slot at which the D-G frame left instead of requiring slot 242.
+
+Results
+-------
+
+All twelve runs pass on the RTL in Verilator and in the four-state simulator.
+The workload gives 1.000 ingress words per cycle over 9,595 offered cycles, 1.000 answered words per requesting cycle on every carrier, and no drops.
+Between back-to-back frames in one data part we counted one dummy for frames of 1 slot and none for frames of 2 to 6 slots.
+In ``dwells`` the D-G frame of dwell 5 left at slot 242, the first slot of its data part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - core cycles
+     - frames
+   * - ``workload``
+     - 16,372
+     - 80
+   * - ``reset_core``
+     - 5,991
+     - 54
+   * - ``reset_ring``
+     - 5,169
+     - 58
+   * - ``short_frames``
+     - 7,942
+     - 639
+   * - ``enq_deq``
+     - 7,135
+     - 82
+   * - ``dwells``
+     - 7,948
+     - 12
+   * - ``unmap``
+     - 9,411
+     - 14
+   * - ``commit_sweep``
+     - 9,934
+     - 277
+   * - ``admission``
+     - 11,123
+     - 31
+   * - ``pulses``
+     - 6,253
+     - 7
+   * - ``random`` seed 1
+     - 12,104
+     - 95
+   * - ``random`` seed 2
+     - 15,170
+     - 102
+
+The twelve runs take under 5 s together in Verilator and about 23 s in the four-state simulator, builds aside.
+
+Checks shown to fail
+--------------------
+
+To show that the checks can fail, we gave each main check a wrong expectation in a scratch copy of the bench and ran a case that exercises it.
+None of these changes is kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 14 36
+
+   * - check
+     - wrong expectation
+     - run
+     - first failure
+   * - latency
+     - answers 5 cycles after the request
+     - ``workload``
+     - valid without a request sampled in cycle 9
+   * - guard
+     - data start one slot late
+     - ``dwells``
+     - a dummy where a guard word is due
+   * - ``sod``
+     - at the shifted start only
+     - ``dwells``
+     - ``sod`` on word 1720, at the end of the previous data part
+   * - payload
+     - word index off by one
+     - ``enq_deq``
+     - data 02000000 where 02000001 is due
+   * - order
+     - later frames counted as earlier
+     - ``short_frames``
+     - frame 17 of beam 1 overtaken by frame 1
+   * - lookahead
+     - first cell due at once
+     - ``short_frames``
+     - a dummy where frame 45 could be sent
+   * - lost frames
+     - mapped beams flushed at the swap
+     - ``unmap``
+     - a flushed frame is sent
+   * - counters
+     - low end of ``SENT`` doubled
+     - ``enq_deq``
+     - counter 12 reads 82, want 164 to 86
+   * - free cells
+     - low end one higher
+     - ``unmap``
+     - free cells 994, want 995 to 1024
+   * - descriptors
+     - rings one entry shorter
+     - ``admission``
+     - free cells 236, want 237 to 1024
+   * - swap
+     - 40 cycles from commit to pulse
+     - ``commit_sweep``
+     - word 0 of the new plan where the old one is due
+   * - ring
+     - words pass in two cycles
+     - ``reset_ring``
+     - ``ring_out_valid`` high in the cycle the bench holds idle
+   * - ring refusal
+     - no refusal around a core reset
+     - ``reset_core``
+     - a command refused during the reset
+   * - ``in_tready``
+     - back 1 cycle after the reset
+     - ``reset_core``
+     - ``in_tready`` not back in time
+
+Running
+-------
+
+``make bench`` builds the testbench in Verilator and runs all twelve cases, one log each in ``build/bench``.
+``make sim`` runs the same cases in the four-state simulator (see ``tools/README.rst``).
+A single case runs as, for example::
+
+   make bench-dwells
+   build/bench/frydek_bhs_tb +test=random +seed=2 +period_ns=7.843
+
+The SRAM macros use the behavioural models of the PDK with ``FUNCTIONAL`` defined, and the clock-gate cell uses the small model in ``tb/models``.
+Verilator 5.046 folded a sum in one model function to its start value, so ``held_cells`` keeps its sums in members and its caller subtracts them.
