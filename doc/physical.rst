@@ -216,18 +216,31 @@ Each step reads the database of the step before it and writes its own database a
    * - figure
      - target
      - ``place_b46``
+     - ``place_b46_r2``
+   * - synthesized cells
+     -
+     - 108,779
+     - 109,220
    * - WNS, slow corner, OCV, setup uncertainty, ideal clocks
      - -0.39 ns or better
      - 0.00 ns (worst slack +0.13 ns)
+     - -0.58 ns
    * - TNS
      -
      - 0
+     - -0.59 ns
    * - die over 100% of its routing after a trial global route
      -
      - 7%
+     - 6%
    * - cell area with the macros
      -
      - 5,034,573 um2
+     - 5,015,616 um2
+
+``place_b46_r2`` is the same flow on the RTL as it stands after a later change to the units.
+Its two failing endpoints are the queue state's flush select (``fl_cells_q``), 27 gates and 4.5 ns of logic from the
+per-beam state.
 
 The tightest paths are the carriers' fit loop, from the walker's beam select through the queue state's head select
 into the carrier's word registers and the beam's state, and the superframe length into the same loop.

@@ -9,3 +9,4 @@ fp_columns_s1,placement,,-0.58,-0.59,,6% of die over 100%,,5015616,column floorp
 fp_columns_s7,placement,,-0.72,-91.3,,8% of die over 100%,,5055854,column floorplan; seed 7
 fp_array_s1,placement,,0.00,0,,2% of die over 100%,,4964925,4 x 4 strip array in the north half; seed 0; worst slack +0.52 ns
 fp_array_s7,placement,,0.00,0,,2% of die over 100%,,4959948,4 x 4 strip array; seed 7; worst slack +0.39 ns
+place_b46_r2,placement,135959,-0.58,-0.59,,6% of die over 100%,,5015616,as place_b46 on the later RTL (109220 cells); two failing endpoints in the flush select
