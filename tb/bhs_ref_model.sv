@@ -235,6 +235,20 @@ package bhs_ref_model;
     int carrier;
 
     function new();
+      id = 0;
+      seq = 0;
+      beam = 0;
+      modcod = 0;
+      slots = 0;
+      cells = 0;
+      words_in = 0;
+      complete = 1'b0;
+      early = 1'b0;
+      late = 1'b0;
+      late_maybe = 1'b0;
+      evaluated = 1'b0;
+      flush_maybe = 1'b0;
+      t_first = 0;
       adm = ADM_MAYBE;
       reasons = 0;
       fate = FATE_QUEUED;
@@ -345,6 +359,12 @@ package bhs_ref_model;
       this.carrier = carrier;
       timeline = new();
       reset_state();
+      run_start = 0;
+      part_index = 0;
+      index = 0;
+      last_frame_end_slot = 0;
+      last_frame_part = 0;
+      run_dummies = 0;
       requests = 0;
       answers = 0;
     endfunction
@@ -421,7 +441,8 @@ package bhs_ref_model;
           fail($sformatf("valid is %b", valid));
           return;
         end
-        if ({data, sosf, sod, sof, kind, beam, modcod} !== '0) begin
+        // While the core is in reset only valid is judged, since data registers may hold no reset.
+        if (model.core_answers(n) && {data, sosf, sod, sof, kind, beam, modcod} !== '0) begin
           fail("outputs are not 0 while valid is low");
           return;
         end
@@ -709,6 +730,12 @@ package bhs_ref_model;
       this.addr = addr;
       this.data = data;
       state = 0;
+      answer = '0;
+      t_sample = 0;
+      ring_edge = 0;
+      optional = 1'b0;
+      may_refuse = 1'b0;
+      must_refuse = 1'b0;
     endfunction
 
     function logic [63:0] word();
@@ -786,6 +813,12 @@ package bhs_ref_model;
       core_in_reset = 1'b1;
       core_reset_edge = 0;
       core_leave_edge = NEVER;
+      commit_lo = 0;
+      commit_hi = 0;
+      swap_open_sf = 0;
+      swap_pulse = 0;
+      held_max = 0;
+      held_min = 0;
       reset_core_state();
     endfunction
 

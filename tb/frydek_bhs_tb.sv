@@ -230,14 +230,18 @@ module frydek_bhs_tb;
     for (int k = 0; k < 4; k++) begin
       if (car_req[k]) model.carriers[k].request(cycle, model.core_answers(cycle));
     end
+    // Outputs are judged from the third edge, once the reset has acted from any start state.
     for (int k = 0; k < 4; k++) begin
-      model.carriers[k].answer(cycle, car_valid[k], car_data[k], car_sosf[k], car_sod[k], car_sof[k],
-                               car_kind[k], car_beam[k], car_modcod[k]);
+      if (cycle >= 3) begin
+        model.carriers[k].answer(cycle, car_valid[k], car_data[k], car_sosf[k], car_sod[k], car_sof[k],
+                                 car_kind[k], car_beam[k], car_modcod[k]);
+      end
     end
 
     // INGRESS
     if (in_tready !== 1'b0 && in_tready !== 1'b1 && rst_n) model.fail("in_tready is unknown");
-    if (core_reset_seen || cycle <= model.core_leave_edge) begin
+    if (cycle < 3) begin
+    end else if (core_reset_seen || cycle <= model.core_leave_edge) begin
       if (in_tready !== 1'b0) model.fail("in_tready high while the core is in reset");
     end else if (tready_due > 0 && !tready_seen) begin
       if (in_tready === 1'b1) tready_seen = 1'b1;
@@ -359,7 +363,8 @@ module frydek_bhs_tb;
       ring_last_command = ring_commands.pop_front();
     end
     in_reset_window = (ring_edge >= ring_reset_edge && ring_edge <= ring_leave_edge + RING_DELAY);
-    if (in_reset_window) begin
+    if (ring_edge < 3) begin
+    end else if (in_reset_window) begin
       if (ring_out_valid !== 1'b0) model.fail("ring_out_valid high while the ring node is in reset");
       if (ring_last_kind == 2) begin
         ring_last_command.state = 5;
