@@ -90,3 +90,41 @@ Each row names the fix that the plan or the specification took and the bench run
      - serious
      - While a swap is pending, every shadow, plan and commit write is refused and counted.
      - ``commit_sweep``
+
+Floorplan change
+----------------
+
+Placement favoured the plan's alternative floorplan, a 4 x 4 array of payload strips in the north half, over the two columns (record ``floorplan_columns_vs_array``).
+The change was reviewed in the same way before it was taken, by a reader who had only the requirements, the plan and that record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Every signal between a strip's channel and the logic south of the array must pass through the five gaps between strips (277 um in all, about 690 usable tracks on Metal2 and Metal4 at the route stage's adjustments). The lowest gap row must carry the read and write data of twelve strips, about 850 nets, or 123% of its capacity.
+     - serious
+     - Judge both floorplans, and a split array (two rows of strips on the north edge, two mirrored on the south edge, logic between), by the route stage's own global route with overflow per gap, before the array is taken.
+     - global-route comparison (open)
+   * - F2
+     - A centred row of the link, descriptor and plan macros under the array covers the three inner gaps and forces about 600 nets sideways through one 53 um channel.
+     - minor
+     - Place those macros under the strip columns and leave every gap open.
+     - macro placement of the array variant (open)
+   * - F3
+     - The comparison record takes the placer's routability estimate for the global route's, and places the congestion under the array where its bins show it between the lower strips.
+     - minor
+     - Repeat the comparison with the route stage's global route and correct the record.
+     - global-route comparison (open)
+   * - F4
+     - The floorplan check, the pin script, the clock structure and the timing budget notes still describe the columns.
+     - minor
+     - Rewrite them with the change once F1 is settled.
+     - floorplan check on the chosen floorplan (open)
+
+The review found no fault in the fit of the array, the crossbar and ingress write budgets over the longest distances, the fit loop, the clock tree's insertion from the south edge, the power grid over the array or the room for hold buffers.
