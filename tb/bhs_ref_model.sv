@@ -1223,6 +1223,11 @@ package bhs_ref_model;
     endfunction
 
     // ADMISSION
+    // A queued frame that a drop or flush may take at any time counts only as possibly held.
+    function bit may_leave(bhs_frame o);
+      return o.pending() && (o.flush_maybe || o.slots > active.beam_longest(o.beam) || !active.mapped(o.beam));
+    endfunction
+
     function rule_e cells_rule(bhs_frame f, int need, longint t0, longint t1);
       int used_max = 0;
       int used_min = 0;
@@ -1233,7 +1238,7 @@ package bhs_ref_model;
         if (o.adm == ADM_NO) continue;
         if (o.release_hi() < t0) continue;
         used_max += o.cells;
-        if (o.adm == ADM_YES && o.fate == FATE_QUEUED && o.dequeue_lo(horizon()) > t1) used_min += o.cells;
+        if (o.adm == ADM_YES && o.fate == FATE_QUEUED && !may_leave(o) && o.dequeue_lo(horizon()) > t1) used_min += o.cells;
       end
       if (NUM_CELLS - used_max >= need) return RULE_PASS;
       if (NUM_CELLS - used_min < need) return RULE_FAIL;
@@ -1250,7 +1255,7 @@ package bhs_ref_model;
         if (o.adm == ADM_NO) continue;
         if (o.dequeue_hi() < t0) continue;
         count_max++;
-        if (o.adm == ADM_YES && o.dequeue_lo(horizon()) > t1) count_min++;
+        if (o.adm == ADM_YES && !may_leave(o) && o.dequeue_lo(horizon()) > t1) count_min++;
       end
       if (count_max < DESC_PER_BEAM) return RULE_PASS;
       if (count_min >= DESC_PER_BEAM) return RULE_FAIL;
@@ -1267,7 +1272,7 @@ package bhs_ref_model;
         if (o.adm == ADM_NO) continue;
         if (o.dequeue_hi() < t0) continue;
         count_max += o.cells;
-        if (o.adm == ADM_YES && o.dequeue_lo(horizon()) > t1) count_min += o.cells;
+        if (o.adm == ADM_YES && !may_leave(o) && o.dequeue_lo(horizon()) > t1) count_min += o.cells;
       end
       if (count_max + need <= cell_quota) return RULE_PASS;
       if (count_min + need > cell_quota) return RULE_FAIL;
@@ -1400,6 +1405,7 @@ package bhs_ref_model;
       end
       if (found == null) begin
         fail($sformatf("frame number %0d of beam %0d sent at request cycle %0d is not queued", seq, beam, n));
+        dump_beam(beam);
         return null;
       end
       if (found.fate == FATE_FLUSHED && !(found.t_fate_lo == last_swap_cycle && n < last_swap_cycle)) begin
@@ -1453,9 +1459,9 @@ package bhs_ref_model;
       for (int i = 0; i < frames.size(); i++) begin
         bhs_frame f;
         f = frames[i];
-        if (f.beam == beam && f.t_first > now - 3000) begin
-          $display("  %s first %0d last %0d admission %s fate %s decision %0d", f.name(), f.t_first, f.t_last,
-                   f.adm.name(), f.fate.name(), f.t_decision);
+        if (f.beam == beam && f.t_first > now - 6000) begin
+          $display("  %s first %0d last %0d admission %s reasons %b fate %s decision %0d", f.name(), f.t_first, f.t_last,
+                   f.adm.name(), f.reasons, f.fate.name(), f.t_decision);
         end
       end
     endfunction
@@ -1550,12 +1556,21 @@ package bhs_ref_model;
         f = frames[i];
         if (f.adm != ADM_NO && f.t_first <= t1 && f.release_hi() >= t0) begin
           held_max += f.cells;
-          if (f.adm == ADM_YES && f.evaluated && f.fate == FATE_QUEUED && f.complete &&
+          if (f.adm == ADM_YES && f.evaluated && f.fate == FATE_QUEUED && f.complete && !may_leave(f) &&
               f.enqueue_hi() <= t0 && f.dequeue_lo(horizon()) > t1) begin
             held_min += f.cells;
           end
         end
       end
+    endfunction
+
+    function string summary();
+      int count[6];
+      for (int i = 0; i < 6; i++) count[i] = 0;
+      for (int i = 0; i < frames.size(); i++) count[frames[i].fate] += 1;
+      return $sformatf("%0d sent, %0d refused, %0d flushed, %0d dropped, %0d cut, %0d queued",
+                       count[FATE_SENT], count[FATE_REFUSED], count[FATE_FLUSHED], count[FATE_DROPPED],
+                       count[FATE_CUT], count[FATE_QUEUED]);
     endfunction
 
     // Admitted frames that are still queued.

@@ -602,7 +602,8 @@ module frydek_bhs_tb;
     end
     cycles(8);
     if (model.failed) finish_fail(model.first_failure);
-    $display("run %s: %0d cycles, %0d frames, %0d passing ring words", test_name, cycle, model.frames.size(), ring_passed);
+    $display("run %s: %0d cycles, %0d passing ring words; frames since the last reset: %s", test_name, cycle, ring_passed,
+             model.summary());
     $display("BENCH PASS");
     $finish;
   endtask
@@ -619,6 +620,7 @@ module frydek_bhs_tb;
   int feed_max_slots = 8;
   int feed_odd_percent = 0;
   int feed_next = 0;
+  int feed_longest[int];        // per-beam upper length, where set
 
   always @(posedge clk) begin
     if (feed_enable && source_queue.size() < 2 && feed_beams.size() != 0) begin
@@ -626,7 +628,8 @@ module frydek_bhs_tb;
       int slots;
       int words;
       beam = feed_beams[feed_next];
-      slots = rng.range(feed_min_slots, feed_max_slots);
+      if (feed_longest.exists(beam) && !rng.chance(10)) slots = rng.range(1, feed_longest[beam]);
+      else slots = rng.range(feed_min_slots, feed_max_slots);
       words = 4 * slots;
       feed_next = (feed_next + 1) % feed_beams.size();
       if (feed_odd_percent > 0 && rng.chance(feed_odd_percent)) begin
@@ -1238,6 +1241,19 @@ module frydek_bhs_tb;
       model.fail("a refusal reason was not seen exactly once");
     end
 
+    // HEAD FRAMES LONGER THAN A NEW LONGEST FRAME
+    // Beam 1 carries one 20-slot frame a superframe, so three wait when its longest frame drops to 10.
+    for (int i = 0; i < 4; i++) queue_frame(1, 6, 20);
+    wait_source_idle();
+    wait_pulses(1);
+    write_reg(REG_LONGEST_BASE + 1, 10);
+    write_plans();
+    commit_and_swap();
+    queue_frame(1, 9, 10);
+    wait_pulses(2);
+    read_counters(counters);
+    if (counters[CNT_DROPPED] == 0) model.fail("no head frame dropped after its beam's longest frame shrank");
+
     // FREE EVERYTHING
     write_reg(REG_MAP_BASE + 20, 0);
     write_reg(REG_MAP_BASE + 21, 0);
@@ -1351,9 +1367,12 @@ module frydek_bhs_tb;
     end
     for (int b = 0; b < 16; b++) begin
       int limit;
+      int chosen;
       limit = (longest[b] == 0) ? 8 : longest[b];
       if (limit > 60) limit = 60;
-      set_beam(b, carrier_of[b], mapped[b], offset[b], rng.chance(70) ? limit : rng.range(1, limit));
+      chosen = rng.chance(70) ? limit : rng.range(1, limit);
+      set_beam(b, carrier_of[b], mapped[b], offset[b], chosen);
+      feed_longest[b] = chosen;
     end
     write_plans();
     write_reg(REG_SF_SLOTS, trial.sf_slots);
