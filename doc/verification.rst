@@ -126,12 +126,12 @@ The findings R1 to R9 and C1 to C6 are those of ``doc/design_review.rst``.
      - commits sampled 2 to 52 cycles before a pulse, alternating two plans; shadow, plan, longest-frame and commit writes while the swap is pending
      - R7, C6
    * - ``admission``
-     - every refusal reason, rule order, early and late ``in_tlast`` on admitted and refused frames, descriptor ring and quota limits, the cell limit with padded 512-slot frames, counters read over the ring
+     - every refusal reason, rule order, early and late ``in_tlast`` on admitted and refused frames, descriptor ring and quota limits, the cell limit with padded 512-slot frames, head frames dropped after a commit shrinks their beam's longest frame, counters read over the ring
      - R3, R4
    * - ``pulses``
      - the last dwell cut short by ``SF_SLOTS`` when its offset pushes it past the end, an early pulse that cuts a frame, a late pulse and a missing pulse
      - C3
-   * - ``random`` (seeds 1 and 2)
+   * - ``random`` (seeds 4 and 17)
      - random maps, offsets, plans, longest frames, ``SF_SLOTS``, quota, frame lengths, ``in_tlast`` errors, request rates and source gaps, with a second plan committed halfway and register reads throughout
      - all
 
@@ -153,45 +153,99 @@ In ``dwells`` the D-G frame of dwell 5 left at slot 242, the first slot of its d
 
    * - run
      - core cycles
-     - frames
+     - sent
+     - refused
+     - flushed
+     - dropped
+     - cut
    * - ``workload``
      - 16,372
      - 80
+     - 0
+     - 0
+     - 0
+     - 0
    * - ``reset_core``
      - 5,991
-     - 54
+     - 17
+     - 37
+     - 0
+     - 0
+     - 0
    * - ``reset_ring``
      - 5,169
      - 58
+     - 0
+     - 0
+     - 0
+     - 0
    * - ``short_frames``
      - 7,942
-     - 639
+     - 633
+     - 6
+     - 0
+     - 0
+     - 0
    * - ``enq_deq``
      - 7,135
      - 82
+     - 0
+     - 0
+     - 0
+     - 0
    * - ``dwells``
      - 7,948
      - 12
+     - 0
+     - 0
+     - 0
+     - 0
    * - ``unmap``
      - 9,411
-     - 14
+     - 7
+     - 0
+     - 7
+     - 0
+     - 0
    * - ``commit_sweep``
      - 9,934
      - 277
+     - 0
+     - 0
+     - 0
+     - 0
    * - ``admission``
-     - 11,123
-     - 31
+     - 13,111
+     - 5
+     - 12
+     - 17
+     - 2
+     - 0
    * - ``pulses``
      - 6,253
-     - 7
-   * - ``random`` seed 1
-     - 12,104
-     - 95
-   * - ``random`` seed 2
-     - 15,170
-     - 102
+     - 6
+     - 0
+     - 0
+     - 0
+     - 1
+   * - ``random`` seed 4
+     - 13,797
+     - 80
+     - 149
+     - 22
+     - 10
+     - 1
+   * - ``random`` seed 17
+     - 15,036
+     - 107
+     - 87
+     - 0
+     - 9
+     - 3
 
-The twelve runs take under 5 s together in Verilator and about 23 s in the four-state simulator, builds aside.
+The frame counts of ``reset_core`` start at its reset.
+Seeds 4 and 17 are the two of seeds 1 to 20 that drop and cut the most frames; all twenty pass.
+The twelve runs take about 4 s together in Verilator and about 25 s in the four-state simulator, builds aside.
 
 Checks shown to fail
 --------------------
@@ -272,7 +326,7 @@ Running
 A single case runs as, for example::
 
    make bench-dwells
-   build/bench/frydek_bhs_tb +test=random +seed=2 +period_ns=7.843
+   build/bench/frydek_bhs_tb +test=random +seed=17 +period_ns=7.843
 
 The SRAM macros use the behavioural models of the PDK with ``FUNCTIONAL`` defined, and the clock-gate cell uses the small model in ``tb/models``.
 Verilator 5.046 folded a sum in one model function to its start value, so ``held_cells`` keeps its sums in members and its caller subtracts them.
