@@ -1,0 +1,207 @@
+source flow/corners.tcl
+
+read_db $::env(INPUT_DB)
+read_sdc constraints/frydek_bhs_func.sdc
+source $platform/setRC.tcl
+if {[info exists ::env(PRE_CTS_TCL)]} {
+  source $::env(PRE_CTS_TCL)
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set leaf_cell sg13g2_buf_4
+set macro_clock_cell sg13g2_buf_8
+set tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set fanout_limit 8
+
+proc full_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc load_count {net} {
+  expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}
+}
+
+proc is_buffer {inst} {
+  set master [$inst getMaster]
+  expr {[llength [lmap mterm [$master getMTerms] { expr {[$mterm getSigType] eq "SIGNAL" ? 1 : [continue]} }]] == 2}
+}
+
+# MACRO CLOCK PINS
+# The macros are taken off the clock while the tree is built, so that the builder does not balance them with the
+# registers. Each is hung on the tree again afterwards.
+set macro_clock_pins {}
+foreach clock {clk ring_clk} {
+  foreach iterm [[$block findNet $clock] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend macro_clock_pins $iterm [$iterm getNet]
+      $iterm disconnect
+    }
+  }
+}
+
+# CLOCK TREES
+# One tree for each clock from its pin, balanced through the clock gates. The IHP cells allow a fanout of 8, so the
+# leaves drive 8 pins at most.
+set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
+clock_tree_synthesis -sink_clustering_size $fanout_limit -buf_list $tree_cells {*}$cts_args
+
+# MACROS ON THE TREE
+# A macro's clock pin goes three buffer levels above the leaves that clock its output registers, so that the macro
+# leads them by 0.25 to 0.5 ns at the slow corner and never lags. The lead shortens the read, which binds, and pays
+# part of the macro inputs' hold out of their setup, which has over 5 ns to spare. Of the nets at that level the one
+# that feeds most of the registers and has a free slot is taken, else a lower level, down to the leaf net, which
+# balances the macro with its registers.
+set lead_levels 3
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+foreach {iterm clock_net} $macro_clock_pins {
+  set macro [$iterm getInst]
+  set candidates [lrepeat [expr {$lead_levels + 1}] {}]
+  foreach output [$macro getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      set clock_pin [[$load getInst] findITerm CLK]
+      if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        continue
+      }
+      set net [$clock_pin getNet]
+      for {set level 0} {$level <= $lead_levels && $net ne "NULL"} {incr level} {
+        set counts [lindex $candidates $level]
+        dict incr counts [$net getName]
+        lset candidates $level $counts
+        set driver [driver_of $net]
+        set net [expr {$driver ne "NULL" && [is_buffer [$driver getInst]] ? [input_net [$driver getInst]] : "NULL"}]
+      }
+    }
+  }
+  set chosen "NULL"
+  for {set level $lead_levels} {$level >= 0 && $chosen eq "NULL"} {incr level -1} {
+    foreach {name count} [lsort -stride 2 -index 1 -integer -decreasing [lindex $candidates $level]] {
+      set net [$block findNet $name]
+      if {$chosen eq "NULL" && [load_count $net] < $fanout_limit} {
+        set chosen $net
+        set chosen_level $level
+      }
+    }
+  }
+  if {$chosen eq "NULL"} {
+    set chosen $clock_net
+    set chosen_level -
+  }
+  $iterm connect $chosen
+
+  # A buffer of its own under the pin keeps the macro's clock edge sharp at the end of the long wire.
+  set pin_box [$iterm getBBox]
+  set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] [expr {[$pin_box yMin] / double($dbu) - 6.0}]]
+  insert_buffer -load_pins [sta::db_to_sta_pin $iterm] -buffer_cell $macro_clock_cell \
+    -location $location -buffer_name clk_macro -net_name clk_macro
+  puts "macro clock: [$macro getName] on [$chosen getName], $chosen_level levels above its registers"
+}
+
+# SMALL GATED CLOCKS
+# The builder may leave a gate with ten registers or fewer driving them directly. Every such net gets a buffer of its
+# own, so that each register is clocked through a tree.
+set register_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set register_pins [sta::sta_to_db_pin $pin] 1
+}
+
+proc untreed_nets {net} {
+  global register_pins
+  set found {}
+  set driver [driver_of $net]
+  set gated [expr {$driver ne "NULL" && ![is_buffer [$driver getInst]]}]
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} {
+      continue
+    }
+    if {[dict exists $register_pins $load]} {
+      if {$gated && [lsearch -exact $found $net] < 0} {
+        lappend found $net
+      }
+      continue
+    }
+    set output [driver_of_inst [$load getInst]]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend found {*}[untreed_nets [$output getNet]]
+    }
+  }
+  return $found
+}
+
+proc driver_of_inst {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+foreach clock {clk ring_clk} {
+  foreach net [untreed_nets [$block findNet $clock]] {
+    insert_buffer -net [$net getName] -buffer_cell $leaf_cell -buffer_name clk_leaf -net_name clk_leaf
+    puts "small clock: [$net getName] gets a buffer"
+  }
+}
+detailed_placement
+
+# TIMING REPAIR
+# Port budgets follow the tree, so the constraints are read again once it stands. The macro clock pins get 0.07 ns
+# more hold uncertainty than the rest, so that with the general hold margin of 0.03 ns every macro input keeps 0.1 ns
+# at both corners. The extra uncertainty lives in this session only.
+set ::clock_tree_built 1
+read_sdc constraints/frydek_bhs_func.sdc
+set hold_margin 0.03
+set macro_hold_extra 0.07
+set_clock_uncertainty -hold [expr {0.040 + $macro_hold_extra}] \
+  [get_pins -of_objects [get_cells -filter is_memory *] -filter is_register_clock]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# REPORTS
+set report $::env(RESULT_DIR)/cts
+estimate_parasitics -placement
+report_clock_skew > $report.clock.txt
+report_clock_latency >> $report.clock.txt
+foreach corner {slow fast} {
+  puts [format "%s: setup %.3f ns (%.2f), hold %.3f ns (%.2f)" $corner \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+}
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $report.paths.txt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} >> $report.paths.txt
+report_wns > $report.slack.txt
+report_tns >> $report.slack.txt
+report_wns -min >> $report.slack.txt
+report_tns -min >> $report.slack.txt
+report_design_area >> $report.slack.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.limits.txt
+
+# SAVE
+write_db $::env(OUTPUT).odb
+write_def $::env(OUTPUT).def

@@ -1,0 +1,72 @@
+source flow/corners.tcl
+
+read_db $::env(INPUT_DB)
+set ::clock_tree_built 1
+read_sdc constraints/frydek_bhs_func.sdc
+source $platform/setRC.tcl
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+
+set report $::env(RESULT_DIR)/eco
+set base_hold_uncertainty 0.040
+set eco_hold_uncertainty 0.060
+set base_max_transition 1.0
+set eco_max_transition 0.7
+
+proc violations {text} {
+  regexp -all {VIOLATED} $text
+}
+
+proc hold_figures {corner} {
+  with_output_to_variable text {
+    report_checks -path_delay min -corner $corner -format end -group_path_count 100000 -slack_max 0
+  }
+  list [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner] [violations $text]
+}
+
+proc transition_count {corner} {
+  with_output_to_variable text { report_check_types -max_slew -violators -corner $corner }
+  violations $text
+}
+
+# BASE
+set figures {}
+foreach corner {slow fast} {
+  dict set figures $corner setup [list [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner]]
+  dict set figures $corner base_hold [hold_figures $corner]
+  dict set figures $corner base_transitions [transition_count $corner]
+}
+
+# ECO LIMITS
+# The next stepping raises the hold uncertainty and cuts the transition limit. Both are set in this session only.
+set_clock_uncertainty -hold $eco_hold_uncertainty [all_clocks]
+set_max_transition $eco_max_transition [current_design]
+foreach corner {slow fast} {
+  dict set figures $corner eco_hold [hold_figures $corner]
+  dict set figures $corner eco_transitions [transition_count $corner]
+  report_checks -path_delay min -corner $corner -format end -group_path_count 100000 -slack_max 0 \
+    > $report.hold_$corner.txt
+  report_check_types -max_slew -violators -corner $corner > $report.transitions_$corner.txt
+}
+
+# TABLE
+set table [open $report.txt w]
+puts $table [format "%-6s %-32s %12s %12s" corner figure base eco]
+foreach corner {slow fast} {
+  lassign [dict get $figures $corner setup] wns tns
+  puts $table [format "%-6s %-32s %12.3f %12s" $corner "setup WNS (ns)" $wns "-"]
+  puts $table [format "%-6s %-32s %12.2f %12s" $corner "setup TNS (ns)" $tns "-"]
+  lassign [dict get $figures $corner base_hold] base_wns base_tns base_count
+  lassign [dict get $figures $corner eco_hold] eco_wns eco_tns eco_count
+  puts $table [format "%-6s %-32s %12.3f %12.3f" $corner "hold WNS (ns)" $base_wns $eco_wns]
+  puts $table [format "%-6s %-32s %12.2f %12.2f" $corner "hold TNS (ns)" $base_tns $eco_tns]
+  puts $table [format "%-6s %-32s %12d %12d" $corner "hold endpoints failing" $base_count $eco_count]
+  puts $table [format "%-6s %-32s %12d %12d" $corner "pins over transition limit" \
+    [dict get $figures $corner base_transitions] [dict get $figures $corner eco_transitions]]
+}
+puts $table "hold uncertainty $base_hold_uncertainty ns in the base, $eco_hold_uncertainty ns for the ECO"
+puts $table "transition limit $base_max_transition ns in the base, $eco_max_transition ns for the ECO"
+close $table
+
+set table [open $report.txt]
+puts [read $table]
+close $table

@@ -1,0 +1,72 @@
+source flow/corners.tcl
+
+read_db $::env(INPUT_DB)
+set ::clock_tree_built 1
+read_sdc constraints/frydek_bhs_func.sdc
+source $platform/setRC.tcl
+if {[info exists ::env(PRE_ROUTE_TCL)]} {
+  source $::env(PRE_ROUTE_TCL)
+}
+
+set step $::env(STEP)
+set report $::env(RESULT_DIR)/$step
+
+proc report_slack {report} {
+  foreach corner {slow fast} {
+    puts [format "%s: setup %.3f ns (%.2f), hold %.3f ns (%.2f)" $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+  report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $report.paths.txt
+  report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} >> $report.paths.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.limits.txt
+}
+
+switch $step {
+  global {
+    # LAYERS
+    # Signals stay on Metal2 to Metal5, Metal1 holds the cell pins and rails, and TopMetal1 belongs to the grid.
+    # No capacity is held back on any layer. The strip channels overflow even so, and cutting Metal2 by 0.3 and
+    # Metal3 by 0.15 raised the overflow from about 500 tracks to over 6,000.
+    set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+    # GLOBAL ROUTE
+    # A route with overflow ends the flow here with the congestion report, since detailed routing can't mend it.
+    if {[catch {global_route -congestion_report_file $report.congestion.rpt} message]} {
+      puts "global route failed: $message"
+      write_def $report.overflow.def
+      exit 1
+    }
+
+    # TIMING REPAIR
+    # Wires now follow the global routes. Hold keeps the margins of the tree stage, 0.03 ns in general and 0.1 ns at
+    # the macro inputs.
+    set_clock_uncertainty -hold 0.110 \
+      [get_pins -of_objects [get_cells -filter is_memory *] -filter is_register_clock]
+    estimate_parasitics -global_routing
+    report_slack $report.before
+    repair_timing -setup
+    repair_timing -hold -hold_margin 0.03
+    detailed_placement
+    global_route -start_incremental
+    global_route -end_incremental
+
+    # ANTENNAS
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    detailed_placement
+    check_placement
+
+    estimate_parasitics -global_routing
+    report_slack $report
+  }
+
+  detail {
+    # DETAILED ROUTE
+    detailed_route -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1
+    check_antennas -report_file $report.antenna.rpt
+  }
+}
+
+# SAVE
+write_db $::env(OUTPUT).odb
+write_def $::env(OUTPUT).def
