@@ -1,0 +1,61 @@
+CTS_DIR := $(BUILD)/cts
+ROUTE_DIR := $(BUILD)/route
+GDS_DIR := $(BUILD)/gds
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# laypnr's own settings, which OpenROAD's commands can't express, reach the flow scripts as a hook and as extra
+# options of the tree builder. The builder spends skew on timing unless -max_skew bounds it.
+BACKEND_HOOK := tools/backend_hooks.tcl
+CTS_ARGS := -max_skew 0.15
+
+.PHONY: cts route gds eco-report
+
+# CLOCK TREE
+$(CTS_DIR)/cts.stamp: STAMP_WORDS = $(LAYPNR_VERSION) $(CTS_ARGS)
+$(CTS_DIR)/cts.stamp: $(PLACE_DIR)/$(TOP).place.odb $(FUNC_SDC) flow/cts.tcl flow/corners.tcl $(BACKEND_HOOK) FORCE
+	$(stamp)
+
+$(CTS_DIR)/$(TOP).cts.odb: $(CTS_DIR)/cts.stamp
+	$(call logged,cts,env INPUT_DB=$(PLACE_DIR)/$(TOP).place.odb OUTPUT=$(CTS_DIR)/$(TOP).cts RESULT_DIR=$(@D) PRE_CTS_TCL=$(BACKEND_HOOK) CTS_ARGS='$(CTS_ARGS)' $(LAYPNR) flow/cts.tcl)
+
+cts: $(CTS_DIR)/$(TOP).cts.odb
+
+# ROUTING
+# Global routing stops the chain when it leaves overflow. Detailed routing reads its database, and the finish step
+# adds fill and writes the final database, DEF, netlist and SDC.
+$(ROUTE_DIR)/global.stamp: STAMP_WORDS = $(LAYPNR_VERSION)
+$(ROUTE_DIR)/global.stamp: $(CTS_DIR)/$(TOP).cts.odb $(FUNC_SDC) flow/route.tcl flow/corners.tcl $(BACKEND_HOOK) FORCE
+	$(stamp)
+
+$(ROUTE_DIR)/$(TOP).global.odb: $(ROUTE_DIR)/global.stamp
+	$(call logged,global,env INPUT_DB=$(CTS_DIR)/$(TOP).cts.odb STEP=global OUTPUT=$(ROUTE_DIR)/$(TOP).global RESULT_DIR=$(@D) PRE_ROUTE_TCL=$(BACKEND_HOOK) $(LAYPNR) flow/route.tcl)
+
+$(ROUTE_DIR)/detail.stamp: STAMP_WORDS = $(LAYPNR_VERSION)
+$(ROUTE_DIR)/detail.stamp: $(ROUTE_DIR)/$(TOP).global.odb flow/route.tcl flow/corners.tcl FORCE
+	$(stamp)
+
+$(ROUTE_DIR)/$(TOP).detail.odb: $(ROUTE_DIR)/detail.stamp
+	$(call logged,detail,env INPUT_DB=$(ROUTE_DIR)/$(TOP).global.odb STEP=detail OUTPUT=$(ROUTE_DIR)/$(TOP).detail RESULT_DIR=$(@D) PRE_ROUTE_TCL=$(BACKEND_HOOK) $(LAYPNR) flow/route.tcl)
+
+$(ROUTE_DIR)/finish.stamp: STAMP_WORDS = $(LAYPNR_VERSION)
+$(ROUTE_DIR)/finish.stamp: $(ROUTE_DIR)/$(TOP).detail.odb $(FUNC_SDC) flow/finish.tcl flow/corners.tcl FORCE
+	$(stamp)
+
+$(ROUTE_DIR)/$(TOP).route.def: $(ROUTE_DIR)/finish.stamp
+	$(call logged,finish,env INPUT_DB=$(ROUTE_DIR)/$(TOP).detail.odb OUTPUT=$(ROUTE_DIR)/$(TOP).route $(LAYPNR) flow/finish.tcl)
+
+route: $(ROUTE_DIR)/$(TOP).route.def $(ROUTE_DIR)/eco.txt
+
+# ECO SIZE
+# Hold at the ECO's uncertainty and transitions over its limit, beside the base figures, on the routed design.
+$(ROUTE_DIR)/eco.txt: $(ROUTE_DIR)/$(TOP).route.def flow/eco_report.tcl
+	$(call logged,eco_report,env INPUT_DB=$(ROUTE_DIR)/$(TOP).route.odb RESULT_DIR=$(@D) $(LAYPNR) flow/eco_report.tcl)
+
+eco-report: $(ROUTE_DIR)/eco.txt
+
+# GDS
+# The merge with the kit's cell and macro layouts is done by KLayout.
+$(GDS_DIR)/$(TOP).gds: $(ROUTE_DIR)/$(TOP).route.def flow/gds.py
+	$(call logged,gds,$(PYTHON) flow/gds.py $< $@)
+
+gds: $(GDS_DIR)/$(TOP).gds
