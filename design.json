@@ -68,9 +68,10 @@
       "+test=commit_sweep",
       "+test=admission",
       "+test=pulses",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
-    ]
+      "+test=random +seed=4",
+      "+test=random +seed=17"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/bhs_ref_model.sv",
