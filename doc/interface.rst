@@ -122,6 +122,7 @@ An admitted frame is counted in ``ADMITTED``.
 If ``in_tlast`` comes before word 4L, the frame is padded with zero words to its stated length, stored, and counted in ``EARLY_TLAST``.
 If word 4L has no ``in_tlast``, the words after it up to and including the one with ``in_tlast`` are discarded and counted once in ``LATE_TLAST``.
 The same ``in_tlast`` rules apply to refused frames, which count their refusal reason and also ``EARLY_TLAST`` or ``LATE_TLAST``.
+A frame with L = 0 is refused for its length and counted in ``LATE_TLAST``, since its first word already lies past its stated length.
 
 A frame is enqueued on its beam once its last cell is written.
 Frames of one beam leave in the order of their first words.
@@ -132,7 +133,7 @@ Carrier requests and answers
 
 If ``car{k}_req`` is sampled high in cycle n, ``car{k}_valid`` is high in cycle n+4 with one word; otherwise ``car{k}_valid`` is low in cycle n+4.
 The carrier's timeline advances by one word for every answered request, whatever the spacing of the requests.
-While the core is in reset, requests are not answered, and a request sampled fewer than 4 cycles before reset asserts may go unanswered.
+While the core is in reset, requests are not answered, and a request sampled 4 or fewer cycles before reset asserts may go unanswered.
 
 Superframe and dwell timeline
 -----------------------------
@@ -155,7 +156,7 @@ When the delay offsets are all equal and no dwell exceeds F, the data part of dw
 Where a dwell's shifted start lies inside the previous dwell's data part, its guard is consumed first and then its data part, so its end never moves.
 
 Every slot before DE of the last dwell that lies in no data part is a guard slot.
-Guard words carry ``kind`` guard, zero data, and the beam of the next dwell that has a data part.
+Guard words carry ``kind`` guard, zero data, MODCOD 0, and the beam of the next dwell that has a data part.
 Where dwells without a data part lie before that dwell, the guard words may instead carry the beam of any of those dwells.
 Slots from DE of the last dwell up to the next pulse are dummy frames of one slot with beam 0.
 
@@ -189,7 +190,7 @@ The swap takes place at the first ``sf_pulse`` that is sampled at least 16 cycle
 From the commit until the swap, ``STATUS`` shows the swap as pending, and every write to a shadow register, to a plan entry or to ``COMMIT`` is refused and counted in ``WRITES_REFUSED``.
 At the swap, the shadow plan becomes active and all shadows are copied to their active copies in the same cycle; the superframe that the pulse starts uses the new plan completely.
 At the swap, every beam that the new map leaves unmapped is flushed: its queued frames are dropped, their cells freed and every frame is counted in ``FLUSHED``.
-After a swap the new shadow plan holds what was written before, so that software rewrites every entry it needs before the next commit.
+After a swap the shadow plan is the one that was active before the swap, with its old entries, so software rewrites every entry it needs before the next commit.
 ``CELL_QUOTA`` has no shadow and acts from the cycle after its write.
 
 Resets
