@@ -10,3 +10,7 @@ fp_columns_s7,placement,,-0.72,-91.3,,8% of die over 100%,,5055854,column floorp
 fp_array_s1,placement,,0.00,0,,2% of die over 100%,,4964925,4 x 4 strip array in the north half; seed 0; worst slack +0.52 ns
 fp_array_s7,placement,,0.00,0,,2% of die over 100%,,4959948,4 x 4 strip array; seed 7; worst slack +0.39 ns
 place_b46_r2,placement,135959,-0.58,-0.59,,6% of die over 100%,,5015616,as place_b46 on the later RTL (109220 cells); two failing endpoints in the flush select
+gr_columns,global route,135959,-0.52,-0.52,,46203 tracks short (40632 on tracks),,5015616,column floorplan as committed; route stage adjustments; ideal clocks; 32329 in the channels; HPWL 11.11 m
+gr_array,global route,132159,0.00,0,,8753 tracks short (9193 on tracks),,4968726,4 x 4 array with the small macros under the strip columns; 5695 in the gaps; worst slack +0.23 ns; HPWL 9.27 m
+gr_split,global route,130390,0.00,0,,1792 tracks short (3177 on tracks),,4957493,split array with equal gaps; 1357 in the gaps; worst slack +0.52 ns; HPWL 9.16 m
+gr_split_wide,global route,130503,0.00,0,,626 tracks short,,4959585,split array with 20 um edge gaps and 78.6 um inner gaps; none in the gaps; 561 over the queue state; worst slack +0.06 ns; HPWL 9.16 m
