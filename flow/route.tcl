@@ -32,7 +32,7 @@ switch $step {
 
     # GLOBAL ROUTE
     # A route with overflow ends the flow here with the congestion report, since detailed routing can't mend it.
-    if {[catch {global_route -congestion_report_file $report.congestion.rpt} message]} {
+    if {[catch {global_route -verbose -congestion_report_file $report.congestion.rpt} message]} {
       puts "global route failed: $message"
       write_def $report.overflow.def
       exit 1
