@@ -14,3 +14,5 @@ gr_columns,global route,135959,-0.52,-0.52,,46203 tracks short (40632 on tracks)
 gr_array,global route,132159,0.00,0,,8753 tracks short (9193 on tracks),,4968726,4 x 4 array with the small macros under the strip columns; 5695 in the gaps; worst slack +0.23 ns; HPWL 9.27 m
 gr_split,global route,130390,0.00,0,,1792 tracks short (3177 on tracks),,4957493,split array with equal gaps; 1357 in the gaps; worst slack +0.52 ns; HPWL 9.16 m
 gr_split_wide,global route,130503,0.00,0,,626 tracks short,,4959585,split array with 20 um edge gaps and 78.6 um inner gaps; none in the gaps; 561 over the queue state; worst slack +0.06 ns; HPWL 9.16 m
+cts_b46_r2,clock tree,145550,0.450,0,0.031,,,5182165,tree from each clock pin; macros lead their output registers by 0.25 to 0.5 ns; 3602 hold buffers; setup at slow and hold at fast corner
+route_b46_r2,global route,145550,-0.002,0,-0.273,494 tracks,,5182165,stops on overflow in the strip channels; slack on global routes before the global step's repair
