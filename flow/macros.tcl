@@ -2,9 +2,9 @@ set payload_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set link_master RM_IHPSG13_1P_512x16_c2_bm_bist
 set table_master RM_IHPSG13_1P_512x32_c2_bm_bist
 
-set channel_rows 14     ;# bank-side registers stand below each strip's pins
-set strips_per_column 8
-set link_gap 40.32      ;# room for the clock trunk between the link macros
+set array_columns 4
+set channel_rows 14     ;# bank-side registers stand beside each strip's pins
+set edge_gap 20.0       ;# the halo and 10 um of wires at the core's west and east edges
 set halo_x 10.0
 set halo_y 2.0
 
@@ -15,6 +15,7 @@ set core_left [expr {[$core xMin] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
+set centre [expr {$site_width * round(($core_left + $core_right) / 2 / $site_width)}]
 
 proc macros_of {master_name} {
   lmap inst [[ord::get_db_block] getInsts] {
@@ -28,10 +29,10 @@ proc name_index {inst} {
   return $index
 }
 
-proc place_at {inst x y} {
+proc place_at {inst x y {orient R0}} {
   global site_width
   set x [expr {$site_width * round($x / $site_width)}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
 }
 
@@ -41,69 +42,82 @@ proc master_size {master_name} {
   list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
 }
 
-# PAYLOAD COLUMNS
-# Sixteen strips stand in two columns of eight, pieces 0 to 7 west and 8 to 15 east, in R0 so that every strip's
-# pins face the channel below it. The three bands between and beside the columns share the rest of the width.
+# STRIP COLUMNS
+# The data of the strips reaches the logic through the gaps between the columns, which hold no rows. The edge gaps
+# carry little, so they keep only their halo and 10 um, and the three inner gaps share the rest of the width. The
+# middle gap lies on the centre line, where the clock trunk runs.
 lassign [master_size $payload_master] strip_width strip_height
 set strip_rows [expr {int(ceil($strip_height / $row_height))}]
 set strip_pitch [expr {($strip_rows + $channel_rows) * $row_height}]
-set band_width [expr {($core_right - $core_left - 2 * $strip_width) / 3}]
-set column_bottom [expr {$core_bottom + $row_height * round(($core_top - $core_bottom - $strips_per_column * $strip_pitch) / 2 / $row_height)}]
-set column_x [list [expr {$core_left + $band_width}] [expr {$core_left + 2 * $band_width + $strip_width}]]
+set inner_gap [expr {($core_right - $core_left - $array_columns * $strip_width - 2 * $edge_gap) / ($array_columns - 1)}]
 
+proc column_left {column} {
+  global core_left edge_gap inner_gap strip_width
+  expr {$core_left + $edge_gap + $column * ($strip_width + $inner_gap)}
+}
+
+proc column_right {column} {
+  global strip_width
+  expr {[column_left $column] + $strip_width}
+}
+
+# PAYLOAD ARRAY
+# Piece p stands in column p % 4 counted from the west. Pieces 0 to 7 fill two rows under the core's top edge in R0,
+# pins facing south, and pieces 8 to 15 two rows on the core's foot in MX, pins facing north. Every strip's pins face
+# the channel beside it, and each gap row carries the data of one row of strips only.
 foreach inst [macros_of $payload_master] {
   set piece [name_index $inst]
-  set column [expr {$piece / $strips_per_column}]
-  set level [expr {$piece % $strips_per_column}]
-  place_at $inst [lindex $column_x $column] [expr {$column_bottom + $level * $strip_pitch + $channel_rows * $row_height}]
+  set column [expr {$piece % $array_columns}]
+  set level [expr {$piece / $array_columns}]
+  if {$level < 2} {
+    place_at $inst [column_left $column] [expr {$core_top - $strip_rows * $row_height - $level * $strip_pitch}]
+  } else {
+    place_at $inst [column_left $column] [expr {$core_bottom + (3 - $level) * $strip_pitch}] MX
+  }
 }
+set north_bottom [expr {$core_top - 2 * $strip_pitch}]
+set south_top [expr {$core_bottom + 2 * $strip_pitch}]
 
-set west_band_right [lindex $column_x 0]
-set centre_band_left [expr {[lindex $column_x 0] + $strip_width}]
-set centre_band_right [lindex $column_x 1]
-set east_band_left [expr {[lindex $column_x 1] + $strip_width}]
-
-# LINK MACROS
-# Both link macros stand at the top of the centre band with their pins facing down, apart so that the clock trunk
-# can run between them.
-lassign [master_size $link_master] link_width link_height
-set top_y [expr {$core_top - $row_height * ceil($link_height / $row_height)}]
-set centre [expr {($centre_band_left + $centre_band_right) / 2}]
-foreach inst [macros_of $link_master] {
-  set side [expr {[name_index $inst] == 0 ? -1 : 1}]
-  set x [expr {$side < 0 ? $centre - $link_gap / 2 - $link_width : $centre + $link_gap / 2}]
-  place_at $inst $x $top_y
-}
-
-# DESCRIPTOR AND PLAN MACROS
-# The descriptor macro takes the north-west corner above the ingress. The two plan macros stack in the north-east
-# corner above the carriers, the lower one below the channel that the upper one's pins face.
+# LINK, DESCRIPTOR AND PLAN MACROS
+# One row under the northern strips, pins facing the logic below, each macro under a strip column so that every gap
+# stays open: the descriptor macro under the west column beside the ingress, the link macros either side of the
+# middle gap, and the plan macros under the two east columns beside the carriers.
 lassign [master_size $table_master] table_width table_height
-set table_y [expr {$core_top - $row_height * ceil($table_height / $row_height)}]
-set plan_level 0
+lassign [master_size $link_master] link_width link_height
+set macro_row_y [expr {$north_bottom - $row_height * ceil($table_height / $row_height)}]
+
+foreach inst [macros_of $link_master] {
+  if {[name_index $inst] == 0} {
+    place_at $inst [expr {[column_right 1] - $link_width}] $macro_row_y
+  } else {
+    place_at $inst [column_left 2] $macro_row_y
+  }
+}
+
 foreach inst [macros_of $table_master] {
   if {[string match u_plan_store* [$inst getName]]} {
-    set y [expr {$table_y - $plan_level * $strip_pitch}]
-    place_at $inst [expr {$core_right - $table_width}] $y
-    incr plan_level
+    set column [expr {3 - [name_index $inst]}]
+    place_at $inst [expr {[column_right $column] - $table_width}] $macro_row_y
   } else {
-    place_at $inst $core_left $table_y
+    place_at $inst [column_left 0] $macro_row_y
   }
 }
 
 # HALOS
-# Rows are cut round every macro. The small vertical halo keeps one row free under the pins for their access.
+# Rows are cut round every macro. The small vertical halo keeps one row free along the pins for their access.
+# Row pieces narrower than a TopMetal1 strap pair are dropped, since their rails could miss a strap of one net. This
+# empties the gaps between the strips, which then carry only wires across the array.
 set halo [lmap value [list $halo_x $halo_y $halo_x $halo_y] { expr {round($value * $dbu)} }]
 foreach master [list $payload_master $link_master $table_master] {
   foreach inst [macros_of $master] {
     odb::dbBox_create $inst {*}$halo
   }
 }
-cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 80.0
 
 # OUTPUT REGISTERS
-# The macros' clock-to-output leaves no time for wire, so each output register stands under its A_DOUT pin, in the
-# two free rows below the halo, alternately, and stays there.
+# The macros' clock-to-output leaves no time for wire, so each output register stands at its A_DOUT pin, in the two
+# free rows beyond the halo on the pin side, alternately, and stays there.
 proc row_at {x y} {
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
@@ -116,10 +130,16 @@ proc row_at {x y} {
 
 foreach master [list $payload_master $link_master $table_master] {
   foreach inst [macros_of $master] {
-    set bottom [[$inst getBBox] yMin]
     set middle [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]
-    set rows [list [row_at $middle [expr {$bottom - round(1.5 * $row_height * $dbu)}]] \
-      [row_at $middle [expr {$bottom - round(2.5 * $row_height * $dbu)}]]]
+    if {[$inst getOrient] eq "MX"} {
+      set edge [[$inst getBBox] yMax]
+      set side 1
+    } else {
+      set edge [[$inst getBBox] yMin]
+      set side -1
+    }
+    set rows [list [row_at $middle [expr {$edge + $side * round(1.5 * $row_height * $dbu)}]] \
+      [row_at $middle [expr {$edge + $side * round(2.5 * $row_height * $dbu)}]]]
     set row_end {}
     set placed 0
     set pins [lmap iterm [$inst getITerms] {

@@ -16,6 +16,7 @@ set least_channel 40.0
 set chain_count 16
 set ring_chain 15
 set top_signal_layer Metal5
+set clock_tolerance 30.0
 set first_stage_pattern {\.stage\[0\]|\.stage1(\$|$)}
 set edges {
   left   {in_*}
@@ -49,8 +50,25 @@ proc um {value} {
 }
 
 # OUTLINE
+# A DEF holds no core box, and the rows alone miss the core's top where strips stand on it. The core is taken as the
+# rows and the macros together, with its top and foot rounded out to whole rows.
 set die [$block getDieArea]
-set core [$block getCoreArea]
+set boxes [lmap row [$block getRows] { $row getBBox }]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend boxes [$inst getBBox]
+  }
+}
+set row_origin [tcl::mathfunc::min {*}[lmap row [$block getRows] { lindex [$row getOrigin] 1 }]]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core_left [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+set core_right [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+set core_foot [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+set core_top [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+set core_foot [expr {$row_origin + $row_height * int(floor(double($core_foot - $row_origin) / $row_height))}]
+set core_top [expr {$row_origin + $row_height * int(ceil(double($core_top - $row_origin) / $row_height))}]
+set core [odb::Rect]
+$core init $core_left $core_foot $core_right $core_top
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set aspect [expr {$core_width / $core_height}]
@@ -89,7 +107,8 @@ foreach inst [$block getInsts] {
 puts [format "     placed utilization %.3f" [expr {$placed_area / $core_area}]]
 
 # MACROS
-# Every macro stands in R0, with the pin edge at its foot facing a channel of rows that no other macro blocks.
+# A macro in the core's upper half stands in R0 and one in the lower half in MX, so that the pin edge faces the logic
+# between them across a channel of rows that no other macro blocks.
 set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
 if {[llength $macros] != 21} {
   fail "[llength $macros] macros, not 21"
@@ -98,8 +117,10 @@ set before $failures
 foreach inst $macros {
   set name [$inst getName]
   set box [$inst getBBox]
-  if {[$inst getOrient] ne "R0"} {
-    fail "$name stands in [$inst getOrient], so its pins do not face the channel below it"
+  set upper [expr {[$box yMin] + [$box yMax] > [$core yMin] + [$core yMax]}]
+  set orient [expr {$upper ? "R0" : "MX"}]
+  if {[$inst getOrient] ne $orient} {
+    fail "$name stands in [$inst getOrient], not $orient, so its pins do not face the logic"
   }
   if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
     fail "$name is not fixed"
@@ -126,38 +147,86 @@ foreach inst $macros {
     }
   }
 
-  set channel [list [$box xMin] [expr {[$box yMin] - round($least_channel * $dbu)}] [$box xMax] [$box yMin]]
-  if {[lindex $channel 1] < [$core yMin]} {
-    fail "$name has under $least_channel um of core below its pins"
+  if {[$inst getOrient] eq "MX"} {
+    set channel [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + round($least_channel * $dbu)}]]
+  } else {
+    set channel [list [$box xMin] [expr {[$box yMin] - round($least_channel * $dbu)}] [$box xMax] [$box yMin]]
+  }
+  if {[lindex $channel 1] < [$core yMin] || [lindex $channel 3] > [$core yMax]} {
+    fail "$name has under $least_channel um of core beside its pins"
   }
   foreach other $macros {
     set other_box [$other getBBox]
     if {$other ne $inst && [$other_box xMin] < [lindex $channel 2] && [$other_box xMax] > [lindex $channel 0] &&
         [$other_box yMin] < [lindex $channel 3] && [$other_box yMax] > [lindex $channel 1]} {
-      fail "[$other getName] closes the channel below the pins of $name"
+      fail "[$other getName] closes the channel beside the pins of $name"
     }
   }
 }
 
 if {$failures == $before} {
-  pass "every macro in R0 with a halo of $least_halo um or more and $least_channel um of rows below its pins"
+  pass "every macro in R0 above the core's middle or MX below it, with a halo of $least_halo um or more and\
+    $least_channel um of rows beside its pins"
 }
 
-# PAYLOAD COLUMNS
-set columns {}
+# PAYLOAD ARRAY
+# Piece p stands in column p % 4 counted from the west. Pieces 0 to 7 fill two rows in the core's upper half, 0 to 3
+# on top, and pieces 8 to 15 two rows in its lower half, 12 to 15 at the foot. No other macro narrows a gap between
+# the columns.
+set strip_x {}
+set strip_y {}
+set array_ok 1
 foreach inst $macros {
   if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist" &&
       [regexp {\[(\d+)\\?\]} [$inst getName] -> piece]} {
-    dict lappend columns [expr {$piece < 8 ? "west" : "east"}] [um [[$inst getBBox] xMin]]
+    dict lappend strip_x [expr {$piece % 4}] [[$inst getBBox] xMin]
+    dict lappend strip_y [expr {$piece / 4}] [[$inst getBBox] yMin]
   }
 }
-if {[dict size $columns] == 2 && [llength [lsort -unique [dict get $columns west]]] == 1 &&
-    [llength [lsort -unique [dict get $columns east]]] == 1 &&
-    [llength [dict get $columns west]] == 8 && [llength [dict get $columns east]] == 8 &&
-    [lindex [dict get $columns west] 0] < [lindex [dict get $columns east] 0]} {
-  pass "payload pieces 0 to 7 in the west column and 8 to 15 in the east one"
+for {set index 0} {$index < 4} {incr index} {
+  foreach places [list $strip_x $strip_y] {
+    if {![dict exists $places $index] || [llength [dict get $places $index]] != 4 ||
+        [llength [lsort -unique [dict get $places $index]]] != 1} {
+      set array_ok 0
+    }
+  }
+}
+if {$array_ok} {
+  set columns [lmap index {0 1 2 3} { lindex [dict get $strip_x $index] 0 }]
+  set levels [lmap index {0 1 2 3} { lindex [dict get $strip_y $index] 0 }]
+  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  if {$columns ne [lsort -integer $columns] || $levels ne [lsort -integer -decreasing $levels] ||
+      [lindex $levels 1] < $middle || [lindex $levels 2] > $middle} {
+    set array_ok 0
+  }
+}
+if {$array_ok} {
+  pass "payload pieces in four columns, 0 to 7 in the upper half and 8 to 15 in the lower half, piece 0 in the\
+    north-west"
 } else {
-  fail "payload strips do not stand in two columns of eight, pieces 0 to 7 west: $columns"
+  fail "payload strips do not stand in four columns and two rows in each half by piece: rows $strip_y, columns\
+    $strip_x"
+}
+
+if {$array_ok} {
+  set strip_width [[$db findMaster RM_IHPSG13_1P_512x64_c2_bm_bist] getWidth]
+  set edges [list [$core xMin]]
+  foreach x $columns {
+    lappend edges $x [expr {$x + $strip_width}]
+  }
+  lappend edges [$core xMax]
+  set before $failures
+  foreach {left right} $edges {
+    foreach inst $macros {
+      set box [$inst getBBox]
+      if {[$box xMin] < $right && [$box xMax] > $left} {
+        fail "[$inst getName] stands in the gap from [um $left] to [um $right] um"
+      }
+    }
+  }
+  if {$failures == $before} {
+    pass "every gap between the strip columns is open from the core's top to its foot"
+  }
 }
 
 # PIN SIDES
@@ -189,6 +258,21 @@ foreach {edge patterns} $edges {
 
 if {$failures == $before} {
   pass "ingress pins west, carrier pins east, ring, clock, reset and test pins south"
+}
+
+# The clock enters under the trunk, which runs north up the middle gap.
+set clock_port [$block findBTerm clk]
+set centre [expr {([$core xMin] + [$core xMax]) / 2}]
+if {$clock_port ne "NULL" && [llength [$clock_port getBPins]] > 0} {
+  set clock_box [$clock_port getBBox]
+  set offset [um [expr {abs(([$clock_box xMin] + [$clock_box xMax]) / 2 - $centre)}]]
+  if {$offset <= $clock_tolerance} {
+    pass [format "clk enters %.1f um from the core's centre line" $offset]
+  } else {
+    fail [format "clk enters %.1f um from the core's centre line, over %.0f um" $offset $clock_tolerance]
+  }
+} else {
+  fail "clk has no pin"
 }
 
 # SCAN CHAINS
@@ -334,6 +418,39 @@ if {$grid_layers eq {Metal1 Metal5 TopMetal1}} {
   pass "the grid draws on $grid_layers"
 } else {
   fail "the grid draws on {$grid_layers}, not Metal1, Metal5 and TopMetal1"
+}
+
+# Each supply has Metal5 straps across the core, outside the macros' own grids, and its block pins on TopMetal1.
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set longest 0
+  set pin_layers {}
+  if {$net ne "NULL"} {
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [[$wire getTechLayer] getName] eq "Metal5"} {
+          set longest [expr {max($longest, [$wire getDX])}]
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach pin_box [$bpin getBoxes] {
+          dict set pin_layers [[$pin_box getTechLayer] getName] 1
+        }
+      }
+    }
+  }
+  if {$longest >= [$core dx] / 2} {
+    pass [format "%s has Metal5 straps across the core, the longest %.0f um" $name [um $longest]]
+  } else {
+    fail [format "%s has no Metal5 strap across the core, the longest is %.0f um" $name [um $longest]]
+  }
+  if {[dict keys $pin_layers] eq {TopMetal1}} {
+    pass "$name has its block pins on TopMetal1"
+  } else {
+    fail "$name has block pins on {[dict keys $pin_layers]}, not on TopMetal1 alone"
+  }
 }
 
 if {$failures} {

@@ -47,7 +47,7 @@ ROW ROW_39 CoreSite 20000 167420 FS DO 1000 BY 1 STEP 480 0 ;
 COMPONENTS 3 ;
 - u_bank_array.g_payload\[0\].u_payload.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 20000 60000 ) FS ;
 - chain_head sg13g2_sdfrbpq_1 + PLACED ( 100000 20000 ) N ;
-- chain_tail sg13g2_sdfrbpq_1 + PLACED ( 200000 20000 ) N ;
+- u_core_reset_sync.stage1 sg13g2_sdfrbpq_1 + PLACED ( 200000 20000 ) N ;
 END COMPONENTS
 PINS 5 ;
 - clk + NET clk + DIRECTION INPUT + USE SIGNAL
@@ -66,10 +66,10 @@ SPECIALNETS 1 ;
   + ROUTED TopMetal2 2000 + SHAPE STRIPE ( 0 400000 ) ( 520000 400000 ) ;
 END SPECIALNETS
 NETS 5 ;
-- clk ( PIN clk ) ( chain_head CLK ) ( chain_tail CLK ) + USE SIGNAL ;
-- scan_en ( PIN scan_en ) ( chain_head SCE ) ( chain_tail SCE ) + USE SIGNAL ;
+- clk ( PIN clk ) ( chain_head CLK ) ( u_core_reset_sync.stage1 CLK ) + USE SIGNAL ;
+- scan_en ( PIN scan_en ) ( chain_head SCE ) ( u_core_reset_sync.stage1 SCE ) + USE SIGNAL ;
 - scan_in[0] ( PIN scan_in[0] ) ( chain_head SCD ) + USE SIGNAL ;
-- head_q ( chain_head Q ) ( chain_tail SCD ) ( chain_tail D ) + USE SIGNAL ;
-- scan_out[0] ( PIN scan_out[0] ) ( chain_tail Q ) + USE SIGNAL ;
+- head_q ( chain_head Q ) ( u_core_reset_sync.stage1 SCD ) ( u_core_reset_sync.stage1 D ) + USE SIGNAL ;
+- scan_out[0] ( PIN scan_out[0] ) ( u_core_reset_sync.stage1 Q ) + USE SIGNAL ;
 END NETS
 END DESIGN

@@ -7,5 +7,5 @@ module frydek_bhs (clk, scan_en, in_tvalid, scan_in, scan_out);
   wire head_q;
   RM_IHPSG13_1P_512x64_c2_bm_bist \u_bank_array.g_payload[0].u_payload.u_macro  ();
   sg13g2_sdfrbpq_1 chain_head (.CLK(clk), .D(in_tvalid), .SCD(scan_in[0]), .SCE(scan_en), .Q(head_q));
-  sg13g2_sdfrbpq_1 chain_tail (.CLK(clk), .D(head_q), .SCD(head_q), .SCE(scan_en), .Q(scan_out[0]));
+  sg13g2_sdfrbpq_1 \u_core_reset_sync.stage1  (.CLK(clk), .D(head_q), .SCD(head_q), .SCE(scan_en), .Q(scan_out[0]));
 endmodule
