@@ -109,18 +109,18 @@ The change was reviewed in the same way before it was taken, by a reader who had
    * - F1
      - Every signal between a strip's channel and the logic south of the array must pass through the five gaps between strips (277 um in all, about 690 usable tracks on Metal2 and Metal4 at the route stage's adjustments). The lowest gap row must carry the read and write data of twelve strips, about 850 nets, or 123% of its capacity.
      - serious
-     - Judge both floorplans, and a split array (two rows of strips on the north edge, two mirrored on the south edge, logic between), by the route stage's own global route with overflow per gap, before the array is taken.
-     - global-route comparison (open)
+     - Judge both floorplans, and a split array (two rows of strips on the north edge, two mirrored on the south edge, logic between), by the route stage's own global route with overflow per gap, before the array is taken. The global route confirmed it: the array was 8,753 tracks short, 5,695 of them in the gaps, and the columns 46,203. A split array with 78.6 um inner gaps was 626 short with none in a gap, so the split array is taken.
+     - record ``floorplan_global_route``
    * - F2
      - A centred row of the link, descriptor and plan macros under the array covers the three inner gaps and forces about 600 nets sideways through one 53 um channel.
      - minor
      - Place those macros under the strip columns and leave every gap open.
-     - macro placement of the array variant (open)
+     - record ``floorplan_global_route`` (variants ``array`` and ``split``)
    * - F3
      - The comparison record takes the placer's routability estimate for the global route's, and places the congestion under the array where its bins show it between the lower strips.
      - minor
-     - Repeat the comparison with the route stage's global route and correct the record.
-     - global-route comparison (open)
+     - Repeat the comparison with the route stage's global route.
+     - record ``floorplan_global_route``
    * - F4
      - The floorplan check, the pin script, the clock structure and the timing budget notes still describe the columns.
      - minor
