@@ -31,7 +31,8 @@ switch $step {
     set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
     # GLOBAL ROUTE
-    # A route with overflow ends the flow here with the congestion report, since detailed routing can't mend it.
+    # A route with overflow ends the flow here with the congestion report, to be judged before hours of detailed
+    # routing are spent on it.
     if {[catch {global_route -verbose -congestion_report_file $report.congestion.rpt} message]} {
       puts "global route failed: $message"
       write_def $report.overflow.def
@@ -45,10 +46,10 @@ switch $step {
       [get_pins -of_objects [get_cells -filter is_memory *] -filter is_register_clock]
     estimate_parasitics -global_routing
     report_slack $report.before
+    global_route -start_incremental
     repair_timing -setup
     repair_timing -hold -hold_margin 0.03
     detailed_placement
-    global_route -start_incremental
     global_route -end_incremental
 
     # ANTENNAS

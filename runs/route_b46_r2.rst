@@ -51,6 +51,16 @@ Most of the overflow is already in the placed design, and the tree and hold repa
 The layer adjustments that shorten detailed routing on other IHP designs cannot be afforded here, so the route
 stage holds no capacity back.
 
+Repair on the crowded routes
+----------------------------
+
+With the overflow allowed, outside the flow, the global step's repair closed setup to +0.19 ns and then needed
+4,406 hold buffers at 958 endpoints.
+The worst hold miss was a scan hop between two output registers of strip 7, whose clocks arrived 1.14 and 1.64 ns
+after the edge at the fast corner, against a spread of 0.41 ns over the whole tree after the tree stage.
+The clock leaves in the crowded channels are routed round the congestion.
+Once the hold buffers were in, the incremental route left setup at -1.06 ns (31.5 ns in all).
+
 Detailed routing of the overflow
 --------------------------------
 
