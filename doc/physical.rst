@@ -2,12 +2,14 @@ Frydek-BHS physical design
 ==========================
 
 ``frydek_bhs`` is placed flat in IHP SG13G2, with its 21 SRAM macros and about 109,000 cells.
-The sixteen payload strips stand in two columns of eight in the middle of the core, and the logic fills three bands
-beside and between them: ingress and free map in the west, queue state in the centre, carriers in the east.
-The outline follows from the synthesized area, and the grid, pins and scan chains are laid by the scripts in
-``flow/``.
-Measured figures below come from the run ``place_b46`` unless another run is named; the run records are in
-``runs/``.
+The sixteen payload strips stand in four columns: pieces 0 to 7 in two rows under the core's top edge, pieces 8 to
+15 in two mirrored rows on its foot.
+The logic fills the band between them, with the ingress in the west, the queue state in the middle and the carriers
+in the east.
+The strips' data reaches that band through gaps between the columns that hold wires only.
+The scripts in ``flow/`` lay the outline, macros, pins, grid and scan chains, and ``runs/`` holds the records of the
+runs named here.
+Measured figures come from ``place_split`` unless another run is named.
 
 Outline
 -------
@@ -26,76 +28,109 @@ pins and keeps the rows and tracks on their grids.
    :header-rows: 1
 
    * - item
-     - ``place_b46``
+     - ``place_split``
    * - synthesized cells, with the macros
-     - 108,779
+     - 109,220
    * - synthesized area
-     - 4,519,207 um2, of which 2,731,417 um2 are macros
+     - 4,517,523 um2, of which 2,731,417 um2 are macros
    * - core
-     - 3415.20 x 2135.70 um (1.599:1)
+     - 3414.24 x 2135.70 um (1.599:1, 565 rows)
    * - die
-     - 3435.36 x 2158.38 um
+     - 3434.40 x 2158.38 um
    * - utilization at the start
      - 62.0%
    * - utilization after placement
-     - 69.0%, with scan flops and repair buffers (136,293 instances)
+     - 68.0%, with scan flops and repair buffers (130,646 instances)
 
-The plan estimated a core of about 3970 x 2480 um from 6.1 mm2 of placed area.
-At 46 beams synthesis gives 4.52 mm2, so the core is smaller, and every band is about 615 um wide instead of 800 um.
 The size is still computed from each synthesis and becomes fixed numbers at RTL freeze.
 
 Macros
 ------
 
-All 21 macros stand in R0, so that their pins, which lie along the foot of each macro on Metal2, face the rows
-below them.
-Each macro is found by its master, and a payload strip by the piece index in its instance name.
+A strip is 784.48 x 191.34 um and takes 51 rows.
+Its pins lie along one long edge on Metal2, and a channel of 14 rows (52.92 um) on that side holds its bank-side
+registers, so a strip and its channel take 65 rows (245.70 um).
+Every macro is found by its master, and a payload strip by the piece index in its instance name.
 
 .. list-table::
    :header-rows: 1
 
    * - macros
      - master
+     - orientation
      - place
    * - payload pieces 0 to 7
      - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
-     - west column, piece 0 at the foot
+     - R0, pins south
+     - two rows under the top edge, piece p in row p / 4 and column p % 4
    * - payload pieces 8 to 15
      - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
-     - east column, piece 8 at the foot
-   * - two link macros
-     - ``RM_IHPSG13_1P_512x16_c2_bm_bist``
-     - top of the centre band, 40 um apart for the clock trunk
+     - MX, pins north
+     - two rows on the foot, pieces 12 to 15 at the foot, column p % 4
    * - descriptor macro
      - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
-     - north-west corner, above the ingress
+     - R0
+     - under the west column, beside the ingress
+   * - two link macros
+     - ``RM_IHPSG13_1P_512x16_c2_bm_bist``
+     - R0
+     - under the two middle columns, either side of the middle gap
    * - two plan macros
      - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
-     - north-east corner, stacked, above the carriers
+     - R0
+     - under the two east columns, beside the carriers
 
-A strip is 784.48 x 191.34 um and takes 51 rows.
-Below each strip lies a channel of 14 rows (52.92 um), so the strip pitch is 65 rows (245.70 um) and a column of
-eight is 1965.6 um tall.
-The columns are centred in height, which leaves about 85 um above and below them in ``place_b46``.
-The bands share the rest of the width equally, (3415.20 - 2 x 784.48) / 3 = 615.4 um each.
+The descriptor, link and plan macros stand in one row under the channel of pieces 4 to 7, each within the width of a
+strip column, so that no gap is narrowed.
 
-The channel holds the strip's own registers.
-One row is lost to the halo under the pins and one to the halo over the strip below, so 12 rows (45.4 um) remain.
+Across the core the columns leave an edge gap of 20 um at the west and east (the 10 um halo and 10 um of wires) and
+three inner gaps of (3414.24 - 4 x 784.48 - 2 x 20) / 3 = 78.77 um.
+The middle gap lies on the centre line.
+Down the core the rows are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rows from the foot
+     - height
+     - contents
+   * - 0 to 129
+     - 491.4 um
+     - pieces 12 to 15 and their channel, pieces 8 to 11 and their channel
+   * - 130 to 383
+     - 960.1 um
+     - the logic band
+   * - 384 to 434
+     - 192.8 um
+     - descriptor, link and plan macros, logic between them
+   * - 435 to 564
+     - 491.4 um
+     - pieces 4 to 7 and their channel, pieces 0 to 3 and their channel
+
+Every macro has a halo of 10 um on its sides and 2 um at its pin and back edges, and the rows are cut to it.
+Row pieces narrower than 80 um are dropped, so the gaps hold no cells and carry only wires across the strips.
+The kit has no tap or end-cap cells, so cutting the rows is all that the macros need.
+
+The gaps set the floorplan.
+The strips block Metal1 to Metal4, so each signal between a strip's channel and the logic band leaves through the
+Metal2 and Metal4 tracks of the gaps.
+At the route stage's layer adjustments (Metal2 0.65, Metal4 0.15) a 78.77 um gap offers about 196 tracks and the
+gap row beside a strip row about 686.
+Each gap row carries the data of the one strip row behind it, about 450 wires at most.
+Four rows of four in the north half would have put the data of twelve strips through the lowest gap row, and left
+thousands of tracks short there (``floorplan_split_grid``).
+
+Each channel has 12 free rows (45.36 um) after the halos.
 A payload wrapper has 204 registers, about 13,000 um2 as scan flops, which is 36% of its channel.
-
-Each macro's output registers stand in the two rows under the halo, one under each ``A_DOUT`` pin, alternately in
-the first and the second row, and are fixed there before global placement.
+Each macro output register stands at its ``A_DOUT`` pin, in one of the two rows beyond the halo, alternately, and is
+fixed there before global placement.
 The macros' clock-to-output takes 6.75 ns of the 7.843 ns period at the slow corner with OCV, so this register has
 no time for wire.
-In ``place_b46`` the macro read has 0.52 ns of slack with ideal clocks.
-
-Every macro has a halo of 10 um on its sides and 2 um at its foot and top, and the rows are cut to it.
-The kit has no tap or end-cap cells, so cutting the rows is all that the macros need.
 
 Pins
 ----
 
-Pins are on Metal3 on the west and east edges and on Metal2 on the south edge.
+Side pins are on Metal3; the south pins on Metal2 and Metal4.
 
 .. list-table::
    :header-rows: 1
@@ -105,13 +140,24 @@ Pins are on Metal3 on the west and east edges and on Metal2 on the south edge.
      - stretch
    * - west
      - ``in_*``
-     - from the core's foot to 20 um below the descriptor macro
+     - the logic band, from 20 um above the southern strips to 20 um below the macro row
    * - east
      - ``car{k}_*`` (k = 0 to 3), each carrier's ports together, and ``sf_pulse``
-     - from the core's foot to 20 um below the lower plan macro
+     - the logic band, as on the west edge
    * - south
-     - ``ring_*``, ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``scan_*``, ``test_mode``
-     - under the centre band
+     - ``clk``
+     - on the centre line, in the middle gap
+   * - south
+     - ``ring_in_*``
+     - the gap west of the middle
+   * - south
+     - ``ring_out_*``, ``ring_clk``, ``ring_rst_n``, ``rst_n``, ``scan_*``, ``test_mode``
+     - the middle gap
+
+The southern strips close the south edge but for the gaps.
+The ring's outputs share the middle gap with the clock and test ports, because the gap east of it carries the most
+data to the carriers.
+The placer puts the ring node in the logic band just above the southern strips, east of the middle gap.
 
 Power grid
 ----------
@@ -122,7 +168,7 @@ Power grid
    * - layer
      - direction
      - width
-     - pitch
+     - pitch of a VDD and VSS pair
      - use
    * - Metal1
      - horizontal
@@ -131,34 +177,65 @@ Power grid
      - rails of the standard cells
    * - Metal5
      - horizontal
+     - 1.2 um
+     - 52.92 um (14 rows), in the middle of a row
+     - straps over the whole core outside the macros
+   * - Metal5
+     - horizontal
      - 2.0 um
-     - 45 um a pair, over each macro
-     - crosses the macros' Metal4 supply pins
+     - 45 um over each macro, from 5 um above its lower edge
+     - stripes across the macros' Metal4 supply pins
    * - TopMetal1
      - vertical
      - 2.2 um
-     - 75.6 um a pair
-     - block supply pins, joined to the rails by stacked vias
+     - 75.6 um
+     - block supply pins
 
-The Metal5 stripes over a macro start 5 um above its foot, so the first VDD stripe crosses the short ``VDD!`` pins
-(0 to 38.8 um) and the others cross ``VDDARRAY!`` (45.5 um to the top), which is tied to ``VDD``.
+The rails reach the TopMetal1 straps through stacked vias, and the Metal5 straps join TopMetal1 where they cross.
+Metal5 runs parallel to the rails and is never joined to them directly.
+A core strap lies in the middle of a row and is at most 1.4 um wide, because a wider one, or one over a rail, blocks
+the stacked vias of the rail beside it (``grid_core_metal5``).
+
+Over a macro, one VDD stripe crosses the short ``VDD!`` pins at the pin edge (0 to 38.8 um from it) in R0 and in MX,
+and the others cross ``VDDARRAY!``, which is tied to ``VDD``.
 ``VSS!`` runs the full height and meets every VSS stripe.
-The core has no Metal5 straps outside the macros.
-With them the grid generator could not join the rails in the channels between the macros, and the rails reach the
-TopMetal1 straps directly.
-TopMetal2 is left to the chip, whose horizontal straps feed ours.
+Nothing is drawn on TopMetal2, which belongs to the chip.
+
+We take the static drop with sources where the chip's TopMetal2 straps cross ours, as the integration note assumes:
+each net every 100 um, VDD at 25 um and VSS at 75 um past each hundred from the die's foot.
+The cells draw their power at the slow corner (1.08 V) with the default activity and ideal clocks, 84 mW in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - worst drop
+     - share of 1.08 V
+     - limit
+   * - VDD
+     - 6.2 mV
+     - 0.57%
+     - 3%
+   * - VSS
+     - 7.9 mV
+     - 0.73%
+     - 3%
+
+Both nets pass the grid's connectivity check.
 
 Clock structure
 ---------------
 
 This is the structure that the clock tree stage is to build; placement runs with ideal clocks.
-``clk`` enters under the centre band on the south edge.
-A trunk runs north up the centre band, between the link macros at its top, and branches east and west along the
-strip channels and into the side bands.
-Each macro's clock pin hangs on the branch end next to its output registers, so that the macro's clock may lead
-those registers by a little useful skew and never lags them.
-The read has 0.52 ns of slack before the tree, which bounds the lag that the tree may leave.
-``ring_clk`` stays local to the ring node at the south edge.
+
+* ``clk`` enters on the south edge on the centre line, in the middle gap.
+* The trunk runs north up the middle gap, across the two southern strip rows, through the logic band, between the
+  two link macros and up the middle gap of the northern strips.
+* It branches east and west along each of the four strip channels, and into the logic band.
+* Each macro's clock pin hangs on the branch end next to its output registers, so that the macro leads those
+  registers by a little useful skew and never lags them.
+  The macro read has 0.52 ns of slack before the tree, which bounds the lag that the tree may leave.
+* ``ring_clk`` stays local to the ring node, just above the southern strips east of the middle.
 
 Scan
 ----
@@ -183,10 +260,9 @@ Within a chain the order runs north through the western half of its slice and ba
 in bands of 40 um, so that both ends of a chain lie near the south edge.
 No chain ends on the first stage of a synchronizer or on a flop that drives a port; the last flop is swapped with
 the nearest one before it that qualifies.
-In ``place_b46`` the chains hold 1283 or 1284 flops on ``clk`` and 574 on ``ring_clk``, 19,825 in all.
+In ``place_split`` the chains hold 1283 or 1284 flops on ``clk`` and 509 on ``ring_clk``, 19,760 in all.
 
 Repair builds the buffer tree of ``scan_en`` with case analysis lifted from it.
-In ``place_b46`` the scan enable reaches the ``SCE`` pins over 3369 nets of at most 8 loads each.
 The clock gates keep their test enable on ``scan_en`` from the RTL.
 
 Placement
@@ -208,69 +284,76 @@ Each step reads the database of the step before it and writes its own database a
    * - ``repair``
      - slew, load and fanout repair, then setup repair
    * - ``detail``
-     - legal placement and the reports; its results are ``frydek_bhs.place.odb`` and ``.def``
+     - legal placement, the timing reports and the grid's drop; its results are ``frydek_bhs.place.odb`` and
+       ``.def``
+
+Every register that drives a macro input, found back through buffers and inverters, and every register at a data
+port keeps five free sites on each side in every step, 3449 registers in all.
+Two neighbours then leave room for a delay cell between them, so that hold repair in the base and in the ECO can
+place its cells beside them and move few others.
+On one floorplan and netlist this took the median local density around the macro input registers from 64% to 53%,
+and around the port registers from 55% to 46% (record ``place_split``).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - target
-     - ``place_b46``
-     - ``place_b46_r2``
-   * - synthesized cells
-     -
-     - 108,779
-     - 109,220
+     - ``place_split``
    * - WNS, slow corner, OCV, setup uncertainty, ideal clocks
      - -0.39 ns or better
-     - 0.00 ns (worst slack +0.13 ns)
-     - -0.58 ns
+     - 0.00 ns (worst slack +0.43 ns)
    * - TNS
      -
      - 0
-     - -0.59 ns
-   * - die over 100% of its routing after a trial global route
+   * - worst slack after a global route at the route stage's adjustments
      -
-     - 7%
-     - 6%
+     - +0.41 ns
+   * - tracks short at that global route
+     -
+     - 905, none in a gap
+   * - slew, load and fanout violations
+     -
+     - 0
    * - cell area with the macros
      -
-     - 5,034,573 um2
-     - 5,015,616 um2
+     - 4,957,060 um2
 
-``place_b46_r2`` is the same flow on the RTL as it stands after a later change to the units.
-Its two failing endpoints are the queue state's flush select (``fl_cells_q``), 27 gates and 4.5 ns of logic from the
-per-beam state.
-
-The tightest paths are the carriers' fit loop, from the walker's beam select through the queue state's head select
-into the carrier's word registers and the beam's state, and the superframe length into the same loop.
-They hold 26 to 38 gates (3.3 to 4.6 ns of logic), and their slack moved by half a nanosecond between netlists and
-placement seeds.
-
-A 4 x 4 array of the strips in the north half, placed from the same netlist, had less wire, a third of the congestion
-and 0.4 to 0.5 ns of slack where the columns missed by 0.6 to 0.7 ns (``runs/floorplan_columns_vs_array.rst``).
-It changes the plan's floorplan and clock structure, so the flow keeps the columns until the plan is reviewed.
+The tightest paths are the carriers' fit loop: from the walker's beam select into the carrier's drain registers and
+the queue state's per-beam occupancy.
+The flush select and the macro reads follow within 0.15 ns.
+Paths into and out of the strips have room: the crossbar from a payload output register to a carrier's cell buffer
+has 2.9 ns and the ingress write into a payload input register 1.7 ns.
 
 Floorplan check
 ---------------
 
 ``scripts/check_floorplan.tcl`` reads the placed DEF and the synthesized netlist and holds them to the floorplan and
 scan targets; CI runs it through ``make check-floorplan``.
-It checks the aspect within 3%, the starting utilization within one point of 62%, every macro in R0 with a halo, no
-row in a halo and 40 um of rows under every macro's pins, the payload pieces in their columns, the pins on their
-edges on Metal5 or below, 16 chains that hold every scan flop from ``scan_in[i]`` to ``scan_out[i]`` on the right
-clock with no synchronizer's first stage at the end, signals routed on Metal2 to Metal5, and a grid on Metal1, Metal5
-and TopMetal1 alone.
+It checks the aspect within 3% and the starting utilization within one point of 62%, with the core taken from the
+rows and macros, and:
 
-``tests/cases/bad_floorplan.def`` with ``bad_floorplan.v`` is a small layout that breaks most of these rules: a square
-outline, a macro in MX without a halo over the rows, an ingress pin on the east edge, a pin on TopMetal1, one chain
-of 16 and a TopMetal2 strap.
-The check rejects it with 26 failures and exit code 1.
+* every macro in R0 in the upper half or MX in the lower half, fixed, with a halo, no row in the halo and 40 um of
+  rows beside its pins that no other macro closes
+* the payload pieces in four columns, 0 to 7 in the upper half and 8 to 15 in the lower, and every gap between the
+  columns free of macros
+* the pins on their edges on Metal5 or below, and ``clk`` within 30 um of the centre line
+* 16 chains that hold every scan flop from ``scan_in[i]`` to ``scan_out[i]`` on the right clock, none ending on a
+  synchronizer's first stage
+* signals routed on Metal2 to Metal5, a grid on Metal1, Metal5 and TopMetal1 alone, Metal5 straps of each supply
+  across the core, and supply pins on TopMetal1
+
+``tests/cases/bad_floorplan.def`` with ``bad_floorplan.v`` is a small layout that breaks most of these rules: a
+square outline, one strip in MX without a halo over the rows, an ingress pin on the east edge, a pin on TopMetal1, a
+clock pin off the centre line, one chain of two that ends on a reset synchronizer's first stage, and a TopMetal2
+strap with no other grid.
+The check rejects it with 33 failures and exit code 1.
 
 Open items
 ----------
 
-* The clock tree, routing and hold repair are not run yet, so skew, useful skew and hold are unknown.
-* Static IR drop is not analysed yet.
+* The clock tree, routing and hold repair are the next stages, so skew, useful skew and hold are not known here.
+* The drop is an estimate with the default activity and without the clock tree; sign-off takes it with the workload.
+* A patch of the logic band over the queue state's per-beam registers, about 800 um across, holds most of the tracks
+  still short at global route.
 * The outline still follows each synthesis and is to be fixed at RTL freeze.
-* Setup repair rebuilt 2466 cones of logic in ``place_b46``, which makes the equivalence check longer.

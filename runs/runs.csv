@@ -16,3 +16,12 @@ gr_split,global route,130390,0.00,0,,1792 tracks short (3177 on tracks),,4957493
 gr_split_wide,global route,130503,0.00,0,,626 tracks short,,4959585,split array with 20 um edge gaps and 78.6 um inner gaps; none in the gaps; 561 over the queue state; worst slack +0.06 ns; HPWL 9.16 m
 cts_b46_r2,clock tree,145550,0.450,0,0.031,,,5182165,tree from each clock pin; macros lead their output registers by 0.25 to 0.5 ns; 3602 hold buffers; setup at slow and hold at fast corner
 route_b46_r2,global route,145550,-0.002,0,-0.273,494 tracks,,5182165,stops on overflow in the strip channels; slack on global routes before the global step's repair
+grid_core_metal5,floorplan,,,,,,,,Metal5 core straps 1.2 um in mid-row; rails to TopMetal1 by stacked vias; PDN-0179 gone; drop 0.57% VDD and 0.73% VSS in place_split
+fg_columns,global route,143803,-1.24,-390.31,,94745 tracks short,,5086840,full grid and hold padding; column floorplan; 15% of die over capacity; placement -1.38 ns
+fg_array_s1,global route,132655,0.00,0,,6739 tracks short,,4968149,4 x 4 array with five 55 um gaps; 4395 in the gaps; worst slack +0.23 ns (placement +0.26)
+fg_array_s7,global route,131206,0.00,0,,6096 tracks short,,4963840,as fg_array_s1 with placement seed 7; 5129 in the gaps; worst slack +0.37 ns
+fg_array_flush,global route,129709,0.00,0,,2743 tracks short,,4949680,4 x 4 array with outer columns on the core edges and 92 um inner gaps; 1869 in the gaps; worst slack +0.39 ns
+fg_split_band_s1,global route,130882,0.00,0,,5263 tracks short,,4959707,split array over a 14-row band for the ring; five 55 um gaps; 3134 in the gaps; worst slack +0.26 ns
+fg_split_band_s7,global route,132381,0.00,0,,6133 tracks short,,4968249,as fg_split_band_s1 with seed 7; 4087 in the gaps; worst slack +0.26 ns
+fg_split_wide_s7,global route,131546,0.00,0,,379 tracks short,,4962407,committed floorplan with seed 7; none in the gaps; worst slack +0.28 ns (placement +0.48)
+place_split,placement,130646,0.00,0,,905 tracks short at global route,,4957060,committed flow; split array with 78.8 um inner gaps; worst slack +0.43 ns (+0.41 at global route); drop 0.57% and 0.73%
