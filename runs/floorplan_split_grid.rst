@@ -91,8 +91,8 @@ lie in the gaps beside the strips.
      - 0
      - 131,546
 
-The column floorplan did not close: 15% of the die asked for more than detailed routing can fill
-(``GRT-9012 ... up to 203% near (2332.8, 1281.6) um``), most of it east-west in the band between the columns.
+The column floorplan did not close: 15% of the die asked for more than detailed routing can fill, up to 203% near
+(2332.8, 1281.6) um, most of it east-west in the band between the columns.
 Every array passed the route stage's global route without stopping.
 
 Vertical overflow in the gaps beside each strip row, gaps numbered from the west:

@@ -34,7 +34,7 @@ Fix
 * Each Metal5 strap lies in the middle of a row, so that it clears the stacks on the rails either side. We tried the
   widths below at a pair pitch of 14 rows (52.92 um) and kept 1.2 um.
 * The floorplan drops row pieces under 80 um, so the gaps hold wires only. Without that, the grid generator drops
-  1038 row slivers itself (PDN-0253).
+  1038 row slivers itself, with a warning.
 
 .. list-table::
    :header-rows: 1

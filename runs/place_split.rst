@@ -14,7 +14,6 @@ On the same netlist the column floorplan had missed by 0.58 ns (``place_b46_r2``
    wns max 0.00
    tns max 0.00
    Design area 4957060 um^2 68% utilization.
-   [INFO GRT-9010] 850 gcell edges exceed the adjusted capacity by 905 tracks; all have free tracks.
    floorplan check: passed
 
 .. list-table::
