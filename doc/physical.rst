@@ -122,6 +122,8 @@ thousands of tracks short there (``floorplan_split_grid``).
 
 Each channel has 12 free rows (45.36 um) after the halos.
 A payload wrapper has 204 registers, about 13,000 um2 as scan flops, which is 36% of its channel.
+After placement each channel is 49% to 60% full, which leaves at least 14,000 um2 in each for the delay cells that
+hold repair puts on the macro inputs.
 Each macro output register stands at its ``A_DOUT`` pin, in one of the two rows beyond the halo, alternately, and is
 fixed there before global placement.
 The macros' clock-to-output takes 6.75 ns of the 7.843 ns period at the slow corner with OCV, so this register has
@@ -311,7 +313,10 @@ and around the port registers from 55% to 46% (record ``place_split``).
      - +0.41 ns
    * - tracks short at that global route
      -
-     - 905, none in a gap
+     - 905, 3 of them in the gaps
+   * - tracks short with nothing held back, as the route stage runs
+     -
+     - 0 (worst slack +0.44 ns)
    * - slew, load and fanout violations
      -
      - 0

@@ -46,6 +46,8 @@ On the same netlist the column floorplan had missed by 0.58 ns (``place_b46_r2``
 
 The global-route figures of ``place_b46_r2`` are those of ``floorplan_global_route`` (variant ``columns``), with the
 old grid.
+With nothing held back on any layer, as the route stage now runs, the same placement routes globally with no
+overflow and a worst slack of +0.44 ns.
 
 Worst paths by unit
 -------------------
@@ -127,6 +129,11 @@ We measured the local density in a window of 29 x 23 um around each register, on
 In ``place_split`` the same figures are 52% (202 windows over 70%) and 46% (11), and the worst slack moved by 0.01 ns
 with the padding on the array floorplan.
 The macro output registers are fixed in the two rows along the pins and stand at 74%, but they need no hold buffers.
+
+Each strip's channel (14 rows across the strip's width) is 49% to 60% full, which leaves 14,300 to 19,200 um2 free
+in every one.
+The hold repair of ``cts_b46_r2`` put about 3,600 delay cells into the design, some 2,800 um2 for each strip if they
+fall alike, so the channels can take them.
 
 Not checked
 -----------
