@@ -114,8 +114,8 @@ The kit has no tap or end-cap cells, so cutting the rows is all that the macros 
 The gaps set the floorplan.
 The strips block Metal1 to Metal4, so each signal between a strip's channel and the logic band leaves through the
 Metal2 and Metal4 tracks of the gaps.
-At the route stage's layer adjustments (Metal2 0.65, Metal4 0.15) a 78.77 um gap offers about 196 tracks and the
-gap row beside a strip row about 686.
+With Metal2 cut by 0.65 and Metal4 by 0.15, as the route stage first ran, a 78.77 um gap offers about 196 tracks
+and the gap row beside a strip row about 686.
 Each gap row carries the data of the one strip row behind it, about 450 wires at most.
 Four rows of four in the north half would have put the data of twelve strips through the lowest gap row, and left
 thousands of tracks short there (``floorplan_split_grid``).
@@ -308,7 +308,7 @@ and around the port registers from 55% to 46% (record ``place_split``).
    * - TNS
      -
      - 0
-   * - worst slack after a global route at the route stage's adjustments
+   * - worst slack after a global route with Metal2, Metal3 and Metal4-5 cut by 0.65, 0.5 and 0.15
      -
      - +0.41 ns
    * - tracks short at that global route
