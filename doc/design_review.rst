@@ -125,6 +125,6 @@ The change was reviewed in the same way before it was taken, by a reader who had
      - The floorplan check, the pin script, the clock structure and the timing budget notes still describe the columns.
      - minor
      - Rewrite them with the change once F1 is settled.
-     - floorplan check on the chosen floorplan (open)
+     - floorplan check on run ``place_split``
 
 The review found no fault in the fit of the array, the crossbar and ingress write budgets over the longest distances, the fit loop, the clock tree's insertion from the south edge, the power grid over the array or the room for hold buffers.

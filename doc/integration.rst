@@ -27,6 +27,7 @@ The physical design note gives the die and core sizes of the current layout.
      - ``ring_*``, ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``scan_*``, ``test_mode``
      - register ring, clock and reset, test controller
 
+The payload strips stand along the north and south edges, so the west and east pins lie within the logic band between them, and the south pins lie in the gaps between the southern strips: ``ring_in_*`` in the gap west of the centre line, and ``clk``, the other ring ports, the resets and the test ports in the gap on the centre line.
 Signal pins are on Metal2 to Metal5 inside the die edge; the block routes signals on Metal1 to Metal5.
 
 Power
