@@ -1,4 +1,4 @@
-include = "signoff/frydek_bhs.limits.toml"
+include = ["signoff/frydek_bhs.limits.toml", "signoff/frydek_bhs_power.toml"]
 design = "design.json"
 patience = 4
 
