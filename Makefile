@@ -14,7 +14,7 @@ signoff:
 	signoff run $(CONFIG)
 
 ci-signoff:
-	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
 
 signoff-early: place
 	signoff run $(CONFIG) --early $(BUILD)/place/frydek_bhs.place.def --out $(BUILD)/signoff/early
