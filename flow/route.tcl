@@ -47,8 +47,10 @@ switch $step {
     estimate_parasitics -global_routing
     report_slack $report.before
     global_route -start_incremental
+    repair_design
     repair_timing -setup
     repair_timing -hold -hold_margin 0.03
+    repair_design
     detailed_placement
     global_route -end_incremental
 
