@@ -5,15 +5,19 @@ The global route of ``cts_b46_r2`` stops with overflow, so the flow ends at the 
 Timing is close: on the global routes, before the global step's own repair, setup misses by 2 ps at the slow
 corner and hold by 0.18 ns (slow) and 0.27 ns (fast, 75.7 ns in all), which that repair is there to mend.
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
 
-   [INFO GRT-9038] Overflow: 494 tracks on 494 gcell edges, 494 edges short of tracks.
-   [WARNING GRT-9012] 9% of the die asks for more than detailed routing can fill, up to 142% near (2001.6, 1944.0) um.
-     With 9667 tracks over 115% and 361 gcell edges short of free tracks (0.8 tracks a crowded gcell), it is
-     unlikely to close
-   [WARNING GRT-1285] 542 nets must cross the edge of the area from (2030.4, 1065.6) to (2800.8, 1130.4) um, but at
-     these settings the router counts 524 tracks across it
-   [ERROR GRT-0116] Global routing finished with congestion.
+   * - figure
+     - value
+   * - overflow after the last round
+     - 494 tracks on 494 gcell edges
+   * - share of the die over the capacity that detailed routing fills
+     - 9%
+   * - tightest place
+     - 142% at (2001.6, 1944.0) um, beside the east link macro
+   * - channel under strips 11 and 12
+     - 542 nets across an edge of 524 tracks
 
 Cause
 -----
@@ -66,12 +70,14 @@ Detailed routing of the overflow
 
 To see whether the router can absorb the overflow, we routed ``place_b46`` with the overflow allowed, outside the
 flow.
-Its violations fell from 54,629 to 3,280 in seven iterations (about 30 minutes on 8 threads) and were still
-falling slowly.
+Its violations fell from 54,629 to 1,501 in seven iterations (about 55 minutes on 8 threads), 1,227 of them Metal5
+spacing over the strips.
+The router then started over on more tracks, and the run stopped in the eighth iteration without writing a
+database, so nothing of it was timed or checked further.
 
 Next
 ----
 
-* The channels need room for the bank-side registers and about 3,600 hold buffers: taller channels, or the
-  array floorplan, whose placement showed 2% of the die over 100% against 6 to 9% for the columns.
-* The route stage is judged again on the next placement. It is run with nothing held back on any layer.
+* The channels need room for the bank-side registers and about 3,600 hold buffers.
+  The floorplan has since moved to the split array (``place_split``), which routes globally without overflow.
+* The route stage holds no capacity back on any layer.
