@@ -54,6 +54,14 @@ switch $step {
     detailed_placement
     global_route -end_incremental
 
+    # The second design repair buffers the nets that the hold buffers slowed, and that cost setup (-0.28 ns against
+    # +0.51 ns before it on the split array), so setup is repaired once more on the new routes.
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    repair_timing -setup
+    detailed_placement
+    global_route -end_incremental
+
     # ANTENNAS
     repair_antennas sg13g2_antennanp -ratio_margin 10
     detailed_placement
