@@ -398,3 +398,5 @@ Test structures
 Every flop becomes a scan flop, stitched by location after the first global placement into 15 chains on ``clk`` and one on ``ring_clk``; no chain ends on a synchronizer's first stage.
 Clock gates are ``sg13g2_slgcp_1`` behind ``bhs_clock_gate``, with the test enable on ``scan_en``.
 Every register bank with a load enable is gated: carrier cell buffers, ingress assembly buffers, per-beam queue state and the configuration shadows.
+A gate whose registers carry a reset is held open while the core reset is asserted.
+The asynchronous reset acts without a clock in silicon, but a simulation that starts with the synchronized reset already low sees no reset edge, and only the clock edges then reset those registers.

@@ -116,7 +116,7 @@ module bhs_carrier_walker
 
   bhs_clock_gate u_entry0_gate (
     .clk(clk),
-    .enable(entry0_load),
+    .enable(entry0_load | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(entry0_clk)
   );

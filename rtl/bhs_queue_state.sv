@@ -189,7 +189,7 @@ module bhs_queue_state
 
   bhs_clock_gate u_refill_gate (
     .clk(clk),
-    .enable(refill_load),
+    .enable(refill_load | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(refill_clk)
   );
@@ -248,7 +248,7 @@ module bhs_queue_state
 
   bhs_clock_gate u_flush_gate (
     .clk(clk),
-    .enable(flush_load),
+    .enable(flush_load | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(flush_clk)
   );
@@ -326,7 +326,7 @@ module bhs_queue_state
 
     bhs_clock_gate u_gate (
       .clk(clk),
-      .enable(load),
+      .enable(load | ~rst_n),
       .test_enable(scan_en),
       .gated_clk(beam_clk)
     );
