@@ -23,6 +23,13 @@ proc hold_figures {corner} {
   list [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner] [violations $text]
 }
 
+# The macro inputs carry the larger hold margin, so their worst slack is listed apart.
+proc macro_hold {corner} {
+  set pins [get_pins -of_objects [get_cells -filter is_memory *] -filter "direction == input"]
+  set path [find_timing_paths -path_delay min -to $pins -corner $corner -group_path_count 1]
+  get_property $path slack
+}
+
 proc transition_count {corner} {
   with_output_to_variable text { report_check_types -max_slew -violators -corner $corner }
   violations $text
@@ -33,6 +40,7 @@ set figures {}
 foreach corner {slow fast} {
   dict set figures $corner setup [list [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner]]
   dict set figures $corner base_hold [hold_figures $corner]
+  dict set figures $corner base_macro_hold [macro_hold $corner]
   dict set figures $corner base_transitions [transition_count $corner]
 }
 
@@ -42,6 +50,7 @@ set_clock_uncertainty -hold $eco_hold_uncertainty [all_clocks]
 set_max_transition $eco_max_transition [current_design]
 foreach corner {slow fast} {
   dict set figures $corner eco_hold [hold_figures $corner]
+  dict set figures $corner eco_macro_hold [macro_hold $corner]
   dict set figures $corner eco_transitions [transition_count $corner]
   report_checks -path_delay min -corner $corner -format end -group_path_count 100000 -slack_max 0 \
     > $report.hold_$corner.txt
@@ -60,6 +69,8 @@ foreach corner {slow fast} {
   puts $table [format "%-6s %-32s %12.3f %12.3f" $corner "hold WNS (ns)" $base_wns $eco_wns]
   puts $table [format "%-6s %-32s %12.2f %12.2f" $corner "hold TNS (ns)" $base_tns $eco_tns]
   puts $table [format "%-6s %-32s %12d %12d" $corner "hold endpoints failing" $base_count $eco_count]
+  puts $table [format "%-6s %-32s %12.3f %12.3f" $corner "hold WNS at macro inputs (ns)" \
+    [dict get $figures $corner base_macro_hold] [dict get $figures $corner eco_macro_hold]]
   puts $table [format "%-6s %-32s %12d %12d" $corner "pins over transition limit" \
     [dict get $figures $corner base_transitions] [dict get $figures $corner eco_transitions]]
 }
