@@ -1312,11 +1312,14 @@ package bhs_ref_model;
       admit_e adm;
       int reasons;
       bhs_config other = null;
+      bhs_config rules = active;
       if (f.evaluated) return;
       f.evaluated = 1'b1;
-      apply_rules(f, active, adm, reasons);
+      // A swap after the decision window must not change the rules the frame met.
+      if (last_swap_cycle > f.t_first + ADMIT_BOUND && active_before_swap != null) rules = active_before_swap;
+      apply_rules(f, rules, adm, reasons);
       // A swap near the first word leaves both maps possible.
-      if (swap_open) other = swap_new;
+      if (swap_open && swap_pulse <= f.t_first + ADMIT_BOUND) other = swap_new;
       else if (last_swap_cycle >= f.t_first - 1 && last_swap_cycle <= f.t_first + ADMIT_BOUND) other = active_before_swap;
       if (other != null) begin
         admit_e adm_other;

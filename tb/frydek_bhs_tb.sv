@@ -657,9 +657,9 @@ module frydek_bhs_tb;
         0: addr = REG_ID;
         1, 2: addr = REG_STATUS;
         3, 4: addr = REG_COUNTER_BASE + rng.range(0, 15);
-        5: addr = REG_MAP_BASE + rng.range(0, 15);
-        6: addr = REG_OFFSET_BASE + rng.range(0, 15);
-        7: addr = REG_LONGEST_BASE + rng.range(0, 15);
+        5: addr = REG_MAP_BASE + rng.range(0, NUM_BEAMS);
+        6: addr = REG_OFFSET_BASE + rng.range(0, NUM_BEAMS);
+        7: addr = REG_LONGEST_BASE + rng.range(0, NUM_BEAMS);
         8: addr = rng.chance(50) ? REG_SF_SLOTS : REG_CELL_QUOTA;
         default: addr = rng.chance(50) ? 16'h0005 : REG_PLAN_BASE + rng.range(0, 511);
       endcase
@@ -1313,32 +1313,32 @@ module frydek_bhs_tb;
 
   // RANDOM TRAFFIC
   task automatic random_config(output int period);
-    int carrier_of[16];
-    bit mapped[16];
-    int offset[16];
-    int longest[16];
+    int carrier_of[NUM_BEAMS];
+    bit mapped[NUM_BEAMS];
+    int offset[NUM_BEAMS];
+    int longest[NUM_BEAMS];
     int plan_slots[4];
     int longest_plan = 0;
     bhs_config trial = new();
     bhs_timeline line = new();
     clear_plans();
-    for (int b = 0; b < 16; b++) begin
+    for (int b = 0; b < NUM_BEAMS; b++) begin
       carrier_of[b] = rng.range(0, 3);
-      mapped[b] = (b < 12) && rng.chance(90);
+      mapped[b] = (b < NUM_BEAMS - 4) && rng.chance(90);
       offset[b] = rng.chance(40) ? rng.range(1, 6) : 0;
     end
     for (int k = 0; k < 4; k++) begin
       int count;
-      count = rng.range(2, 5);
+      count = rng.range(2, 8);
       plan_slots[k] = 0;
       for (int i = 0; i < count; i++) begin
         int beam;
         int dwell;
         int guard;
-        beam = rng.range(0, 13);
+        beam = rng.range(0, NUM_BEAMS - 3);
         dwell = rng.range(6, 60);
         guard = rng.range(0, 4);
-        for (int tries = 0; tries < 8 && carrier_of[beam] != k && rng.chance(85); tries++) beam = rng.range(0, 13);
+        for (int tries = 0; tries < 8 && carrier_of[beam] != k && rng.chance(85); tries++) beam = rng.range(0, NUM_BEAMS - 3);
         add_dwell(k, beam, dwell, guard);
         plan_slots[k] += dwell;
       end
@@ -1346,7 +1346,7 @@ module frydek_bhs_tb;
     end
 
     // LONGEST FRAMES FROM THE DATA PARTS
-    for (int b = 0; b < 16; b++) trial.offset[b] = offset[b];
+    for (int b = 0; b < NUM_BEAMS; b++) trial.offset[b] = offset[b];
     trial.sf_slots = rng.chance(50) ? 0 : longest_plan - rng.range(0, 10);
     for (int k = 0; k < 4; k++) begin
       for (int e = 0; e < plans[k].size(); e++) begin
@@ -1354,7 +1354,7 @@ module frydek_bhs_tb;
         trial.plan_known[k][e] = 1'b1;
       end
     end
-    for (int b = 0; b < 16; b++) longest[b] = 0;
+    for (int b = 0; b < NUM_BEAMS; b++) longest[b] = 0;
     for (int k = 0; k < 4; k++) begin
       line.build(trial, k);
       foreach (line.parts[p]) begin
@@ -1362,10 +1362,11 @@ module frydek_bhs_tb;
         int length;
         beam = line.parts[p].beam;
         length = line.parts[p].data_end - line.parts[p].data_start;
-        if (beam < 16 && carrier_of[beam] == k && length > longest[beam]) longest[beam] = length;
+        if (beam < NUM_BEAMS && carrier_of[beam] == k && length > longest[beam]) longest[beam] = length;
       end
     end
-    for (int b = 0; b < 16; b++) begin
+    // The last four beams stay unmapped and the last two in no plan.
+    for (int b = 0; b < NUM_BEAMS; b++) begin
       int limit;
       int chosen;
       limit = (longest[b] == 0) ? 8 : longest[b];
@@ -1390,8 +1391,8 @@ module frydek_bhs_tb;
     random_config(period);
     start_pulses(40, period);
     commit_and_swap();
-    for (int b = 0; b < 14; b++) feed_beams.push_back(b);
-    feed_next = rng.range(0, 13);
+    for (int b = 0; b < NUM_BEAMS - 2; b++) feed_beams.push_back(b);
+    feed_next = rng.range(0, NUM_BEAMS - 3);
     feed_min_slots = 1;
     feed_max_slots = 40;
     feed_odd_percent = 5;
