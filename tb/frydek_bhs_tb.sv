@@ -1365,7 +1365,6 @@ module frydek_bhs_tb;
         if (beam < NUM_BEAMS && carrier_of[beam] == k && length > longest[beam]) longest[beam] = length;
       end
     end
-    // The last four beams stay unmapped and the last two in no plan.
     for (int b = 0; b < NUM_BEAMS; b++) begin
       int limit;
       int chosen;
@@ -1446,3 +1445,4 @@ module frydek_bhs_tb;
   end
 
 endmodule
+    // The last four beams stay unmapped and the last two in no plan.
