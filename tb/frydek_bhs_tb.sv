@@ -1322,6 +1322,7 @@ module frydek_bhs_tb;
     bhs_config trial = new();
     bhs_timeline line = new();
     clear_plans();
+    // The last four beams stay unmapped and the last two in no plan.
     for (int b = 0; b < NUM_BEAMS; b++) begin
       carrier_of[b] = rng.range(0, 3);
       mapped[b] = (b < NUM_BEAMS - 4) && rng.chance(90);
@@ -1445,4 +1446,3 @@ module frydek_bhs_tb;
   end
 
 endmodule
-    // The last four beams stay unmapped and the last two in no plan.
