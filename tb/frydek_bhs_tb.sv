@@ -487,6 +487,24 @@ module frydek_bhs_tb;
     ring_wait(status, 4);
   endtask
 
+  // Reads a run of addresses with several reads in flight; the model checks every answer.
+  task automatic read_block(int base, int count);
+    bhs_ring_command commands[$];
+    for (int i = 0; i < count; i++) commands.push_back(ring_post(1'b1, base + i));
+    foreach (commands[i]) begin
+      ring_wait(commands[i], 3);
+      if (commands[i].state == 3) model.fail($sformatf("read of %h refused", commands[i].addr));
+      ring_wait(commands[i], 4);
+    end
+  endtask
+
+  // Map, offset and longest frame of every beam and of the first two addresses past the last beam.
+  task automatic read_beam_shadows();
+    read_block(REG_MAP_BASE, NUM_BEAMS + 2);
+    read_block(REG_OFFSET_BASE, NUM_BEAMS + 2);
+    read_block(REG_LONGEST_BASE, NUM_BEAMS + 2);
+  endtask
+
   task automatic cycles(int count);
     repeat (count) @(posedge clk);
   endtask
@@ -750,7 +768,7 @@ module frydek_bhs_tb;
   task automatic run_reset_core();
     int period = 96 * 8 + 8;
     logic [31:0] counters[NUM_COUNTERS];
-    watchdog_limit = 9000;
+    watchdog_limit = 14000;
     ring_foreign_percent = 40;
     small_config(0);
     start_pulses(40, period);
@@ -781,11 +799,7 @@ module frydek_bhs_tb;
 
     // RESET VALUES
     read_check(REG_STATUS);
-    for (int b = 0; b < 8; b++) begin
-      read_check(REG_MAP_BASE + b);
-      read_check(REG_OFFSET_BASE + b);
-      read_check(REG_LONGEST_BASE + b);
-    end
+    read_beam_shadows();
     read_check(REG_SF_SLOTS);
     read_check(REG_CELL_QUOTA);
     read_counters(counters);
@@ -808,7 +822,8 @@ module frydek_bhs_tb;
     int period = 96 * 8 + 8;
     logic [31:0] counters[NUM_COUNTERS];
     bhs_ring_command burst[$];
-    watchdog_limit = 9000;
+    int out_of_range[3] = '{NUM_BEAMS, 127, 255};
+    watchdog_limit = 16000;
     ring_foreign_percent = 40;
     small_config(0);
     start_pulses(40, period);
@@ -817,12 +832,20 @@ module frydek_bhs_tb;
     cycles(period / 2);
 
     // SHADOWS WRITTEN WITHOUT A COMMIT
-    for (int b = 20; b < 24; b++) begin
-      write_reg(REG_MAP_BASE + b, 4 + b % 4);
-      write_reg(REG_OFFSET_BASE + b, b - 15);
+    // Beams 8 and up carry no traffic, so every value is allowed; each field sees both levels of every bit.
+    for (int b = 8; b < NUM_BEAMS; b++) begin
+      write_reg(REG_MAP_BASE + b, (b % 2 == 0) ? b % 8 : 7 - b % 8);
+      write_reg(REG_OFFSET_BASE + b, (b % 2 == 0) ? 37 * b % 1024 : 1023 - 37 * b % 1024);
+      write_reg(REG_LONGEST_BASE + b, (b % 2 == 0) ? 1023 - 53 * b % 1024 : 53 * b % 1024);
     end
     write_reg(REG_OFFSET_BASE + 0, 9);
-    for (int b = 20; b < 24; b++) read_check(REG_OFFSET_BASE + b);
+    foreach (out_of_range[i]) begin
+      write_reg(REG_MAP_BASE + out_of_range[i], 7);
+      write_reg(REG_OFFSET_BASE + out_of_range[i], 1023);
+      write_reg(REG_LONGEST_BASE + out_of_range[i], 1023);
+    end
+    read_beam_shadows();
+    foreach (out_of_range[i]) read_check(REG_MAP_BASE + out_of_range[i]);
 
     // RESET WITH COMMANDS IN FLIGHT
     for (int i = 0; i < 8; i++) begin
@@ -839,9 +862,7 @@ module frydek_bhs_tb;
     for (int i = 0; i < 12; i++) void'(ring_post(1'b1, REG_ID));
     repeat (14) @(posedge ring_clk);
     read_check(REG_STATUS);
-    for (int b = 20; b < 32; b++) read_check(REG_OFFSET_BASE + b);
-    for (int b = 20; b < 24; b++) read_check(REG_MAP_BASE + b);
-    read_check(REG_OFFSET_BASE + 0);
+    read_beam_shadows();
 
     // NO FALSE SWAP, CARRIERS UNTOUCHED
     wait_pulses(1);
