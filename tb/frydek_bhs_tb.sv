@@ -942,26 +942,38 @@ module frydek_bhs_tb;
   endtask
 
   // ENQUEUE AGAINST DEQUEUE
-  // Frame A waits alone on beam 1 and leaves at slot 2; frame B lands around that cycle.
+  // Every beam has one 12-slot dwell on its own carrier. Its frame A waits alone and leaves at the
+  // data start, while its frame B lands from 24 cycles before to 16 cycles after that decision.
   task automatic run_enq_deq();
-    int period = 20 * 8;
+    int dwell = 12;
+    int guard = 2;
+    int tail = 40;
+    int period = 190 * 8;            // carrier 1 ends its plan at slot 187
+    int data_start[NUM_BEAMS];
     longint pulse;
     logic [31:0] counters[NUM_COUNTERS];
-    watchdog_limit = 9000;
+    watchdog_limit = 70000;
+
+    // Carrier k serves beams k, k + 4 and so on after a lead of 3k slots, so that the decisions of
+    // the carriers fall 24 cycles apart. The tail dwell leaves time for the next superframe's A frames.
     clear_plans();
-    set_beam(1, 0, 1'b1, 0, 4);
-    add_dwell(0, 1, 12, 2);
+    for (int k = 1; k < 4; k++) add_dwell(k, 127, 3 * k, 0);
+    for (int b = 0; b < NUM_BEAMS; b++) begin
+      set_beam(b, b % 4, 1'b1, 0, 4);
+      add_dwell(b % 4, b, dwell, guard);
+      data_start[b] = dwell * (b / 4) + 3 * (b % 4) + guard;
+    end
+    for (int k = 0; k < 4; k++) add_dwell(k, 127, tail, 1);
     write_plans();
     start_pulses(40, period);
     commit_and_swap();
+
     pulse = model.pulse_cycle(model.sf_count - 1);
     for (int delta = -24; delta <= 16; delta++) begin
       longint next;
-      int a_slots;
       next = pulse + period;
-      a_slots = (delta % 2 == 0) ? 1 : 2;
-      queue_frame(1, 1, a_slots, -1, next - 40);
-      queue_frame(1, 2, 1, -1, next + 16 + delta - 3);
+      for (int b = 0; b < NUM_BEAMS; b++) queue_frame(b, 1, ((delta + b) % 2 == 0) ? 1 : 2, -1, next - 400);
+      for (int b = 0; b < NUM_BEAMS; b++) queue_frame(b, 2, 1, -1, next + 8 * data_start[b] + delta - 3);
       wait_pulses(1);
       pulse = model.pulse_cycle(model.sf_count - 1);
       if (pulse != next) model.fail("bench: pulse off its schedule");
