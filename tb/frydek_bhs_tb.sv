@@ -989,7 +989,7 @@ module frydek_bhs_tb;
     logic [31:0] counters[NUM_COUNTERS];
     int offsets[10] = '{0, 0, 0, 5, 2, 0, 8, 8, 0, 0};
     int longest[10] = '{0, 118, 38, 26, 26, 28, 28, 28, 28, 90};
-    watchdog_limit = 12000;
+    watchdog_limit = 70000;
     clear_plans();
     for (int b = 1; b < 10; b++) set_beam(b, 0, 1'b1, offsets[b], longest[b]);
     add_dwell(0, 1, 20, 2);    // short dwell of beam 1
@@ -1038,7 +1038,55 @@ module frydek_bhs_tb;
                  (model.frames[i].t_decision - start) / 8);
       end
     end
+
+    // OFFSETS OF EVERY BEAM
+    // The first plan raises the offsets with the beam number, the second takes their complement, so
+    // that every offset bit of every beam is seen high. The second plan is cut by an early pulse.
+    offset_plan(1'b0);
+    commit_and_swap();
+    offset_frames(1'b0);
+    wait_pulses(1);
+    expect_delivered();
+    offset_plan(1'b1);
+    commit_and_swap();
+    offset_frames(1'b1);
+    // Entry 22 is beam 23, whose data part starts at slot 720; the pulse lands on word 1 of slot 722
+    // and cuts its first frame.
+    pulse_next = model.pulse_cycle(model.sf_count - 1) + 8 * 722 + 1;
+    wait_pulses(2);
+    expect_delivered();
+    read_counters(counters);
   endtask
+
+  // Every carrier walks all beams in the order of their offsets, so no dwell overlaps the one before
+  // and every offset shows in the timeline.
+  task automatic offset_plan(bit complement);
+    int last_end = 0;
+    clear_plans();
+    for (int i = 0; i < NUM_BEAMS; i++) begin
+      int beam;
+      int offset;
+      beam = complement ? NUM_BEAMS - 1 - i : i;
+      offset = complement ? 1023 - (20 + 21 * beam) : 20 + 21 * beam;
+      set_beam(beam, beam % 4, 1'b1, offset, 8);
+      for (int k = 0; k < 4; k++) add_dwell(k, beam, 9, 2);
+      last_end = 9 * (i + 1) + offset;
+    end
+    write_plans();
+    write_reg(REG_SF_SLOTS, 0);
+    read_beam_shadows();
+    pulse_period = (last_end + 8) * 8;
+  endtask
+
+  // Two frames a beam that fill its 7-slot data part, the first of 4 or 5 slots.
+  function automatic void offset_frames(bit complement);
+    for (int i = 0; i < NUM_BEAMS; i++) begin
+      int beam;
+      beam = complement ? NUM_BEAMS - 1 - i : i;
+      queue_frame(beam, 40 + beam, 4 + beam % 2);
+      queue_frame(beam, 90 - beam, 3 - beam % 2);
+    end
+  endfunction
 
   // UNMAPPING BEAMS WITH QUEUED FRAMES
   task automatic run_unmap();
