@@ -1181,16 +1181,19 @@ module frydek_bhs_tb;
   endtask
 
   // COMMIT AGAINST THE PULSE
-  // Plans X and Y differ at word 0 of every carrier, so the swap shows at once.
+  // Plans X and Y differ at word 0 of every carrier, so the swap shows at once. Entry 0 is 2 slots
+  // and entry 1 has no guard, so entry 1 must be placed within 16 words of the swap.
   task automatic sweep_plan(bit plan_y);
     clear_plans();
     for (int k = 0; k < 4; k++) begin
       if (plan_y) begin
-        add_dwell(k, k + 5, 6, 2);
-        add_dwell(k, k + 1, 6, 1);
+        add_dwell(k, k + 5, 2, 0);
+        add_dwell(k, k + 1, 6, 0);
+        add_dwell(k, k + 5, 4, 1);
       end else begin
-        add_dwell(k, k + 1, 6, 2);
-        add_dwell(k, k + 5, 6, 1);
+        add_dwell(k, k + 1, 2, 0);
+        add_dwell(k, k + 5, 6, 0);
+        add_dwell(k, k + 1, 4, 1);
       end
     end
     write_plans();
