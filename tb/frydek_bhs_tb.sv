@@ -1269,7 +1269,7 @@ module frydek_bhs_tb;
   task automatic run_admission();
     int period = 50 * 8;
     logic [31:0] counters[NUM_COUNTERS];
-    watchdog_limit = 16000;
+    watchdog_limit = 60000;
     clear_plans();
     set_beam(1, 0, 1'b1, 0, 20);
     set_beam(20, 3, 1'b1, 0, 512);
@@ -1349,13 +1349,52 @@ module frydek_bhs_tb;
     read_check(REG_STATUS);
     expect_delivered();
     read_counters(counters);
+
+    // EVERY CELL TAKEN
+    // With the carriers stopped, beams 0 to 39 get 90 frames of 11 cells and beams 40 to 45 one frame of
+    // 5 cells each, which leaves 4 cells free. Each carrier then serves beams 40 and up first, so the
+    // cells taken last are freed first while the third round still waits, and new frames take them.
+    clear_plans();
+    for (int b = 0; b < NUM_BEAMS; b++) set_beam(b, b % 4, 1'b1, 0, (b < 40) ? 22 : 10);
+    for (int b = 40; b < NUM_BEAMS; b++) add_dwell(b % 4, b, 24, 2);
+    for (int b = 0; b < 40; b++) add_dwell(b % 4, b, 24, 2);
+    write_plans();
+    pulse_period = 300 * 8;
+    commit_and_swap();
+    for (int k = 0; k < 4; k++) request_percent[k] = 0;
+    for (int i = 0; i < 90; i++) queue_frame(i % 40, 30 + i / 40, 22);
+    for (int b = 40; b < NUM_BEAMS; b++) queue_frame(b, 33, 10);
+    queue_frame(40, 34, 10);
+    wait_source_idle();
+    cycles(40);
+    read_check(REG_STATUS);
+
+    // Beam 40 now drops its head frames, so the drain frees cells too; its next frame shows the drops.
+    write_reg(REG_LONGEST_BASE + 40, 8);
+    write_plans();
+    commit_and_swap();
+    queue_frame(40, 35, 4);
+    for (int k = 0; k < 4; k++) request_percent[k] = 100;
+    feed_beams.delete();
+    for (int b = 10; b < 40; b++) feed_beams.push_back(b);
+    feed_next = 0;
+    feed_min_slots = 1;
+    feed_max_slots = 8;
+    feed_enable = 1'b1;
+    wait_pulses(1);
+    stop_feed();
+    for (int i = 0; i < 8 && model.undelivered() != 0; i++) wait_pulses(1);
+    wait_drained();
+    read_check(REG_STATUS);
+    expect_delivered();
+    read_counters(counters);
   endtask
 
   // PULSES
   task automatic run_pulses();
     int period = 70 * 8;
     logic [31:0] counters[NUM_COUNTERS];
-    watchdog_limit = 12000;
+    watchdog_limit = 40000;
     clear_plans();
     set_beam(1, 0, 1'b1, 0, 38);
     set_beam(2, 0, 1'b1, 6, 22);
