@@ -1432,6 +1432,83 @@ module frydek_bhs_tb;
     expect_delivered();
     read_counters(counters);
     if (counters[CNT_CUT] != 1) model.fail($sformatf("CUT is %0d after one early pulse", counters[CNT_CUT]));
+
+    // SF_SLOTS BEFORE THE FIRST DATA PART
+    // Entry 0 reaches SF_SLOTS, so no dwell has a data part and every slot is a dummy frame.
+    pulse_period = 30 * 8;
+    set_beam(10, 0, 1'b0, 19, 0);
+    set_beam(11, 0, 1'b0, 18, 0);
+    clear_plans();
+    add_dwell(0, 1, 30, 20);
+    add_dwell(0, 2, 10, 1);
+    add_dwell(1, 10, 25, 1);
+    add_dwell(1, 4, 5, 0);
+    add_dwell(2, 5, 20, 25);
+    add_dwell(2, 6, 5, 0);
+    add_dwell(3, 11, 40, 3);
+    add_dwell(3, 8, 8, 1);
+    write_plans();
+    write_reg(REG_SF_SLOTS, 20);
+    commit_and_swap();
+    wait_pulses(2);
+
+    // SF_SLOTS INSIDE THE FIRST DATA PART
+    for (int k = 0; k < 4; k++) set_beam(2 * k + 1, k, 1'b1, 0, 20);
+    clear_plans();
+    for (int k = 0; k < 4; k++) begin
+      add_dwell(k, 2 * k + 1, 30, 0);
+      add_dwell(k, 2 * k + 2, 10, 1);
+    end
+    write_plans();
+    commit_and_swap();
+    for (int k = 0; k < 4; k++) queue_frame(2 * k + 1, 10 + k, 17 + k);
+    wait_pulses(3);
+    expect_delivered();
+
+    // DWELLS WITHOUT A DATA PART
+    // The last dwell has no data part while the part before it still runs.
+    write_reg(REG_SF_SLOTS, 0);
+    clear_plans();
+    add_dwell(0, 1, 20, 2);
+    add_dwell(0, 4, 3, 5);
+    add_dwell(1, 3, 2, 3);
+    add_dwell(1, 9, 10, 2);
+    add_dwell(1, 12, 2, 4);
+    add_dwell(3, 14, 10, 2);
+    add_dwell(3, 15, 2, 3);
+    add_dwell(3, 7, 10, 2);
+    write_plans();
+    commit_and_swap();
+    wait_pulses(2);
+
+    // CUTS ACROSS A FRAME
+    // A 24-slot frame leaves at slot 2 and the pulse follows 0 to 47 cycles later, so the cut meets
+    // every phase of the cell fetches. Carrier 2 requests at random, so its cuts fall anywhere.
+    clear_plans();
+    set_beam(1, 0, 1'b1, 0, 38);
+    set_beam(5, 2, 1'b1, 0, 38);
+    add_dwell(0, 1, 30, 2);
+    add_dwell(2, 5, 30, 2);
+    write_plans();
+    pulse_period = 40 * 8;
+    commit_and_swap();
+    pulse_period = 0;
+    request_percent[2] = 70;
+    for (int delay = 0; delay < 48; delay++) begin
+      queue_frame(1, 20, 24);
+      queue_frame(5, 21, 24);
+      pulse_next = cycle + 40 * 8;
+      wait_pulses(1);
+      pulse_next = model.pulse_cycle(model.sf_count - 1) + 16 + delay;
+      wait_pulses(1);
+    end
+    request_percent[2] = 100;
+    start_pulses(40, 40 * 8);
+    wait_pulses(3);
+    wait_drained();
+    read_check(REG_STATUS);
+    expect_delivered();
+    read_counters(counters);
   endtask
 
   // RANDOM TRAFFIC
