@@ -2,7 +2,7 @@ source flow/corners.tcl
 
 read_db $::env(INPUT_DB)
 read_sdc constraints/frydek_bhs_func.sdc
-source $platform/setRC.tcl
+source flow/parasitics.tcl
 if {[info exists ::env(PRE_CTS_TCL)]} {
   source $::env(PRE_CTS_TCL)
 }
@@ -27,6 +27,15 @@ proc driver_of {net} {
   return "NULL"
 }
 
+proc driver_of_inst {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
 proc load_count {net} {
   expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}
 }
@@ -35,6 +44,78 @@ proc is_buffer {inst} {
   set master [$inst getMaster]
   expr {[llength [lmap mterm [$master getMTerms] { expr {[$mterm getSigType] eq "SIGNAL" ? 1 : [continue]} }]] == 2}
 }
+
+# CONSTANT NETS
+# Repair has put buffers and inverters on some tie nets, where one weak cell now drives a millimetre of wire. The
+# timer sees no edge on a constant net and leaves it, but sign-off prices its slew, so each such chain is taken out
+# and its loads get tie cells of their own.
+proc tie_value {inst} {
+  switch -glob [[$inst getMaster] getName] {
+    *tiehi* { return 1 }
+    *tielo* { return 0 }
+  }
+  return ""
+}
+
+proc chain_loads {net value} {
+  global chain_cells
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      lappend chain_cells $inst
+      set inverted [expr {[string match *inv* [[$inst getMaster] getName]] ? !$value : $value}]
+      lappend loads {*}[chain_loads [[driver_of_inst $inst] getNet] $inverted]
+    } else {
+      lappend loads $iterm $value
+    }
+  }
+  return $loads
+}
+
+set tie_masters [dict create 1 [[ord::get_db] findMaster sg13g2_tiehi] 0 [[ord::get_db] findMaster sg13g2_tielo]]
+set removed 0
+set ties [lmap inst [$block getInsts] { expr {[tie_value $inst] ne "" ? $inst : [continue]} }]
+foreach tie $ties {
+  set value [tie_value $tie]
+  set chain_cells {}
+  set loads [chain_loads [[driver_of_inst $tie] getNet] $value]
+  if {![llength $chain_cells]} {
+    continue
+  }
+  set nets [dict create $value [[driver_of_inst $tie] getNet]]
+  foreach {iterm load_value} $loads {
+    if {![dict exists $nets $load_value]} {
+      set other [odb::dbInst_create $block [dict get $tie_masters $load_value] "[$tie getName]_$load_value"]
+      $other setLocation {*}[$tie getLocation]
+      $other setPlacementStatus PLACED
+      set net [odb::dbNet_create $block "[$tie getName]_${load_value}_net"]
+      [driver_of_inst $other] connect $net
+      dict set nets $load_value $net
+    }
+    $iterm disconnect
+    $iterm connect [dict get $nets $load_value]
+  }
+  set outputs [lmap inst $chain_cells { [driver_of_inst $inst] getNet }]
+  foreach inst $chain_cells {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+  foreach net $outputs {
+    odb::dbNet_destroy $net
+  }
+}
+puts "constant nets: $removed buffers and inverters taken off tie nets"
+repair_tie_fanout sg13g2_tiehi/L_HI
+repair_tie_fanout sg13g2_tielo/L_LO
+
+# PORT BUFFERS
+# Every port that switches gets a buffer between it and the logic. Ports held constant by the mode and the clock
+# inputs are left out.
+buffer_ports -inputs -outputs
 
 # MACRO CLOCK PINS
 # The macros are taken off the clock while the tree is built, so that the builder does not balance them with the
@@ -147,15 +228,6 @@ proc untreed_nets {net} {
     }
   }
   return $found
-}
-
-proc driver_of_inst {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return "NULL"
 }
 
 foreach clock {clk ring_clk} {

@@ -3,10 +3,18 @@ source flow/corners.tcl
 read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
 read_sdc constraints/frydek_bhs_func.sdc
-source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-
+source flow/parasitics.tcl
 set report $::env(RESULT_DIR)/eco
+
+# PARASITICS
+# Extracted as sign-off does, with the kit's rules and the LEF's via resistance, and with the capacitance taken 1.12
+# times at the slow corner and 0.88 times at the fast one.
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $report.spef
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $report.spef > $report.$corner.spef
+  read_spef -corner $corner $report.$corner.spef
+}
 set base_hold_uncertainty 0.040
 set eco_hold_uncertainty 0.060
 set base_max_transition 1.0

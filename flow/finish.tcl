@@ -3,7 +3,7 @@ source flow/corners.tcl
 read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
 read_sdc constraints/frydek_bhs_func.sdc
-source $platform/setRC.tcl
+source flow/parasitics.tcl
 
 # FILL
 # Plain fill cells only, because the decap cells break the kit's Metal1 rule M1.b.
