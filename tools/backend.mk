@@ -12,7 +12,7 @@ CTS_ARGS := -max_skew 0.15
 
 # CLOCK TREE
 $(CTS_DIR)/cts.stamp: STAMP_WORDS = $(LAYPNR_VERSION) $(CTS_ARGS)
-$(CTS_DIR)/cts.stamp: $(PLACE_DIR)/$(TOP).place.odb $(FUNC_SDC) flow/cts.tcl flow/corners.tcl $(BACKEND_HOOK) FORCE
+$(CTS_DIR)/cts.stamp: $(PLACE_DIR)/$(TOP).place.odb $(FUNC_SDC) flow/cts.tcl flow/corners.tcl flow/parasitics.tcl $(BACKEND_HOOK) FORCE
 	$(stamp)
 
 $(CTS_DIR)/$(TOP).cts.odb: $(CTS_DIR)/cts.stamp
@@ -24,21 +24,21 @@ cts: $(CTS_DIR)/$(TOP).cts.odb
 # Global routing stops the chain when it leaves overflow. Detailed routing reads its database, and the finish step
 # adds fill and writes the final database, DEF, netlist and SDC.
 $(ROUTE_DIR)/global.stamp: STAMP_WORDS = $(LAYPNR_VERSION)
-$(ROUTE_DIR)/global.stamp: $(CTS_DIR)/$(TOP).cts.odb $(FUNC_SDC) flow/route.tcl flow/corners.tcl $(BACKEND_HOOK) FORCE
+$(ROUTE_DIR)/global.stamp: $(CTS_DIR)/$(TOP).cts.odb $(FUNC_SDC) flow/route.tcl flow/corners.tcl flow/parasitics.tcl $(BACKEND_HOOK) FORCE
 	$(stamp)
 
 $(ROUTE_DIR)/$(TOP).global.odb: $(ROUTE_DIR)/global.stamp
 	$(call logged,global,env INPUT_DB=$(CTS_DIR)/$(TOP).cts.odb STEP=global OUTPUT=$(ROUTE_DIR)/$(TOP).global RESULT_DIR=$(@D) PRE_ROUTE_TCL=$(BACKEND_HOOK) $(LAYPNR) flow/route.tcl)
 
 $(ROUTE_DIR)/detail.stamp: STAMP_WORDS = $(LAYPNR_VERSION)
-$(ROUTE_DIR)/detail.stamp: $(ROUTE_DIR)/$(TOP).global.odb flow/route.tcl flow/corners.tcl FORCE
+$(ROUTE_DIR)/detail.stamp: $(ROUTE_DIR)/$(TOP).global.odb flow/route.tcl flow/corners.tcl flow/parasitics.tcl FORCE
 	$(stamp)
 
 $(ROUTE_DIR)/$(TOP).detail.odb: $(ROUTE_DIR)/detail.stamp
 	$(call logged,detail,env INPUT_DB=$(ROUTE_DIR)/$(TOP).global.odb STEP=detail OUTPUT=$(ROUTE_DIR)/$(TOP).detail RESULT_DIR=$(@D) PRE_ROUTE_TCL=$(BACKEND_HOOK) $(LAYPNR) flow/route.tcl)
 
 $(ROUTE_DIR)/finish.stamp: STAMP_WORDS = $(LAYPNR_VERSION)
-$(ROUTE_DIR)/finish.stamp: $(ROUTE_DIR)/$(TOP).detail.odb $(FUNC_SDC) flow/finish.tcl flow/corners.tcl FORCE
+$(ROUTE_DIR)/finish.stamp: $(ROUTE_DIR)/$(TOP).detail.odb $(FUNC_SDC) flow/finish.tcl flow/corners.tcl flow/parasitics.tcl FORCE
 	$(stamp)
 
 $(ROUTE_DIR)/$(TOP).route.def: $(ROUTE_DIR)/finish.stamp
@@ -48,7 +48,7 @@ route: $(ROUTE_DIR)/$(TOP).route.def $(ROUTE_DIR)/eco.txt
 
 # ECO SIZE
 # Hold at the ECO's uncertainty and transitions over its limit, beside the base figures, on the routed design.
-$(ROUTE_DIR)/eco.txt: $(ROUTE_DIR)/$(TOP).route.def flow/eco_report.tcl
+$(ROUTE_DIR)/eco.txt: $(ROUTE_DIR)/$(TOP).route.def flow/eco_report.tcl flow/corners.tcl flow/parasitics.tcl
 	$(call logged,eco_report,env INPUT_DB=$(ROUTE_DIR)/$(TOP).route.odb RESULT_DIR=$(@D) $(LAYPNR) flow/eco_report.tcl)
 
 eco-report: $(ROUTE_DIR)/eco.txt
