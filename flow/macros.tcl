@@ -82,13 +82,20 @@ set south_top [expr {$core_bottom + 2 * $strip_pitch}]
 # One row under the northern strips, pins facing the logic below, each macro under a strip column so that every gap
 # stays open: the descriptor macro under the west column beside the ingress, the link macros either side of the
 # middle gap, and the plan macros under the two east columns beside the carriers.
+# A macro that ends at a column's east edge starts one site further west than the rounded edge allows, since the
+# strip above it may have been rounded west by up to half a site.
+proc flush_east {column width} {
+  global site_width
+  expr {$site_width * (floor(([column_right $column] - $width) / $site_width) - 1)}
+}
+
 lassign [master_size $table_master] table_width table_height
 lassign [master_size $link_master] link_width link_height
 set macro_row_y [expr {$north_bottom - $row_height * ceil($table_height / $row_height)}]
 
 foreach inst [macros_of $link_master] {
   if {[name_index $inst] == 0} {
-    place_at $inst [expr {[column_right 1] - $link_width}] $macro_row_y
+    place_at $inst [flush_east 1 $link_width] $macro_row_y
   } else {
     place_at $inst [column_left 2] $macro_row_y
   }
@@ -97,7 +104,7 @@ foreach inst [macros_of $link_master] {
 foreach inst [macros_of $table_master] {
   if {[string match u_plan_store* [$inst getName]]} {
     set column [expr {3 - [name_index $inst]}]
-    place_at $inst [expr {[column_right $column] - $table_width}] $macro_row_y
+    place_at $inst [flush_east $column $table_width] $macro_row_y
   } else {
     place_at $inst [column_left 0] $macro_row_y
   }
