@@ -256,8 +256,10 @@ The refill need is read from the flops, so it is seen in the cycle after the mer
 The round robin starts at the beam after the last grant, and the request is registered and held on ``rf_row`` and ``rf_beam`` until it is taken.
 The pending flag is set when the request is loaded and cleared by its response.
 A carrier asserts ``deq[k]`` in the cycle whose select outputs it decided on.
-Each beam's registers have one clock gate, and its enable uses "a carrier selects this beam and its head is valid" in place of ``deq``, which arrives late.
+Each beam's registers have one clock gate, and its enable uses "a carrier selects this beam or the flush has chosen it, and its head is valid" in place of the dequeue, which arrives late.
 The flush takes the lowest-numbered beam that qualifies, because only frames admitted before the unmapping can still arrive, so no beam waits for long.
+It chooses over two register stages: the qualifying beams are registered, then the lowest of them as a one-hot choice, and the chosen head is taken in the next cycle if the beam still qualifies in that cycle's flops.
+A frame is therefore flushed 2 cycles after its beam qualifies at the earliest, and the take still reads the same flops as the carriers.
 It holds ``fl_head`` and ``fl_cells`` (ceil(L/2)) until ``fl_ready``, and ``ev_flushed`` pulses in the cycle after the frame is taken.
 After reset every beam is unmapped with offset and longest frame 0, as the registers are, and the head cache data is not reset.
 A select of a beam at or above ``NUM_BEAMS`` returns zeros.

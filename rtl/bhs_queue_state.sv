@@ -218,31 +218,44 @@ module bhs_queue_state
   assign rf_beam = rf_beam_q;
 
   // FLUSH ENGINE
-  // The flush reads the same flops as the carriers, and a carrier only dequeues a mapped beam,
-  // so a swap in this cycle cannot let both take one head.
-  logic [NUM_BEAMS-1:0] flush_candidate;
-  logic [NUM_BEAMS-1:0] flush_grant;
+  // The beam is chosen over two registers from the flops of two cycles before. The take checks the
+  // chosen beam again in the current flops, so a beam that was mapped or lost its head in the
+  // meantime is passed over, and a carrier and the flush still never dequeue one beam together.
+  logic [NUM_BEAMS-1:0] flush_candidate_q;
+  logic [NUM_BEAMS-1:0] flush_choice_q;
+  logic [NUM_BEAMS-1:0] flush_deq;
+  logic                 flush_room;
   logic                 flush_take;
   logic                 flush_load;
   logic                 fl_valid_q;
   logic [CELL_W-1:0]    fl_head_q;
   logic [LEN_W-1:0]     fl_cells_q;
-  logic [CELL_W-1:0]    grant_cell;
-  logic [LEN_W-1:0]     grant_cells;
+  logic [CELL_W-1:0]    choice_cell;
+  logic [LEN_W-1:0]     choice_len;
   logic                 ev_flushed_q;
   logic                 flush_clk;
 
-  assign flush_candidate = ~mapped & cache_valid;
-  assign flush_take = (~fl_valid_q | fl_ready) & (flush_candidate != '0);
-  assign flush_grant = flush_take ? lowest_one(flush_candidate) : '0;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_candidate_q <= '0;
+      flush_choice_q <= '0;
+    end else begin
+      flush_candidate_q <= ~mapped & cache_valid;
+      flush_choice_q <= lowest_one(flush_candidate_q);
+    end
+  end
+
+  assign flush_room = ~fl_valid_q | fl_ready;
+  assign flush_deq = flush_choice_q & ~mapped & cache_valid & {NUM_BEAMS{flush_room}};
+  assign flush_take = flush_deq != '0;
   assign flush_load = flush_take | (fl_valid_q & fl_ready);
 
   always_comb begin
-    grant_cell = '0;
-    grant_cells = '0;
+    choice_cell = '0;
+    choice_len = '0;
     for (int b = 0; b < NUM_BEAMS; b++) begin
-      grant_cell = grant_cell | (flush_grant[b] ? cache_cell_of[b] : '0);
-      grant_cells = grant_cells | (flush_grant[b] ? frame_cells(cache_len_of[b]) : '0);
+      choice_cell = choice_cell | (flush_choice_q[b] ? cache_cell_of[b] : '0);
+      choice_len = choice_len | (flush_choice_q[b] ? cache_len_of[b] : '0);
     end
   end
 
@@ -262,9 +275,9 @@ module bhs_queue_state
   end
 
   always_ff @(posedge flush_clk) begin
-    if (flush_load) begin
-      fl_head_q <= grant_cell;
-      fl_cells_q <= grant_cells;
+    if (flush_take) begin
+      fl_head_q <= choice_cell;
+      fl_cells_q <= frame_cells(choice_len);
     end
   end
 
@@ -309,7 +322,7 @@ module bhs_queue_state
     logic                     beam_clk;
 
     assign enq_here = enq_valid & enq_hit[b];
-    assign deq_here = carrier_deq[b] | flush_grant[b];
+    assign deq_here = carrier_deq[b] | flush_deq[b];
     assign rsp_here = rf_rsp_valid & rsp_hit[b];
     assign issue_here = refill_issue & refill_grant[b];
 
@@ -321,8 +334,8 @@ module bhs_queue_state
     assign occupancy_plus = occupancy_q + (enq_here ? OCC_W'(enq_cells) : '0);
     assign occupancy_next = deq_here ? occupancy_plus - OCC_W'(frame_cells(cache_len_q)) : occupancy_plus;
 
-    // The clock enable takes any selected beam with a head instead of deq, which arrives late.
-    assign load = swap | enq_here | rsp_here | issue_here | flush_grant[b] | (cache_valid_q & selected[b]);
+    // The clock enable takes any selected or chosen beam with a head instead of deq, which arrives late.
+    assign load = swap | enq_here | rsp_here | issue_here | (cache_valid_q & (selected[b] | flush_choice_q[b]));
 
     bhs_clock_gate u_gate (
       .clk(clk),
