@@ -238,6 +238,7 @@ Per beam, in flops: descriptor ring head and tail, frame count, queued cell coun
 - A refill is requested for a beam whenever its frame count after the merge is 1 or more, its head cache is invalid and no refill is pending; beams are served round robin.
   The returned descriptor loads the head cache.
 - The admission select returns the state of ``adm_beam``; each carrier select returns the state of ``sel_beam[k]`` combinationally, so the carrier's fit loop completes in one cycle.
+  The map entry of a carrier select is the beam's entry when it names that carrier and zero otherwise.
 - At ``swap`` the active map, offsets and longest frames load from the shadows.
 - The flush dequeues, one frame at a time, the head of any beam that is not mapped in the active map and has a valid head cache, pushes its cells to the drain as a chain and counts it.
   This covers the beams that a swap leaves unmapped and frames enqueued for a beam that is no longer mapped.
@@ -256,7 +257,8 @@ The refill need is read from the flops, so it is seen in the cycle after the mer
 The round robin starts at the beam after the last grant, and the request is registered and held on ``rf_row`` and ``rf_beam`` until it is taken.
 The pending flag is set when the request is loaded and cleared by its response.
 A carrier asserts ``deq[k]`` in the cycle whose select outputs it decided on.
-Each beam's registers have one clock gate, and its enable uses "a carrier selects this beam or the flush has chosen it, and its head is valid" in place of the dequeue, which arrives late.
+Each beam works out its next head pointer, frame count and cell count both with and without a dequeue, and ``deq`` only chooses between them, because it arrives late.
+For the same reason each beam's registers have one clock gate whose enable uses "a carrier selects this beam or the flush has chosen it, and its head is valid" in place of the dequeue, and the head cache data has a gate of its own, enabled by a direct load or a response.
 The flush takes the lowest-numbered beam that qualifies, because only frames admitted before the unmapping can still arrive, so no beam waits for long.
 It chooses over two register stages: the qualifying beams are registered, then the lowest of them as a one-hot choice, and the chosen head is taken in the next cycle if the beam still qualifies in that cycle's flops.
 A frame is therefore flushed 2 cycles after its beam qualifies at the earliest, and the take still reads the same flops as the carriers.
@@ -291,6 +293,7 @@ Word 0 can reach the timeline before entry 0 is placed, so slot 0 is judged dire
 The fit loop runs in one cycle at the first word of every slot of a data part where no frame is in progress.
 It selects the dwell beam's state (one of ``NUM_BEAMS``, in ``bhs_queue_state``), checks that the beam is mapped to this carrier, the head cache is valid, the head frame's first cell is in the lookahead buffer, and the length fits the slots from this one to E (13-bit compare), and records the first slot that the frame or dummy leaves free.
 If the frame fits it is dequeued; otherwise one dummy slot is sent.
+The slots left to E, and whether the slot lies in the part, are registered a cycle ahead from the next slot and the part's next bounds, so the loop starts from flops.
 A head frame longer than the beam's active longest frame is dequeued and handed to the drain, and counted.
 Dequeues and drops wait while the carrier's drain register is full or a cut waits for a read, so a cut always finds the register empty.
 

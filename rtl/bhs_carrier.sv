@@ -128,8 +128,9 @@ module bhs_carrier
   logic               plan_on;
   logic               part_valid;
   logic [BEAM_W-1:0]  part_beam;
-  logic [POS_W-1:0]   part_start;
+  logic [POS_W-1:0]   part_start_next;
   logic [POS_W-1:0]   part_end;
+  logic [POS_W-1:0]   part_end_next;
   logic [POS_W-1:0]   part_sod;
   logic               handed_over;
   logic               part_over;
@@ -167,8 +168,9 @@ module bhs_carrier
     .plan_on(plan_on),
     .part_valid(part_valid),
     .part_beam(part_beam),
-    .part_start(part_start),
+    .part_start_next(part_start_next),
     .part_end(part_end),
+    .part_end_next(part_end_next),
     .part_sod(part_sod),
     .handed_over(handed_over),
     .part_over(part_over),
@@ -219,8 +221,6 @@ module bhs_carrier
   assign slot_start = word_pos == 3'd0;
   assign open_slot = req_s2 & slot_start & ~frame_active;
   assign quick = sf_first & first_open;
-  assign part_left = DWELL_W'(part_end - slot);
-  assign inside_part = (slot >= part_start) & (slot < part_end);
 
   assign decide_slot = plan_on & (quick ? first_data : (part_valid & inside_part));
   assign dummy_slot = ~plan_on | (quick ? first_dummy : (~part_valid & plan_done));
@@ -260,27 +260,42 @@ module bhs_carrier
   assign dwell_beam = part_valid ? part_beam : sel_beam;
 
   // TIMELINE
+  logic [POS_W-1:0] slot_next;
+  logic [POS_W-1:0] filled_frame;
+  logic [POS_W-1:0] filled_dummy;
+
+  assign slot_next = sf_pulse ? '0 : (req_s2 & (word_pos == 3'd7)) ? slot + POS_W'(1) : slot;
+
+  assign filled_frame = slot + POS_W'(head_len);
+  assign filled_dummy = slot + POS_W'(1);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sf_first <= 1'b0;
       word_pos <= '0;
       slot <= '0;
       filled_to <= '0;
-    end else if (sf_pulse) begin
-      sf_first <= 1'b1;
-      word_pos <= '0;
-      slot <= '0;
-      filled_to <= '0;
-    end else if (req_s2) begin
-      sf_first <= 1'b0;
-      word_pos <= word_pos + 3'd1;
-      if (word_pos == 3'd7) begin
-        slot <= slot + POS_W'(1);
-      end
-      if (open_slot) begin
-        filled_to <= slot + (take ? POS_W'(head_len) : POS_W'(1));
+    end else begin
+      slot <= slot_next;
+      if (sf_pulse) begin
+        sf_first <= 1'b1;
+        word_pos <= '0;
+        filled_to <= '0;
+      end else if (req_s2) begin
+        sf_first <= 1'b0;
+        word_pos <= word_pos + 3'd1;
+        if (open_slot) begin
+          filled_to <= take ? filled_frame : filled_dummy;
+        end
       end
     end
+  end
+
+  // The slot's place in the part is registered from the next slot and part bounds, so the fit
+  // loop starts from flops.
+  always_ff @(posedge clk) begin
+    inside_part <= (slot_next >= part_start_next) & (slot_next < part_end_next);
+    part_left <= DWELL_W'(part_end_next - slot_next);
   end
 
   always_ff @(posedge clk) begin
@@ -370,33 +385,31 @@ module bhs_carrier
   assign look_drop = (sf_pulse & swap) | (drop & look_match & (look_state != LA_NONE));
 
   // CUT
-  logic               frame_open;
+  logic               frame_cut;          // cut of the frame in flight
   logic               cut;
-  logic [CELLS_W-1:0] cut_cells;
-  logic [CELLS_W-1:0] cut_fetched;
-  logic [CELLS_W-1:0] cut_left;
+  logic [CELLS_W-1:0] frame_left;
+  logic [CELLS_W-1:0] taken_left;
   logic               stream_waiting;
   logic               stream_in_air;
   logic               landing;
   logic               stream_landing;
   logic               stale_landing;
   logic               capture;
-  logic [CELL_W-1:0]  cut_link;
+  logic [CELL_W-1:0]  frame_link;
 
   assign landing = flight & rd_valid;
   assign stream_landing = landing & ~flight_lookahead & ~flight_stale;
   assign stale_landing = landing & ~flight_lookahead & flight_stale;
   assign capture = stream_landing | (landing & flight_lookahead & (look_state == LA_WAIT));
 
-  assign frame_open = take | (frame_active & ~(req_s2 & (frame_word == frame_last_word)));
-  assign cut = sf_pulse & frame_open;
-  assign cut_cells = take ? CELLS_W'((head_len + LEN_W'(1)) >> 1) : frame_cells;
-  assign cut_fetched = take ? CELLS_W'(1) : frame_fetched;
-  assign cut_left = cut_cells - cut_fetched;
-  assign stream_waiting = ~take & rd_req & ~read_lookahead & ~bank_slot;
-  assign stream_in_air = ~take & ((rd_req & ~read_lookahead & bank_slot) | (flight & ~flight_lookahead & ~rd_valid));
-  assign cut_link = take ? buffer_link[look_buffer]
-                  : (stream_landing ? rd_link : buffer_link[frame_buffer ^ ~frame_fetched[0]]);
+  // A frame taken in the pulse cycle is cut as well.
+  assign frame_cut = sf_pulse & frame_active & ~(req_s2 & (frame_word == frame_last_word));
+  assign cut = take ? sf_pulse : frame_cut;
+  assign frame_left = frame_cells - frame_fetched;
+  assign taken_left = CELLS_W'((head_len + LEN_W'(1)) >> 1) - CELLS_W'(1);
+  assign stream_waiting = rd_req & ~read_lookahead & ~bank_slot;
+  assign stream_in_air = (rd_req & ~read_lookahead & bank_slot) | (flight & ~flight_lookahead & ~rd_valid);
+  assign frame_link = stream_landing ? rd_link : buffer_link[frame_buffer ^ ~frame_fetched[0]];
 
   // READ PORT
   // A pending request is withdrawn when its cell is no longer wanted; one that is already taken
@@ -485,6 +498,67 @@ module bhs_carrier
 
   // DRAIN, FREES AND EVENTS
   // A dequeue waits for an empty drain register, so a later cut of that frame always finds one.
+  // The register's next state is formed for a cycle with no decision and for a cycle with a take,
+  // and take and drop, which arrive late, only choose between them.
+  logic               idle_valid;
+  logic [CELL_W-1:0]  idle_head;
+  logic [LEN_W-1:0]   idle_cells;
+  logic               idle_wait;
+  logic               rest_valid;
+  logic [CELL_W-1:0]  rest_head;
+  logic [LEN_W-1:0]   rest_cells;
+  logic               rest_wait;
+  logic               taken_valid;
+  logic [CELL_W-1:0]  taken_head;
+  logic [LEN_W-1:0]   taken_cells;
+  logic               taken_wait;
+
+  always_comb begin
+    idle_valid = dr_valid;
+    idle_head = dr_head;
+    idle_cells = dr_cells;
+    idle_wait = cut_wait;
+    if (stale_landing) begin
+      idle_valid = dr_cells != '0;
+      idle_head = rd_link;
+      idle_wait = 1'b0;
+    end else if (dr_ready) begin
+      idle_valid = 1'b0;
+    end
+
+    rest_valid = idle_valid;
+    rest_head = idle_head;
+    rest_cells = idle_cells;
+    rest_wait = idle_wait;
+    if (frame_cut & stream_waiting) begin
+      rest_valid = 1'b1;
+      rest_head = rd_cell;
+      rest_cells = LEN_W'(frame_left) + LEN_W'(1);
+      rest_wait = cut_wait;
+    end else if (frame_cut & stream_in_air) begin
+      rest_valid = dr_valid;
+      rest_head = dr_head;
+      rest_cells = LEN_W'(frame_left);
+      rest_wait = 1'b1;
+    end else if (frame_cut & (frame_left != '0)) begin
+      rest_valid = 1'b1;
+      rest_head = frame_link;
+      rest_cells = LEN_W'(frame_left);
+      rest_wait = cut_wait;
+    end
+
+    taken_valid = idle_valid;
+    taken_head = idle_head;
+    taken_cells = idle_cells;
+    taken_wait = idle_wait;
+    if (sf_pulse & (taken_left != '0)) begin
+      taken_valid = 1'b1;
+      taken_head = buffer_link[look_buffer];
+      taken_cells = LEN_W'(taken_left);
+      taken_wait = cut_wait;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dr_valid <= 1'b0;
@@ -501,23 +575,16 @@ module bhs_carrier
         dr_valid <= 1'b1;
         dr_head <= head_cell;
         dr_cells <= (head_len + LEN_W'(1)) >> 1;
-      end else if (cut & stream_waiting) begin
-        dr_valid <= 1'b1;
-        dr_head <= rd_cell;
-        dr_cells <= LEN_W'(cut_left) + LEN_W'(1);
-      end else if (cut & stream_in_air) begin
-        cut_wait <= 1'b1;
-        dr_cells <= LEN_W'(cut_left);
-      end else if (cut & (cut_left != '0)) begin
-        dr_valid <= 1'b1;
-        dr_head <= cut_link;
-        dr_cells <= LEN_W'(cut_left);
-      end else if (stale_landing) begin
-        dr_valid <= dr_cells != '0;
-        dr_head <= rd_link;
-        cut_wait <= 1'b0;
-      end else if (dr_ready) begin
-        dr_valid <= 1'b0;
+      end else if (take) begin
+        dr_valid <= taken_valid;
+        dr_head <= taken_head;
+        dr_cells <= taken_cells;
+        cut_wait <= taken_wait;
+      end else begin
+        dr_valid <= rest_valid;
+        dr_head <= rest_head;
+        dr_cells <= rest_cells;
+        cut_wait <= rest_wait;
       end
 
       free_valid <= take | stream_landing | stale_landing;

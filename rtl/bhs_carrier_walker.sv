@@ -34,8 +34,9 @@ module bhs_carrier_walker
   output logic                plan_on,       // this superframe runs a plan
   output logic                part_valid,
   output logic [BEAM_W-1:0]   part_beam,
-  output logic [SLOT_W:0]     part_start,    // DS
+  output logic [SLOT_W:0]     part_start_next, // DS from the next cycle on
   output logic [SLOT_W:0]     part_end,      // E
+  output logic [SLOT_W:0]     part_end_next, // E from the next cycle on
   output logic [SLOT_W:0]     part_sod,
   output logic                handed_over,
   output logic                part_over,     // current part fully given out
@@ -64,6 +65,7 @@ module bhs_carrier_walker
   logic [31:0]         start_entry;
   logic                wrapped;       // entries 1 and up were read again for the next superframe
   logic                part_final;    // no dwell after the current part has data
+  logic [SLOT_W:0]     part_start;
 
   // Candidate dwell
   logic [BEAM_W-1:0]   cand_beam;
@@ -157,6 +159,20 @@ module bhs_carrier_walker
 
   assign part_over = part_valid & (filled_to >= part_end);
   assign place_current = ~part_valid | part_over;
+
+  // The carrier registers its slot compares from these.
+  always_comb begin
+    if (~sf_pulse & (state == W_EVAL) & has_data & place_current) begin
+      part_start_next = data_start;
+      part_end_next = stop;
+    end else if (~sf_pulse & part_over) begin
+      part_start_next = next_start;
+      part_end_next = next_end;
+    end else begin
+      part_start_next = part_start;
+      part_end_next = part_end;
+    end
+  end
   assign next_near = next_valid & (next_shifted < part_end) & ((slot + (SLOT_W+1)'(2)) >= next_shifted);
 
   assign entry_beam = entry[PLAN_DWELL_LSB-1:PLAN_BEAM_LSB];
@@ -290,8 +306,6 @@ module bhs_carrier_walker
     end else begin
       if (part_over) begin
         part_beam <= next_beam;
-        part_start <= next_start;
-        part_end <= next_end;
         part_sod <= next_sod;
       end
 
@@ -311,8 +325,6 @@ module bhs_carrier_walker
         data_end <= stop;
         if (place_current) begin
           part_beam <= cand_beam;
-          part_start <= data_start;
-          part_end <= stop;
           part_sod <= sod_slot;
         end else begin
           next_beam <= cand_beam;
@@ -324,6 +336,11 @@ module bhs_carrier_walker
         end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    part_start <= part_start_next;
+    part_end <= part_end_next;
   end
 
   assign plan_done = state == W_END;

@@ -315,11 +315,16 @@ module bhs_queue_state
     logic                     issue_here;
     logic                     direct_load;
     logic                     load;
-    logic [FRAME_COUNT_W-1:0] count_plus;
+    (* keep *) logic [DESC_PTR_W-1:0]    ring_head_after;
+    (* keep *) logic [FRAME_COUNT_W-1:0] count_plus;
+    (* keep *) logic [FRAME_COUNT_W-1:0] count_minus;
+    (* keep *) logic [OCC_W-1:0]         occupancy_plus;
+    (* keep *) logic [OCC_W-1:0]         occupancy_minus;
     logic [FRAME_COUNT_W-1:0] count_next;
-    logic [OCC_W-1:0]         occupancy_plus;
     logic [OCC_W-1:0]         occupancy_next;
     logic                     beam_clk;
+    logic                     cache_load;
+    logic                     cache_clk;
 
     assign enq_here = enq_valid & enq_hit[b];
     assign deq_here = carrier_deq[b] | flush_deq[b];
@@ -329,10 +334,15 @@ module bhs_queue_state
     // The new frame is the head when the queue was empty or held only the frame dequeued now.
     assign direct_load = enq_here & ((count_q == '0) | ((count_q == FRAME_COUNT_W'(1)) & deq_here));
 
+    // The next head and both counts are formed before deq arrives, which then only chooses. They
+    // are kept apart, since synthesis would otherwise fold deq into the adders as a carry.
+    assign ring_head_after = ring_next(ring_head_q);
     assign count_plus = count_q + FRAME_COUNT_W'(enq_here);
-    assign count_next = deq_here ? count_plus - FRAME_COUNT_W'(1) : count_plus;
+    assign count_minus = count_plus - FRAME_COUNT_W'(1);
     assign occupancy_plus = occupancy_q + (enq_here ? OCC_W'(enq_cells) : '0);
-    assign occupancy_next = deq_here ? occupancy_plus - OCC_W'(frame_cells(cache_len_q)) : occupancy_plus;
+    assign occupancy_minus = occupancy_plus - OCC_W'(frame_cells(cache_len_q));
+    assign count_next = deq_here ? count_minus : count_plus;
+    assign occupancy_next = deq_here ? occupancy_minus : occupancy_plus;
 
     // The clock enable takes any selected or chosen beam with a head instead of deq, which arrives late.
     assign load = swap | enq_here | rsp_here | issue_here | (cache_valid_q & (selected[b] | flush_choice_q[b]));
@@ -357,7 +367,7 @@ module bhs_queue_state
         longest_q <= '0;
       end else if (load) begin
         if (deq_here) begin
-          ring_head_q <= ring_next(ring_head_q);
+          ring_head_q <= ring_head_after;
         end
         if (enq_here) begin
           ring_tail_q <= ring_next(ring_tail_q);
@@ -386,17 +396,27 @@ module bhs_queue_state
     end
 
     // HEAD CACHE DATA
-    always_ff @(posedge beam_clk) begin
-      if (load) begin
-        if (direct_load) begin
-          cache_len_q <= enq_len;
-          cache_modcod_q <= enq_modcod;
-          cache_cell_q <= enq_head;
-        end else if (rsp_here) begin
-          cache_len_q <= rf_rsp_data[DESC_LEN_LSB +: LEN_W];
-          cache_modcod_q <= rf_rsp_data[DESC_MODCOD_LSB +: MODCOD_W];
-          cache_cell_q <= rf_rsp_data[DESC_HEAD_LSB +: CELL_W];
-        end
+    // The data loads through a clock gate of its own and holds no enable of its own, because a
+    // direct load waits for deq, which would otherwise reach every data bit. A response comes only
+    // for an invalid head, which a direct load never meets, so rsp_here alone picks the source.
+    assign cache_load = direct_load | rsp_here;
+
+    bhs_clock_gate u_cache_gate (
+      .clk(clk),
+      .enable(cache_load),
+      .test_enable(scan_en),
+      .gated_clk(cache_clk)
+    );
+
+    always_ff @(posedge cache_clk) begin
+      if (rsp_here) begin
+        cache_len_q <= rf_rsp_data[DESC_LEN_LSB +: LEN_W];
+        cache_modcod_q <= rf_rsp_data[DESC_MODCOD_LSB +: MODCOD_W];
+        cache_cell_q <= rf_rsp_data[DESC_HEAD_LSB +: CELL_W];
+      end else begin
+        cache_len_q <= enq_len;
+        cache_modcod_q <= enq_modcod;
+        cache_cell_q <= enq_head;
       end
     end
 
@@ -431,25 +451,43 @@ module bhs_queue_state
   end
 
   // CARRIER SELECTS
+  // Each beam's match with each carrier is formed from the map flops, so a carrier gets the map
+  // entry of its selected beam only when it names that carrier, and zero otherwise. The carrier's
+  // own check then folds into one bit after the select.
+  logic [NUM_BEAMS-1:0]    mapped_to [NUM_CARRIERS];
+  logic [NUM_CARRIERS-1:0] sel_mapped;
+
+  always_comb begin
+    for (int k = 0; k < NUM_CARRIERS; k++) begin
+      for (int b = 0; b < NUM_BEAMS; b++) begin
+        mapped_to[k][b] = mapped[b] & (map_of[b][MAPPED_BIT-1:0] == 2'(k));
+      end
+    end
+  end
+
   always_comb begin
     head_valid = '0;
     head_len = '0;
     head_modcod = '0;
     head_cell = '0;
-    sel_map = '0;
+    sel_mapped = '0;
     sel_offset = '0;
     sel_longest = '0;
     for (int k = 0; k < NUM_CARRIERS; k++) begin
       for (int b = 0; b < NUM_BEAMS; b++) begin
         head_valid[k] = head_valid[k] | (sel_hit[k][b] & cache_valid[b]);
+        sel_mapped[k] = sel_mapped[k] | (sel_hit[k][b] & mapped_to[k][b]);
         head_len[k*LEN_W +: LEN_W] = head_len[k*LEN_W +: LEN_W] | (sel_hit[k][b] ? cache_len_of[b] : '0);
         head_modcod[k*MODCOD_W +: MODCOD_W] = head_modcod[k*MODCOD_W +: MODCOD_W] | (sel_hit[k][b] ? cache_modcod_of[b] : '0);
         head_cell[k*CELL_W +: CELL_W] = head_cell[k*CELL_W +: CELL_W] | (sel_hit[k][b] ? cache_cell_of[b] : '0);
-        sel_map[k*MAP_W +: MAP_W] = sel_map[k*MAP_W +: MAP_W] | (sel_hit[k][b] ? map_of[b] : '0);
         sel_offset[k*OFFSET_W +: OFFSET_W] = sel_offset[k*OFFSET_W +: OFFSET_W] | (sel_hit[k][b] ? offset_of[b] : '0);
         sel_longest[k*LEN_W +: LEN_W] = sel_longest[k*LEN_W +: LEN_W] | (sel_hit[k][b] ? longest_of[b] : '0);
       end
     end
+  end
+
+  for (genvar k = 0; k < NUM_CARRIERS; k++) begin : g_sel_map
+    assign sel_map[k*MAP_W +: MAP_W] = sel_mapped[k] ? {1'b1, 2'(k)} : '0;
   end
 
 endmodule
