@@ -283,12 +283,15 @@ The word select is a choice of one 32-bit piece out of two buffers and shares it
 The timeline follows the interface note: dwell data parts from the plan, offsets and ``SF_SLOTS``, guard between them, dummy frames after the plan's end.
 The plan walker (``bhs_carrier_walker``) places one data part at a time and places the next part while the current one runs, so the next part takes over in the cycle after the current one is given out.
 It reads a candidate dwell's offset by pointing ``sel_beam`` at the candidate's beam for one cycle.
+A candidate then takes 4 cycles: the entry is taken and the probe placed, the offset is registered, the candidate's slots are worked out with it and registered, and the part is placed from these registers.
+The probe waits for a safe cycle where needed, and entry 0 is placed at the end of the third cycle after the pulse.
 Such a probe is placed only in a cycle whose word is not the first of a slot, so it never meets a fit decision, and the lookahead starts no read in that cycle.
 Once T + D reaches ``SF_SLOTS``, no later dwell can have a data part, and the walk ends there.
 Entry 0 is kept in the carrier and loaded from ``first_entry`` at each swap.
 Entries 1 and up come through a two-entry prefetch queue (``bhs_carrier_plan_fetch``).
 When a superframe's plan is done, the queue reads entries 1 and 2 again, and a pulse without a swap keeps them.
 Word 0 can reach the timeline before entry 0 is placed, so slot 0 is judged directly from entry 0 and the offset that the select returns in that cycle.
+Its length check compares the frame with entry 0's dwell and with ``SF_SLOTS`` side by side.
 
 The fit loop runs in one cycle at the first word of every slot of a data part where no frame is in progress.
 It selects the dwell beam's state (one of ``NUM_BEAMS``, in ``bhs_queue_state``), checks that the beam is mapped to this carrier, the head cache is valid, the head frame's first cell is in the lookahead buffer, and the length fits the slots from this one to E (13-bit compare), and records the first slot that the frame or dummy leaves free.
@@ -314,7 +317,7 @@ We had to fix these points of the lookahead and the cut:
 
 Two cases fall short of the interface note, because the plan store reads one entry per carrier every 4 cycles:
 
-- When entry 0 has no data part, the guard words of slot 0 that come before the walker has placed the first data part name entry 0's beam. With entries kept from the previous superframe this covers about 4 words, and after a swap up to one slot.
+- When entry 0 has no data part, the guard words of slot 0 that come before the walker has placed the first data part name entry 0's beam. With entries kept from the previous superframe this covers about 5 words, and after a swap up to one slot.
 - Guard words name the next part's beam only after the walker has passed the dwells without a data part that lie before it. The walker passes about one such dwell every 4 cycles while the current part runs, so a run of them after a short part can leave guard words naming an earlier candidate's beam.
 
 Plans, ring and configuration
@@ -368,6 +371,7 @@ The read data is registered with the address and goes to the response FIFO.
 - ``commit`` is a registered pulse, high in the first cycle in which ``STATUS`` shows the swap pending.
   A cycle counter starts at 0 in that cycle and stops at 15.
   ``swap`` is ``sf_pulse`` while pending with the counter at 15, so the first possible swap cycle is 16 cycles after the commit write is decoded.
+- The ``sf_slots`` output shows the shadow already in the swap cycle, and every carrier registers it before use, so the carriers' copies change in the cycle after the swap, as the active copy does.
 - A write to ``COMMIT`` with bit 0 clear does nothing while idle, but is refused and counted while pending.
 - Beam registers at or above ``NUM_BEAMS`` are not registers, so a write to one is ignored and never counted as refused.
 - ``STATUS`` bit 1 comes from a flag in ``bhs_config`` that the first swap after reset sets.

@@ -22,7 +22,7 @@ module bhs_carrier
   // SUPERFRAME AND CONFIGURATION
   input  logic                 sf_pulse,
   input  logic                 swap,
-  input  logic [SLOT_W-1:0]    sf_slots,
+  input  logic [SLOT_W-1:0]    sf_slots,     // new in the swap cycle, registered here
   input  logic                 plan_active,
   input  logic                 first_valid,
   input  logic [31:0]          first_entry,
@@ -91,6 +91,18 @@ module bhs_carrier
     end
   end
 
+  // SUPERFRAME LENGTH
+  // The length comes from across the die, so it is registered here before any use.
+  logic [SLOT_W-1:0] sf_slots_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sf_slots_q <= '0;
+    end else begin
+      sf_slots_q <= sf_slots;
+    end
+  end
+
   // PLAN ENTRIES
   logic        entry_valid;
   logic [31:0] entry;
@@ -140,7 +152,7 @@ module bhs_carrier
   logic               first_data;
   logic               first_sod;
   logic               first_dummy;
-  logic [DWELL_W-1:0] first_left;
+  logic [DWELL_W-1:0] first_dwell;
   logic [POS_W-1:0]   filled_to;              // first slot not yet given out
 
   bhs_carrier_walker u_walker (
@@ -152,7 +164,7 @@ module bhs_carrier
     .plan_active(plan_active),
     .first_valid(first_valid),
     .first_entry(first_entry),
-    .sf_slots(sf_slots),
+    .sf_slots(sf_slots_q),
     .sel_beam(sel_beam),
     .sel_offset(sel_offset),
     .probe_safe(probe_safe),
@@ -180,7 +192,7 @@ module bhs_carrier
     .first_data(first_data),
     .first_sod(first_sod),
     .first_dummy(first_dummy),
-    .first_left(first_left)
+    .first_dwell(first_dwell)
   );
 
   // FRAME IN PROGRESS
@@ -216,7 +228,8 @@ module bhs_carrier
   logic               decide_slot;
   logic               dummy_slot;
   logic               sod_here;
-  logic [DWELL_W-1:0] left;
+  logic               fits_first;
+  logic               fits_part;
 
   assign slot_start = word_pos == 3'd0;
   assign open_slot = req_s2 & slot_start & ~frame_active;
@@ -225,7 +238,6 @@ module bhs_carrier
   assign decide_slot = plan_on & (quick ? first_data : (part_valid & inside_part));
   assign dummy_slot = ~plan_on | (quick ? first_dummy : (~part_valid & plan_done));
   assign sod_here = plan_on & (quick ? first_sod : (part_valid & (slot == part_sod)));
-  assign left = quick ? first_left : part_left;
 
   // FIT LOOP
   logic mapped;
@@ -246,7 +258,11 @@ module bhs_carrier
   // in the cycle after.
   assign look_here = (look_state == LA_READY) | ((look_state == LA_WAIT) & rd_valid & ~sf_pulse);
 
-  assign fits = DWELL_W'(head_len) <= left;
+  // The dwell and the superframe limit are compared with the length side by side, since the
+  // length arrives late from the select.
+  assign fits_first = (DWELL_W'(head_len) <= first_dwell) & ((sf_slots_q == '0) | (SLOT_W'(head_len) <= sf_slots_q));
+  assign fits_part = DWELL_W'(head_len) <= part_left;
+  assign fits = quick ? fits_first : fits_part;
   assign too_long = head_len > sel_longest;
   assign drain_free = ~dr_valid & ~cut_wait;
   assign decide = open_slot & decide_slot & ~handed_over;

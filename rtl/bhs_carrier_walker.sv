@@ -46,14 +46,22 @@ module bhs_carrier_walker
   output logic                first_data,    // slot 0 is in a data part
   output logic                first_sod,
   output logic                first_dummy,   // no data part in the superframe
-  output logic [DWELL_W-1:0]  first_left     // data slots from slot 0
+  output logic [DWELL_W-1:0]  first_dwell    // entry 0's dwell, before the superframe limit
 );
+
+  localparam int ROOM_W = SLOT_W + 2;   // signed difference of two slot positions
+
+  // True when a signed slot difference lies below the offset.
+  function automatic logic below_offset(input logic [ROOM_W-1:0] room, input logic [OFFSET_W-1:0] offset);
+    return $signed(room) < $signed(ROOM_W'(offset));
+  endfunction
 
   typedef enum logic [2:0] {
     W_IDLE,
     W_LOAD,
     W_PROBE,
     W_CAPTURE,
+    W_SUM,
     W_EVAL,
     W_END
   } walk_e;
@@ -75,6 +83,9 @@ module bhs_carrier_walker
   logic [SLOT_W-1:0]   cand_nominal_end;  // T + D
   logic [SLOT_W-1:0]   cand_guard_end;    // T + G
   logic [OFFSET_W-1:0] offset_q;
+  logic [ROOM_W-1:0]   limit_room;        // F - (T + D)
+  logic [ROOM_W-1:0]   guard_room;        // DE - (T + G)
+  logic [ROOM_W-1:0]   start_room;        // DE - T
   logic [SLOT_W:0]     data_end;          // DE of the last placed part
 
   // Next part, placed while the current one runs
@@ -86,24 +97,26 @@ module bhs_carrier_walker
   logic [SLOT_W:0]     next_sod;
   logic                next_final;
 
-  logic [SLOT_W:0]     shifted;
-  logic [SLOT_W:0]     stop_full;
-  logic [SLOT_W:0]     guard_end;
-  logic [SLOT_W:0]     stop;
-  logic [SLOT_W:0]     data_start;
+  // Candidate placed with its beam's offset
+  logic [SLOT_W:0]     shifted;           // S
+  logic [SLOT_W:0]     stop_full;         // S + D
+  logic [SLOT_W:0]     guard_end;         // S + G
+  logic [SLOT_W:0]     stop;              // E
+  logic [SLOT_W:0]     data_start;        // DS
   logic [SLOT_W:0]     sod_slot;
-  logic                has_data;
   logic                final_dwell;
+  logic                has_data;
   logic                limit_on;
   logic                place_current;
   logic                enter_end;
+  logic                probe_ok;
   logic                probe_start;
+  logic [BEAM_W-1:0]   probe_beam;
   logic [BEAM_W-1:0]   target_beam;
 
   logic [BEAM_W-1:0]   entry_beam;
   logic [DWELL_W-1:0]  entry_dwell;
   logic [GUARD_W-1:0]  entry_guard;
-  logic [DWELL_W-1:0]  first_dwell;
   logic [GUARD_W-1:0]  first_guard;
   logic                first_has_data;
   logic                first_final;
@@ -143,19 +156,15 @@ module bhs_carrier_walker
   assign first_data = (sel_offset == '0) & (first_guard == '0) & (first_dwell != '0);
   assign first_sod = (sel_offset == '0) & first_has_data;
   assign first_dummy = ~first_has_data & first_final;
-  assign first_left = (limit_on & (sf_slots < SLOT_W'(first_dwell))) ? DWELL_W'(sf_slots) : first_dwell;
 
   // PART PLACEMENT
+  // The candidate's slots are worked out in W_SUM and registered, and W_EVAL places the part from
+  // these registers. The limits that pick E, DS and the dwell marker are compared with the offset
+  // alone, from differences taken in W_CAPTURE, so each choice is ready when its sum is.
   assign shifted = {1'b0, cand_nominal} + (SLOT_W+1)'(offset_q);
   assign stop_full = {1'b0, cand_nominal_end} + (SLOT_W+1)'(offset_q);
   assign guard_end = {1'b0, cand_guard_end} + (SLOT_W+1)'(offset_q);
-  assign stop = (limit_on & ({1'b0, sf_slots} < stop_full)) ? {1'b0, sf_slots} : stop_full;
-  assign data_start = (guard_end > data_end) ? guard_end : data_end;
-  assign sod_slot = (shifted > data_end) ? shifted : data_end;
   assign has_data = stop > data_start;
-
-  // Once T + D reaches SF_SLOTS, every later dwell starts at or after the limit.
-  assign final_dwell = cand_last | (cand_index == 7'(PLAN_ENTRIES - 1)) | (limit_on & (cand_nominal_end >= sf_slots));
 
   assign part_over = part_valid & (filled_to >= part_end);
   assign place_current = ~part_valid | part_over;
@@ -186,8 +195,11 @@ module bhs_carrier_walker
 
   // OFFSET PROBE
   // While a part runs, sel_beam leaves its beam for one cycle to read a candidate's offset, and
-  // only in a cycle that cannot hold a fit decision.
-  assign probe_start = (state == W_PROBE) & (probe_safe | ~part_valid) & ~sf_pulse;
+  // only in a cycle that cannot hold a fit decision. The probe starts with the entry's pop where
+  // that cycle allows it.
+  assign probe_ok = (probe_safe | ~part_valid) & ~sf_pulse;
+  assign probe_start = ((state == W_PROBE) | entry_pop) & probe_ok;
+  assign probe_beam = (state == W_PROBE) ? cand_beam : entry_beam;
   assign probing = (state == W_CAPTURE) & part_valid;
 
   // Beam that the select serves from the next cycle on.
@@ -232,7 +244,7 @@ module bhs_carrier_walker
       next_valid <= 1'b0;
       cand_beam <= start_entry[PLAN_DWELL_LSB-1:PLAN_BEAM_LSB];
     end else begin
-      sel_beam <= probe_start ? cand_beam : target_beam;
+      sel_beam <= probe_start ? probe_beam : target_beam;
 
       // Current part ends: the next one takes over at once.
       if (part_over) begin
@@ -254,7 +266,7 @@ module bhs_carrier_walker
         W_LOAD: begin
           if (entry_pop) begin
             cand_beam <= entry_beam;
-            state <= W_PROBE;
+            state <= probe_ok ? W_CAPTURE : W_PROBE;
           end
         end
 
@@ -265,6 +277,10 @@ module bhs_carrier_walker
         end
 
         W_CAPTURE: begin
+          state <= W_SUM;
+        end
+
+        W_SUM: begin
           state <= W_EVAL;
         end
 
@@ -319,6 +335,19 @@ module bhs_carrier_walker
 
       if (state == W_CAPTURE) begin
         offset_q <= sel_offset;
+        limit_room <= ROOM_W'(sf_slots) - ROOM_W'(cand_nominal_end);
+        guard_room <= ROOM_W'(data_end) - ROOM_W'(cand_guard_end);
+        start_room <= ROOM_W'(data_end) - ROOM_W'(cand_nominal);
+      end
+
+      // Once T + D reaches SF_SLOTS, every later dwell starts at or after the limit. S goes straight
+      // to next_shifted, because the walk waits while a next part is held.
+      if (state == W_SUM) begin
+        stop <= (limit_on & below_offset(limit_room, offset_q)) ? {1'b0, sf_slots} : stop_full;
+        data_start <= below_offset(guard_room, offset_q) ? guard_end : data_end;
+        sod_slot <= below_offset(start_room, offset_q) ? shifted : data_end;
+        final_dwell <= cand_last | (cand_index == 7'(PLAN_ENTRIES - 1)) | (limit_on & (cand_nominal_end >= sf_slots));
+        next_shifted <= shifted;
       end
 
       if ((state == W_EVAL) & has_data) begin
@@ -328,7 +357,6 @@ module bhs_carrier_walker
           part_sod <= sod_slot;
         end else begin
           next_beam <= cand_beam;
-          next_shifted <= shifted;
           next_start <= data_start;
           next_end <= stop;
           next_sod <= sod_slot;

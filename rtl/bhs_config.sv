@@ -22,7 +22,7 @@ module bhs_config
   output logic [NUM_BEAMS*MAP_W-1:0]    shadow_map,
   output logic [NUM_BEAMS*OFFSET_W-1:0] shadow_offset,
   output logic [NUM_BEAMS*LEN_W-1:0]    shadow_longest,
-  output logic [SLOT_W-1:0]             sf_slots,
+  output logic [SLOT_W-1:0]             sf_slots,         // the new length already in the swap cycle
   output logic [OCC_W-1:0]              cell_quota,
   output logic                          plan_wr_valid,
   output logic [8:0]                    plan_wr_addr,
@@ -88,6 +88,7 @@ module bhs_config
   logic              plan_active;
   logic [AGE_W-1:0]  age;
   logic [SLOT_W-1:0] sf_slots_shadow;
+  logic [SLOT_W-1:0] sf_slots_active;
   logic              sf_shadow_clk;
   logic              sf_active_clk;
   logic              quota_clk;
@@ -251,11 +252,15 @@ module bhs_config
 
   always_ff @(posedge sf_active_clk or negedge rst_n) begin
     if (!rst_n) begin
-      sf_slots <= '0;
+      sf_slots_active <= '0;
     end else if (swap) begin
-      sf_slots <= sf_slots_shadow;
+      sf_slots_active <= sf_slots_shadow;
     end
   end
+
+  // Every carrier registers the length beside it, so the output leads the active copy by the swap
+  // cycle, and the carriers' copies change exactly when the active copy does.
+  assign sf_slots = swap ? sf_slots_shadow : sf_slots_active;
 
   // CELL QUOTA
   bhs_clock_gate u_quota_gate (
