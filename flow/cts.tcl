@@ -248,6 +248,10 @@ set hold_margin 0.03
 set macro_hold_extra 0.07
 set_clock_uncertainty -hold [expr {0.040 + $macro_hold_extra}] \
   [get_pins -of_objects [get_cells -filter is_memory *] -filter is_register_clock]
+
+# The mode holds the scan enable at 0, and the timer then sees no edge on its tree, whose slew sign-off judges in
+# both modes. Freed here, it is repaired like any other net.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -41,9 +41,10 @@ switch $step {
 
     # TIMING REPAIR
     # Wires now follow the global routes. Hold keeps the margins of the tree stage, 0.03 ns in general and 0.1 ns at
-    # the macro inputs.
+    # the macro inputs, and the scan enable is free, as in the tree stage.
     set_clock_uncertainty -hold 0.110 \
       [get_pins -of_objects [get_cells -filter is_memory *] -filter is_register_clock]
+    unset_case_analysis [get_ports scan_en]
     estimate_parasitics -global_routing
     report_slack $report.before
     global_route -start_incremental
