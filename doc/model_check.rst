@@ -103,3 +103,4 @@ What the models leave out
 - The bank schedule and the payload data. Model A checks a carrier's cells by ownership and marks a lookahead copy as stale when its cell is freed.
 - In model B: the carriers, the drain and the ingress inside. A dequeued or drained frame frees all its cells at the end of the cycle, and cells are allocated at admission. The ingress holds one admitted frame, and enqueues may come every 2 cycles, closer than the ingress can make them.
 - In model B, the flush's progress is not bounded by a check, and model A covers it with the liveness property.
+- The flush's two choice registers. For timing, the RTL now registers the qualifying beams and then the one-hot choice, and takes the frame only if the beam is still unmapped with a valid head in the current flops. The models choose and take in one step. The take rule that keeps the flush off a mapped beam is the one the models check; only the delay of two cycles is not modelled.
