@@ -6,12 +6,12 @@ THREADS ?= 8
 
 .PHONY: all signoff signoff-early ci ci-signoff clean
 
-all: place
+all: gds
 
 # SIGN-OFF
 # A run empties its output folder, so partial runs get folders of their own.
-signoff:
-	signoff run $(CONFIG)
+signoff: gds
+	signoff run $(CONFIG) -j $(THREADS)
 
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
@@ -28,6 +28,7 @@ clean:
 	rm -rf $(BUILD)/*
 
 include tools/flow.mk
+include tools/backend.mk
 include tools/sim.mk
 include tb/bench.mk
 include model/model.mk
