@@ -11,6 +11,13 @@ if {[info exists ::env(PRE_ROUTE_TCL)]} {
 set step $::env(STEP)
 set report $::env(RESULT_DIR)/$step
 
+# REPAIR SETTINGS
+# Hold keeps the margins of the tree stage, 0.03 ns in general and 0.1 ns at the macro inputs, and the scan enable
+# is free, as in the tree stage.
+set_clock_uncertainty -hold 0.110 \
+  [get_pins -of_objects [get_cells -filter is_memory *] -filter is_register_clock]
+unset_case_analysis [get_ports scan_en]
+
 proc report_slack {report} {
   foreach corner {slow fast} {
     puts [format "%s: setup %.3f ns (%.2f), hold %.3f ns (%.2f)" $corner \
@@ -40,11 +47,6 @@ switch $step {
     }
 
     # TIMING REPAIR
-    # Wires now follow the global routes. Hold keeps the margins of the tree stage, 0.03 ns in general and 0.1 ns at
-    # the macro inputs, and the scan enable is free, as in the tree stage.
-    set_clock_uncertainty -hold 0.110 \
-      [get_pins -of_objects [get_cells -filter is_memory *] -filter is_register_clock]
-    unset_case_analysis [get_ports scan_en]
     estimate_parasitics -global_routing
     report_slack $report.before
     global_route -start_incremental
@@ -75,6 +77,9 @@ switch $step {
   detail {
     # DETAILED ROUTE
     detailed_route -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1
+    if {[info exists ::env(POST_ROUTE_TCL)]} {
+      source $::env(POST_ROUTE_TCL)
+    }
     check_antennas -report_file $report.antenna.rpt
   }
 }
