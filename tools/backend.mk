@@ -3,9 +3,10 @@ ROUTE_DIR := $(BUILD)/route
 GDS_DIR := $(BUILD)/gds
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-# laypnr's own settings, which OpenROAD's commands can't express, reach the flow scripts as a hook and as extra
+# laypnr's own settings and commands, which OpenROAD's can't express, reach the flow scripts as hooks and as extra
 # options of the tree builder. The builder spends skew on timing unless -max_skew bounds it.
 BACKEND_HOOK := tools/backend_hooks.tcl
+POST_ROUTE_HOOK := tools/post_route.tcl
 CTS_ARGS := -max_skew 0.15
 
 .PHONY: cts route gds eco-report
@@ -31,11 +32,11 @@ $(ROUTE_DIR)/$(TOP).global.odb: $(ROUTE_DIR)/global.stamp
 	$(call logged,global,env INPUT_DB=$(CTS_DIR)/$(TOP).cts.odb STEP=global OUTPUT=$(ROUTE_DIR)/$(TOP).global RESULT_DIR=$(@D) PRE_ROUTE_TCL=$(BACKEND_HOOK) $(LAYPNR) flow/route.tcl)
 
 $(ROUTE_DIR)/detail.stamp: STAMP_WORDS = $(LAYPNR_VERSION)
-$(ROUTE_DIR)/detail.stamp: $(ROUTE_DIR)/$(TOP).global.odb flow/route.tcl flow/corners.tcl flow/parasitics.tcl FORCE
+$(ROUTE_DIR)/detail.stamp: $(ROUTE_DIR)/$(TOP).global.odb flow/route.tcl flow/corners.tcl flow/parasitics.tcl $(BACKEND_HOOK) $(POST_ROUTE_HOOK) FORCE
 	$(stamp)
 
 $(ROUTE_DIR)/$(TOP).detail.odb: $(ROUTE_DIR)/detail.stamp
-	$(call logged,detail,env INPUT_DB=$(ROUTE_DIR)/$(TOP).global.odb STEP=detail OUTPUT=$(ROUTE_DIR)/$(TOP).detail RESULT_DIR=$(@D) PRE_ROUTE_TCL=$(BACKEND_HOOK) $(LAYPNR) flow/route.tcl)
+	$(call logged,detail,env INPUT_DB=$(ROUTE_DIR)/$(TOP).global.odb STEP=detail OUTPUT=$(ROUTE_DIR)/$(TOP).detail RESULT_DIR=$(@D) PRE_ROUTE_TCL=$(BACKEND_HOOK) POST_ROUTE_TCL=$(POST_ROUTE_HOOK) $(LAYPNR) flow/route.tcl)
 
 $(ROUTE_DIR)/finish.stamp: STAMP_WORDS = $(LAYPNR_VERSION)
 $(ROUTE_DIR)/finish.stamp: $(ROUTE_DIR)/$(TOP).detail.odb $(FUNC_SDC) flow/finish.tcl flow/corners.tcl flow/parasitics.tcl FORCE
