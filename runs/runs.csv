@@ -25,3 +25,5 @@ fg_split_band_s1,global route,130882,0.00,0,,5263 tracks short,,4959707,split ar
 fg_split_band_s7,global route,132381,0.00,0,,6133 tracks short,,4968249,as fg_split_band_s1 with seed 7; 4087 in the gaps; worst slack +0.26 ns
 fg_split_wide_s7,global route,131546,0.00,0,,379 tracks short,,4962407,committed floorplan with seed 7; none in the gaps; worst slack +0.28 ns (placement +0.48)
 place_split,placement,130646,0.00,0,,905 tracks short at global route,,4957060,committed flow; split array with 78.8 um inner gaps; worst slack +0.43 ns (+0.41 at global route); drop 0.57% and 0.73%
+cts_split,clock tree,137204,0.046,0,0.030,,,5079824,place_split; tie-net chains taken off; every switching port buffered; scan enable free in repair; estimates on the kit's extraction rules
+route_split,detailed route,142083,0.371,0,0.060,0,0,5124505,first routed run; extracted as sign-off does; sign-off slack +0.391 setup and +0.048 hold; electrical passes; 509 pins over the ECO's 0.7 ns at slow
