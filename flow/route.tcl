@@ -33,8 +33,8 @@ switch $step {
   global {
     # LAYERS
     # Signals stay on Metal2 to Metal5, Metal1 holds the cell pins and rails, and TopMetal1 belongs to the grid.
-    # No capacity is held back on any layer. The strip channels overflow even so, and cutting Metal2 by 0.3 and
-    # Metal3 by 0.15 raised the overflow from about 500 tracks to over 6,000.
+    # No capacity is held back on any layer. On the column floorplan, cutting Metal2 by 0.3 and Metal3 by 0.15 had
+    # raised the overflow from about 500 tracks to over 6,000.
     set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
     # GLOBAL ROUTE
