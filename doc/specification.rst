@@ -289,7 +289,9 @@ Such a probe is placed only in a cycle whose word is not the first of a slot, so
 Once T + D reaches ``SF_SLOTS``, no later dwell can have a data part, and the walk ends there.
 Entry 0 is kept in the carrier and loaded from ``first_entry`` at each swap.
 Entries 1 and up come through a two-entry prefetch queue (``bhs_carrier_plan_fetch``).
-When a superframe's plan is done, the queue reads entries 1 and 2 again, and a pulse without a swap keeps them.
+The queue also keeps a copy of entries 1 and 2 of the active plan, filled by the first two reads after a swap.
+When a superframe's plan is done, and at a pulse before that without a swap, the queue is reloaded from the copy in one cycle and reads on from entry 3, so entry 1 is ready in the cycle after the pulse.
+A swap drops the copy.
 Word 0 can reach the timeline before entry 0 is placed, so slot 0 is judged directly from entry 0 and the offset that the select returns in that cycle.
 Its length check compares the frame with entry 0's dwell and with ``SF_SLOTS`` side by side.
 
@@ -319,6 +321,8 @@ Two cases fall short of the interface note, because the plan store reads one ent
 
 - When entry 0 has no data part, the guard words of slot 0 that come before the walker has placed the first data part name entry 0's beam. With entries kept from the previous superframe this covers about 5 words, and after a swap up to one slot.
 - Guard words name the next part's beam only after the walker has passed the dwells without a data part that lie before it. The walker passes about one such dwell every 4 cycles while the current part runs, so a run of them after a short part can leave guard words naming an earlier candidate's beam.
+- In the superframe that a swap starts, entry 1 of the new plan reaches the queue 4 to 7 cycles after the pulse, and its part is placed 4 cycles later. When entry 0 is 1 slot long and entry 1's data part starts at slot 1, slot 1 is decided 9 cycles after the pulse at one request a cycle, before the part is placed, and goes out as guard words without ``sod``.
+- Slots after the last data part are dummy frames only once the walker has passed every later dwell. Until then they go out as guard words, in every superframe when no dwell has a data part and entry 0 is not the last, and in the swap superframe after a short last part.
 
 Plans, ring and configuration
 -----------------------------

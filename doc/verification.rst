@@ -130,7 +130,7 @@ The findings R1 to R9 and C1 to C6 are those of ``doc/design_review.rst``.
      - every refusal reason, rule order, early and late ``in_tlast`` on admitted and refused frames, descriptor ring and quota limits, the cell limit with padded 512-slot frames, head frames dropped after a commit shrinks their beam's longest frame, counters read over the ring; then the cell buffer filled to 1020 cells on all 46 beams with the carriers stopped and drained under new frames, the cells taken last freed first on every carrier and by the drain
      - R3, R4
    * - ``pulses``
-     - the last dwell cut short by ``SF_SLOTS`` when its offset pushes it past the end, an early pulse that cuts a frame, a late pulse and a missing pulse; ``SF_SLOTS`` at and inside entry 0 on every carrier, last dwells without a data part, and 48 pulses that cut a 24-slot frame 0 to 47 cycles after it leaves
+     - the last dwell cut short by ``SF_SLOTS`` when its offset pushes it past the end, an early pulse that cuts a frame, a late pulse and a missing pulse; ``SF_SLOTS`` at and inside entry 0 on every carrier, last dwells without a data part, 48 pulses that cut a 24-slot frame 0 to 47 cycles after it leaves, and an entry 0 of 1 slot with entry 1's data part from slot 1 after pulses before the plan's end
      - C3
    * - ``random`` (seeds 4 and 17)
      - random maps of all 46 beams, offsets, plans of 2 to 8 entries, longest frames, ``SF_SLOTS``, quota, frame lengths, ``in_tlast`` errors, request rates and source gaps, with a second plan committed halfway and register reads throughout
@@ -223,12 +223,12 @@ In ``dwells`` the D-G frame of dwell 5 left at slot 242, the first slot of its d
      - 3
      - 0
    * - ``pulses``
-     - 27,164
-     - 18
+     - 28,199
+     - 20
      - 0
      - 0
      - 0
-     - 89
+     - 91
    * - ``random`` seed 4
      - 18,498
      - 87
@@ -246,7 +246,8 @@ In ``dwells`` the D-G frame of dwell 5 left at slot 242, the first slot of its d
 
 The frame counts of ``reset_core`` start at its reset.
 The random runs leave frames queued at their end, since their plans visit only some of the beams that the source feeds.
-All of seeds 1 to 20 pass, and ``design.json`` runs seeds 4 and 17.
+All of seeds 1 to 40 pass, and ``design.json`` runs seeds 4 and 17.
+Seed 35 failed once with ``REFUSED_LENGTH`` at 18 where the model allowed only 17. The model then judged a frame whose first word came before a swap by the longest frames in force after it, and the RTL was right. Since the model judges by the configuration in force at the first word, that run passes.
 The twelve runs take about 10 s together in Verilator, of which ``enq_deq`` takes 4 s, and about 20 s in the four-state simulator.
 
 Checks shown to fail
@@ -366,10 +367,45 @@ Faults found in the RTL
 -----------------------
 
 The wider runs found two cases where the carrier output departs from the interface note.
-Both remain open, and the runs keep their plans clear of them.
+One half of the first is fixed, and the rest remains open.
+The committed runs keep their plans clear of the open cases, and ``+test=carrier_open +case=N`` runs each of them by hand.
+All three fail on the present RTL, on every carrier.
 
-- After a swap, a plan whose entry 0 is 1 slot long and whose entry 1 has its data part from slot 1 sends slot 1 as guard words of entry 1's beam, without ``sod``, on every carrier. With an entry 0 of 2 slots, or in later superframes of the same plan, the timeline is exact. A pulse before the plan's end refetches the entries in the same way, which we did not try with such a plan. ``commit_sweep`` therefore uses a 2-slot entry 0.
-- Where the dwells after the last data part have no data part, the carrier sends guard words until the walker has passed those dwells, where one-slot dummy frames with beam 0 are due. With a plan in which no dwell has a data part and entry 0 is not the last entry, slot 0 is a guard slot in every superframe, and slot 1 as well after the swap. After a 2-slot part followed by three dwells without a data part, slots 2 and 3 of the swap superframe are guard slots. ``pulses`` therefore ends its plans without a data part either at ``SF_SLOTS`` or after a part that is still running.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - case
+     - plan of every carrier (offsets 0, ``SF_SLOTS`` 0)
+     - first wrong word
+   * - 1
+     - entry 0 of 1 slot without guard, then entry 1 of 5 slots without guard
+     - word 8 of the swap superframe is a guard word without ``sod``, where a dummy frame with ``sod`` and entry 1's beam is due
+   * - 2
+     - entry 0 of 2 slots with guard 2, then entry 1 of 3 slots with guard 5, so no dwell has a data part
+     - word 0 of every superframe is a guard word of entry 0's beam, where a dummy frame with beam 0 is due
+   * - 3
+     - a 2-slot data part, then dwells of 2, 2 and 1 slots with guards of 3, 4 and 1
+     - word 16 of the swap superframe is a guard word, where a dummy frame with beam 0 is due
+
+Case 1 follows from the plan reads.
+At the swap the carrier holds only entry 0 of the new plan, which the plan store reads at the commit.
+Entry 1 can be read from the active plan only from the cycle after the pulse, in the carrier's own cycle of four, so it reaches the fetch queue 4 to 7 cycles after the pulse, and the walker places its part 4 cycles after that.
+At one request a cycle, slot 1 is decided 9 cycles after the pulse.
+Placing the part in time inside the carrier would put the offset select and the placement sums back into one cycle, which the two-stage placement was made to avoid.
+The fix we propose is in the plan store, which would read entry 1 together with entry 0 at the commit and hand it to the carrier in the same way.
+
+The same case after a pulse before the plan's end, without a swap, is fixed.
+The fetch queue used to drop entries 1 and 2 at such a pulse and read them again, with the same delay as after a swap, and the check below failed on carriers 1 and 3.
+It now keeps a copy of entries 1 and 2 of the active plan and reloads itself from the copy.
+``pulses`` checks this on every carrier, with a swap superframe at spaced requests followed by two pulses before the plan's end.
+
+Cases 2 and 3 have one cause.
+Whether a slot after the last data part is a guard slot or a dummy frame depends on every later dwell of the plan, and the walker learns it only by passing those dwells, at about one every 4 cycles.
+In a swap superframe no unit has read the later entries in time, and a plan of 128 entries takes over 500 cycles to walk.
+In the superframes after it the plan, the offsets and ``SF_SLOTS`` are unchanged, so the walker could keep the index of the last dwell with a data part from its last complete walk and use it from the next pulse.
+That would fix case 2 outside the swap superframe, and we have not made that change.
+The swap superframe needs the answer before the pulse, which only a walk of the shadow plan between the commit and the swap could give, or a relaxed interface note.
 
 Running
 -------

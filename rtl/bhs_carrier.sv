@@ -116,6 +116,7 @@ module bhs_carrier
     .scan_en(scan_en),
     .enable(fetch_enable),
     .restart(fetch_restart),
+    .reuse(~swap),
     .pop(entry_pop),
     .entry_valid(entry_valid),
     .entry(entry),

@@ -6,6 +6,7 @@ module bhs_carrier_plan_fetch (
 
   input  logic        enable,        // reads allowed
   input  logic        restart,       // drop held entries and read again from entry 1
+  input  logic        reuse,         // the restart keeps this plan, so entries 1 and 2 are reloaded
   input  logic        pop,           // head entry taken
   output logic        entry_valid,
   output logic [31:0] entry,
@@ -29,6 +30,11 @@ module bhs_carrier_plan_fetch (
   logic        issue;
   logic [1:0]  slot_load;
   logic [1:0]  slot_clk;
+  logic        reload;
+  logic [1:0]  kept_count;           // entries 1 and up held in kept_entry
+  logic [1:0]  kept_load;
+  logic [1:0]  kept_clk;
+  logic [31:0] kept_entry [2];
 
   // READS
   // A request stays up until it is acknowledged, so a restart lets it finish and drops its answer.
@@ -63,9 +69,41 @@ module bhs_carrier_plan_fetch (
       end
 
       if (restart) begin
-        next_index <= 8'd1;
+        next_index <= reuse ? 8'd1 + 8'(kept_count) : 8'd1;
       end else if (plan_req & plan_ack & ~stale) begin
         next_index <= next_index + 8'd1;
+      end
+    end
+  end
+
+  // KEPT ENTRIES
+  // Entries 1 and 2 of the active plan are kept, so a pulse before the plan's end does not wait
+  // for the plan store to reach entry 1 again.
+  assign reload = restart & reuse;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kept_count <= '0;
+    end else if (restart & ~reuse) begin
+      kept_count <= '0;
+    end else if (push & (kept_count != 2'd2)) begin
+      kept_count <= kept_count + 2'd1;
+    end
+  end
+
+  for (genvar s = 0; s < DEPTH; s++) begin : g_kept
+    assign kept_load[s] = push & (kept_count == 2'(s));
+
+    bhs_clock_gate u_gate (
+      .clk(clk),
+      .enable(kept_load[s]),
+      .test_enable(scan_en),
+      .gated_clk(kept_clk[s])
+    );
+
+    always_ff @(posedge kept_clk[s]) begin
+      if (kept_load[s]) begin
+        kept_entry[s] <= plan_rsp_data;
       end
     end
   end
@@ -77,8 +115,8 @@ module bhs_carrier_plan_fetch (
       write_slot <= 1'b0;
       read_slot <= 1'b0;
     end else if (restart) begin
-      count <= '0;
-      write_slot <= 1'b0;
+      count <= reload ? kept_count : '0;
+      write_slot <= reload & kept_count[0];
       read_slot <= 1'b0;
     end else begin
       count <= count + 2'(push) - 2'(pop);
@@ -90,7 +128,7 @@ module bhs_carrier_plan_fetch (
   for (genvar s = 0; s < DEPTH; s++) begin : g_slot
     logic [31:0] data;
 
-    assign slot_load[s] = push & (write_slot == 1'(s));
+    assign slot_load[s] = (push & (write_slot == 1'(s))) | (reload & (kept_count > 2'(s)));
 
     bhs_clock_gate u_gate (
       .clk(clk),
@@ -101,7 +139,7 @@ module bhs_carrier_plan_fetch (
 
     always_ff @(posedge slot_clk[s]) begin
       if (slot_load[s]) begin
-        data <= plan_rsp_data;
+        data <= reload ? kept_entry[s] : plan_rsp_data;
       end
     end
   end

@@ -1508,7 +1508,88 @@ module frydek_bhs_tb;
     wait_drained();
     read_check(REG_STATUS);
     expect_delivered();
+
+    // ONE-SLOT ENTRY 0 AFTER AN EARLY PULSE
+    // Entry 1's data part starts at slot 1. The swap superframe runs with spaced requests, because
+    // after a swap the carrier cannot place entry 1 by slot 1 at one request a cycle. The pulse
+    // after it and a pulse at slot 3 then come before the plan's end.
+    clear_plans();
+    for (int k = 0; k < 4; k++) begin
+      set_beam(2 * k + 1, k, 1'b1, 0, 8);
+      set_beam(2 * k + 2, k, 1'b1, 0, 8);
+      add_dwell(k, 2 * k + 1, 1, 0);
+      add_dwell(k, 2 * k + 2, 5, 0);
+    end
+    write_plans();
+    for (int k = 0; k < 4; k++) request_percent[k] = 30;
+    pulse_period = 10 * 8;
+    commit_and_swap();
+    for (int k = 0; k < 4; k++) queue_frame(2 * k + 2, 30 + k, 2);
+    wait_pulses(1);
+    for (int k = 0; k < 4; k++) request_percent[k] = 100;
+    wait_pulses(2);
+    pulse_period = 0;
+    pulse_next = model.pulse_cycle(model.sf_count - 1) + 3 * 8 + 2;
+    wait_pulses(1);
+    start_pulses(10 * 8, 10 * 8);
+    wait_pulses(2);
+    wait_drained();
+    expect_delivered();
     read_counters(counters);
+  endtask
+
+  // OPEN CARRIER FAULTS
+  // Each case fails on the present carrier, so it runs only by hand (+test=carrier_open +case=N).
+  task automatic run_carrier_open();
+    int which = 1;
+    void'($value$plusargs("case=%d", which));
+    watchdog_limit = 20000;
+    clear_plans();
+    for (int k = 0; k < 4; k++) begin
+      set_beam(2 * k + 1, k, 1'b1, 0, 8);
+      set_beam(2 * k + 2, k, 1'b1, 0, 8);
+    end
+    case (which)
+      // Entry 0 of one slot, entry 1 with its data part from slot 1
+      1: begin
+        for (int k = 0; k < 4; k++) begin
+          add_dwell(k, 2 * k + 1, 1, 0);
+          add_dwell(k, 2 * k + 2, 5, 0);
+        end
+      end
+
+      // No dwell with a data part, entry 0 not the last
+      2: begin
+        for (int k = 0; k < 4; k++) begin
+          add_dwell(k, 2 * k + 1, 2, 2);
+          add_dwell(k, 2 * k + 2, 3, 5);
+        end
+      end
+
+      // A 2-slot data part, then three dwells without one
+      default: begin
+        for (int k = 0; k < 4; k++) begin
+          add_dwell(k, 2 * k + 1, 2, 0);
+          add_dwell(k, 2 * k + 2, 2, 3);
+          add_dwell(k, 2 * k + 1, 2, 4);
+          add_dwell(k, 2 * k + 2, 1, 1);
+        end
+      end
+    endcase
+    write_plans();
+    start_pulses(40, 10 * 8);
+    commit_and_swap();
+    if (which != 2) for (int k = 0; k < 4; k++) queue_frame((which == 1) ? 2 * k + 2 : 2 * k + 1, 30 + k, 2);
+    wait_pulses(3);
+
+    // EARLY PULSE WITHOUT A SWAP
+    pulse_period = 0;
+    pulse_next = model.pulse_cycle(model.sf_count - 1) + 3 * 8 + 2;
+    wait_pulses(1);
+    start_pulses(10 * 8, 10 * 8);
+    wait_pulses(2);
+    wait_drained();
+    expect_delivered();
   endtask
 
   // RANDOM TRAFFIC
@@ -1640,6 +1721,7 @@ module frydek_bhs_tb;
       "admission": run_admission();
       "pulses": run_pulses();
       "random": run_random();
+      "carrier_open": run_carrier_open();
       default: finish_fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
