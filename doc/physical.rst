@@ -228,16 +228,15 @@ Both nets pass the grid's connectivity check.
 Clock structure
 ---------------
 
-This is the structure that the clock tree stage is to build; placement runs with ideal clocks.
+``clk`` enters on the south edge on the centre line, in the middle gap, and ``ring_clk`` stays local to the ring node.
+The plan asked for a hand-built trunk up the middle gap with branches along the strip channels.
+We built that trunk first (16 branch buffers on the centre line, one for each channel and side), but the tree builder balances each listed branch on its own, and skew came out at 371 ps in the tree and 648 ps by the timer.
+One tree grown from each clock pin gave 116 ps in the tree and 315 ps by the timer, so the flow builds that (record ``cts_b46_r2``).
 
-* ``clk`` enters on the south edge on the centre line, in the middle gap.
-* The trunk runs north up the middle gap, across the two southern strip rows, through the logic band, between the
-  two link macros and up the middle gap of the northern strips.
-* It branches east and west along each of the four strip channels, and into the logic band.
-* Each macro's clock pin hangs on the branch end next to its output registers, so that the macro leads those
-  registers by a little useful skew and never lags them.
-  The macro read has 0.52 ns of slack before the tree, which bounds the lag that the tree may leave.
-* ``ring_clk`` stays local to the ring node, just above the southern strips east of the middle.
+* The macros' clock pins are taken off the clock before the tree is built.
+  After it, each macro's clock hangs three levels above the leaves of its output registers, behind a buffer of its own, so the macro leads those registers by 0.31 to 0.50 ns at the slow corner and never lags them.
+* Fanout is at most 8 on every clock net, as the library demands.
+* The tree of ``clk`` has 3,574 buffers and an insertion delay of 1.89 to 2.01 ns at the slow corner; that of ``ring_clk`` has 119 buffers and 1.00 to 1.02 ns (record ``route_split``).
 
 Scan
 ----
