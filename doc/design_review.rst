@@ -128,3 +128,6 @@ The change was reviewed in the same way before it was taken, by a reader who had
      - floorplan check on run ``place_split``
 
 The review found no fault in the fit of the array, the crossbar and ingress write budgets over the longest distances, the fit loop, the clock tree's insertion from the south edge, the power grid over the array or the room for hold buffers.
+
+The clock structure later moved from the plan's hand-built trunk to one tree grown from each clock pin, because the trunk's branches were balanced apart and left twice the skew (record ``cts_b46_r2``).
+That change has not had its own review yet.
