@@ -287,6 +287,8 @@ A candidate then takes 4 cycles: the entry is taken and the probe placed, the of
 The probe waits for a safe cycle where needed, and entry 0 is placed at the end of the third cycle after the pulse.
 Such a probe is placed only in a cycle whose word is not the first of a slot, so it never meets a fit decision, and the lookahead starts no read in that cycle.
 Once T + D reaches ``SF_SLOTS``, no later dwell can have a data part, and the walk ends there.
+The walker also keeps the index of the last dwell with a data part, or that none has one, from the first walk after a swap that reaches the final dwell.
+The plan, the offsets and ``SF_SLOTS`` change only at a swap, so later walks end at that dwell, and slot 0 is judged a dummy frame at once when no dwell has a data part.
 Entry 0 is kept in the carrier and loaded from ``first_entry`` at each swap.
 Entries 1 and up come through a two-entry prefetch queue (``bhs_carrier_plan_fetch``).
 The queue also keeps a copy of entries 1 and 2 of the active plan, filled by the first two reads after a swap.
@@ -322,7 +324,7 @@ Two cases fall short of the interface note, because the plan store reads one ent
 - When entry 0 has no data part, the guard words of slot 0 that come before the walker has placed the first data part name entry 0's beam. With entries kept from the previous superframe this covers about 5 words, and after a swap up to one slot.
 - Guard words name the next part's beam only after the walker has passed the dwells without a data part that lie before it. The walker passes about one such dwell every 4 cycles while the current part runs, so a run of them after a short part can leave guard words naming an earlier candidate's beam.
 - In the superframe that a swap starts, entry 1 of the new plan reaches the queue 4 to 7 cycles after the pulse, and its part is placed 4 cycles later. When entry 0 is 1 slot long and entry 1's data part starts at slot 1, slot 1 is decided 9 cycles after the pulse at one request a cycle, before the part is placed, and goes out as guard words without ``sod``.
-- Slots after the last data part are dummy frames only once the walker has passed every later dwell. Until then they go out as guard words, in every superframe when no dwell has a data part and entry 0 is not the last, and in the swap superframe after a short last part.
+- In the superframe that a swap starts, slots after the last data part are dummy frames only once the walker has passed every later dwell, and go out as guard words until then. This shows when no dwell has a data part and entry 0 is not the last, and after a short last part.
 
 Plans, ring and configuration
 -----------------------------

@@ -130,7 +130,7 @@ The findings R1 to R9 and C1 to C6 are those of ``doc/design_review.rst``.
      - every refusal reason, rule order, early and late ``in_tlast`` on admitted and refused frames, descriptor ring and quota limits, the cell limit with padded 512-slot frames, head frames dropped after a commit shrinks their beam's longest frame, counters read over the ring; then the cell buffer filled to 1020 cells on all 46 beams with the carriers stopped and drained under new frames, the cells taken last freed first on every carrier and by the drain
      - R3, R4
    * - ``pulses``
-     - the last dwell cut short by ``SF_SLOTS`` when its offset pushes it past the end, an early pulse that cuts a frame, a late pulse and a missing pulse; ``SF_SLOTS`` at and inside entry 0 on every carrier, last dwells without a data part, 48 pulses that cut a 24-slot frame 0 to 47 cycles after it leaves, and an entry 0 of 1 slot with entry 1's data part from slot 1 after pulses before the plan's end
+     - the last dwell cut short by ``SF_SLOTS`` when its offset pushes it past the end, an early pulse that cuts a frame, a late pulse and a missing pulse; ``SF_SLOTS`` at and inside entry 0 on every carrier, last dwells without a data part, 48 pulses that cut a 24-slot frame 0 to 47 cycles after it leaves, an entry 0 of 1 slot with entry 1's data part from slot 1 after pulses before the plan's end, and a plan in which no dwell has a data part
      - C3
    * - ``random`` (seeds 4 and 17)
      - random maps of all 46 beams, offsets, plans of 2 to 8 entries, longest frames, ``SF_SLOTS``, quota, frame lengths, ``in_tlast`` errors, request rates and source gaps, with a second plan committed halfway and register reads throughout
@@ -223,7 +223,7 @@ In ``dwells`` the D-G frame of dwell 5 left at slot 242, the first slot of its d
      - 3
      - 0
    * - ``pulses``
-     - 28,199
+     - 28,709
      - 20
      - 0
      - 0
@@ -367,8 +367,8 @@ Faults found in the RTL
 -----------------------
 
 The wider runs found two cases where the carrier output departs from the interface note.
-One half of the first is fixed, and the rest remains open.
-The committed runs keep their plans clear of the open cases, and ``+test=carrier_open +case=N`` runs each of them by hand.
+Both are fixed outside the superframe that a swap starts, and remain open inside it.
+The committed runs keep their swap superframes clear of the open cases, and ``+test=carrier_open +case=N`` runs each of them by hand.
 All three fail on the present RTL, on every carrier.
 
 .. list-table::
@@ -383,7 +383,7 @@ All three fail on the present RTL, on every carrier.
      - word 8 of the swap superframe is a guard word without ``sod``, where a dummy frame with ``sod`` and entry 1's beam is due
    * - 2
      - entry 0 of 2 slots with guard 2, then entry 1 of 3 slots with guard 5, so no dwell has a data part
-     - word 0 of every superframe is a guard word of entry 0's beam, where a dummy frame with beam 0 is due
+     - word 0 of the swap superframe is a guard word of entry 0's beam, where a dummy frame with beam 0 is due
    * - 3
      - a 2-slot data part, then dwells of 2, 2 and 1 slots with guards of 3, 4 and 1
      - word 16 of the swap superframe is a guard word, where a dummy frame with beam 0 is due
@@ -403,8 +403,10 @@ It now keeps a copy of entries 1 and 2 of the active plan and reloads itself fro
 Cases 2 and 3 have one cause.
 Whether a slot after the last data part is a guard slot or a dummy frame depends on every later dwell of the plan, and the walker learns it only by passing those dwells, at about one every 4 cycles.
 In a swap superframe no unit has read the later entries in time, and a plan of 128 entries takes over 500 cycles to walk.
-In the superframes after it the plan, the offsets and ``SF_SLOTS`` are unchanged, so the walker could keep the index of the last dwell with a data part from its last complete walk and use it from the next pulse.
-That would fix case 2 outside the swap superframe, and we have not made that change.
+In the superframes after it the plan, the offsets and ``SF_SLOTS`` are unchanged, so the walker now keeps the index of the last dwell with a data part from its first complete walk and ends later walks there.
+Before that change, case 2 failed in every superframe.
+A pulse that comes before any walk since the swap has reached the final dwell still leaves the next superframe open in the same way as the swap superframe.
+``pulses`` checks the plan of case 2 on every carrier, with requests paused over the start of the swap superframe, then in two superframes and after a pulse before the plan's end. The previous RTL failed it at word 0 on every carrier.
 The swap superframe needs the answer before the pulse, which only a walk of the shadow plan between the commit and the swap could give, or a relaxed interface note.
 
 Running

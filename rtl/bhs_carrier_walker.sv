@@ -74,6 +74,11 @@ module bhs_carrier_walker
   logic                wrapped;       // entries 1 and up were read again for the next superframe
   logic                part_final;    // no dwell after the current part has data
   logic [SLOT_W:0]     part_start;
+  logic                walk_none;     // no data part yet in this walk
+  logic [6:0]          walk_last;     // last dwell with a data part in this walk
+  logic                known_valid;   // a walk of the active plan has reached its final dwell
+  logic                known_none;
+  logic [6:0]          known_last;
 
   // Candidate dwell
   logic [BEAM_W-1:0]   cand_beam;
@@ -152,7 +157,8 @@ module bhs_carrier_walker
   assign limit_after_guard = sf_slots - SLOT_W'(first_guard);
   assign first_has_data = (first_dwell > DWELL_W'(first_guard))
                           & (~limit_on | ((sf_slots > SLOT_W'(first_guard)) & (limit_after_guard > SLOT_W'(sel_offset))));
-  assign first_final = entry0[PLAN_LAST_BIT] | (limit_on & (SLOT_W'(first_dwell) >= sf_slots));
+  assign first_final = entry0[PLAN_LAST_BIT] | (limit_on & (SLOT_W'(first_dwell) >= sf_slots))
+                       | (known_valid & (known_none | (known_last == '0)));
   assign first_data = (sel_offset == '0) & (first_guard == '0) & (first_dwell != '0);
   assign first_sod = (sel_offset == '0) & first_has_data;
   assign first_dummy = ~first_has_data & first_final;
@@ -346,7 +352,8 @@ module bhs_carrier_walker
         stop <= (limit_on & below_offset(limit_room, offset_q)) ? {1'b0, sf_slots} : stop_full;
         data_start <= below_offset(guard_room, offset_q) ? guard_end : data_end;
         sod_slot <= below_offset(start_room, offset_q) ? shifted : data_end;
-        final_dwell <= cand_last | (cand_index == 7'(PLAN_ENTRIES - 1)) | (limit_on & (cand_nominal_end >= sf_slots));
+        final_dwell <= cand_last | (cand_index == 7'(PLAN_ENTRIES - 1)) | (limit_on & (cand_nominal_end >= sf_slots))
+                       | (known_valid & (known_none | (cand_index == known_last)));
         next_shifted <= shifted;
       end
 
@@ -369,6 +376,35 @@ module bhs_carrier_walker
   always_ff @(posedge clk) begin
     part_start <= part_start_next;
     part_end <= part_end_next;
+  end
+
+  // LAST DATA PART
+  // The plan, offsets and SF_SLOTS change only at a swap, so the last dwell with a data part that a
+  // complete walk found also ends the walks after it. Without it, slots after the last part would
+  // stay guard slots until the walker had passed every later dwell.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_none <= 1'b1;
+      walk_last <= '0;
+      known_valid <= 1'b0;
+      known_none <= 1'b0;
+      known_last <= '0;
+    end else if (sf_pulse) begin
+      walk_none <= 1'b1;
+      if (swap) begin
+        known_valid <= 1'b0;
+      end
+    end else if (state == W_EVAL) begin
+      if (has_data) begin
+        walk_none <= 1'b0;
+        walk_last <= cand_index;
+      end
+      if (final_dwell & ~known_valid) begin
+        known_valid <= 1'b1;
+        known_none <= walk_none & ~has_data;
+        known_last <= has_data ? cand_index : walk_last;
+      end
+    end
   end
 
   assign plan_done = state == W_END;

@@ -1535,6 +1535,27 @@ module frydek_bhs_tb;
     wait_pulses(2);
     wait_drained();
     expect_delivered();
+
+    // NO DATA PART IN THE PLAN
+    // Requests pause over the start of the swap superframe, so that its walk is complete before
+    // word 0. Every later superframe, the one after a pulse before the plan's end included, must be
+    // dummy frames from slot 0.
+    clear_plans();
+    for (int k = 0; k < 4; k++) begin
+      add_dwell(k, 2 * k + 1, 2, 2);
+      add_dwell(k, 2 * k + 2, 3, 5);
+    end
+    write_plans();
+    for (int k = 0; k < 4; k++) request_percent[k] = 0;
+    commit_and_swap();
+    cycles(40);
+    for (int k = 0; k < 4; k++) request_percent[k] = 100;
+    wait_pulses(2);
+    pulse_period = 0;
+    pulse_next = model.pulse_cycle(model.sf_count - 1) + 3 * 8 + 2;
+    wait_pulses(1);
+    start_pulses(10 * 8, 10 * 8);
+    wait_pulses(2);
     read_counters(counters);
   endtask
 
