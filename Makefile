@@ -4,7 +4,7 @@ BUILD := $(ROOT)/build
 CONFIG := signoff/frydek_bhs.toml
 THREADS ?= 8
 
-.PHONY: all signoff signoff-early ci ci-signoff clean
+.PHONY: all signoff signoff-early signoff-routed ci ci-signoff clean
 
 all: gds
 
@@ -19,16 +19,22 @@ ci-signoff:
 signoff-early: place
 	signoff run $(CONFIG) --early $(BUILD)/place/frydek_bhs.place.def --out $(BUILD)/signoff/early
 
+# The routed design's slack in every mode and corner, slew and load, router markers, opens and shorts, macros and grid.
+signoff-routed: route
+	signoff run $(CONFIG) --only slack,electrical,routing,macros,grid -j $(THREADS) --out $(BUILD)/signoff/routed
+
 # CONTINUOUS INTEGRATION
-# The bench and lock checks first, then the flow at full size as far as it goes, the early sign-off of the placed
-# design and the floorplan and scan checks.
-ci: ci-signoff place signoff-early check-floorplan
+# The bench, mutant and lock checks first, then the flow at full size through detailed routing, the early sign-off
+# of the placed design, the floorplan and scan checks, the routed design's checks and the equivalence of the routed
+# netlist with the RTL.
+ci: ci-signoff route signoff-early check-floorplan signoff-routed eqcheck
 
 clean:
 	rm -rf $(BUILD)/*
 
 include tools/flow.mk
 include tools/backend.mk
+include tools/eqcheck.mk
 include tools/sim.mk
 include tb/bench.mk
 include model/model.mk
