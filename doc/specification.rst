@@ -319,7 +319,7 @@ We had to fix these points of the lookahead and the cut:
 - When the next part's shifted start lies inside the current part, the lookahead turns to the next part's beam from slot S - 2 on, as soon as the current part's head can no longer follow the frame in progress. The current part's remaining slots are then dummy frames.
 - At a cut, a read of the cut frame that is still pending is withdrawn and the chain starts at its cell. A read that is already taken is waited for, its cell is freed on arrival, and the chain starts at its link. A lookahead read in flight lands and is ignored if the lookahead was dropped.
 
-Two cases fall short of the interface note, because the plan store reads one entry per carrier every 4 cycles:
+These cases fall short of the interface note, because the plan store reads one entry per carrier every 4 cycles:
 
 - When entry 0 has no data part, the guard words of slot 0 that come before the walker has placed the first data part name entry 0's beam. With entries kept from the previous superframe this covers about 5 words, and after a swap up to one slot.
 - Guard words name the next part's beam only after the walker has passed the dwells without a data part that lie before it. The walker passes about one such dwell every 4 cycles while the current part runs, so a run of them after a short part can leave guard words naming an earlier candidate's beam.

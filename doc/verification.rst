@@ -406,7 +406,8 @@ In a swap superframe no unit has read the later entries in time, and a plan of 1
 In the superframes after it the plan, the offsets and ``SF_SLOTS`` are unchanged, so the walker now keeps the index of the last dwell with a data part from its first complete walk and ends later walks there.
 Before that change, case 2 failed in every superframe.
 A pulse that comes before any walk since the swap has reached the final dwell still leaves the next superframe open in the same way as the swap superframe.
-``pulses`` checks the plan of case 2 on every carrier, with requests paused over the start of the swap superframe, then in two superframes and after a pulse before the plan's end. The previous RTL failed it at word 0 on every carrier.
+``pulses`` checks the plan of case 2 on every carrier, with requests paused over the start of the swap superframe, then in two superframes and after a pulse before the plan's end.
+The previous RTL failed it at word 0 on every carrier.
 The swap superframe needs the answer before the pulse, which only a walk of the shadow plan between the commit and the swap could give, or a relaxed interface note.
 
 Running

@@ -31,10 +31,9 @@ module bhs_carrier_plan_fetch (
   logic [1:0]  slot_load;
   logic [1:0]  slot_clk;
   logic        reload;
-  logic [1:0]  kept_count;           // entries 1 and up held in kept_entry
+  logic [1:0]  kept_count;           // entries 1 and up held in g_kept
   logic [1:0]  kept_load;
   logic [1:0]  kept_clk;
-  logic [31:0] kept_entry [2];
 
   // READS
   // A request stays up until it is acknowledged, so a restart lets it finish and drops its answer.
@@ -92,6 +91,8 @@ module bhs_carrier_plan_fetch (
   end
 
   for (genvar s = 0; s < DEPTH; s++) begin : g_kept
+    logic [31:0] data;
+
     assign kept_load[s] = push & (kept_count == 2'(s));
 
     bhs_clock_gate u_gate (
@@ -103,7 +104,7 @@ module bhs_carrier_plan_fetch (
 
     always_ff @(posedge kept_clk[s]) begin
       if (kept_load[s]) begin
-        kept_entry[s] <= plan_rsp_data;
+        data <= plan_rsp_data;
       end
     end
   end
@@ -139,7 +140,7 @@ module bhs_carrier_plan_fetch (
 
     always_ff @(posedge slot_clk[s]) begin
       if (slot_load[s]) begin
-        data <= reload ? kept_entry[s] : plan_rsp_data;
+        data <= reload ? g_kept[s].data : plan_rsp_data;
       end
     end
   end
