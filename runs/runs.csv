@@ -27,3 +27,4 @@ fg_split_wide_s7,global route,131546,0.00,0,,379 tracks short,,4962407,committed
 place_split,placement,130646,0.00,0,,905 tracks short at global route,,4957060,committed flow; split array with 78.8 um inner gaps; worst slack +0.43 ns (+0.41 at global route); drop 0.57% and 0.73%
 cts_split,clock tree,137204,0.046,0,0.030,,,5079824,place_split; tie-net chains taken off; every switching port buffered; scan enable free in repair; estimates on the kit's extraction rules
 route_split,detailed route,142083,0.371,0,0.060,0,0,5124505,first routed run; extracted as sign-off does; sign-off slack +0.391 setup and +0.048 hold; electrical passes; 509 pins over the ECO's 0.7 ns at slow
+signoff_9fdc9e4,sign-off,140322,0.421,0,0.035,0,0,5135987,first full sign-off at 9fdc9e4; 29 checks pass; record fails for want of runs/signoff.csv
