@@ -10,6 +10,14 @@ Outline and pins
 
 The outline is a rectangle of about 1.6:1, wider than tall, set at RTL freeze from the trial placement at 62% starting utilization; it never grows after that.
 The physical design note gives the die and core sizes of the current layout.
+The locked limits hold the die of the RTL freeze, 3471.84 x 2181.06 um (7,572,300 um2), as a ceiling.
+
+Size
+----
+
+The specification plans about 105,000 cells, and synthesis gives 113,184 at 46 beams.
+The locked limits give 210,000 cells, twice that estimate, and the sign-off size check accepts up to 1.5 times the locked figure.
+The locked figure is a ceiling, not an estimate, because synthesis settings alone move the count by about half.
 
 .. list-table::
    :header-rows: 1

@@ -82,3 +82,7 @@ min = 1.0
 [[goal]]
 figure = "bench_workload_drops"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 7572300
