@@ -6,7 +6,6 @@ RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('des
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr -threads $(THREADS) -exit
 LAYPNR_VERSION := $(shell laypnr -version 2>/dev/null)
-OPENROAD ?= openroad -threads $(THREADS) -no_init -exit
 
 TOP := frydek_bhs
 FUNC_SDC := constraints/frydek_bhs_func.sdc
@@ -16,7 +15,7 @@ FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
 PLACE_STEPS := global stitch incremental repair detail
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-selftest picture FORCE
+.PHONY: synth floorplan place check-floorplan check-floorplan-selftest FORCE
 .DELETE_ON_ERROR:
 
 # STAMPS
@@ -86,7 +85,7 @@ $(PLACE_DIR)/place.failing.tsv: $(PLACE_DIR)/$(TOP).place.odb tools/place_report
 
 place: $(PLACE_DIR)/$(TOP).place.odb $(PLACE_DIR)/place.failing.tsv
 
-# CHECKS AND PICTURE
+# CHECKS
 check-floorplan: $(PLACE_DIR)/$(TOP).place.odb
 	CHECK_DEF=$(PLACE_DIR)/$(TOP).place.def CHECK_NETLIST=$(SYNTH_DIR)/$(TOP).synth.v \
 	  $(LAYPNR) scripts/check_floorplan.tcl
@@ -102,9 +101,3 @@ check-floorplan-selftest:
 	@grep -m 5 '^FAIL' $(BUILD)/selftest/check_floorplan.log
 	@tail -1 $(BUILD)/selftest/check_floorplan.log
 	@echo "check-floorplan-selftest: the bad layout fails as it should"
-
-PICTURE_DEF ?= $(PLACE_DIR)/$(TOP).place.def
-
-picture:
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE=doc/layout.png PICTURE_WIDTH=640 \
-	  $(OPENROAD) flow/picture.tcl > $(BUILD)/picture.log 2>&1
