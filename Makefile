@@ -4,7 +4,7 @@ BUILD := $(ROOT)/build
 CONFIG := signoff/frydek_bhs.toml
 THREADS ?= 8
 
-.PHONY: all signoff own-checks signoff-early signoff-routed ci ci-signoff clean
+.PHONY: all signoff own-checks signoff-early signoff-routed ci ci-signoff picture clean
 
 all: gds handoff
 
@@ -40,6 +40,13 @@ signoff-routed: route
 # through detailed routing, the early sign-off of the placed design, the floorplan and scan checks, the routed
 # design's checks and the equivalence of the routed netlist with the RTL.
 ci: ci-signoff route signoff-early check-floorplan signoff-routed equivalence
+
+# PICTURES
+# The pictures are drawn from the routed DEF that is there, so this target never starts the flow.
+PICTURE_DEF ?= $(ROUTE_DIR)/$(TOP).route.def
+
+picture:
+	$(PYTHON) flow/picture.py $(PICTURE_DEF) doc/layout.png doc/density.png
 
 clean:
 	rm -rf $(BUILD)/*

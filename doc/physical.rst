@@ -334,6 +334,14 @@ The flush select and the macro reads follow within 0.15 ns.
 Paths into and out of the strips have room: the crossbar from a payload output register to a carrier's cell buffer
 has 2.9 ns and the ingress write into a payload input register 1.7 ns.
 
+.. image:: density.png
+   :width: 640
+
+The picture gives the cell area of the signed-off routed layout (record ``signoff_8ad1128``) in bins of 25 um,
+fillers left out, and ``make picture`` draws it with the README's picture.
+In every strip channel the 15 um beside the strip's pin edge, where the output registers stand, is 72% to 96%
+covered by cells, and the rest of the channel 46% to 63%.
+
 Floorplan check
 ---------------
 
