@@ -52,7 +52,8 @@
     "top": "frydek_bhs_tb",
     "files": [
       "tb/bhs_ref_model.sv",
-      "tb/frydek_bhs_tb.sv"
+      "tb/frydek_bhs_tb.sv",
+      "tb/bhs_design_rules.sv"
     ],
     "inc": [],
     "data": [],

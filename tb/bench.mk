@@ -12,7 +12,7 @@ BENCH_MODELS := tb/models/sg13g2_slgcp_1.v tb/models/sg13g2_mux2_2.v \
   $(BENCH_SRAM)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
   $(BENCH_SRAM)/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
   $(BENCH_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-BENCH_TB := tb/bhs_ref_model.sv tb/frydek_bhs_tb.sv
+BENCH_TB := tb/bhs_ref_model.sv tb/frydek_bhs_tb.sv tb/bhs_design_rules.sv
 
 # The design's own list comes from design.json once it exists.
 BENCH_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
