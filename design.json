@@ -52,8 +52,7 @@
     "top": "frydek_bhs_tb",
     "files": [
       "tb/bhs_ref_model.sv",
-      "tb/frydek_bhs_tb.sv",
-      "tb/bhs_design_rules.sv"
+      "tb/frydek_bhs_tb.sv"
     ],
     "inc": [],
     "data": [],

@@ -32,7 +32,7 @@ name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 # The carrier's swap-superframe cases, beside the twelve runs that design.json holds.
 [[extra_bench]]
 top = "frydek_bhs_tb"
-files = ["tb/bhs_ref_model.sv", "tb/frydek_bhs_tb.sv", "tb/bhs_design_rules.sv"]
+files = ["tb/bhs_ref_model.sv", "tb/frydek_bhs_tb.sv"]
 plusargs = ["+test=carrier_open +case=1", "+test=carrier_open +case=2", "+test=carrier_open +case=3",
             "+test=carrier_open +case=4", "+test=carrier_open +case=5"]
 timescale = "1ns/1ps"

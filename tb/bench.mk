@@ -12,6 +12,8 @@ BENCH_MODELS := tb/models/sg13g2_slgcp_1.v tb/models/sg13g2_mux2_2.v \
   $(BENCH_SRAM)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
   $(BENCH_SRAM)/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
   $(BENCH_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+# The design-rule assertions are bound inside the design, so they run here and in the four-state runs only. The
+# sign-off lists leave them out, because its design check refuses a bench that reaches inside the design.
 BENCH_TB := tb/bhs_ref_model.sv tb/frydek_bhs_tb.sv tb/bhs_design_rules.sv
 
 # The design's own list comes from design.json once it exists.
