@@ -369,6 +369,90 @@ For the new cases we also changed the design, in a scratch copy of the RTL outsi
      - ``carrier_open`` case 5
      - word 0 of the swap superframe on carrier 0 is a guard word of beam 1 with ``sod``, where the model wants a dummy frame with beam 0
 
+Design-rule assertions
+----------------------
+
+Some rules of the specification cannot be seen at the ports, so the bench checks them with immediate assertions in ``tb/bhs_design_rules.sv``.
+Each checker is bound to its module and runs in every instance of it, and the queue state checker covers all 46 beams.
+A failed assertion stops a Verilator run with ``%Error`` before ``BENCH PASS``, and makes the four-state simulator exit with 1, so ``make bench`` and ``make sim`` both fail the run.
+The file is not in the sign-off bench lists, because the sign-off design check refuses a bench that reaches inside the design (item ``bench/inside``, which failed on the four ``bind`` statements).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - assertion
+     - bound to
+     - rule
+   * - ``a_refill_order``
+     - queue state
+     - a refill request goes to the first beam after the last grant, in round-robin order, whose frame count is 1 or more, whose head cache is invalid and which has no refill pending, and it names row b * ``DESC_PER_BEAM`` plus that beam's head
+   * - ``a_refill_hold``
+     - queue state
+     - a request stays on ``rf_beam`` and ``rf_row`` until it is taken
+   * - ``a_direct_load``
+     - queue state
+     - an enqueue after which its beam holds one frame, with the head cache empty or dequeued in that cycle, loads the head cache with the enqueued length, MODCOD and head cell at that edge
+   * - ``a_next_part_write``
+     - walker, 4
+     - the next part's beam, data start, end, ``sod`` slot and final flag change only at the edge at which ``next_valid`` rises
+   * - ``a_fetch_slots``
+     - plan fetch, 4
+     - the entry queue holds at most 2 entries, and its write slot lies ``count`` places after its read slot
+   * - ``a_restart_source``
+     - plan fetch, 4
+     - every restart keeps the plan or has entry 1 of the new plan at hand, which holds when ``first_valid`` is high at every swap
+   * - ``a_link_last``
+     - ingress
+     - a cell write carries a link exactly when the cell is not its frame's last, which ``enq_valid`` in the next cycle marks
+   * - ``a_link_next``
+     - ingress
+     - the link of a cell names the cell of its frame's next write
+
+All seventeen runs pass with the assertions in Verilator and in the four-state simulator, and so do ``random`` seeds 1 to 40 in Verilator.
+We counted the cases in a scratch copy of the file.
+Over the seventeen runs the queue state issued 2,016 refill requests, 429 of them with another beam waiting, and loaded a head directly at the dequeue of its beam's only frame 46 times, once for every beam and all in ``enq_deq``.
+The walkers placed 3,962 next parts, every carrier restarted its plan fetch at 70 swaps with entry 1 at hand, and the ingress wrote 6,942 cells with a link and 6,060 without one.
+
+The round robin bounds each beam's wait to one turn, which follows from ``a_refill_order`` since that fixes every grant.
+We kept no separate check of the wait, because in a scratch copy with a fixed-priority arbiter, which fails ``a_refill_order`` in ``admission`` and ``short_frames``, no beam waited long enough for another to be served twice.
+
+To see each assertion fail, we changed a scratch copy of the RTL outside the repository and ran all seventeen cases on it.
+The first four rows are survivors of the sign-off mutant check, applied by hand to exactly the instance that the check named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - change
+     - runs that fail
+     - first failing line
+   * - ``need_after[28]`` stuck at 0
+     - ``admission``
+     - ``a_refill_order: refill of beam 29 row 320 requested, round robin after beam 25 gives beam 28 row 309``
+   * - dequeue term of ``direct_load`` stuck at 0 for beam 33
+     - ``enq_deq``
+     - ``a_direct_load: beam 33: head cache not loaded from the enqueue of cell 0 (valid 0, cell 33)``
+   * - ``place_current`` stuck at 0 in the logic of carrier 3's ``next_beam``
+     - 16 of 17, all but ``carrier_open`` case 2
+     - ``a_next_part_write: next part written without a placement: beam 0 to 12, next_valid 0 to 0`` (``workload``)
+   * - ``wr_link_valid_q`` stuck at 1 after an issue
+     - 16 of 17, all but ``carrier_open`` case 2
+     - ``a_link_last: enqueue 1 in the cycle after a cell write 1 with link valid 1`` (``workload``), and in the four-state simulator also ``a_link_next: cell 2 written where the link named cell 0`` (``short_frames``)
+   * - ``rf_row`` and ``rf_beam`` loaded in every cycle while a request is held
+     - ``admission``, ``commit_sweep``, ``short_frames``, both ``random``
+     - ``a_refill_hold: refill request of beam 6 row 67 changed to beam 7 row 78 before it was taken`` (``admission``)
+   * - carrier 2 given no entry 1 at a swap, with ``fresh`` stuck at 1 in its ``write_slot``
+     - every run
+     - ``a_restart_source: restart at a swap without entry 1 of the new plan``, then ``a_fetch_slots: entry queue: write slot 1, read slot 0, count 0`` (``carrier_open`` case 1)
+   * - carrier 2 given no entry 1 at a swap
+     - ``a_restart_source`` in every run, no ``a_fetch_slots``
+     - ``a_restart_source: restart at a swap without entry 1 of the new plan`` (``carrier_open`` case 1)
+
+Case 2 of ``carrier_open`` has no data part and no frame, so neither a next part nor a cell write occurs in it.
+The ``fresh`` mutant alone passes all seventeen runs and fires neither plan fetch assertion, since every swap has entry 1 at hand.
+The last two rows show that ``a_fetch_slots`` tells this mutant from the correct fetch once a swap without entry 1 happens, which no legal stimulus makes.
+
 Mutants and coverage
 --------------------
 
@@ -408,20 +492,23 @@ The last one to get a run was a plan fetch that drops its first read after a res
 
 The check also proved three mutants equivalent (clock gate enables and a test pin) and set one aside (a read enable that changes only unused reads).
 Of the 29 mutants caught over all modules, 28 fail a run of ``design.json`` and one (``plan_req`` in carrier 3's ``stale``) fails only ``carrier_open`` case 4.
-Five survivors remain, and we found no stimulus within the interface note that shows any of them at the ports:
+Five survivors remain, and we found no stimulus within the interface note that shows any of them at the ports.
+The check counts a mutant as caught only when a run fails at the ports, because it simulates a flat netlist of the mutated RTL, read without assertions and without the RTL's hierarchy, so the design-rule assertions cannot act there.
+Four of the survivors break a rule of the specification, and an assertion catches each of them in ``make bench`` when it is applied by hand (see the table above).
+With the assertions in the bench, ``signoff run --only lock,design,bench,mutants -j 4`` on this branch still gives 29 of 30 over all modules and 16 of 20 in control logic, with the same five survivors:
 
-- ``need_after[28]`` stuck at 0 in the refill arbiter. Beam 28 then loses its round-robin turn whenever a lower beam needs a refill in the same cycle, and is served as soon as none does. Refills follow only dequeues and flushes, so the wait is a few cycles, which the 12-cycle head bound and the lookahead bound of the interface absorb.
-- The dequeue term of ``direct_load`` stuck at 0 for beam 33. A frame enqueued in the cycle that dequeues the only frame of its beam then reaches the head by a refill of the row it was just written to, which the write-first rule makes correct, a few cycles later. That is exactly what the correct design does when the same frame is enqueued one cycle earlier, and the note fixes no enqueue latency, so no check can tell the two apart.
-- ``place_current`` stuck at 0 in the logic of carrier 3's ``next_beam``. The register is then also written when a part is placed as the current one. That happens only in ``W_EVAL``, and the walker is never in ``W_EVAL`` while a next part is held, so the next part that is marked valid always writes the register in the same cycle. ``next_beam`` is used only while ``next_valid`` is set, so the extra write is never seen.
-- ``wr_link_valid_q`` stuck at 1 after an issue. The link of a frame's last cell is then written with the cell held for the next frame, in the same cycle as the cell itself. No reader uses that link, because a carrier streams only the frame's cells, a cut hands over only the cells not yet fetched, and the drain reads a link only while more than one cell of its chain is left.
-- ``fresh`` stuck at 1 in carrier 2's ``write_slot`` at a restart. This changes the queue only at a restart that neither keeps the plan nor has entry 1 preloaded, which is a swap with ``first_valid`` low. ``first_valid`` is set 12 cycles after the commit executes, once the walk of the armed plan has read entries 0 and 1 of every carrier, and only the swap and the core reset clear it. The swap needs a pulse at least 16 cycles after the commit, a second commit is refused while the swap is pending, and a core reset clears the pending swap. So ``first_valid`` is high at every swap, at the shortest legal distance and after a reset between commit and pulse as well. The proof of the check stops before that depth.
+- ``need_after[28]`` stuck at 0 in the refill arbiter. Beam 28 then loses its round-robin turn whenever a lower beam needs a refill in the same cycle, and is served as soon as none does. Refills follow only dequeues and flushes, so the wait is a few cycles, which the 12-cycle head bound and the lookahead bound of the interface absorb. ``a_refill_order`` catches it in ``admission``.
+- The dequeue term of ``direct_load`` stuck at 0 for beam 33. A frame enqueued in the cycle that dequeues the only frame of its beam then reaches the head by a refill of the row it was just written to, which the write-first rule makes correct, a few cycles later. That is exactly what the correct design does when the same frame is enqueued one cycle earlier, and the note fixes no enqueue latency, so no check at the ports can tell the two apart. ``a_direct_load`` catches it in ``enq_deq``.
+- ``place_current`` stuck at 0 in the logic of carrier 3's ``next_beam``. The register is then also written when a part is placed as the current one. That happens only in ``W_EVAL``, and the walker is never in ``W_EVAL`` while a next part is held, so the next part that is marked valid always writes the register in the same cycle. ``next_beam`` is used only while ``next_valid`` is set, so the extra write is never seen at the ports. ``a_next_part_write`` catches it in 16 of the 17 runs.
+- ``wr_link_valid_q`` stuck at 1 after an issue. The link of a frame's last cell is then written with the cell held for the next frame, in the same cycle as the cell itself. No reader uses that link, because a carrier streams only the frame's cells, a cut hands over only the cells not yet fetched, and the drain reads a link only while more than one cell of its chain is left. ``a_link_last`` catches it in 16 of the 17 runs.
+- ``fresh`` stuck at 1 in carrier 2's ``write_slot`` at a restart. This changes the queue only at a restart that neither keeps the plan nor has entry 1 preloaded, which is a swap with ``first_valid`` low. ``first_valid`` is set 12 cycles after the commit executes, once the walk of the armed plan has read entries 0 and 1 of every carrier, and only the swap and the core reset clear it. The swap needs a pulse at least 16 cycles after the commit, a second commit is refused while the swap is pending, and a core reset clears the pending swap. So ``first_valid`` is high at every swap, at the shortest legal distance and after a reset between commit and pulse as well. The proof of the check stops before that depth. No assertion can catch this one in a run, because the design with it behaves as the specification requires in every state that a legal stimulus reaches. ``a_restart_source`` checks in every run that the state in which it acts is not reached, and ``a_fetch_slots`` would catch it there.
 
 The figures in the last column come from ``signoff run --only lock,design,bench,mutants -j 4`` and ``--only coverage`` on the seventeen runs.
 By the twelve runs of ``design.json`` alone, 28 of 30 mutants are caught over all modules and 16 of 20 in control logic, and 93.8 % of the branches are covered.
 The reset synchronizer now selects its output with a kit multiplexer cell, so its ``test_mode`` arm is no longer counted, and one line and two branches fewer are counted in all.
 
-A probe in a scratch copy of the RTL saw ``first_valid`` high at all 66 swaps of the seventeen runs.
-The earliest of these swaps, in ``commit_sweep``, came 16 cycles after its commit executed.
+``a_restart_source`` now checks at every swap of every run that entry 1 is at hand, and it held at all 70 swaps of the seventeen runs.
+An earlier probe in a scratch copy of the RTL saw the earliest swap, in ``commit_sweep``, 16 cycles after its commit executed.
 
 Of the 30 branches not covered, 26 are the ``else`` arms of an enable test inside a register block whose clock gate opens on that same enable.
 These need ``scan_en`` high, which the functional runs hold low.
@@ -592,6 +679,7 @@ Running
 
 ``make bench`` builds the testbench in Verilator and runs all seventeen cases, one log each in ``build/bench``.
 ``make sim`` runs the same cases in the four-state simulator (see ``tools/README.rst``).
+Both include the design-rule assertions, which the sign-off bench leaves out.
 ``make scan-shift`` and ``make x-check`` run the two checks above on ``build/route/frydek_bhs.route.v`` and the RTL,
 and ``make scan-shift-selftest`` and ``make x-check-selftest`` their failing runs.
 Another netlist can be given as ``GATE_NETLIST``.
