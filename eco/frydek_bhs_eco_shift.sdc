@@ -1,0 +1,5 @@
+source constraints/frydek_bhs_shift.sdc
+
+# EXTENDED TEMPERATURE
+set_clock_uncertainty -hold 0.060 [all_clocks]
+set_max_transition 0.7 [current_design]
