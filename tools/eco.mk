@@ -1,0 +1,61 @@
+ECO_DIR := $(BUILD)/eco
+ECO_TOP := $(TOP)_eco
+ECO_SDC := eco/frydek_bhs_eco_func.sdc
+ECO_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+
+.PHONY: eco eco-report eco-gds eco-changes eco-equivalence
+
+# ECO STAGE
+# laypnr reads the routed base and never writes into build/route. The transition step times the slow corner, the
+# hold step the fast one, each in a session of its own, and the finish step lays the fill and writes the views. The
+# steps have stamps like the flow's, so a change in the base or in a script runs the chain again.
+ECO_STEP_INPUTS := $(FUNC_SDC) $(ECO_SDC) eco/eco.tcl flow/parasitics.tcl $(BACKEND_HOOK)
+
+$(ECO_DIR)/transitions.stamp: STAMP_WORDS = $(LAYPNR_VERSION)
+$(ECO_DIR)/transitions.stamp: $(ROUTE_DIR)/$(TOP).route.def $(ECO_STEP_INPUTS) FORCE
+	$(stamp)
+
+$(ECO_DIR)/$(ECO_TOP).transitions.odb: $(ECO_DIR)/transitions.stamp
+	$(call logged,transitions,env STEP=transitions CORNER=slow INPUT_DB=$(ROUTE_DIR)/$(TOP).route.odb OUTPUT=$(ECO_DIR)/$(ECO_TOP).transitions RESULT_DIR=$(@D) PRE_ECO_TCL=$(BACKEND_HOOK) $(LAYPNR) eco/eco.tcl)
+
+$(ECO_DIR)/hold.stamp: STAMP_WORDS = $(LAYPNR_VERSION)
+$(ECO_DIR)/hold.stamp: $(ECO_DIR)/$(ECO_TOP).transitions.odb $(ECO_STEP_INPUTS) FORCE
+	$(stamp)
+
+$(ECO_DIR)/$(ECO_TOP).hold.odb: $(ECO_DIR)/hold.stamp
+	$(call logged,hold,env STEP=hold CORNER=fast INPUT_DB=$(ECO_DIR)/$(ECO_TOP).transitions.odb OUTPUT=$(ECO_DIR)/$(ECO_TOP).hold RESULT_DIR=$(@D) PRE_ECO_TCL=$(BACKEND_HOOK) $(LAYPNR) eco/eco.tcl)
+
+$(ECO_DIR)/finish.stamp: STAMP_WORDS = $(LAYPNR_VERSION)
+$(ECO_DIR)/finish.stamp: $(ECO_DIR)/$(ECO_TOP).hold.odb $(FUNC_SDC) $(ECO_SDC) eco/finish.tcl flow/corners.tcl flow/parasitics.tcl FORCE
+	$(stamp)
+
+$(ECO_DIR)/$(ECO_TOP).route.def: $(ECO_DIR)/finish.stamp
+	$(call logged,finish,env INPUT_DB=$(ECO_DIR)/$(ECO_TOP).hold.odb OUTPUT=$(ECO_DIR)/$(ECO_TOP).route $(LAYPNR) eco/finish.tcl)
+
+# ECO REPORT
+# The base's report script on the ECO's database, one corner in each session: hold at both uncertainties and the
+# pins over either transition limit.
+$(ECO_DIR)/eco.txt: $(ECO_DIR)/$(ECO_TOP).route.def flow/eco_report.tcl flow/parasitics.tcl
+	$(call logged,eco_report_slow,env INPUT_DB=$(ECO_DIR)/$(ECO_TOP).route.odb CORNER=slow RESULT_DIR=$(@D) $(LAYPNR) flow/eco_report.tcl)
+	$(call logged,eco_report_fast,env INPUT_DB=$(ECO_DIR)/$(ECO_TOP).route.odb CORNER=fast RESULT_DIR=$(@D) $(LAYPNR) flow/eco_report.tcl)
+	cat $(@D)/eco.slow.txt $(@D)/eco.fast.txt > $@
+
+eco-report: $(ECO_DIR)/eco.txt
+
+# GDS
+$(ECO_DIR)/$(ECO_TOP).gds: $(ECO_DIR)/$(ECO_TOP).route.def flow/gds.py
+	$(call logged,gds,$(PYTHON) flow/gds.py $< $@)
+
+eco-gds: $(ECO_DIR)/$(ECO_TOP).gds
+
+# CHANGE LIST
+# Every instance that the ECO added, resized or moved against the routed base, with the counts by kind.
+$(ECO_DIR)/changes.tsv: $(ROUTE_DIR)/$(TOP).route.def $(ECO_DIR)/$(ECO_TOP).route.def eco/changes.py
+	$(call logged,changes,$(PYTHON) eco/changes.py $(ROUTE_DIR)/$(TOP).route.def $(ECO_DIR)/$(ECO_TOP).route.def $(ECO_LEF) $@ $(@D)/changes.txt)
+	@cat $(@D)/changes.txt
+
+eco-changes: $(ECO_DIR)/changes.tsv
+
+eco: $(ECO_DIR)/$(ECO_TOP).route.def $(ECO_DIR)/eco.txt $(ECO_DIR)/$(ECO_TOP).gds $(ECO_DIR)/changes.tsv
+	@grep -h '^eco ' $(ECO_DIR)/transitions.rounds.txt $(ECO_DIR)/hold.rounds.txt
+	@cat $(ECO_DIR)/eco.txt
