@@ -46,6 +46,7 @@ clean:
 
 include tools/flow.mk
 include tools/backend.mk
+include tools/eco.mk
 include tools/equivalence.mk
 include tools/targets.mk
 include tools/sim.mk
