@@ -44,3 +44,4 @@ clock_skew008,detailed route,,0.479,0,0.103,0,0,,as clock_root16_reach600 with t
 signoff_5df7541,sign-off,113184,0.368,0,0.058,0,0,2523801,commit 5df7541 from a clean clone; SIGNOFF PASS (29 checks); target check fails only the clk spread 0.182 ns at slow; insertion 2.024 ns and ring_clk 1.165 ns pass
 clock_trim,detailed route,,0.341,0,0.062,0,0,,clock_root16_reach600 with the clock skew trim: 133 buf_8 before early clk leaves; spread 0.146 / 0.144 ns by the check's own extraction; taken
 signoff_8ad1128,sign-off,113184,0.366,0,0.060,0,0,2526231,commit 8ad1128 from a clean clone with the clock skew trim; SIGNOFF PASS (29 checks) and every own check passes: clk spread 0.149 / 0.141 ns, insertion 2.024 ns; signed off
+eco_transition_hold,ECO,145604,0.365,0,0.061,0,0,2529433,make eco on the routed base of 8ad1128: 554 pins over 0.7 ns to none in four rounds with 256 wire buffers and 146 resized cells; 15 hold buffers; 38 cells moved; frozen equiv slack electrical routing antenna placement macros grid pass; placed cells
