@@ -3,7 +3,7 @@
 BENCH_BUILD := $(BUILD)/bench
 BENCH_THREADS ?= 4
 BENCH_RUNS := workload reset_core reset_ring short_frames enq_deq dwells unmap commit_sweep admission pulses random-4 random-17 \
-  carrier_open-1 carrier_open-2 carrier_open-3 carrier_open-4 carrier_open-5
+  carrier_open-1 carrier_open-2 carrier_open-3 carrier_open-4 carrier_open-5 swap_walk
 BENCH_PERIOD_NS ?= 7.843
 
 BENCH_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

@@ -264,6 +264,10 @@ module frydek_bhs_tb;
   end
 
   // RING MASTER
+  // pulse_on_sample, when set, places the pulse pulse_after cycles after the core cycle in which the ring samples
+  // that command; a pulse 1 cycle after it is driven at once, since the next falling edge of clk may come too late.
+  bhs_ring_command pulse_on_sample = null;
+  int pulse_after = 0;
   bhs_ring_command ring_queue[$];
   bhs_ring_command ring_reads[$];
   int ring_foreign_percent = 30;
@@ -424,6 +428,11 @@ module frydek_bhs_tb;
       ring_drive_command.may_refuse = model.ring_may_refuse(model.now) ||
                                       (ring_edge >= ring_reset_edge && ring_edge <= ring_leave_edge + 8 + RING_DELAY);
       ring_drive_command.must_refuse = model.ring_must_refuse(model.now);
+      if (ring_drive_command == pulse_on_sample) begin
+        pulse_next = model.now + pulse_after;
+        if (pulse_after == 1) sf_pulse = 1'b1;
+        pulse_on_sample = null;
+      end
     end
     ring_drive_kind = 0;
     if (model.failed) finish_fail(model.first_failure);
@@ -1688,6 +1697,94 @@ module frydek_bhs_tb;
     expect_delivered();
   endtask
 
+  // SWAP BEFORE THE WALK OF THE ARMED PLAN HAS ENDED
+  // Every carrier runs 128 entries: a 2-slot data part, a 3-slot data part after a guard of 3, and 126 dwells
+  // without a data part (G at or above D), so that every slot from slot 8 to the pulse is a dummy frame of beam 0
+  // and only a walk of all 128 entries shows it. Plans A and B exchange the beams of entries 0 and 1, so the
+  // swap shows at word 0.
+  localparam int WALK_PERIOD = 100 * 8;
+
+  task automatic swap_walk_plan(bit plan_b);
+    clear_plans();
+    for (int k = 0; k < 4; k++) begin
+      add_dwell(k, plan_b ? 2 * k + 2 : 2 * k + 1, 2, 0);
+      add_dwell(k, plan_b ? 2 * k + 1 : 2 * k + 2, 6, 3);
+      for (int e = 2; e < PLAN_ENTRIES; e++) add_dwell(k, 40 + k, 1 + e % 3, 1 + e % 3 + e % 2);
+    end
+  endtask
+
+  // Every entry is posted at once; the ring carries one a ring cycle, and the monitor fails a refused one.
+  task automatic write_plans_burst();
+    bhs_ring_command sent[$];
+    for (int k = 0; k < 4; k++) begin
+      for (int e = 0; e < plans[k].size(); e++) begin
+        sent.push_back(ring_post(1'b0, REG_PLAN_BASE + PLAN_ENTRIES * k + e, plan_word(plans[k][e], e == plans[k].size() - 1)));
+      end
+    end
+    foreach (sent[i]) ring_wait(sent[i], 2);
+  endtask
+
+  // The pulse comes d cycles after the core cycle in which the ring samples the commit, for each d of the list or
+  // of +dist=N. The commit executes up to CROSSING_BOUND cycles after that sample, so the model allows a swap at
+  // a pulse from SWAP_MARGIN to SWAP_MARGIN + CROSSING_BOUND - 1 cycles after it or at the next pulse, tells which
+  // from word 0, and judges every word of the superframe against the plan that runs. Pulses after the commit's
+  // come every WALK_PERIOD cycles.
+  task automatic run_swap_walk();
+    int distances[$];
+    int only;
+    logic [31:0] counters[NUM_COUNTERS];
+    watchdog_limit = 60000;
+    if ($value$plusargs("dist=%d", only)) distances.push_back(only);
+    else distances = '{19, 20, 104, 304, 504};
+    for (int k = 0; k < 4; k++) begin
+      set_beam(2 * k + 1, k, 1'b1, 0, 8);
+      set_beam(2 * k + 2, k, 1'b1, 0, 8);
+    end
+
+    // A SHORT PLAN FIRST
+    // Two 2-slot data parts, so that the 3-slot frames queued for entry 1 of the next plan wait for its swap.
+    clear_plans();
+    for (int k = 0; k < 4; k++) begin
+      add_dwell(k, 2 * k + 2, 2, 0);
+      add_dwell(k, 2 * k + 1, 4, 2);
+    end
+    write_plans();
+    start_pulses(40, WALK_PERIOD);
+    commit_and_swap();
+
+    foreach (distances[i]) begin
+      int d;
+      int swaps_before;
+      bhs_ring_command commit;
+      d = distances[i];
+      if (d < 1) finish_fail("bench: swap_walk places its pulse 1 cycle after the commit's sample at the earliest");
+      swaps_before = model.swaps;
+      swap_walk_plan(i % 2 == 1);
+      write_plans_burst();
+      for (int k = 0; k < 4; k++) queue_frame(plans[k][1].beam, 20 + k, 3);
+
+      // COMMIT d CYCLES BEFORE A PULSE
+      // The periodic pulses stop at a pulse and go on from the commit's, which the ring monitor places.
+      wait_pulses(1);
+      pulse_next = -1;
+      commit = ring_post(1'b0, REG_COMMIT, 1);
+      pulse_after = d;
+      pulse_on_sample = commit;
+      ring_wait(commit, 2);
+      if (commit.state != 2) model.fail("bench: the commit was refused");
+      while (model.swaps == swaps_before) @(posedge clk);
+      $display("swap_walk: pulse %0d cycles after the ring sample of the commit; swap at the pulse %0d cycles after it",
+               d, model.last_swap_cycle - commit.t_sample);
+
+      // THE SWAP SUPERFRAME, WORD BY WORD
+      wait_pulses(1);
+    end
+    wait_pulses(2);
+    wait_drained();
+    expect_delivered();
+    read_counters(counters);
+  endtask
+
   // RANDOM TRAFFIC
   task automatic random_config(output int period);
     int carrier_of[NUM_BEAMS];
@@ -1818,6 +1915,7 @@ module frydek_bhs_tb;
       "pulses": run_pulses();
       "random": run_random();
       "carrier_open": run_carrier_open();
+      "swap_walk": run_swap_walk();
       default: finish_fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
