@@ -11,7 +11,7 @@ package bhs_ref_model;
   localparam int ADMIT_BOUND = 4;          // first ingress word to the admission decision
   localparam int ENQUEUE_BOUND = 24;       // last ingress word to the enqueue
   localparam int CROSSING_BOUND = 28;      // ring sample to execution in the core
-  localparam int SWAP_MARGIN = 16;
+  localparam int SWAP_MARGIN = 520;        // commit execution to the first pulse that may swap (interface note)
   localparam int FLUSH_BOUND = 512;
   localparam int DRAIN_BOUND = 64;         // plus DRAIN_CYCLES for every cell queued for the drain
   localparam int DRAIN_CYCLES = 6;

@@ -567,7 +567,8 @@ module frydek_bhs_tb;
     write_reg(REG_LONGEST_BASE + beam, longest);
   endtask
 
-  // A pulse that would leave the swap in doubt is moved past the crossing bound.
+  // A pulse that would leave the swap in doubt is moved past the crossing bound. Periodic pulses go on until the
+  // swap, which takes SWAP_MARGIN cycles at least, so every pulse up to it is looked at before it is driven.
   task automatic commit_and_swap();
     int swaps_before = model.swaps;
     longint sure;
@@ -577,10 +578,13 @@ module frydek_bhs_tb;
       ring_wait(command, 2);
     end while (command.state != 2);
     sure = command.t_sample + CROSSING_BOUND + SWAP_MARGIN + 2;
-    if (pulse_next < cycle || (pulse_next < sure && pulse_next >= command.t_sample + SWAP_MARGIN - 2)) begin
-      pulse_next = sure + 6;
+    while (model.swaps == swaps_before) begin
+      if (pulse_next < cycle ||
+          (pulse_next > cycle + 1 && pulse_next < sure && pulse_next >= command.t_sample + SWAP_MARGIN - 2)) begin
+        pulse_next = max2(sure + 6, cycle + 2);
+      end
+      @(posedge clk);
     end
-    while (model.swaps == swaps_before) @(posedge clk);
   endtask
 
   task automatic start_pulses(int first, int period);
@@ -706,7 +710,7 @@ module frydek_bhs_tb;
     real ingress_rate;
     real carrier_rate = 1.0;
     longint load_end;
-    watchdog_limit = 20000;
+    watchdog_limit = 24000;
     clear_plans();
     for (int b = 0; b < 16; b++) set_beam(b, b / 4, 1'b1, (b % 4 == 0) ? 1 : 0, 60);
     for (int k = 0; k < 4; k++) begin
@@ -896,7 +900,7 @@ module frydek_bhs_tb;
     int period = 96 * 8 + 8;
     longint load_end;
     logic [31:0] counters[NUM_COUNTERS];
-    watchdog_limit = 12000;
+    watchdog_limit = 16000;
 
     // BACK-TO-BACK ONE-SLOT FRAMES
     clear_plans();
@@ -964,7 +968,7 @@ module frydek_bhs_tb;
     int data_start[NUM_BEAMS];
     longint pulse;
     logic [31:0] counters[NUM_COUNTERS];
-    watchdog_limit = 70000;
+    watchdog_limit = 76000;
 
     // Carrier k serves beams k, k + 4 and so on after a lead of 3k slots, so that the decisions of
     // the carriers fall 24 cycles apart. The tail dwell leaves time for the next superframe's A frames.
@@ -1194,7 +1198,9 @@ module frydek_bhs_tb;
 
   // COMMIT AGAINST THE PULSE
   // Plans X and Y differ at word 0 of every carrier, so the swap shows at once. Entry 0 is 2 slots
-  // and entry 1 has no guard, so entry 1 must be placed within 16 words of the swap.
+  // and entry 1 has no guard, so entry 1 must be placed within 16 words of the swap. The distances
+  // are counted from the ring sample of the commit, so a pulse from SWAP_MARGIN to SWAP_MARGIN +
+  // CROSSING_BOUND - 1 cycles after it may or may not swap, and word 0 tells which.
   task automatic sweep_plan(bit plan_y);
     clear_plans();
     for (int k = 0; k < 4; k++) begin
@@ -1216,7 +1222,7 @@ module frydek_bhs_tb;
     int distances[$];
     bit plan_y = 1'b0;
     logic [31:0] counters[NUM_COUNTERS];
-    watchdog_limit = 16000;
+    watchdog_limit = 60000;
     for (int b = 1; b < 5; b++) set_beam(b, b - 1, 1'b1, 0, 4);
     for (int b = 5; b < 9; b++) set_beam(b, b - 5, 1'b1, 0, 4);
     sweep_plan(plan_y);
@@ -1225,14 +1231,21 @@ module frydek_bhs_tb;
     for (int b = 1; b < 9; b++) feed_beams.push_back(b);
     feed_min_slots = 1;
     feed_max_slots = 4;
-    source_gap_percent = 70;
+    // Each superframe carries some 44 slots of frames and lasts about 650 cycles, so the source offers a frame
+    // word in one cycle of ten and the descriptor rings do not fill.
+    source_gap_percent = 90;
     feed_enable = 1'b1;
-    for (int d = 2; d <= 20; d++) distances.push_back(d);
-    for (int d = 24; d <= 52; d += 4) distances.push_back(d);
+    // Far below the bound, every cycle from 14 below it to 4 above, and every fourth to the end of the window and past.
+    distances = '{1, 16, 100, 300, 500};
+    for (int d = SWAP_MARGIN - 14; d <= SWAP_MARGIN + 4; d++) distances.push_back(d);
+    for (int d = SWAP_MARGIN + 8; d <= SWAP_MARGIN + CROSSING_BOUND + 8; d += 4) distances.push_back(d);
+    distances.push_back(SWAP_MARGIN + 80);
 
     foreach (distances[i]) begin
       int d;
       int swaps_before;
+      int sf_before;
+      bit placed;
       bhs_ring_command commit;
       bhs_ring_command refused[$];
       longint last_sample;
@@ -1242,14 +1255,18 @@ module frydek_bhs_tb;
       sweep_plan(plan_y);
 
       // COMMIT d CYCLES BEFORE THE PULSE
+      // The ring monitor places the pulse when it sees the commit sampled.
+      sf_before = model.sf_count;
       commit = ring_post(1'b0, REG_COMMIT, 1);
+      pulse_after = d;
+      pulse_on_sample = commit;
       void'(ring_post(1'b1, REG_STATUS));
       ring_wait(commit, 1);
-      pulse_next = commit.t_sample + d;
       last_sample = commit.t_sample;
 
       // WRITES WHILE PENDING
-      if (d < 16 && i % 2 == 0) begin
+      // They are sampled within some 60 cycles of the commit, so they execute before any swap.
+      if (i % 2 == 0) begin
         refused.push_back(ring_post(1'b0, REG_MAP_BASE + 1, 0));
         refused.push_back(ring_post(1'b0, REG_OFFSET_BASE + 2, 3));
         refused.push_back(ring_post(1'b0, REG_PLAN_BASE, 32'h0));
@@ -1263,11 +1280,16 @@ module frydek_bhs_tb;
       end
 
       while (cycle < commit.t_sample + d + 8) @(posedge clk);
+      placed = 1'b0;
+      for (int p = sf_before; p < model.sf_count; p++) if (model.pulse_cycle(p) == commit.t_sample + d) placed = 1'b1;
+      if (!placed) model.fail($sformatf("bench: the sweep's pulse %0d cycles after the commit was not driven", d));
       if (model.swaps == swaps_before) begin
         pulse_next = max2(cycle + 110, last_sample + CROSSING_BOUND + SWAP_MARGIN + 4);
         while (model.swaps == swaps_before) @(posedge clk);
       end
-      if (d < 16 && model.sf_count < 2) model.fail("bench: sweep lost its pulses");
+      if (d < SWAP_MARGIN && model.sf_count < 2) model.fail("bench: sweep lost its pulses");
+      $display("commit_sweep: pulse %0d cycles after the ring sample of the commit; swap at the pulse %0d cycles after it",
+               d, model.last_swap_cycle - commit.t_sample);
       cycles(110);
     end
     stop_feed();
@@ -1733,9 +1755,9 @@ module frydek_bhs_tb;
     int distances[$];
     int only;
     logic [31:0] counters[NUM_COUNTERS];
-    watchdog_limit = 60000;
+    watchdog_limit = 90000;
     if ($value$plusargs("dist=%d", only)) distances.push_back(only);
-    else distances = '{19, 20, 104, 304, 504};
+    else distances = '{19, 20, 104, 304, 504, 519, 520, 521, 522, 523, 524, 525, 548};
     for (int k = 0; k < 4; k++) begin
       set_beam(2 * k + 1, k, 1'b1, 0, 8);
       set_beam(2 * k + 2, k, 1'b1, 0, 8);
