@@ -45,8 +45,10 @@ module bhs_config
 );
 
   localparam logic [OCC_W-1:0] QUOTA_RESET = OCC_W'(NUM_CELLS);
-  localparam int AGE_W = 4;
-  localparam logic [AGE_W-1:0] AGE_SWAP = 4'd15;    // swap allowed from the 16th cycle after the commit
+  // A swap waits until the walk of the armed plan has ended for the longest plans, 4 x 128 + 6 cycles after the
+  // commit pulse, which itself follows the commit by one cycle.
+  localparam int AGE_W = 10;
+  localparam logic [AGE_W-1:0] AGE_SWAP = 10'd519;  // swap allowed from the 520th cycle after the commit
   localparam int COUNT_W = $clog2(NUM_CARRIERS + 1);
 
   function automatic logic [COUNT_W-1:0] count_ones(input logic [NUM_CARRIERS-1:0] bits);
