@@ -186,7 +186,7 @@ Plans, commits and the swap
 
 Plan entries, the map, the offsets, the longest frames and ``SF_SLOTS`` are written into shadows over the ring.
 A write of 1 to bit 0 of ``COMMIT`` arms a swap.
-The swap takes place at the first ``sf_pulse`` that is sampled at least 16 cycles after the commit executes in the core, or otherwise at the pulse after that.
+The swap takes place at the first ``sf_pulse`` that is sampled at least 520 cycles after the commit executes in the core, or otherwise at the pulse after that.
 From the commit until the swap, ``STATUS`` shows the swap as pending, and every write to a shadow register, to a plan entry or to ``COMMIT`` is refused and counted in ``WRITES_REFUSED``.
 At the swap, the shadow plan becomes active and all shadows are copied to their active copies in the same cycle; the superframe that the pulse starts uses the new plan completely.
 At the swap, every beam that the new map leaves unmapped is flushed: its queued frames are dropped, their cells freed and every frame is counted in ``FLUSHED``.
@@ -381,7 +381,7 @@ Requests that meet
      - commands execute in ring order; a write that executes after the commit is refused and counted
    * - ring write and the swap in one cycle
      - the swap copies the shadows first; a write executed in the swap cycle is refused, since the swap is still pending in that cycle
-   * - commit and a pulse fewer than 16 cycles later
+   * - commit and a pulse fewer than 520 cycles later
      - the swap waits for the following pulse
    * - pulse and a frame in flight
      - the frame is cut, as above

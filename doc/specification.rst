@@ -289,7 +289,6 @@ Such a probe is placed only in a cycle whose word is not the first of a slot, so
 Once T + D reaches ``SF_SLOTS``, no later dwell can have a data part, and the walk ends there.
 The walker also keeps the index of the last dwell with a data part, or that none has one.
 The plan store's walk of the armed plan gives it at the swap (see below), so the walk of every superframe, the swap's included, ends at that dwell, and slot 0 is judged a dummy frame at once when no dwell has a data part.
-When the swap came before the plan store's walk had finished, the walker takes the index from its own first walk that reaches the final dwell.
 The plan, the offsets and ``SF_SLOTS`` change only at a swap, so the index holds until the next one.
 Entry 0 is kept in the carrier and loaded from ``first_entry`` at each swap.
 Entries 1 and up come through a two-entry prefetch queue (``bhs_carrier_plan_fetch``).
@@ -328,19 +327,14 @@ The interface note allows for this in the guard words:
 - When entry 0 has no data part, the guard words of slot 0 that come before the walker has placed the first data part name entry 0's beam, for about 5 words.
 - Guard words name the next part's beam only after the walker has passed the dwells without a data part that lie before it. The walker passes about one such dwell every 4 cycles while the current part runs, so a run of them after a short part can leave guard words naming an earlier candidate's beam.
 
-One case falls short of the interface note.
-When the pulse that swaps comes before the plan store's walk of the armed plan has finished, the swap superframe has no index of the last dwell with a data part.
-Its slots after the last data part then go out as guard words until the walker has passed every later dwell, where dummy frames are due.
-This shows when no dwell has a data part and entry 0 is not the last, and after a short last part.
-The walk ends 4n + 6 cycles after the ``commit`` pulse, where n is the number of entries of the longest plan up to its end, so the 16 cycles that the interface note allows between a commit and its swap cover plans of up to 2 entries.
-The superframes after the swap superframe are not affected.
 
 Plans, ring and configuration
 -----------------------------
 
 The ring node passes words for other nodes through one ``ring_clk`` register stage, decodes commands for node 2, and moves them to ``clk`` through an 8-deep ``bhs_async_fifo``; read responses return through a second one and leave in the first idle ring slot.
 ``bhs_config`` executes one command a cycle at most, in order.
-A commit arms the swap; the swap happens at the first pulse sampled at least 16 cycles after the commit executes, else at the pulse after it.
+A commit arms the swap; the swap happens at the first pulse sampled at least 520 cycles after the commit executes, else at the pulse after it.
+The bound comes from the walk of the armed plan, which must have ended at the swap (see below).
 At commit, ``bhs_plan_store`` walks the armed plan in the shadow macro, so the first two dwells after the swap start on time and the last dwell with a data part is known at the swap.
 The plan store reads the active macro on a 4-cycle schedule, cycle t mod 4 = k for carrier k, and answers 3 cycles after the read is issued.
 
@@ -384,8 +378,8 @@ A write executes in that cycle, and a read waits there until the response regist
 The read data is registered with the address and goes to the response FIFO.
 
 - ``commit`` is a registered pulse, high in the first cycle in which ``STATUS`` shows the swap pending.
-  A cycle counter starts at 0 in that cycle and stops at 15.
-  ``swap`` is ``sf_pulse`` while pending with the counter at 15, so the first possible swap cycle is 16 cycles after the commit write is decoded.
+  A 10-bit cycle counter starts at 0 in that cycle and stops at 519.
+  ``swap`` is ``sf_pulse`` while pending with the counter at 519, so the first possible swap cycle is 520 cycles after the commit write is decoded.
 - The ``sf_slots`` output shows the shadow already in the swap cycle, and every carrier registers it before use, so the carriers' copies change in the cycle after the swap, as the active copy does.
 - A write to ``COMMIT`` with bit 0 clear does nothing while idle, but is refused and counted while pending.
 - Beam registers at or above ``NUM_BEAMS`` are not registers, so a write to one is ignored and never counted as refused.
@@ -420,8 +414,12 @@ A read takes 3 cycles, and each entry then passes three stages:
 Each carrier's running T and DE are read and written once in every 4 cycles, so the sums have a whole cycle.
 A carrier's walk ends at the entry with the last flag, at entry 127, or where T + D reaches ``SF_SLOTS``, as the walker's does.
 ``armed_known`` rises when every carrier's walk has ended, 4n + 6 cycles after the ``commit`` pulse for plans of up to n entries, and the walk stops.
-A swap also stops it, and reads still in flight are dropped, because the macro then changes role.
 The walker loads ``armed_known``, ``armed_none`` and ``armed_last`` at the swap.
+
+The largest plan has 128 entries on every carrier, so its walk ends 518 cycles after the ``commit`` pulse, and ``armed_known`` is high from 519 cycles after the commit executes.
+The swap waits at least 520 cycles, which leaves one cycle to spare, so ``armed_known`` is high at every swap and the macro never changes role under the walk.
+Before this rule the swap could come 16 cycles after the commit, the walk was cut short for plans of more than 2 entries, and the swap superframe's slots after its last data part went out as guard words where dummy frames were due.
+The cost is a longer wait of 4.1 us at 127.5 MHz between a commit and its swap, during which every shadow write is refused.
 
 Whether a dwell has a data part depends on DE of all earlier dwells, on its beam's offset and on ``SF_SLOTS``.
 With ``SF_SLOTS`` at 0, a dwell can have one only when D > G, but an earlier dwell with a larger offset can still reach past its E, so which dwell is the last with a data part depends on the offsets.

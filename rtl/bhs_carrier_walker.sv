@@ -77,9 +77,7 @@ module bhs_carrier_walker
   logic                wrapped;       // entries 1 and up were read again for the next superframe
   logic                part_final;    // no dwell after the current part has data
   logic [SLOT_W:0]     part_start;
-  logic                walk_none;     // no data part yet in this walk
-  logic [6:0]          walk_last;     // last dwell with a data part in this walk
-  logic                known_valid;   // a walk of the active plan has reached its final dwell
+  logic                known_valid;   // the walk of the armed plan had ended at the swap
   logic                known_none;
   logic [6:0]          known_last;
 
@@ -385,32 +383,16 @@ module bhs_carrier_walker
   // The plan, offsets and SF_SLOTS change only at a swap, so the last dwell with a data part also
   // ends every walk of the superframes after it. Without it, slots after the last part would stay
   // guard slots until the walker had passed every later dwell. The plan store's walk of the armed
-  // plan gives it at the swap; when that walk was cut short by an early pulse, the first complete
-  // walk of the walker finds it instead.
+  // plan gives it at the swap, and the commit rule lets no swap come before that walk has ended.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      walk_none <= 1'b1;
-      walk_last <= '0;
       known_valid <= 1'b0;
       known_none <= 1'b0;
       known_last <= '0;
-    end else if (sf_pulse) begin
-      walk_none <= 1'b1;
-      if (swap) begin
-        known_valid <= armed_known;
-        known_none <= armed_none;
-        known_last <= armed_last;
-      end
-    end else if (state == W_EVAL) begin
-      if (has_data) begin
-        walk_none <= 1'b0;
-        walk_last <= cand_index;
-      end
-      if (final_dwell & ~known_valid) begin
-        known_valid <= 1'b1;
-        known_none <= walk_none & ~has_data;
-        known_last <= has_data ? cand_index : walk_last;
-      end
+    end else if (swap) begin
+      known_valid <= armed_known;
+      known_none <= armed_none;
+      known_last <= armed_last;
     end
   end
 

@@ -116,8 +116,8 @@ module bhs_plan_store
   // ARMED PLAN WALK
   // From the commit on, the shadow macro is read one row a cycle, entry e of carrier k in step
   // 4e + k, so entries 0 and 1 of every carrier arrive first. A carrier's entries are 4 steps apart,
-  // which gives its running sums a whole cycle in every stage. A swap stops the walk, since the
-  // macro then serves the carriers.
+  // which gives its running sums a whole cycle in every stage. The commit rule lets no swap come
+  // before the walk has ended, so the macro never changes role under it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_busy <= 1'b0;
@@ -126,7 +126,7 @@ module bhs_plan_store
       walk_busy <= 1'b1;
       walk_step <= '0;
     end else if (walk_busy) begin
-      walk_busy <= ~swap & ~(&walk_done) & (walk_step != '1);
+      walk_busy <= ~(&walk_done) & (walk_step != '1);
       walk_step <= walk_step + 1'b1;
     end
   end
@@ -165,7 +165,6 @@ module bhs_plan_store
   end
 
   // READ PIPELINE
-  // Walk reads in flight at a swap are dropped, because the macro they were read from changes role.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < READ_DELAY; i++) begin
@@ -174,10 +173,10 @@ module bhs_plan_store
       end
     end else begin
       read_valid[0] <= rd_ack;
-      fetch_valid[0] <= walk_busy & ~swap;
+      fetch_valid[0] <= walk_busy;
       for (int i = 1; i < READ_DELAY; i++) begin
         read_valid[i] <= read_valid[i-1];
-        fetch_valid[i] <= fetch_valid[i-1] & ~swap;
+        fetch_valid[i] <= fetch_valid[i-1];
       end
     end
   end
@@ -267,7 +266,7 @@ module bhs_plan_store
     if (!rst_n) begin
       step_valid <= 1'b0;
     end else begin
-      step_valid <= fetch_valid[READ_DELAY-1] & ~swap;
+      step_valid <= fetch_valid[READ_DELAY-1];
     end
   end
 
@@ -300,7 +299,7 @@ module bhs_plan_store
     if (!rst_n) begin
       place_valid <= 1'b0;
     end else begin
-      place_valid <= step_valid & ~swap;
+      place_valid <= step_valid;
     end
   end
 
