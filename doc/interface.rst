@@ -186,7 +186,8 @@ Plans, commits and the swap
 
 Plan entries, the map, the offsets, the longest frames and ``SF_SLOTS`` are written into shadows over the ring.
 A write of 1 to bit 0 of ``COMMIT`` arms a swap.
-The swap takes place at the first ``sf_pulse`` that is sampled at least 520 cycles after the commit executes in the core, or otherwise at the pulse after that.
+The swap takes place at the first ``sf_pulse`` that is sampled at least 520 cycles after the commit executes in the core, which can be several superframes later when superframes are short.
+So a commit must execute at least 520 cycles before the pulse that is meant to swap, and the ring and its crossing come on top of that.
 From the commit until the swap, ``STATUS`` shows the swap as pending, and every write to a shadow register, to a plan entry or to ``COMMIT`` is refused and counted in ``WRITES_REFUSED``.
 At the swap, the shadow plan becomes active and all shadows are copied to their active copies in the same cycle; the superframe that the pulse starts uses the new plan completely.
 At the swap, every beam that the new map leaves unmapped is flushed: its queued frames are dropped, their cells freed and every frame is counted in ``FLUSHED``.
@@ -382,7 +383,7 @@ Requests that meet
    * - ring write and the swap in one cycle
      - the swap copies the shadows first; a write executed in the swap cycle is refused, since the swap is still pending in that cycle
    * - commit and a pulse fewer than 520 cycles later
-     - the swap waits for the following pulse
+     - the pulse does not swap; the swap waits for the first pulse at least 520 cycles after the commit
    * - pulse and a frame in flight
      - the frame is cut, as above
    * - cell write and cell read of one cell

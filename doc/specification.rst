@@ -327,13 +327,12 @@ The interface note allows for this in the guard words:
 - When entry 0 has no data part, the guard words of slot 0 that come before the walker has placed the first data part name entry 0's beam, for about 5 words.
 - Guard words name the next part's beam only after the walker has passed the dwells without a data part that lie before it. The walker passes about one such dwell every 4 cycles while the current part runs, so a run of them after a short part can leave guard words naming an earlier candidate's beam.
 
-
 Plans, ring and configuration
 -----------------------------
 
 The ring node passes words for other nodes through one ``ring_clk`` register stage, decodes commands for node 2, and moves them to ``clk`` through an 8-deep ``bhs_async_fifo``; read responses return through a second one and leave in the first idle ring slot.
 ``bhs_config`` executes one command a cycle at most, in order.
-A commit arms the swap; the swap happens at the first pulse sampled at least 520 cycles after the commit executes, else at the pulse after it.
+A commit arms the swap, and the swap happens at the first pulse sampled at least 520 cycles after the commit executes.
 The bound comes from the walk of the armed plan, which must have ended at the swap (see below).
 At commit, ``bhs_plan_store`` walks the armed plan in the shadow macro, so the first two dwells after the swap start on time and the last dwell with a data part is known at the swap.
 The plan store reads the active macro on a 4-cycle schedule, cycle t mod 4 = k for carrier k, and answers 3 cycles after the read is issued.
@@ -378,8 +377,8 @@ A write executes in that cycle, and a read waits there until the response regist
 The read data is registered with the address and goes to the response FIFO.
 
 - ``commit`` is a registered pulse, high in the first cycle in which ``STATUS`` shows the swap pending.
-  A 10-bit cycle counter starts at 0 in that cycle and stops at 519.
-  ``swap`` is ``sf_pulse`` while pending with the counter at 519, so the first possible swap cycle is 520 cycles after the commit write is decoded.
+  A 10-bit cycle counter starts at 0 in that cycle and stops at 520.
+  ``swap`` is the registered ``sf_pulse`` while pending with the counter at 520, so a pulse sampled at the port 520 cycles after the commit executes is the first that can swap, in the cycle after.
 - The ``sf_slots`` output shows the shadow already in the swap cycle, and every carrier registers it before use, so the carriers' copies change in the cycle after the swap, as the active copy does.
 - A write to ``COMMIT`` with bit 0 clear does nothing while idle, but is refused and counted while pending.
 - Beam registers at or above ``NUM_BEAMS`` are not registers, so a write to one is ignored and never counted as refused.
@@ -416,10 +415,12 @@ A carrier's walk ends at the entry with the last flag, at entry 127, or where T 
 ``armed_known`` rises when every carrier's walk has ended, 4n + 6 cycles after the ``commit`` pulse for plans of up to n entries, and the walk stops.
 The walker loads ``armed_known``, ``armed_none`` and ``armed_last`` at the swap.
 
-The largest plan has 128 entries on every carrier, so its walk ends 518 cycles after the ``commit`` pulse, and ``armed_known`` is high from 519 cycles after the commit executes.
-The swap waits at least 520 cycles, which leaves one cycle to spare, so ``armed_known`` is high at every swap and the macro never changes role under the walk.
-Before this rule the swap could come 16 cycles after the commit, the walk was cut short for plans of more than 2 entries, and the swap superframe's slots after its last data part went out as guard words where dummy frames were due.
-The cost is a longer wait of 4.1 us at 127.5 MHz between a commit and its swap, during which every shadow write is refused.
+The commit rule comes from the largest plan.
+With 128 entries on every carrier the walk ends 4 x 128 + 6 = 518 cycles after the ``commit`` pulse, so ``armed_known`` is high from 519 cycles after the commit executes.
+The earliest swap comes 521 cycles after it, from a port pulse sampled at 520, which leaves two cycles to spare.
+So ``armed_known`` is high at every swap, and the macro never changes role under the walk.
+The counter's end value is derived from ``NUM_CARRIERS`` and ``PLAN_ENTRIES``.
+Between a commit and its swap at least 4.1 us pass at 127.5 MHz, and every shadow write is refused while the swap is pending.
 
 Whether a dwell has a data part depends on DE of all earlier dwells, on its beam's offset and on ``SF_SLOTS``.
 With ``SF_SLOTS`` at 0, a dwell can have one only when D > G, but an earlier dwell with a larger offset can still reach past its E, so which dwell is the last with a data part depends on the offsets.

@@ -45,10 +45,11 @@ module bhs_config
 );
 
   localparam logic [OCC_W-1:0] QUOTA_RESET = OCC_W'(NUM_CELLS);
-  // A swap waits until the walk of the armed plan has ended for the longest plans, 4 x 128 + 6 cycles after the
-  // commit pulse, which itself follows the commit by one cycle.
+  // A swap must not come before the walk of the armed plan has ended. For the largest plan that is
+  // 4 x 128 + 6 cycles after the commit pulse, which follows the commit by one cycle, and sf_pulse is
+  // registered once after the port, so a port pulse 520 cycles after the commit leaves two cycles spare.
   localparam int AGE_W = 10;
-  localparam logic [AGE_W-1:0] AGE_SWAP = 10'd519;  // swap allowed from the 520th cycle after the commit
+  localparam logic [AGE_W-1:0] AGE_SWAP = AGE_W'(NUM_CARRIERS * PLAN_ENTRIES + 8);  // counter value at the swap, 520
   localparam int COUNT_W = $clog2(NUM_CARRIERS + 1);
 
   function automatic logic [COUNT_W-1:0] count_ones(input logic [NUM_CARRIERS-1:0] bits);
