@@ -184,8 +184,9 @@ foreach inst [$block getInsts] {
   if {$output eq "NULL" || [$output getNet] eq "NULL" || ![ungated [$output getNet]]} {
     continue
   }
-  lappend taps [list [$output getNet] [get_property [sta::db_to_sta_pin $output] arrival_max_rise] \
-    {*}[centre [$inst getBBox]]]
+  set tap_pin [sta::db_to_sta_pin $output]
+  lappend taps [list [$output getNet] [get_property $tap_pin arrival_max_rise] {*}[centre [$inst getBBox]] \
+    [get_full_name [get_property $tap_pin clocks]]]
 }
 puts "macro clock: [llength $taps] taps outside the clock gates"
 
@@ -210,8 +211,13 @@ foreach {iterm clock_net} $macro_clock_pins {
   lassign [centre [$iterm getBBox]] pin_x pin_y
   set aim [expr {$earliest - $tap_advance}]
   set chosen "NULL"
+  # Only the macro's own clock may serve it. A payload strip by the ring node once took a ring_clk leaf, whose
+  # arrival lay nearer the aim.
   foreach tap $taps {
-    lassign $tap net arrival tap_x tap_y
+    lassign $tap net arrival tap_x tap_y tap_clocks
+    if {$tap_clocks ne [$clock_net getName]} {
+      continue
+    }
     if {abs($tap_x - $pin_x) + abs($tap_y - $pin_y) > $tap_reach || [load_count $net] >= $fanout_limit} {
       continue
     }
