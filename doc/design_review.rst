@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed twice before design work, each time by readers who had only the requirements and the plan.
 They worked concrete cases through it and reported the faults they could show.
-The first review gave R1 to R9, the second C1 to C6. Later changes to the floorplan (F1 to F4), the clock structure (K1 to K7) and the clock skew trim (T1 to T3) were reviewed in the same way.
+The first review gave R1 to R9, the second C1 to C6. Later changes to the floorplan (F1 to F4), the clock structure (K1 to K7), the clock skew trim (T1 to T3) and the commit rule (S1 to S5) were reviewed in the same way.
 Each row names the fix that the plan or the specification took and the bench run (``+test=NAME``) or layout run that covers it.
 
 .. list-table::
@@ -215,3 +215,49 @@ That change was reviewed by a reader who had only the requirements, the plan, th
 
 The review found the rest sound: hold at 60 ps in both modes and corners, the macro lead, which no trimmed leaf touches, the placement, where only the new buffers moved and 1,150 firm cells kept their status, the nets that are routed again, and the agreement of the trim's own timing with the target check's within 1 ps.
 It did not run the sign-off command, the equivalence check or the scan shift simulation, which the sign-off run then covered.
+
+Commit rule change
+------------------
+
+After RTL freeze the bench case ``swap_walk`` showed guard words where dummy frames were due in a swap superframe, because a swap 16 cycles after its commit cut the walk of the armed plan short (record ``swap_walk``).
+The swap now takes the first pulse sampled at least 520 cycles after the commit executes, a bound derived from the 128-entry plan, and the logic that only served a cut walk was removed (record ``rtl_swap_rule``).
+The change was reviewed before it landed by a reader who had only the requirements, the plan, the change and the files it touched, and who simulated the configuration unit and the plan store together for the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 10 26 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - With superframes of 256 cycles and a commit executed in cycle c, the notes named the pulse in c + 266 ("the pulse after that") as the swap, but the RTL swaps at the pulse in c + 522, the first one at least 520 cycles after the commit.
+     - minor
+     - The interface note and the specification name the first pulse at least 520 cycles after the commit, which can be several superframes later, and say that a commit must execute 520 cycles before the pulse that is meant to swap.
+     - ``commit_sweep``
+   * - S2
+     - ``sf_pulse`` is registered once after the port, so with the counter ending at 519 a port pulse 519 cycles after the commit swapped, one cycle sooner than the rule (the old RTL had the same offset, 15 against 16).
+     - note
+     - The counter ends at 520, so the port pulse 520 cycles after the commit is the first that swaps, and the walk has two cycles to spare.
+     - ``swap_walk``, ``commit_sweep``
+   * - S3
+     - The plan as reviewed still states the 16-cycle rule.
+     - note
+     - The specification and the interface note, which the bench verifies against, state the new rule and its derivation.
+     - none needed
+   * - S4
+     - The counter's end value was written as a number, and with the walk guards removed a swap during the walk would read the wrong macro if the plan sizes ever grew.
+     - note
+     - The end value is derived from ``NUM_CARRIERS`` and ``PLAN_ENTRIES``, and a bench assertion fails any swap that comes while the walk or its reads are still in flight.
+     - assertion ``swap_after_walk`` in every run
+   * - S5
+     - The specification kept change history and gave only the minimum wait.
+     - note
+     - History moved to this table and the record; the specification states the wait as a rule.
+     - none needed
+
+The review worked the five cases through and found each correct: a commit and shadow writes refused while the swap is pending, with the later swap finding the walk and entries 0 and 1 in place; a core reset between commit and pulse, which clears the pending swap so that no later pulse swaps; a ring reset during the walk, which reaches only the ring node and its FIFOs; pulses closer than the walk, which never swap before the counter ends; and a commit in the same cycle as a pulse or one cycle around it, where none of those pulses swaps.
+It found the removed logic needed by no remaining case.
+It did not simulate the carrier outputs at the top level, which ``swap_walk`` and ``commit_sweep`` cover.

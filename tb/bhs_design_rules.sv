@@ -194,6 +194,31 @@ module bhs_plan_fetch_rules (
 
 endmodule
 
+// PLAN STORE
+// A swap changes the roles of the plan macros, so it must never come while the walk of the armed
+// plan or one of its reads is still in flight, and the walk's result must be there.
+module bhs_plan_store_rules (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic swap,
+  input  logic armed_known,
+  input  logic walk_busy,
+  input  logic fetch_valid [3],
+  input  logic step_valid,
+  input  logic place_valid
+);
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && swap) begin
+      a_swap_after_walk: assert (armed_known && !walk_busy && !fetch_valid[0] && !fetch_valid[1] && !fetch_valid[2]
+                                 && !step_valid && !place_valid)
+        else $error("swap during the walk of the armed plan: armed_known %0d, walk_busy %0d, reads %0d%0d%0d, steps %0d%0d",
+                    armed_known, walk_busy, fetch_valid[0], fetch_valid[1], fetch_valid[2], step_valid, place_valid);
+    end
+  end
+
+endmodule
+
 // INGRESS LINKS
 // A cell write carries the link exactly when the cell is not its frame's last, and the link names
 // the cell of the frame's next write. The enqueue follows the last cell's write by one cycle.
@@ -297,4 +322,15 @@ bind bhs_ingress bhs_link_rules u_link_rules (
   .wr_link_valid(wr_link_valid),
   .wr_link(wr_link),
   .enq_valid(enq_valid)
+);
+
+bind bhs_plan_store bhs_plan_store_rules u_plan_store_rules (
+  .clk(clk),
+  .rst_n(rst_n),
+  .swap(swap),
+  .armed_known(armed_known),
+  .walk_busy(walk_busy),
+  .fetch_valid(fetch_valid),
+  .step_valid(step_valid),
+  .place_valid(place_valid)
 );
