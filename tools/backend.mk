@@ -67,7 +67,7 @@ gds: $(GDS_DIR)/$(TOP).gds
 # HAND-OFF VIEWS
 # Liberty and SPEF for each corner from a session of its own, and from the slow one the abstract LEF, the netlist and
 # the SDC; the GDS and the shift mode's constraints are copied beside them.
-HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_DIR := $(BUILD)/handoff/base
 HANDOFF_INPUTS := $(ROUTE_DIR)/$(TOP).route.def flow/handoff.tcl flow/parasitics.tcl $(FUNC_SDC)
 
 $(HANDOFF_DIR)/$(TOP)_slow.lib: $(HANDOFF_INPUTS)
