@@ -9,21 +9,60 @@ THREADS ?= 8
 all: gds handoff
 
 # SIGN-OFF
-# A run empties its output folder, so partial runs get folders of their own. The whole run is followed by the
-# project's own checks of what the command does not check, and by each check's run on a bad input. Every one runs
-# whatever the others gave, and the target fails if any failed.
+# Both revisions: the base and the ECO made from its routed database, each signed off by its own configuration. A run
+# empties its output folder, so partial runs get folders of their own. The whole runs are followed by the project's
+# own checks of what the command does not check, on each revision, and by each check's run on a bad input. Every one
+# runs whatever the others gave, and the target fails if any failed.
+ECO_CONFIG := signoff/frydek_bhs_eco.toml
 OWN_CHECKS := check-floorplan check-targets scan-shift x-check
-OWN_SELFTESTS := check-floorplan-selftest check-targets-selftest scan-shift-selftest x-check-selftest
+ECO_CHECKS := check-eco eco-equivalence eco-check-targets eco-scan-shift eco-x-check
+OWN_SELFTESTS := check-floorplan-selftest check-targets-selftest scan-shift-selftest x-check-selftest check-eco-selftest
 SIGNOFF_ARGS ?=
 
-signoff: gds handoff
+signoff: gds eco handoff
 	status=0; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) $(OWN_SELFTESTS) || status=1; \
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) $(ECO_CHECKS) $(OWN_SELFTESTS) || status=1; \
 	exit $$status
 
 own-checks:
-	$(MAKE) -k $(OWN_CHECKS) $(OWN_SELFTESTS)
+	$(MAKE) -k $(OWN_CHECKS) $(ECO_CHECKS) $(OWN_SELFTESTS)
+
+# ECO CHECKS
+# What the frozen check can't hold (macro places, the grid's shapes) and a bound on the hold buffers, then the base's
+# own checks on the ECO's layout and netlist, each in a folder of its own.
+ECO_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach macro,512x64 512x32 512x16,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(macro)_c2_bm_bist.lef)
+
+.PHONY: check-eco check-eco-selftest eco-check-targets eco-scan-shift eco-x-check
+
+check-eco:
+	python3 scripts/check_eco.py --base $(BUILD)/route/$(TOP).route.def --eco $(BUILD)/eco/$(TOP)_eco.route.def \
+	  $(addprefix --lef ,$(ECO_LEFS))
+
+# The small bad case moves a macro and a Metal5 strap and adds buffers over the bound, so all three must fail.
+check-eco-selftest:
+	@mkdir -p $(BUILD)/selftest
+	@if python3 scripts/check_eco.py --base tests/cases/eco_base.def --eco tests/cases/eco_bad.def \
+	  $(addprefix --lef ,$(ECO_LEFS)) > $(BUILD)/selftest/check_eco.log 2>&1; then \
+	  echo "FAIL the ECO check accepts the bad case"; exit 1; fi
+	@grep -q '^FAIL macro u_link changed' $(BUILD)/selftest/check_eco.log && \
+	  grep -q '^FAIL grid net VSS: .* on Metal5 differ' $(BUILD)/selftest/check_eco.log && \
+	  grep -q '^FAIL added buffers and delay cells' $(BUILD)/selftest/check_eco.log \
+	  || { echo "FAIL the bad case did not fail all three checks"; cat $(BUILD)/selftest/check_eco.log; exit 1; }
+	@grep '^FAIL' $(BUILD)/selftest/check_eco.log
+	@echo "check-eco-selftest: the bad case fails as it should"
+
+eco-check-targets:
+	$(MAKE) check-targets TARGET_DEF=$(BUILD)/eco/$(TOP)_eco.route.def TARGETS_DIR=$(BUILD)/targets_eco \
+	  TARGET_SPEF_DIR=$(if $(wildcard $(BUILD)/signoff/$(TOP)_eco/parasitics/*.spef),$(BUILD)/signoff/$(TOP)_eco/parasitics)
+
+eco-scan-shift:
+	$(MAKE) scan-shift GATE_NETLIST=$(BUILD)/eco/$(TOP)_eco.route.v SCAN_BUILD=$(BUILD)/scan_eco
+
+eco-x-check:
+	$(MAKE) x-check-route GATE_NETLIST=$(BUILD)/eco/$(TOP)_eco.route.v XCHECK_BUILD=$(BUILD)/xcheck_eco
 
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci

@@ -1,5 +1,7 @@
 set corner $::env(CORNER)
 set output $::env(OUTPUT)
+set view_name [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : "frydek_bhs"}]
+set mode_sdc [expr {[info exists ::env(MODE_SDC)] ? $::env(MODE_SDC) : "constraints/frydek_bhs_func.sdc"}]
 
 # ONE CORNER
 # Each corner's view is written in a session of its own. With both corners loaded the fast view took the slow
@@ -30,9 +32,21 @@ source flow/parasitics.tcl
 # The ports' driving cell would be counted into every arc of the timing view, so the view's constraints leave it
 # out. The chip's own driver takes its place there.
 set ::clock_tree_built 1
-set sdc [open constraints/frydek_bhs_func.sdc]
-set lines [lsearch -all -inline -not -glob [split [read $sdc] \n] set_driving_cell*]
-close $sdc
+# The ECO's constraints source the frozen ones, so those lines are read in their place.
+proc sdc_lines {path} {
+  set file [open $path]
+  set lines {}
+  foreach line [split [read $file] \n] {
+    if {[regexp {^source (constraints/\S+)$} $line -> included]} {
+      lappend lines {*}[sdc_lines $included]
+    } else {
+      lappend lines $line
+    }
+  }
+  close $file
+  return $lines
+}
+set lines [lsearch -all -inline -not -glob [sdc_lines $mode_sdc] set_driving_cell*]
 set view_sdc [open $output.view.sdc w]
 puts $view_sdc [join $lines \n]
 close $view_sdc
@@ -46,9 +60,9 @@ exec sed -i "s/^\\*C_UNIT 1 PF/*C_UNIT $capacitance_scale PF/" $output.spef
 read_spef $output.spef
 
 # VIEWS
-write_timing_model -library_name frydek_bhs_$corner $output.lib
+write_timing_model -library_name ${view_name}_$corner $output.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers [file dirname $output]/frydek_bhs.lef
-  write_verilog -remove_cells {sg13g2_fill_*} [file dirname $output]/frydek_bhs.v
-  write_sdc [file dirname $output]/frydek_bhs.sdc
+  write_abstract_lef -bloat_occupied_layers [file dirname $output]/$view_name.lef
+  write_verilog -remove_cells {sg13g2_fill_*} [file dirname $output]/$view_name.v
+  write_sdc [file dirname $output]/$view_name.sdc
 }

@@ -1,0 +1,52 @@
+# The kit's extra rules run on one core and take over an hour on this die; a release leaves them out above 10,000
+# cells in the same way.
+[decks]
+extra_rules = false
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+# The carrier's swap-superframe cases and the swap before the walk of the armed plan has ended, beside the twelve
+# runs that design.json holds (its limit).
+[[extra_bench]]
+top = "frydek_bhs_tb"
+files = ["tb/bhs_ref_model.sv", "tb/frydek_bhs_tb.sv"]
+plusargs = ["+test=carrier_open +case=1", "+test=carrier_open +case=2", "+test=carrier_open +case=3",
+            "+test=carrier_open +case=4", "+test=carrier_open +case=5", "+test=swap_walk"]
+timescale = "1ns/1ps"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_cmd_fifo.rd_gray", "u_ring_node.u_cmd_fifo.rd_up", "u_ring_node.u_cmd_fifo.u_rd_peer_up.stage[1]", "u_ring_node.u_cmd_fifo.u_wr_peer_up.stage[1]", "u_ring_node.u_cmd_fifo.wr_gray", "u_ring_node.u_cmd_fifo.wr_up", "u_ring_node.u_rsp_fifo.rd_gray", "u_ring_node.u_rsp_fifo.rd_up", "u_ring_node.u_rsp_fifo.u_rd_peer_up.stage[1]", "u_ring_node.u_rsp_fifo.u_wr_peer_up.stage[1]", "u_ring_node.u_rsp_fifo.wr_gray", "u_ring_node.u_rsp_fifo.wr_up"]
+reason = "Gray pointers and the up and echo flags of the two ring FIFOs, each through a bhs_sync chain"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_node.u_ring_reset_sync.stage1", "u_ring_node.u_ring_reset_sync.stage2"]
+reason = "ring reset, asserted asynchronously and released through its synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+reason = "core reset, asserted asynchronously and released through its synchronizer on clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_rsp_fifo.g_entry[*].entry"]
+to = ["u_ring_node.ring_out_data"]
+reason = "response FIFO words, read only while the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_cmd_fifo.g_entry[*].entry"]
+to = ["u_config.exec_addr", "u_config.exec_data", "u_config.exec_read"]
+reason = "command FIFO words, read only while the synchronized write pointer shows them written"
