@@ -64,3 +64,10 @@ frames are due in the swap superframe (``carrier-swap-walk`` in ``signoff/pendin
 The fix we propose moves the swap to the first pulse at least 520 cycles after the commit.
 That changes a rule of the interface note, so it needs a review, the interface note and the testbench first, and it
 is not made here.
+
+Changes after freeze
+--------------------
+
+The open item above was fixed after review, with the swap at the first pulse at least 520 cycles after the commit
+(record ``rtl_swap_rule``, RTL tree ``c87434f``).
+The outline stayed as frozen.
