@@ -117,7 +117,8 @@ Each bypass is a mux cell of its own (``u_bypass`` in each synchronizer), which 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the routed design into ``build/handoff``.
+``make handoff`` writes the views of both revisions, the base into ``build/handoff/base`` and the ECO revision into ``build/handoff/eco``.
+The ECO revision's files are named ``frydek_bhs_eco`` in place of ``frydek_bhs``, and its folder also holds ``changes.tsv``, the list of every instance that the ECO added, resized or moved.
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +137,7 @@ Hand-off views
    * - ``frydek_bhs.v``
      - the routed netlist without fill cells
    * - ``frydek_bhs.sdc``, ``frydek_bhs_shift.sdc``
-     - the functional constraints after the clock tree, and the shift mode's
+     - the functional constraints after the clock tree, and the shift mode's; the ECO revision's hold 60 ps of hold uncertainty and a 0.7 ns transition limit
 
 The timing views are written from the functional constraints without the ports' driving cell, so that the chip's own driver is not counted twice.
 Their arcs include the block's clock insertion delay, about 2 ns at the slow corner.
