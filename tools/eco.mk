@@ -32,6 +32,10 @@ $(ECO_DIR)/finish.stamp: $(ECO_DIR)/$(ECO_TOP).hold.odb $(FUNC_SDC) $(ECO_SDC) e
 $(ECO_DIR)/$(ECO_TOP).route.def: $(ECO_DIR)/finish.stamp
 	$(call logged,finish,env INPUT_DB=$(ECO_DIR)/$(ECO_TOP).hold.odb OUTPUT=$(ECO_DIR)/$(ECO_TOP).route $(LAYPNR) eco/finish.tcl)
 
+# The finish step writes the netlist beside the DEF.
+$(ECO_DIR)/$(ECO_TOP).route.v: $(ECO_DIR)/$(ECO_TOP).route.def
+	@test -s $@ || { echo "FAIL the ECO finish step wrote no netlist"; exit 1; }
+
 # ECO REPORT
 # The base's report script on the ECO's database, one corner in each session: hold at both uncertainties and the
 # pins over either transition limit.
