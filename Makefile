@@ -77,8 +77,9 @@ signoff-routed: route
 # CONTINUOUS INTEGRATION
 # The lock, bench, mutant and coverage checks first (coverage from RTL freeze on), then the flow at full size
 # through detailed routing, the early sign-off of the placed design, the floorplan and scan checks, the routed
-# design's checks and the equivalence of the routed netlist with the RTL.
-ci: ci-signoff route signoff-early check-floorplan signoff-routed equivalence
+# design's checks and the equivalence of the routed netlist with the RTL, and last the ECO revision with its
+# equivalence to the base and its check of macros, grid and hold buffers.
+ci: ci-signoff route signoff-early check-floorplan signoff-routed equivalence eco eco-equivalence check-eco
 
 # PICTURES
 # The pictures are drawn from the routed DEF that is there, so this target never starts the flow.
