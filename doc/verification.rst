@@ -94,7 +94,7 @@ Runs
 
 Each run is selected with ``+test=NAME`` and, for the random runs, ``+seed=N``.
 Every run has a watchdog, checks everything above in every cycle and ends with ``BENCH PASS`` or ``BENCH FAIL``.
-The findings R1 to R9 and C1 to C6 are those of ``doc/design_review.rst``.
+The findings R1 to R9, C1 to C6 and S1 to S5 are those of ``doc/design_review.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -125,8 +125,8 @@ The findings R1 to R9 and C1 to C6 are those of ``doc/design_review.rst``.
      - a beam moved to another carrier while the first carrier holds its head cell, whose freed cell then goes to a frame that the first carrier sends; a commit that unmaps two beams with queued frames; a 512-slot frame whose beam is unmapped by a swap while it arrives and mapped again later
      - R4, C5, ``tests/cases/model_stale_lookahead.txt``
    * - ``commit_sweep``
-     - commits sampled 2 to 52 cycles before a pulse, alternating two plans whose entry 0 is 2 slots and whose entry 1 has no guard; shadow, plan, longest-frame and commit writes while the swap is pending
-     - R7, C6
+     - a pulse placed 1, 16, 100, 300 and 500 cycles, every cycle from 506 to 524, every fourth cycle from 528 to 556, and 600 cycles after the ring sample of a commit, alternating two plans whose entry 0 is 2 slots and whose entry 1 has no guard; shadow, plan, longest-frame and commit writes while the swap is pending, after every other commit
+     - R7, C6, S1, S2
    * - ``admission``
      - every refusal reason, rule order, early and late ``in_tlast`` on admitted and refused frames, descriptor ring and quota limits, the cell limit with padded 512-slot frames, head frames dropped after a commit shrinks their beam's longest frame, counters read over the ring; then the cell buffer filled to 1020 cells on all 46 beams with the carriers stopped and drained under new frames, the cells taken last freed first on every carrier and by the drain
      - R3, R4
@@ -134,8 +134,11 @@ The findings R1 to R9 and C1 to C6 are those of ``doc/design_review.rst``.
      - the last dwell cut short by ``SF_SLOTS`` when its offset pushes it past the end, an early pulse that cuts a frame, a late pulse and a missing pulse; ``SF_SLOTS`` at and inside entry 0 on every carrier, last dwells without a data part, 48 pulses that cut a 24-slot frame 0 to 47 cycles after it leaves, an entry 0 of 1 slot with entry 1's data part from slot 1 after pulses before the plan's end, and a plan in which no dwell has a data part
      - C3
    * - ``carrier_open`` (cases 1 to 5)
-     - cases 1 to 3: the plans of the table under "Faults found in the RTL" on every carrier, committed before a pulse 80 cycles apart, then an early pulse without a swap and two more superframes; case 4: three one-slot dwells ahead of a 4-slot dwell on every carrier, with four swaps and four early pulses, one in each phase of the plan store's four-cycle read schedule, so that entry 2 must be placed by slot 2 of every swap superframe; case 5: two 4-slot dwells with guards of 2 and 1 slots on every carrier, whose entries set bits 30:28, in the sequence of cases 1 to 3
+     - cases 1 to 3: the plans of the table under "Faults found in the RTL" on every carrier, committed while pulses come 80 cycles apart, then an early pulse without a swap and two more superframes; case 4: three one-slot dwells ahead of a 4-slot dwell on every carrier, with four swaps and four early pulses, one in each phase of the plan store's four-cycle read schedule, so that entry 2 must be placed by slot 2 of every swap superframe; case 5: two 4-slot dwells with guards of 2 and 1 slots on every carrier, whose entries set bits 30:28, in the sequence of cases 1 to 3
      - swap superframe, plan reads after a restart, unused plan bits
+   * - ``swap_walk``
+     - beams 2k+1 and 2k+2 on carrier k; after a short plan, plans of all 128 entries on every carrier (a 2-slot data part, a 6-slot dwell with guard 3 that carries a queued 3-slot frame, then 126 dwells without a data part), written in one burst of 512 ring writes and committed with the pulse 19, 20, 104, 304, 504, 519 to 525 and 548 cycles after the commit's ring sample; two such plans alternate, so word 0 shows the swap, and every slot after the last data part of the swap superframe must be a dummy frame of beam 0
+     - walk of the armed plan ended at the swap, S2
    * - ``random`` (seeds 4 and 17)
      - random maps of all 46 beams, offsets, plans of 2 to 8 entries, longest frames, ``SF_SLOTS``, quota, frame lengths, ``in_tlast`` errors, request rates and source gaps, with a second plan committed halfway and register reads throughout
      - all
@@ -148,7 +151,8 @@ The overlap in ``dwells`` that takes the whole guard of dwell 5 leaves none, so 
 Results
 -------
 
-All seventeen runs pass on the RTL in Verilator and in the four-state simulator: the twelve of ``design.json`` and the five ``carrier_open`` cases, which sign-off runs as an extra bench.
+All eighteen runs pass on the RTL in Verilator and in the four-state simulator.
+They are the twelve of ``design.json`` and the six that sign-off runs from its extra bench list, since ``design.json`` holds at most twelve: the five ``carrier_open`` cases and ``swap_walk``.
 The workload gives 1.000 ingress words per cycle over 9,595 offered cycles, 1.000 answered words per requesting cycle on every carrier, and no drops.
 Between back-to-back frames in one data part we counted one dummy for frames of 1 slot and none for frames of 2 to 6 slots.
 In ``dwells`` the D-G frame of dwell 5 left at slot 242, the first slot of its data part.
@@ -164,130 +168,143 @@ In ``dwells`` the D-G frame of dwell 5 left at slot 242, the first slot of its d
      - dropped
      - cut
    * - ``workload``
-     - 16,372
+     - 19,438
      - 80
      - 0
      - 0
      - 0
      - 0
    * - ``reset_core``
-     - 5,937
-     - 17
-     - 37
+     - 6,705
+     - 20
+     - 40
      - 0
      - 0
      - 0
    * - ``reset_ring``
-     - 7,505
-     - 104
+     - 9,045
+     - 116
      - 0
      - 0
      - 0
      - 0
    * - ``short_frames``
-     - 7,942
+     - 11,177
      - 633
      - 6
      - 0
      - 0
      - 0
    * - ``enq_deq``
-     - 67,382
+     - 68,890
      - 3,772
      - 0
      - 0
      - 0
      - 0
    * - ``dwells``
-     - 54,468
+     - 58,085
      - 195
      - 0
      - 0
      - 0
      - 1
    * - ``unmap``
-     - 9,411
+     - 11,827
      - 7
      - 0
      - 7
      - 0
      - 0
    * - ``commit_sweep``
-     - 11,037
-     - 303
+     - 30,376
+     - 294
      - 0
      - 0
      - 0
      - 0
    * - ``admission``
-     - 34,370
-     - 238
+     - 38,366
+     - 239
      - 15
      - 17
-     - 3
+     - 2
      - 0
    * - ``pulses``
-     - 28,709
-     - 20
+     - 31,861
+     - 19
      - 0
      - 0
      - 0
-     - 91
+     - 92
    * - ``carrier_open`` case 1
-     - 842
+     - 1,387
      - 4
      - 0
      - 0
      - 0
      - 0
    * - ``carrier_open`` case 2
-     - 842
+     - 1,387
      - 0
      - 0
      - 0
      - 0
      - 0
    * - ``carrier_open`` case 3
-     - 918
+     - 1,463
      - 4
      - 0
      - 0
      - 0
      - 0
    * - ``carrier_open`` case 4
-     - 2,301
-     - 31
+     - 4,865
+     - 32
      - 0
      - 0
      - 0
-     - 1
+     - 0
    * - ``carrier_open`` case 5
-     - 842
+     - 1,387
      - 8
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``swap_walk``
+     - 58,487
+     - 52
      - 0
      - 0
      - 0
      - 0
    * - ``random`` seed 4
-     - 18,498
-     - 87
-     - 93
-     - 14
+     - 19,747
+     - 100
+     - 103
+     - 2
      - 0
      - 1
    * - ``random`` seed 17
-     - 17,296
-     - 85
-     - 72
-     - 8
-     - 0
+     - 18,807
+     - 76
+     - 80
+     - 9
      - 1
+     - 0
 
+The table gives the Verilator runs. The four-state simulator gives the same figures except for three runs.
+``reset_core`` counts 16 frames sent after its reset, and the random runs take another course there (seed 4: 20,971 cycles, 78 sent, 88 refused, 4 flushed, none cut; seed 17: 19,951 cycles, 92 sent, 85 refused, 5 flushed, none dropped, 2 cut).
 The frame counts of ``reset_core`` start at its reset.
 The random runs leave frames queued at their end, since their plans visit only some of the beams that the source feeds.
 All of seeds 1 to 40 pass, also with the model that reads the guard from bits 27:20, and ``design.json`` runs seeds 4 and 17.
 Seed 35 failed once with ``REFUSED_LENGTH`` at 18 where the model allowed only 17. The model then judged a frame whose first word came before a swap by the longest frames in force after it, and the RTL was right. Since the model judges by the configuration in force at the first word, that run passes.
-The seventeen runs take about 12 s of simulation together in Verilator, of which ``enq_deq`` takes 4 s, and ``make sim`` takes 28 s with 4 threads.
+The eighteen runs take about 13 s of simulation together in Verilator, of which ``enq_deq`` takes 3 s, and ``make sim`` takes 21 s with 4 threads.
+
+On the RTL and bench of commit ``7c6deff`` we ran ``make bench``, ``make sim``, ``random`` seeds 1 to 40 in Verilator, the sign-off checks lock, design, bench, mutants and coverage, and the scratch copies that the sections below name.
+Of the wrong expectations in the next section we repeated only that of the swap.
+We did not repeat the copy with a fixed-priority arbiter, nor the scan shift and reset X runs below, which were made on netlists from before the commit rule changed.
 
 Checks shown to fail
 --------------------
@@ -349,7 +366,7 @@ For the new cases we also changed the design, in a scratch copy of the RTL outsi
      - ``admission``
      - free cells 236, want 237 to 1024
    * - swap
-     - 40 cycles from commit to pulse
+     - 560 cycles from commit to pulse
      - ``commit_sweep``
      - word 0 of the new plan where the old one is due
    * - ring
@@ -375,7 +392,7 @@ Design-rule assertions
 Some rules of the specification cannot be seen at the ports, so the bench checks them with immediate assertions in ``tb/bhs_design_rules.sv``.
 Each checker is bound to its module and runs in every instance of it, and the queue state checker covers all 46 beams.
 A failed assertion stops a Verilator run with ``%Error`` before ``BENCH PASS``, and makes the four-state simulator exit with 1, so ``make bench`` and ``make sim`` both fail the run.
-The file is not in the sign-off bench lists, because the sign-off design check refuses a bench that reaches inside the design (item ``bench/inside``, which failed on the four ``bind`` statements).
+The file is not in the sign-off bench lists, because the sign-off design check refuses a bench that reaches inside the design (item ``bench/inside``, which failed on the ``bind`` statements).
 
 .. list-table::
    :header-rows: 1
@@ -408,16 +425,20 @@ The file is not in the sign-off bench lists, because the sign-off design check r
    * - ``a_link_next``
      - ingress
      - the link of a cell names the cell of its frame's next write
+   * - ``a_swap_after_walk``
+     - plan store
+     - at every swap the walk of the armed plan has ended (``armed_known`` high, ``walk_busy`` low) and none of its reads, steps or placements is still in flight
 
-All seventeen runs pass with the assertions in Verilator and in the four-state simulator, and so do ``random`` seeds 1 to 40 in Verilator.
-We counted the cases in a scratch copy of the file.
-Over the seventeen runs the queue state issued 2,016 refill requests, 429 of them with another beam waiting, and loaded a head directly at the dequeue of its beam's only frame 46 times, once for every beam and all in ``enq_deq``.
-The walkers placed 3,962 next parts, every carrier restarted its plan fetch at 70 swaps with entry 1 at hand, and the ingress wrote 6,942 cells with a link and 6,060 without one.
+All eighteen runs pass with the assertions in Verilator and in the four-state simulator, and so do ``random`` seeds 1 to 40 in Verilator.
+We counted the cases with counters in a scratch file bound beside the checkers, which is not kept.
+Over the eighteen runs the queue state issued 2,043 refill requests, 410 of them with another beam waiting, and loaded a head directly at the dequeue of its beam's only frame 47 times, 46 of them in ``enq_deq`` and one in ``short_frames``.
+The walkers placed 4,392 next parts, every carrier restarted its plan fetch at 90 swaps with entry 1 at hand, and the ingress wrote 7,017 cells with a link and 6,149 without one.
+At all 90 swaps the walk of the armed plan had ended.
 
 The round robin bounds each beam's wait to one turn, which follows from ``a_refill_order`` since that fixes every grant.
 We kept no separate check of the wait, because in a scratch copy with a fixed-priority arbiter, which fails ``a_refill_order`` in ``admission`` and ``short_frames``, no beam waited long enough for another to be served twice.
 
-To see each assertion fail, we changed a scratch copy of the RTL outside the repository and ran all seventeen cases on it.
+To see each assertion fail, we changed a scratch copy of the RTL outside the repository and ran all eighteen cases on it.
 The first four rows are survivors of the sign-off mutant check, applied by hand to exactly the instance that the check named.
 
 .. list-table::
@@ -434,24 +455,33 @@ The first four rows are survivors of the sign-off mutant check, applied by hand 
      - ``enq_deq``
      - ``a_direct_load: beam 33: head cache not loaded from the enqueue of cell 0 (valid 0, cell 33)``
    * - ``place_current`` stuck at 0 in the logic of carrier 3's ``next_beam``
-     - 16 of 17, all but ``carrier_open`` case 2
+     - 17 of 18, all but ``carrier_open`` case 2
      - ``a_next_part_write: next part written without a placement: beam 0 to 12, next_valid 0 to 0`` (``workload``)
    * - ``wr_link_valid_q`` stuck at 1 after an issue
-     - 16 of 17, all but ``carrier_open`` case 2
-     - ``a_link_last: enqueue 1 in the cycle after a cell write 1 with link valid 1`` (``workload``), and in the four-state simulator also ``a_link_next: cell 2 written where the link named cell 0`` (``short_frames``)
+     - 17 of 18, all but ``carrier_open`` case 2
+     - ``a_link_last: enqueue 1 in the cycle after a cell write 1 with link valid 1`` (``workload``)
    * - ``rf_row`` and ``rf_beam`` loaded in every cycle while a request is held
-     - ``admission``, ``commit_sweep``, ``short_frames``, both ``random``
-     - ``a_refill_hold: refill request of beam 6 row 67 changed to beam 7 row 78 before it was taken`` (``admission``)
+     - ``short_frames``, ``enq_deq``, both ``random``
+     - ``a_refill_hold: refill request of beam 5 row 56 changed to beam 9 row 100 before it was taken`` (``short_frames``)
    * - carrier 2 given no entry 1 at a swap, with ``fresh`` stuck at 1 in its ``write_slot``
      - every run
      - ``a_restart_source: restart at a swap without entry 1 of the new plan``, then ``a_fetch_slots: entry queue: write slot 1, read slot 0, count 0`` (``carrier_open`` case 1)
    * - carrier 2 given no entry 1 at a swap
      - ``a_restart_source`` in every run, no ``a_fetch_slots``
      - ``a_restart_source: restart at a swap without entry 1 of the new plan`` (``carrier_open`` case 1)
+   * - the RTL of the 16-cycle commit rule, with the bench of that rule
+     - ``commit_sweep``, ``dwells``, ``enq_deq``, ``swap_walk``
+     - ``a_swap_after_walk: swap during the walk of the armed plan: armed_known 0, walk_busy 1, reads 111, steps 11`` (``commit_sweep``)
 
 Case 2 of ``carrier_open`` has no data part and no frame, so neither a next part nor a cell write occurs in it.
-The ``fresh`` mutant alone passes all seventeen runs and fires neither plan fetch assertion, since every swap has entry 1 at hand.
-The last two rows show that ``a_fetch_slots`` tells this mutant from the correct fetch once a swap without entry 1 happens, which no legal stimulus makes.
+The ``fresh`` mutant alone passes all eighteen runs and fires neither plan fetch assertion, since every swap has entry 1 at hand.
+The two rows in which carrier 2 gets no entry 1 show that ``a_fetch_slots`` tells this mutant from the correct fetch once such a swap happens, which no legal stimulus makes.
+Verilator stops a run at its first failed assertion, so the ``a_fetch_slots`` line was taken with its error limit raised.
+
+On the RTL of the 16-cycle rule, ``a_swap_after_walk`` failed in ``commit_sweep``, ``enq_deq`` and ``swap_walk`` with the walk still running.
+In ``dwells`` it failed with ``armed_known`` high and no read in flight, only the step and placement stages of the walk's last reads.
+That RTL dropped those stages at a swap, and ``dwells`` passed at the ports.
+Nothing drops them now, which is why the assertion keeps the stricter rule.
 
 Mutants and coverage
 --------------------
@@ -460,6 +490,7 @@ The sign-off mutant check draws 30 mutants over all modules and 20 in control lo
 Before the runs were widened to all 46 beams, most survivors sat in the state of high-numbered beams, in carrier 3's offset select, in the high cells of the free map and in plan fetch and walker corners that no run reached.
 Each of these now has a run that shows it at the ports.
 The last one to get a run was a plan fetch that drops its first read after a restart, which ``carrier_open`` case 4 now catches.
+The 520-cycle commit rule then cost two control mutants that only the random runs had caught.
 
 .. list-table::
    :header-rows: 1
@@ -468,61 +499,83 @@ The last one to get a run was a plan fetch that drops its first read after a res
      - widened runs
      - walk of the armed plan
      - ``carrier_open`` 4 and 5
+     - 520-cycle rule
      - bar
    * - mutants caught, all modules
      - 21 of 30
      - 28 of 30
+     - 29 of 30
      - 29 of 30
      - 26
    * - mutants caught, control logic
      - 14 of 20
      - 16 of 20
      - 16 of 20
+     - 14 of 20
      - 14
    * - lines covered
      - 98.3 %
      - 100 % (1,243)
      - 100 % (1,242)
+     - 100 % (1,230)
      - 90 %
    * - branches covered
      - 91.8 %
      - 93.7 % (472 of 504)
      - 94.0 % (472 of 502)
+     - 94.1 % (464 of 493)
      - 90 %
 
-The check also proved three mutants equivalent (clock gate enables and a test pin) and set one aside (a read enable that changes only unused reads).
+The column of the 520-cycle rule comes from ``signoff run signoff/frydek_bhs.toml --only lock,design,bench,mutants,coverage -j 4`` on the RTL and bench of commit ``7c6deff``, with all eighteen runs (17 min).
+The lock check had nothing to compare in that checkout, and the other four passed.
+The column before it came from ``signoff run --only lock,design,bench,mutants -j 4`` and ``--only coverage`` on the seventeen runs of that time.
+By the twelve runs of ``design.json`` alone, 28 of 30 mutants are caught over all modules and 14 of 20 in control logic, and 100 % of the lines and 93.9 % of the branches are covered.
+Since the walker's own walk and the plan store's drop of walk reads at a swap are gone, 12 lines and 9 branches fewer are counted than in the column before.
+Between the two columns before that, the reset synchronizer lost its ``test_mode`` arm when it moved to a kit multiplexer cell, one line and two branches.
+
+The control figure, 14 of 20, is exactly at the bar.
+Two mutants moved from caught to survived with the commit rule, 97 and 109 below.
+Both sit in the carrier selects of the queue state and show at the ports only when one beam is mapped to one carrier. Before the change only seeds 17 and 4 of the random runs caught them, as ``runs/swap_walk.rst`` records.
+The random runs draw request rates and source gaps from one generator in every cycle, so the longer wait of every commit moves all later draws of seeds 4 and 17, their second plans included.
+We left the bench as it is.
+Mutant 6 and the five survivors of the previous state are drawn again under the same names.
+
+The check also proved three mutants equivalent (clock gate enables and a test pin) and set one aside (106, the inverted read flag of the command register, which its rule counts as changing only unused reads).
 Of the 29 mutants caught over all modules, 28 fail a run of ``design.json`` and one (``plan_req`` in carrier 3's ``stale``) fails only ``carrier_open`` case 4.
-Five survivors remain, and we found no stimulus within the interface note that shows any of them at the ports.
+Seven survivors remain.
+We found no stimulus within the interface note that shows five of them at the ports, and the other two show there under other random seeds but under none of the eighteen runs.
 The check counts a mutant as caught only when a run fails at the ports, because it simulates a flat netlist of the mutated RTL, read without assertions and without the RTL's hierarchy, so the design-rule assertions cannot act there.
 Four of the survivors break a rule of the specification, and an assertion catches each of them in ``make bench`` when it is applied by hand (see the table above).
-With the assertions in the bench, ``signoff run --only lock,design,bench,mutants -j 4`` on this branch still gives 29 of 30 over all modules and 16 of 20 in control logic, with the same five survivors:
+We applied all seven by hand to a scratch copy of the RTL and ran the eighteen runs on each:
 
 - ``need_after[28]`` stuck at 0 in the refill arbiter. Beam 28 then loses its round-robin turn whenever a lower beam needs a refill in the same cycle, and is served as soon as none does. Refills follow only dequeues and flushes, so the wait is a few cycles, which the 12-cycle head bound and the lookahead bound of the interface absorb. ``a_refill_order`` catches it in ``admission``.
-- The dequeue term of ``direct_load`` stuck at 0 for beam 33. A frame enqueued in the cycle that dequeues the only frame of its beam then reaches the head by a refill of the row it was just written to, which the write-first rule makes correct, a few cycles later. That is exactly what the correct design does when the same frame is enqueued one cycle earlier, and the note fixes no enqueue latency, so no check at the ports can tell the two apart. ``a_direct_load`` catches it in ``enq_deq``.
-- ``place_current`` stuck at 0 in the logic of carrier 3's ``next_beam``. The register is then also written when a part is placed as the current one. That happens only in ``W_EVAL``, and the walker is never in ``W_EVAL`` while a next part is held, so the next part that is marked valid always writes the register in the same cycle. ``next_beam`` is used only while ``next_valid`` is set, so the extra write is never seen at the ports. ``a_next_part_write`` catches it in 16 of the 17 runs.
-- ``wr_link_valid_q`` stuck at 1 after an issue. The link of a frame's last cell is then written with the cell held for the next frame, in the same cycle as the cell itself. No reader uses that link, because a carrier streams only the frame's cells, a cut hands over only the cells not yet fetched, and the drain reads a link only while more than one cell of its chain is left. ``a_link_last`` catches it in 16 of the 17 runs.
-- ``fresh`` stuck at 1 in carrier 2's ``write_slot`` at a restart. This changes the queue only at a restart that neither keeps the plan nor has entry 1 preloaded, which is a swap with ``first_valid`` low. ``first_valid`` is set 12 cycles after the commit executes, once the walk of the armed plan has read entries 0 and 1 of every carrier, and only the swap and the core reset clear it. The swap needs a pulse at least 16 cycles after the commit, a second commit is refused while the swap is pending, and a core reset clears the pending swap. So ``first_valid`` is high at every swap, at the shortest legal distance and after a reset between commit and pulse as well. The proof of the check stops before that depth. No assertion can catch this one in a run, because the design with it behaves as the specification requires in every state that a legal stimulus reaches. ``a_restart_source`` checks in every run that the state in which it acts is not reached, and ``a_fetch_slots`` would catch it there.
+- The dequeue term of ``direct_load`` stuck at 0 for beam 33 (mutant 92). A frame enqueued in the cycle that dequeues the only frame of its beam then reaches the head by a refill of the row it was just written to, which the write-first rule makes correct, a few cycles later. That is exactly what the correct design does when the same frame is enqueued one cycle earlier, and the note fixes no enqueue latency, so no check at the ports can tell the two apart. ``a_direct_load`` catches it in ``enq_deq``.
+- ``place_current`` stuck at 0 in the logic of carrier 3's ``next_beam`` (mutant 93). The register is then also written when a part is placed as the current one. That happens only in ``W_EVAL``, and the walker is never in ``W_EVAL`` while a next part is held, so the next part that is marked valid always writes the register in the same cycle. ``next_beam`` is used only while ``next_valid`` is set, so the extra write is never seen at the ports. ``a_next_part_write`` catches it in 17 of the 18 runs.
+- ``wr_link_valid_q`` stuck at 1 after an issue (mutant 110). The link of a frame's last cell is then written with the cell held for the next frame, in the same cycle as the cell itself. No reader uses that link, because a carrier streams only the frame's cells, a cut hands over only the cells not yet fetched, and the drain reads a link only while more than one cell of its chain is left. ``a_link_last`` catches it in 17 of the 18 runs.
+- ``fresh`` stuck at 1 in carrier 2's ``write_slot`` at a restart (mutant 94). This changes the queue only at a restart that neither keeps the plan nor has entry 1 preloaded, which is a swap with ``first_valid`` low. ``first_valid`` is set 12 cycles after the commit pulse, once the walk of the armed plan has read entries 0 and 1 of every carrier, and only the swap and the core reset clear it. The walk cannot end before its tenth read, so this holds for plans of one entry as well. The swap needs a pulse sampled at least 520 cycles after the commit executes, a second commit is refused while the swap is pending, and a core reset clears the pending swap. So ``first_valid`` has been high for more than 500 cycles at every swap, and after a reset between commit and pulse no swap comes at all. The check's proof did not reach that depth, so it counts the mutant as a survivor and not as equivalent. No assertion can catch this one in a run, because the design with it behaves as the specification requires in every state that a legal stimulus reaches. ``a_restart_source`` checks in every run that the state in which it acts is not reached, and ``a_fetch_slots`` would catch it there.
+- ``map_of[b][MAPPED_BIT-1:0] == 2'(k)`` stuck at 0 in ``mapped_to`` (mutant 97). In the netlist that the check simulates this is the term of carrier 2 and beam 12, so carrier 2 never finds beam 12 mapped to it. The carrier then fills beam 12's dwells with dummy frames while the beam's frames wait, which the dummy rule fails as soon as beam 12 is mapped to carrier 2 with a dwell there and a frame queued. None of the eighteen runs builds that case. Of ``random`` seeds 1 to 40, seeds 8, 16, 20, 22, 29, 31, 33 and 38 fail it at the ports, for example ``carrier 2: dummy at slot 27 (request cycle 16471) where frame 272 (beam 12, number 272, 11 slots) could be sent``. No design-rule assertion covers it.
+- ``mapped_to[28]`` stuck at 0 in ``sel_mapped`` (mutant 109), which is the term of carrier 3, so carrier 3 never finds beam 28 mapped to it. It acts as mutant 97 does. Seeds 9, 13, 20 and 38 fail it at the ports (``carrier 3: dummy at slot 32 (request cycle 6052) where frame 36 (beam 28, number 36, 7 slots) could be sent``), and no assertion covers it.
 
-The figures in the last column come from ``signoff run --only lock,design,bench,mutants -j 4`` and ``--only coverage`` on the seventeen runs.
-By the twelve runs of ``design.json`` alone, 28 of 30 mutants are caught over all modules and 16 of 20 in control logic, and 93.8 % of the branches are covered.
-The reset synchronizer now selects its output with a kit multiplexer cell, so its ``test_mode`` arm is no longer counted, and one line and two branches fewer are counted in all.
+``a_restart_source`` checks at every swap that entry 1 is at hand, and ``a_swap_after_walk`` that the walk of the armed plan has ended. Both held at all 90 swaps of the eighteen runs.
+The bench's own lines give the earliest swap at the ports.
+In ``commit_sweep`` and ``swap_walk`` a pulse 524 cycles after the ring sample of the commit waits for the next pulse, and one 525 (``swap_walk``) or 528 (``commit_sweep``) cycles after it swaps.
+A probe in a scratch copy of the bench and RTL, which is not kept, saw each of the 46 commits that these two runs place against a pulse execute 5 cycles after its ring sample.
+So the earliest swap took a pulse sampled 520 cycles after its commit executed, as the rule asks, and at that swap ``armed_known`` had been high for two cycles and ``first_valid`` for 508.
 
-``a_restart_source`` now checks at every swap of every run that entry 1 is at hand, and it held at all 70 swaps of the seventeen runs.
-An earlier probe in a scratch copy of the RTL saw the earliest swap, in ``commit_sweep``, 16 cycles after its commit executed.
-
-Of the 30 branches not covered, 26 are the ``else`` arms of an enable test inside a register block whose clock gate opens on that same enable.
+Of the 29 branches not covered, 27 are the ``else`` arms of an enable test inside a register block whose clock gate opens on that same enable, the walker's entry 0 register among them.
 These need ``scan_en`` high, which the functional runs hold low.
-The other four are in the walker.
+The other two are in the walker.
 A probe that waits for a safe cycle was not reached before either.
-Since entry 1 reaches the queue at the swap, the walker no longer waits for an entry in any run.
-Walks without the index of the last dwell with a data part now run only after a swap that came before the walk of the armed plan had ended, and in no such run is the final dwell without a data part, so the two arms for that case are not reached.
+The other is the arm that ends a walk at a final dwell without a data part while a part is still running.
+The walker reaches it only when it does not know the plan's last dwell with a data part, and every swap now hands that index over, so each walk stops at that dwell.
+The walker's own search for the index, whose two arms for a final dwell without a data part were not reached before, is gone.
 
 Faults found in the RTL
 -----------------------
 
-The wider runs found two cases where the carrier output departed from the interface note in the superframe that a swap starts.
-``carrier_open`` runs them, one case each, with offsets 0 and ``SF_SLOTS`` 0 on every carrier.
-The previous RTL failed all three on every carrier.
+The wider runs found two faults in the carrier output of the superframe that a swap starts, where it departed from the interface note, and ``swap_walk`` later found a third.
+``carrier_open`` runs the first two in three cases, with offsets 0 and ``SF_SLOTS`` 0 on every carrier.
+The RTL of that time failed all three cases on every carrier.
 
 .. list-table::
    :header-rows: 1
@@ -547,16 +600,33 @@ The plan store now reads entries 0 and 1 of every carrier at the commit and hand
 
 Cases 2 and 3 came from the last dwell with a data part, which the walker learned only by passing every later dwell.
 The plan store now walks the armed plan from the commit, with the shadow offsets and ``SF_SLOTS``, and gives each carrier that index at the swap.
-The walk ends 4n + 6 cycles after the commit for plans of up to n entries.
-A swap sooner than that still leaves the swap superframe as before, and the walker then learns the index from its first complete walk.
+The walk ends 4n + 6 cycles after the commit pulse for plans of up to n entries, 518 cycles for the largest plan of 128 entries.
 The specification gives the reason and the bound.
-In ``commit_sweep`` one swap of its 3-entry plans comes before the walk has ended, and in ``enq_deq`` one swap of its 12-entry plans, so the walker's own walk still runs as well.
 
 We ran ``make bench`` and ``make sim`` with the three cases added to the run list, ``random`` with seeds 1 to 40 in Verilator, and the sign-off checks lock, design, bench, mutants and coverage.
 All pass.
 A scratch copy of the walker also checked, at every dwell it placed after a swap, that the index from the walk agreed with the dwell's data part.
 It saw no disagreement in the fifteen runs and the 40 seeds, and 552 of 560 carrier swaps had the index from the walk.
 That copy is not kept.
+
+Swap before the end of the walk
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Under the commit rule of 16 cycles a swap could still come before the walk of the armed plan had ended.
+The walker then learned the index from its own first complete walk, too late for the swap superframe.
+``swap_walk`` shows this at the ports with plans of 128 entries, whose 126 dwells after entry 1 have no data part.
+On the RTL of that rule, with the bench of that rule less its plan store checker and the pulse 20 cycles after the ring sample of the commit (``+dist=20``, 15 cycles after the commit executed), word 64 of the swap superframe is a guard word on every carrier.
+It is the first word after the last data part, and a dummy frame of beam 0 is due there::
+
+   [22627000] check failed: carrier 0: word 64 of superframe 4 (answer cycle 2885): got data 00000000 sosf 0 sod 0 sof 0 kind 2 beam 40 modcod 0, want data 00000000 sosf 0 sod 0 sof 1 kind 1 beam 0 modcod 0
+
+In the whole run of that bench ``a_swap_after_walk`` stops ``swap_walk`` at the swap, before this word, and it also fails ``commit_sweep`` and ``enq_deq``, whose 3-entry and 12-entry plans were swapped in before their walks had ended.
+``runs/swap_walk.rst`` gives the outcome by distance and the exact bound.
+
+The fix is in the commit rule.
+A swap now takes the first pulse sampled at least 520 cycles after the commit executes, so the walk of the largest plan has ended two cycles before the earliest swap.
+Since no swap can cut the walk short, the walker's own search for the last dwell with a data part and the plan store's drop of walk reads at a swap are removed, and the index from the walk of the armed plan is the walker's only source.
+On the RTL of the new rule, ``swap_walk`` passes at every distance, and ``a_swap_after_walk`` holds at every swap of the eighteen runs.
 
 Scan shift and reset checks
 ---------------------------
@@ -677,7 +747,7 @@ What these runs leave out
 Running
 -------
 
-``make bench`` builds the testbench in Verilator and runs all seventeen cases, one log each in ``build/bench``.
+``make bench`` builds the testbench in Verilator and runs all eighteen cases, one log each in ``build/bench``.
 ``make sim`` runs the same cases in the four-state simulator (see ``tools/README.rst``).
 Both include the design-rule assertions, which the sign-off bench leaves out.
 ``make scan-shift`` and ``make x-check`` run the two checks above on ``build/route/frydek_bhs.route.v`` and the RTL,
@@ -688,6 +758,7 @@ A single case runs as, for example::
    make bench-dwells
    make bench-carrier_open-2
    build/bench/frydek_bhs_tb +test=carrier_open +case=2 +period_ns=7.843
+   build/bench/frydek_bhs_tb +test=swap_walk +dist=525 +period_ns=7.843
 
 The SRAM macros use the behavioural models of the PDK with ``FUNCTIONAL`` defined, and the clock-gate cell uses the small model in ``tb/models``.
 Verilator 5.046 folded a sum in one model function to its start value, so ``held_cells`` keeps its sums in members and its caller subtracts them.

@@ -46,11 +46,14 @@ The bench sees the commit only at its ring sample, and the model allows its exec
 after it (``CROSSING_BOUND``), so a pulse 16 to 43 cycles after the sample may or may not swap, and word 0 tells
 which.
 Every word of every superframe is then judged against the plan that runs, as in every other run.
-In these runs the commit executes 4 cycles after its sample: at 19 cycles the swap waits for the next pulse and at
-20 it takes the pulse, which under the note's rule puts the execution at the sample plus 4.
-So the distances from the execution are 15, 16, 100, 300 and 500.
-(A scratch copy of the bench that read the registered commit pulse inside the design saw the same 4 cycles at
-every commit; the sign-off design check forbids a bench to reach inside the design, so none of that is kept.)
+In these runs the commit executes 5 cycles after its sample, so the distances from the execution are 14, 15, 99,
+299 and 499.
+At 19 cycles the swap waits for the next pulse and at 20 it takes the pulse, because this RTL swaps at a port pulse
+15 cycles after the execution, one cycle sooner than the note's rule (finding S2 of the design review).
+A probe in a scratch copy of the bench and RTL saw the execution 5 cycles after the ring sample at the commit of
+``+dist=20`` on this RTL, and at all 46 commits that ``swap_walk`` and ``commit_sweep`` place against a pulse on
+the RTL of the new rule.
+The sign-off design check forbids a bench to reach inside the design, so the probe is not kept.
 
 Failing run on the RTL as it stands
 -----------------------------------
@@ -69,7 +72,7 @@ RTL: ``HEAD`` at ``e51b586``, RTL tree ``7933cac`` (``git rev-parse --short HEAD
    BENCH FAIL
 
 At 19 cycles the swap waits for the next pulse, and that superframe is right.
-At 20 cycles (16 after the execution) the swap takes the pulse, and word 64 (slot 8, the first slot after the last
+At 20 cycles (15 after the execution) the swap takes the pulse, and word 64 (slot 8, the first slot after the last
 data part) is a guard word without ``sof`` on every carrier, naming the beam of the dwells without a data part
 (40 + k), where a dummy frame with ``sof`` and beam 0 is due.
 Words 0 to 63 of that superframe, the frame in slots 5 to 7 included, are right.
@@ -103,7 +106,7 @@ The bench follows the new rule:
   within 500 cycles of them. Its superframes are now about 650 cycles long, so the source offers a frame word in
   one cycle of ten instead of three, and as before no frame is refused (293 sent). Watchdog 60,000 cycles (30,245
   used).
-- ``swap_walk`` adds the pulses 519 to 525 and 548 cycles after the commit's sample, that is 515 to 521 and 544
+- ``swap_walk`` adds the pulses 519 to 525 and 548 cycles after the commit's sample, that is 514 to 520 and 543
   after its execution; watchdog 90,000 cycles (57,690 used).
 - Each swap now waits some 550 cycles, so the watchdogs of ``workload`` (19,438 cycles used), ``short_frames``
   (11,177) and ``enq_deq`` (68,890) go from 20,000, 12,000 and 70,000 to 24,000, 16,000 and 76,000.
@@ -194,8 +197,9 @@ comes sooner than 520 cycles after its commit; ``carrier_open`` case 2 passes, s
 dummy frames of beam 0 under either plan.
 
 ``commit_sweep`` gives the bound at the ports: pulses 506 to 523 cycles after the commit's sample wait for the
-follow-up pulse, and pulses from 524 on swap at once, so the commit executes 4 cycles after its sample, as under the
-old rule.
+follow-up pulse, and pulses from 524 on swap at once.
+This RTL swaps at a port pulse 519 cycles after the execution, one sooner than its rule, so this too puts the
+execution 5 cycles after the sample.
 
 Sign-off's function checks on the fixed RTL (``signoff run signoff/frydek_bhs.toml --only
 design,bench,coverage,mutants -j 4``, 18 min) pass:
@@ -248,46 +252,60 @@ frames are due, on every carrier.
    * - from the sample
      - from the execution
      - old RTL (rule 16)
-     - fixed RTL (rule 520)
+     - fixed RTL (counter at 519)
+     - merged RTL (counter at 520)
    * - 1, 19
-     - below 16
+     - below 15
+     - next, right
      - next, right
      - next, right
    * - 20
-     - 16
+     - 15
      - this pulse, guard
+     - next, right
      - next, right
    * - 104, 304, 504
-     - 100, 300, 500
+     - 99, 299, 499
      - this pulse, guard
+     - next, right
      - next, right
    * - 519 to 522
-     - 515 to 518
+     - 514 to 517
      - this pulse, guard
      - next, right
+     - next, right
    * - 523
-     - 519
+     - 518
      - this pulse, right
      - next, right
-   * - 524, 525
-     - 520, 521
+     - next, right
+   * - 524
+     - 519
+     - this pulse, right
+     - this pulse, right
+     - next, right
+   * - 525
+     - 520
+     - this pulse, right
      - this pulse, right
      - this pulse, right
    * - 548
-     - 544
+     - 543
+     - this pulse, right
      - this pulse, right
      - this pulse, right
 
 The exact bound
 ~~~~~~~~~~~~~~~
 
-On the old RTL the swap superframe of the 128-entry plans first comes out right when the pulse comes 519 cycles
-after the commit executes (523 after its sample); at 518 it still has guard where dummies are due.
+On the old RTL the swap superframe of the 128-entry plans first comes out right when the pulse comes 518 cycles
+after the commit executes (523 after its sample); at 517 it still has guard where dummies are due.
 Two scratch copies of the fixed RTL outside the repository, not kept, agree.
-With ``AGE_SWAP`` at 517 (first swap 518 cycles after the execution) and the model's rule at 518, ``swap_walk
-+dist=522`` fails at word 64 of its swap superframe as above, and 523 and 524 pass.
-With ``AGE_SWAP`` at 518 (first swap at 519) and the model's rule at 519, all eighteen runs pass.
-So 519 cycles would suffice for 128-entry plans, and the fix's 520 leaves one cycle to spare.
+With ``AGE_SWAP`` at 517 (first swap at a pulse 517 cycles after the execution) and the model's rule at 518,
+``swap_walk +dist=522`` fails at word 64 of its swap superframe as above, and 523 and 524 pass.
+With ``AGE_SWAP`` at 518 (first swap at 518) and the model's rule at 519, all eighteen runs pass.
+So 518 cycles would suffice for 128-entry plans.
+The fix's counter at 519 swaps at 519 and leaves one cycle to spare, and the merged counter at 520 leaves two.
 This fits the RTL: the walk ends 518 cycles after the registered commit pulse, which follows the execution by one
 cycle, and the configuration unit sees ``sf_pulse`` through a register, so the swap cycle itself comes one cycle
 after the pulse.
@@ -297,9 +315,24 @@ What the case does not check
 
 The model knows the commit only from its ring sample, so for pulses 520 to 547 cycles after the sample it takes the
 swap at this pulse or the next, whichever word 0 shows, and checks every word of that superframe.
-That a swap comes at 520 cycles after the execution and not at 519 is therefore seen in the logs and in the table
-above, through the 4 cycles from sample to execution, but no check fails if the swap came a cycle early or late
-within the window; the check that does fail is that of the swap superframe's words.
+That the merged RTL swaps at 520 cycles after the execution and not at 519 is therefore seen in the logs and in
+the table above, through the 5 cycles from sample to execution, but no check fails if the swap came a cycle early or
+late within the window; the check that does fail is that of the swap superframe's words.
 Run with its rule at 520 on the scratch copies, the bench of this commit fails ``swap_walk`` on the copy that swaps
-at 518 (word 64 of the swap superframe at the pulse 522 cycles after the sample), but passes the copy that swaps at
-519, since that superframe is right; ``commit_sweep``, with plans of 3 entries, passes on both.
+at 517 (word 64 of the swap superframe at the pulse 522 cycles after the sample), but passes the copy that swaps at
+518, since that superframe is right; ``commit_sweep``, with plans of 3 entries, passes on both.
+
+On the merged RTL
+~~~~~~~~~~~~~~~~~
+
+The merged RTL (``bf42f30``) ends the swap counter at 520, so the first pulse that swaps comes 520 cycles after the
+execution, 525 after the ring sample, and the walk of the largest plan has ended two cycles before the swap.
+With the bench unchanged, ``make bench`` and ``make sim`` pass all eighteen runs at commit ``7c6deff``.
+``commit_sweep`` now takes 30,376 cycles (294 frames sent), since its pulse 524 cycles after the sample waits for the
+follow-up pulse, and ``swap_walk`` 58,487; the other runs take the cycles of the table above.
+In ``commit_sweep`` pulses 506 to 524 cycles after the sample wait and pulses from 528 on swap at once.
+
+Sign-off's function checks (``signoff run signoff/frydek_bhs.toml --only lock,design,bench,mutants,coverage -j 4``,
+17 min) pass, with nothing for the lock check to compare in that checkout, 29 of 30 mutants over all modules and 14 of 20 in control logic (mutants 97 and 109 survive, as
+above), 100 % of the lines (1,230) and 94.1 % of the branches (464 of 493).
+The walker lines 409 to 412 that the fixed RTL left unreached are gone with the walker's own walk.
