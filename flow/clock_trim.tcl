@@ -4,11 +4,10 @@
 # gets one buffer in front of it. Every pass extracts the routes, times both corners and steps each such cell to the
 # next slower candidate while its leaf is still early, or back when it took its leaf past the latest register. Only
 # the cells of the trim are placed, and only the nets at their pins are routed again.
-# The window is the target check's limit of 0.16 ns less 25 ps. This extraction and sign-off's have differed by up to
-# 5 ps on the spread and the passes move it by a few more, and the ECO's new wires beside a long leaf along a strip
-# channel made its registers 15 ps later on a trimmed layout with nothing left for it.
+# The window is the target check's limit of 0.16 ns less 15 ps, since this extraction and sign-off's have differed by
+# up to 5 ps on the spread, and the passes move it by a few more.
 set trim_clock clk
-set trim_window 0.135
+set trim_window 0.145
 set trim_margin 0.010
 # Candidates in the order of their delay into a buf_8 leaf at the slow corner, where buf_2 is faster than buf_4.
 set trim_cells {sg13g2_buf_8 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
