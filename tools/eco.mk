@@ -9,22 +9,21 @@ ECO_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 # laypnr reads the routed base and never writes into build/route. The transition step times the slow corner, the
 # hold step the fast one, each in a session of its own, and the finish step lays the fill and writes the views. The
 # steps have stamps like the flow's, so a change in the base or in a script runs the chain again.
-ECO_HOOK := tools/eco_hooks.tcl
-ECO_STEP_INPUTS := $(FUNC_SDC) $(ECO_SDC) eco/eco.tcl flow/parasitics.tcl $(BACKEND_HOOK) $(ECO_HOOK)
+ECO_STEP_INPUTS := $(FUNC_SDC) $(ECO_SDC) eco/eco.tcl flow/parasitics.tcl $(BACKEND_HOOK)
 
 $(ECO_DIR)/transitions.stamp: STAMP_WORDS = $(LAYPNR_VERSION)
 $(ECO_DIR)/transitions.stamp: $(ROUTE_DIR)/$(TOP).route.def $(ECO_STEP_INPUTS) FORCE
 	$(stamp)
 
 $(ECO_DIR)/$(ECO_TOP).transitions.odb: $(ECO_DIR)/transitions.stamp
-	$(call logged,transitions,env STEP=transitions CORNER=slow INPUT_DB=$(ROUTE_DIR)/$(TOP).route.odb OUTPUT=$(ECO_DIR)/$(ECO_TOP).transitions RESULT_DIR=$(@D) PRE_ECO_TCL=$(ECO_HOOK) $(LAYPNR) eco/eco.tcl)
+	$(call logged,transitions,env STEP=transitions CORNER=slow INPUT_DB=$(ROUTE_DIR)/$(TOP).route.odb OUTPUT=$(ECO_DIR)/$(ECO_TOP).transitions RESULT_DIR=$(@D) PRE_ECO_TCL=$(BACKEND_HOOK) $(LAYPNR) eco/eco.tcl)
 
 $(ECO_DIR)/hold.stamp: STAMP_WORDS = $(LAYPNR_VERSION)
 $(ECO_DIR)/hold.stamp: $(ECO_DIR)/$(ECO_TOP).transitions.odb $(ECO_STEP_INPUTS) FORCE
 	$(stamp)
 
 $(ECO_DIR)/$(ECO_TOP).hold.odb: $(ECO_DIR)/hold.stamp
-	$(call logged,hold,env STEP=hold CORNER=fast INPUT_DB=$(ECO_DIR)/$(ECO_TOP).transitions.odb OUTPUT=$(ECO_DIR)/$(ECO_TOP).hold RESULT_DIR=$(@D) PRE_ECO_TCL=$(ECO_HOOK) $(LAYPNR) eco/eco.tcl)
+	$(call logged,hold,env STEP=hold CORNER=fast INPUT_DB=$(ECO_DIR)/$(ECO_TOP).transitions.odb OUTPUT=$(ECO_DIR)/$(ECO_TOP).hold RESULT_DIR=$(@D) PRE_ECO_TCL=$(BACKEND_HOOK) $(LAYPNR) eco/eco.tcl)
 
 $(ECO_DIR)/finish.stamp: STAMP_WORDS = $(LAYPNR_VERSION)
 $(ECO_DIR)/finish.stamp: $(ECO_DIR)/$(ECO_TOP).hold.odb $(FUNC_SDC) $(ECO_SDC) eco/finish.tcl flow/corners.tcl flow/parasitics.tcl FORCE
