@@ -119,7 +119,7 @@ The findings R1 to R9, C1 to C6 and S1 to S5 are those of ``doc/design_review.rs
      - all 46 beams at once, each with one 12-slot dwell on its own carrier and the carriers' decisions 24 cycles apart; every beam's lone frame leaves at its data start while the next frame's last word lands from 24 cycles before to 16 cycles after that decision
      - R1
    * - ``dwells``
-     - short and long dwells of one beam with a frame that waits for the long one, unequal offsets on neighbouring dwells, an overlap inside a guard, an overlap that takes the whole guard of a dwell whose head frame is D-G slots, an overlap larger than the guard, a D-G frame right after a shifted dwell, two 45-slot frames in a 90-slot data part; then two 46-entry plans on every carrier in which every beam's offset rises with the beam number (20 to 965 slots) and then takes its complement (58 to 1003), with two frames per beam, the second plan cut by a pulse in mid-frame
+     - short and long dwells of one beam with a frame that waits for the long one, unequal offsets on neighbouring dwells, an overlap inside a guard, an overlap that takes the whole guard of a dwell whose head frame is D-G slots, an overlap larger than the guard, a D-G frame right after a shifted dwell, two 45-slot frames in a 90-slot data part; then two 46-entry plans on every carrier in which every beam's offset rises with the beam number (20 to 965 slots) and then takes its complement (58 to 1003), with two frames per beam, the second plan cut by a pulse in mid-frame; then four commits in which beam b is mapped to carrier (b + r) mod 4 in round r, every carrier's plan holds a 6-slot dwell with a guard of 2 for each of its beams, and every beam gets one frame of 1 to 3 slots per round, so that each beam is sent on each carrier
      - R3, R6, C1, C4
    * - ``unmap``
      - a beam moved to another carrier while the first carrier holds its head cell, whose freed cell then goes to a frame that the first carrier sends; a commit that unmaps two beams with queued frames; a 512-slot frame whose beam is unmapped by a swap while it arrives and mapped again later
@@ -203,8 +203,8 @@ In ``dwells`` the D-G frame of dwell 5 left at slot 242, the first slot of its d
      - 0
      - 0
    * - ``dwells``
-     - 58,085
-     - 195
+     - 71,497
+     - 379
      - 0
      - 0
      - 0
@@ -300,7 +300,9 @@ The frame counts of ``reset_core`` start at its reset.
 The random runs leave frames queued at their end, since their plans visit only some of the beams that the source feeds.
 All of seeds 1 to 40 pass, also with the model that reads the guard from bits 27:20, and ``design.json`` runs seeds 4 and 17.
 Seed 35 failed once with ``REFUSED_LENGTH`` at 18 where the model allowed only 17. The model then judged a frame whose first word came before a swap by the longest frames in force after it, and the RTL was right. Since the model judges by the configuration in force at the first word, that run passes.
-The eighteen runs take about 13 s of simulation together in Verilator, of which ``enq_deq`` takes 3 s, and ``make sim`` takes 21 s with 4 threads.
+The eighteen runs take 11 to 13 s of simulation together in Verilator, of which ``enq_deq`` takes 2.1 to 2.5 s and ``dwells`` 1.6 to 2.5 s, and ``make sim`` takes 18 to 20 s with 4 threads.
+The rotation of every beam over the carriers at the end of ``dwells`` added 13,412 cycles to that run, and we ran ``make bench`` and ``make sim`` again with it, but not the sign-off checks.
+The counts of the assertion section below were taken before that phase was added.
 
 On the RTL and bench of commit ``7c6deff`` we ran ``make bench``, ``make sim``, ``random`` seeds 1 to 40 in Verilator, the sign-off checks lock, design, bench, mutants and coverage, and the scratch copies that the sections below name.
 Of the wrong expectations in the next section we repeated only that of the swap.
@@ -537,13 +539,14 @@ The control figure, 14 of 20, is exactly at the bar.
 Two mutants moved from caught to survived with the commit rule, 97 and 109 below.
 Both sit in the carrier selects of the queue state and show at the ports only when one beam is mapped to one carrier. Before the change only seeds 17 and 4 of the random runs caught them, as ``runs/swap_walk.rst`` records.
 The random runs draw request rates and source gaps from one generator in every cycle, so the longer wait of every commit moves all later draws of seeds 4 and 17, their second plans included.
-We left the bench as it is.
+We kept the seeds and gave ``dwells`` a last phase in which every beam is mapped to each of the four carriers in turn, which catches both in ``make bench``.
+The sign-off mutant check has not been run on that bench, so the table above still counts 97 and 109 as survivors.
 Mutant 6 and the five survivors of the previous state are drawn again under the same names.
 
 The check also proved three mutants equivalent (clock gate enables and a test pin) and set one aside (106, the inverted read flag of the command register, which its rule counts as changing only unused reads).
 Of the 29 mutants caught over all modules, 28 fail a run of ``design.json`` and one (``plan_req`` in carrier 3's ``stale``) fails only ``carrier_open`` case 4.
 Seven survivors remain.
-We found no stimulus within the interface note that shows five of them at the ports, and the other two show there under other random seeds but under none of the eighteen runs.
+We found no stimulus within the interface note that shows five of them at the ports, and the other two now fail ``dwells``.
 The check counts a mutant as caught only when a run fails at the ports, because it simulates a flat netlist of the mutated RTL, read without assertions and without the RTL's hierarchy, so the design-rule assertions cannot act there.
 Four of the survivors break a rule of the specification, and an assertion catches each of them in ``make bench`` when it is applied by hand (see the table above).
 We applied all seven by hand to a scratch copy of the RTL and ran the eighteen runs on each:
@@ -553,8 +556,8 @@ We applied all seven by hand to a scratch copy of the RTL and ran the eighteen r
 - ``place_current`` stuck at 0 in the logic of carrier 3's ``next_beam`` (mutant 93). The register is then also written when a part is placed as the current one. That happens only in ``W_EVAL``, and the walker is never in ``W_EVAL`` while a next part is held, so the next part that is marked valid always writes the register in the same cycle. ``next_beam`` is used only while ``next_valid`` is set, so the extra write is never seen at the ports. ``a_next_part_write`` catches it in 17 of the 18 runs.
 - ``wr_link_valid_q`` stuck at 1 after an issue (mutant 110). The link of a frame's last cell is then written with the cell held for the next frame, in the same cycle as the cell itself. No reader uses that link, because a carrier streams only the frame's cells, a cut hands over only the cells not yet fetched, and the drain reads a link only while more than one cell of its chain is left. ``a_link_last`` catches it in 17 of the 18 runs.
 - ``fresh`` stuck at 1 in carrier 2's ``write_slot`` at a restart (mutant 94). This changes the queue only at a restart that neither keeps the plan nor has entry 1 preloaded, which is a swap with ``first_valid`` low. ``first_valid`` is set 12 cycles after the commit pulse, once the walk of the armed plan has read entries 0 and 1 of every carrier, and only the swap and the core reset clear it. The walk cannot end before its tenth read, so this holds for plans of one entry as well. The swap needs a pulse sampled at least 520 cycles after the commit executes, a second commit is refused while the swap is pending, and a core reset clears the pending swap. So ``first_valid`` has been high for more than 500 cycles at every swap, and after a reset between commit and pulse no swap comes at all. The check's proof did not reach that depth, so it counts the mutant as a survivor and not as equivalent. No assertion can catch this one in a run, because the design with it behaves as the specification requires in every state that a legal stimulus reaches. ``a_restart_source`` checks in every run that the state in which it acts is not reached, and ``a_fetch_slots`` would catch it there.
-- ``map_of[b][MAPPED_BIT-1:0] == 2'(k)`` stuck at 0 in ``mapped_to`` (mutant 97). In the netlist that the check simulates this is the term of carrier 2 and beam 12, so carrier 2 never finds beam 12 mapped to it. The carrier then fills beam 12's dwells with dummy frames while the beam's frames wait, which the dummy rule fails as soon as beam 12 is mapped to carrier 2 with a dwell there and a frame queued. None of the eighteen runs builds that case. Of ``random`` seeds 1 to 40, seeds 8, 16, 20, 22, 29, 31, 33 and 38 fail it at the ports, for example ``carrier 2: dummy at slot 27 (request cycle 16471) where frame 272 (beam 12, number 272, 11 slots) could be sent``. No design-rule assertion covers it.
-- ``mapped_to[28]`` stuck at 0 in ``sel_mapped`` (mutant 109), which is the term of carrier 3, so carrier 3 never finds beam 28 mapped to it. It acts as mutant 97 does. Seeds 9, 13, 20 and 38 fail it at the ports (``carrier 3: dummy at slot 32 (request cycle 6052) where frame 36 (beam 28, number 36, 7 slots) could be sent``), and no assertion covers it.
+- ``map_of[b][MAPPED_BIT-1:0] == 2'(k)`` stuck at 0 in ``mapped_to`` (mutant 97). In the netlist that the check simulates this is the term of carrier 2 and beam 12, so carrier 2 never finds beam 12 mapped to it. The carrier then fills beam 12's dwells with dummy frames while the beam's frames wait, which the dummy rule fails as soon as beam 12 is mapped to carrier 2 with a dwell there and a frame queued. ``dwells`` builds that case in round 2 of its last phase. With the compare forced false for carrier 2 and beam 12 alone, it fails with ``carrier 2: dummy at slot 20 (request cycle 67062) where frame 300 (beam 12, number 300, 3 slots) could be sent (head since cycle 67035), lookahead due by cycle 67057``. Of ``random`` seeds 1 to 40, seeds 8, 16, 20, 22, 29, 31, 33 and 38 fail it at the ports, for example ``carrier 2: dummy at slot 27 (request cycle 16471) where frame 272 (beam 12, number 272, 11 slots) could be sent``. No design-rule assertion covers it.
+- ``mapped_to[28]`` stuck at 0 in ``sel_mapped`` (mutant 109), which is the term of carrier 3, so carrier 3 never finds beam 28 mapped to it. It acts as mutant 97 does. Seeds 9, 13, 20 and 38 fail it at the ports (``carrier 3: dummy at slot 32 (request cycle 6052) where frame 36 (beam 28, number 36, 7 slots) could be sent``), and no assertion covers it. With ``mapped_to[3][28]`` forced low in the ``sel_mapped`` term alone, ``dwells`` fails it in round 3 of its last phase with ``carrier 3: dummy at slot 44 (request cycle 70454) where frame 362 (beam 28, number 362, 2 slots) could be sent (head since cycle 70355), lookahead due by cycle 70449``. On both copies ``dwells`` and ``unmap`` passed before the phase was added.
 
 ``a_restart_source`` checks at every swap that entry 1 is at hand, and ``a_swap_after_walk`` that the walk of the armed plan has ended. Both held at all 90 swaps of the eighteen runs.
 The bench's own lines give the earliest swap at the ports.

@@ -1005,7 +1005,7 @@ module frydek_bhs_tb;
     logic [31:0] counters[NUM_COUNTERS];
     int offsets[10] = '{0, 0, 0, 5, 2, 0, 8, 8, 0, 0};
     int longest[10] = '{0, 118, 38, 26, 26, 28, 28, 28, 28, 90};
-    watchdog_limit = 70000;
+    watchdog_limit = 90000;
     clear_plans();
     for (int b = 1; b < 10; b++) set_beam(b, 0, 1'b1, offsets[b], longest[b]);
     add_dwell(0, 1, 20, 2);    // short dwell of beam 1
@@ -1072,6 +1072,35 @@ module frydek_bhs_tb;
     wait_pulses(2);
     expect_delivered();
     read_counters(counters);
+
+    // EVERY BEAM ON EVERY CARRIER
+    // Over four commits every beam moves once round the carriers, with one frame a beam in each round.
+    for (int round = 0; round < 4; round++) begin
+      rotate_plan(round);
+
+      // The pulses restart 80 slots apart, which cuts the long offset superframe after all its frames are sent.
+      if (round == 0) start_pulses(40, 80 * 8);
+      commit_and_swap();
+      for (int b = 0; b < NUM_BEAMS; b++) queue_frame(b, 30 + round, 1 + (b + round) % 3);
+      wait_source_idle();
+      wait_pulses(2);
+      expect_delivered();
+    end
+    read_counters(counters);
+  endtask
+
+  // Beam b goes to carrier (b + round) mod 4, whose plan holds a dwell of each of its beams. Offsets and
+  // longest frames are written in the first round only.
+  task automatic rotate_plan(int round);
+    clear_plans();
+    for (int b = 0; b < NUM_BEAMS; b++) begin
+      int carrier;
+      carrier = (b + round) % 4;
+      if (round == 0) set_beam(b, carrier, 1'b1, 0, 4);
+      else write_reg(REG_MAP_BASE + b, {29'h0, 1'b1, carrier[1:0]});
+      add_dwell(carrier, b, 6, 2);
+    end
+    write_plans();
   endtask
 
   // Every carrier walks all beams in the order of their offsets, so no dwell overlaps the one before
