@@ -45,3 +45,12 @@ signoff_5df7541,sign-off,113184,0.368,0,0.058,0,0,2523801,commit 5df7541 from a 
 clock_trim,detailed route,,0.341,0,0.062,0,0,,clock_root16_reach600 with the clock skew trim: 133 buf_8 before early clk leaves; spread 0.146 / 0.144 ns by the check's own extraction; taken
 signoff_8ad1128,sign-off,113184,0.366,0,0.060,0,0,2526231,commit 8ad1128 from a clean clone with the clock skew trim; SIGNOFF PASS (29 checks) and every own check passes: clk spread 0.149 / 0.141 ns, insertion 2.024 ns; signed off
 eco_transition_hold,ECO,145604,0.365,0,0.061,0,0,2529433,make eco on the routed base of 8ad1128: 554 pins over 0.7 ns to none in four rounds with 256 wire buffers and 146 resized cells; 15 hold buffers; 38 cells moved; frozen equiv slack electrical routing antenna placement macros grid pass; placed cells
+swap_walk,bench,,,,,,,,bench case of a swap 16 to 500 cycles after its commit with 128-entry plans: fails at word 64 of the swap superframe on the frozen RTL; passes on the 520-cycle rule
+rtl_swap_rule,synthesis,113537,,,,,,4618048,RTL change after freeze: swap at the first pulse 520 cycles after the commit; synthesis's own count and area with the macros
+route_tap_clock,detailed route,,0.273,0,0.050,0,0,,first routing of the new netlist: payload strip 14 had taken a ring_clk leaf as its clock tap (crossings and equiv failed); taps now from the macro's own clock; 2411 trim buffers; ECO-size report figures
+trim_late_leaves,detailed route,,,,,,,,buf_16 on the 27 leaves of the latest clk registers before the trim: latest register 2.035 to 2.098 ns; not kept
+trim_window_135,detailed route,,,,,,,,trim window 0.135 ns: 2567 leaves trimmed and the spread still 0.145 ns; not kept
+eco_clock_length,ECO,,,,,,,,length bound on every clock net in the ECO steps: the same 19 clock nets changed by short jogs and the clk spread stayed 0.166 ns by the stage's extraction; not kept
+eco_spacing,ECO,,0.254,0,0.065,0,,,twice the spacing on every net the ECO routes: 10 pins over 0.7 ns (worst 1.19 ns) after four rounds; not kept
+signoff_9556d19,sign-off,113516,0.300,0,0.053,0,0,2585039,commit 9556d19 from a clean clone; base SIGNOFF PASS (29 checks) and every own check passes: clk spread 0.141 / 0.157 ns; 2411 trim buffers; signed off
+signoff_9556d19_eco,sign-off,147853,0.303,0,0.067,0,0,2587525,same make signoff: ECO revision SIGNOFF PASS (30 checks) at 60 ps hold uncertainty and 0.7 ns transition; 31 cells moved; 239 cells added; signed off
