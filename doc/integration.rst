@@ -114,6 +114,48 @@ Chains 0 to 14 run on ``clk`` and chain 15 on ``ring_clk``, from ``scan_in[i]`` 
 In test mode both reset synchronizers pass their reset port straight through.
 Each bypass is a mux cell of its own (``u_bypass`` in each synchronizer), which the chip's test logic may rely on.
 
+Revisions
+---------
+
+Two revisions ship from one commit, and ``make signoff`` builds and signs off both.
+The base meets the specification's targets.
+The ECO revision is made from the base's routed database for the extended-temperature stepping, with 60 ps of hold uncertainty and a 0.7 ns transition limit; its clock trees, macros, pins and grid are the base's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base
+     - ECO revision
+   * - sign-off
+     - SIGNOFF PASS, 29 checks, commit ``9556d19`` (record ``signoff_9556d19``)
+     - SIGNOFF PASS, 30 checks, commit ``9556d19`` (record ``signoff_9556d19``)
+   * - configuration
+     - ``signoff/frydek_bhs.toml``
+     - ``signoff/frydek_bhs_eco.toml``
+   * - hold uncertainty, max transition
+     - 40 ps, 1.0 ns
+     - 60 ps, 0.7 ns
+   * - setup slack, ``func``, slow / typical / fast (ns)
+     - +0.300 / +2.119 / +2.738
+     - +0.303 / +2.130 / +2.746
+   * - setup slack, ``shift``, slow / typical / fast (ns)
+     - +6.028 / +8.403 / +9.735
+     - +6.070 / +8.426 / +9.749
+   * - hold slack, ``func``, slow / typical / fast (ns)
+     - +0.205 / +0.118 / +0.053
+     - +0.189 / +0.137 / +0.067
+   * - hold slack, ``shift``, slow / typical / fast (ns)
+     - +0.205 / +0.118 / +0.053
+     - +0.189 / +0.137 / +0.067
+   * - instances changed against the base
+     - none
+     - 196 wire buffers and 43 hold buffers added, 84 drivers resized, 31 of them moved (0.02% of 147,912), none removed (record ``eco_9556d19``)
+
+Each setup figure is the worst of the register, recovery and output checks of that mode and corner, and each hold figure is taken at the revision's own hold uncertainty.
+
+The ECO revision's change list, one line per instance with its kind, its master before and after and how far it moved, is ``changes.tsv`` in its hand-off folder, written by ``make eco``.
+
 Hand-off views
 --------------
 

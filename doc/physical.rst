@@ -230,7 +230,8 @@ On the split strip array it gives 116 ps and 315 ps (record ``route_split``).
 The trunk was not tried again on the split array.
 
 * The macros' clock pins are taken off the clock before the tree is built.
-  After it, each macro's clock hangs on the tap whose arrival lies nearest 0.55 ns before the earliest register on its outputs, among the tree's nets with a free slot within 600 um of its pin and outside every clock gate.
+  After it, each macro's clock hangs on the tap whose arrival lies nearest 0.55 ns before the earliest register on its outputs, among the nets of its own clock's tree with a free slot within 600 um of its pin and outside every clock gate.
+  The taps once came from both trees, and on the netlist of the 520-cycle commit rule payload strip 14, beside the ring node, took a ``ring_clk`` leaf, which sign-off's crossing and equivalence checks failed (record ``rtl_swap_rule``).
   A buffer of its own beside the tap's driver drives the wire to the macro, so the tap's other loads see one short input (record ``route_tap``).
   The macro then leads its output registers by about 0.4 ns at the slow corner and never lags them; the target check gives the routed figures.
 * Fanout is at most 8 on every clock net, as the library demands.
@@ -239,7 +240,11 @@ The trunk was not tried again on the split array.
 * The tree of ``clk`` has 3,700 buffers over 8 to 11 levels, and the builder models 1.66 to 1.78 ns; that of ``ring_clk`` has 88 buffers and 1.00 to 1.01 ns.
 * After the first detailed route the ``clk`` leaves are trimmed on the extracted routes (``flow/clock_trim.tcl``).
   Each leaf buffer whose registers arrive more than 0.145 ns before the latest ``clk`` register gets one buffer in front of it, which is legalized and routed alone.
-  The builder balances its leaves on its own wire model, and routing moved them apart by up to 0.19 ns; on the frozen netlist 133 ``buf_8`` bring the spread back to 0.146 ns at the slow corner (record ``clock_trim``).
+  The builder balances its leaves on its own wire model, and routing moves them apart by 0.19 to 0.24 ns.
+  On the frozen netlist 133 ``buf_8`` brought the spread back to 0.146 ns at the slow corner (record ``clock_trim``).
+  On the netlist of the 520-cycle rule the routed tree spread 0.238 ns, with the latest registers on a few ``buf_8`` leaves that drive long wires along the strip channels, so 2,411 of the leaves take a ``buf_8`` and the spread ends at 0.145 ns.
+  Those buffers delay the registers that launch into the clock gates' enables, whose own clock comes from higher in the tree, and setup fell from +0.366 to +0.300 ns (record ``signoff_9556d19``).
+  Upsizing the 27 leaves of the latest registers to ``buf_16`` made the latest register later (2.035 to 2.098 ns), because their parents slowed, and a tighter window of 0.135 ns took 2,567 leaves and still ended at 0.145 ns, so neither was kept.
   A leaf that also feeds a macro's clock buffer is never trimmed, so the macros keep their lead.
 
 Scan
@@ -337,10 +342,9 @@ has 2.9 ns and the ingress write into a payload input register 1.7 ns.
 .. image:: density.png
    :width: 640
 
-The picture gives the cell area of the signed-off routed layout (record ``signoff_8ad1128``) in bins of 25 um,
+The picture gives the cell area of the signed-off routed layout (record ``signoff_9556d19``) in bins of 25 um,
 fillers left out, and ``make picture`` draws it with the README's picture.
-In every strip channel the 15 um beside the strip's pin edge, where the output registers stand, is 72% to 96%
-covered by cells, and the rest of the channel 46% to 63%.
+The densest bins lie along the strips' pin edges, where the macros' input and output registers stand.
 
 Floorplan check
 ---------------

@@ -502,10 +502,12 @@ The 520-cycle commit rule then cost two control mutants that only the random run
      - walk of the armed plan
      - ``carrier_open`` 4 and 5
      - 520-cycle rule
+     - longer ``dwells``
      - bar
    * - mutants caught, all modules
      - 21 of 30
      - 28 of 30
+     - 29 of 30
      - 29 of 30
      - 29 of 30
      - 26
@@ -514,11 +516,13 @@ The 520-cycle commit rule then cost two control mutants that only the random run
      - 16 of 20
      - 16 of 20
      - 14 of 20
+     - 16 of 20
      - 14
    * - lines covered
      - 98.3 %
      - 100 % (1,243)
      - 100 % (1,242)
+     - 100 % (1,230)
      - 100 % (1,230)
      - 90 %
    * - branches covered
@@ -526,8 +530,10 @@ The 520-cycle commit rule then cost two control mutants that only the random run
      - 93.7 % (472 of 504)
      - 94.0 % (472 of 502)
      - 94.1 % (464 of 493)
+     - 94.1 % (464 of 493)
      - 90 %
 
+The last column comes from the sign-off run of both revisions at commit ``9556d19`` (record ``signoff_9556d19``), whose bench has the longer ``dwells`` below; by the twelve runs of ``design.json`` alone, which bind at a release, it catches 93.3 % over all modules and 80 % in control logic, and covers 100 % of the lines and 93.9 % of the branches.
 The column of the 520-cycle rule comes from ``signoff run signoff/frydek_bhs.toml --only lock,design,bench,mutants,coverage -j 4`` on the RTL and bench of commit ``7c6deff``, with all eighteen runs (17 min).
 The lock check had nothing to compare in that checkout, and the other four passed.
 The column before it came from ``signoff run --only lock,design,bench,mutants -j 4`` and ``--only coverage`` on the seventeen runs of that time.
@@ -535,18 +541,18 @@ By the twelve runs of ``design.json`` alone, 28 of 30 mutants are caught over al
 Since the walker's own walk and the plan store's drop of walk reads at a swap are gone, 12 lines and 9 branches fewer are counted than in the column before.
 Between the two columns before that, the reset synchronizer lost its ``test_mode`` arm when it moved to a kit multiplexer cell, one line and two branches.
 
-The control figure, 14 of 20, is exactly at the bar.
+With the 520-cycle rule alone the control figure, 14 of 20, was exactly at the bar.
 Two mutants moved from caught to survived with the commit rule, 97 and 109 below.
 Both sit in the carrier selects of the queue state and show at the ports only when one beam is mapped to one carrier. Before the change only seeds 17 and 4 of the random runs caught them, as ``runs/swap_walk.rst`` records.
 The random runs draw request rates and source gaps from one generator in every cycle, so the longer wait of every commit moves all later draws of seeds 4 and 17, their second plans included.
 We kept the seeds and gave ``dwells`` a last phase in which every beam is mapped to each of the four carriers in turn, which catches both in ``make bench``.
-The sign-off mutant check has not been run on that bench, so the table above still counts 97 and 109 as survivors.
+The sign-off run at ``9556d19`` counts both as caught, 16 of 20.
 Mutant 6 and the five survivors of the previous state are drawn again under the same names.
 
 The check also proved three mutants equivalent (clock gate enables and a test pin) and set one aside (106, the inverted read flag of the command register, which its rule counts as changing only unused reads).
 Of the 29 mutants caught over all modules, 28 fail a run of ``design.json`` and one (``plan_req`` in carrier 3's ``stale``) fails only ``carrier_open`` case 4.
-Seven survivors remain.
-We found no stimulus within the interface note that shows five of them at the ports, and the other two now fail ``dwells``.
+Five survivors remain at ``9556d19``, and we found no stimulus within the interface note that shows any of them at the ports.
+Mutants 97 and 109, listed last below, survived only in the state before the longer ``dwells``.
 The check counts a mutant as caught only when a run fails at the ports, because it simulates a flat netlist of the mutated RTL, read without assertions and without the RTL's hierarchy, so the design-rule assertions cannot act there.
 Four of the survivors break a rule of the specification, and an assertion catches each of them in ``make bench`` when it is applied by hand (see the table above).
 We applied all seven by hand to a scratch copy of the RTL and ran the eighteen runs on each:
@@ -559,7 +565,7 @@ We applied all seven by hand to a scratch copy of the RTL and ran the eighteen r
 - ``map_of[b][MAPPED_BIT-1:0] == 2'(k)`` stuck at 0 in ``mapped_to`` (mutant 97). In the netlist that the check simulates this is the term of carrier 2 and beam 12, so carrier 2 never finds beam 12 mapped to it. The carrier then fills beam 12's dwells with dummy frames while the beam's frames wait, which the dummy rule fails as soon as beam 12 is mapped to carrier 2 with a dwell there and a frame queued. ``dwells`` builds that case in round 2 of its last phase. With the compare forced false for carrier 2 and beam 12 alone, it fails with ``carrier 2: dummy at slot 20 (request cycle 67062) where frame 300 (beam 12, number 300, 3 slots) could be sent (head since cycle 67035), lookahead due by cycle 67057``. Of ``random`` seeds 1 to 40, seeds 8, 16, 20, 22, 29, 31, 33 and 38 fail it at the ports, for example ``carrier 2: dummy at slot 27 (request cycle 16471) where frame 272 (beam 12, number 272, 11 slots) could be sent``. No design-rule assertion covers it.
 - ``mapped_to[28]`` stuck at 0 in ``sel_mapped`` (mutant 109), which is the term of carrier 3, so carrier 3 never finds beam 28 mapped to it. It acts as mutant 97 does. Seeds 9, 13, 20 and 38 fail it at the ports (``carrier 3: dummy at slot 32 (request cycle 6052) where frame 36 (beam 28, number 36, 7 slots) could be sent``), and no assertion covers it. With ``mapped_to[3][28]`` forced low in the ``sel_mapped`` term alone, ``dwells`` fails it in round 3 of its last phase with ``carrier 3: dummy at slot 44 (request cycle 70454) where frame 362 (beam 28, number 362, 2 slots) could be sent (head since cycle 70355), lookahead due by cycle 70449``. On both copies ``dwells`` and ``unmap`` passed before the phase was added.
 
-``a_restart_source`` checks at every swap that entry 1 is at hand, and ``a_swap_after_walk`` that the walk of the armed plan has ended. Both held at all 90 swaps of the eighteen runs.
+``a_restart_source`` checks at every swap that entry 1 is at hand, and ``a_swap_after_walk`` that the walk of the armed plan has ended. Both held at all 90 swaps of the eighteen runs counted before ``dwells`` gained its last phase, and every run passes with them since.
 The bench's own lines give the earliest swap at the ports.
 In ``commit_sweep`` and ``swap_walk`` a pulse 524 cycles after the ring sample of the commit waits for the next pulse, and one 525 (``swap_walk``) or 528 (``commit_sweep``) cycles after it swaps.
 A probe in a scratch copy of the bench and RTL, which is not kept, saw each of the 46 commits that these two runs place against a pulse execute 5 cycles after its ring sample.
