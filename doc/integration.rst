@@ -128,8 +128,8 @@ The ECO revision is made from the base's routed database for the extended-temper
      - base
      - ECO revision
    * - sign-off
-     - SIGNOFF PASS, 29 checks, commit ``9556d19`` (record ``signoff_9556d19``)
-     - SIGNOFF PASS, 30 checks, commit ``9556d19`` (record ``signoff_9556d19``)
+     - SIGNOFF PASS, 29 checks, commit ``9556d19`` (record ``signoff_9556d19``); with the release bars, 30 checks, commit ``4326f04``, tag ``v1.0`` (record ``release_1_0``)
+     - SIGNOFF PASS, 30 checks, commit ``9556d19`` (record ``signoff_9556d19``); with the release bars, 31 checks, commit ``4326f04``, tag ``v1.0`` (record ``release_1_0``)
    * - configuration
      - ``signoff/frydek_bhs.toml``
      - ``signoff/frydek_bhs_eco.toml``

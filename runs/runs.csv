@@ -55,3 +55,4 @@ eco_spacing,ECO,,0.254,0,0.065,0,,,twice the spacing on every net the ECO routes
 signoff_9556d19,sign-off,113516,0.300,0,0.053,0,0,2585039,commit 9556d19 from a clean clone; base SIGNOFF PASS (29 checks) and every own check passes: clk spread 0.141 / 0.157 ns; 2411 trim buffers; signed off
 signoff_9556d19_eco,sign-off,147853,0.303,0,0.067,0,0,2587525,same make signoff: ECO revision SIGNOFF PASS (30 checks) at 60 ps hold uncertainty and 0.7 ns transition; 31 cells moved; 239 cells added; signed off
 ci_140af74,CI,,0.300,0,0.053,0,0,,bash .ci/run in a clean clone with an empty HOME and alone on the machine (8 threads): passed in 30.6 min with the ECO revision and its checks; routed DEFs of both revisions have the SHA-256 of signoff_9556d19
+release_1_0,sign-off,113516,0.300,0,0.053,0,0,2585039,make signoff SIGNOFF_ARGS=--release at 4326f04 (tag v1.0) from a clean clone: base SIGNOFF PASS (30 checks) and ECO revision SIGNOFF PASS (31 checks; setup 0.303 and hold 0.067 ns at 60 ps) with the release bars; record compared; own checks pass; 72.7 min
