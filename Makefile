@@ -96,6 +96,7 @@ include tools/backend.mk
 include tools/eco.mk
 include tools/equivalence.mk
 include tools/targets.mk
+include tools/power.mk
 include tools/sim.mk
 include tb/bench.mk
 include model/model.mk
