@@ -226,6 +226,8 @@ def main():
         area = sum(sizes[cells[name]] for name in names)
         rows.append([label, f"{len(names):,}", f"{area:,.0f}", f"{100 * area / cell_area:.2f}%",
                      f"{100 * area / std_area:.2f}%"])
+    out.append("Hold buffers by cell: " + ", ".join(f"{cell} {count:,}" for cell, count in
+                                                     Counter(cells[name] for name in hold).most_common()) + ".\n")
     out.append(table("Hold and delay cells in the routed DEF",
                      ["cells", "count", "area (um2)", "of all cell area", "of standard-cell area"], rows,
                      f"routed DEF and the LEF cell sizes, fill and decap left out ({script})"))
@@ -395,7 +397,9 @@ def main():
     out.append(table("Clock network power above and below the gates",
                      ["position", "buffers", "cells", "power (mW)"], rows,
                      f"instances.tsv, clock network of the routed DEF ({script})"))
-    out.append(f"Registers behind a gate: {gated_count:,} of {len(reg):,}; clock gates on the network: "
+    gated_w = sum(value[0] for value in reg.values() if value[2])
+    out.append(f"Registers behind a gate: {gated_count:,} of {len(reg):,}, {gated_w * 1e3:.2f} mW; the other "
+               f"{len(reg) - gated_count:,} draw {(classes['registers'][4] - gated_w) * 1e3:.2f} mW. Clock gates on the network: "
                f"{sum(1 for g in gates if g in root_of)} of {len(gates)}.\n")
 
     # WIRE BY LAYER
@@ -548,9 +552,10 @@ def main():
             text = f"{q[0]:+.3f} / {statistics.median(skews):+.3f} / {q[-1]:+.3f}"
         else:
             text = "-"
-        rows.append([label, f"{len(items):,}", f"{len(endpoints[label]):,}", f"{area:,.0f}", text])
+        watts = sum(float(power[name]["total_w"]) for name, _ in items)
+        rows.append([label, f"{len(items):,}", f"{len(endpoints[label]):,}", f"{area:,.0f}", mw(watts), text])
     out.append(table("Hold buffers by the worst hold path through each, fast corner",
-                     ["class", "buffers", "endpoints", "area (um2)", "skew 5% / 50% / 95% (ns)"], rows,
+                     ["class", "buffers", "endpoints", "area (um2)", "power (mW)", "skew 5% / 50% / 95% (ns)"], rows,
                      f"flow/power_report.tcl on the routed database with sign-off's fast SPEF, {script}"))
     out.append(f"Hold buffers whose paths reach more than one endpoint: {multi:,}. Hold buffers at macro inputs by "
                "pin: " + ", ".join(f"{pin} {count:,}" for pin, count in macro_pins.most_common()) + ".\n")
