@@ -398,6 +398,10 @@ def main():
                      ["position", "buffers", "cells", "power (mW)"], rows,
                      f"instances.tsv, clock network of the routed DEF ({script})"))
     gated_w = sum(value[0] for value in reg.values() if value[2])
+    for flag, label in ((True, "gated"), (False, "ungated")):
+        chosen = [value[0] for value in reg.values() if value[2] == flag and value[1] is not None and value[1] < 0.01]
+        out.append(f"Registers changing in under 1% of cycles, {label}: {len(chosen):,}, "
+                   f"{sum(chosen) * 1e3:.2f} mW, {statistics.fmean(chosen) * 1e6:.3f} uW each.\n")
     out.append(f"Registers behind a gate: {gated_count:,} of {len(reg):,}, {gated_w * 1e3:.2f} mW; the other "
                f"{len(reg) - gated_count:,} draw {(classes['registers'][4] - gated_w) * 1e3:.2f} mW. Clock gates on the network: "
                f"{sum(1 for g in gates if g in root_of)} of {len(gates)}.\n")
@@ -463,17 +467,18 @@ def main():
             ["correlation of leaf arrivals, builder against routed", f"{statistics.correlation(befores, afters):.3f}"],
             ["correlation of the difference with the builder arrival",
              f"{statistics.correlation(befores, differences):.3f}"],
-            ["correlation of the difference with the routed clock wire below the leaf",
+            ["correlation of the difference with the routed length of the leaf's net",
              f"{statistics.correlation([r[7] for r in records], differences):.3f}"]]
     out.append(table("Clock arrival at each leaf's registers, slow corner, late rising edge",
                      ["figure", "value"], rows,
                      f"flow/power_report.tcl on the tree and routed databases, {script}"))
     records.sort()
     rows = [[f"``{leaf}``", count, f"{before:.3f}", f"{after:.3f}", f"{diff:+.3f}", region, f"``{unit}``", f"{wire:,.0f}"]
-            for diff, leaf, count, before, after, region, unit, wire, _ in records[:8] + records[-8:]]
+            + ["yes" if trimmed else "no"]
+            for diff, leaf, count, before, after, region, unit, wire, trimmed in records[:8] + records[-8:]]
     out.append(table("Leaves that moved most, eight each way",
                      ["leaf", "registers", "builder (ns)", "routed (ns)", "difference (ns)", "region", "unit",
-                      "routed clock wire (um)"], rows, f"as above ({script})"))
+                      "routed leaf net (um)", "trimmed"], rows, f"as above ({script})"))
     rows = []
     for label, flag in (("trimmed", True), ("not trimmed", False)):
         chosen = [record for record in records if record[8] == flag]
