@@ -650,7 +650,8 @@ other nets' wire.
 Leaf arrival after the builder and after routing
 ------------------------------------------------
 
-A leaf is a buffer of the tree database that drives ``clk`` registers (2,914 of them).
+A leaf is a buffer of the tree database that drives ``clk`` registers (2,914 leaves for 20,700 registers, while
+the other 509 registers are on ``ring_clk``).
 For each leaf we took the mean late rising arrival at its registers' clock pins at the slow corner, once on the tree
 database with the placement estimate and once on the routed database with sign-off's slow SPEF.
 The routed arrival includes the trim buffer that the detailed-route step put in front of 2,411 leaves.
@@ -955,7 +956,8 @@ Hold buffers by the path they fix
 
 For each hold buffer we asked the fast corner, on the routed database with sign-off's fast SPEF, for the worst hold
 path through its output to each of up to eight endpoints.
-Every buffer gave exactly one endpoint, except ``hold97757``, which gave two.
+Every buffer gave exactly one endpoint, except ``hold97757``, which gave two. This agrees with the routed DEF,
+where each hold buffer drives one load and ``hold97757`` drives two.
 The class follows the worst path: a different launch and capture clock, then an input port as startpoint, then a
 macro pin, a scan-data pin (``SCD``) or a register's ``D`` pin as endpoint.
 The skew is the capture clock pin's arrival less the launch register's, both taken as the late rising arrival at
@@ -1046,8 +1048,10 @@ Not checked
   the rate is a lower bound of how often a gate's enable would be asserted.
 * The builder arrivals use the placement estimate with this flow's RC settings, not the builder's internal model,
   and all arrivals carry the SDC's 1.05 late derate.
-* The hold paths were timed in the functional mode only. The shift mode was not timed, and a buffer whose worst path
-  lies in that mode would be classed here by its functional path.
+* The hold paths were timed with the functional constraints, which hold the scan enable at 0, while the repairs ran
+  with it free. One session by hand with the scan enable freed (the same script with an added
+  ``unset_case_analysis``, not part of the make target) gave the same worst path for all 4,938 buffers. The shift
+  mode's own constraints were not timed.
 * Each hold buffer is classed by one worst path, and a buffer in a chain is counted with its chain's endpoint. The
   skew uses late arrivals on both sides, not the early launch and late capture of the hold check itself.
 * The region of a leaf is a three by three division of the die by the leaf buffer's place, not by its registers.
