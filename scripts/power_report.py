@@ -293,10 +293,10 @@ def main():
     units = defaultdict(lambda: [0, 0.0, 0])
     subunits = defaultdict(lambda: [0, 0.0, 0])
     for name, (watts, rate, gated, clock) in reg.items():
-        for store, key in ((units, unit_of(name)),):
-            store[key][0] += 1
-            store[key][1] += watts
-            store[key][2] += gated
+        unit = unit_of(name)
+        units[unit][0] += 1
+        units[unit][1] += watts
+        units[unit][2] += gated
         if name.startswith("g_carrier"):
             parts = name.split(".")
             key = "g_carrier[*].u_carrier." + (parts[2] if len(parts) > 3 else "(own registers)")
