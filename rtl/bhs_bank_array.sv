@@ -4,6 +4,7 @@ module bhs_bank_array
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               scan_en,
   output logic                               ingress_slot,
   output logic [NUM_CARRIERS-1:0]            carrier_slot,
   input  logic                               wr_valid,
@@ -85,20 +86,19 @@ module bhs_bank_array
   // PAYLOAD BANKS
   // Half 0 of a row is bits 31:0 and half 1 is bits 63:32.
   logic              bank_en;
-  logic [BANK_W-1:0] half_mask;
   logic [BANK_W-1:0] bank_dout [BANKS];
 
   assign bank_en = ingress_take | read_take;
-  assign half_mask = slot_cell[0] ? {{PIECE_W{1'b1}}, {PIECE_W{1'b0}}} : {{PIECE_W{1'b0}}, {PIECE_W{1'b1}}};
 
   for (genvar j = 0; j < BANKS; j++) begin : g_payload
     bhs_sram_512x64 u_payload (
       .clk(clk),
+      .scan_en(scan_en),
       .req_en(bank_en),
       .req_we(ingress_take),
       .req_addr(slot_cell[CELL_W-1:1]),
-      .req_din({2{wr_data[j*PIECE_W +: PIECE_W]}}),
-      .req_bm(half_mask),
+      .req_half(slot_cell[0]),
+      .req_piece(wr_data[j*PIECE_W +: PIECE_W]),
       .rd_data(bank_dout[j])
     );
   end
@@ -119,11 +119,11 @@ module bhs_bank_array
 
     bhs_sram_512x16 u_link (
       .clk(clk),
+      .scan_en(scan_en),
       .req_en(link_en[m]),
       .req_we(link_write),
       .req_addr(link_addr),
       .req_din(LINK_W'(wr_link)),
-      .req_bm({LINK_W{1'b1}}),
       .rd_data(link_dout[m])
     );
   end
@@ -166,8 +166,8 @@ module bhs_bank_array
   logic                   pop;
   logic [CELL_W-1:0]      push_head;
   logic [LEN_W-1:0]       push_cells;
-  logic [CELL_W-1:0]      chain_head_q [DRAIN_DEPTH];
-  logic [LEN_W-1:0]       chain_cells_q [DRAIN_DEPTH];
+  logic [CELL_W-1:0]      chain_head [DRAIN_DEPTH];
+  logic [LEN_W-1:0]       chain_cells [DRAIN_DEPTH];
   logic [DRAIN_PTR_W-1:0] chain_wr_ptr_q;
   logic [DRAIN_PTR_W-1:0] chain_rd_ptr_q;
   logic [DRAIN_PTR_W:0]   chain_count_q;
@@ -189,11 +189,26 @@ module bhs_bank_array
 
   assign chain_count_next = chain_count_q + (DRAIN_PTR_W+1)'(push) - (DRAIN_PTR_W+1)'(pop);
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      chain_head_q[chain_wr_ptr_q] <= push_head;
-      chain_cells_q[chain_wr_ptr_q] <= push_cells;
+  // Each entry is clocked only when a chain is pushed into it.
+  for (genvar e = 0; e < DRAIN_DEPTH; e++) begin : g_chain
+    logic              entry_clk;
+    logic [CELL_W-1:0] head_q;
+    logic [LEN_W-1:0]  cells_q;
+
+    bhs_clock_gate u_gate (
+      .clk(clk),
+      .enable(push & (chain_wr_ptr_q == DRAIN_PTR_W'(e))),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      head_q <= push_head;
+      cells_q <= push_cells;
     end
+
+    assign chain_head[e] = head_q;
+    assign chain_cells[e] = cells_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -271,8 +286,8 @@ module bhs_bank_array
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      walk_cell_q <= chain_head_q[chain_rd_ptr_q];
-      walk_left_q <= chain_cells_q[chain_rd_ptr_q];
+      walk_cell_q <= chain_head[chain_rd_ptr_q];
+      walk_left_q <= chain_cells[chain_rd_ptr_q];
     end else if (link_back) begin
       walk_cell_q <= drain_link;
       walk_left_q <= walk_left_q - LEN_W'(1);

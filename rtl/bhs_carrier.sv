@@ -346,14 +346,27 @@ module bhs_carrier
     end
   end
 
+  // The frame's descriptor is clocked only when a frame is taken.
+  logic frame_clk;
+
+  bhs_clock_gate u_frame_gate (
+    .clk(clk),
+    .enable(take),
+    .test_enable(scan_en),
+    .gated_clk(frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
+    frame_last_word <= WORD_W'({head_len, 3'b000} - 13'd1);
+    frame_cells <= CELLS_W'((head_len + LEN_W'(1)) >> 1);
+    frame_buffer <= look_buffer;
+    frame_beam <= dwell_beam;
+    frame_modcod <= head_modcod;
+  end
+
   always_ff @(posedge clk) begin
     if (take) begin
       frame_word <= WORD_W'(1);
-      frame_last_word <= WORD_W'({head_len, 3'b000} - 13'd1);
-      frame_cells <= CELLS_W'((head_len + LEN_W'(1)) >> 1);
-      frame_buffer <= look_buffer;
-      frame_beam <= dwell_beam;
-      frame_modcod <= head_modcod;
     end else if (req_s2 & frame_active) begin
       frame_word <= frame_word + WORD_W'(1);
     end
@@ -468,13 +481,26 @@ module bhs_carrier
     end
 
     if (rd_req & bank_slot) begin
-      flight_buffer <= read_buffer;
-      flight_lookahead <= read_lookahead;
       flight_stale <= cut & ~read_lookahead;
-      flight_cell <= rd_cell;
     end else if (cut & flight & ~flight_lookahead) begin
       flight_stale <= 1'b1;
     end
+  end
+
+  // The read in flight is clocked only when the bank takes it.
+  logic flight_clk;
+
+  bhs_clock_gate u_flight_gate (
+    .clk(clk),
+    .enable(rd_req & bank_slot),
+    .test_enable(scan_en),
+    .gated_clk(flight_clk)
+  );
+
+  always_ff @(posedge flight_clk) begin
+    flight_buffer <= read_buffer;
+    flight_lookahead <= read_lookahead;
+    flight_cell <= rd_cell;
   end
 
   // LOOKAHEAD
@@ -492,10 +518,17 @@ module bhs_carrier
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (look_raise) begin
-      look_cell <= head_cell;
-    end
+  logic look_clk;
+
+  bhs_clock_gate u_look_gate (
+    .clk(clk),
+    .enable(look_raise),
+    .test_enable(scan_en),
+    .gated_clk(look_clk)
+  );
+
+  always_ff @(posedge look_clk) begin
+    look_cell <= head_cell;
   end
 
   // CELL BUFFERS
@@ -506,10 +539,22 @@ module bhs_carrier
 
   assign buffer_load = {capture & flight_buffer, capture & ~flight_buffer};
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      buffer_link[flight_buffer] <= rd_link;
+  for (genvar b = 0; b < 2; b++) begin : g_link
+    logic              link_clk;
+    logic [CELL_W-1:0] link_q;
+
+    bhs_clock_gate u_gate (
+      .clk(clk),
+      .enable(buffer_load[b]),
+      .test_enable(scan_en),
+      .gated_clk(link_clk)
+    );
+
+    always_ff @(posedge link_clk) begin
+      link_q <= rd_link;
     end
+
+    assign buffer_link[b] = link_q;
   end
 
   bhs_carrier_buffers u_buffers (

@@ -318,60 +318,128 @@ module bhs_carrier_walker
     end
   end
 
-  always_ff @(posedge clk) begin
+  // DWELL REGISTERS
+  // Each group is clocked only in the cycles in which the walk loads it. The candidate and the end of the data
+  // part restart at the pulse, and the other groups hold through it.
+  logic eval_data;
+  logic candidate_load;
+  logic capture_load;
+  logic sum_load;
+  logic end_load;
+  logic part_load;
+  logic next_load;
+  logic candidate_clk;
+  logic capture_clk;
+  logic sum_clk;
+  logic end_clk;
+  logic part_clk;
+  logic next_clk;
+
+  assign eval_data = (state == W_EVAL) & has_data;
+  assign candidate_load = sf_pulse | entry_pop;
+  assign capture_load = ~sf_pulse & (state == W_CAPTURE);
+  assign sum_load = ~sf_pulse & (state == W_SUM);
+  assign end_load = sf_pulse | eval_data;
+  assign part_load = ~sf_pulse & (part_over | (eval_data & place_current));
+  assign next_load = ~sf_pulse & eval_data & ~place_current;
+
+  bhs_clock_gate u_candidate_gate (
+    .clk(clk),
+    .enable(candidate_load),
+    .test_enable(scan_en),
+    .gated_clk(candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk) begin
     if (sf_pulse) begin
-      data_end <= '0;
       cand_last <= start_entry[PLAN_LAST_BIT];
       cand_index <= '0;
       cand_nominal <= '0;
       cand_nominal_end <= SLOT_W'(start_entry[PLAN_GUARD_LSB-1:PLAN_DWELL_LSB]);
       cand_guard_end <= SLOT_W'(start_entry[PLAN_GUARD_LSB+GUARD_W-1:PLAN_GUARD_LSB]);
     end else begin
-      if (part_over) begin
-        part_beam <= next_beam;
-        part_sod <= next_sod;
-      end
-
-      if (entry_pop) begin
-        cand_last <= entry[PLAN_LAST_BIT];
-        cand_index <= cand_index + 7'd1;
-        cand_nominal <= cand_nominal_end;
-        cand_nominal_end <= cand_nominal_end + SLOT_W'(entry_dwell);
-        cand_guard_end <= cand_nominal_end + SLOT_W'(entry_guard);
-      end
-
-      if (state == W_CAPTURE) begin
-        offset_q <= sel_offset;
-        limit_room <= ROOM_W'(sf_slots) - ROOM_W'(cand_nominal_end);
-        guard_room <= ROOM_W'(data_end) - ROOM_W'(cand_guard_end);
-        start_room <= ROOM_W'(data_end) - ROOM_W'(cand_nominal);
-      end
-
-      // Once T + D reaches SF_SLOTS, every later dwell starts at or after the limit. S goes straight
-      // to next_shifted, because the walk waits while a next part is held.
-      if (state == W_SUM) begin
-        stop <= (limit_on & below_offset(limit_room, offset_q)) ? {1'b0, sf_slots} : stop_full;
-        data_start <= below_offset(guard_room, offset_q) ? guard_end : data_end;
-        sod_slot <= below_offset(start_room, offset_q) ? shifted : data_end;
-        final_dwell <= cand_last | (cand_index == 7'(PLAN_ENTRIES - 1)) | (limit_on & (cand_nominal_end >= sf_slots))
-                       | (known_valid & (known_none | (cand_index == known_last)));
-        next_shifted <= shifted;
-      end
-
-      if ((state == W_EVAL) & has_data) begin
-        data_end <= stop;
-        if (place_current) begin
-          part_beam <= cand_beam;
-          part_sod <= sod_slot;
-        end else begin
-          next_beam <= cand_beam;
-          next_start <= data_start;
-          next_end <= stop;
-          next_sod <= sod_slot;
-          next_final <= final_dwell;
-        end
-      end
+      cand_last <= entry[PLAN_LAST_BIT];
+      cand_index <= cand_index + 7'd1;
+      cand_nominal <= cand_nominal_end;
+      cand_nominal_end <= cand_nominal_end + SLOT_W'(entry_dwell);
+      cand_guard_end <= cand_nominal_end + SLOT_W'(entry_guard);
     end
+  end
+
+  bhs_clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(capture_load),
+    .test_enable(scan_en),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    offset_q <= sel_offset;
+    limit_room <= ROOM_W'(sf_slots) - ROOM_W'(cand_nominal_end);
+    guard_room <= ROOM_W'(data_end) - ROOM_W'(cand_guard_end);
+    start_room <= ROOM_W'(data_end) - ROOM_W'(cand_nominal);
+  end
+
+  // Once T + D reaches SF_SLOTS, every later dwell starts at or after the limit. S goes straight
+  // to next_shifted, because the walk waits while a next part is held.
+  bhs_clock_gate u_sum_gate (
+    .clk(clk),
+    .enable(sum_load),
+    .test_enable(scan_en),
+    .gated_clk(sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    stop <= (limit_on & below_offset(limit_room, offset_q)) ? {1'b0, sf_slots} : stop_full;
+    data_start <= below_offset(guard_room, offset_q) ? guard_end : data_end;
+    sod_slot <= below_offset(start_room, offset_q) ? shifted : data_end;
+    final_dwell <= cand_last | (cand_index == 7'(PLAN_ENTRIES - 1)) | (limit_on & (cand_nominal_end >= sf_slots))
+                   | (known_valid & (known_none | (cand_index == known_last)));
+    next_shifted <= shifted;
+  end
+
+  bhs_clock_gate u_end_gate (
+    .clk(clk),
+    .enable(end_load),
+    .test_enable(scan_en),
+    .gated_clk(end_clk)
+  );
+
+  always_ff @(posedge end_clk) begin
+    data_end <= sf_pulse ? '0 : stop;
+  end
+
+  // A part placed at once takes precedence over the hand-over of the held one in the same cycle.
+  bhs_clock_gate u_part_gate (
+    .clk(clk),
+    .enable(part_load),
+    .test_enable(scan_en),
+    .gated_clk(part_clk)
+  );
+
+  always_ff @(posedge part_clk) begin
+    if (eval_data & place_current) begin
+      part_beam <= cand_beam;
+      part_sod <= sod_slot;
+    end else begin
+      part_beam <= next_beam;
+      part_sod <= next_sod;
+    end
+  end
+
+  bhs_clock_gate u_next_gate (
+    .clk(clk),
+    .enable(next_load),
+    .test_enable(scan_en),
+    .gated_clk(next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_beam <= cand_beam;
+    next_start <= data_start;
+    next_end <= stop;
+    next_sod <= sod_slot;
+    next_final <= final_dwell;
   end
 
   always_ff @(posedge clk) begin

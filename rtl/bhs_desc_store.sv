@@ -4,6 +4,7 @@ module bhs_desc_store
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              dw_valid,
   input  logic [8:0]        dw_row,
   input  logic [26:0]       dw_data,
@@ -28,11 +29,11 @@ module bhs_desc_store
 
   bhs_sram_512x32 u_sram (
     .clk(clk),
+    .scan_en(scan_en),
     .req_en(dw_valid | rf_valid),
     .req_we(dw_valid),
     .req_addr(dw_valid ? dw_row : rf_row),
     .req_din({5'd0, dw_data}),
-    .req_bm({5'd0, {DESC_W{1'b1}}}),
     .rd_data(rd_data)
   );
 

@@ -4,6 +4,7 @@ module bhs_free_map
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               scan_en,
   output logic                               alloc_valid,
   output logic [CELL_W-1:0]                  alloc_cell,
   input  logic                               alloc_take,
@@ -33,7 +34,9 @@ module bhs_free_map
   endfunction
 
   // BITMAP
-  logic [NUM_CELLS-1:0] free_bits_q;
+  // Each group of 64 cells is clocked only in a cycle that frees or takes one of its cells. The gate is also open
+  // during reset, so that a simulation whose reset is low from the start still loads the reset value.
+  logic [NUM_CELLS-1:0] free_bits;
   logic [NUM_CELLS-1:0] set_bits;
   logic [NUM_CELLS-1:0] clear_bits;
 
@@ -53,12 +56,34 @@ module bhs_free_map
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      free_bits_q <= '1;
-    end else begin
-      free_bits_q <= (free_bits_q & ~clear_bits) | set_bits;
+  for (genvar g = 0; g < GROUPS; g++) begin : g_bitmap
+    logic               load;
+    logic               group_clk;
+    logic [GROUP_W-1:0] bits_q;
+
+    always_comb begin
+      load = ~rst_n | (alloc_take & (alloc_cell[CELL_W-1:INDEX_W] == GROUP_SEL_W'(g)));
+      for (int port = 0; port < FREE_PORTS; port++) begin
+        load = load | (free_valid[port] & (free_cell[port*CELL_W+INDEX_W +: GROUP_SEL_W] == GROUP_SEL_W'(g)));
+      end
     end
+
+    bhs_clock_gate u_gate (
+      .clk(clk),
+      .enable(load),
+      .test_enable(scan_en),
+      .gated_clk(group_clk)
+    );
+
+    always_ff @(posedge group_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bits_q <= '1;
+      end else begin
+        bits_q <= (bits_q & ~clear_bits[g*GROUP_W +: GROUP_W]) | set_bits[g*GROUP_W +: GROUP_W];
+      end
+    end
+
+    assign free_bits[g*GROUP_W +: GROUP_W] = bits_q;
   end
 
   // SEARCH STAGE 1
@@ -71,14 +96,14 @@ module bhs_free_map
       group_any_q <= '0;
     end else begin
       for (int g = 0; g < GROUPS; g++) begin
-        group_any_q[g] <= |free_bits_q[g*GROUP_W +: GROUP_W];
+        group_any_q[g] <= |free_bits[g*GROUP_W +: GROUP_W];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < GROUPS; g++) begin
-      group_first_q[g] <= lowest_in_group(free_bits_q[g*GROUP_W +: GROUP_W]);
+      group_first_q[g] <= lowest_in_group(free_bits[g*GROUP_W +: GROUP_W]);
     end
   end
 

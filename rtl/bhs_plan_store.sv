@@ -144,11 +144,11 @@ module bhs_plan_store
 
     bhs_sram_512x32 u_sram (
       .clk(clk),
+      .scan_en(scan_en),
       .req_en(active ? carrier_issue : shadow_en),
       .req_we(~active & plan_wr_valid),
       .req_addr(active ? carrier_row : shadow_row),
       .req_din(plan_wr_data),
-      .req_bm('1),
       .rd_data(macro_data[m])
     );
   end

@@ -244,6 +244,7 @@ module frydek_bhs
   bhs_free_map u_free_map (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .alloc_valid(alloc_valid),
     .alloc_cell(alloc_cell),
     .alloc_take(alloc_take),
@@ -334,6 +335,7 @@ module frydek_bhs
   bhs_desc_store u_desc_store (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .dw_valid(dw_valid),
     .dw_row(dw_row),
     .dw_data(dw_data),
@@ -405,6 +407,7 @@ module frydek_bhs
   bhs_bank_array u_bank_array (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .ingress_slot(ingress_slot),
     .carrier_slot(carrier_slot),
     .wr_valid(wr_valid),
