@@ -242,6 +242,8 @@ foreach {iterm clock_net} $macro_clock_pins {
     $chosen_arrival $earliest]
 }
 
+source flow/scan_order.tcl
+
 # SMALL GATED CLOCKS
 # The builder may leave a gate with a few registers driving them directly. Every such net gets a buffer of its own,
 # so that each register is clocked through a tree.
