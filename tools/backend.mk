@@ -13,7 +13,7 @@ CTS_ARGS := -max_skew 0.15
 
 # CLOCK TREE
 $(CTS_DIR)/cts.stamp: STAMP_WORDS = $(LAYPNR_VERSION) $(CTS_ARGS)
-$(CTS_DIR)/cts.stamp: $(PLACE_DIR)/$(TOP).place.odb $(FUNC_SDC) flow/cts.tcl flow/corners.tcl flow/parasitics.tcl $(BACKEND_HOOK) FORCE
+$(CTS_DIR)/cts.stamp: $(PLACE_DIR)/$(TOP).place.odb $(FUNC_SDC) flow/cts.tcl flow/scan_order.tcl flow/corners.tcl flow/parasitics.tcl $(BACKEND_HOOK) FORCE
 	$(stamp)
 
 $(CTS_DIR)/$(TOP).cts.odb: $(CTS_DIR)/cts.stamp
