@@ -270,8 +270,19 @@ Within a chain the order runs north through the western half of its slice and ba
 in bands of 40 um, so that both ends of a chain lie near the south edge.
 No chain ends on the first stage of a synchronizer or on a flop that drives a port; the last flop is swapped with
 the nearest one before it that qualifies.
-On the routed design of the frozen RTL the chains hold 1381 or 1382 flops on ``clk`` and 509 on ``ring_clk``, 21,235 in all
-(``make scan-shift`` traces and flushes them).
+
+Once the clock tree stands and the macros are hung on it, ``flow/scan_order.tcl`` orders every chain again.
+A chain keeps its own flops and ports, so the count and balance do not change, and its flops are walked leaf by
+leaf, where a leaf is the cell that drives their clock pins.
+The leaves follow the serpentine above by their centroids.
+A leaf is then moved within six places of the walk where that shortens it, and a hop whose capture clock arrives
+more than 20 ps after its launch clock is charged 10 um of walk for each further ps, because hold repair would
+otherwise pad it.
+Inside a leaf the flop with the latest clock goes first.
+The end rule is applied again, and link buffers that are left without a load are removed.
+On the routed design of release 1.0 the chains hold 1380 flops each on ``clk`` and 509 on ``ring_clk``, 21,209 in
+all (``make scan-shift`` traces and flushes them).
+After the ordering 17,295 of the 21,193 hops share a leaf, against 7,341 after the stitch by place.
 
 Repair builds the buffer tree of ``scan_en`` with case analysis lifted from it.
 The clock gates keep their test enable on ``scan_en`` from the RTL.
