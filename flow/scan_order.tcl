@@ -3,9 +3,11 @@ source flow/scan.tcl
 set order_block [ord::get_db_block]
 set order_dbu [$order_block getDbUnitsPerMicron]
 set scan_chain_count 16
+set rise_allowance 0.02 ;# ns
+set rise_charge 10000.0 ;# um of walk per ns
 
 proc hop_cell {inst} {
-  regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]
+  regexp {^sg13g2_(buf_\d+|inv_\d+|dlygate\w+)$} [[$inst getMaster] getName]
 }
 
 proc cell_output {inst} {
@@ -75,9 +77,10 @@ proc flop_place {inst} {
 }
 
 proc leaf_hop_cost {from to} {
-  global leaf_x leaf_y leaf_early leaf_late
-  set rise [expr {$leaf_late($to) - $leaf_early($from) - 0.02}]
-  expr {abs($leaf_x($to) - $leaf_x($from)) + abs($leaf_y($to) - $leaf_y($from)) + ($rise > 0 ? 10000.0 * $rise : 0.0)}
+  global leaf_x leaf_y leaf_early leaf_late rise_allowance rise_charge
+  set rise [expr {$leaf_late($to) - $leaf_early($from) - $rise_allowance}]
+  set distance [expr {abs($leaf_x($to) - $leaf_x($from)) + abs($leaf_y($to) - $leaf_y($from))}]
+  expr {$distance + ($rise > 0 ? $rise_charge * $rise : 0.0)}
 }
 
 proc walk_cost {walk} {
@@ -89,7 +92,7 @@ proc walk_cost {walk} {
 }
 
 proc hop_figures {chain} {
-  global flop_leaf flop_arrival
+  global flop_leaf flop_arrival rise_allowance
   set shared 0
   set rising 0
   for {set i 1} {$i < [llength $chain]} {incr i} {
@@ -98,7 +101,7 @@ proc hop_figures {chain} {
     if {$flop_leaf($launch) eq $flop_leaf($capture)} {
       incr shared
     }
-    if {$flop_arrival($capture) - $flop_arrival($launch) > 0.02} {
+    if {$flop_arrival($capture) - $flop_arrival($launch) > $rise_allowance} {
       incr rising
     }
   }
