@@ -59,7 +59,8 @@ The link buffers of the old order that are left without a load are removed (87 o
 Results
 -------
 
-Before is the release build at ``4f729b8``. After is commit ``2f55548`` in build ``b_scan``.
+Before is the release build at ``4f729b8``. After is commit ``2f55548`` in build ``b_scan``, and commit
+``ac96e38`` gives a tree-stage database identical to it byte for byte, so routing was not run again.
 Slack is from ``flow/eco_report.tcl`` on each routed database, one corner per session, at 40 ps of hold
 uncertainty.
 
