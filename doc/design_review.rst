@@ -261,3 +261,59 @@ The change was reviewed before it landed by a reader who had only the requiremen
 The review worked the five cases through and found each correct: a commit and shadow writes refused while the swap is pending, with the later swap finding the walk and entries 0 and 1 in place; a core reset between commit and pulse, which clears the pending swap so that no later pulse swaps; a ring reset during the walk, which reaches only the ring node and its FIFOs; pulses closer than the walk, which never swap before the counter ends; and a commit in the same cycle as a pulse or one cycle around it, where none of those pulses swaps.
 It found the removed logic needed by no remaining case.
 It did not simulate the carrier outputs at the top level, which ``swap_walk`` and ``commit_sweep`` cover.
+
+Clock gating of release 1.1
+---------------------------
+
+The clock gates that the power record of release 1.0 called for (record ``power_1_0``) changed the RTL after its freeze, in commit ``ff56911``.
+Before it landed, a reader who had no part in it got the requirements, the plan and the change, worked the cases below through it, and ran the parent's RTL in lock-step with the new one inside the testbench.
+The lock-step run compared every port and the bank read return, descriptor and plan responses, free map and drain frees in every cycle of the 18 bench runs and four more random seeds (483,491 cycles, 12,824 read returns) and found no difference; a copy with one output gate opening a cycle early failed it.
+No fault with a failing case was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 10 26 14
+
+   * - id
+     - case worked
+     - severity
+     - outcome
+     - covered by
+   * - G1
+     - A carrier read in the cycle that a payload output gate opens, and reads of opposite halves in consecutive schedule cycles.
+     - none found
+     - Each read loads only its own half in cycle t+3, and the bank array selects the half of that read.
+     - lock-step, ``workload``, ``short_frames``
+   * - G2
+     - A write and a read of one bank in one cycle, and a read of the same row in the next slot.
+     - none found
+     - The schedule never gives one cycle to both; after a write the address and half load again for the read while the write data holds, and only the ungated write enable marks the write.
+     - lock-step (96 such reads)
+   * - G3
+     - A core reset in mid-traffic and the first access after it.
+     - none found
+     - Only the free-map groups carry a reset, and their gates are open while the reset is asserted; every other new gated group is loaded before its first use.
+     - ``reset_core``, four-state reset check
+   * - G4
+     - A ring reset alone in mid-traffic.
+     - none found
+     - The core runs cycle for cycle as before.
+     - ``reset_ring``, lock-step
+   * - G5
+     - Scan shift and capture with the 22 new kinds of gate.
+     - none found
+     - Every new gate has ``scan_en`` as its test enable, and no enable comes from a latch or ``test_mode``.
+     - scan shift check on the routed netlist
+   * - G6
+     - A dummy frame decided at the edge of the 6-cycle bound, with the lookahead landing in the decision cycle.
+     - none found
+     - The frame, flight, lookahead and link registers load on the same conditions as before.
+     - lock-step (209 such takes), bench latency check
+   * - G7
+     - A gated output register read outside the cycle of its own response.
+     - none found
+     - Every user reads it only in cycle t+3 of its request.
+     - lock-step, by reading every user
+
+The review did not check timing at the gates, which the layout runs and sign-off cover, and rests case G7 on the macro model, whose output changes only on a read.
+A write and a read of the same cell in consecutive slots was not reached in simulation and was traced by reading only.

@@ -117,6 +117,34 @@ The slow-corner clock-to-output of these macros is 6.4 to 6.7 ns of the 7.843 ns
 A request presented to a wrapper in cycle t reaches the macro in cycle t+1, and the read data is on the wrapper's output in cycle t+3.
 BIST inputs are tied inactive and ``A_DLY`` is tied to 1.
 
+The wrappers gate their registers on the clock, each group on its own load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - loads in the cycle after
+     - notes
+   * - ``men_q``, ``wen_q``, ``ren_q``
+     - every cycle
+     - not gated
+   * - ``addr_q``
+     - a request
+     -
+   * - write data
+     - a write request
+     - one 32-bit ``piece_q`` in the payload wrapper, which drives both halves of ``A_DIN``
+   * - ``half_q`` (payload only)
+     - every cycle
+     - ``A_BM`` is ``half_q`` on bits 63:32 and its inverse on bits 31:0
+   * - output register
+     - the read data settles at the macro's outputs (cycle t+2)
+     - one gate for each 32-bit half in the payload wrapper, opened only for the half that was read
+
+Every payload write stores exactly one 32-bit half, and both halves of the data input carry the same piece, so the 64-bit mask and data registers of 1.0 held one bit and 32 bits of information and are gone.
+The link, descriptor and plan wrappers write whole words, so their masks are tied to all ones; the descriptor store writes zeros into bits 31:27, which are never read.
+An output register holds its last read data in every other cycle, and every user reads it only in the cycle t+3 of its own request.
+
 Ingress
 -------
 
@@ -211,7 +239,7 @@ We built the schedule as follows:
 - The drain walks one chain at a time.
   It frees a cell when that cell's link read returns, so the cell cannot be reused before its link has been read, and it frees the last cell without a read.
   With idle slots a walk takes 4 cycles a cell.
-- The bank array has no ``scan_en`` port, so the chain queue loads through hold multiplexers, without clock gates.
+- Each entry of the chain queue is gated on a push into it.
 
 Free map
 --------
@@ -225,7 +253,7 @@ The first search stage registers, for each group, whether it holds a free cell a
 The offer thus shows the bitmap of two cycles before, so it is withheld for the two cycles after a take.
 Offers can be taken every 3 cycles, and a freed cell is offered 3 cycles after its free at the earliest.
 ``free_count`` adds the frees of the cycle and subtracts its take, so several events in one cycle are counted exactly.
-The free map has no ``scan_en`` port, and its bitmap is set and cleared bit by bit, so it has no clock gates.
+The bitmap is gated in its 16 groups of 64 bits: a group is clocked in a cycle in which the take or one of the five frees names one of its cells, and while the core reset is asserted.
 
 Queue state
 -----------
@@ -443,5 +471,6 @@ Test structures
 Every flop becomes a scan flop, stitched by location after the first global placement into 15 chains on ``clk`` and one on ``ring_clk``; no chain ends on a synchronizer's first stage.
 Clock gates are ``sg13g2_slgcp_1`` behind ``bhs_clock_gate``, with the test enable on ``scan_en``.
 Every register bank with a load enable is gated: carrier cell buffers, ingress assembly buffers, per-beam queue state and the configuration shadows.
+Since release 1.1 the register groups that the power record of release 1.0 found clocked every cycle but holding their value are gated too (record ``power_1_0``): the wrappers' address, write data and output registers, the free-cell bitmap, the walker's dwell registers, each carrier's frame descriptor, read in flight, lookahead cell and buffer links, and the drain's chain queue.
 A gate whose registers carry a reset is held open while the core reset is asserted.
 The asynchronous reset acts without a clock in silicon, but a simulation that starts with the synchronized reset already low sees no reset edge, and only the clock edges then reset those registers.
