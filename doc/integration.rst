@@ -47,6 +47,15 @@ We assume the chip runs TopMetal2 straps of ``VDD`` and ``VSS`` horizontally ove
 Our static IR-drop figure is taken with sources at those crossings and stays within 3% per rail.
 The drop in the chip's own grid adds to ours, so the chip's budget for its grid is what its own limit leaves after our 3%.
 
+Fill and density
+----------------
+
+The block's GDS holds the standard cells, the 21 SRAM macros, the routing and the grid, and every empty site of the core rows is filled with the kit's plain fill cells (``sg13g2_fill_1`` to ``_8``).
+It holds no decap cells, because they break the kit's Metal1 rule M1.b beside our rails, and no metal fill on any layer.
+Sign-off's DRC ran the kit's main rules without the density rules, so layer density was not checked on the block.
+The chip must insert metal fill over the block on every layer from Metal1 to TopMetal2, with the kit's fill generator or its own, and check density on the whole chip.
+Sign-off's parasitics and our timing views include no fill, so the chip should time the block again with the fill in place or keep margin for its coupling.
+
 Clocks and resets
 -----------------
 

@@ -50,3 +50,9 @@ scheme = "qualified"
 from = ["u_ring_node.u_cmd_fifo.g_entry[*].entry"]
 to = ["u_config.exec_addr", "u_config.exec_data", "u_config.exec_read"]
 reason = "command FIFO words, read only while the synchronized write pointer shows them written"
+
+# POWER
+# Power on the bench's workload run, 20% under the 106.1 mW of release 1.0 (record power_1_0), in both revisions.
+[[goal]]
+figure = "power_mw"
+max = 85.0
