@@ -396,10 +396,12 @@ module bhs_queue_state
     end
 
     // HEAD CACHE DATA
-    // The data loads through a clock gate of its own and holds no enable of its own, because a
-    // direct load waits for deq, which would otherwise reach every data bit. A response comes only
-    // for an invalid head, which a direct load never meets, so rsp_here alone picks the source.
-    assign cache_load = direct_load | rsp_here;
+    // The gate opens for every enqueue to the beam and every response, which are known early in the cycle, and
+    // the data takes an enqueue only when the new frame becomes the head. A direct load waits for deq, which ends
+    // the fit loop late, and the gate's clock comes earlier than its registers' by the depth of its subtree, so
+    // deq reaches the data bits and not the gate. A response comes only for an invalid head, which a direct load
+    // never meets, so rsp_here takes precedence.
+    assign cache_load = enq_here | rsp_here;
 
     bhs_clock_gate u_cache_gate (
       .clk(clk),
@@ -413,7 +415,7 @@ module bhs_queue_state
         cache_len_q <= rf_rsp_data[DESC_LEN_LSB +: LEN_W];
         cache_modcod_q <= rf_rsp_data[DESC_MODCOD_LSB +: MODCOD_W];
         cache_cell_q <= rf_rsp_data[DESC_HEAD_LSB +: CELL_W];
-      end else begin
+      end else if (direct_load) begin
         cache_len_q <= enq_len;
         cache_modcod_q <= enq_modcod;
         cache_cell_q <= enq_head;
