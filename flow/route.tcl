@@ -35,7 +35,9 @@ switch $step {
     # Signals stay on Metal2 to Metal5, Metal1 holds the cell pins and rails, and TopMetal1 belongs to the grid.
     # No capacity is held back on any layer. On the column floorplan, cutting Metal2 by 0.3 and Metal3 by 0.15 had
     # raised the overflow from about 500 tracks to over 6,000.
-    set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+    # The clock nets above the leaves keep to Metal4 and Metal5, to save cuts of 20 ohms. On Metal2 to Metal5 they
+    # had a cut every 26 um, which gave nearly two thirds of their resistance.
+    set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
     # GLOBAL ROUTE
     # A route with overflow ends the flow here with the congestion report, to be judged before hours of detailed
@@ -46,8 +48,19 @@ switch $step {
       exit 1
     }
 
-    # TIMING REPAIR
+    # CLOCK AT GLOBAL ROUTE
+    # The clk register arrivals on the global routes foretell the routed spread, before detailed routing is spent.
     estimate_parasitics -global_routing
+    set arrivals [lmap pin [all_registers -clock clk -clock_pins -edge_triggered] {
+      expr {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory] ? [continue] :
+        [get_property $pin arrival_max_rise]}
+    }]
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    puts [format "global route: clk registers %.3f to %.3f ns, spread %.3f ns" $earliest $latest \
+      [expr {$latest - $earliest}]]
+
+    # TIMING REPAIR
     report_slack $report.before
     global_route -start_incremental
     repair_design
