@@ -1,0 +1,168 @@
+Clock tree on the routed wire model
+===================================
+
+In release 1.0 the routed ``clk`` tree spread its registers over 0.238 ns before the trim, where the tree builder had
+modelled about 0.10 ns, so the trim put a ``buf_8`` in front of 2,411 leaves (record ``signoff_9556d19``).
+We looked for what the builder does not see, fixed the wire model, and judged each change at global route before
+routing it.
+Every run below starts from the placed design of release 1.0 (netlist of ``4f729b8``) and was built with
+``make cts route THREADS=4``.
+
+Cause
+-----
+
+We extracted the routed clock nets of release 1.0 and fitted their resistance to wire length and cut count.
+Each cut adds 20 ohms, as the technology LEF says, and the wire adds 0.44 ohm/um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock nets of release 1.0
+     - nets
+     - resistance (ohm/um)
+     - cuts per 100 um
+     - capacitance (fF/um)
+   * - above the leaves
+     - 771
+     - 1.22
+     - 3.9
+     - 0.13
+   * - leaf nets
+     - 2,814
+     - 3.01
+     - 12.8
+     - 0.14
+
+The cuts give nearly two thirds of the resistance above the leaves and most of it in the leaf nets.
+The platform's wire values price a cut at 2 ohms, and the estimates, on which the builder balances, took those.
+Timed on the global routes of release 1.0, the register arrivals read 1.702 to 1.871 ns (spread 0.170 ns) with 2 ohm
+cuts and 1.745 to 1.965 ns (spread 0.220 ns) with 20 ohm cuts, against 1.798 to 2.035 ns (0.238 ns) once routed.
+
+The second cause is in the gated branches.
+Many clock gates clock registers that span the die (up to 2,490 um in x plus y), and their leaf nets spanned up to
+826 um.
+On the global routes of the first run below, the stage from a leaf buffer's input to its registers took 0.114 to
+0.221 ns, and it followed the leaf's span (correlation 0.56).
+
+Fix
+---
+
+* ``flow/parasitics.tcl`` gives the estimates the LEF's 20 ohms for Via1 to Via4 (``set_layer_rc -via``).
+  The builder's own latency rose from 1.64 to 1.74 ns to 1.95 to 2.08 ns, nearer the routed figures, and it built a
+  deeper tree.
+* ``flow/route.tcl`` keeps the clock nets above the leaves on Metal4 and Metal5, and prints the ``clk`` arrivals at
+  global route.
+* The builder bounds each leaf cluster to 100 um (``-sink_clustering_max_diameter 100`` in ``CTS_ARGS``).
+  The leaf stage then takes 0.107 to 0.188 ns at global route.
+
+.. code-block:: text
+
+   global route: clk registers 1.967 to 2.173 ns, spread 0.206 ns
+   clock trim pass 1: clk registers 2.025 to 2.226 ns, spread 0.201 ns, 0 leaves trimmed
+   clock trim pass 2: clk registers 2.081 to 2.226 ns, spread 0.145 ns, 246 leaves trimmed
+   clock trim: 247 cells, sg13g2_buf_8 247, sg13g2_buf_2 0, sg13g2_buf_4 0, sg13g2_buf_1 0, sg13g2_dlygate4sd1_1 0
+
+Results
+-------
+
+The spreads after the trim and the arrivals come from ``make check-targets`` with the flow's own extraction, as there
+was no sign-off run.
+Setup is the ECO-size report's figure at the slow corner, and hold is the target check's at 60 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - vias and layers
+     - with gates moved
+     - **vias, layers, leaf bound** (kept)
+   * - ``clk`` at global route (ns)
+     - 1.702 to 1.871
+     - 2.028 to 2.214
+     - 1.931 to 2.129
+     - 1.967 to 2.173
+   * - routed ``clk`` before the trim (ns)
+     - 1.798 to 2.035
+     - 2.081 to 2.282
+     - 1.962 to 2.214
+     - 2.025 to 2.226
+   * - spread before the trim (ns)
+     - 0.238
+     - 0.201
+     - 0.252
+     - 0.201
+   * - trim buffers
+     - 2,411
+     - 400
+     - 1,551
+     - 247
+   * - ``clk`` spread, slow / fast (ns)
+     - 0.145 / 0.158
+     - 0.145 / 0.134
+     - not checked
+     - 0.145 / 0.122
+   * - latest ``clk`` register, slow (ns)
+     - 2.035
+     - **2.282**
+     - 2.214
+     - 2.226
+   * - latest ``ring_clk`` register, slow (ns)
+     - 1.073
+     - 1.069
+     - not checked
+     - 1.165
+   * - macro lead, slow (ns)
+     - 0.230 to 0.739
+     - 0.164 to 0.566
+     - not checked
+     - 0.101 to 0.606
+   * - setup, slow (ns)
+     - +0.273
+     - not kept
+     - +0.315
+     - +0.415
+   * - hold at 60 ps, slow / fast (ns)
+     - +0.196 / +0.030
+     - +0.257 / +0.072
+     - not checked
+     - +0.263 / +0.070
+   * - hold buffers of the post-route repair
+     - 506
+     - not kept
+     - 2,053
+     - 959
+   * - ``clk`` tree buffers
+     - 3,727
+     - 3,915
+     - 3,789
+     - 5,754
+
+The release column was timed on the release build's routed design with the same scripts.
+The global-route figures of the first two runs come from separate sessions on the same trees, timed before the
+timing repairs, and those of the kept run from the flow's own line.
+Global routing ended without overflow and detailed routing without violations in the kept run.
+It was repeated from the commit that holds it (``2c588d9``), with the same figures to the picosecond.
+
+Gates moved to the centre of their registers before the tree cut the latest register by 0.07 ns, but the branches
+behind them came early, and 1,551 leaves needed a trim, so the move was dropped.
+
+Not kept or not checked
+-----------------------
+
+* The trim still takes 247 buffers, against 150 at most.
+  The rest of the spread lies between branches, whose leaf inputs vary by 23 ps (standard deviation) at global route.
+  A gated branch along the south channel between x = 1,880 and 2,560 um is the latest, and gated branches in the
+  south-west are the earliest.
+* The kept tree has 2,027 more buffers than the release tree, and 2,164 fewer trim buffers sit in front of it.
+  The clock network's power fell from 43.0 to 36.3 mW and the total from 149 to 142 mW, but these come from the
+  timer's default activity at the slow corner, not from sign-off's power check.
+* A non-default rule with double spacing and double-cut vias on every clock net gave no narrower spread at global
+  route (0.196 against 0.185 ns) and cost setup there (+0.165 against +0.227 ns).
+  The LEF also gives a double-cut via 20 ohms in all, as much as a single cut, so it was not routed.
+* A skew bound of 0.10 ns built the same tree as 0.15 ns, and 0.08 ns made it later.
+  The router's tree repair, run on the placed tree, undid its only round.
+* Metal4 and Metal5 for the clock were compared with Metal2 to Metal5 only at global route, where the spread was the
+  same (0.185 ns) and setup 11 ps better.
+* The signoff command was not run on these layouts, and the fanout of the clock nets was checked only by the tree
+  builder's limit of 8.
