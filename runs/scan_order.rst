@@ -11,7 +11,7 @@ with ``make route THREADS=4``.
 Cause
 -----
 
-The release 1.0 base (``/var/cache/frydek_bhs/release_build``) holds 4,938 hold cells (``hold*``), 2.57% of the
+The release 1.0 base (the build of the release run) holds 4,938 hold cells (``hold*``), 2.57% of the
 cell area, counted in the routed DEF as record ``signoff_9556d19`` counts them.
 We followed the output of every hold cell, through further hold cells, to the pins it feeds:
 
