@@ -33,7 +33,7 @@ Every figure comes from the release build, read where it lies, with the scripts 
   ``route/frydek_bhs.route.odb`` with sign-off's extracted ``slow_1p08V_125C.spef`` and ``fast_1p32V_m40C.spef``.
   Both read the functional constraints, with OCV derates, and the flow's RC and via settings.
 
-The tables below were made by ``make power-report POWER_BUILD=DIR THREADS=4``, with DIR the build folder of that release run,,
+The tables below were made by ``make power-report POWER_BUILD=DIR THREADS=4``, with DIR the build folder of that release run,
 which runs the three timing sessions and ``scripts/power_report.py`` (about 40 s in all).
 
 Hold and delay cells
