@@ -315,5 +315,11 @@ No fault with a failing case was found.
      - Every user reads it only in cycle t+3 of its request.
      - lock-step, by reading every user
 
+   * - G8
+     - Commit ``76b170d`` opens the head cache's gate on every enqueue to the beam and selects the direct load in the data: an enqueue to an empty queue, to a queue whose one frame is dequeued in the same cycle, to one whose frame stays, and to one with several; an enqueue and a response in one cycle; a flush in the cycle of an enqueue; a core reset and the first enqueue after it.
+     - none found
+     - The direct load is true only with an enqueue, so the next value is the same as before in every case; a second reader checked it by reading and by running the old and new unit side by side on random inputs (three runs of 270,000 cycles with 155 resets), which a broken hold made fail at once.
+     - side-by-side run, ``enq_deq``, ``workload``
+
 The review did not check timing at the gates, which the layout runs and sign-off cover, and rests case G7 on the macro model, whose output changes only on a read.
 A write and a read of the same cell in consecutive slots was not reached in simulation and was traced by reading only.
