@@ -7,7 +7,7 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 # options of the tree builder. The builder spends skew on timing unless -max_skew bounds it.
 BACKEND_HOOK := tools/backend_hooks.tcl
 POST_ROUTE_HOOK := tools/post_route.tcl
-CTS_ARGS := -max_skew 0.15 -sink_clustering_max_diameter 100
+CTS_ARGS := -max_skew 0.15
 
 .PHONY: cts route gds eco-report handoff
 
