@@ -166,3 +166,48 @@ Not kept or not checked
   same (0.185 ns) and setup 11 ps better.
 * The signoff command was not run on these layouts, and the fanout of the clock nets was checked only by the tree
   builder's limit of 8.
+
+On the gated netlist of release 1.1
+-----------------------------------
+
+The same flow on the netlist of commit ``76b170d`` (RTL of release 1.1, with the scan order of record
+``scan_order``), routed with 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - with 100 um clusters
+     - without the bound (kept)
+   * - ``clk`` tree buffers, levels
+     - 5,438, 12
+     - 3,830, 11
+   * - ``clk`` at global route (ns)
+     - 1.977 to 2.207 (0.230)
+     - 1.904 to 2.116 (0.212)
+   * - routed, before trim (ns)
+     - 2.038 to 2.280 (0.242)
+     - 1.955 to 2.196 (0.241)
+   * - trim buffers
+     - 2,421
+     - 2,284
+   * - latest ``clk`` register after trim, slow (ns)
+     - 2.280, over the 2.26 ns limit
+     - 2.197
+   * - setup, slow (ns), from the flow's extraction
+     - +0.545
+     - +0.510
+   * - hold, fast (ns), 40 ps
+     - +0.092
+     - +0.102
+
+The cluster bound made the tree deeper and the latest register late without narrowing the routed spread, so
+``tools/backend.mk`` dropped it again.
+On this netlist 2,282 of the 2,876 leaves that drive ``clk`` registers are trimmed: the spread is a late tail of a
+few hundred leaves, of which the latest are the payload wrappers' ungated registers beside strip 13 at the end of a
+ten-level path that climbs from the clock pin to the middle of the die and back to the south channel.
+A trim at the highest buffer whose whole branch is early would delay the same registers with 419 buffers, as counted
+on this layout's tree, which is still over the 150 that we aim for; it was not built.
+The three changes tried on the clock tree (vias in the model with the clock on Metal4 and Metal5, gates moved to
+their registers, and bounded leaf clusters) leave the trim target open, with 2,284 buffers as the best figure on the
+netlist of release 1.1.
