@@ -204,7 +204,9 @@ The same flow on the netlist of commit ``76b170d`` (RTL of release 1.1, with the
 The cluster bound made the tree deeper and the latest register late without narrowing the routed spread, so
 ``tools/backend.mk`` dropped it again.
 On this netlist 2,282 of the 2,876 leaves that drive ``clk`` registers are trimmed: the spread is a late tail of a
-few hundred leaves, of which the latest are the payload wrappers' ungated registers beside strip 13 at the end of a
+few hundred leaves.
+The latest registers are a payload wrapper's gated output half beside strip 4 (2.197 ns), behind its gate and two
+buffers; with the cluster bound they were the ungated registers of the wrapper beside strip 13, at the end of a
 ten-level path that climbs from the clock pin to the middle of the die and back to the south channel.
 A trim at the highest buffer whose whole branch is early would delay the same registers with 419 buffers, as counted
 on this layout's tree, which is still over the 150 that we aim for; it was not built.
