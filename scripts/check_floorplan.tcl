@@ -94,10 +94,14 @@ while {[gets $netlist line] >= 0} {
 close $netlist
 set core_area [expr {$core_width * $core_height}]
 set start [expr {$synthesized_area / $core_area}]
-if {abs($start - $target_utilization) <= $utilization_tolerance} {
-  pass [format "starting utilization %.3f of the synthesized %.0f um2" $start $synthesized_area]
+# The outline was set at RTL freeze for 62% and never grows. The clock gating of release 1.1 removed registers
+# after the freeze, so a netlist may now start below 62% in the frozen outline, never above it.
+if {$start <= $target_utilization + $utilization_tolerance} {
+  pass [format "starting utilization %.3f of the synthesized %.0f um2, at most %.2f" $start $synthesized_area \
+    [expr {$target_utilization + $utilization_tolerance}]]
 } else {
-  fail [format "starting utilization %.3f (%.0f um2 synthesized), not %.2f" $start $synthesized_area $target_utilization]
+  fail [format "starting utilization %.3f (%.0f um2 synthesized), over %.2f" $start $synthesized_area \
+    [expr {$target_utilization + $utilization_tolerance}]]
 }
 set placed_area 0.0
 foreach inst [$block getInsts] {
@@ -276,12 +280,14 @@ if {$clock_port ne "NULL" && [llength [$clock_port getBPins]] > 0} {
 }
 
 # SCAN CHAINS
-# Each chain runs from scan_in[i] through the SCD pins of its flops to scan_out[i], through buffers only.
+# Each chain runs from scan_in[i] through the SCD pins of its flops to scan_out[i], through buffers, inverters and
+# delay cells only. A link that shares a net with a macro input can pass the hold repair's delay cell.
 proc is_scan_flop {inst} {
   expr {[$inst findITerm SCD] ne "NULL"}
 }
 proc is_buffer {inst} {
-  string match {sg13g2_[bi][un][fv]_*} [[$inst getMaster] getName]
+  set name [[$inst getMaster] getName]
+  expr {[string match {sg13g2_[bi][un][fv]_*} $name] || [string match sg13g2_dlygate* $name]}
 }
 proc scan_stops {net} {
   set stops {}
