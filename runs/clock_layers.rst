@@ -213,3 +213,38 @@ on this layout's tree, which is still over the 150 that we aim for; it was not b
 The three changes tried on the clock tree (vias in the model with the clock on Metal4 and Metal5, gates moved to
 their registers, and bounded leaf clusters) leave the trim target open, with 2,284 buffers as the best figure on the
 netlist of release 1.1.
+
+A trim at the branches
+----------------------
+
+We also tried a trim that puts its buffer at the highest buffer or clock gate whose whole branch is early, rather
+than at each leaf, on the routed database of the kept run (a scratch copy of ``flow/clock_trim.tcl``, run on the
+global-route database of the same commit; not committed).
+A branch was chosen when its earliest register lay below the window and its latest plus an assumed step stayed
+under the latest register less 10 ps; a branch that went past the latest register lost its buffer, and in the
+second and third try its sub-branches were chosen again in the next pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - assumed step
+     - branches chosen
+     - trim buffers at the end
+     - ``clk`` spread at the end, slow (ns)
+   * - 0.09 ns, no second choice
+     - 164
+     - 124
+     - 0.218
+   * - 0.10 ns
+     - 192
+     - 219
+     - 0.162
+   * - 0.13 ns
+     - 388
+     - 371
+     - 0.153
+
+A buffer in front of a large branch delays it by more than a leaf's buffer does, and the latest register itself
+moved, so the passes did not settle inside the 0.145 ns window.
+Only the last try met the 0.16 ns limit, with 371 buffers and 7 ps less margin than the leaf trim, which the ECO
+revision needs, so the flow keeps the trim at the leaves.
