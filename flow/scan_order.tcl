@@ -132,8 +132,24 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
         set inverted [expr {!$inverted}]
       }
     }
+    # The link to the port may share its first buffers with the last flop's own loads, so a new last flop is joined
+    # where the link serves the port alone and no inversion is left behind it.
     if {$kind eq "port"} {
-      set tail [expr {[llength $via] ? [[lindex $via 0] findITerm A] : $object}]
+      set tail $object
+      set flips 0
+      for {set i [expr {[llength $via] - 1}]} {$i >= 0} {incr i -1} {
+        set cell [lindex $via $i]
+        set output_net [[cell_output $cell] getNet]
+        if {[llength [$output_net getITerms]] + [llength [$output_net getBTerms]] != 2} {
+          break
+        }
+        if {[string match *inv* [[$cell getMaster] getName]]} {
+          set flips [expr {!$flips}]
+        }
+        if {!$flips} {
+          set tail [$cell findITerm A]
+        }
+      }
       break
     }
     if {$head eq "NULL"} {

@@ -133,3 +133,28 @@ Open points
   The same script on a routed DEF stops at a hold delay cell on a link (chains 1 and 2 here, chain 1 in the
   release), because it follows buffers only.
 * Not run: sign-off, equivalence, the ECO revision on this base, power and the run table.
+
+The chain ends on the netlist of release 1.1
+--------------------------------------------
+
+The first sign-off of the gated netlist with this order (``make signoff SIGNOFF_ARGS=--record`` in a clean clone of
+``6221985``) failed ``equiv`` and the final netlist's ``gatesim``:
+
+.. code-block:: text
+
+   FAIL  equiv        4 of 6 items passed, 1105 s
+           fail registers: 9 of 19598 registers' next states differ from the synthesised netlist:
+             g_carrier[0].u_carrier.u_buffers.g_buffer[0].content[432], ... and 4 more
+           fail macros: 1 of 5196 macro inputs differ from the synthesised netlist:
+             u_bank_array.g_payload[13].u_payload.u_macro/A_REN
+   FAIL  gatesim      12 of 24 items passed, 958 s
+
+Chain 4 ended on ``ren_q`` of payload wrapper 13, and its link to ``scan_out[4]`` ran through the pair of inverters
+that also drove that register's own loads, the macro's ``A_REN`` and ``read_q``.
+The order joined the new last flop, ``addr_q[5]`` of the same wrapper, at the input of the first cell of that link,
+and so moved the inverter pair, with ``A_REN`` and ``read_q`` behind it, onto ``addr_q[5]``.
+The shift simulation passed, since the chain itself was whole, and only the checks of the function saw it.
+A new last flop is now joined where the link serves the port alone and leaves no inversion behind it, here at the
+input of the port's own buffer, so the register keeps its loads.
+The equivalence of the next layout with the RTL and with the synthesized netlist is in the sign-off record of
+release 1.1.
