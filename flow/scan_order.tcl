@@ -28,7 +28,7 @@ proc scan_stops {net port via} {
       lappend found [list port $bterm $via]
     }
   }
-  if {[llength $via] > 8} {
+  if {[llength $via] > 20} {
     return $found
   }
   foreach iterm [$net getITerms] {
