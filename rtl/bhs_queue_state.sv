@@ -324,7 +324,6 @@ module bhs_queue_state
     logic [OCC_W-1:0]         occupancy_next;
     logic                     beam_clk;
     logic                     cache_load;
-    logic                     gate_open;
     logic                     cache_clk;
 
     assign enq_here = enq_valid & enq_hit[b];
@@ -345,15 +344,12 @@ module bhs_queue_state
     assign count_next = deq_here ? count_minus : count_plus;
     assign occupancy_next = deq_here ? occupancy_minus : occupancy_plus;
 
-    // The registers load on any selected or chosen beam with a head instead of deq, which arrives late. The gate
-    // opens for every beam with a head, because the carriers' selection crosses the die to reach it and the gate's
-    // clock comes earlier than its registers' by the depth of its subtree.
+    // The clock enable takes any selected or chosen beam with a head instead of deq, which arrives late.
     assign load = swap | enq_here | rsp_here | issue_here | (cache_valid_q & (selected[b] | flush_choice_q[b]));
-    assign gate_open = swap | enq_here | rsp_here | issue_here | cache_valid_q;
 
     bhs_clock_gate u_gate (
       .clk(clk),
-      .enable(gate_open | ~rst_n),
+      .enable(load | ~rst_n),
       .test_enable(scan_en),
       .gated_clk(beam_clk)
     );
