@@ -320,11 +320,6 @@ No fault with a failing case was found.
      - none found
      - The direct load is true only with an enqueue, so the next value is the same as before in every case; a second reader checked it by reading and by running the old and new unit side by side on random inputs (three runs of 270,000 cycles with 155 resets), which a broken hold made fail at once.
      - side-by-side run, ``enq_deq``, ``workload``
-   * - G9
-     - Commit ``686cf87`` opens each beam's state gate for every beam with a valid head, while the registers still load only for a selected or chosen beam: a valid head that no carrier selects for hundreds of cycles; a carrier dequeue, a flush, an enqueue, a refill and a swap alone and together; a core reset and the first enqueue after it; capture with the scan enable low.
-     - none found
-     - Where the gate is open without a load, every register holds, and a dequeue of the beam needs the selection that the load keeps; a third reader ran the old and new unit side by side (four runs of 200,000 cycles with resets and scan-enable toggles), which two broken copies failed at cycle 17.
-     - side-by-side run, 18 bench runs
 
 The review did not check timing at the gates, which the layout runs and sign-off cover, and rests case G7 on the macro model, whose output changes only on a read.
 A write and a read of the same cell in consecutive slots was not reached in simulation and was traced by reading only.

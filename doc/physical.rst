@@ -235,14 +235,15 @@ The trunk was not tried again on the split array.
   A buffer of its own beside the tap's driver drives the wire to the macro, so the tap's other loads see one short input (record ``route_tap``).
   The macro then leads its output registers by about 0.4 ns at the slow corner and never lags them; the target check gives the routed figures.
 * Fanout is at most 8 on every clock net, as the library demands.
-* The trees are built from ``sg13g2_buf_8`` and ``sg13g2_buf_16`` alone, with ``buf_16`` at the root, because their top levels cross half the die.
+* The trees are built from ``sg13g2_buf_16`` alone, because their top levels cross half the die and the gated branches run up to three levels below their gates.
   With ``buf_2`` to ``buf_16`` the builder put ``buf_8`` on the first two levels, each 0.28 ns, and the latest ``clk`` register came 0.24 ns later (record ``clock_cells``).
+  Release 1.0 used ``buf_8`` and ``buf_16``; on the gated netlist of 1.1 the builder then put ``buf_8`` on branches of up to 550 um, and the latest register came at 2.196 to 2.316 ns from one netlist to the next, against the limit of 2.26 ns (record ``clock_layers``).
 * The builder balances on estimates that price each cut from Via1 to Via4 at the LEF's 20 ohms, where the platform's values give 2 ohms.
   The routed clock nets of release 1.0 had a cut every 26 um above the leaves and every 8 um in the leaf nets, which gave most of their resistance, so a tree balanced without the cuts spread further once routed (record ``clock_layers``).
 * The clock nets above the leaves route on Metal4 and Metal5, and the leaf nets on the signal layers.
 * On the netlist of release 1.0 a bound of 100 um on each leaf cluster narrowed the leaf stage, whose nets behind the clock gates spanned up to 826 um, and cut the trim to 247 buffers.
   On the gated netlist of release 1.1 the same bound built 5,438 buffers over 12 levels, put the latest ``clk`` register at 2.280 ns, over the limit of 2.26 ns, and still took 2,421 trim buffers, so the flow leaves the clusters to the builder.
-* The tree of ``clk`` on the netlist of release 1.1 has 3,830 buffers over up to 11 levels, and that of ``ring_clk`` 193.
+* The tree of ``clk`` on the netlist of release 1.1 has 3,693 buffers over up to 12 levels, and that of ``ring_clk`` 133.
 * The global-route step prints the ``clk`` register arrivals, so that a tree can be judged before detailed routing.
   In the kept run they read a spread of 0.206 ns against 0.201 ns once routed, but a tree with its clock gates moved read 0.198 ns there and 0.252 ns once routed.
 * After the first detailed route the ``clk`` leaves are trimmed on the extracted routes (``flow/clock_trim.tcl``).
@@ -250,7 +251,7 @@ The trunk was not tried again on the split array.
   On the frozen netlist 133 ``buf_8`` brought the spread back to 0.146 ns at the slow corner (record ``clock_trim``).
   On the netlist of the 520-cycle rule the tree of release 1.0 spread 0.238 ns once routed and took 2,411 trim buffers, which delayed the registers that launch into the clock gates' enables, and setup fell from +0.366 to +0.300 ns (record ``signoff_9556d19``).
   On the netlist of release 1.0 the via-aware tree with 100 um clusters spread 0.201 ns once routed and took 247 trim buffers.
-  On the gated netlist of release 1.1 the tree spreads 0.241 ns once routed, with 79% of the leaves more than 0.145 ns before the latest register, and 2,284 trim buffers bring it to 0.145 ns.
+  On the gated netlist of release 1.1 the tree of ``buf_16`` spreads 0.246 ns once routed, most leaves lie more than 0.145 ns before the latest register, and 2,108 trim buffers bring it to 0.145 ns.
   The late tail is a few branches whose routes the builder's model does not foresee, and the 150 trim buffers that we aim for are not reached (record ``clock_layers``).
   Upsizing the 27 leaves of the latest registers to ``buf_16`` made the latest register later (2.035 to 2.098 ns), because their parents slowed, and a tighter window of 0.135 ns took 2,567 leaves and still ended at 0.145 ns, so neither was kept.
   A leaf that also feeds a macro's clock buffer is never trimmed, so the macros keep their lead.

@@ -12,7 +12,7 @@ set dbu [$block getDbUnitsPerMicron]
 set leaf_cell sg13g2_buf_4
 set macro_clock_cell sg13g2_buf_8
 set root_cell sg13g2_buf_16
-set tree_cells {sg13g2_buf_8 sg13g2_buf_16}
+set tree_cells {sg13g2_buf_16}
 set fanout_limit 8
 
 proc driver_of {net} {
@@ -129,9 +129,9 @@ foreach clock {clk ring_clk} {
 
 # CLOCK TREES
 # One tree for each clock from its pin, balanced through the clock gates. The IHP cells allow a fanout of 8, so the
-# leaves drive 8 pins at most. Only the two largest buffers build the trees, and the largest drives the root, because
-# the top levels cross the die: with the smaller cells the latest clk register came 0.24 ns later (record
-# clock_cells).
+# leaves drive 8 pins at most. Only the largest buffer builds the trees, because the top levels cross the die and
+# the gated branches run three levels deep: with buf_8 as well the builder put it on branches of up to 550 um, and
+# on one gated netlist the latest clk register came at 2.316 ns, over the 2.26 ns limit (record clock_layers).
 set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 clock_tree_synthesis -sink_clustering_size $fanout_limit -buf_list $tree_cells -root_buf $root_cell {*}$cts_args
 

@@ -248,3 +248,38 @@ A buffer in front of a large branch delays it by more than a leaf's buffer does,
 moved, so the passes did not settle inside the 0.145 ns window.
 Only the last try met the 0.16 ns limit, with 371 buffers and 7 ps less margin than the leaf trim, which the ECO
 revision needs, so the flow keeps the trim at the leaves.
+
+The tree of buf_16 alone
+------------------------
+
+Two later netlists of 1.1 showed how much the tree of ``buf_8`` and ``buf_16`` moves from one netlist to the next.
+With the scan order's chain ends mended (record ``scan_order``) the latest register came at 2.196 ns, setup fell to
++0.327 ns on a beam gate's enable, and the trim did not settle (0.154 ns after six passes).
+A beam gate opened for every beam with a head (commit ``686cf87``) mended that path, +0.463 ns, but the builder put
+``buf_8`` on branches of up to 550 um, and the latest register came at 2.316 ns, over the 2.26 ns limit.
+With ``buf_16`` alone the same netlist gave 2.264 ns, still over, and the netlist without the wider enable gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``buf_8`` and ``buf_16``
+     - ``buf_16`` alone (kept)
+   * - ``clk`` tree buffers, levels
+     - 3,830 (same RTL, before the chain-end fix), 11
+     - 3,693, 12
+   * - routed, before trim (ns)
+     - 1.960 to 2.196 (0.236)
+     - 1.945 to 2.191 (0.246)
+   * - trim buffers, spread after the trim (ns)
+     - 2,187, 0.154
+     - 2,108, 0.145
+   * - setup, slow (ns), from the flow's extraction
+     - +0.327
+     - +0.576
+   * - hold, fast (ns), 40 ps
+     - +0.100
+     - +0.108
+
+The flow builds the trees from ``buf_16`` alone, and the beam gate's enable went back to that of ``76b170d``.
+The trim stays open with 2,108 buffers on this netlist.
