@@ -30,11 +30,11 @@ start = "build/route/frydek_bhs.route.def"
 keep = ["ports", "clock_tree", "logic", "pins", "pin_order", "outline"]
 layers = ["TopMetal1"]
 
-# At most 3% of the base's instances move. The frozen check leaves fill out, as does this count: 140,669 cells and
-# 21 macros in the base's DEF, of which 3% is 4,220.7.
+# At most 3% of the base's instances move. The frozen check leaves fill out, as does this count: 139,986 cells and
+# 21 macros in the base's DEF, of which 3% is 4,200.2.
 [[goal]]
 figure = "cells_moved"
-max = 4220
+max = 4200
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
