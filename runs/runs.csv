@@ -33,17 +33,17 @@ cts_tap,clock tree,,,,,,,,macro clock buffers beside their taps' drivers; clk sp
 route_tap,detailed route,,0.245,0,0.045,0,0,,tap buffers routed at 41e7c50; clk spread 0.210 ns and latest register 2.057 ns at slow (was 0.509 and 2.408); 4 pins over 1.0 ns at slow on the flow's extraction
 route_tap_post,detailed route,,0.245,0,0.062,0,0,,route_tap with post-route repair at 0.9 ns transition and 0.05 ns hold margin; no pin over 1.0 ns; macro inputs +0.097 ns hold at fast
 route_tap_skew008,detailed route,,0.192,0,0.089,0,0,,route_tap with the builder's skew bound at 0.08 ns; clk spread 0.182 ns slow and 0.169 ns fast; ring_clk latest 1.241 ns over its 1.22 ns; not taken
-signoff_b430fa6,sign-off,113184,0.297,0,0.107,0,0,,frozen RTL from a clean clone; SIGNOFF PASS (29 checks); target check fails clk insertion 2.339 ns, clk spread 0.215 ns and ring_clk insertion 1.229 ns
+signoff_b430fa6,sign-off,113184,0.297,0,0.107,0,0,,"frozen RTL from a clean clone; SIGNOFF PASS (29 checks); target check fails clk insertion 2.339 ns, clk spread 0.215 ns and ring_clk insertion 1.229 ns"
 route_bigcells,detailed route,,0.375,0,0.108,0,0,,frozen netlist with tree cells buf_8 and buf_16 only; clk latest register 2.267 ns and spread 0.220 ns at slow; ring_clk 1.121 ns; not taken into the flow
 clock_root16,detailed route,,0.406,0,0.107,0,0,,buf_8 and buf_16 with buf_16 at the root; clk latest 2.029 ns; payload piece 0 lags its registers by 10 ps at slow; not taken
 clock_ndr_full,detailed route,,0.262,0,0.100,0,0,,buf_8 and buf_16 with a non-default rule on every level; clk latest 2.220 ns and spread 0.224 ns; not taken
-clock_root16_ndr,detailed route,,0.317,0,0.099,0,0,,root buf_16, macro taps within 600 um and the rule on every level; spread 0.194 ns; not taken
-clock_root16_reach600,detailed route,,0.343,0,0.110,0,0,,root buf_16 and macro taps within 600 um (commit 5df7541); clk 1.839 to 2.026 ns, spread 0.187 / 0.160 ns, ring_clk 1.165 ns; taken
+clock_root16_ndr,detailed route,,0.317,0,0.099,0,0,,"root buf_16, macro taps within 600 um and the rule on every level; spread 0.194 ns; not taken"
+clock_root16_reach600,detailed route,,0.343,0,0.110,0,0,,"root buf_16 and macro taps within 600 um (commit 5df7541); clk 1.839 to 2.026 ns, spread 0.187 / 0.160 ns, ring_clk 1.165 ns; taken"
 clock_skew011,detailed route,,-0.009,-0.01,0.102,0,0,,as clock_root16_reach600 with the builder's skew bound at 0.11 ns; spread 0.206 ns; setup missed; not taken
 clock_skew008,detailed route,,0.479,0,0.103,0,0,,as clock_root16_reach600 with the builder's skew bound at 0.08 ns; clk latest 2.363 ns and ring_clk 1.288 ns over their limits; not taken
 signoff_5df7541,sign-off,113184,0.368,0,0.058,0,0,2523801,commit 5df7541 from a clean clone; SIGNOFF PASS (29 checks); target check fails only the clk spread 0.182 ns at slow; insertion 2.024 ns and ring_clk 1.165 ns pass
 clock_trim,detailed route,,0.341,0,0.062,0,0,,clock_root16_reach600 with the clock skew trim: 133 buf_8 before early clk leaves; spread 0.146 / 0.144 ns by the check's own extraction; taken
-signoff_8ad1128,sign-off,113184,0.366,0,0.060,0,0,2526231,commit 8ad1128 from a clean clone with the clock skew trim; SIGNOFF PASS (29 checks) and every own check passes: clk spread 0.149 / 0.141 ns, insertion 2.024 ns; signed off
+signoff_8ad1128,sign-off,113184,0.366,0,0.060,0,0,2526231,"commit 8ad1128 from a clean clone with the clock skew trim; SIGNOFF PASS (29 checks) and every own check passes: clk spread 0.149 / 0.141 ns, insertion 2.024 ns; signed off"
 eco_transition_hold,ECO,145604,0.365,0,0.061,0,0,2529433,make eco on the routed base of 8ad1128: 554 pins over 0.7 ns to none in four rounds with 256 wire buffers and 146 resized cells; 15 hold buffers; 38 cells moved; frozen equiv slack electrical routing antenna placement macros grid pass; placed cells
 swap_walk,bench,,,,,,,,bench case of a swap 16 to 500 cycles after its commit with 128-entry plans: fails at word 64 of the swap superframe on the frozen RTL; passes on the 520-cycle rule
 rtl_swap_rule,synthesis,113537,,,,,,4618048,RTL change after freeze: swap at the first pulse 520 cycles after the commit; synthesis's own count and area with the macros
@@ -56,3 +56,14 @@ signoff_9556d19,sign-off,113516,0.300,0,0.053,0,0,2585039,commit 9556d19 from a 
 signoff_9556d19_eco,sign-off,147853,0.303,0,0.067,0,0,2587525,same make signoff: ECO revision SIGNOFF PASS (30 checks) at 60 ps hold uncertainty and 0.7 ns transition; 31 cells moved; 239 cells added; signed off
 ci_140af74,CI,,0.300,0,0.053,0,0,,bash .ci/run in a clean clone with an empty HOME and alone on the machine (8 threads): passed in 30.6 min with the ECO revision and its checks; routed DEFs of both revisions have the SHA-256 of signoff_9556d19
 release_1_0,sign-off,113516,0.300,0,0.053,0,0,2585039,make signoff SIGNOFF_ARGS=--release at 4326f04 (tag v1.0) from a clean clone: base SIGNOFF PASS (30 checks) and ECO revision SIGNOFF PASS (31 checks; setup 0.303 and hold 0.067 ns at 60 ps) with the release bars; record compared; own checks pass; 72.7 min
+power_1_0,power report,113516,0.300,0,0.053,0,0,2585039,power of the release 1.0 build from sign-off's instance power and activity: 106.13 mW; registers 48.88 mW (8708 ungated 47.96 mW); tree buffers 27.46 mW; trim 9.29 mW; hold buffers at SRAM inputs 4474 of 4938
+rtl_gating_ff56911,detailed route,107466,0.169,0,0.110,0,0,,clock-gating RTL through routing with the flow of 1.0 and sign-off's power check alone: 47.47 mW; 2655 trim buffers; hold buffers 1.04% of cell area; worst setup at the head cache gate's enable; flow's own extraction
+clock_layers_run3,detailed route,113516,0.415,0,0.070,0,0,,1.0 netlist with vias priced at 20 ohm and clock nets above the leaves on Metal4-Metal5 and 100 um leaf clusters: 247 trim buffers; clk latest 2.226 ns; flow's own extraction
+gated_clusters_100,detailed route,109549,0.545,0,0.092,0,0,,RTL of 76b170d with the record clock_layers settings: 2421 trim buffers; clk latest 2.280 ns over the 2.26 ns limit; not kept
+gated_no_bound,detailed route,109549,0.510,0,0.102,0,0,,same without the leaf-cluster bound: 2284 trim buffers; clk latest 2.197 ns; spread 0.145 ns
+record_6221985,sign-off,109549,,,,,,,make signoff --record in a clean clone of 6221985: equiv and the final netlist's gatesim failed because the scan order moved payload 13's A_REN and read_q onto addr_q[5]; stopped before the ECO revision
+branch_trim,detailed route,109549,,,,,,,trim at the highest early branch on the routed database of gated_no_bound: 124 to 371 buffers but a spread of 0.153 to 0.218 ns; not kept
+scan_chain_end,detailed route,109549,0.327,0,0.100,0,0,,scan order joins a new last flop at the port's own buffer: equivalence with the RTL proved; 2187 trim buffers; trim ended at 0.154 ns; setup at a beam gate's enable
+beam_gate_open,detailed route,,0.463,0,0.105,0,0,,beam gate open for every beam with a head (686cf87): 330 trim buffers; clk latest 2.316 ns over the 2.26 ns limit; not kept
+beam_gate_buf16,detailed route,,0.397,0,0.091,0,0,,the same with trees of buf_16 alone: 833 trim buffers; clk latest 2.264 ns over the limit; not kept
+tree_buf16,detailed route,,0.576,0,0.108,0,0,,RTL of 76b170d with trees of buf_16 alone: 2108 trim buffers; clk latest 2.191 ns; spread 0.145 ns; hold buffers 0.62% of cell area; kept
