@@ -579,6 +579,23 @@ The other is the arm that ends a walk at a final dwell without a data part while
 The walker reaches it only when it does not know the plan's last dwell with a data part, and every swap now hands that index over, so each walk stops at that dwell.
 The walker's own search for the index, whose two arms for a final dwell without a data part were not reached before, is gone.
 
+Mutants of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The clock gating of release 1.1 changed the RTL that the check draws from, and with it the numbers of the mutants.
+The sign-off run of both revisions at commit ``9c12edf`` (record ``signoff_9c12edf``) catches 28 of 30 mutants over all modules and 16 of 20 in control logic, and covers 100 % of the 1,241 lines and 93.9 % of the branches (449 of 478).
+By the twelve runs of ``design.json`` alone, which bind at a release, it catches 27 of 30 (90 %) and 16 of 20 (80 %), and covers 100 % of the lines and 93.7 % of the branches.
+The extra catch is mutant 7, ``plan_req`` stuck at 1 in carrier 3's ``stale``, which only ``carrier_open`` case 4 fails, as mutant 6 did in release 1.0.
+The check set three mutants aside by its rule: 1 (the link wrapper's ``read_q`` stuck at 1, which only clocks the output register in more cycles), 14 (the descriptor wrapper's write gate always open, which only clocks the write data in more cycles) and 106 (as in release 1.0).
+
+Four survivors are those of release 1.0 under new numbers, with the same arguments as above: 2 is ``need_after[28]`` stuck at 0, 93 the dequeue term of ``direct_load`` for beam 33 (92 before), 94 ``fresh`` stuck at 1 in carrier 2's ``write_slot``, and 110 ``wr_link_valid_q`` stuck at 1 after an issue.
+Two are new, and we applied each by hand to a scratch copy of the RTL, where all eighteen runs pass:
+
+- The clock of the free map's gate for cells 128 to 191 inverted (mutant 10). The group then loads at the falling edge in the middle of the cycle in which it is enabled, with the frees and the take of that cycle, instead of at the rising edge that ends it. The search stage reads the group at that rising edge, so it sees a take or a free one cycle sooner than the RTL says. An offer is withheld for two cycles after a take, and the ingress takes an offer at most every 3 cycles, so the earlier view never changes which cell is offered. In the simulation the change is invisible at the ports. In silicon it would give the path from the frees to the group half a cycle, which the layout's timing would have to show.
+- ``free_valid`` of carrier 3 without its reset value (mutant 105; by hand we removed it in all four carriers). The register loads ``take | stream_landing | stale_landing`` in every cycle, and all three are functions of registers that the core reset clears, so it is 0 from the first clock edge inside the reset. While the reset is asserted the free map's bits are held at their reset value whatever the frees say, so a stale free reaches no bit.
+
+Neither can be shown at the ports by a stimulus within the interface note, and the testbench is locked at release 1.0, so neither got a new test.
+
 Faults found in the RTL
 -----------------------
 
