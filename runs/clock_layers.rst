@@ -283,3 +283,23 @@ With ``buf_16`` alone the same netlist gave 2.264 ns, still over, and the netlis
 
 The flow builds the trees from ``buf_16`` alone, and the beam gate's enable went back to that of ``76b170d``.
 The trim stays open with 2,108 buffers on this netlist.
+
+The ring_clk tree of buf_16
+---------------------------
+
+The target check of the sign-off record at ``9c12edf`` (record ``signoff_9c12edf``) read the ``ring_clk`` registers
+at 1.227 to 1.264 ns at the slow corner, over the own limit of 1.22 ns, where release 1.0 read 1.071 ns.
+The latest are command FIFO entries of the ring node, three ``buf_16`` levels below their clock gate and up to 330 um
+from it.
+Three changes to the ring tree alone were tried, each on the database of that commit's placement:
+
+- Every buffer of the ``ring_clk`` tree, behind its gates too, set to ``buf_8`` after the builder: routed, the
+  registers came at 1.252 to 1.357 ns, later still.
+- A builder run for each clock with its own cells (``buf_16`` for ``clk``, ``buf_8`` and ``buf_16`` for
+  ``ring_clk``): the run for ``clk`` alone built a tree of 712 buffers over 143 levels, which is no tree to route.
+- The ``ring_clk`` tree built first with ``buf_8`` and ``buf_16`` and then the whole design: the second run built
+  the ring tree again, the same as before (1.181 to 1.204 ns after the builder in both).
+
+The limit stays open for release 1.1 (``signoff/pending``); the trees of ``buf_8`` and ``buf_16`` kept it (1.047 to
+1.076 ns on the gated netlist) but put the latest ``clk`` register over its own limit on one netlist and left setup at
++0.327 ns on the next.
