@@ -561,8 +561,12 @@ proc repair_transitions {} {
 }
 
 # STEPS
+# The hold step may size a driver down or move a cell beside a long wire, which its fast corner does not judge, so
+# the transition rounds run once more at the slow corner on its result. On the base of 9c12edf the hold repair had
+# sized a scan input's port buffer down and moved another beside its long wire, and sign-off read 0.876 and 0.709 ns.
 switch $step {
-  transitions {
+  transitions -
+  recheck {
     remove_fillers
     eco_extract
     measure "round 0"
@@ -587,7 +591,9 @@ switch $step {
     measure "before hold repair"
     set before [masters]
     global_route -start_incremental
-    repair_timing -hold -hold_margin $hold_margin
+    # No driver is sized down for hold, because a smaller driver on a long wire fails the slow corner's transition
+    # limit, which this step does not time.
+    repair_timing -hold -hold_margin $hold_margin -skip_size_down
     set changed [changed_cells $before]
     set added [llength [lmap inst $changed { expr {[dict exists $before [$inst getName]] ? [continue] : $inst} }]]
     set rerouted 0
