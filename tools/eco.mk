@@ -7,7 +7,8 @@ ECO_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 
 # ECO STAGE
 # laypnr reads the routed base and never writes into build/route. The transition step times the slow corner, the
-# hold step the fast one, each in a session of its own, and the finish step lays the fill and writes the views. The
+# hold step the fast one, and the recheck step the slow one again, each in a session of its own, and the finish step
+# lays the fill and writes the views. The
 # steps have stamps like the flow's, so a change in the base or in a script runs the chain again.
 ECO_STEP_INPUTS := $(FUNC_SDC) $(ECO_SDC) eco/eco.tcl flow/parasitics.tcl $(BACKEND_HOOK)
 
@@ -25,12 +26,19 @@ $(ECO_DIR)/hold.stamp: $(ECO_DIR)/$(ECO_TOP).transitions.odb $(ECO_STEP_INPUTS) 
 $(ECO_DIR)/$(ECO_TOP).hold.odb: $(ECO_DIR)/hold.stamp
 	$(call logged,hold,env STEP=hold CORNER=fast INPUT_DB=$(ECO_DIR)/$(ECO_TOP).transitions.odb OUTPUT=$(ECO_DIR)/$(ECO_TOP).hold RESULT_DIR=$(@D) PRE_ECO_TCL=$(BACKEND_HOOK) $(LAYPNR) eco/eco.tcl)
 
+$(ECO_DIR)/recheck.stamp: STAMP_WORDS = $(LAYPNR_VERSION)
+$(ECO_DIR)/recheck.stamp: $(ECO_DIR)/$(ECO_TOP).hold.odb $(ECO_STEP_INPUTS) FORCE
+	$(stamp)
+
+$(ECO_DIR)/$(ECO_TOP).recheck.odb: $(ECO_DIR)/recheck.stamp
+	$(call logged,recheck,env STEP=recheck CORNER=slow INPUT_DB=$(ECO_DIR)/$(ECO_TOP).hold.odb OUTPUT=$(ECO_DIR)/$(ECO_TOP).recheck RESULT_DIR=$(@D) PRE_ECO_TCL=$(BACKEND_HOOK) $(LAYPNR) eco/eco.tcl)
+
 $(ECO_DIR)/finish.stamp: STAMP_WORDS = $(LAYPNR_VERSION)
-$(ECO_DIR)/finish.stamp: $(ECO_DIR)/$(ECO_TOP).hold.odb $(FUNC_SDC) $(ECO_SDC) eco/finish.tcl flow/corners.tcl flow/parasitics.tcl FORCE
+$(ECO_DIR)/finish.stamp: $(ECO_DIR)/$(ECO_TOP).recheck.odb $(FUNC_SDC) $(ECO_SDC) eco/finish.tcl flow/corners.tcl flow/parasitics.tcl FORCE
 	$(stamp)
 
 $(ECO_DIR)/$(ECO_TOP).route.def: $(ECO_DIR)/finish.stamp
-	$(call logged,finish,env INPUT_DB=$(ECO_DIR)/$(ECO_TOP).hold.odb OUTPUT=$(ECO_DIR)/$(ECO_TOP).route $(LAYPNR) eco/finish.tcl)
+	$(call logged,finish,env INPUT_DB=$(ECO_DIR)/$(ECO_TOP).recheck.odb OUTPUT=$(ECO_DIR)/$(ECO_TOP).route $(LAYPNR) eco/finish.tcl)
 
 # The finish step writes the netlist beside the DEF.
 $(ECO_DIR)/$(ECO_TOP).route.v: $(ECO_DIR)/$(ECO_TOP).route.def
@@ -61,7 +69,7 @@ $(ECO_DIR)/changes.tsv: $(ROUTE_DIR)/$(TOP).route.def $(ECO_DIR)/$(ECO_TOP).rout
 eco-changes: $(ECO_DIR)/changes.tsv
 
 eco: $(ECO_DIR)/$(ECO_TOP).route.def $(ECO_DIR)/eco.txt $(ECO_DIR)/$(ECO_TOP).gds $(ECO_DIR)/changes.tsv
-	@grep -h '^eco ' $(ECO_DIR)/transitions.rounds.txt $(ECO_DIR)/hold.rounds.txt
+	@grep -h '^eco ' $(ECO_DIR)/transitions.rounds.txt $(ECO_DIR)/hold.rounds.txt $(ECO_DIR)/recheck.rounds.txt
 	@cat $(ECO_DIR)/eco.txt
 
 # HAND-OFF VIEWS
