@@ -15,7 +15,7 @@ The locked limits hold the die of the RTL freeze, 3471.84 x 2181.06 um (7,572,30
 Size
 ----
 
-The specification plans about 105,000 cells, and synthesis gives 113,184 at 46 beams.
+The specification plans about 105,000 cells, and synthesis gives 109,530 at 46 beams in release 1.1 (113,516 in release 1.0).
 The locked limits give 210,000 cells, twice that estimate, and the sign-off size check accepts up to 1.5 times the locked figure.
 The locked figure is a ceiling, not an estimate, because synthesis settings alone move the count by about half.
 
@@ -136,9 +136,12 @@ The ECO revision is made from the base's routed database for the extended-temper
    * - item
      - base
      - ECO revision
-   * - sign-off
-     - SIGNOFF PASS, 29 checks, commit ``9556d19`` (record ``signoff_9556d19``); with the release bars, 30 checks, commit ``4326f04``, tag ``v1.0`` (record ``release_1_0``)
-     - SIGNOFF PASS, 30 checks, commit ``9556d19`` (record ``signoff_9556d19``); with the release bars, 31 checks, commit ``4326f04``, tag ``v1.0`` (record ``release_1_0``)
+   * - sign-off of release 1.1
+     - SIGNOFF PASS, 29 checks, commit ``9c12edf`` (record ``signoff_9c12edf``); the release run is in record ``release_1_1``
+     - at ``9c12edf`` 29 checks passed and ``electrical`` failed at 0.876 ns against 0.7 ns; the ECO stage was mended after it, and the release run is in record ``release_1_1``
+   * - sign-off of release 1.0
+     - SIGNOFF PASS, commit ``4326f04``, tag ``v1.0`` (record ``release_1_0``)
+     - SIGNOFF PASS, commit ``4326f04``, tag ``v1.0`` (record ``release_1_0``)
    * - configuration
      - ``signoff/frydek_bhs.toml``
      - ``signoff/frydek_bhs_eco.toml``
@@ -146,20 +149,23 @@ The ECO revision is made from the base's routed database for the extended-temper
      - 40 ps, 1.0 ns
      - 60 ps, 0.7 ns
    * - setup slack, ``func``, slow / typical / fast (ns)
-     - +0.300 / +2.119 / +2.738
-     - +0.303 / +2.130 / +2.746
+     - +0.602 / +2.206 / +2.781
+     - +0.601 / +2.206 / +2.783
    * - setup slack, ``shift``, slow / typical / fast (ns)
-     - +6.028 / +8.403 / +9.735
-     - +6.070 / +8.426 / +9.749
+     - +5.778 / +8.175 / +9.578
+     - +5.765 / +8.174 / +9.574
    * - hold slack, ``func``, slow / typical / fast (ns)
-     - +0.205 / +0.118 / +0.053
-     - +0.189 / +0.137 / +0.067
+     - +0.327 / +0.204 / +0.114
+     - +0.302 / +0.161 / +0.071
    * - hold slack, ``shift``, slow / typical / fast (ns)
-     - +0.205 / +0.118 / +0.053
-     - +0.189 / +0.137 / +0.067
+     - +0.327 / +0.204 / +0.114
+     - +0.302 / +0.161 / +0.071
+   * - power on the workload run
+     - 52.0 mW
+     - 52.0 mW
    * - instances changed against the base
      - none
-     - 196 wire buffers and 43 hold buffers added, 84 drivers resized, 31 of them moved (0.02% of 147,912), none removed (record ``eco_9556d19``)
+     - at ``9c12edf``: 329 wire buffers and 6 hold buffers added, 144 drivers resized, 49 instances moved (0.03% of 140,007), none removed
 
 Each setup figure is the worst of the register, recovery and output checks of that mode and corner, and each hold figure is taken at the revision's own hold uncertainty.
 

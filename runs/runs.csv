@@ -67,3 +67,6 @@ scan_chain_end,detailed route,109549,0.327,0,0.100,0,0,,scan order joins a new l
 beam_gate_open,detailed route,,0.463,0,0.105,0,0,,beam gate open for every beam with a head (686cf87): 330 trim buffers; clk latest 2.316 ns over the 2.26 ns limit; not kept
 beam_gate_buf16,detailed route,,0.397,0,0.091,0,0,,the same with trees of buf_16 alone: 833 trim buffers; clk latest 2.264 ns over the limit; not kept
 tree_buf16,detailed route,,0.576,0,0.108,0,0,,RTL of 76b170d with trees of buf_16 alone: 2108 trim buffers; clk latest 2.191 ns; spread 0.145 ns; hold buffers 0.62% of cell area; kept
+signoff_9c12edf,sign-off,109530,0.602,0,0.114,0,0,2483600,make signoff --record at 9c12edf from a clean clone: base SIGNOFF PASS (29 checks); own target check fails on the ring_clk insertion delay (1.227 to 1.264 ns against 1.22 ns); 2108 trim buffers; 52.01 mW
+signoff_9c12edf_eco,sign-off,139938,0.601,0,0.071,0,0,2487111,same make signoff: ECO revision SIGNOFF FAIL on electrical (4 pins of two scan inputs' wires up to 0.876 ns against 0.7 ns) after the hold step sized a port buffer down; 49 cells moved; 6 hold buffers
+ci_d48e43b,CI,,,,,,,,bash .ci/run in a clean clone with an empty HOME and 8 threads while the sign-off record run shared the machine: passed in 29.6 min with the ECO revision and its checks
