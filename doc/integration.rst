@@ -137,8 +137,8 @@ The ECO revision is made from the base's routed database for the extended-temper
      - base
      - ECO revision
    * - sign-off of release 1.1
-     - SIGNOFF PASS, 29 checks, commit ``9c12edf`` (record ``signoff_9c12edf``); the release run is in record ``release_1_1``
-     - at ``9c12edf`` 29 checks passed and ``electrical`` failed at 0.876 ns against 0.7 ns; the ECO stage was mended after it, and the release run is in record ``release_1_1``
+     - SIGNOFF PASS with the release bars, 30 checks, commit ``2e74cb3``, tag ``v1.1`` (record ``release_1_1``)
+     - SIGNOFF PASS with the release bars, 31 checks, commit ``2e74cb3``, tag ``v1.1`` (record ``release_1_1``)
    * - sign-off of release 1.0
      - SIGNOFF PASS, commit ``4326f04``, tag ``v1.0`` (record ``release_1_0``)
      - SIGNOFF PASS, commit ``4326f04``, tag ``v1.0`` (record ``release_1_0``)
@@ -161,11 +161,14 @@ The ECO revision is made from the base's routed database for the extended-temper
      - +0.327 / +0.204 / +0.114
      - +0.302 / +0.161 / +0.071
    * - power on the workload run
-     - 52.0 mW
-     - 52.0 mW
+     - 52.01 mW
+     - 52.03 mW
+   * - own targets
+     - every one met but the ``ring_clk`` insertion delay, 1.227 to 1.264 ns against 1.22 ns
+     - every one met but the ``ring_clk`` insertion delay, 1.229 to 1.263 ns against 1.22 ns
    * - instances changed against the base
      - none
-     - at ``9c12edf``: 329 wire buffers and 6 hold buffers added, 144 drivers resized, 49 instances moved (0.03% of 140,007), none removed
+     - 329 wire buffers and 6 hold buffers added, 145 drivers resized, 49 instances moved (0.03% of 140,007), none removed (records ``eco_9c12edf`` and ``release_1_1``)
 
 Each setup figure is the worst of the register, recovery and output checks of that mode and corner, and each hold figure is taken at the revision's own hold uncertainty.
 

@@ -70,3 +70,5 @@ tree_buf16,detailed route,,0.576,0,0.108,0,0,,RTL of 76b170d with trees of buf_1
 signoff_9c12edf,sign-off,109530,0.602,0,0.114,0,0,2483600,make signoff --record at 9c12edf from a clean clone: base SIGNOFF PASS (29 checks); own target check fails on the ring_clk insertion delay (1.227 to 1.264 ns against 1.22 ns); 2108 trim buffers; 52.01 mW
 signoff_9c12edf_eco,sign-off,139938,0.601,0,0.071,0,0,2487111,same make signoff: ECO revision SIGNOFF FAIL on electrical (4 pins of two scan inputs' wires up to 0.876 ns against 0.7 ns) after the hold step sized a port buffer down; 49 cells moved; 6 hold buffers
 ci_d48e43b,CI,,,,,,,,bash .ci/run in a clean clone with an empty HOME and 8 threads while the sign-off record run shared the machine: passed in 29.6 min with the ECO revision and its checks
+ci_2e74cb3,CI,,,,,,,,bash .ci/run in a clean clone of the release commit with an empty HOME and 8 threads while the release run shared the machine: passed in 26.6 min with the ECO revision and its recheck step
+release_1_1,sign-off,109530,0.602,0,0.114,0,0,2483600,make signoff SIGNOFF_ARGS=--release at 2e74cb3 (tag v1.1) from a clean clone: base SIGNOFF PASS (30 checks) and ECO revision SIGNOFF PASS (31 checks; setup 0.601 and hold 0.071 ns at 60 ps; 49 moved) with the release bars; record compared; own target check fails the ring_clk insertion delay on both; 64 min
