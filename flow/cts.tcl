@@ -75,7 +75,8 @@ proc chain_loads {net value} {
 
 set tie_masters [dict create 1 [[ord::get_db] findMaster sg13g2_tiehi] 0 [[ord::get_db] findMaster sg13g2_tielo]]
 set removed 0
-set ties [lmap inst [$block getInsts] { expr {[tie_value $inst] ne "" ? $inst : [continue]} }]
+# The spare cells' ties are left as they are, since their loads are spares too.
+set ties [lmap inst [$block getInsts] { expr {[tie_value $inst] ne "" && ![$inst isDoNotTouch] ? $inst : [continue]} }]
 foreach tie $ties {
   set value [tie_value $tie]
   set chain_cells {}
@@ -134,6 +135,27 @@ foreach clock {clk ring_clk} {
 # on one gated netlist the latest clk register came at 2.316 ns, over the 2.26 ns limit (record clock_layers).
 set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 clock_tree_synthesis -sink_clustering_size $fanout_limit -buf_list $tree_cells -root_buf $root_cell {*}$cts_args
+
+# RING CLOCK ROOT
+# The builder stands the root buffer among the sinks. The ring_clk sinks lie in their box 450 um and more above the
+# pin, and the root stood at the box's far edge, so the pin's own driver drove 680 um of wire alone (0.43 ns at the
+# slow corner). The root is moved to the row nearest the pin, from where it drives that wire itself.
+set ring_net [$block findNet ring_clk]
+set ring_root [[lindex [lmap iterm [$ring_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getInst]
+set ring_pin [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
+set pin_x [expr {([$ring_pin xMin] + [$ring_pin xMax]) / 2}]
+set root_width [[$ring_root getMaster] getWidth]
+set root_y ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] <= $pin_x - $root_width && [$box xMax] >= $pin_x + $root_width &&
+      ($root_y eq "" || [$box yMin] < $root_y)} {
+    set root_y [$box yMin]
+  }
+}
+$ring_root setLocation [expr {$pin_x - $root_width / 2}] $root_y
+puts [format "ring clock: root %s moved to %.1f, %.1f um" [$ring_root getName] [expr {double($pin_x) / $dbu}] \
+  [expr {double($root_y) / $dbu}]]
 
 # MACROS ON THE TREE
 # Each macro's clock is taken from the tap, among the tree's nets with a free slot within 600 um of its pin, whose
@@ -284,6 +306,33 @@ foreach clock {clk ring_clk} {
     puts "small clock: [$net getName] gets a buffer"
   }
 }
+
+# TREE BUFFERS IN THE RING REGIONS
+# The builder's buffers join no placement group, and the legalizer keeps every other cell out of a group's region,
+# so the ring tree's buffers were pushed out of the ring boxes, up to 190 um from their registers. A buffer whose
+# loads all lie in one group joins that group, from the leaves upwards.
+set joined 0
+for {set pass 0} {$pass < 6} {incr pass} {
+  foreach inst [$block getInsts] {
+    if {![string match clk* [$inst getName]] || [$inst getGroup] ne "NULL" || ![is_buffer $inst] ||
+        [set output [driver_of_inst $inst]] eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set groups {}
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        set group [[$load getInst] getGroup]
+        lappend groups [expr {$group eq "NULL" ? "" : [$group getName]}]
+      }
+    }
+    set groups [lsort -unique $groups]
+    if {[llength $groups] == 1 && [lindex $groups 0] ne ""} {
+      [$block findGroup [lindex $groups 0]] addInst $inst
+      incr joined
+    }
+  }
+}
+puts "ring clock: $joined tree buffers joined the groups of their loads"
 detailed_placement
 
 # TIMING REPAIR

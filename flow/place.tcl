@@ -64,8 +64,14 @@ puts "place: [llength $hold_registers] registers at macro inputs and ports keep 
 
 switch $step {
   global {
+    # RING CLOCK REGIONS
+    source flow/ring_region.tcl
+
     # GLOBAL PLACEMENT
     global_placement -timing_driven -routability_driven -density $density
+
+    # SPARE CELLS
+    source flow/spare_cells.tcl
   }
 
   stitch {
