@@ -17,6 +17,8 @@ set chain_count 16
 set ring_chain 15
 set top_signal_layer Metal5
 set clock_tolerance 30.0
+set spare_reach 300.0
+set spare_tie_fanout 8
 set first_stage_pattern {\.stage\[0\]|\.stage1(\$|$)}
 set edges {
   left   {in_*}
@@ -32,6 +34,15 @@ proc fail {text} {
 }
 proc pass {text} {
   puts "ok   $text"
+}
+# A long list of like faults is cut after its first ten.
+proc fail_each {faults} {
+  foreach fault [lrange $faults 0 9] {
+    fail $fault
+  }
+  if {[llength $faults] > 10} {
+    fail "[expr {[llength $faults] - 10}] more like the above"
+  }
 }
 
 read_lef $platform/lef/sg13g2_tech.lef
@@ -92,16 +103,25 @@ while {[gets $netlist line] >= 0} {
   }
 }
 close $netlist
+
+# The spare cells are placed after synthesis, so their area is taken from the layout.
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
 set core_area [expr {$core_width * $core_height}]
-set start [expr {$synthesized_area / $core_area}]
+set start [expr {($synthesized_area + $spare_area) / $core_area}]
 # The outline was set at RTL freeze for 62% and never grows. The clock gating of release 1.1 removed registers
 # after the freeze, so a netlist may now start below 62% in the frozen outline, never above it.
 if {$start <= $target_utilization + $utilization_tolerance} {
-  pass [format "starting utilization %.3f of the synthesized %.0f um2, at most %.2f" $start $synthesized_area \
-    [expr {$target_utilization + $utilization_tolerance}]]
+  pass [format "starting utilization %.3f of the synthesized %.0f um2 and %.0f um2 of spare cells, at most %.2f" \
+    $start $synthesized_area $spare_area [expr {$target_utilization + $utilization_tolerance}]]
 } else {
-  fail [format "starting utilization %.3f (%.0f um2 synthesized), over %.2f" $start $synthesized_area \
-    [expr {$target_utilization + $utilization_tolerance}]]
+  fail [format "starting utilization %.3f (%.0f um2 synthesized, %.0f um2 of spare cells), over %.2f" $start \
+    $synthesized_area $spare_area [expr {$target_utilization + $utilization_tolerance}]]
 }
 set placed_area 0.0
 foreach inst [$block getInsts] {
@@ -214,13 +234,13 @@ if {$array_ok} {
 
 if {$array_ok} {
   set strip_width [[$db findMaster RM_IHPSG13_1P_512x64_c2_bm_bist] getWidth]
-  set edges [list [$core xMin]]
+  set gap_edges [list [$core xMin]]
   foreach x $columns {
-    lappend edges $x [expr {$x + $strip_width}]
+    lappend gap_edges $x [expr {$x + $strip_width}]
   }
-  lappend edges [$core xMax]
+  lappend gap_edges [$core xMax]
   set before $failures
-  foreach {left right} $edges {
+  foreach {left right} $gap_edges {
     foreach inst $macros {
       set box [$inst getBBox]
       if {[$box xMin] < $right && [$box xMax] > $left} {
@@ -281,7 +301,8 @@ if {$clock_port ne "NULL" && [llength [$clock_port getBPins]] > 0} {
 
 # SCAN CHAINS
 # Each chain runs from scan_in[i] through the SCD pins of its flops to scan_out[i], through buffers, inverters and
-# delay cells only. A link that shares a net with a macro input can pass the hold repair's delay cell.
+# delay cells only. A link that shares a net with a macro input can pass the hold repair's delay cell. The spare
+# flops are on no chain and are not counted.
 proc is_scan_flop {inst} {
   expr {[$inst findITerm SCD] ne "NULL"}
 }
@@ -391,11 +412,338 @@ for {set index 0} {$index < $chain_count} {incr index} {
   incr stitched $length
   puts "     chain $index on $expected_clock: $length flops"
 }
-set scan_flops [llength [lmap inst [$block getInsts] { expr {[is_scan_flop $inst] ? 1 : [continue]} }]]
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst] && ![string match spare_* [$inst getName]]} {
+    incr scan_flops
+  }
+}
 if {$chains == $chain_count && $stitched == $scan_flops} {
-  pass "$chains chains hold all $scan_flops scan flops, none ending on a synchronizer's first stage"
+  pass "$chains chains hold all $scan_flops scan flops besides the spares, none ending on a synchronizer's first stage"
 } else {
   fail "$chains good chains of $chain_count hold $stitched of $scan_flops scan flops"
+}
+
+# SPARE CELLS
+# Every cluster holds these cells in two abutting rows from one left edge, the lower row first and each row from
+# west to east.
+set spare_rows {
+  {sg13g2_sdfrbp_1 flop_0 sg13g2_mux2_1 mux_0 sg13g2_buf_8 buf_0 sg13g2_inv_2 inv_0 sg13g2_inv_2 inv_1
+   sg13g2_tielo tie_0 sg13g2_tielo tie_1}
+  {sg13g2_sdfrbp_1 flop_1 sg13g2_nand2_1 nand2_0 sg13g2_nor2_1 nor2_0 sg13g2_nand3_1 nand3_0 sg13g2_nor3_1 nor3_0
+   sg13g2_a21oi_1 aoi21_0 sg13g2_o21ai_1 oai21_0 sg13g2_tielo tie_2 sg13g2_tielo tie_3}
+}
+set spare_plan {}
+set level 0
+foreach row_cells $spare_rows {
+  set offset 0
+  foreach {master_name role} $row_cells {
+    dict set spare_plan $role [list $master_name $level $offset]
+    incr offset [[$db findMaster $master_name] getWidth]
+  }
+  incr level
+}
+
+set clusters {}
+set strays {}
+set logic_cells {}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} {
+    continue
+  }
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set name [$inst getName]
+  if {[regexp {^spare_(\d{3})_(\w+)$} $name -> cluster role]} {
+    dict set clusters $cluster $role $inst
+  } elseif {[string match spare_* $name]} {
+    lappend strays $name
+  } else {
+    lappend logic_cells $inst
+  }
+}
+
+# Cluster content
+set before $failures
+if {![dict size $clusters]} {
+  fail "no spare cells in the layout"
+}
+if {[llength $strays]} {
+  fail "spare cells in no cluster ([llength $strays]): [lrange $strays 0 9]"
+}
+set by_master {}
+foreach {master_name role} [concat {*}$spare_rows] {
+  dict set by_master $master_name 0
+}
+set spare_cells 0
+dict for {cluster cells} $clusters {
+  set missing {}
+  set extra {}
+  dict for {role entry} $spare_plan {
+    set master_name [lindex $entry 0]
+    if {![dict exists $cells $role]} {
+      lappend missing "$role ($master_name)"
+    } elseif {[[[dict get $cells $role] getMaster] getName] ne $master_name} {
+      fail "spare_${cluster}_$role is [[[dict get $cells $role] getMaster] getName], not $master_name"
+    }
+  }
+  dict for {role inst} $cells {
+    dict incr by_master [[$inst getMaster] getName]
+    incr spare_cells
+    if {![dict exists $spare_plan $role]} {
+      lappend extra [$inst getName]
+    }
+  }
+  if {[llength $missing]} {
+    fail "spare cluster $cluster misses [join $missing {, }]"
+  }
+  if {[llength $extra]} {
+    fail "spare cluster $cluster holds cells beyond its plan: $extra"
+  }
+}
+set counts [join [lmap {master_name count} $by_master { expr {$count ? "$count $master_name" : [continue]} }] ", "]
+set summary [format "%d spare clusters, %d cells (%s), %.0f um2 or %.2f%% of the standard-cell area" \
+  [dict size $clusters] $spare_cells $counts $spare_area [expr {$cell_area > 0 ? 100 * $spare_area / $cell_area : 0}]]
+if {$failures == $before} {
+  pass $summary
+} else {
+  puts "     $summary"
+}
+
+# Cluster rows
+# The place that most of a cluster's cells agree on is taken as the cluster's, so that a moved cell is named
+# rather than its neighbours.
+set row_orients {}
+foreach row [$block getRows] {
+  dict set row_orients [lindex [$row getOrigin] 1] [$row getOrient]
+}
+set before $failures
+set loose {}
+set misplaced {}
+dict for {cluster cells} $clusters {
+  set anchors {}
+  dict for {role inst} $cells {
+    if {![$inst isFixed]} {
+      lappend loose [$inst getName]
+    }
+    if {[dict exists $spare_plan $role]} {
+      lassign [dict get $spare_plan $role] master_name level offset
+      lassign [$inst getLocation] x y
+      dict incr anchors [list [expr {$x - $offset}] [expr {$y - $level * $row_height}]]
+    }
+  }
+  if {![dict size $anchors]} {
+    continue
+  }
+  lassign [lindex [lsort -stride 2 -index 1 -integer -decreasing $anchors] 0] left foot
+  if {![dict exists $row_orients $foot]} {
+    fail [format "spare cluster %s stands at (%.2f, %.2f) um, off the rows" $cluster [um $left] [um $foot]]
+    continue
+  }
+  dict for {role inst} $cells {
+    if {![dict exists $spare_plan $role]} {
+      continue
+    }
+    lassign [dict get $spare_plan $role] master_name level offset
+    lassign [$inst getLocation] x y
+    set want_x [expr {$left + $offset}]
+    set want_y [expr {$foot + $level * $row_height}]
+    if {$x != $want_x || $y != $want_y} {
+      lappend misplaced [format "%s is out of its cluster's rows, at (%.2f, %.2f) um, not at (%.2f, %.2f) um" \
+        [$inst getName] [um $x] [um $y] [um $want_x] [um $want_y]]
+    } elseif {![dict exists $row_orients $y] || [$inst getOrient] ne [dict get $row_orients $y]} {
+      lappend misplaced "[$inst getName] stands in [$inst getOrient], not in the orientation of its row"
+    }
+  }
+}
+if {[llength $loose]} {
+  fail "spare cells not fixed ([llength $loose]): [lrange $loose 0 9]"
+}
+fail_each $misplaced
+if {$failures == $before} {
+  pass "every spare fixed, each cluster in two abutting rows with its cells in order"
+}
+
+# Spare list
+# The placement step writes the list as it places the spares. Later steps must leave every spare where it was put.
+set before $failures
+if {![info exists ::env(CHECK_SPARES)] || $::env(CHECK_SPARES) eq ""} {
+  puts "     no spare list given, so spare positions are held to the cluster rows only"
+} elseif {[catch {open $::env(CHECK_SPARES)} spare_list]} {
+  fail "the spare list $::env(CHECK_SPARES) cannot be read"
+} else {
+  set listed {}
+  set moved {}
+  set missing {}
+  if {[gets $spare_list header] < 0 || ![string match "cluster\tinstance\t*" $header]} {
+    fail "the spare list $::env(CHECK_SPARES) has no header line"
+  }
+  while {[gets $spare_list line] >= 0} {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    lassign [split $line \t] cluster name master_name x y orient
+    dict set listed $name 1
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend missing "$name is missing from the layout but in the spare list"
+      continue
+    }
+    lassign [$inst getLocation] inst_x inst_y
+    if {[[$inst getMaster] getName] ne $master_name || $inst_x != round($x * $dbu) || $inst_y != round($y * $dbu) ||
+        [$inst getOrient] ne $orient} {
+      lappend moved [format "%s moved: %s at (%.3f, %.3f) %s, listed as %s at (%.3f, %.3f) %s" $name \
+        [[$inst getMaster] getName] [um $inst_x] [um $inst_y] [$inst getOrient] $master_name $x $y $orient]
+    }
+  }
+  close $spare_list
+  set unlisted {}
+  dict for {cluster cells} $clusters {
+    dict for {role inst} $cells {
+      if {![dict exists $listed [$inst getName]]} {
+        lappend unlisted "[$inst getName] is not listed in the spare list"
+      }
+    }
+  }
+  foreach name $strays {
+    if {![dict exists $listed $name]} {
+      lappend unlisted "$name is not listed in the spare list"
+    }
+  }
+  fail_each $moved
+  fail_each $missing
+  fail_each $unlisted
+  if {$failures == $before} {
+    pass "all [dict size $listed] spares where the spare list puts them"
+  }
+}
+
+# Ties
+# Every input of a spare, the flops' clock and reset included, must sit on a spare_NNN_low_K net of its own cluster.
+set before $failures
+set untied {}
+set tie_nets {}
+dict for {cluster cells} $clusters {
+  dict for {role inst} $cells {
+    set is_tie [expr {[[$inst getMaster] getName] eq "sg13g2_tielo"}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[$iterm isInputSignal]} {
+        if {$net eq "NULL"} {
+          lappend untied "$pin untied, left open"
+        } elseif {![regexp "^spare_${cluster}_low_\\d+\$" [$net getName]]} {
+          lappend untied "$pin untied, on net [$net getName]"
+        } else {
+          dict set tie_nets [$net getName] [list $cluster $net]
+        }
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+        if {!$is_tie} {
+          fail "spare output $pin is connected to net [$net getName]"
+        } elseif {![regexp "^spare_${cluster}_low_\\d+\$" [$net getName]]} {
+          fail "spare tie $pin drives net [$net getName], which is not a low net of its cluster"
+        } else {
+          dict set tie_nets [$net getName] [list $cluster $net]
+        }
+      }
+    }
+  }
+}
+fail_each $untied
+
+set most_loads 0
+dict for {net_name entry} $tie_nets {
+  lassign $entry cluster net
+  set drivers {}
+  set loads 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match spare_* [$inst getName]]} {
+      fail "spare net $net_name reaches logic at [$inst getName]/[[$iterm getMTerm] getName]"
+    } elseif {[$iterm isOutputSignal]} {
+      lappend drivers $inst
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    fail "spare net $net_name reaches the port [$bterm getName]"
+  }
+  if {[llength $drivers] != 1 || ![string match spare_${cluster}_tie_* [[lindex $drivers 0] getName]]} {
+    fail "spare net $net_name is not driven by a tie of cluster $cluster alone, so its $loads loads are untied"
+  }
+  if {$loads > $spare_tie_fanout} {
+    fail "spare net $net_name has $loads loads on its tie, over $spare_tie_fanout"
+  }
+  set most_loads [expr {max($most_loads, $loads)}]
+}
+if {$failures == $before} {
+  pass "every spare input tied low in its own cluster, at most $most_loads loads a tie, no spare net or output on\
+    logic"
+}
+
+# Reach
+# The cluster centres are binned by the reach, so a cell within reach of a cluster finds it in the ring of bins
+# around its own. Rings farther out are searched only while they can still hold a nearer cluster.
+set bin_size [expr {$spare_reach * $dbu}]
+set cluster_bins {}
+dict for {cluster cells} $clusters {
+  set boxes [lmap inst [dict values $cells] { $inst getBBox }]
+  set x [expr {([tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]] +
+    [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]) / 2.0}]
+  set y [expr {([tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]] +
+    [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]) / 2.0}]
+  dict lappend cluster_bins [list [expr {int($x / $bin_size)}] [expr {int($y / $bin_size)}]] [list $cluster $x $y]
+}
+set last_ring [expr {int(max([$die dx], [$die dy]) / $bin_size) + 1}]
+set worst 0.0
+set worst_cell ""
+set worst_cluster ""
+set far_cells 0
+if {[dict size $clusters]} {
+  foreach inst $logic_cells {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set column [expr {int($x / $bin_size)}]
+    set row [expr {int($y / $bin_size)}]
+    set best Inf
+    set nearest ""
+    for {set ring 0} {$ring <= $last_ring && $best > ($ring - 1) * $bin_size} {incr ring} {
+      for {set dx -$ring} {$dx <= $ring} {incr dx} {
+        for {set dy -$ring} {$dy <= $ring} {incr dy} {
+          set key [list [expr {$column + $dx}] [expr {$row + $dy}]]
+          if {max(abs($dx), abs($dy)) != $ring || ![dict exists $cluster_bins $key]} {
+            continue
+          }
+          foreach centre [dict get $cluster_bins $key] {
+            lassign $centre cluster cx cy
+            set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+            if {$distance < $best} {
+              set best $distance
+              set nearest $cluster
+            }
+          }
+        }
+      }
+    }
+    if {$best > $bin_size} {
+      incr far_cells
+    }
+    if {$best > $worst} {
+      set worst $best
+      set worst_cell [$inst getName]
+      set worst_cluster $nearest
+    }
+  }
+  if {$far_cells} {
+    fail [format "standard cells over %.0f um from a spare cluster (%d), the farthest %s at %.1f um from cluster %s" \
+      $spare_reach $far_cells $worst_cell [um $worst] $worst_cluster]
+  } else {
+    pass [format "every standard cell within %.0f um of a spare cluster, the farthest %s at %.1f um from cluster %s" \
+      $spare_reach $worst_cell [um $worst] $worst_cluster]
+  }
 }
 
 # LAYERS

@@ -370,10 +370,16 @@ if {$synthesized_cells == 0} {
 }
 
 # FULL SCAN
+# The spare flops are tied off and stand on no chain, so they are counted apart.
 set flops 0
+set spare_flops 0
 set plain {}
 foreach cell [all_registers -cells] {
   if {[get_property [get_lib_cells -of_objects $cell] is_memory] || [get_property $cell is_clock_gate]} {
+    continue
+  }
+  if {[string match spare_* [get_full_name $cell]]} {
+    incr spare_flops
     continue
   }
   incr flops
@@ -385,7 +391,7 @@ foreach cell [all_registers -cells] {
 if {$flops == 0} {
   abort "scan flops" "no flop found in the layout"
 }
-set measured "$flops flops, [llength $plain] not scan flops, $synthesized_flops synthesized"
+set measured "$flops flops, [llength $plain] not scan flops, $synthesized_flops synthesized, $spare_flops spare flops apart"
 if {[llength $plain]} {
   append measured ": [join [lrange $plain 0 2] {, }]"
 }

@@ -226,6 +226,10 @@ def main():
         area = sum(sizes[cells[name]] for name in names)
         rows.append([label, f"{len(names):,}", f"{area:,.0f}", f"{100 * area / cell_area:.2f}%",
                      f"{100 * area / std_area:.2f}%"])
+    spare = [name for name in cells if name.startswith("spare_")]
+    spare_area = sum(sizes[cells[name]] for name in spare)
+    out.append(f"Spare cells (spare_*): {len(spare):,} cells, {spare_area:,.0f} um2, "
+               f"{100 * spare_area / std_area:.2f}% of the standard-cell area.\n")
     out.append("Hold buffers by cell: " + ", ".join(f"{cell} {count:,}" for cell, count in
                                                      Counter(cells[name] for name in hold).most_common()) + ".\n")
     out.append(table("Hold and delay cells in the routed DEF",
@@ -234,6 +238,8 @@ def main():
 
     # CLASSES
     def class_of(name, cell):
+        if name.startswith("spare_"):
+            return "spare cells (spare_*)"
         if REGISTER.match(cell):
             return "registers"
         if cell.startswith("RM_"):
@@ -262,7 +268,7 @@ def main():
     order = ["registers", "clock tree buffers (clkbuf*)", "clock tree buffers (clk_macro*)",
              "clock tree buffers (clk_leaf*)", "clock trim buffers (clk_trim*)",
              "SRAM macros", "hold buffers of the repairs (hold*)", "clock gates", "other logic",
-             "fill and antenna cells"]
+             "spare cells (spare_*)", "fill and antenna cells"]
     rows = [[key, f"{classes[key][0]:,}", mw(classes[key][1]), mw(classes[key][2]), mw(classes[key][3] * 1e3) + " uW",
              mw(classes[key][4]), f"{100 * classes[key][4] / total_w:.1f}%"] for key in order]
     rows.append(["total", f"{sum(v[0] for v in classes.values()):,}", mw(sum(v[1] for v in classes.values())),

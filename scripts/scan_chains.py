@@ -113,7 +113,10 @@ def main():
     args = parser.parse_args()
 
     text, cells, loads = parse(args.netlist)
-    flop_count = sum(1 for master, pins, _ in cells.values() if "SCE" in pins and "SCD" in pins)
+    # Spare flops are tied off and stand on no chain
+    scan_flops = [name for name, (master, pins, _) in cells.items() if "SCE" in pins and "SCD" in pins]
+    spare_count = sum(1 for name in scan_flops if name.startswith("spare_"))
+    flop_count = len(scan_flops) - spare_count
     chains, problems = trace(cells, loads)
 
     if args.swap:
@@ -128,7 +131,7 @@ def main():
     for index, flops, parity in chains:
         print(f"{index:5d}  {len(flops):5d}  {parity:8d}")
         total += len(flops)
-    print(f"{total} flops on chains, {flop_count} scan flops in the netlist")
+    print(f"{total} flops on chains, {flop_count} scan flops in the netlist, {spare_count} spare flops apart")
     if total != flop_count:
         problems.append(f"{flop_count - total} scan flops are on no chain")
     for problem in problems:

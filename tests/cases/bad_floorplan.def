@@ -44,10 +44,41 @@ ROW ROW_36 CoreSite 20000 156080 N DO 1000 BY 1 STEP 480 0 ;
 ROW ROW_37 CoreSite 20000 159860 FS DO 1000 BY 1 STEP 480 0 ;
 ROW ROW_38 CoreSite 20000 163640 N DO 1000 BY 1 STEP 480 0 ;
 ROW ROW_39 CoreSite 20000 167420 FS DO 1000 BY 1 STEP 480 0 ;
-COMPONENTS 3 ;
+COMPONENTS 34 ;
 - u_bank_array.g_payload\[0\].u_payload.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 20000 60000 ) FS ;
 - chain_head sg13g2_sdfrbpq_1 + PLACED ( 100000 20000 ) N ;
 - u_core_reset_sync.stage1 sg13g2_sdfrbpq_1 + PLACED ( 200000 20000 ) N ;
+- spare_000_flop_0 sg13g2_sdfrbp_1 + FIXED ( 60320 27560 ) N ;
+- spare_000_mux_0 sg13g2_mux2_1 + FIXED ( 78560 27560 ) N ;
+- spare_000_buf_0 sg13g2_buf_8 + FIXED ( 83360 27560 ) N ;
+- spare_000_inv_0 sg13g2_inv_2 + FIXED ( 89600 27560 ) N ;
+- spare_000_inv_1 sg13g2_inv_2 + FIXED ( 91520 27560 ) N ;
+- spare_000_tie_0 sg13g2_tielo + FIXED ( 93440 27560 ) N ;
+- spare_000_tie_1 sg13g2_tielo + FIXED ( 95360 27560 ) N ;
+- spare_000_flop_1 sg13g2_sdfrbp_1 + FIXED ( 60320 31340 ) FS ;
+- spare_000_nand2_0 sg13g2_nand2_1 + FIXED ( 78560 31340 ) FS ;
+- spare_000_nand3_0 sg13g2_nand3_1 + FIXED ( 82400 31340 ) FS ;
+- spare_000_nor3_0 sg13g2_nor3_1 + FIXED ( 84800 31340 ) FS ;
+- spare_000_aoi21_0 sg13g2_a21oi_1 + FIXED ( 87200 31340 ) FS ;
+- spare_000_oai21_0 sg13g2_o21ai_1 + FIXED ( 89600 31340 ) FS ;
+- spare_000_tie_2 sg13g2_tielo + FIXED ( 92000 31340 ) FS ;
+- spare_000_tie_3 sg13g2_tielo + FIXED ( 93920 31340 ) FS ;
+- spare_001_flop_0 sg13g2_sdfrbp_1 + FIXED ( 164000 27560 ) N ;
+- spare_001_mux_0 sg13g2_mux2_1 + FIXED ( 182240 27560 ) N ;
+- spare_001_buf_0 sg13g2_buf_8 + FIXED ( 187040 27560 ) N ;
+- spare_001_inv_0 sg13g2_inv_2 + FIXED ( 193280 27560 ) N ;
+- spare_001_inv_1 sg13g2_inv_2 + FIXED ( 195200 27560 ) N ;
+- spare_001_tie_0 sg13g2_tielo + FIXED ( 197120 27560 ) N ;
+- spare_001_tie_1 sg13g2_tielo + FIXED ( 200960 27560 ) N ;
+- spare_001_flop_1 sg13g2_sdfrbp_1 + FIXED ( 164000 31340 ) FS ;
+- spare_001_nand2_0 sg13g2_nand2_1 + FIXED ( 182240 31340 ) FS ;
+- spare_001_nor2_0 sg13g2_nor2_1 + FIXED ( 184160 31340 ) FS ;
+- spare_001_nand3_0 sg13g2_nand3_1 + FIXED ( 186080 31340 ) FS ;
+- spare_001_nor3_0 sg13g2_nor3_1 + FIXED ( 188480 31340 ) FS ;
+- spare_001_aoi21_0 sg13g2_a21oi_1 + FIXED ( 190880 31340 ) FS ;
+- spare_001_oai21_0 sg13g2_o21ai_1 + FIXED ( 193280 31340 ) FS ;
+- spare_001_tie_2 sg13g2_tielo + FIXED ( 195680 31340 ) FS ;
+- spare_001_tie_3 sg13g2_tielo + FIXED ( 197600 31340 ) FS ;
 END COMPONENTS
 PINS 5 ;
 - clk + NET clk + DIRECTION INPUT + USE SIGNAL
@@ -65,11 +96,35 @@ SPECIALNETS 1 ;
 - VDD ( * VDD ) + USE POWER
   + ROUTED TopMetal2 2000 + SHAPE STRIPE ( 0 400000 ) ( 520000 400000 ) ;
 END SPECIALNETS
-NETS 5 ;
+NETS 14 ;
 - clk ( PIN clk ) ( chain_head CLK ) ( u_core_reset_sync.stage1 CLK ) + USE SIGNAL ;
 - scan_en ( PIN scan_en ) ( chain_head SCE ) ( u_core_reset_sync.stage1 SCE ) + USE SIGNAL ;
 - scan_in[0] ( PIN scan_in[0] ) ( chain_head SCD ) + USE SIGNAL ;
-- head_q ( chain_head Q ) ( u_core_reset_sync.stage1 SCD ) ( u_core_reset_sync.stage1 D ) + USE SIGNAL ;
+- head_q ( chain_head Q ) ( u_core_reset_sync.stage1 SCD ) + USE SIGNAL ;
+- stage1_d ( spare_001_inv_0 Y ) ( u_core_reset_sync.stage1 D ) + USE SIGNAL ;
 - scan_out[0] ( PIN scan_out[0] ) ( u_core_reset_sync.stage1 Q ) + USE SIGNAL ;
+- spare_000_low_0 ( spare_000_tie_0 L_LO ) ( spare_000_flop_0 RESET_B ) ( spare_000_flop_0 SCD ) ( spare_000_flop_0 CLK )
+  ( spare_000_flop_0 D ) ( spare_000_flop_0 SCE ) ( spare_000_mux_0 A0 ) ( spare_000_mux_0 A1 )
+  ( spare_000_mux_0 S ) + USE SIGNAL ;
+- spare_000_low_1 ( spare_000_tie_1 L_LO ) ( spare_000_buf_0 A ) ( spare_000_inv_0 A ) ( spare_000_inv_1 A )
+  ( spare_000_flop_1 RESET_B ) ( spare_000_flop_1 SCD ) ( spare_000_flop_1 CLK ) ( spare_000_flop_1 D )
+  ( spare_000_flop_1 SCE ) + USE SIGNAL ;
+- spare_000_low_2 ( spare_000_tie_2 L_LO ) ( spare_000_nand2_0 A ) ( spare_000_nand3_0 B ) ( spare_000_nand3_0 C )
+  ( spare_000_nand3_0 A ) ( spare_000_nor3_0 A ) + USE SIGNAL ;
+- spare_000_low_3 ( spare_000_tie_3 L_LO ) ( spare_000_nor3_0 B ) ( spare_000_nor3_0 C ) ( spare_000_aoi21_0 A1 )
+  ( spare_000_aoi21_0 A2 ) ( spare_000_aoi21_0 B1 ) ( spare_000_oai21_0 B1 ) ( spare_000_oai21_0 A1 )
+  ( spare_000_oai21_0 A2 ) + USE SIGNAL ;
+- spare_001_low_0 ( spare_001_tie_0 L_LO ) ( spare_001_flop_0 RESET_B ) ( spare_001_flop_0 SCD ) ( spare_001_flop_0 CLK )
+  ( spare_001_flop_0 D ) ( spare_001_flop_0 SCE ) ( spare_001_mux_0 A0 ) ( spare_001_mux_0 A1 )
+  ( spare_001_mux_0 S ) + USE SIGNAL ;
+- spare_001_low_1 ( spare_001_tie_1 L_LO ) ( spare_001_buf_0 A ) ( spare_001_inv_0 A ) ( spare_001_inv_1 A )
+  ( spare_001_flop_1 RESET_B ) ( spare_001_flop_1 SCD ) ( spare_001_flop_1 CLK ) ( spare_001_flop_1 D )
+  ( spare_001_flop_1 SCE ) + USE SIGNAL ;
+- spare_001_low_2 ( spare_001_tie_2 L_LO ) ( spare_001_nand2_0 A ) ( spare_001_nand2_0 B ) ( spare_001_nor2_0 A )
+  ( spare_001_nor2_0 B ) ( spare_001_nand3_0 B ) ( spare_001_nand3_0 C ) ( spare_001_nand3_0 A )
+  ( spare_001_nor3_0 A ) + USE SIGNAL ;
+- spare_001_low_3 ( spare_001_tie_3 L_LO ) ( spare_001_nor3_0 B ) ( spare_001_nor3_0 C ) ( spare_001_aoi21_0 A1 )
+  ( spare_001_aoi21_0 A2 ) ( spare_001_aoi21_0 B1 ) ( spare_001_oai21_0 B1 ) ( spare_001_oai21_0 A1 )
+  ( spare_001_oai21_0 A2 ) + USE SIGNAL ;
 END NETS
 END DESIGN
