@@ -10,19 +10,21 @@ all: gds handoff
 
 # SIGN-OFF
 # Both revisions: the base and the ECO made from its routed database, each signed off by its own configuration. A run
-# empties its output folder, so partial runs get folders of their own. The whole runs are followed by the project's
-# own checks of what the command does not check, on each revision, and by each check's run on a bad input. Every one
-# runs whatever the others gave, and the target fails if any failed.
+# empties its output folder, so partial runs get folders of their own. The hand-off views follow the whole runs, so
+# that they take sign-off's SPEF, and then come the project's own checks of what the command does not check, on each
+# revision, and each check's run on a bad input. Every one runs whatever the others gave, and the target fails if
+# any failed.
 ECO_CONFIG := signoff/frydek_bhs_eco.toml
 OWN_CHECKS := check-floorplan check-targets scan-shift x-check
 ECO_CHECKS := check-eco eco-equivalence eco-check-targets eco-scan-shift eco-x-check
 OWN_SELFTESTS := check-floorplan-selftest check-targets-selftest scan-shift-selftest x-check-selftest check-eco-selftest
 SIGNOFF_ARGS ?=
 
-signoff: gds eco handoff
+signoff: gds eco
 	status=0; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) handoff || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) $(ECO_CHECKS) $(OWN_SELFTESTS) || status=1; \
 	exit $$status
 

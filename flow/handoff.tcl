@@ -53,10 +53,20 @@ close $view_sdc
 read_sdc $output.view.sdc
 
 # PARASITICS
-# Extracted with the kit's rules, the capacitance scaled for the corner as in the ECO-size report.
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $output.spef
-exec sed -i "s/^\\*C_UNIT 1 PF/*C_UNIT $capacitance_scale PF/" $output.spef
+# Sign-off's own extraction of this layout is taken where a sign-off run has left it (SIGNOFF_SPEF, named by make
+# only when that run read this same DEF). Otherwise the routes are extracted here with the kit's rules, the
+# capacitance scaled for the corner as in the ECO-size report. The view says which it took.
+set source_note [open $output.parasitics.txt w]
+if {[info exists ::env(SIGNOFF_SPEF)] && $::env(SIGNOFF_SPEF) ne ""} {
+  file copy -force $::env(SIGNOFF_SPEF) $output.spef
+  puts $source_note "$corner: sign-off's extraction, $::env(SIGNOFF_SPEF)"
+} else {
+  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  write_spef $output.spef
+  exec sed -i "s/^\\*C_UNIT 1 PF/*C_UNIT $capacitance_scale PF/" $output.spef
+  puts $source_note "$corner: the flow's extraction with the kit's rules, capacitance times $capacitance_scale"
+}
+close $source_note
 read_spef $output.spef
 
 # VIEWS
@@ -65,4 +75,19 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers [file dirname $output]/$view_name.lef
   write_verilog -remove_cells {sg13g2_fill_*} [file dirname $output]/$view_name.v
   write_sdc [file dirname $output]/$view_name.sdc
+
+  # SPARE CELLS
+  # Every spare cell with its cluster, master and place, for the next metal-only fix.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set spare_list [open [file dirname $output]/$view_name.spares.tsv w]
+  puts $spare_list "cluster\tinstance\tmaster\tx_um\ty_um\torient"
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_(\d+)_} [$inst getName] -> number]} {
+      lassign [$inst getLocation] x y
+      puts $spare_list [format "%s\t%s\t%s\t%.3f\t%.3f\t%s" $number [$inst getName] [[$inst getMaster] getName] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient]]
+    }
+  }
+  close $spare_list
 }
