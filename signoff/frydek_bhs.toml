@@ -2,6 +2,11 @@ include = ["signoff/frydek_bhs.limits.toml", "signoff/frydek_bhs_power.toml", "s
 design = "design.json"
 patience = 4
 
+# The kit's extra rules run on one core and take over an hour on this die; a release leaves them out above 10,000
+# cells in the same way. signoff/frydek_bhs_drc.toml runs them on either revision.
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/synth/frydek_bhs.synth.v"
 def = "build/route/frydek_bhs.route.def"

@@ -1,8 +1,3 @@
-# The kit's extra rules run on one core and take over an hour on this die; a release leaves them out above 10,000
-# cells in the same way.
-[decks]
-extra_rules = false
-
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
