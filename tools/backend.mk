@@ -65,17 +65,24 @@ $(GDS_DIR)/$(TOP).gds: $(ROUTE_DIR)/$(TOP).route.def flow/gds.py
 gds: $(GDS_DIR)/$(TOP).gds
 
 # HAND-OFF VIEWS
-# Liberty and SPEF for each corner from a session of its own, and from the slow one the abstract LEF, the netlist and
-# the SDC; the GDS and the shift mode's constraints are copied beside them.
+# Liberty and SPEF for each corner from a session of its own, and from the slow one the abstract LEF, the netlist,
+# the SDC and the spare cells' list; the GDS and the shift mode's constraints are copied beside them. The SPEF is
+# sign-off's own where a sign-off run read the same DEF, and the flow's extraction otherwise; each corner's
+# .parasitics.txt says which.
 HANDOFF_DIR := $(BUILD)/handoff/base
-HANDOFF_INPUTS := $(ROUTE_DIR)/$(TOP).route.def flow/handoff.tcl flow/parasitics.tcl $(FUNC_SDC)
+HANDOFF_INPUTS := $(ROUTE_DIR)/$(TOP).route.def flow/handoff.tcl flow/parasitics.tcl scripts/signoff_spef.py $(FUNC_SDC)
+signoff_spef = $(shell python3 scripts/signoff_spef.py $(BUILD)/signoff/$(1)/report.json $(2) \
+  $(BUILD)/signoff/$(1)/parasitics/$(3).spef)
 
-$(HANDOFF_DIR)/$(TOP)_slow.lib: $(HANDOFF_INPUTS)
-	$(call logged,handoff_slow,env INPUT_DB=$(ROUTE_DIR)/$(TOP).route.odb CORNER=slow OUTPUT=$(HANDOFF_DIR)/$(TOP)_slow $(LAYPNR) flow/handoff.tcl)
+$(HANDOFF_DIR)/$(TOP)_slow.lib: $(HANDOFF_INPUTS) $(wildcard $(BUILD)/signoff/$(TOP)/report.json)
+	$(call logged,handoff_slow,env INPUT_DB=$(ROUTE_DIR)/$(TOP).route.odb CORNER=slow OUTPUT=$(HANDOFF_DIR)/$(TOP)_slow \
+	  SIGNOFF_SPEF=$(call signoff_spef,$(TOP),$(ROUTE_DIR)/$(TOP).route.def,slow_1p08V_125C) $(LAYPNR) flow/handoff.tcl)
 
-$(HANDOFF_DIR)/$(TOP)_fast.lib: $(HANDOFF_INPUTS)
-	$(call logged,handoff_fast,env INPUT_DB=$(ROUTE_DIR)/$(TOP).route.odb CORNER=fast OUTPUT=$(HANDOFF_DIR)/$(TOP)_fast $(LAYPNR) flow/handoff.tcl)
+$(HANDOFF_DIR)/$(TOP)_fast.lib: $(HANDOFF_INPUTS) $(wildcard $(BUILD)/signoff/$(TOP)/report.json)
+	$(call logged,handoff_fast,env INPUT_DB=$(ROUTE_DIR)/$(TOP).route.odb CORNER=fast OUTPUT=$(HANDOFF_DIR)/$(TOP)_fast \
+	  SIGNOFF_SPEF=$(call signoff_spef,$(TOP),$(ROUTE_DIR)/$(TOP).route.def,fast_1p32V_m40C) $(LAYPNR) flow/handoff.tcl)
 
 handoff: $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib $(GDS_DIR)/$(TOP).gds
 	cp $(GDS_DIR)/$(TOP).gds constraints/frydek_bhs_shift.sdc $(HANDOFF_DIR)/
+	cat $(HANDOFF_DIR)/*.parasitics.txt
 	ls -l $(HANDOFF_DIR)

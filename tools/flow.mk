@@ -72,7 +72,7 @@ PLACE_OUTPUT_detail := $(TOP).place
 
 define place_step
 $(PLACE_DIR)/$(1).stamp: STAMP_WORDS = $$(LAYPNR_VERSION)
-$(PLACE_DIR)/$(1).stamp: $(PLACE_INPUT_$(1)) $(FUNC_SDC) flow/place.tcl flow/libraries.tcl flow/scan.tcl FORCE
+$(PLACE_DIR)/$(1).stamp: $(PLACE_INPUT_$(1)) $(FUNC_SDC) flow/place.tcl flow/libraries.tcl flow/scan.tcl flow/ring_region.tcl flow/spare_cells.tcl FORCE
 	$$(stamp)
 
 $(PLACE_DIR)/$(PLACE_OUTPUT_$(1)).odb: $(PLACE_DIR)/$(1).stamp
@@ -88,9 +88,10 @@ place: $(PLACE_DIR)/$(TOP).place.odb $(PLACE_DIR)/place.failing.tsv
 # CHECKS
 check-floorplan: $(PLACE_DIR)/$(TOP).place.odb
 	CHECK_DEF=$(PLACE_DIR)/$(TOP).place.def CHECK_NETLIST=$(SYNTH_DIR)/$(TOP).synth.v \
-	  $(LAYPNR) scripts/check_floorplan.tcl
+	  CHECK_SPARES=$(PLACE_DIR)/$(TOP).spares.tsv $(LAYPNR) scripts/check_floorplan.tcl
 
-# The small layout in tests/cases breaks most of the rules, so the check must reject it.
+# The small layout in tests/cases breaks most of the rules, so the check must reject it. Its spare clusters hold a
+# missing cell, a moved cell, an open input and an output on logic, and each of these must be reported.
 check-floorplan-selftest:
 	@mkdir -p $(BUILD)/selftest
 	@if CHECK_DEF=tests/cases/bad_floorplan.def CHECK_NETLIST=tests/cases/bad_floorplan.v \
@@ -99,5 +100,10 @@ check-floorplan-selftest:
 	@grep -q '^floorplan check: [0-9]* failures' $(BUILD)/selftest/check_floorplan.log \
 	  || { echo "FAIL the floorplan check stopped before its verdict"; tail -5 $(BUILD)/selftest/check_floorplan.log; exit 1; }
 	@grep -m 5 '^FAIL' $(BUILD)/selftest/check_floorplan.log
+	@for fault in 'spare cluster [0-9]* misses' 'spare_.* is out of its cluster' 'spare_.* untied' \
+	  'spare output .* is connected'; do \
+	  grep -m 1 "^FAIL $$fault" $(BUILD)/selftest/check_floorplan.log \
+	    || { echo "FAIL the floorplan check does not report '$$fault'"; exit 1; }; \
+	done
 	@tail -1 $(BUILD)/selftest/check_floorplan.log
 	@echo "check-floorplan-selftest: the bad layout fails as it should"
