@@ -356,6 +356,17 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 
+# RING BOXES DROPPED
+# The ring boxes have served the placement and the tree, and are taken out before routing. OpenROAD's placement check
+# read 625 of their 695 members as outside their regions on the routed DEF, although each lies inside its box there,
+# and later legalization needs no box (record ring_region).
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # REPORTS
 set report $::env(RESULT_DIR)/cts
 estimate_parasitics -placement
