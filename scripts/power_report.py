@@ -248,7 +248,7 @@ def main():
             return "clock gates"
         if name.startswith("clk_trim"):
             return "clock trim buffers (clk_trim*)"
-        for prefix in ("clkbuf", "clk_macro", "clk_leaf"):
+        for prefix in ("clkbuf", "clk_macro", "clk_leaf", "clk_tail"):
             if name.startswith(prefix):
                 return f"clock tree buffers ({prefix}*)"
         if name.startswith("hold"):
@@ -266,7 +266,7 @@ def main():
         entry[3] += float(row["leakage_w"])
         entry[4] += float(row["total_w"])
     order = ["registers", "clock tree buffers (clkbuf*)", "clock tree buffers (clk_macro*)",
-             "clock tree buffers (clk_leaf*)", "clock trim buffers (clk_trim*)",
+             "clock tree buffers (clk_leaf*)", "clock tree buffers (clk_tail*)", "clock trim buffers (clk_trim*)",
              "SRAM macros", "hold buffers of the repairs (hold*)", "clock gates", "other logic",
              "spare cells (spare_*)", "fill and antenna cells"]
     rows = [[key, f"{classes[key][0]:,}", mw(classes[key][1]), mw(classes[key][2]), mw(classes[key][3] * 1e3) + " uW",
@@ -277,7 +277,7 @@ def main():
     out.append(table("Power by class (mW, typical corner, workload run)",
                      ["class", "cells", "internal", "switching", "leakage", "total", "share"], rows,
                      f"sign-off's power/instances.tsv, classes by cell and name in the routed DEF ({script})"))
-    prefixes = ("clkbuf", "clk_macro", "clk_leaf", "clk_trim")
+    prefixes = ("clkbuf", "clk_macro", "clk_leaf", "clk_tail", "clk_trim")
     tree_names = Counter(next((p for p in prefixes if name.startswith(p)), "other") for name in buffers)
     out.append("Buffers reached from the clock ports: " +
                ", ".join(f"{key} {value}" for key, value in sorted(tree_names.items())) + ".\n")
