@@ -57,6 +57,12 @@ $(ROUTE_DIR)/eco.txt: $(ROUTE_DIR)/$(TOP).route.def flow/eco_report.tcl flow/par
 
 eco-report: $(ROUTE_DIR)/eco.txt
 
+# The floorplan check again on the routed design, which holds the spare cells to the placement's list.
+.PHONY: check-floorplan-routed
+check-floorplan-routed:
+	CHECK_DEF=$(ROUTE_DIR)/$(TOP).route.def CHECK_NETLIST=$(SYNTH_DIR)/$(TOP).synth.v \
+	  CHECK_SPARES=$(PLACE_DIR)/$(TOP).spares.tsv $(LAYPNR) scripts/check_floorplan.tcl
+
 # GDS
 # The merge with the kit's cell and macro layouts is done by KLayout.
 $(GDS_DIR)/$(TOP).gds: $(ROUTE_DIR)/$(TOP).route.def flow/gds.py

@@ -95,3 +95,9 @@ eco-handoff: $(ECO_HANDOFF_DIR)/$(ECO_TOP)_slow.lib $(ECO_HANDOFF_DIR)/$(ECO_TOP
 	ls -l $(ECO_HANDOFF_DIR)
 
 handoff: eco-handoff
+
+# The floorplan check on the ECO revision, which keeps the base's spare cells in their places and ties.
+.PHONY: eco-check-floorplan
+eco-check-floorplan:
+	CHECK_DEF=$(ECO_DIR)/$(ECO_TOP).route.def CHECK_NETLIST=$(SYNTH_DIR)/$(TOP).synth.v \
+	  CHECK_SPARES=$(PLACE_DIR)/$(TOP).spares.tsv $(LAYPNR) scripts/check_floorplan.tcl
