@@ -15,8 +15,8 @@ all: gds handoff
 # revision, and each check's run on a bad input. Every one runs whatever the others gave, and the target fails if
 # any failed.
 ECO_CONFIG := signoff/frydek_bhs_eco.toml
-OWN_CHECKS := check-floorplan check-targets scan-shift x-check
-ECO_CHECKS := check-eco eco-equivalence eco-check-targets eco-scan-shift eco-x-check
+OWN_CHECKS := check-floorplan check-floorplan-routed check-targets scan-shift x-check
+ECO_CHECKS := check-eco eco-check-floorplan eco-equivalence eco-check-targets eco-scan-shift eco-x-check
 OWN_SELFTESTS := check-floorplan-selftest check-targets-selftest scan-shift-selftest x-check-selftest check-eco-selftest
 SIGNOFF_ARGS ?=
 
