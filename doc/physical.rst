@@ -366,6 +366,41 @@ The picture gives the cell area of the signed-off routed layout (record ``signof
 fillers left out, and ``make picture`` draws it with the README's picture.
 The densest bins lie along the strips' pin edges, where the macros' input and output registers stand.
 
+Spare cells
+-----------
+
+A fix found after the base is laid out should need new masks for metal and vias only, so the base holds spare
+cells.
+``flow/spare_cells.tcl`` places them at the end of the global placement step, before the scan chains are stitched,
+and the specification lists a cluster's content.
+
+* Mix: a cluster holds what a small fix needs, two scan flops with reset, a 2:1 mux, a ``buf_8`` that drives across
+  a channel, two inverters, NAND2, NOR2, NAND3, NOR3, an AOI21 and an OAI21, and four tie-low cells, 16 cells and
+  274 um2 in two abutting rows 36 um wide.
+* Places: the placed cells' area, in bins of 20 um, gives 56 cluster centres by weighted k-means from a regular
+  grid, so each centre serves about the same logic, and the dense band gets clusters closer together than the strip
+  channels.
+  Wherever a bin still lies farther than 260 um from every centre, a centre is added there, which covers the
+  channels.
+  Each cluster then takes the nearest two rows where both row pieces run on under it and no fixed cell or other
+  cluster stands.
+* Reach: every standard cell has a cluster centre within 300 um, Manhattan, at placement and in the routed layouts.
+  The 40 um kept in hand covers the moves of the later steps.
+* Size: 95 clusters, 39 of them added for the reach, 1,520 cells and 26,028 um2, 1.15% of the placed standard-cell
+  area. The starting utilization with the spares is 0.611 of the frozen core.
+* Connection: the cluster's four tie cells drive eight inputs each, and every output is open.
+  Every spare is fixed, and all but the flops are marked don't-touch, so no repair sizes, buffers or moves them and
+  the tie clean-up of the clock-tree step leaves their tie nets alone.
+  The flops stay touchable because the tree builder stops on a don't-touch flop, but their clock is tied low, so no
+  tree reaches them and no repair sees a path through them.
+  They stand on no chain, and the scan checks count them apart.
+* In the ECO revision the spares keep their places and ties, since the ECO moves and sizes only placed cells.
+
+The placement step writes the list of every spare (cluster, instance, master, place, orientation) to
+``build/place/frydek_bhs.spares.tsv``, and ``make handoff`` writes the same list from each routed revision beside the
+hand-off views.
+The floorplan check holds a layout to that list.
+
 Floorplan check
 ---------------
 

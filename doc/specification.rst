@@ -27,6 +27,9 @@ Sizes
      - 128 per carrier, in an active and a shadow plan
    * - scan chains
      - 15 on ``clk``, 1 on ``ring_clk``
+   * - spare cells
+     - 95 clusters of 16 cells, 1,520 cells and 26,028 um2, placed by the flow and connected to nothing but their
+       own tie cells
 
 Clocks, resets and modes
 ------------------------
@@ -474,3 +477,44 @@ Every register bank with a load enable is gated: carrier cell buffers, ingress a
 Since release 1.1 the register groups that the power record of release 1.0 found clocked every cycle but holding their value are gated too (record ``power_1_0``): the wrappers' address, write data and output registers, the free-cell bitmap, the walker's dwell registers, each carrier's frame descriptor, read in flight, lookahead cell and buffer links, and the drain's chain queue.
 A gate whose registers carry a reset is held open while the core reset is asserted.
 The asynchronous reset acts without a clock in silicon, but a simulation that starts with the synchronized reset already low sees no reset edge, and only the clock edges then reset those registers.
+
+Spare cells
+-----------
+
+The layout holds spare cells for later fixes that change only metal and vias.
+They are not in the RTL or the synthesized netlist; the placement step adds them after global placement.
+Each cluster holds the same 16 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - ``sg13g2_sdfrbp_1``
+     - 2
+     - a state bit or pipeline stage, scan flop with asynchronous reset
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select
+   * - ``sg13g2_buf_8``
+     - 1
+     - a driver for a wire across a channel
+   * - ``sg13g2_inv_2``
+     - 2
+     - inversion
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_nand3_1``, ``sg13g2_nor3_1``
+     - 1 each
+     - gates of two and three inputs
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - AND-OR and OR-AND gates
+   * - ``sg13g2_tielo``
+     - 4
+     - the cluster's tie cells, eight inputs each
+
+Every input of a spare cell, the flops' ``CLK``, ``D``, ``RESET_B``, ``SCD`` and ``SCE`` included, is tied low through the cluster's own tie cells, and every output is open.
+A spare flop is therefore held in reset with its clock stopped, and stands on no scan chain.
+A fix that uses one must connect its clock to a tree leaf and its reset to the core reset, and put it on a scan chain.
+The spares do not change the function, and equivalence and the testbench compare the layout's netlist with the RTL as before.
+
