@@ -76,6 +76,16 @@ signoff-early: place
 signoff-routed: route
 	signoff run $(CONFIG) --only slack,electrical,routing,macros,grid -j $(THREADS) --out $(BUILD)/signoff/routed
 
+# THE WHOLE DRC DECK
+# The kit's extra rules, which the sign-off runs leave out on a die of this size, on both revisions' layouts side by
+# side, each in a folder of its own. A run took 50 minutes, and each of its jobs up to 7 GB, so each has two.
+.PHONY: drc-extra
+drc-extra: gds eco
+	signoff run signoff/frydek_bhs_drc.toml --only drc -j 2 --out $(BUILD)/signoff/drc_extra_base & base=$$!; \
+	signoff run signoff/frydek_bhs_drc.toml --only drc -j 2 -D revision=eco -D def=build/eco/frydek_bhs_eco.route.def \
+	  -D gds=build/eco/frydek_bhs_eco.gds --out $(BUILD)/signoff/drc_extra_eco; eco=$$?; \
+	wait $$base && test $$eco -eq 0
+
 # CONTINUOUS INTEGRATION
 # The lock, bench, mutant and coverage checks first (coverage from RTL freeze on), then the flow at full size
 # through detailed routing, the early sign-off of the placed design, the floorplan and scan checks, the routed
