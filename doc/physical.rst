@@ -244,6 +244,14 @@ The trunk was not tried again on the split array.
 * On the netlist of release 1.0 a bound of 100 um on each leaf cluster narrowed the leaf stage, whose nets behind the clock gates spanned up to 826 um, and cut the trim to 247 buffers.
   On the gated netlist of release 1.1 the same bound built 5,438 buffers over 12 levels, put the latest ``clk`` register at 2.280 ns, over the limit of 2.26 ns, and still took 2,421 trim buffers, so the flow leaves the clusters to the builder.
 * The tree of ``clk`` on the netlist of release 1.1 has 3,693 buffers over up to 12 levels, and that of ``ring_clk`` 133.
+* The ``ring_clk`` registers and their clock gates are placed in boxes at the head of the middle gap, on top of the
+  southern macros, where ``ring_clk`` comes up from the pin (``flow/ring_region.tcl``, record ``ring_region``).
+  Each gate of the command FIFO has a box of its own with its 49 registers, in two rows of four over a strip for the
+  117 registers that no gate serves, and each box is sized for 40% of its area to be ring cells.
+  The tree step moves the ring tree's root buffer to the row nearest the pin, joins every tree buffer whose loads lie
+  in one box to that box's group before legalizing, and drops the boxes once the tree is legal.
+  Release 1.1 left the ring registers spread over 1.2 mm of the channel and the band, nine buffers from the pin, and
+  they arrived at up to 1.264 ns. In the boxes they are five buffers from the pin.
 * The global-route step prints the ``clk`` register arrivals, so that a tree can be judged before detailed routing.
   In the kept run they read a spread of 0.206 ns against 0.201 ns once routed, but a tree with its clock gates moved read 0.198 ns there and 0.252 ns once routed.
 * After the first detailed route the ``clk`` leaves are trimmed on the extracted routes (``flow/clock_trim.tcl``).
@@ -255,6 +263,12 @@ The trunk was not tried again on the split array.
   The late tail is a few branches whose routes the builder's model does not foresee, and the 150 trim buffers that we aim for are not reached (record ``clock_layers``).
   Upsizing the 27 leaves of the latest registers to ``buf_16`` made the latest register later (2.035 to 2.098 ns), because their parents slowed, and a tighter window of 0.135 ns took 2,567 leaves and still ended at 0.145 ns, so neither was kept.
   A leaf that also feeds a macro's clock buffer is never trimmed, so the macros keep their lead.
+* Before the trim, each clock gate with a leaf within 50 ps of the latest ``clk`` register gets a ``buf_16`` of its own
+  (``clk_tail*``), fed from a net of the ungated tree within 600 um whose registers come at least 30 ps before the
+  latest, so that the gate's clock comes about 70 ps earlier.
+  A tap feeds one such buffer at most and never a macro's clock buffer.
+  On the layout of release 1.2 it found a tap for payload piece 5's low gate alone, took the latest register from
+  2.254 to 2.236 ns and the trim from 1,779 to 1,090 buffers (record ``ring_region``).
 
 Scan
 ----
@@ -419,11 +433,22 @@ rows and macros, and:
 * signals routed on Metal2 to Metal5, a grid on Metal1, Metal5 and TopMetal1 alone, Metal5 straps of each supply
   across the core, and supply pins on TopMetal1
 
+* the spare cells: each cluster's 16 cells by type, fixed in their two rows in order, each at the place, master and
+  orientation that the placement's spare list gives, every input tied low by a tie cell of its own cluster with 8
+  loads at most, no spare net or output on logic, and every other standard cell within 300 um of a cluster's centre
+
+``make check-floorplan-routed`` and ``make eco-check-floorplan`` run the same check on the routed base and on the ECO
+revision, against the spare list of the placement, so that a spare that the later steps moved, removed or connected
+fails there.
+The starting utilization counts the spare cells with the synthesized netlist, and the chains leave the spare flops
+out.
+
 ``tests/cases/bad_floorplan.def`` with ``bad_floorplan.v`` is a small layout that breaks most of these rules: a
 square outline, one strip in MX without a halo over the rows, an ingress pin on the east edge, a pin on TopMetal1, a
-clock pin off the centre line, one chain of two that ends on a reset synchronizer's first stage, and a TopMetal2
-strap with no other grid.
-The check rejects it with 33 failures and exit code 1.
+clock pin off the centre line, one chain of two that ends on a reset synchronizer's first stage, a TopMetal2 strap
+with no other grid, and two spare clusters, one missing a cell and with an open input, the other with a tie cell
+moved out of its row and an output on a synchronizer's input.
+The check rejects it with 37 failures and exit code 1, and the self-test greps each of the four spare failures.
 
 Target check
 ------------
