@@ -193,11 +193,25 @@ The ECO revision's files are named ``frydek_bhs_eco`` in place of ``frydek_bhs``
    * - ``frydek_bhs_slow.lib``, ``frydek_bhs_fast.lib``
      - timing views at 1.08 V and 125 C, and at 1.32 V and -40 C, each written in a session with only its own corner loaded
    * - ``frydek_bhs_slow.spef``, ``frydek_bhs_fast.spef``
-     - extracted parasitics, with the capacitance taken 1.12 and 0.88 times
+     - extracted parasitics, from sign-off's own extraction of the same layout when a sign-off run has read that DEF,
+       as ``make signoff`` ensures, and otherwise from the flow's, with the capacitance taken 1.12 and 0.88 times.
+       ``frydek_bhs_slow.parasitics.txt`` and ``frydek_bhs_fast.parasitics.txt`` say which
+   * - ``frydek_bhs.spares.tsv``
+     - every spare cell with its cluster, master, place and orientation, for the next metal-only fix
    * - ``frydek_bhs.v``
      - the routed netlist without fill cells
    * - ``frydek_bhs.sdc``, ``frydek_bhs_shift.sdc``
      - the functional constraints after the clock tree, and the shift mode's; the ECO revision's hold 60 ps of hold uncertainty and a 0.7 ns transition limit
 
 The timing views are written from the functional constraints without the ports' driving cell, so that the chip's own driver is not counted twice.
+Each Liberty view is timed with the SPEF beside it.
+
+Spare cells
+-----------
+
+Both revisions hold 95 clusters of spare cells over the standard-cell area, 1,520 cells in all, so that a fix found later can be made by changing metal and vias alone.
+The specification lists a cluster's cells, and ``frydek_bhs.spares.tsv`` in each hand-off folder lists every spare with its place.
+Every input of a spare is tied low through its cluster's own tie cells and every output is open, so the spares draw only leakage.
+Every standard cell has a cluster within 300 um.
+A spare flop used in a fix must be joined to a clock tree leaf, the core reset and a scan chain.
 Their arcs include the block's clock insertion delay, about 2 ns at the slow corner.
