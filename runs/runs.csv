@@ -72,3 +72,11 @@ signoff_9c12edf_eco,sign-off,139938,0.601,0,0.071,0,0,2487111,same make signoff:
 ci_d48e43b,CI,,,,,,,,bash .ci/run in a clean clone with an empty HOME and 8 threads while the sign-off record run shared the machine: passed in 29.6 min with the ECO revision and its checks
 ci_2e74cb3,CI,,,,,,,,bash .ci/run in a clean clone of the release commit with an empty HOME and 8 threads while the release run shared the machine: passed in 26.6 min with the ECO revision and its recheck step
 release_1_1,sign-off,109530,0.602,0,0.114,0,0,2483600,make signoff SIGNOFF_ARGS=--release at 2e74cb3 (tag v1.1) from a clean clone: base SIGNOFF PASS (30 checks) and ECO revision SIGNOFF PASS (31 checks; setup 0.601 and hold 0.071 ns at 60 ps; 49 moved) with the release bars; record compared; own target check fails the ring_clk insertion delay on both; 64 min
+ring_one_box,clock tree,109530,,,,,,,ring_clk registers and gates in one box at the middle gap's head with the spare cells: ring registers 1.253 to 1.463 ns after the tree (estimate; 1.1 1.222 to 1.306 ns); root 680 um from the pin; not kept
+ring_root_at_pin,clock tree,109530,,,,,,,same with the ring root moved to the row nearest the pin: 1.253 to 1.421 ns after the tree; not kept
+ring_gate_boxes,clock tree,109530,,,,,,,a box for each ring gate with its registers: 0.989 to 1.254 ns after the tree; the builder's buffers were legalized out of the boxes; not kept
+ring_groups,detailed route,109530,0.524,0,0.064,0,0,,tree buffers joined to the groups of their loads: ring_clk 1.027 to 1.057 ns after the tree and 0.989 to 1.017 ns routed (flow's extraction); clk 2.099 to 2.244 ns; 1248 trim buffers; OpenROAD's placement check read 625 group members outside their regions
+tail_direct,detailed route,109530,,,,,,,seven late-tail gates moved to earlier nets without a buffer: latest clk register 2.245 ns; 1573 trim buffers; not kept
+ring_boxes_dropped,detailed route,109530,0.483,0,0.095,0,0,,ring boxes dropped after the tree step: clk 2.109 to 2.254 ns; 1779 trim buffers; ECO revision's clk latest 2.261 ns over the 2.26 ns limit
+tail_buffer_any,detailed route,109530,0.463,0,,0,0,,a buf_16 for each of five late-tail gates at any earlier net: clk latest 2.235 ns but spread 0.153 ns after the trim; 1025 trim buffers; not kept
+tail_buffer_kept,detailed route,109530,0.463,0,0.097,0,0,,late-tail buffer only where the tap's registers come 30 ps before the latest and one a tap: payload 5's low gate; clk 2.091 to 2.236 ns; spread 0.145 ns; 1090 trim buffers; ECO revision clk latest 2.242 ns spread 0.151 ns; kept
