@@ -134,8 +134,9 @@ proc trim_remove {name} {
 # eleven levels from the pin at the south edge (record ring_region). Each gate with a leaf within 50 ps of the latest
 # register gets a buffer of its own, fed from a net of the ungated tree within 600 um and standing beside that net's
 # driver, chosen so that the gate's clock comes about 70 ps earlier. The whole branch then comes earlier, and the trim
-# below brings it back into its window where it overshoots. Nets that feed a macro's clock buffer are left alone, so
-# that no macro's lead changes, and a buffer that fed the gate alone is removed.
+# below brings it back into its window where it overshoots. Nets that feed a macro's clock buffer are not taken, so
+# that no macro's own clock moves, and a buffer that fed the gate alone is removed. A moved gate that clocks a
+# macro's output registers shortens that macro's lead by its gain, which the target check reads.
 set tail_window 0.050
 set tail_clear 0.030
 set tail_gain 0.070
@@ -247,7 +248,14 @@ dict for {name unused} $register_pins {
     if {$driver eq "NULL"} {
       break
     }
-    set net [trim_input_net [$driver getInst]]
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[trim_is_buffer $inst]} {
+      set net [trim_input_net $inst]
+    } else {
+      break
+    }
   }
 }
 
