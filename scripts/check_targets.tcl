@@ -370,7 +370,8 @@ if {$synthesized_cells == 0} {
 }
 
 # FULL SCAN
-# The spare flops are tied off and stand on no chain, so they are counted apart.
+# A spare flop whose clock is tied off stands on no chain and is counted apart. Once a fix clocks it, it counts as a
+# flop of the design.
 set flops 0
 set spare_flops 0
 set plain {}
@@ -378,7 +379,8 @@ foreach cell [all_registers -cells] {
   if {[get_property [get_lib_cells -of_objects $cell] is_memory] || [get_property $cell is_clock_gate]} {
     continue
   }
-  if {[string match spare_* [get_full_name $cell]]} {
+  set clock_net [get_nets -quiet -of_objects [get_pins -quiet -of_objects $cell -filter "name == CLK"]]
+  if {[string match spare_* [get_full_name $cell]] && [regexp {^spare_\d+_low_\d+$} [get_full_name $clock_net]]} {
     incr spare_flops
     continue
   }

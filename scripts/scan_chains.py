@@ -113,9 +113,10 @@ def main():
     args = parser.parse_args()
 
     text, cells, loads = parse(args.netlist)
-    # Spare flops are tied off and stand on no chain
+    # A spare flop is counted apart only while its clock is tied off; once a fix clocks it, it must be on a chain
     scan_flops = [name for name, (master, pins, _) in cells.items() if "SCE" in pins and "SCD" in pins]
-    spare_count = sum(1 for name in scan_flops if name.startswith("spare_"))
+    spare_count = sum(1 for name in scan_flops if name.startswith("spare_")
+                      and re.fullmatch(r"spare_\d+_low_\d+", cells[name][1].get("CLK", "")))
     flop_count = len(scan_flops) - spare_count
     chains, problems = trace(cells, loads)
 
