@@ -213,5 +213,5 @@ Both revisions hold 95 clusters of spare cells over the standard-cell area, 1,52
 The specification lists a cluster's cells, and ``frydek_bhs.spares.tsv`` in each hand-off folder lists every spare with its place.
 Every input of a spare is tied low through its cluster's own tie cells and every output is open, so the spares draw only leakage.
 Every standard cell has a cluster within 300 um.
-A spare flop used in a fix must be joined to a clock tree leaf, the core reset and a scan chain.
+A spare flop used in a fix must be joined to a tree leaf of its own clock, to that domain's reset and to that clock's scan chain, and a long net must be driven by the cluster's ``buf_8``, as the specification says.
 Their arcs include the block's clock insertion delay, about 2 ns at the slow corner.

@@ -153,7 +153,8 @@ Side pins are on Metal3; the south pins on Metal2 and Metal4.
 The southern strips close the south edge but for the gaps.
 The ring's outputs share the middle gap with the clock and test ports, because the gap east of it carries the most
 data to the carriers.
-The placer puts the ring node in the logic band just above the southern strips, east of the middle gap.
+The ring node's ``ring_clk`` registers stand in boxes at the head of the middle gap, above the southern strips, from
+x 1561 to 1922 um (Clock structure).
 
 Power grid
 ----------
@@ -251,7 +252,9 @@ The trunk was not tried again on the split array.
   The tree step moves the ring tree's root buffer to the row nearest the pin, joins every tree buffer whose loads lie
   in one box to that box's group before legalizing, and drops the boxes once the tree is legal.
   Release 1.1 left the ring registers spread over 1.2 mm of the channel and the band, nine buffers from the pin, and
-  they arrived at up to 1.264 ns. In the boxes they are five buffers from the pin.
+  they arrived at up to 1.264 ns.
+  In the boxes the 117 registers without a gate are seven ``buf_16`` from the pin, and the 392 behind the gates four
+  buffers and the gate.
 * The global-route step prints the ``clk`` register arrivals, so that a tree can be judged before detailed routing.
   In the kept run they read a spread of 0.206 ns against 0.201 ns once routed, but a tree with its clock gates moved read 0.198 ns there and 0.252 ns once routed.
 * After the first detailed route the ``clk`` leaves are trimmed on the extracted routes (``flow/clock_trim.tcl``).
@@ -267,8 +270,10 @@ The trunk was not tried again on the split array.
   (``clk_tail*``), fed from a net of the ungated tree within 600 um whose registers come at least 30 ps before the
   latest, so that the gate's clock comes about 70 ps earlier.
   A tap feeds one such buffer at most and never a macro's clock buffer.
-  On the layout of release 1.2 it found a tap for payload piece 5's low gate alone, took the latest register from
-  2.254 to 2.236 ns and the trim from 1,779 to 1,090 buffers (record ``ring_region``).
+  On the layout of release 1.2 it gave four of the five late gates a tap, took the latest register from 2.254 to
+  2.236 ns and the trim from 1,779 to 1,104 buffers, and cost 20 ps of setup (record ``ring_region``).
+  A moved gate that clocks a macro's output registers shortens that macro's lead by its gain, and the target check
+  reads the leads after it.
 
 Scan
 ----
@@ -392,8 +397,9 @@ and the specification lists a cluster's content.
   a channel, two inverters, NAND2, NOR2, NAND3, NOR3, an AOI21 and an OAI21, and four tie-low cells, 16 cells and
   274 um2 in two abutting rows 36 um wide.
 * Places: the placed cells' area, in bins of 20 um, gives 56 cluster centres by weighted k-means from a regular
-  grid, so each centre serves about the same logic, and the dense band gets clusters closer together than the strip
+  grid, which pulls the centres to the dense logic, so the band gets clusters closer together than the strip
   channels.
+  The logic nearest a cluster ranges from 1,036 to 58,054 um2, with a median of 21,784 um2.
   Wherever a bin still lies farther than 260 um from every centre, a centre is added there, which covers the
   channels.
   Each cluster then takes the nearest two rows where both row pieces run on under it and no fixed cell or other

@@ -515,6 +515,8 @@ Each cluster holds the same 16 cells:
 
 Every input of a spare cell, the flops' ``CLK``, ``D``, ``RESET_B``, ``SCD`` and ``SCE`` included, is tied low through the cluster's own tie cells, and every output is open.
 A spare flop is therefore held in reset with its clock stopped, and stands on no scan chain.
-A fix that uses one must connect its clock to a tree leaf and its reset to the core reset, and put it on a scan chain.
+A fix that uses one joins its clock to a tree leaf of the new bit's own clock and its reset to that domain's synchronized reset (``ring_clk`` bits to the ring reset, and on chain 15), or holds ``RESET_B`` high through one of the cluster's inverters for a bit without reset, and puts it on that clock's chain.
+The gates of drive 1 serve short nets only.
+At the slow corner 300 um of wire takes the NOR3 to 1.26 ns and the OAI21 to 0.99 ns, over the ECO's 0.7 ns limit, so a long net is driven by the cluster's ``buf_8`` or an inverter, and one cluster carries about one long net.
 The spares do not change the function, and equivalence and the testbench compare the layout's netlist with the RTL as before.
 

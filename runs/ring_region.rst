@@ -57,12 +57,14 @@ Each change was judged after the tree step, by the latest ring register's arriva
        from their loads
    * - the same, with each tree buffer whose loads all lie in one group joined to that group before legalization
      - 1.027 to 1.057 ns, kept
-     - five levels from the pin to every register
+     - seven ``buf_16`` from the pin to a register without a gate, and four buffers and the gate to an entry
 
 ``flow/ring_region.tcl`` makes the boxes at the global placement step, and ``flow/cts.tcl`` moves the root and joins
 the buffers to the groups.
-The boxes are sized for 40% of their area to be ring cells; at half, the placer warned that the target density could
-not be met in the box.
+The boxes are sized for 40% of their area to be ring cells, and at half the placer warned that the target density
+could not be met in a box.
+The strip at the foot holds 23 fixed output registers of payload pieces 9 and 10 and part of a spare cluster as well,
+which brings it to 52%.
 
 Results
 -------
@@ -155,19 +157,29 @@ Four versions were routed, each from the same global route:
      - 0.153 ns
      - 1,025
      - +0.463 ns
-   * - the same, the tap's registers at least 30 ps before the latest, one new buffer a tap; kept
+   * - the same, the tap's registers at least 30 ps before the latest, one new buffer a tap
      - 2.236 ns
      - 0.145 ns
      - 1,090
+     - +0.463 ns
+   * - the same, with the registers below a tap found through each gate's clock pin; kept
+     - 2.236 ns
+     - 0.145 ns
+     - 1,104
      - +0.463 ns
 
 Without a buffer the gates took leaf nets, whose registers then came later, and the first ingress word gate moved
 0.43 ns early.
 With a buffer and any tap, two gates of payload piece 1 shared the tap that also fed the second ingress word gate,
 whose registers became the latest, and the trim did not bring the spread back into its window.
-The kept version found a tap for payload piece 5's low gate alone (from 1.668 to 1.421 ns before its buffer); the
-other four gates had none that met the rules.
-It takes the latest ``clk`` register 18 ps earlier and the trim from 1,779 to 1,090 buffers, and costs 20 ps of
-setup, on the gate's enable.
+The fourth version found a tap for payload piece 5's low gate alone.
+An independent review of the step then showed that its walk from each register up the tree took a clock gate's first
+input, the enable, so registers behind gates were counted on unrelated branches, and the tap that it chose fed two
+of the other late gates.
+The kept version walks through each gate's clock pin.
+It gives four of the five late gates a tap (the first ingress word gate finds none), takes the latest ``clk``
+register from 2.254 to 2.236 ns and the trim from 1,779 to 1,104 buffers, and costs 20 ps of setup.
+A moved gate of payload piece 5 clocks that macro's output registers, so the macro's lead shrinks with it, and the
+target check reads 0.271 to 0.521 ns over all macros.
 The target of 150 trim buffers stays out of reach, because the next gates of the tail lie within a few ps of each
 other.

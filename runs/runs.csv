@@ -80,3 +80,4 @@ tail_direct,detailed route,109530,,,,,,,seven late-tail gates moved to earlier n
 ring_boxes_dropped,detailed route,109530,0.483,0,0.095,0,0,,ring boxes dropped after the tree step: clk 2.109 to 2.254 ns; 1779 trim buffers; ECO revision's clk latest 2.261 ns over the 2.26 ns limit
 tail_buffer_any,detailed route,109530,0.463,0,,0,0,,a buf_16 for each of five late-tail gates at any earlier net: clk latest 2.235 ns but spread 0.153 ns after the trim; 1025 trim buffers; not kept
 tail_buffer_kept,detailed route,109530,0.463,0,0.097,0,0,,late-tail buffer only where the tap's registers come 30 ps before the latest and one a tap: payload 5's low gate; clk 2.091 to 2.236 ns; spread 0.145 ns; 1090 trim buffers; ECO revision clk latest 2.242 ns spread 0.151 ns; kept
+tail_buffer_guard,detailed route,109530,0.463,0,0.097,0,0,,late-tail guard walks through each gate's clock pin: four of five gates moved; clk 2.091 to 2.236 ns; spread 0.145 ns; 1104 trim buffers; ECO revision 2.091 to 2.236 ns spread 0.145 ns hold 0.072 ns at 60 ps (flow's extraction); kept
