@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed twice before design work, each time by readers who had only the requirements and the plan.
 They worked concrete cases through it and reported the faults they could show.
-The first review gave R1 to R9, the second C1 to C6. Later changes to the floorplan (F1 to F4), the clock structure (K1 to K7), the clock skew trim (T1 to T3) and the commit rule (S1 to S5) were reviewed in the same way.
+The first review gave R1 to R9, the second C1 to C6. Later changes to the floorplan (F1 to F4), the clock structure (K1 to K7), the clock skew trim (T1 to T3), the commit rule (S1 to S5) and the spare cells and ring clock boxes (P1 to P6) were reviewed in the same way.
 Each row names the fix that the plan or the specification took and the bench run (``+test=NAME``) or layout run that covers it.
 
 .. list-table::
@@ -323,3 +323,55 @@ No fault with a failing case was found.
 
 The review did not check timing at the gates, which the layout runs and sign-off cover, and rests case G7 on the macro model, whose output changes only on a read.
 A write and a read of the same cell in consecutive slots was not reached in simulation and was traced by reading only.
+
+Spare cells and ring clock boxes of release 1.2
+-----------------------------------------------
+
+Release 1.2 adds spare cells to the placement, holds the ``ring_clk`` registers and gates in boxes near the ring
+clock's pin, and gives the latest ``clk`` gates a buffer from an earlier branch before the trim (records
+``ring_region`` and ``signoff_1_2``).
+A reader who had no part in the changes got the requirements, the scripts, the notes and the placed and routed
+databases, worked the cases below through them and reported the faults it could show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 10 26 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The late-tail step charged each register to the nets above it by walking each cell's first input, which on a clock gate is the enable, so the latest register of payload piece 5 was charged to an unrelated branch, and the tap chosen for the piece's low gate fed two of the other late gates.
+     - serious
+     - The walk goes through each gate's clock pin (commit ``c7c9ed3``), and four of the five late gates then found a tap with the spread still at 0.145 ns.
+     - routed layout, target check
+   * - P2
+     - A drive-1 spare gate on 300 um of wire reaches 1.26 ns (NOR3) and 0.99 ns (OAI21) at the slow corner, over the ECO's 0.7 ns limit, so the reach of 300 um does not hold for every spare cell as a driver.
+     - serious for the plan's use, none for the layouts
+     - The specification gives the drives' reach and sends a long net through the cluster's ``buf_8``, one long net a cluster. A mix with drive-2 gates is left to the next base.
+     - none, listed as open
+   * - P3
+     - A metal fix that uses a spare fails the floorplan check, which holds every spare unused and in the list; a used spare flop left off the chain passed the scan and target checks, which counted spares by name.
+     - minor
+     - The scan and target checks count a spare flop apart only while its clock is tied off, which a copy with one spare clocked fails (commit ``cddb7bf``). A fix must also update the spare list, which stays open.
+     - scan check, listed as open
+   * - P4
+     - The late-tail step's comment said that no macro's lead changes, but the moved gate of payload piece 5 clocks that macro's output registers, whose lead shrinks by the gain.
+     - minor
+     - The script and the physical note say so, and the target check reads the leads after the step.
+     - target check
+   * - P5
+     - The spare-flop rule named the core reset for any new bit, which would let a core reset alone clear ``ring_clk`` state.
+     - minor
+     - The specification and the integration note name the reset and chain of the bit's own clock, and ``RESET_B`` held high through an inverter for a bit without reset.
+     - none needed
+   * - P6
+     - The notes put the ring node east of the middle gap and the ring registers five buffers from the pin, and said each cluster serves about the same logic.
+     - minor
+     - Corrected: seven ``buf_16`` to a register without a gate and four buffers and the gate to an entry, and 1,036 to 58,054 um2 of logic a cluster.
+     - none needed
+
+The review found the rest sound: every cell within 300 um of a cluster at placement and after routing, every row site within 298 um, the ties at eight loads against the library's fanout of 8, the spares untouched by the ECO stage, equivalence and sign-off's structure check with the spares in place, the command FIFO's crossing with 5.17 ns to spare against its 7.843 ns bound, the density around the ring boxes, ``ring_clk`` unchanged by dropping the boxes after the tree, and the late tail's 20 ps of setup and the hold at 60 ps.
+It did not run the sign-off command, which the record run covers.
