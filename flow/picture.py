@@ -69,6 +69,7 @@ def placement(words):
 # COMPONENTS
 cells = []
 macros = []
+spares = {}
 for words in statements["COMPONENTS"]:
     master = masters[words[2]]
     place = placement(words)
@@ -82,6 +83,9 @@ for words in statements["COMPONENTS"]:
         macros.append((words[1], db.DBox(x, y, x + width, y + height)))
     else:
         cells.append((x + width / 2, y + height / 2, width * height))
+        cluster = re.match(r"spare_(\d+)_", words[1])
+        if cluster:
+            spares[cluster.group(1)] = spares.get(cluster.group(1), db.DBox()) + db.DBox(x, y, x + width, y + height)
 cells = numpy.array(cells)
 
 # PINS
@@ -158,6 +162,7 @@ def draw(picture, density, bounds, shades, macro_fill, macro_frame, annotated, l
     shade_shapes = [layer(shade, shade) for shade in shades]
     macro_shapes = layer(macro_fill, macro_frame, 1)
     pin_shapes = layer(0xd1452f, 0xd1452f)
+    spare_shapes = layer(0x2e8b57, 0x2e8b57)
     light_text = layer(0xffffff, 0xffffff)
     dark_text = layer(0x303030, 0x303030)
 
@@ -183,6 +188,12 @@ def draw(picture, density, bounds, shades, macro_fill, macro_frame, annotated, l
         label(light_text, macro_name(instance), box.center().x, box.center().y, db.Text.HAlignCenter, db.Text.VAlignCenter)
 
     if annotated:
+        # spare clusters, each at least four pixels wide
+        for box in spares.values():
+            half = max(box.width(), 4 * scale) / 2
+            spare_shapes.insert(db.DBox(box.center().x - half, box.center().y - half, box.center().x + half,
+                                        box.center().y + half))
+
         # name of the cells at their centre of area
         centre = numpy.average(cells[:, :2], axis=0, weights=cells[:, 2])
         label(dark_text, "standard cells", centre[0], centre[1], db.Text.HAlignCenter, db.Text.VAlignCenter)
