@@ -2,32 +2,32 @@ name,figure,value
 frydek_bhs,bench_carrier_words_per_cycle,1
 frydek_bhs,bench_ingress_words_per_cycle,1
 frydek_bhs,bench_workload_drops,0
-frydek_bhs,cell_area_um2,2.48358e+06
+frydek_bhs,cell_area_um2,2.49033e+06
 frydek_bhs,core_area_um2,6.09311e+06
 frydek_bhs,die_area_um2,7.57229e+06
 frydek_bhs,excepted_endpoints,13436
 frydek_bhs,exceptions,16
-frydek_bhs,hold_slack_ns,0.113758
+frydek_bhs,hold_slack_ns,0.096033
 frydek_bhs,max_delays_ns,63.7645
 frydek_bhs,period_ns,7.843
-frydek_bhs,power_mw,52.0123
-frydek_bhs,setup_slack_ns,0.602278
+frydek_bhs,power_mw,52.2287
+frydek_bhs,setup_slack_ns,0.498576
 frydek_bhs,synth_cells,109528
 frydek_bhs,timed_endpoints,97238
-frydek_bhs,wire_length_um,1.12597e+07
+frydek_bhs,wire_length_um,1.13799e+07
 frydek_bhs_eco,bench_carrier_words_per_cycle,1
 frydek_bhs_eco,bench_ingress_words_per_cycle,1
 frydek_bhs_eco,bench_workload_drops,0
-frydek_bhs_eco,cell_area_um2,2.48711e+06
+frydek_bhs_eco,cell_area_um2,2.49239e+06
 frydek_bhs_eco,core_area_um2,6.09311e+06
 frydek_bhs_eco,die_area_um2,7.57229e+06
 frydek_bhs_eco,excepted_endpoints,13436
 frydek_bhs_eco,exceptions,16
-frydek_bhs_eco,hold_slack_ns,0.071093
+frydek_bhs_eco,hold_slack_ns,0.070139
 frydek_bhs_eco,max_delays_ns,63.7645
 frydek_bhs_eco,period_ns,7.843
-frydek_bhs_eco,power_mw,52.0333
-frydek_bhs_eco,setup_slack_ns,0.601116
-frydek_bhs_eco,synth_cells,139938
+frydek_bhs_eco,power_mw,52.2519
+frydek_bhs_eco,setup_slack_ns,0.499273
+frydek_bhs_eco,synth_cells,142134
 frydek_bhs_eco,timed_endpoints,97238
-frydek_bhs_eco,wire_length_um,1.12866e+07
+frydek_bhs_eco,wire_length_um,1.13871e+07
