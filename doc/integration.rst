@@ -136,6 +136,9 @@ The ECO revision is made from the base's routed database for the extended-temper
    * - item
      - base
      - ECO revision
+   * - sign-off of release 1.2
+     - SIGNOFF PASS, 29 checks, record run at ``4a66d48`` (record ``signoff_1_2``)
+     - SIGNOFF PASS, 30 checks, record run at ``4a66d48`` (record ``signoff_1_2``)
    * - sign-off of release 1.1
      - SIGNOFF PASS with the release bars, 30 checks, commit ``2e74cb3``, tag ``v1.1`` (record ``release_1_1``)
      - SIGNOFF PASS with the release bars, 31 checks, commit ``2e74cb3``, tag ``v1.1`` (record ``release_1_1``)
@@ -149,28 +152,29 @@ The ECO revision is made from the base's routed database for the extended-temper
      - 40 ps, 1.0 ns
      - 60 ps, 0.7 ns
    * - setup slack, ``func``, slow / typical / fast (ns)
-     - +0.602 / +2.206 / +2.781
-     - +0.601 / +2.206 / +2.783
+     - +0.499 / +2.166 / +2.863
+     - +0.499 / +2.171 / +2.863
    * - setup slack, ``shift``, slow / typical / fast (ns)
-     - +5.778 / +8.175 / +9.578
-     - +5.765 / +8.174 / +9.574
+     - +6.996 / +8.993 / +10.098
+     - +6.999 / +8.994 / +10.099
    * - hold slack, ``func``, slow / typical / fast (ns)
-     - +0.327 / +0.204 / +0.114
-     - +0.302 / +0.161 / +0.071
+     - +0.297 / +0.177 / +0.096
+     - +0.279 / +0.169 / +0.070
    * - hold slack, ``shift``, slow / typical / fast (ns)
-     - +0.327 / +0.204 / +0.114
-     - +0.302 / +0.161 / +0.071
+     - +0.298 / +0.177 / +0.096
+     - +0.279 / +0.168 / +0.070
    * - power on the workload run
-     - 52.01 mW
-     - 52.03 mW
+     - 52.23 mW
+     - 52.25 mW
    * - own targets
-     - every one met but the ``ring_clk`` insertion delay, 1.227 to 1.264 ns against 1.22 ns
-     - every one met but the ``ring_clk`` insertion delay, 1.229 to 1.263 ns against 1.22 ns
+     - every one met
+     - every one met
    * - instances changed against the base
      - none
-     - 329 wire buffers and 6 hold buffers added, 145 drivers resized, 49 instances moved (0.03% of 140,007), none removed (records ``eco_9c12edf`` and ``release_1_1``)
+     - 131 wire buffers and 48 hold buffers added, 135 drivers resized, 41 instances moved (0.03% of 142,176), none removed, spare cells untouched (record ``signoff_1_2``)
 
-Each setup figure is the worst of the register, recovery and output checks of that mode and corner, and each hold figure is taken at the revision's own hold uncertainty.
+Each setup figure is the worst of the register checks of that mode and corner, and each hold figure is taken at the revision's own hold uncertainty.
+The figures of release 1.1 are in record ``release_1_1``.
 
 The ECO revision's change list, one line per instance with its kind, its master before and after and how far it moved, is ``changes.tsv`` in its hand-off folder, written by ``make eco``.
 

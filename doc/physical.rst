@@ -520,7 +520,8 @@ The same limits hold at both corners, although the tree is about twice as fast a
      - 3451.68 x 2158.38 um (7191 sites by 571 rows)
      - as for the die, with the core taken from the rows and macros as in the floorplan check
    * - flops
-     - every one ``sg13g2_sdfrbp_1``, ``_2``, ``sg13g2_sdfrbpq_1`` or ``_2``, and as many as synthesis gave
+     - every one ``sg13g2_sdfrbp_1``, ``_2``, ``sg13g2_sdfrbpq_1`` or ``_2``, and as many as synthesis gave, the
+       spare flops with their clock tied off counted apart
      - full scan
    * - clock gates
      - every one ``sg13g2_slgcp_1`` with ``SCE`` driven from ``scan_en`` through buffers or pairs of inverters, and
@@ -533,8 +534,8 @@ routed outline to the frozen figures.
 Results
 ~~~~~~~
 
-``make signoff`` at commit ``8ad1128`` ran the check on the routed design of the frozen RTL, with sign-off's SPEF of
-that layout (``slow_1p08V_125C.spef`` and ``fast_1p32V_m40C.spef``), and every target passed.
+The record run of release 1.2 at commit ``4a66d48`` ran the check on the routed base with sign-off's SPEF of that
+layout (``slow_1p08V_125C.spef`` and ``fast_1p32V_m40C.spef``), and every target passed (record ``signoff_1_2``).
 
 .. list-table::
    :header-rows: 1
@@ -544,51 +545,44 @@ that layout (``slow_1p08V_125C.spef`` and ``fast_1p32V_m40C.spef``), and every t
      - fast corner
      - result
    * - ``clk`` insertion delay
-     - 1.876 to 2.024 ns
-     - 0.813 to 0.954 ns
+     - 2.087 to 2.235 ns
+     - 0.897 to 1.040 ns
      - passes
    * - ``clk`` skew
-     - 0.149 ns
-     - 0.141 ns
+     - 0.148 ns
+     - 0.143 ns
      - passes
    * - ``ring_clk`` insertion delay
-     - 1.121 to 1.165 ns
-     - 0.463 to 0.497 ns
+     - 0.980 to 1.012 ns
+     - 0.417 to 0.447 ns
      - passes
    * - ``ring_clk`` skew
-     - 0.044 ns
-     - 0.034 ns
+     - 0.031 ns
+     - 0.030 ns
      - passes
    * - macro clock lead
-     - 0.125 to 0.586 ns over 1129 macro outputs
-     - 0.045 to 0.301 ns
+     - 0.279 to 0.527 ns over 1129 macro outputs
+     - 0.100 to 0.239 ns
      - passes
    * - hold slack at 0.060 ns, functional and shift mode
-     - +0.254 ns
-     - +0.045 ns
+     - +0.278 ns
+     - +0.077 ns
      - passes
-   * - pins over 0.7 ns
-     - 579, worst 0.96 ns
-     - 0
-     - reported
    * - die and core
      - 3471.84 x 2181.06 um, 3451.68 x 2158.38 um
      -
      - passes
    * - scan flops
-     - 21,235 of 21,235
+     - 19,598 of 19,598, and 190 spare flops with their clock tied off counted apart
      -
      - passes
    * - clock gates on ``scan_en``
-     - 248 of 248
+     - 395 of 395
      -
      - passes
 
-Before the trim, on the layout of ``5df7541``, the ``clk`` registers spread 0.182 ns at the slow corner, and on that
-of ``b430fa6``, with tree cells from ``buf_2`` up, the latest ``clk`` register came at 2.339 ns and the latest
-``ring_clk`` register at 1.229 ns (records ``signoff_5df7541`` and ``signoff_b430fa6``).
-The tree builder reports 118 ps of skew in its own model for ``clk`` and expects routing to add up to 60 ps; routing
-moved the leaves apart by more, which the trim takes back (record ``clock_trim``).
+Release 1.1 read the ``ring_clk`` registers at 1.227 to 1.264 ns, over the limit, and release 1.0 at 1.121 to
+1.165 ns (records ``signoff_9c12edf`` and ``signoff_8ad1128``).
 
 Self-test
 ~~~~~~~~~

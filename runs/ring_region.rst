@@ -69,36 +69,39 @@ which brings it to 52%.
 Results
 -------
 
-Routed with the spare cells of release 1.2 (record ``signoff_1_2`` gives sign-off's figures), by the flow's
-extraction:
+Routed with the spare cells of release 1.2, the ring boxes dropped after the tree and the late-tail step, by the
+flow's extraction (record ``signoff_1_2`` gives sign-off's figures of the same layout):
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.1 layout
-     - ring boxes
+     - release 1.2 layout
    * - ``ring_clk`` insertion, slow
      - 1.231 to 1.272 ns
-     - 0.989 to 1.017 ns
+     - 0.985 to 1.015 ns
    * - ``ring_clk`` insertion, fast
      -
-     - 0.419 to 0.449 ns
-   * - ``ring_clk`` skew, slow
-     - 0.040 ns
-     - 0.029 ns
+     - 0.419 to 0.448 ns
+   * - ``ring_clk`` skew, slow / fast
+     - 0.040 ns, slow only
+     - 0.029 / 0.029 ns
    * - ``clk`` insertion, slow
      - 2.047 to 2.191 ns
-     - 2.099 to 2.244 ns
+     - 2.091 to 2.236 ns
+   * - ``clk`` skew, slow / fast
+     - 0.145 ns, slow only
+     - 0.145 / 0.142 ns
    * - trim buffers
      - 2,108
-     - 1,248
+     - 1,104
    * - setup, slow, flow's estimate after routing
      - +0.576 ns
-     - +0.524 ns
+     - +0.463 ns
 
-The ``clk`` tree was not changed, but its registers moved with the spares and the boxes.
-Its latest register now comes 16 ps inside the limit of 2.26 ns, 53 ps later than in release 1.1.
+The ``clk`` tree's settings did not change, but its registers moved with the spares and the boxes, and the latest
+came 63 ps later than in release 1.1 before the late-tail step (2.254 ns).
 
 The late tail of clk
 --------------------
