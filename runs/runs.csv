@@ -81,3 +81,5 @@ ring_boxes_dropped,detailed route,109530,0.483,0,0.095,0,0,,ring boxes dropped a
 tail_buffer_any,detailed route,109530,0.463,0,,0,0,,a buf_16 for each of five late-tail gates at any earlier net: clk latest 2.235 ns but spread 0.153 ns after the trim; 1025 trim buffers; not kept
 tail_buffer_kept,detailed route,109530,0.463,0,0.097,0,0,,late-tail buffer only where the tap's registers come 30 ps before the latest and one a tap: payload 5's low gate; clk 2.091 to 2.236 ns; spread 0.145 ns; 1090 trim buffers; ECO revision clk latest 2.242 ns spread 0.151 ns; kept
 tail_buffer_guard,detailed route,109530,0.463,0,0.097,0,0,,late-tail guard walks through each gate's clock pin: four of five gates moved; clk 2.091 to 2.236 ns; spread 0.145 ns; 1104 trim buffers; ECO revision 2.091 to 2.236 ns spread 0.145 ns hold 0.072 ns at 60 ps (flow's extraction); kept
+signoff_1_2,sign-off,109530,0.499,0,0.096,0,0,2490300,make signoff --record at 4a66d48 from a clean clone: base SIGNOFF PASS (29 checks); every own check passes and make exits 0; ring_clk 0.980 to 1.012 ns; clk 2.087 to 2.235 ns; 1104 trim buffers; 95 spare clusters; 52.23 mW; 64 min
+signoff_1_2_eco,sign-off,142130,0.499,0,0.070,0,0,2492400,same make signoff: ECO revision SIGNOFF PASS (30 checks); hold at 60 ps; 41 moved; 48 hold buffers; worst transition 0.685 ns against 0.7 ns; 52.25 mW
