@@ -596,6 +596,10 @@ Two are new, and we applied each by hand to a scratch copy of the RTL, where all
 
 Neither can be shown at the ports by a stimulus within the interface note, and the testbench is locked at release 1.0, so neither got a new test.
 
+Release 1.2 leaves the RTL and the testbench as they were.
+Its record run at commit ``4a66d48`` (record ``signoff_1_2``) drew the same mutants and caught the same 28 of 30 and 16 of 20, with the same six survivors, and covered the same 100 % of lines and 93.9 % of branches.
+The spare cells of its layout are not in the RTL, so the testbench and the checks on the RTL do not see them, and the gate-level runs on the routed netlists passed with them in place.
+
 Faults found in the RTL
 -----------------------
 
@@ -668,6 +672,8 @@ Scan shift
 ``scripts/scan_chains.py`` traces each chain of the routed netlist from ``scan_in[i]`` through the ``SCD`` pins of
 its flops, and through buffers, delay cells and inverters, to ``scan_out[i]``.
 It fails when a chain is open, forks, loops or ends at another port, or when a scan flop is on no chain.
+A spare flop whose clock is tied off is counted apart, and one that a fix has clocked counts as any other flop, so a
+copy of the routed netlist with one spare clocked fails with ``1 scan flops are on no chain``.
 Otherwise it writes the length and polarity of each chain for the testbench.
 ``tb/scan_shift_tb.sv`` holds ``test_mode`` and ``scan_en`` high and both resets inactive, because in test mode the
 reset ports reach the flops directly.
