@@ -137,8 +137,8 @@ The ECO revision is made from the base's routed database for the extended-temper
      - base
      - ECO revision
    * - sign-off of release 1.2
-     - SIGNOFF PASS, 29 checks, record run at ``4a66d48`` (record ``signoff_1_2``)
-     - SIGNOFF PASS, 30 checks, record run at ``4a66d48`` (record ``signoff_1_2``)
+     - SIGNOFF PASS with the release bars, 30 checks, commit ``947f3fc``, tag ``v1.2`` (records ``signoff_1_2`` and ``release_1_2``)
+     - SIGNOFF PASS with the release bars, 31 checks, commit ``947f3fc``, tag ``v1.2`` (records ``signoff_1_2`` and ``release_1_2``)
    * - sign-off of release 1.1
      - SIGNOFF PASS with the release bars, 30 checks, commit ``2e74cb3``, tag ``v1.1`` (record ``release_1_1``)
      - SIGNOFF PASS with the release bars, 31 checks, commit ``2e74cb3``, tag ``v1.1`` (record ``release_1_1``)

@@ -83,3 +83,4 @@ tail_buffer_kept,detailed route,109530,0.463,0,0.097,0,0,,late-tail buffer only 
 tail_buffer_guard,detailed route,109530,0.463,0,0.097,0,0,,late-tail guard walks through each gate's clock pin: four of five gates moved; clk 2.091 to 2.236 ns; spread 0.145 ns; 1104 trim buffers; ECO revision 2.091 to 2.236 ns spread 0.145 ns hold 0.072 ns at 60 ps (flow's extraction); kept
 signoff_1_2,sign-off,109530,0.499,0,0.096,0,0,2490300,make signoff --record at 4a66d48 from a clean clone: base SIGNOFF PASS (29 checks); every own check passes and make exits 0; ring_clk 0.980 to 1.012 ns; clk 2.087 to 2.235 ns; 1104 trim buffers; 95 spare clusters; 52.23 mW; 64 min
 signoff_1_2_eco,sign-off,142130,0.499,0,0.070,0,0,2492400,same make signoff: ECO revision SIGNOFF PASS (30 checks); hold at 60 ps; 41 moved; 48 hold buffers; worst transition 0.685 ns against 0.7 ns; 52.25 mW
+release_1_2,sign-off,109530,0.499,0,0.096,0,0,2490300,make signoff SIGNOFF_ARGS=--release at 947f3fc (tag v1.2) from a clean clone: base SIGNOFF PASS (30 checks) and ECO revision SIGNOFF PASS (31 checks) with the release bars; record compared; every own check passes; make exit 0; routed DEFs equal the record's; 77 min beside the extra DRC runs
