@@ -73,5 +73,5 @@ which found no marker in either revision, as in the sign-off runs.
 The extra rules then ran as one flat KLayout job on one core per revision, about 10 GB each.
 When this record was written they had run for 3 hours on both revisions and had not finished, so no result of the
 extra rules stands yet, and ``signoff/pending`` lists them.
-An earlier try on the layouts of release 1.1 with four jobs each split the extra rules into six jobs, and three runs
-of about 7 GB at once on each revision ran the machine out of memory, which ended that try after 48 minutes.
+An earlier try on the layouts of release 1.1, with four jobs for each revision, split the extra rules into six jobs
+of up to 7 GB, and with both revisions at once the machine ran out of memory, which ended that try after 48 minutes.
