@@ -78,7 +78,8 @@ signoff-routed: route
 
 # THE WHOLE DRC DECK
 # The kit's extra rules, which the sign-off runs leave out on a die of this size, on both revisions' layouts side by
-# side, each in a folder of its own. A run took 50 minutes, and each of its jobs up to 7 GB, so each has two.
+# side, each in a folder of its own. Each job takes up to 10 GB, so each run has two, and the extra rules then run
+# as one job that took over three hours on this die.
 .PHONY: drc-extra
 drc-extra: gds eco
 	signoff run signoff/frydek_bhs_drc.toml --only drc -j 2 --out $(BUILD)/signoff/drc_extra_base & base=$$!; \
