@@ -52,7 +52,7 @@ Ports
    * - ``car{k}_kind[1:0]``
      - out
      - clk
-     - 0 data, 1 dummy, 2 guard
+     - 0 data, 1 dummy, 2 guard, 3 idle (see "Idle frames")
    * - ``car{k}_beam[6:0]``, ``car{k}_modcod[6:0]``
      - out
      - clk
@@ -158,13 +158,13 @@ Where a dwell's shifted start lies inside the previous dwell's data part, its gu
 Every slot before DE of the last dwell that lies in no data part is a guard slot.
 Guard words carry ``kind`` guard, zero data, MODCOD 0, and the beam of the next dwell that has a data part.
 Where dwells without a data part lie before that dwell, the guard words may instead carry the beam of any of those dwells.
-Slots from DE of the last dwell up to the next pulse are dummy frames of one slot with beam 0.
+Slots from DE of the last dwell up to the next pulse are idle frames (below).
 
 ``car{k}_sod`` marks the first word of slot max(S(e), DE(e-1)) for every dwell e that has a data part.
 
 A data part holds whole frames of its dwell's beam and dummy frames of one slot, which together fill it exactly.
 Data and dummy words carry the dwell's beam; data words carry the frame's MODCOD, and dummy words MODCOD 0 and zero data.
-``car{k}_sof`` marks the first word of every frame and dummy frame, including the dummy frames after the last dwell.
+``car{k}_sof`` marks the first word of every frame and dummy frame, idle frames included.
 Word j of a frame is carrier word j of the ingress frame.
 A frame is sent only within a data part of its beam's dwell on the carrier that its beam is mapped to, never past the data part's end, and a beam's frames leave in their enqueue order.
 
@@ -176,7 +176,27 @@ While a frame's last cell streams, the other buffer fetches the next head cell, 
 A head frame that is longer than its beam's active longest frame is never sent: it is dropped and counted in ``DROPPED``.
 A head frame that does not fit the remaining slots waits for a later dwell of its beam.
 
-Until the first pulse after reset, and for the whole superframe when no plan has been committed since reset, the carrier sends one-slot dummy frames with beam 0; ``car{k}_sosf`` is still asserted after every pulse.
+Until the first pulse after reset, and for every superframe that starts with no plan swapped in since reset, the carrier sends idle frames; ``car{k}_sosf`` is still asserted after every pulse.
+A committed plan that waits for its swap does not count, so the superframes between a commit and its swap are idle too.
+
+Idle frames
+~~~~~~~~~~~
+
+An idle frame is a dummy frame of one slot with beam 0 that lies outside every dwell.
+Idle frames fill exactly these slots:
+
+- from DE of the plan's last dwell up to the next pulse, whether or not F ends the plan early;
+- from the core leaving reset up to the first pulse;
+- every slot of a superframe that starts with no plan swapped in since reset.
+
+Every word of an idle frame carries ``car{k}_kind`` 3 (idle), zero data, MODCOD 0 and beam 0, and its first word carries ``car{k}_sof``.
+A pulse that arrives before DE of the last dwell leaves no idle frame in that superframe.
+Dummy frames inside a data part keep kind 1 and their dwell's beam, and guard words keep kind 2.
+The modulator mutes the carrier on idle words, where no beam is lit.
+
+The idle kind came with release 1.3 as a metal-only fix of the base's layout.
+The fixed base and the extended-temperature revision of release 1.3 send it.
+The base of releases 1.0 to 1.2 sends kind 1 on these words and is otherwise the same at every port.
 
 A pulse that arrives while a frame is being sent cuts it: the word of the first request sampled in or after the pulse cycle starts the new superframe, the rest of the frame is never sent, its cells are freed, and the cut is counted in ``CUT``.
 A pulse that arrives before the plan's last dwell has ended starts the new superframe in the same way.
@@ -211,7 +231,7 @@ The ring node leaves reset at the second rising edge of ``ring_clk`` after ``rin
      - ``in_tready`` is low from the assertion of ``rst_n`` until at least the core leaves reset, and is high again no later than 8 cycles after that if ``in_tvalid`` is waiting. Every stored frame is lost.
      - unaffected
    * - carriers
-     - ``car{k}_valid`` is low. The first request answered is one sampled in the cycle after the core leaves reset or later, and from then on every request is answered. Carriers send dummy frames until a plan is committed and swapped.
+     - ``car{k}_valid`` is low. The first request answered is one sampled in the cycle after the core leaves reset or later, and from then on every request is answered. Carriers send idle frames until a plan is committed and swapped.
      - unaffected; the core keeps running on its active configuration
    * - ring
      - the ring keeps passing words for other nodes; commands for this node pass on unexecuted with the refused bit set until both domains are out of reset

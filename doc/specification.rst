@@ -311,7 +311,11 @@ A request passes four registers:
 We register the request a second time before the timeline, because a swap shows the new map, offsets, longest frames and ``SF_SLOTS`` only in the cycle after the pulse, and word 0 must meet them.
 The word select is a choice of one 32-bit piece out of two buffers and shares its cycle with the output register.
 
-The timeline follows the interface note: dwell data parts from the plan, offsets and ``SF_SLOTS``, guard between them, dummy frames after the plan's end.
+The timeline follows the interface note: dwell data parts from the plan, offsets and ``SF_SLOTS``, guard between them, idle frames after the plan's end.
+Each slot is opened as one of three classes: a slot of a data part (``decide_slot``), a slot outside every dwell (``dummy_slot``, the idle frames of the interface note) or a guard slot.
+``dummy_slot`` holds whenever the superframe runs no plan (``plan_on`` low), and otherwise when slot 0 finds no data part in the superframe or a later slot finds the walk ended with no part in hand.
+The two classes never hold together, so the kind of the slot's words is idle for ``dummy_slot``, dummy for ``decide_slot`` without a frame, and guard otherwise.
+In the fixed base and the extended-temperature revision of release 1.3 an idle slot's kind is 3, made by a metal-only fix on spare cells (see the integration note); the base sends 1 there.
 The plan walker (``bhs_carrier_walker``) places one data part at a time and places the next part while the current one runs, so the next part takes over in the cycle after the current one is given out.
 It reads a candidate dwell's offset by pointing ``sel_beam`` at the candidate's beam for one cycle.
 A candidate then takes 4 cycles: the entry is taken and the probe placed, the offset is registered, the candidate's slots are worked out with it and registered, and the part is placed from these registers.
