@@ -87,6 +87,25 @@ drc-extra: gds eco
 	  -D gds=build/eco/frydek_bhs_eco.gds --out $(BUILD)/signoff/drc_extra_eco; eco=$$?; \
 	wait $$base && test $$eco -eq 0
 
+# FIXED BASE SOURCES
+# Release 1.3's idle kind is a patch on copies of the RTL, the model and the bench, so rtl/ and tb/ stay those of
+# the base that make rebuilds. The copy's design file names the copies.
+METAL_SRC := $(BUILD)/metal/src
+METAL_PATCHES := eco/idle_kind_rtl.patch $(wildcard eco/idle_kind_bench.patch)
+
+$(METAL_SRC)/src.stamp: STAMP_WORDS = patched copy
+$(METAL_SRC)/src.stamp: design.json scripts/patched_design.py $(METAL_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.v)) FORCE
+	$(stamp)
+
+$(METAL_SRC)/design.json: $(METAL_SRC)/src.stamp
+	rm -rf $(METAL_SRC)/rtl $(METAL_SRC)/tb
+	cp -r rtl tb $(METAL_SRC)/
+	for patch in $(METAL_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(METAL_SRC) < $$patch || exit 1; done
+	python3 scripts/patched_design.py design.json build/metal/src $(METAL_EXTRA_RUNS) > $@
+
+.PHONY: metal-src
+metal-src: $(METAL_SRC)/design.json
+
 # CONTINUOUS INTEGRATION
 # The lock, bench, mutant and coverage checks first (coverage from RTL freeze on), then the flow at full size
 # through detailed routing, the early sign-off of the placed design, the floorplan and scan checks, the routed
