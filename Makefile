@@ -126,6 +126,7 @@ clean:
 include tools/flow.mk
 include tools/backend.mk
 include tools/eco.mk
+include tools/metal.mk
 include tools/equivalence.mk
 include tools/targets.mk
 include tools/power.mk
