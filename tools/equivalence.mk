@@ -19,7 +19,8 @@ quoted_list = $(subst $(space),$(comma)$(space),$(strip $(foreach word,$(1),'$(w
 .PHONY: eqcheck eqcheck-synth
 
 # CHECK
-# Arguments: check name, netlist, outputs taken off both sides, inputs held.
+# Arguments: check name, netlist, outputs taken off both sides, inputs held, and the RTL and its synthesis stages
+# if not the base's.
 # Ports are taken off the netlist copy by turning them into wires, so the cells that drive them stay.
 define eqcheck_run
 	@rm -rf $(EQCHECK_DIR)/$(1)
@@ -27,7 +28,7 @@ define eqcheck_run
 
 	@echo "eqcheck $(1): reference"
 	@$(GATESYN) ref --top $(TOP) --threads $(THREADS) $(addprefix --lib ,$(EQCHECK_LIBS)) $(addprefix --remove-port ,$(3)) \
-	  --findings $(EQCHECK_DIR)/$(1)/in/ref.findings -o $(EQCHECK_DIR)/$(1)/in/ref.v $(RTL_FILES) \
+	  --findings $(EQCHECK_DIR)/$(1)/in/ref.findings -o $(EQCHECK_DIR)/$(1)/in/ref.v $(or $(5),$(RTL_FILES)) \
 	  > $(EQCHECK_DIR)/$(1)/ref.log 2>&1 || { tail -20 $(EQCHECK_DIR)/$(1)/ref.log; exit 1; }
 
 	@perl -0777 -pe 'for $$port (qw($(3))) { s/,\s*$$port(?=[\s,);])//; s/\boutput\s*(\[[^\]]*\]\s*)?$$port\s*;/wire $$1$$port;/ }' \
@@ -37,7 +38,7 @@ define eqcheck_run
 	  -e "s|@LIBERTY@|$(call quoted_list,$(EQCHECK_LIBS))|" \
 	  -e "s|@CLOCKS@|$(call quoted_list,$(EQCHECK_CLOCKS))|" \
 	  -e "s|@CONSTANTS@|$(4)|" \
-	  -e "s|@HINTS@|$(realpath $(SYNTH_DIR)/stages)|" \
+	  -e "s|@HINTS@|$(realpath $(or $(6),$(SYNTH_DIR)/stages))|" \
 	  -e "s|@THREADS@|$(THREADS)|" \
 	  -e "s|@WALL@|$(EQCHECK_WALL)|" \
 	  $(EQCHECK_JOB) > $(EQCHECK_DIR)/$(1)/job.yaml

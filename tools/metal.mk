@@ -1,0 +1,114 @@
+METAL_DIR := $(BUILD)/metal
+METAL_SYNTH_DIR := $(METAL_DIR)/synth
+METAL_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(METAL_SRC)/design.json'))['files']))")
+
+.PHONY: metal-synth
+
+# PATCHED SYNTHESIS
+# The patched RTL synthesized as the base's was. This netlist is never laid out: it is the reference that the fixed
+# layout is proved against, and sign-off's files.synth for the fixed base.
+$(METAL_SYNTH_DIR)/synth.stamp: STAMP_WORDS = $(shell $(GATESYN) --version) patched
+$(METAL_SYNTH_DIR)/synth.stamp: tools/synth.tcl $(FUNC_SDC) $(METAL_SRC)/design.json $(METAL_SRC)/src.stamp FORCE
+	$(stamp)
+
+$(METAL_SYNTH_DIR)/$(TOP).synth.v: $(METAL_SYNTH_DIR)/synth.stamp
+	rm -rf $(METAL_SYNTH_DIR)/stages
+	$(call logged,synth,$(GATESYN) tools/synth.tcl $@ $(FUNC_SDC) $(TOP) $(METAL_RTL))
+
+metal-synth: $(METAL_SYNTH_DIR)/$(TOP).synth.v
+
+# FEASIBILITY
+# The base's routed netlist with the nets of eco/idle_nets.tsv brought out as ports, proved against a copy of the
+# base RTL whose carriers bring out dummy_slot, the decide term and open_slot as the same ports.
+METAL_PROBE_DIR := $(METAL_DIR)/probe
+METAL_PROBE_RTL = $(patsubst rtl/%,$(METAL_PROBE_DIR)/rtl/%,$(RTL_FILES))
+
+.PHONY: metal-feasibility
+
+IDLE_NETS ?= eco/idle_nets.tsv
+PROBE_CHECK ?= probe
+
+.PHONY: metal-feasibility-selftest
+
+$(METAL_PROBE_DIR)/probe.stamp: STAMP_WORDS = probe
+$(METAL_PROBE_DIR)/probe.stamp: $(ROUTE_DIR)/$(TOP).route.def eco/probe_rtl.patch $(IDLE_NETS) scripts/probe_netlist.py $(RTL_FILES) FORCE
+	$(stamp)
+
+$(METAL_PROBE_DIR)/frydek_bhs.probe.v: $(METAL_PROBE_DIR)/probe.stamp
+	rm -rf $(METAL_PROBE_DIR)/rtl
+	cp -r rtl $(METAL_PROBE_DIR)/
+	patch -p1 --no-backup-if-mismatch -d $(METAL_PROBE_DIR) < eco/probe_rtl.patch
+	python3 scripts/probe_netlist.py $(ROUTE_DIR)/$(TOP).route.v $(IDLE_NETS) > $@
+
+metal-feasibility: $(METAL_PROBE_DIR)/frydek_bhs.probe.v $(EQCHECK_JOB)
+	$(call eqcheck_run,$(PROBE_CHECK),$<,scan_out,scan_en: 0,$(METAL_PROBE_RTL))
+
+# One net of the bad table has the wrong polarity, so the proof must fail.
+metal-feasibility-selftest:
+	@if $(MAKE) metal-feasibility IDLE_NETS=tests/cases/idle_nets_bad.tsv METAL_PROBE_DIR=$(METAL_DIR)/probe_bad PROBE_CHECK=probe_bad \
+	  > $(METAL_DIR)/probe_bad.log 2>&1; then echo "FAIL the probe proof accepts a net of the wrong polarity"; exit 1; fi
+	@grep -h 'Verdict' $(EQCHECK_DIR)/probe_bad/run.log
+	@echo "metal-feasibility-selftest: the bad table fails as it should"
+
+# EQUIVALENCE
+# The fixed layout's netlist against the patched RTL's synthesized netlist, register by register, with the scan
+# chains closed by the held scan enable and the scan outputs, which the RTL ties low, compared on neither side. The
+# synthesized netlist is proved against the patched RTL as the base's is.
+METAL_TOP := $(TOP)_metal
+METAL_NETLIST ?= $(METAL_DIR)/$(METAL_TOP).route.v
+EQCHECK_METAL_JOB := tools/eqcheck_metal.yaml
+
+.PHONY: metal-equivalence metal-equivalence-synth
+
+metal-equivalence: $(METAL_NETLIST) $(METAL_SYNTH_DIR)/$(TOP).synth.v $(EQCHECK_METAL_JOB)
+	@rm -rf $(EQCHECK_DIR)/metal
+	@mkdir -p $(EQCHECK_DIR)/metal/in
+	@perl -0777 -pe 's/,\s*scan_out(?=[\s,);])//; s/\boutput\s*(\[[^\]]*\]\s*)?scan_out\s*;/wire $$1scan_out;/' \
+	  $(METAL_SYNTH_DIR)/$(TOP).synth.v > $(EQCHECK_DIR)/metal/in/synth.v
+	@perl -0777 -pe 's/,\s*scan_out(?=[\s,);])//; s/\boutput\s*(\[[^\]]*\]\s*)?scan_out\s*;/wire $$1scan_out;/' \
+	  $(METAL_NETLIST) > $(EQCHECK_DIR)/metal/in/fixed.v
+	@sed -e "s|@TOP@|$(TOP)|" \
+	  -e "s|@LIBERTY@|$(call quoted_list,$(EQCHECK_LIBS))|" \
+	  -e "s|@CLOCKS@|$(call quoted_list,$(EQCHECK_CLOCKS))|" \
+	  -e "s|@THREADS@|$(THREADS)|" \
+	  -e "s|@WALL@|$(EQCHECK_WALL)|" \
+	  $(EQCHECK_METAL_JOB) > $(EQCHECK_DIR)/metal/job.yaml
+	@echo "eqcheck metal: $(METAL_NETLIST) against $(METAL_SYNTH_DIR)/$(TOP).synth.v"
+	@cd $(EQCHECK_DIR)/metal && $(EQCHECK) --config job.yaml > run.log 2>&1 \
+	  || { echo "eqcheck metal exited $$?, and only 0 is a pass"; grep -v 'search is at work' run.log | tail -20; exit 1; }
+	@grep -h 'Verdict' $(EQCHECK_DIR)/metal/run.log
+
+metal-equivalence-synth: $(METAL_SYNTH_DIR)/$(TOP).synth.v $(EQCHECK_JOB)
+	$(call eqcheck_run,metal_synth,$<,,,$(METAL_RTL),$(METAL_SYNTH_DIR)/stages)
+
+# METAL FIX
+# The scratch session connects the spares and routes the fix's nets alone, and their wiring is spliced into the
+# base's DEF. The views session then writes the fixed base's database and netlist from that DEF.
+METAL_INPUTS := eco/metal_fix.tcl eco/metal_fix.tsv eco/metal_spares.tsv scripts/splice_nets.py
+
+$(METAL_DIR)/fix.stamp: STAMP_WORDS = $(LAYPNR_VERSION)
+$(METAL_DIR)/fix.stamp: $(ROUTE_DIR)/$(TOP).route.def $(METAL_INPUTS) FORCE
+	$(stamp)
+
+$(METAL_DIR)/$(METAL_TOP).route.def: $(METAL_DIR)/fix.stamp
+	$(call logged,fix,env BASE_DEF=$(ROUTE_DIR)/$(TOP).route.def EDITS=eco/metal_fix.tsv USED_SPARES=eco/metal_spares.tsv \
+	  OUTPUT=$(METAL_DIR)/$(METAL_TOP).scratch.def RESULT_DIR=$(METAL_DIR) $(LAYPNR) eco/metal_fix.tcl)
+	python3 scripts/splice_nets.py $(ROUTE_DIR)/$(TOP).route.def $(METAL_DIR)/$(METAL_TOP).scratch.def \
+	  $(METAL_DIR)/fix.nets.txt $(METAL_DIR)/fix.branches.txt $@
+
+$(METAL_DIR)/$(METAL_TOP).route.odb: $(METAL_DIR)/$(METAL_TOP).route.def eco/metal_views.tcl
+	$(call logged,views,env INPUT_DEF=$< OUTPUT=$(METAL_DIR)/$(METAL_TOP).route $(LAYPNR) eco/metal_views.tcl)
+
+$(METAL_NETLIST): $(METAL_DIR)/$(METAL_TOP).route.odb
+	@test -s $@ || { echo "FAIL the views step wrote no netlist"; exit 1; }
+
+.PHONY: metal
+metal: $(METAL_DIR)/$(METAL_TOP).route.odb
+
+# The base's own netlist lacks the fix, so its kind registers differ and the proof must fail.
+.PHONY: metal-equivalence-selftest
+metal-equivalence-selftest:
+	@if $(MAKE) metal-equivalence METAL_NETLIST=$(ROUTE_DIR)/$(TOP).route.v > $(METAL_DIR)/equivalence_bad.log 2>&1; then \
+	  echo "FAIL the fixed-base proof accepts the base's netlist"; exit 1; fi
+	@grep -h 'Verdict' $(EQCHECK_DIR)/metal/run.log
+	@echo "metal-equivalence-selftest: the base's netlist fails as it should"
