@@ -619,26 +619,184 @@ if {![info exists ::env(CHECK_SPARES)] || $::env(CHECK_SPARES) eq ""} {
   }
 }
 
+# Used spares
+# A metal-only fix takes some spares into the logic, and its own list names them with their function. A listed spare
+# must take at least one input from logic and drive logic. Every other spare is held unused, so a spare that left
+# its ties without being listed fails here besides in the tie checks below.
+set used_spares {}
+if {[info exists ::env(CHECK_USED_SPARES)] && $::env(CHECK_USED_SPARES) ne ""} {
+  set before $failures
+  set used_path $::env(CHECK_USED_SPARES)
+  if {[catch {open $used_path} used_list]} {
+    fail "the used-spare list $used_path cannot be read"
+  } else {
+    if {[gets $used_list header] < 0 || ![string match "instance\tmaster\tcluster\tcarrier\tfunction*" $header]} {
+      fail "the used-spare list $used_path has no header line"
+    }
+    set line_number 1
+    while {[gets $used_list line] >= 0} {
+      incr line_number
+      if {[string trim $line] eq ""} {
+        continue
+      }
+      set fields [split $line \t]
+      if {[llength $fields] != 5} {
+        fail "line $line_number of the used-spare list has [llength $fields] fields, not 5"
+        continue
+      }
+      lassign $fields name master_name cluster carrier function
+      if {[dict exists $used_spares $name]} {
+        fail "spare $name is in the used-spare list twice"
+        continue
+      }
+      dict set used_spares $name $function
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        fail "spare $name is in the list but not in the layout"
+        continue
+      }
+      if {![regexp {^spare_(\d{3})_\w+$} $name -> own_cluster]} {
+        fail "$name is in the used-spare list but is not a spare cell"
+        continue
+      }
+      if {$cluster ne $own_cluster} {
+        fail "spare $name is listed in cluster $cluster but belongs to cluster $own_cluster"
+      }
+      if {[[$inst getMaster] getName] ne $master_name} {
+        fail "spare $name is [[$inst getMaster] getName], not $master_name as listed"
+      }
+      if {[string trim $function] eq ""} {
+        fail "spare $name has no function in the used-spare list"
+      }
+    }
+    close $used_list
+  }
+
+  # Logic is every cell besides the unlisted spares, and the block's ports.
+  proc is_logic {inst} {
+    global used_spares
+    expr {![string match spare_* [$inst getName]] || [dict exists $used_spares [$inst getName]]}
+  }
+  proc driven_by_logic {net} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return 1
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [is_logic [$iterm getInst]]} {
+        return 1
+      }
+    }
+    return 0
+  }
+  proc loads_logic {net driver} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        return 1
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $driver && [is_logic [$iterm getInst]]} {
+        return 1
+      }
+    }
+    return 0
+  }
+
+  set unlisted {}
+  set idle {}
+  set used_count 0
+  dict for {cluster cells} $clusters {
+    set low "^spare_${cluster}_low_\\d+\$"
+    dict for {role inst} $cells {
+      set name [$inst getName]
+      set is_tie [expr {[[$inst getMaster] getName] eq "sg13g2_tielo"}]
+      set taken {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && $net eq "NULL"} {
+          lappend taken "$pin open"
+        } elseif {[$iterm isInputSignal] && ![regexp $low [$net getName]]} {
+          lappend taken "$pin on [$net getName]"
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL" && (!$is_tie || ![regexp $low [$net getName]])} {
+          lappend taken "$pin on [$net getName]"
+        }
+      }
+      if {![dict exists $used_spares $name]} {
+        if {[llength $taken]} {
+          lappend unlisted "spare $name is used but not in the list, with [join $taken {, }]"
+        }
+        continue
+      }
+      if {![llength $taken]} {
+        lappend idle "spare $name is in the list but not used"
+        continue
+      }
+      incr used_count
+
+      set logic_inputs 0
+      set logic_loads 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin "$name/[[$iterm getMTerm] getName]"
+        if {[$iterm isInputSignal]} {
+          if {$net eq "NULL"} {
+            fail "used spare input $pin is open"
+          } elseif {[regexp $low [$net getName]]} {
+            continue
+          } elseif {[driven_by_logic $net]} {
+            incr logic_inputs
+          } else {
+            fail "used spare input $pin is on net [$net getName], which no logic drives"
+          }
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL" && [loads_logic $net $inst]} {
+          incr logic_loads
+        }
+      }
+      if {!$logic_inputs} {
+        fail "spare $name is in the list but has no input driven by logic"
+      }
+      if {!$logic_loads} {
+        fail "spare $name is in the list but drives no logic"
+      }
+    }
+  }
+  fail_each $unlisted
+  fail_each $idle
+  if {$failures == $before && !$used_count} {
+    pass "no spare used, and the list $used_path names none"
+  } elseif {$failures == $before} {
+    pass "$used_count spares used as the list $used_path says, each with an input from logic and driving logic,\
+      and no other spare used"
+  }
+}
+
 # Ties
-# Every input of a spare, the flops' clock and reset included, must sit on a spare_NNN_low_K net of its own cluster.
+# Every input of a spare outside the used list, the flops' clock and reset included, must sit on a spare_NNN_low_K net
+# of its own cluster. The inputs that a used spare keeps on its ties are held to the same nets.
 set before $failures
 set untied {}
 set tie_nets {}
 dict for {cluster cells} $clusters {
   dict for {role inst} $cells {
     set is_tie [expr {[[$inst getMaster] getName] eq "sg13g2_tielo"}]
+    set listed [dict exists $used_spares [$inst getName]]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       set pin "[$inst getName]/[[$iterm getMTerm] getName]"
       if {[$iterm isInputSignal]} {
-        if {$net eq "NULL"} {
-          lappend untied "$pin untied, left open"
-        } elseif {![regexp "^spare_${cluster}_low_\\d+\$" [$net getName]]} {
-          lappend untied "$pin untied, on net [$net getName]"
-        } else {
+        if {$net ne "NULL" && [regexp "^spare_${cluster}_low_\\d+\$" [$net getName]]} {
           dict set tie_nets [$net getName] [list $cluster $net]
+        } elseif {$listed} {
+          continue
+        } elseif {$net eq "NULL"} {
+          lappend untied "$pin untied, left open"
+        } else {
+          lappend untied "$pin untied, on net [$net getName]"
         }
-      } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL" && !$listed} {
         if {!$is_tie} {
           fail "spare output $pin is connected to net [$net getName]"
         } elseif {![regexp "^spare_${cluster}_low_\\d+\$" [$net getName]]} {
@@ -678,7 +836,10 @@ dict for {net_name entry} $tie_nets {
   }
   set most_loads [expr {max($most_loads, $loads)}]
 }
-if {$failures == $before} {
+if {$failures == $before && [dict size $used_spares]} {
+  pass "every input of the unused spares tied low in its own cluster, at most $most_loads loads a tie, no spare net\
+    or unused spare's output on logic"
+} elseif {$failures == $before} {
   pass "every spare input tied low in its own cluster, at most $most_loads loads a tie, no spare net or output on\
     logic"
 }
