@@ -77,17 +77,41 @@ if {$corner eq "slow"} {
   write_sdc [file dirname $output]/$view_name.sdc
 
   # SPARE CELLS
-  # Every spare cell with its cluster, master and place, for the next metal-only fix.
+  # Every spare cell with its cluster, master, place and use, for the next metal-only fix. A spare that the fix's list
+  # (USED_SPARES) names carries its function from there, and every other spare is unused.
+  set functions {}
+  if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+    set used_list [open $::env(USED_SPARES)]
+    gets $used_list
+    while {[gets $used_list line] >= 0} {
+      if {[string trim $line] ne ""} {
+        lassign [split $line \t] name master_name cluster carrier function
+        dict set functions $name $function
+      }
+    }
+    close $used_list
+  }
+
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set spare_list [open [file dirname $output]/$view_name.spares.tsv w]
-  puts $spare_list "cluster\tinstance\tmaster\tx_um\ty_um\torient"
+  puts $spare_list "cluster\tinstance\tmaster\tx_um\ty_um\torient\tuse"
+  set written {}
   foreach inst [$block getInsts] {
     if {[regexp {^spare_(\d+)_} [$inst getName] -> number]} {
       lassign [$inst getLocation] x y
-      puts $spare_list [format "%s\t%s\t%s\t%.3f\t%.3f\t%s" $number [$inst getName] [[$inst getMaster] getName] \
-        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient]]
+      set use [expr {[dict exists $functions [$inst getName]] ? [dict get $functions [$inst getName]] : "unused"}]
+      puts $spare_list [format "%s\t%s\t%s\t%.3f\t%.3f\t%s\t%s" $number [$inst getName] [[$inst getMaster] getName] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient] $use]
+      lappend written [$inst getName]
     }
   }
   close $spare_list
+
+  # A listed name that matches no spare would drop out of the view unseen, so it stops the hand-off.
+  foreach name [dict keys $functions] {
+    if {$name ni $written} {
+      error "$::env(USED_SPARES) names $name, which is no spare cell of the layout"
+    }
+  }
 }
