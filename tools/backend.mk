@@ -61,7 +61,7 @@ eco-report: $(ROUTE_DIR)/eco.txt
 .PHONY: check-floorplan-routed
 check-floorplan-routed:
 	CHECK_DEF=$(ROUTE_DIR)/$(TOP).route.def CHECK_NETLIST=$(SYNTH_DIR)/$(TOP).synth.v \
-	  CHECK_SPARES=$(PLACE_DIR)/$(TOP).spares.tsv $(LAYPNR) scripts/check_floorplan.tcl
+	  CHECK_SPARES=$(PLACE_DIR)/$(TOP).spares.tsv CHECK_USED_SPARES=$(USED_SPARES) $(LAYPNR) scripts/check_floorplan.tcl
 
 # GDS
 # The merge with the kit's cell and macro layouts is done by KLayout.
@@ -76,16 +76,17 @@ gds: $(GDS_DIR)/$(TOP).gds
 # sign-off's own where a sign-off run read the same DEF, and the flow's extraction otherwise; each corner's
 # .parasitics.txt says which.
 HANDOFF_DIR := $(BUILD)/handoff/base
-HANDOFF_INPUTS := $(ROUTE_DIR)/$(TOP).route.def flow/handoff.tcl flow/parasitics.tcl scripts/signoff_spef.py $(FUNC_SDC)
+HANDOFF_INPUTS := $(ROUTE_DIR)/$(TOP).route.def flow/handoff.tcl flow/parasitics.tcl scripts/signoff_spef.py $(FUNC_SDC) \
+  $(USED_SPARES)
 signoff_spef = $(shell python3 scripts/signoff_spef.py $(BUILD)/signoff/$(1)/report.json $(2) \
   $(BUILD)/signoff/$(1)/parasitics/$(3).spef)
 
 $(HANDOFF_DIR)/$(TOP)_slow.lib: $(HANDOFF_INPUTS) $(wildcard $(BUILD)/signoff/$(TOP)/report.json)
-	$(call logged,handoff_slow,env INPUT_DB=$(ROUTE_DIR)/$(TOP).route.odb CORNER=slow OUTPUT=$(HANDOFF_DIR)/$(TOP)_slow \
+	$(call logged,handoff_slow,env INPUT_DB=$(ROUTE_DIR)/$(TOP).route.odb CORNER=slow OUTPUT=$(HANDOFF_DIR)/$(TOP)_slow USED_SPARES=$(USED_SPARES) \
 	  SIGNOFF_SPEF=$(call signoff_spef,$(TOP),$(ROUTE_DIR)/$(TOP).route.def,slow_1p08V_125C) $(LAYPNR) flow/handoff.tcl)
 
 $(HANDOFF_DIR)/$(TOP)_fast.lib: $(HANDOFF_INPUTS) $(wildcard $(BUILD)/signoff/$(TOP)/report.json)
-	$(call logged,handoff_fast,env INPUT_DB=$(ROUTE_DIR)/$(TOP).route.odb CORNER=fast OUTPUT=$(HANDOFF_DIR)/$(TOP)_fast \
+	$(call logged,handoff_fast,env INPUT_DB=$(ROUTE_DIR)/$(TOP).route.odb CORNER=fast OUTPUT=$(HANDOFF_DIR)/$(TOP)_fast USED_SPARES=$(USED_SPARES) \
 	  SIGNOFF_SPEF=$(call signoff_spef,$(TOP),$(ROUTE_DIR)/$(TOP).route.def,fast_1p32V_m40C) $(LAYPNR) flow/handoff.tcl)
 
 handoff: $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib $(GDS_DIR)/$(TOP).gds

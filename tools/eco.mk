@@ -76,16 +76,17 @@ eco: $(ECO_DIR)/$(ECO_TOP).route.def $(ECO_DIR)/eco.txt $(ECO_DIR)/$(ECO_TOP).gd
 # The ECO revision's views as the base's are made, from the ECO's database and constraints, in a folder of their own.
 # The shift constraints are written out whole, with the frozen file's lines in place of its source line.
 ECO_HANDOFF_DIR := $(BUILD)/handoff/eco
-ECO_HANDOFF_INPUTS := $(ECO_DIR)/$(ECO_TOP).route.def flow/handoff.tcl flow/parasitics.tcl scripts/signoff_spef.py $(FUNC_SDC) $(ECO_SDC)
+ECO_HANDOFF_INPUTS := $(ECO_DIR)/$(ECO_TOP).route.def flow/handoff.tcl flow/parasitics.tcl scripts/signoff_spef.py $(FUNC_SDC) $(ECO_SDC) \
+  $(USED_SPARES)
 
 .PHONY: eco-handoff
 
 $(ECO_HANDOFF_DIR)/$(ECO_TOP)_slow.lib: $(ECO_HANDOFF_INPUTS) $(wildcard $(BUILD)/signoff/$(ECO_TOP)/report.json)
-	$(call logged,handoff_slow,env INPUT_DB=$(ECO_DIR)/$(ECO_TOP).route.odb CORNER=slow OUTPUT=$(ECO_HANDOFF_DIR)/$(ECO_TOP)_slow VIEW_NAME=$(ECO_TOP) MODE_SDC=$(ECO_SDC) \
+	$(call logged,handoff_slow,env INPUT_DB=$(ECO_DIR)/$(ECO_TOP).route.odb CORNER=slow OUTPUT=$(ECO_HANDOFF_DIR)/$(ECO_TOP)_slow VIEW_NAME=$(ECO_TOP) MODE_SDC=$(ECO_SDC) USED_SPARES=$(USED_SPARES) \
 	  SIGNOFF_SPEF=$(call signoff_spef,$(ECO_TOP),$(ECO_DIR)/$(ECO_TOP).route.def,slow_1p08V_125C) $(LAYPNR) flow/handoff.tcl)
 
 $(ECO_HANDOFF_DIR)/$(ECO_TOP)_fast.lib: $(ECO_HANDOFF_INPUTS) $(wildcard $(BUILD)/signoff/$(ECO_TOP)/report.json)
-	$(call logged,handoff_fast,env INPUT_DB=$(ECO_DIR)/$(ECO_TOP).route.odb CORNER=fast OUTPUT=$(ECO_HANDOFF_DIR)/$(ECO_TOP)_fast VIEW_NAME=$(ECO_TOP) MODE_SDC=$(ECO_SDC) \
+	$(call logged,handoff_fast,env INPUT_DB=$(ECO_DIR)/$(ECO_TOP).route.odb CORNER=fast OUTPUT=$(ECO_HANDOFF_DIR)/$(ECO_TOP)_fast VIEW_NAME=$(ECO_TOP) MODE_SDC=$(ECO_SDC) USED_SPARES=$(USED_SPARES) \
 	  SIGNOFF_SPEF=$(call signoff_spef,$(ECO_TOP),$(ECO_DIR)/$(ECO_TOP).route.def,fast_1p32V_m40C) $(LAYPNR) flow/handoff.tcl)
 
 eco-handoff: $(ECO_HANDOFF_DIR)/$(ECO_TOP)_slow.lib $(ECO_HANDOFF_DIR)/$(ECO_TOP)_fast.lib $(ECO_DIR)/$(ECO_TOP).gds $(ECO_DIR)/changes.tsv
@@ -100,4 +101,4 @@ handoff: eco-handoff
 .PHONY: eco-check-floorplan
 eco-check-floorplan:
 	CHECK_DEF=$(ECO_DIR)/$(ECO_TOP).route.def CHECK_NETLIST=$(SYNTH_DIR)/$(TOP).synth.v \
-	  CHECK_SPARES=$(PLACE_DIR)/$(TOP).spares.tsv $(LAYPNR) scripts/check_floorplan.tcl
+	  CHECK_SPARES=$(PLACE_DIR)/$(TOP).spares.tsv CHECK_USED_SPARES=$(USED_SPARES) $(LAYPNR) scripts/check_floorplan.tcl

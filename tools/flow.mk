@@ -86,12 +86,19 @@ $(PLACE_DIR)/place.failing.tsv: $(PLACE_DIR)/$(TOP).place.odb tools/place_report
 place: $(PLACE_DIR)/$(TOP).place.odb $(PLACE_DIR)/place.failing.tsv
 
 # CHECKS
+# USED_SPARES names the list of spares that a metal-only fix takes into the logic. Left empty, the floorplan checks
+# hold every spare unused and the hand-off lists every spare as unused.
+USED_SPARES ?=
+
 check-floorplan: $(PLACE_DIR)/$(TOP).place.odb
 	CHECK_DEF=$(PLACE_DIR)/$(TOP).place.def CHECK_NETLIST=$(SYNTH_DIR)/$(TOP).synth.v \
-	  CHECK_SPARES=$(PLACE_DIR)/$(TOP).spares.tsv $(LAYPNR) scripts/check_floorplan.tcl
+	  CHECK_SPARES=$(PLACE_DIR)/$(TOP).spares.tsv CHECK_USED_SPARES=$(USED_SPARES) $(LAYPNR) scripts/check_floorplan.tcl
 
 # The small layout in tests/cases breaks most of the rules, so the check must reject it. Its spare clusters hold a
-# missing cell, a moved cell, an open input and an output on logic, and each of these must be reported.
+# missing cell, a moved cell, an open input and an output on logic, and each of these must be reported. Without a
+# used-spare list, no spare may be reported against one.
+# The second layout has a metal fix on its spares. The listed spare_000_nor2_0 is used as it should be and must pass,
+# spare_001_inv_0 is used but not listed, and the list names spare_001_nand2_0, which is not used.
 check-floorplan-selftest:
 	@mkdir -p $(BUILD)/selftest
 	@if CHECK_DEF=tests/cases/bad_floorplan.def CHECK_NETLIST=tests/cases/bad_floorplan.v \
@@ -105,5 +112,20 @@ check-floorplan-selftest:
 	  grep -m 1 "^FAIL $$fault" $(BUILD)/selftest/check_floorplan.log \
 	    || { echo "FAIL the floorplan check does not report '$$fault'"; exit 1; }; \
 	done
+	@if grep '^FAIL spare .* in the list' $(BUILD)/selftest/check_floorplan.log; then \
+	  echo "FAIL the floorplan check reports spares against a list it was not given"; exit 1; fi
 	@tail -1 $(BUILD)/selftest/check_floorplan.log
-	@echo "check-floorplan-selftest: the bad layout fails as it should"
+	@if CHECK_DEF=tests/cases/used_spares.def CHECK_NETLIST=tests/cases/used_spares.v \
+	  CHECK_USED_SPARES=tests/cases/used_spares.tsv \
+	  $(LAYPNR) scripts/check_floorplan.tcl > $(BUILD)/selftest/check_used_spares.log 2>&1; then \
+	  echo "FAIL the floorplan check accepts the layout with an unlisted spare"; exit 1; fi
+	@grep -q '^floorplan check: [0-9]* failures' $(BUILD)/selftest/check_used_spares.log \
+	  || { echo "FAIL the floorplan check stopped before its verdict"; tail -5 $(BUILD)/selftest/check_used_spares.log; exit 1; }
+	@for fault in 'spare spare_001_inv_0 is used but not in the list' 'spare spare_001_nand2_0 is in the list but not used'; do \
+	  grep -m 1 "^FAIL $$fault" $(BUILD)/selftest/check_used_spares.log \
+	    || { echo "FAIL the floorplan check does not report '$$fault'"; exit 1; }; \
+	done
+	@if grep '^FAIL.*spare_000_nor2_0' $(BUILD)/selftest/check_used_spares.log; then \
+	  echo "FAIL the floorplan check rejects the listed spare_000_nor2_0"; exit 1; fi
+	@tail -1 $(BUILD)/selftest/check_used_spares.log
+	@echo "check-floorplan-selftest: both bad layouts fail as they should"
