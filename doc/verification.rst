@@ -600,6 +600,60 @@ Release 1.2 leaves the RTL and the testbench as they were.
 Its record run at commit ``4a66d48`` (record ``signoff_1_2``) drew the same mutants and caught the same 28 of 30 and 16 of 20, with the same six survivors, and covered the same 100 % of lines and 93.9 % of branches.
 The spare cells of its layout are not in the RTL, so the testbench and the checks on the RTL do not see them, and the gate-level runs on the routed netlists passed with them in place.
 
+Mutants of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+With the testbench no longer locked, we took up the six survivors of release 1.2 again.
+We applied each by hand to a scratch copy of the RTL, ran the eighteen runs on it, and compared its ports with those of the RTL cycle by cycle (``in_tready`` and every carrier output), with a probe bound into the copy where a count was needed.
+The copies are kept as patches in ``tests/cases/mutants/``, which ``patch -p1`` applies to a copy of the checkout. The probes are not kept.
+Where an argument rests on a property of the RTL, we proved that property with SymbiYosys.
+Both proofs run from the root of the checkout with ``sby -f tests/cases/mutants/NAME.sby -d build/proofs/NAME``.
+
+None of the six changes what the ports show in any of the eighteen runs, and we found no stimulus within the interface note that makes any of them fail.
+Mutants 94 and 105 are equivalent at the ports by proof, and 110 by the argument in the table.
+Mutants 2, 10 and 93 only move the cycle in which a head frame or a free cell becomes available, inside bounds that the note leaves open, so no check written from the note can tell them from the RTL.
+We therefore added no test, and all six remain survivors of the check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 52 20
+
+   * - mutant
+     - change
+     - argument and evidence
+     - run
+   * - 2
+     - ``need_after[28]`` stuck at 0 in the refill arbiter
+     - Beam 28 is then granted only in a cycle in which no other beam needs a refill. Refills follow dequeues only, which the drain (one chain in two cycles) and the carriers' slots limit, so requests of other beams seldom meet it. A refill takes 5 cycles from the dequeue to the head, which leaves 7 cycles of waiting under the note's 12-cycle head bound, and the lookahead bound adds 9 more before a dummy can fail the bench. The longest wait of beam 28 on the copy was 3 cycles over the eighteen runs (2 on the RTL). A scratch run that flushed 220 one-slot frames of beams 0 to 19 while beam 28 and beams 29 to 45 were sent and beams 20 to 27 were fed raised it to 5 cycles (1 on the RTL). This is a measurement and not a proof. A run that held the arbiter busy for more than 7 cycles could still show the mutant, and we did not find one.
+     - ``admission`` is the run that reaches it, and the port traces are equal in all 18 runs
+   * - 10
+     - clock of the free map's gate for cells 128 to 191 inverted
+     - The group loads at the falling edge, so the search sees a take or a free in it one cycle early. After a take the offer is withheld for two cycles in any case. A free of that group may be offered one cycle sooner, which is still later than the note's bound for a freed cell. Cell numbers never reach the ports. Only when no cell at all is free could ``in_tready`` rise a cycle sooner, which the note allows.
+     - port traces equal in all 18 runs, ``admission`` with 1,020 cells in use among them
+   * - 93
+     - dequeue term of ``direct_load`` stuck at 0 for beam 33
+     - A frame enqueued in the cycle that dequeues the beam's only frame reaches the head by a refill 5 cycles later instead of at once. Count, occupancy, ring pointers, flush and drop are unchanged. Apart from one cycle of the refill arbiter, the design then behaves as the RTL does when that enqueue comes 5 cycles later. The note fixes no enqueue latency, and the enqueue cannot be seen at the ports.
+     - ``enq_deq`` reaches it once (1,013 refills against 1,012 on the RTL), and the port traces are equal in all 18 runs
+   * - 94
+     - ``fresh`` stuck at 1 in carrier 2's ``write_slot``
+     - The change acts only at a swap with ``first_valid`` low. The proof shows that ``first_valid`` is high at every swap, for any ring command, pulse, carrier read and plan word and from any reset. The plan macros' read data is left free, the clock gates use the bench's latch model, and the clock is free.
+     - ``swap_first_valid.sby`` passes by k-induction at depth 34, and all 18 runs pass on the copy with the design-rule assertions
+   * - 105
+     - ``free_valid`` of carrier 3 without its reset value
+     - The proof shows that the register's next value (``take | stream_landing | stale_landing``) is 0 whenever the core reset is asserted, for any input of the carrier. The core reset spans at least one clock edge, and the free map's bits and count are held in reset meanwhile, so the register agrees with the RTL from the first edge of every reset.
+     - ``free_valid_reset.sby`` passes by k-induction, and no cycle differs over the 18 runs from a random start state
+   * - 110
+     - ``wr_link_valid_q`` stuck at 1 after an issue
+     - The link of a frame's last cell is then written as well, and nothing reads it. A carrier follows a link only to a cell of its frame that is still to come, and hands over a link at a cut or a stale read only when cells remain. The drain reads a link only while more than one cell of its chain is left. In the RTL that link word already holds whatever an earlier frame left there.
+     - 6,333 extra link writes over the 18 runs with equal port traces, and with the inverted cell number written as that link, all 18 runs and ``random`` seeds 1 to 40 pass
+
+The proof for mutant 94 carries the walk's schedule from the commit as helper assertions, because the swap comes 520 cycles after the commit, deeper than the check's own proof reaches.
+To see that both proofs can fail, we ran them on changed copies.
+With the swap counter set to 8 in a scratch copy of ``bhs_config``, the swap property fails in a bounded run, and the reset property fails when it is asked to hold outside the reset.
+
+Our run of the check, ``signoff run signoff/frydek_bhs.toml --only lock,design,bench,mutants -j 4 --out build/signoff/mutants13`` on the RTL and testbench of commit ``c41482d``, passed all four checks (mutants in 881 s).
+It caught 28 of 30 mutants over all modules and 16 of 20 in control logic (90 % and 80 % by the twelve runs of ``design.json`` alone), the figures of release 1.2, with the same six survivors.
+
 Faults found in the RTL
 -----------------------
 
