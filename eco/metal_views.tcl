@@ -7,6 +7,24 @@ foreach master {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist 
   read_lef $sram_dir/lef/$master.lef
 }
 read_def $::env(INPUT_DEF)
+set block [ord::get_db_block]
+
+# SPARE CELLS
+# A DEF carries no don't-touch marks, so the placement's are set again: every spare but the flops, used or not, and
+# the ties, which keep the ECO's repairs off them.
+set marked 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![string match *_flop_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr marked
+  }
+}
+foreach net [$block getNets] {
+  if {[string match spare_*_low_* [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+puts "metal views: $marked spare cells marked don't touch"
 
 write_db $::env(OUTPUT).odb
 write_verilog $::env(OUTPUT).v

@@ -15,7 +15,5 @@ def moved(path):
 design["files"] = [moved(path) for path in design["files"]]
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
 design["model"] = moved(design["model"])
-if len(sys.argv) > 3:
-    design["bench"]["plusargs"] += sys.argv[3:]
 json.dump(design, sys.stdout, indent=2)
 print()

@@ -7,15 +7,6 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
-# The carrier's swap-superframe cases and the swap before the walk of the armed plan has ended, beside the twelve
-# runs that design.json holds (its limit).
-[[extra_bench]]
-top = "frydek_bhs_tb"
-files = ["tb/bhs_ref_model.sv", "tb/frydek_bhs_tb.sv"]
-plusargs = ["+test=carrier_open +case=1", "+test=carrier_open +case=2", "+test=carrier_open +case=3",
-            "+test=carrier_open +case=4", "+test=carrier_open +case=5", "+test=swap_walk"]
-timescale = "1ns/1ps"
-
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

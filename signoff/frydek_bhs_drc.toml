@@ -4,7 +4,7 @@ design = "design.json"
 patience = 4
 
 # The kit's whole DRC deck, main and extra rules, on one revision's layout. It is run with --only drc; the ECO
-# revision is named by -D revision=eco -D def=... -D gds=... (make drc-extra).
+# revisions that ship are named by -D revision=... -D def=... -D gds=... (make drc-extra).
 [vars]
 revision = "base"
 def = "build/route/frydek_bhs.route.def"
