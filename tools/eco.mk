@@ -3,21 +3,25 @@ ECO_TOP := $(TOP)_eco
 ECO_SDC := eco/frydek_bhs_eco_func.sdc
 ECO_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 
+# The extended-temperature revision starts from the fixed base, whose database the metal fix's views step writes.
+ECO_START := $(BUILD)/metal/$(TOP)_metal.route
+METAL_USED_SPARES := eco/metal_spares.tsv
+
 .PHONY: eco eco-report eco-gds eco-changes eco-equivalence
 
 # ECO STAGE
-# laypnr reads the routed base and never writes into build/route. The transition step times the slow corner, the
+# laypnr reads the fixed base and never writes into build/route or build/metal. The transition step times the slow corner, the
 # hold step the fast one, and the recheck step the slow one again, each in a session of its own, and the finish step
 # lays the fill and writes the views. The
 # steps have stamps like the flow's, so a change in the base or in a script runs the chain again.
 ECO_STEP_INPUTS := $(FUNC_SDC) $(ECO_SDC) eco/eco.tcl flow/parasitics.tcl $(BACKEND_HOOK)
 
 $(ECO_DIR)/transitions.stamp: STAMP_WORDS = $(LAYPNR_VERSION)
-$(ECO_DIR)/transitions.stamp: $(ROUTE_DIR)/$(TOP).route.def $(ECO_STEP_INPUTS) FORCE
+$(ECO_DIR)/transitions.stamp: $(ECO_START).def $(ECO_START).odb $(ECO_STEP_INPUTS) FORCE
 	$(stamp)
 
 $(ECO_DIR)/$(ECO_TOP).transitions.odb: $(ECO_DIR)/transitions.stamp
-	$(call logged,transitions,env STEP=transitions CORNER=slow INPUT_DB=$(ROUTE_DIR)/$(TOP).route.odb OUTPUT=$(ECO_DIR)/$(ECO_TOP).transitions RESULT_DIR=$(@D) PRE_ECO_TCL=$(BACKEND_HOOK) $(LAYPNR) eco/eco.tcl)
+	$(call logged,transitions,env STEP=transitions CORNER=slow INPUT_DB=$(ECO_START).odb OUTPUT=$(ECO_DIR)/$(ECO_TOP).transitions RESULT_DIR=$(@D) PRE_ECO_TCL=$(BACKEND_HOOK) $(LAYPNR) eco/eco.tcl)
 
 $(ECO_DIR)/hold.stamp: STAMP_WORDS = $(LAYPNR_VERSION)
 $(ECO_DIR)/hold.stamp: $(ECO_DIR)/$(ECO_TOP).transitions.odb $(ECO_STEP_INPUTS) FORCE
@@ -61,9 +65,9 @@ $(ECO_DIR)/$(ECO_TOP).gds: $(ECO_DIR)/$(ECO_TOP).route.def flow/gds.py
 eco-gds: $(ECO_DIR)/$(ECO_TOP).gds
 
 # CHANGE LIST
-# Every instance that the ECO added, resized or moved against the routed base, with the counts by kind.
-$(ECO_DIR)/changes.tsv: $(ROUTE_DIR)/$(TOP).route.def $(ECO_DIR)/$(ECO_TOP).route.def eco/changes.py
-	$(call logged,changes,$(PYTHON) eco/changes.py $(ROUTE_DIR)/$(TOP).route.def $(ECO_DIR)/$(ECO_TOP).route.def $(ECO_LEF) $@ $(@D)/changes.txt)
+# Every instance that the ECO added, resized or moved against the fixed base, with the counts by kind.
+$(ECO_DIR)/changes.tsv: $(ECO_START).def $(ECO_DIR)/$(ECO_TOP).route.def eco/changes.py
+	$(call logged,changes,$(PYTHON) eco/changes.py $(ECO_START).def $(ECO_DIR)/$(ECO_TOP).route.def $(ECO_LEF) $@ $(@D)/changes.txt)
 	@cat $(@D)/changes.txt
 
 eco-changes: $(ECO_DIR)/changes.tsv
@@ -77,16 +81,16 @@ eco: $(ECO_DIR)/$(ECO_TOP).route.def $(ECO_DIR)/eco.txt $(ECO_DIR)/$(ECO_TOP).gd
 # The shift constraints are written out whole, with the frozen file's lines in place of its source line.
 ECO_HANDOFF_DIR := $(BUILD)/handoff/eco
 ECO_HANDOFF_INPUTS := $(ECO_DIR)/$(ECO_TOP).route.def flow/handoff.tcl flow/parasitics.tcl scripts/signoff_spef.py $(FUNC_SDC) $(ECO_SDC) \
-  $(USED_SPARES)
+  $(METAL_USED_SPARES)
 
 .PHONY: eco-handoff
 
 $(ECO_HANDOFF_DIR)/$(ECO_TOP)_slow.lib: $(ECO_HANDOFF_INPUTS) $(wildcard $(BUILD)/signoff/$(ECO_TOP)/report.json)
-	$(call logged,handoff_slow,env INPUT_DB=$(ECO_DIR)/$(ECO_TOP).route.odb CORNER=slow OUTPUT=$(ECO_HANDOFF_DIR)/$(ECO_TOP)_slow VIEW_NAME=$(ECO_TOP) MODE_SDC=$(ECO_SDC) USED_SPARES=$(USED_SPARES) \
+	$(call logged,handoff_slow,env INPUT_DB=$(ECO_DIR)/$(ECO_TOP).route.odb CORNER=slow OUTPUT=$(ECO_HANDOFF_DIR)/$(ECO_TOP)_slow VIEW_NAME=$(ECO_TOP) MODE_SDC=$(ECO_SDC) USED_SPARES=$(METAL_USED_SPARES) \
 	  SIGNOFF_SPEF=$(call signoff_spef,$(ECO_TOP),$(ECO_DIR)/$(ECO_TOP).route.def,slow_1p08V_125C) $(LAYPNR) flow/handoff.tcl)
 
 $(ECO_HANDOFF_DIR)/$(ECO_TOP)_fast.lib: $(ECO_HANDOFF_INPUTS) $(wildcard $(BUILD)/signoff/$(ECO_TOP)/report.json)
-	$(call logged,handoff_fast,env INPUT_DB=$(ECO_DIR)/$(ECO_TOP).route.odb CORNER=fast OUTPUT=$(ECO_HANDOFF_DIR)/$(ECO_TOP)_fast VIEW_NAME=$(ECO_TOP) MODE_SDC=$(ECO_SDC) USED_SPARES=$(USED_SPARES) \
+	$(call logged,handoff_fast,env INPUT_DB=$(ECO_DIR)/$(ECO_TOP).route.odb CORNER=fast OUTPUT=$(ECO_HANDOFF_DIR)/$(ECO_TOP)_fast VIEW_NAME=$(ECO_TOP) MODE_SDC=$(ECO_SDC) USED_SPARES=$(METAL_USED_SPARES) \
 	  SIGNOFF_SPEF=$(call signoff_spef,$(ECO_TOP),$(ECO_DIR)/$(ECO_TOP).route.def,fast_1p32V_m40C) $(LAYPNR) flow/handoff.tcl)
 
 eco-handoff: $(ECO_HANDOFF_DIR)/$(ECO_TOP)_slow.lib $(ECO_HANDOFF_DIR)/$(ECO_TOP)_fast.lib $(ECO_DIR)/$(ECO_TOP).gds $(ECO_DIR)/changes.tsv
@@ -97,8 +101,9 @@ eco-handoff: $(ECO_HANDOFF_DIR)/$(ECO_TOP)_slow.lib $(ECO_HANDOFF_DIR)/$(ECO_TOP
 
 handoff: eco-handoff
 
-# The floorplan check on the ECO revision, which keeps the base's spare cells in their places and ties.
+# The floorplan check on the ECO revision, which keeps the fixed base's spare cells in their places, its used spares
+# in the logic and the rest on their ties.
 .PHONY: eco-check-floorplan
 eco-check-floorplan:
 	CHECK_DEF=$(ECO_DIR)/$(ECO_TOP).route.def CHECK_NETLIST=$(SYNTH_DIR)/$(TOP).synth.v \
-	  CHECK_SPARES=$(PLACE_DIR)/$(TOP).spares.tsv CHECK_USED_SPARES=$(USED_SPARES) $(LAYPNR) scripts/check_floorplan.tcl
+	  CHECK_SPARES=$(PLACE_DIR)/$(TOP).spares.tsv CHECK_USED_SPARES=$(METAL_USED_SPARES) $(LAYPNR) scripts/check_floorplan.tcl

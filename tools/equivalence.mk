@@ -63,17 +63,17 @@ equivalence: eqcheck
 equivalence-synth: eqcheck-synth
 
 # ECO
-# The ECO's netlist against the routed base, register by register, since the ECO keeps every register and its name.
+# The ECO's netlist against the fixed base, register by register, since the ECO keeps every register and its name.
 # Both netlists hold the same scan chains, so nothing is held and the scan ports are compared too.
 EQCHECK_ECO_JOB := tools/eqcheck_eco.yaml
 ECO_NETLIST ?= $(ECO_DIR)/$(ECO_TOP).route.v
 
 .PHONY: eco-equivalence
 
-eco-equivalence: $(ROUTE_DIR)/$(TOP).route.def $(ECO_NETLIST) $(EQCHECK_ECO_JOB)
+eco-equivalence: $(ECO_START).v $(ECO_NETLIST) $(EQCHECK_ECO_JOB)
 	@rm -rf $(EQCHECK_DIR)/eco
 	@mkdir -p $(EQCHECK_DIR)/eco/in
-	@cp $(ROUTE_DIR)/$(TOP).route.v $(EQCHECK_DIR)/eco/in/base.v
+	@cp $(ECO_START).v $(EQCHECK_DIR)/eco/in/base.v
 	@cp $(ECO_NETLIST) $(EQCHECK_DIR)/eco/in/eco.v
 
 	@sed -e "s|@TOP@|$(TOP)|" \
@@ -83,7 +83,7 @@ eco-equivalence: $(ROUTE_DIR)/$(TOP).route.def $(ECO_NETLIST) $(EQCHECK_ECO_JOB)
 	  -e "s|@WALL@|$(EQCHECK_WALL)|" \
 	  $(EQCHECK_ECO_JOB) > $(EQCHECK_DIR)/eco/job.yaml
 
-	@echo "eqcheck eco: $(ECO_NETLIST) against $(ROUTE_DIR)/$(TOP).route.v"
+	@echo "eqcheck eco: $(ECO_NETLIST) against $(ECO_START).v"
 	@cd $(EQCHECK_DIR)/eco && $(EQCHECK) --config job.yaml > run.log 2>&1 \
 	  || { echo "eqcheck eco exited $$?, and only 0 is a pass"; grep -v 'search is at work' run.log | tail -20; exit 1; }
 	@grep -h 'Verdict' $(EQCHECK_DIR)/eco/run.log

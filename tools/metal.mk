@@ -112,3 +112,68 @@ metal-equivalence-selftest:
 	  echo "FAIL the fixed-base proof accepts the base's netlist"; exit 1; fi
 	@grep -h 'Verdict' $(EQCHECK_DIR)/metal/run.log
 	@echo "metal-equivalence-selftest: the base's netlist fails as it should"
+
+# GDS
+$(METAL_DIR)/$(METAL_TOP).gds: $(METAL_DIR)/$(METAL_TOP).route.def flow/gds.py
+	$(call logged,gds,$(PYTHON) flow/gds.py $< $@)
+
+metal-gds: $(METAL_DIR)/$(METAL_TOP).gds
+
+# KIND REGISTERS
+# Setup and hold at the kind registers and the fix's nets' transitions, one corner a session, on the base and on the
+# fixed base side by side.
+$(METAL_DIR)/kind.txt: $(METAL_DIR)/$(METAL_TOP).route.def $(ROUTE_DIR)/$(TOP).route.def flow/metal_report.tcl flow/parasitics.tcl
+	@mkdir -p $(METAL_DIR)/report_base $(METAL_DIR)/report_fix
+	$(call logged,kind_base_slow,env CORNER=slow INPUT_DEF=$(ROUTE_DIR)/$(TOP).route.def RESULT_DIR=$(METAL_DIR)/report_base $(LAYPNR) flow/metal_report.tcl)
+	$(call logged,kind_base_fast,env CORNER=fast INPUT_DEF=$(ROUTE_DIR)/$(TOP).route.def RESULT_DIR=$(METAL_DIR)/report_base $(LAYPNR) flow/metal_report.tcl)
+	$(call logged,kind_fix_slow,env CORNER=slow INPUT_DEF=$< FIX_NETS=$(METAL_DIR)/fix.nets.txt RESULT_DIR=$(METAL_DIR)/report_fix $(LAYPNR) flow/metal_report.tcl)
+	$(call logged,kind_fix_fast,env CORNER=fast INPUT_DEF=$< FIX_NETS=$(METAL_DIR)/fix.nets.txt RESULT_DIR=$(METAL_DIR)/report_fix $(LAYPNR) flow/metal_report.tcl)
+	cat $(METAL_DIR)/report_base/kind_slow.tsv $(METAL_DIR)/report_base/kind_fast.tsv > $(METAL_DIR)/kind_base.tsv
+	cat $(METAL_DIR)/report_fix/kind_slow.tsv $(METAL_DIR)/report_fix/kind_fast.tsv > $(METAL_DIR)/kind_fix.tsv
+	paste $(METAL_DIR)/kind_base.tsv $(METAL_DIR)/kind_fix.tsv > $@
+
+.PHONY: metal-report metal-gds
+metal-report: $(METAL_DIR)/kind.txt
+
+# HAND-OFF VIEWS
+# The fixed base's views, made as the base's were, with the spare list's use column from the fix's list.
+METAL_HANDOFF_DIR := $(BUILD)/handoff/metal
+METAL_HANDOFF_INPUTS := $(METAL_DIR)/$(METAL_TOP).route.def flow/handoff.tcl flow/parasitics.tcl scripts/signoff_spef.py \
+  $(FUNC_SDC) eco/metal_spares.tsv
+
+$(METAL_HANDOFF_DIR)/$(METAL_TOP)_slow.lib: $(METAL_HANDOFF_INPUTS) $(wildcard $(BUILD)/signoff/$(METAL_TOP)/report.json)
+	$(call logged,handoff_slow,env INPUT_DB=$(METAL_DIR)/$(METAL_TOP).route.odb CORNER=slow OUTPUT=$(METAL_HANDOFF_DIR)/$(METAL_TOP)_slow \
+	  VIEW_NAME=$(METAL_TOP) USED_SPARES=eco/metal_spares.tsv \
+	  SIGNOFF_SPEF=$(call signoff_spef,$(METAL_TOP),$(METAL_DIR)/$(METAL_TOP).route.def,slow_1p08V_125C) $(LAYPNR) flow/handoff.tcl)
+
+$(METAL_HANDOFF_DIR)/$(METAL_TOP)_fast.lib: $(METAL_HANDOFF_INPUTS) $(wildcard $(BUILD)/signoff/$(METAL_TOP)/report.json)
+	$(call logged,handoff_fast,env INPUT_DB=$(METAL_DIR)/$(METAL_TOP).route.odb CORNER=fast OUTPUT=$(METAL_HANDOFF_DIR)/$(METAL_TOP)_fast \
+	  VIEW_NAME=$(METAL_TOP) USED_SPARES=eco/metal_spares.tsv \
+	  SIGNOFF_SPEF=$(call signoff_spef,$(METAL_TOP),$(METAL_DIR)/$(METAL_TOP).route.def,fast_1p32V_m40C) $(LAYPNR) flow/handoff.tcl)
+
+.PHONY: metal-handoff
+metal-handoff: $(METAL_HANDOFF_DIR)/$(METAL_TOP)_slow.lib $(METAL_HANDOFF_DIR)/$(METAL_TOP)_fast.lib $(METAL_DIR)/$(METAL_TOP).gds
+	cp $(METAL_DIR)/$(METAL_TOP).gds constraints/frydek_bhs_shift.sdc $(METAL_HANDOFF_DIR)/
+	cat $(METAL_HANDOFF_DIR)/*.parasitics.txt
+	ls -l $(METAL_HANDOFF_DIR)
+
+handoff: metal-handoff
+
+# OWN CHECKS
+# The base's checks on the fixed base's layout and netlist, each in a folder of its own, the floorplan check holding
+# the used spares to the fix's list.
+.PHONY: metal-check-floorplan metal-check-targets metal-scan-shift metal-x-check
+
+metal-check-floorplan:
+	CHECK_DEF=$(METAL_DIR)/$(METAL_TOP).route.def CHECK_NETLIST=$(SYNTH_DIR)/$(TOP).synth.v \
+	  CHECK_SPARES=$(PLACE_DIR)/$(TOP).spares.tsv CHECK_USED_SPARES=eco/metal_spares.tsv $(LAYPNR) scripts/check_floorplan.tcl
+
+metal-check-targets:
+	$(MAKE) check-targets TARGET_DEF=$(METAL_DIR)/$(METAL_TOP).route.def TARGETS_DIR=$(BUILD)/targets_metal \
+	  TARGET_SPEF_DIR=$(if $(wildcard $(BUILD)/signoff/$(METAL_TOP)/parasitics/*.spef),$(BUILD)/signoff/$(METAL_TOP)/parasitics)
+
+metal-scan-shift:
+	$(MAKE) scan-shift GATE_NETLIST=$(METAL_NETLIST) SCAN_BUILD=$(BUILD)/scan_metal
+
+metal-x-check:
+	$(MAKE) x-check-route GATE_NETLIST=$(METAL_NETLIST) XCHECK_BUILD=$(BUILD)/xcheck_metal
