@@ -41,8 +41,9 @@ start = "build/route/frydek_bhs.route.def"
 keep = ["base_layers", "ports", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["Metal5", "TopVia1", "TopMetal1"]
 
-# The fix's own nets are the 26 of its list: 5 new, 8 that lose or change pins and are routed again, 9 that gain a
-# pin only and are routed again below Metal5, and 4 decide-term nets that gain a branch to a new pin.
+# The fix's own nets are the 26 of its list: 5 new, 9 that lose pins and are routed again (four gates' outputs and
+# five spare ties), 8 that only gain a pin and are routed again below Metal5, and 4 decide-term nets that gain a
+# branch to a new pin.
 [[goal]]
 figure = "nets_rerouted"
 max = 26
