@@ -84,3 +84,6 @@ tail_buffer_guard,detailed route,109530,0.463,0,0.097,0,0,,late-tail guard walks
 signoff_1_2,sign-off,109530,0.499,0,0.096,0,0,2490300,make signoff --record at 4a66d48 from a clean clone: base SIGNOFF PASS (29 checks); every own check passes and make exits 0; ring_clk 0.980 to 1.012 ns; clk 2.087 to 2.235 ns; 1104 trim buffers; 95 spare clusters; 52.23 mW; 64 min
 signoff_1_2_eco,sign-off,142130,0.499,0,0.070,0,0,2492400,same make signoff: ECO revision SIGNOFF PASS (30 checks); hold at 60 ps; 41 moved; 48 hold buffers; worst transition 0.685 ns against 0.7 ns; 52.25 mW
 release_1_2,sign-off,109530,0.499,0,0.096,0,0,2490300,make signoff SIGNOFF_ARGS=--release at 947f3fc (tag v1.2) from a clean clone: base SIGNOFF PASS (30 checks) and ECO revision SIGNOFF PASS (31 checks) with the release bars; record compared; every own check passes; make exit 0; routed DEFs equal the record's; 77 min beside the extra DRC runs
+signoff_1_3,sign-off,109530,0.499,0,0.096,0,0,2490300,make signoff --record in the working build before 6de5ec5: base SIGNOFF PASS (29 checks)
+signoff_1_3_metal,sign-off,109810,0.499,0,0.096,0,0,2490300,same run: fixed base SIGNOFF PASS (30 checks); frozen with Metal5 TopVia1 TopMetal1 unchanged; nets_rerouted 26; 52.22 mW
+signoff_1_3_eco,sign-off,142130,0.504,0,0.019,0,0,2492600,same run: ECO revision from the fixed base SIGNOFF FAIL (frozen grid routing: 123 nets on TopMetal1 and 382702 supply pins on no net after reading the fixed base from DEF); 52.21 mW

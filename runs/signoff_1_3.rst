@@ -1,0 +1,52 @@
+Record run of release 1.3
+=========================
+
+``make signoff SIGNOFF_ARGS=--record THREADS=8`` ran in the working build of commit ``6de5ec5``'s parent, with the
+three revisions rebuilt from the RTL that session (base routed DEF SHA-256 ``9c0766ee...``, equal to release 1.2's;
+fixed base ``377bd6e2...``; ECO revision ``b09e9c23...``).
+It was not a clean clone, so it does not stand for the release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - verdict
+     - setup (ns)
+     - hold (ns)
+     - power (mW)
+   * - base
+     - SIGNOFF PASS, 29 checks
+     - +0.499
+     - +0.096 at 40 ps
+     - 52.23
+   * - fixed base
+     - SIGNOFF PASS, 30 checks, ``frozen`` 9 of 9 with Metal5, TopVia1 and TopMetal1 unchanged
+     - +0.499
+     - +0.096 at 40 ps
+     - 52.22
+   * - ECO revision
+     - SIGNOFF FAIL, 27 passed, failed ``frozen``, ``grid`` and ``routing``
+     - +0.504
+     - +0.019 at 60 ps
+     - 52.21
+
+.. code-block:: text
+
+   SIGNOFF PASS frydek_bhs_metal: 30 passed; not applicable: rebuilt, levels, faults, record
+   FAIL  grid         6 of 7 items passed, 900 s
+   FAIL  frozen       6 of 7 items passed, 1230 s
+   FAIL  routing      5 of 6 items passed, 2402 s
+   SIGNOFF FAIL frydek_bhs_eco (not signed off): 27 passed; failed: frozen, grid, routing
+
+The fixed base passes ``bench`` with the patched testbench's idle runs, ``equiv`` and ``rtl`` against the patched
+design, ``drc``, ``lvs``, ``antenna`` and the goal on ``nets_rerouted``.
+
+The ECO revision's three failures have one cause.
+Its stage now starts from the fixed base's database, which ``eco/metal_views.tcl`` reads from the fixed DEF.
+That database has no bound on the signal layers and no supply connections of the cells, which the base's routed
+database carried from the flow.
+So the ECO's router put 123 nets on TopMetal1 (``routing`` top layer, ``frozen`` TopMetal1), and 382,702 supply pins
+of fill and other cells are on no net (``grid`` pins).
+The fix is to set the signal layers to Metal1 to Metal5 and run the global connections in the views step or at the
+start of the ECO stage, and then to run the ECO revision's sign-off again. That was not done in this session.
+Timing, transition, equivalence, DRC and LVS of the ECO revision passed in this run.
