@@ -50,3 +50,17 @@ of fill and other cells are on no net (``grid`` pins).
 The fix is to set the signal layers to Metal1 to Metal5 and run the global connections in the views step or at the
 start of the ECO stage, and then to run the ECO revision's sign-off again. That was not done in this session.
 Timing, transition, equivalence, DRC and LVS of the ECO revision passed in this run.
+
+After the three runs make wrote the hand-off views and ran every own check of the three revisions, all of which
+passed (floorplan checks with the five used spares, targets, scan shift, four-state checks, the change list of the ECO
+revision, the fixed netlist against the patched synthesis and that against the patched RTL, and the ECO revision
+against the fixed netlist, all EQUIVALENT), and every self-test failed its bad input.
+make ended with an error only because of the ECO revision's sign-off.
+The whole run took 2 h 48 min, with a largest process of 14.9 GB.
+
+Not run in this session: the kit's extra DRC rules on the 1.3 layouts, CI in a clean clone, and a record run from a
+clean clone.
+A scratch stimulus that floods beams 20 to 27 with one-word frames under a plan of 2-slot dwells without guard left
+41 admitted frames unsent in an earlier try. Its cause is not found. The interface note promises a head frame at the
+data start only with a guard of 2 slots or more, which this plan does not give, so it may be outside the note, but no
+run has shown that.
