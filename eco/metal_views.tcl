@@ -26,5 +26,21 @@ foreach net [$block getNets] {
 }
 puts "metal views: $marked spare cells marked don't touch"
 
+# SUPPLY CONNECTIONS AND ROUTING LAYERS
+# A DEF carries neither the supply connection rules nor the routing layers' bound, which the base's database holds
+# from its grid and route stages. Without them the ECO stage, which starts from this database, left its new cells
+# and fill with their supply pins on no net and routed 123 nets on TopMetal1 (record of release 1.3's first sign-off
+# run). Both are set as the base's flow sets them.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set tech [ord::get_db_tech]
+puts "metal views: routing layers [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName] to\
+  [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]"
+
 write_db $::env(OUTPUT).odb
 write_verilog $::env(OUTPUT).v
