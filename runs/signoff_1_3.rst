@@ -64,3 +64,49 @@ A scratch stimulus that floods beams 20 to 27 with one-word frames under a plan 
 41 admitted frames unsent in an earlier try. Its cause is not found. The interface note promises a head frame at the
 data start only with a guard of 2 slots or more, which this plan does not give, so it may be outside the note, but no
 run has shown that.
+
+The ECO revision's start mended
+-------------------------------
+
+``eco/metal_views.tcl`` now adds the supply connection rules of the base's grid stage, connects every cell, and sets
+the routing layers as the base's route stage does (signals on Metal2 to Metal5, clock nets above the leaves on Metal4
+and Metal5) before it writes the fixed base's database (commit ``29ae4af``).
+The fixed DEF does not change (``377bd6e2...``), and the ECO stage rebuilt from it gives DEF ``e365e9eb...``.
+
+.. code-block:: text
+
+   metal views: routing layers Metal2 to Metal5
+   eco hold repair: 47 cells added, 5 resized, 103 nets routed again
+   eco check: 0 failures
+
+``make eco-equivalence`` proved the ECO netlist equal to the fixed netlist.
+``signoff run signoff/frydek_bhs_eco.toml --only frozen,routing,grid,slack,electrical -j 8`` on that layout passed
+all five checks (record ``signoff_1_3_eco_start``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO from the fixed base, first run
+     - after the mend
+   * - ``frozen``, ``routing``, ``grid``
+     - FAIL
+     - PASS
+   * - signal wiring on TopMetal1 (um)
+     - 123 nets
+     - 0
+   * - setup slack, slow corner (ns)
+     - +0.504
+     - +0.497
+   * - hold slack, fast corner at 60 ps (ns)
+     - +0.019
+     - +0.047
+   * - cells added, resized, moved
+     - 201, 134, 41
+     - 180, 133, 41
+   * - nets routed again
+     - 1,608
+     - 1,357
+
+The whole sign-off of the mended ECO revision has not run yet; the pending row ``eco_from_fixed_base`` stays until it
+passes.
