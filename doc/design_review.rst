@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed twice before design work, each time by readers who had only the requirements and the plan.
 They worked concrete cases through it and reported the faults they could show.
-The first review gave R1 to R9, the second C1 to C6. Later changes to the floorplan (F1 to F4), the clock structure (K1 to K7), the clock skew trim (T1 to T3), the commit rule (S1 to S5) and the spare cells and ring clock boxes (P1 to P6) were reviewed in the same way.
+The first review gave R1 to R9, the second C1 to C6. Later changes to the floorplan (F1 to F4), the clock structure (K1 to K7), the clock skew trim (T1 to T3), the commit rule (S1 to S5), the spare cells and ring clock boxes (P1 to P6) and the idle kind's metal-only fix (M1 to M5, m1 to m3) were reviewed in the same way.
 Each row names the fix that the plan or the specification took and the bench run (``+test=NAME``) or layout run that covers it.
 
 .. list-table::
@@ -375,3 +375,102 @@ databases, worked the cases below through them and reported the faults it could 
 
 The review found the rest sound: every cell within 300 um of a cluster at placement and after routing, every row site within 298 um, the ties at eight loads against the library's fanout of 8, the spares untouched by the ECO stage, equivalence and sign-off's structure check with the spares in place, the command FIFO's crossing with 5.17 ns to spare against its 7.843 ns bound, the density around the ring boxes, ``ring_clk`` unchanged by dropping the boxes after the tree, and the late tail's 20 ps of setup and the hold at 60 ps.
 It did not run the sign-off command, which the record run covers.
+
+Idle kind as a metal-only fix of release 1.3
+--------------------------------------------
+
+Release 1.3 adds the idle kind (``car{k}_kind`` 3) on the beam-0 dummy frames outside every dwell, made in metal and
+vias alone on release 1.2's spare cells (records ``metal_feasibility``, ``metal_fix`` and ``signoff_1_3``).
+The plan of that change was read before the work by a reader who had only the requirements and the plan, and who
+worked cases through it (M1 to M5, m1 to m3).
+The rows E1 to E8 are faults and weaknesses that we found while doing the work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 10 26 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The fix assumed that the idle condition (``dummy_slot``) survives synthesis as a net. If synthesis had folded it into the kind registers' cones, a cluster of 16 cells could not rebuild it, and that would show only after the RTL and testbench had changed.
+     - serious
+     - A feasibility step on the 1.2 routed netlist came first. In every carrier the idle, decide, ``open_slot`` and ``plan_on`` terms exist as nets, proved equal to the RTL's signals through probe ports, and the new bit 1 of an opened slot is exactly ``not decide_slot``, so the idle term itself is not needed. The patch keeps every register.
+     - record ``metal_feasibility`` (its probe proof fails on a wrong net list); ``equiv`` and ``rtl`` of the fixed base pass (record ``signoff_1_3``)
+   * - M2
+     - A gate in series at the kind registers' D pins, fed by a drive-1 spare up to 290 um away, costs the fit loop's path into ``word_kind`` and can break the transition limits, and a hold miss on a new path cannot get a delay cell.
+     - serious
+     - The new term joins on the decide term, never on ``take``. Setup at bit 1 gains 0.24 to 0.47 ns in carriers 0 to 2 and carrier 3 keeps 0.780 ns, hold stays at 0.271 ns or more, and the new nets reach 0.646 ns at most, so no ``buf_8`` and no hold cell was needed.
+     - record ``metal_fix``, slack at the eight kind registers before and after and the new nets' transition
+   * - M3
+     - Rebuilding 1.2 from the history and keeping only the new RTL in the tree would break the rule that the frozen design's RTL and scripts stay as they are, and CI would place a new layout that never ships.
+     - serious
+     - ``rtl/`` and the flow stay those of 1.2. The RTL, model and testbench change is a patch in ``eco/`` that make applies to a copy under the build folder, and the fixed base has its own sign-off configuration with ``[frozen]`` against the base's routed DEF.
+     - the base's routed DEF equals record ``release_1_2`` (SHA-256 ``9c0766ee...``); ``frozen`` of the fixed base passes
+   * - M4
+     - A router that moves Metal5 on a live database would change frozen layers, and narrowing the frozen layers would hide it.
+     - serious
+     - The fix's nets are routed in a scratch session with every other net held as special wiring, on Metal1 to Metal4, and spliced into the base's DEF. ``[frozen] layers`` holds Metal5, TopVia1 and TopMetal1, and a goal bounds ``nets_rerouted`` by the fix's 26 nets.
+     - ``frozen`` 9 of 9 and the goal in record ``signoff_1_3``; the layer comparison in record ``metal_fix``
+   * - M5
+     - The extra DRC rules, run after a rebuild and beside other runs, cannot end in a session, and running both revisions at once can take 40 GB.
+     - serious
+     - The extra rules run at the start of a session with nothing else heavy, both revisions together while the measured peak memory allows, with a wall limit of about six hours, else a ``tool:`` row and a stand-in.
+     - record ``drc_extra_1_3``
+   * - m1
+     - "No plan committed since reset" misses the superframes between a commit and its swap, which also carry beam-0 dummy frames.
+     - minor
+     - The idle region is every superframe that starts with no plan swapped in since reset, a waiting commit included.
+     - ``+test=idle +case=4``, which fails on the base RTL
+   * - m2
+     - A floorplan check that reads the used spares from the hand-off list written from the same layout would be circular.
+     - minor
+     - The used spares and their functions are a committed input of the fix stage (``eco/metal_spares.tsv``), which the check and the hand-off list read.
+     - ``check-floorplan-selftest`` fails on a used spare that the list lacks
+   * - m3
+     - A metal-only fix cannot add antenna diodes.
+     - minor
+     - Antennas are met by the route of the fix's nets.
+     - the scratch session's antenna check (0) and ``antenna`` of the fixed base (record ``signoff_1_3``)
+   * - E1
+     - A first layout built ``guard or dummy_slot`` from the local nets, which put one or two spares in series with ``dummy_slot`` and cost up to 0.96 ns (carrier 1's ``slot_kind[1]`` at -0.140 ns).
+     - serious
+     - The fix takes the decide term instead, which arrives 1.1 to 1.6 ns before the edge.
+     - record ``metal_feasibility``
+   * - E2
+     - The router routes a net that gains a pin again as a whole, so the four decide-term nets would have lost their Metal5 wiring.
+     - serious
+     - Each decide-term net keeps its wiring and gains a branch from the pin nearest the spare, routed in the scratch session and spliced into the parent net. The scratch session's 9 Metal1 markers all sit where a branch meets its parent, and the sign-off ``routing`` and ``drc`` of the spliced DEF pass.
+     - record ``metal_fix``, masks changed; ``routing`` and ``drc`` in record ``signoff_1_3``
+   * - E3
+     - A DEF carries no don't-touch marks, so the ECO stage that starts from the fixed DEF could have resized or buffered spares and ties.
+     - minor
+     - The views step marks every spare gate and tie net again before the ECO starts.
+     - the floorplan check of the ECO revision (``eco-check-floorplan``), which holds every unused spare to its place and ties
+   * - E4
+     - The three gates whose function the spares took over (``_170021_``, ``_173002_``, ``_172135_``) cannot be removed in metal.
+     - minor
+     - They stay placed and powered with no wiring on their outputs, and draw leakage only.
+     - ``equiv`` and the floorplan check of the fixed base
+   * - E5
+     - Two decide-term nets with their branch reach 0.739 and 0.717 ns at the slow corner, under the fixed base's 1.0 ns but over the extended-temperature revision's 0.7 ns.
+     - minor
+     - The ECO revision, which starts from the fixed base, brings them under 0.7 ns. The fixed base alone does not meet the extended-temperature limit.
+     - ``electrical`` of the ECO revision (record ``signoff_1_3``, after the mend of E6)
+   * - E6
+     - The ECO stage read the fixed base from DEF, which lacks the routing layers' bound and the supply connection rules, so it put 123 nets on TopMetal1 and left 382,702 supply pins on no net, and failed ``frozen``, ``routing`` and ``grid``.
+     - serious
+     - The views step sets both as the base's flow does (commit ``29ae4af``). The ECO revision then has no signal wiring on TopMetal1 and passes those checks.
+     - record ``signoff_1_3``, section on the mended start
+   * - E7
+     - Three of the six surviving mutants of 1.2 (2, 10 and 93) are not equivalent: they move the cycle in which a head frame or a free cell becomes available, inside bounds that the interface note leaves open. For mutant 2 that rests on a measurement, not a proof.
+     - minor
+     - None; no test written from the note can tell them from the RTL. 94 and 105 are proved equivalent and 110 is argued with a run.
+     - verification note, mutants of release 1.3; listed as open
+   * - E8
+     - A scratch stimulus that flooded beams 20 to 27 under 2-slot dwells without guard left 41 admitted frames unsent, and its cause was not shown.
+     - minor
+     - A directed case for the patched testbench (``+test=flood``) is under way; until it lands this stays open.
+     - listed as open
