@@ -21,7 +21,7 @@ METAL_CHECKS := metal-feasibility metal-equivalence metal-equivalence-synth meta
   metal-scan-shift metal-x-check metal-report
 ECO_CHECKS := check-eco eco-check-floorplan eco-equivalence eco-check-targets eco-scan-shift eco-x-check
 OWN_SELFTESTS := check-floorplan-selftest check-targets-selftest scan-shift-selftest x-check-selftest check-eco-selftest \
-  metal-feasibility-selftest metal-equivalence-selftest
+  metal-feasibility-selftest metal-equivalence-selftest idle-selftest
 SIGNOFF_ARGS ?=
 
 signoff: gds metal-src metal-synth metal metal-gds eco
@@ -111,6 +111,30 @@ $(METAL_SRC)/design.json: $(METAL_SRC)/src.stamp
 
 .PHONY: metal-src
 metal-src: $(METAL_SRC)/design.json
+
+# IDLE CASES ON THE BASE
+# The patched testbench on the base's unpatched RTL: every idle case that expects idle words must fail on a word's
+# kind, and case 3, whose pulse comes before the last dwell ends, must pass.
+IDLE_BASE := $(BUILD)/idle_base
+IDLE_CASES_FAILING := 1 2 4 5 6 7 8
+
+.PHONY: idle-selftest
+idle-selftest: metal-src
+	@mkdir -p $(IDLE_BASE)
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL -j $(BENCH_THREADS) \
+	  --top-module frydek_bhs_tb --Mdir $(IDLE_BASE)/obj -o ../frydek_bhs_tb $(BENCH_RTL) $(BENCH_MODELS) \
+	  $(addprefix $(METAL_SRC)/,$(BENCH_TB)) > $(IDLE_BASE)/build.log 2>&1 || { tail -20 $(IDLE_BASE)/build.log; exit 1; }
+	@status=0; \
+	for run in $(IDLE_CASES_FAILING); do \
+	  $(IDLE_BASE)/frydek_bhs_tb +test=idle +case=$$run +period_ns=$(BENCH_PERIOD_NS) > $(IDLE_BASE)/idle_$$run.log 2>&1; \
+	  if grep -q "check failed: carrier .* got .* kind 1 .* want .* kind 3 " $(IDLE_BASE)/idle_$$run.log && ! grep -q "^BENCH PASS" $(IDLE_BASE)/idle_$$run.log; \
+	  then echo "idle case $$run fails on the base RTL: $$(grep -m 1 'check failed' $(IDLE_BASE)/idle_$$run.log | cut -c 1-90)"; \
+	  else echo "FAIL idle case $$run does not fail on the base RTL"; status=1; fi; \
+	done; \
+	$(IDLE_BASE)/frydek_bhs_tb +test=idle +case=3 +period_ns=$(BENCH_PERIOD_NS) > $(IDLE_BASE)/idle_3.log 2>&1; \
+	if [ "$$(grep -v '^- ' $(IDLE_BASE)/idle_3.log | tail -n 1)" = "BENCH PASS" ]; then echo "idle case 3 passes on the base RTL"; \
+	else echo "FAIL idle case 3 fails on the base RTL"; status=1; fi; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 # The lock, bench, mutant and coverage checks first (coverage from RTL freeze on), then the flow at full size
