@@ -600,6 +600,54 @@ Release 1.2 leaves the RTL and the testbench as they were.
 Its record run at commit ``4a66d48`` (record ``signoff_1_2``) drew the same mutants and caught the same 28 of 30 and 16 of 20, with the same six survivors, and covered the same 100 % of lines and 93.9 % of branches.
 The spare cells of its layout are not in the RTL, so the testbench and the checks on the RTL do not see them, and the gate-level runs on the routed netlists passed with them in place.
 
+Idle kind of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The idle kind is a patch on copies of the RTL, the model and the testbench (``eco/idle_kind_rtl.patch`` and
+``eco/idle_kind_bench.patch``), which ``make metal-src`` applies under the build folder.
+In the patched model every word outside every dwell wants kind 3, and the bench compares the kind of every answered
+word with it, as it compares every other field.
+The bench patch only adds: the eighteen runs keep every check, and ``+test=idle`` adds eight cases, which the fixed
+base's and the ECO revision's sign-off configurations run as extra bench runs.
+Each case also counts the idle words of each carrier and superframe and requires them from the slot where the model
+puts the first one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - case
+     - stimulus
+     - on the base RTL
+   * - 1
+     - a plan whose last dwell ends before ``SF_SLOTS``, three superframes
+     - fails: kind 1 where 3 is due after DE of the last dwell
+   * - 2
+     - a plan cut by ``SF_SLOTS``
+     - fails in the same way
+   * - 3
+     - a pulse before DE of the last dwell, so no idle word
+     - passes, as it must
+   * - 4
+     - superframes between a commit and its swap
+     - fails at word 0 of the first waiting superframe
+   * - 5
+     - the first superframe after a swap
+     - fails after DE of its last dwell
+   * - 6
+     - no plan committed, requests from reset on
+     - fails at the first word
+   * - 7
+     - a core reset in mid-superframe
+     - fails at the first word after the reset
+   * - 8
+     - a request in the first cycle after the core reset ends
+     - fails at that word
+
+``make idle-selftest``, one of the self-tests of ``make signoff``, builds the patched bench on the base's unpatched RTL
+and requires cases 1, 2 and 4 to 8 to fail on a word sent as kind 1 where kind 3 is due and case 3 to pass.
+On the patched RTL it fails, because those cases then pass.
+
 Mutants of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~
 
