@@ -126,6 +126,87 @@ Each bypass is a mux cell of its own (``u_bypass`` in each synchronizer), which 
 Revisions
 ---------
 
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 ships two revisions: the fixed base (``frydek_bhs_metal``), made from release 1.2's routed base by a
+change of metal and vias alone, which adds the idle kind, and the extended-temperature revision (``frydek_bhs_eco``),
+made from the fixed base by an ECO that adds and resizes cells as in release 1.2.
+Both send the idle kind. The base of release 1.2 is rebuilt and signed off with them, but does not send it.
+
+**Idle kind.** On every word of an idle frame (a one-slot dummy frame with beam 0 outside every dwell) the carrier
+sends ``car{k}_kind`` 3 where release 1.2 sent 1.
+That covers the slots from DE of the plan's last dwell up to the next pulse, the time from reset until the first
+pulse, and every superframe that starts with no plan swapped in since reset, the superframes between a commit and its
+swap included.
+Dummy frames inside a data part keep kind 1, guard words 2 and data words 0, and no other field or port changes.
+The modulator should mute the carrier on kind 3, where no beam is lit. The interface note defines the idle frames.
+
+**Metal fix.** Five spare cells of four clusters build the new term from the decide and ``plan_on`` nets of each
+carrier (record ``metal_fix``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - carrier
+     - spares used
+     - farthest load (um)
+   * - 0
+     - ``spare_047_oai21_0`` (``sg13g2_o21ai_1``)
+     - 152
+   * - 1
+     - ``spare_037_mux_0`` (``sg13g2_mux2_1``)
+     - 168
+   * - 2
+     - ``spare_048_oai21_0`` (``sg13g2_o21ai_1``)
+     - 131
+   * - 3
+     - ``spare_042_mux_0`` and ``spare_042_oai21_0``
+     - 173
+
+The fix changes 26 nets on Metal1 to Metal4. New masks are needed for Metal1, Via1, Metal2, Via2, Metal3, Via3 and
+Metal4; Via4, Metal5, TopVia1, TopMetal1 and everything below Metal1 are release 1.2's.
+The used spares are listed with their function in ``eco/metal_spares.tsv`` and in the use column of
+``frydek_bhs_metal.spares.tsv``. The other 1,515 spares stay free.
+
+The extended-temperature revision is made by ``make eco`` from the fixed base, with the clock trees, macros, pins and
+grid frozen. It has 180 buffers added, 133 drivers resized and 41 instances moved against the fixed base.
+
+**Slack.** Setup is taken at the slow corner with OCV and hold at each revision's own uncertainty (40 ps for the
+fixed base, 60 ps for the extended-temperature revision).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fixed base
+     - extended-temperature revision
+   * - setup slack, ``func``, slow / typical / fast (ns)
+     - +0.499 worst (record ``signoff_1_3``)
+     - +0.497 / +2.170 / +2.816
+   * - setup slack, ``shift``, slow / typical / fast (ns)
+     - the same run's worst covers both modes
+     - +6.612 / +8.756 / +9.953
+   * - hold slack, ``func``, slow / typical / fast (ns)
+     - +0.096 worst (record ``signoff_1_3``)
+     - +0.284 / +0.175 / +0.047
+   * - hold slack, ``shift``, slow / typical / fast (ns)
+     - the same run's worst covers both modes
+     - +0.284 / +0.175 / +0.047
+   * - max transition
+     - under 1.0 ns; the new nets 0.739 ns at most
+     - under 0.7 ns
+   * - power on the workload run
+     - 52.22 mW
+     - to come from the record run
+
+The extended-temperature figures come from the partial sign-off run of the mended ECO stage (record
+``signoff_1_3_eco_start``). Its whole sign-off and the fixed base's figures by corner and mode come from the record run
+of release 1.3, which has not run on this layout yet.
+
+Release 1.2
+~~~~~~~~~~~
+
 Two revisions ship from one commit, and ``make signoff`` builds and signs off both.
 The base meets the specification's targets.
 The ECO revision is made from the base's routed database for the extended-temperature stepping, with 60 ps of hold uncertainty and a 0.7 ns transition limit; its clock trees, macros, pins and grid are the base's.
@@ -181,8 +262,8 @@ The ECO revision's change list, one line per instance with its kind, its master 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both revisions, the base into ``build/handoff/base`` and the ECO revision into ``build/handoff/eco``.
-The ECO revision's files are named ``frydek_bhs_eco`` in place of ``frydek_bhs``, and its folder also holds ``changes.tsv``, the list of every instance that the ECO added, resized or moved.
+``make handoff`` writes the views of the two revisions that release 1.3 ships, the fixed base into ``build/handoff/metal`` and the extended-temperature revision into ``build/handoff/eco``, and ``make base-handoff`` those of the base into ``build/handoff/base``.
+The files are named after the revision (``frydek_bhs_metal``, ``frydek_bhs_eco``) in place of ``frydek_bhs``, and the ECO revision's folder also holds ``changes.tsv``, the list of every instance that the ECO added, resized or moved against the fixed base.
 
 .. list-table::
    :header-rows: 1
