@@ -421,6 +421,26 @@ The placement step writes the list of every spare (cluster, instance, master, pl
 hand-off views.
 The floorplan check holds a layout to that list.
 
+Metal-only fix
+--------------
+
+Release 1.3's idle kind is made on the base's routed DEF by ``eco/metal_fix.tcl``, which changes only metal and vias
+(record ``metal_fix``).
+
+* Logic: five spares of clusters 037, 042, 047 and 048 take over the kind registers' bit-1 term from the decide and
+  ``plan_on`` nets, as ``eco/metal_fix.tsv`` lists pin by pin. The spares' inputs leave their tie nets, and the three
+  gates whose loads move to the spares keep their place with an open output.
+* Routing: a scratch session reads the DEF, makes every net that the fix does not touch special wiring, and routes
+  the fix's nets on Metal1 to Metal4 only.
+  The router would route a net that gains a pin again as a whole, so each decide-term net keeps its wiring, Metal5
+  included, and the fix routes a branch from the pin nearest the spare that is spliced into the parent net.
+  Only the fix's 26 nets are copied from the scratch DEF into the base's, so no other net moves.
+* Views: a DEF holds no don't-touch marks, no supply connection rules and no routing-layer bound, so
+  ``eco/metal_views.tcl`` sets all three again before the fixed base's database is written, as the ECO revision
+  starts from it. Without them the ECO stage put signal wires on TopMetal1 and left its new cells' supply pins open.
+* Check: the floorplan check reads the used spares from ``eco/metal_spares.tsv`` and holds every other spare to its
+  cluster and ties.
+
 Floorplan check
 ---------------
 
