@@ -123,15 +123,16 @@
                 sod === (line.parts[0].sod_slot == 0);
 --- a/tb/frydek_bhs_tb.sv
 +++ b/tb/frydek_bhs_tb.sv
-@@ -1955,6 +1955,7 @@
+@@ -1955,6 +1955,8 @@
      start_up();
      case (test_name)
        "workload": run_workload();
 +      "idle": run_idle();
++      "flood": run_flood();
        "reset_core": run_reset_core();
        "reset_ring": run_reset_ring();
        "short_frames": run_short_frames();
-@@ -1972,4 +1973,368 @@
+@@ -1972,4 +1974,618 @@
      finish_run();
    end
  
@@ -497,6 +498,256 @@
 +      8: idle_first_request();
 +      default: finish_fail($sformatf("unknown case %0d", which));
 +    endcase
++  endtask
++
++  // FLOOD
++  // Beams 20 to 27 take bursts of short frames faster than their dwells can send them, so their descriptor rings
++  // fill. Every data part follows a guard of 3 slots, which the interface note asks for any queued frame to be
++  // ready at the data start.
++  localparam int FLOOD_BEAM = 20;          // first of eight beams, two a carrier
++  localparam int FLOOD_SLOTS = 40;         // superframe: 36 slots of plan, then idle frames
++  localparam int FLOOD_FRAMES = 640;
++  localparam int EXPECT_ADMITTED = -1;
++  localparam int EXPECT_EITHER = -2;       // admitted, or refused for its descriptor ring
++
++  // Expected outcome of every frame offered, in the order of their first words.
++  int flood_outcome[$];
++  int flood_early_tlast = 0;            // frames shorter than their stated length
++
++  // Frames offered, counted from the port alone.
++  longint port_frames = 0;
++  bit port_inside = 1'b0;
++
++  always @(posedge clk) begin
++    if (!rst_n) begin
++      port_inside = 1'b0;
++    end else if (in_tvalid && in_tready === 1'b1) begin
++      if (!port_inside) port_frames++;
++      port_inside = !in_tlast;
++    end
++  end
++
++  function automatic void flood_frame(int beam, int slots, int words, int outcome);
++    queue_frame(beam, 10 + flood_outcome.size() % 100, slots, words);
++    flood_outcome.push_back(outcome);
++    if (slots != 0 && words < 4 * slots) flood_early_tlast++;
++  endfunction
++
++  // Bursts of one to six frames a beam, beam after beam: mostly one-slot frames, frames of one word that are
++  // padded to a slot, frames of 2 slots that fit only the longer data parts, and a few that the map or the length
++  // rule refuses.
++  function automatic void flood_offer();
++    int beam = 0;
++    int offered = 0;
++    while (offered < FLOOD_FRAMES) begin
++      int burst = rng.range(1, 6);
++      for (int i = 0; i < burst; i++) begin
++        int pick = rng.range(0, 99);
++        int target = FLOOD_BEAM + beam;
++        if (pick < 60) flood_frame(target, 1, 4, EXPECT_EITHER);
++        else if (pick < 85) flood_frame(target, 1, 1, EXPECT_EITHER);
++        else if (pick < 95) flood_frame(target, 2, 8, EXPECT_EITHER);
++        else if (pick < 97) flood_frame(target, 3, 12, CNT_REFUSED_LENGTH);
++        else flood_frame((pick == 97) ? FLOOD_BEAM + 8 : 100, 1, 4, CNT_REFUSED_MAP);
++        offered++;
++      end
++      beam = (beam + 1) % 8;
++    end
++  endfunction
++
++  function automatic int frames_sent();
++    int count = 0;
++    foreach (model.frames[i]) begin
++      if (model.frames[i].fate == FATE_SENT || model.frames[i].fate == FATE_CUT) count++;
++    end
++    return count;
++  endfunction
++
++  function automatic int undecided_frames();
++    int count = 0;
++    foreach (model.frames[i]) if (model.frames[i].adm == ADM_MAYBE && model.frames[i].fate == FATE_QUEUED) count++;
++    return count;
++  endfunction
++
++  // Superframes run until every frame the model knows to be admitted has left and a whole superframe sends none.
++  task automatic flood_drain();
++    for (int sf = 0; sf < 20; sf++) begin
++      int sent_before = frames_sent();
++      wait_pulses(1);
++      if (frames_sent() == sent_before && model.undelivered() == 0) return;
++    end
++  endtask
++
++  // Reads every counter and STATUS past the model's range check, so that the accounting reports every rule that
++  // fails. The checked reads come after it.
++  task automatic read_counters_unchecked(output logic [31:0] values[NUM_COUNTERS], output logic [31:0] status);
++    bhs_ring_command commands[NUM_COUNTERS + 1];
++    for (int i = 0; i <= NUM_COUNTERS; i++) begin
++      commands[i] = ring_post(1'b1, (i == NUM_COUNTERS) ? REG_STATUS : REG_COUNTER_BASE + i);
++      commands[i].optional = 1'b1;
++    end
++    foreach (commands[i]) begin
++      ring_wait(commands[i], 3);
++      if (commands[i].state == 3) model.fail("counter read refused");
++      ring_wait(commands[i], 4);
++    end
++    for (int i = 0; i < NUM_COUNTERS; i++) values[i] = commands[i].answer;
++    status = commands[NUM_COUNTERS].answer;
++  endtask
++
++  function automatic void flood_mismatch(string what, longint got, longint want);
++    if (got != want) model.fail($sformatf("flood: %s is %0d, want %0d", what, got, want));
++  endfunction
++
++  // Frame accounting from the block's own counters once every frame has gone.
++  function automatic void flood_accounting(logic [31:0] counters[NUM_COUNTERS], logic [31:0] status, int flushed,
++                                           int dropped);
++    int refused_by[5] = '{0, 0, 0, 0, 0};
++    int expected_by[5] = '{0, 0, 0, 0, 0};
++    int admitted = 0;
++    int sent = 0;
++    int model_flushed = 0;
++    int model_dropped = 0;
++    longint refusals = 0;
++
++    // EVERY FRAME DECIDED
++    if (flood_outcome.size() != model.frames.size() || port_frames != model.frames.size()) begin
++      model.fail($sformatf("bench: %0d frames queued, %0d offered at the port, %0d in the model", flood_outcome.size(),
++                           port_frames, model.frames.size()));
++      return;
++    end
++    foreach (model.frames[i]) begin
++      bhs_frame f = model.frames[i];
++      int outcome = flood_outcome[i];
++      if (outcome >= 0) expected_by[outcome]++;
++      if (f.adm == ADM_MAYBE || f.fate == FATE_QUEUED) begin
++        model.fail($sformatf("flood: %s left undecided (admission %s, fate %s)", f.name(), f.adm.name(), f.fate.name()));
++        continue;
++      end
++      if (f.adm == ADM_NO) begin
++        int reason = -1;
++        for (int r = 0; r < 5; r++) if (f.reasons == (1 << r)) reason = r;
++        if (reason < 0) begin
++          model.fail($sformatf("bench: %s refused for no single reason (%b)", f.name(), f.reasons));
++        end else if ((outcome == EXPECT_EITHER && reason != CNT_REFUSED_DESC) || outcome == EXPECT_ADMITTED ||
++                     (outcome >= 0 && reason != outcome)) begin
++          model.fail($sformatf("bench: %s refused by rule %0d, want %s", f.name(), reason + 1,
++                               (outcome == EXPECT_ADMITTED) ? "admitted" : (outcome == EXPECT_EITHER) ? "rule 4" :
++                               $sformatf("rule %0d", outcome + 1)));
++        end else begin
++          refused_by[reason]++;
++        end
++        continue;
++      end
++      if (outcome >= 0) model.fail($sformatf("bench: %s admitted, want refused by rule %0d", f.name(), outcome + 1));
++      admitted++;
++      if (f.fate == FATE_SENT || f.fate == FATE_CUT) sent++;
++      if (f.fate == FATE_FLUSHED) model_flushed++;
++      if (f.fate == FATE_DROPPED) model_dropped++;
++    end
++    if (refused_by[CNT_REFUSED_DESC] == 0) model.fail("bench: the flood filled no descriptor ring");
++    if (model_flushed != flushed || model_dropped != dropped) begin
++      model.fail($sformatf("bench: the model has %0d frames flushed and %0d dropped, want %0d and %0d", model_flushed,
++                           model_dropped, flushed, dropped));
++    end
++
++    // THE BLOCK'S OWN COUNTS
++    for (int r = CNT_REFUSED_MAP; r <= CNT_REFUSED_QUOTA; r++) refusals += counters[r];
++    $display("flood: %0d offered, %0d admitted, %0d sent, %0d flushed, %0d dropped, %0d cut; refused %0d map, %0d length, %0d cells, %0d descriptor, %0d quota; %0d early TLAST; %0d free cells",
++             port_frames, counters[CNT_ADMITTED], counters[CNT_SENT], counters[CNT_FLUSHED], counters[CNT_DROPPED],
++             counters[CNT_CUT], counters[CNT_REFUSED_MAP], counters[CNT_REFUSED_LENGTH], counters[CNT_REFUSED_CELLS],
++             counters[CNT_REFUSED_DESC], counters[CNT_REFUSED_QUOTA], counters[CNT_EARLY_TLAST], status[26:16]);
++    flood_mismatch("ADMITTED plus the refusals against the frames offered", counters[CNT_ADMITTED] + refusals,
++                   port_frames);
++    flood_mismatch("SENT plus FLUSHED plus DROPPED against ADMITTED",
++                   longint'(counters[CNT_SENT]) + counters[CNT_FLUSHED] + counters[CNT_DROPPED], counters[CNT_ADMITTED]);
++    flood_mismatch("ADMITTED against the frames the model saw admitted", counters[CNT_ADMITTED], admitted);
++    flood_mismatch("SENT against the frames seen on the carriers", counters[CNT_SENT], sent);
++    flood_mismatch("FLUSHED", counters[CNT_FLUSHED], flushed);
++    flood_mismatch("DROPPED", counters[CNT_DROPPED], dropped);
++    flood_mismatch("CUT", counters[CNT_CUT], 0);
++    flood_mismatch("REFUSED_MAP", counters[CNT_REFUSED_MAP], expected_by[CNT_REFUSED_MAP]);
++    flood_mismatch("REFUSED_LENGTH", counters[CNT_REFUSED_LENGTH], expected_by[CNT_REFUSED_LENGTH]);
++    flood_mismatch("REFUSED_CELLS", counters[CNT_REFUSED_CELLS], 0);
++    flood_mismatch("REFUSED_DESC against the frames refused for a full ring", counters[CNT_REFUSED_DESC],
++                   refused_by[CNT_REFUSED_DESC]);
++    flood_mismatch("REFUSED_QUOTA", counters[CNT_REFUSED_QUOTA], 0);
++    flood_mismatch("EARLY_TLAST", counters[CNT_EARLY_TLAST], flood_early_tlast);
++    flood_mismatch("LATE_TLAST", counters[CNT_LATE_TLAST], 0);
++    flood_mismatch("free cells in STATUS", status[26:16], NUM_CELLS);
++  endfunction
++
++  task automatic run_flood();
++    logic [31:0] counters[NUM_COUNTERS];
++    logic [31:0] status;
++    watchdog_limit = 20000;
++
++    // BEAMS AND PLANS
++    // Each carrier gives both of its beams a data part of 1 slot and one of 2 slots in every 18 slots.
++    clear_plans();
++    for (int k = 0; k < 4; k++) begin
++      int first = FLOOD_BEAM + 2 * k;
++      set_beam(first, k, 1'b1, 0, 2);
++      set_beam(first + 1, k, 1'b1, 0, 2);
++      for (int round = 0; round < 2; round++) begin
++        add_dwell(k, first, 4, 3);
++        add_dwell(k, first + 1, 5, 3);
++        add_dwell(k, first + 1, 4, 3);
++        add_dwell(k, first, 5, 3);
++      end
++    end
++    write_plans();
++    start_pulses(40, FLOOD_SLOTS * 8);
++    commit_and_swap();
++
++    // FLOOD AND DRAIN
++    flood_offer();
++    wait_source_idle();
++    flood_drain();
++    expect_delivered();
++    $display("flood: %0d frames still possibly admitted after the drain", undecided_frames());
++
++    // CLOSING FRAMES
++    // One frame a beam on empty rings. Once it has left, every earlier frame of its beam is known to be sent or
++    // refused.
++    for (int b = 0; b < 8; b++) flood_frame(FLOOD_BEAM + b, 1, 4, EXPECT_ADMITTED);
++    wait_source_idle();
++    wait_pulses(2);
++    expect_delivered();
++
++    // FLUSH AND DROP
++    // Carriers 2 and 3 stop in the idle slots while beam 27 queues six frames and beam 25 three of 2 slots. The swap
++    // unmaps beam 27 and lowers the longest frame of beam 25 to 1 slot, and both carriers start again at its word 0.
++    while (cycle < model.pulse_cycle(model.sf_count - 1) + 8 * 37) @(posedge clk);
++    #1;
++    request_percent[2] = 0;
++    request_percent[3] = 0;
++    for (int i = 0; i < 6; i++) flood_frame(FLOOD_BEAM + 7, 1, 4, EXPECT_ADMITTED);
++    for (int i = 0; i < 3; i++) flood_frame(FLOOD_BEAM + 5, 2, 8, EXPECT_ADMITTED);
++    wait_source_idle();
++    write_reg(REG_MAP_BASE + FLOOD_BEAM + 7, 0);
++    write_reg(REG_LONGEST_BASE + FLOOD_BEAM + 5, 1);
++    write_plans();
++    commit_and_swap();
++    #1;
++    request_percent[2] = 100;
++    request_percent[3] = 100;
++
++    // A frame of beam 25 after the dropped ones, and two that beam 27 now refuses.
++    cycles(8);
++    flood_frame(FLOOD_BEAM + 5, 1, 4, EXPECT_ADMITTED);
++    flood_frame(FLOOD_BEAM + 7, 1, 4, CNT_REFUSED_MAP);
++    flood_frame(FLOOD_BEAM + 7, 1, 1, CNT_REFUSED_MAP);
++    wait_source_idle();
++    wait_pulses(2);
++    wait_drained();
++    expect_delivered();
++
++    // ACCOUNTING
++    read_counters_unchecked(counters, status);
++    flood_accounting(counters, status, 6, 3);
++    read_counters(counters);
++    read_check(REG_STATUS);
 +  endtask
 +
  endmodule
