@@ -23,14 +23,15 @@ name = "shift"
 sdc = ["constraints/frydek_bhs_shift.sdc"]
 
 # EXTRA RUNS
-# The base's extra runs and the idle kind's cases, from the patched copy of the bench.
+# The base's extra runs, the idle kind's cases and the flood, from the patched copy of the bench.
 [[extra_bench]]
 top = "frydek_bhs_tb"
 files = ["build/metal/src/tb/bhs_ref_model.sv", "build/metal/src/tb/frydek_bhs_tb.sv"]
 plusargs = ["+test=carrier_open +case=1", "+test=carrier_open +case=2", "+test=carrier_open +case=3",
             "+test=carrier_open +case=4", "+test=carrier_open +case=5", "+test=swap_walk",
             "+test=idle +case=1", "+test=idle +case=2", "+test=idle +case=3", "+test=idle +case=4",
-            "+test=idle +case=5", "+test=idle +case=6", "+test=idle +case=7", "+test=idle +case=8"]
+            "+test=idle +case=5", "+test=idle +case=6", "+test=idle +case=7", "+test=idle +case=8",
+            "+test=flood"]
 timescale = "1ns/1ps"
 
 # METAL-ONLY FIX
