@@ -132,7 +132,7 @@
        "reset_core": run_reset_core();
        "reset_ring": run_reset_ring();
        "short_frames": run_short_frames();
-@@ -1972,4 +1974,618 @@
+@@ -1972,4 +1974,638 @@
      finish_run();
    end
  
@@ -513,6 +513,7 @@
 +  // Expected outcome of every frame offered, in the order of their first words.
 +  int flood_outcome[$];
 +  int flood_early_tlast = 0;            // frames shorter than their stated length
++  int flood_late_tlast = 0;
 +
 +  // Frames offered, counted from the port alone.
 +  longint port_frames = 0;
@@ -531,6 +532,7 @@
 +    queue_frame(beam, 10 + flood_outcome.size() % 100, slots, words);
 +    flood_outcome.push_back(outcome);
 +    if (slots != 0 && words < 4 * slots) flood_early_tlast++;
++    if (slots != 0 && words > 4 * slots) flood_late_tlast++;
 +  endfunction
 +
 +  // Bursts of one to six frames a beam, beam after beam: mostly one-slot frames, frames of one word that are
@@ -653,10 +655,12 @@
 +
 +    // THE BLOCK'S OWN COUNTS
 +    for (int r = CNT_REFUSED_MAP; r <= CNT_REFUSED_QUOTA; r++) refusals += counters[r];
-+    $display("flood: %0d offered, %0d admitted, %0d sent, %0d flushed, %0d dropped, %0d cut; refused %0d map, %0d length, %0d cells, %0d descriptor, %0d quota; %0d early TLAST; %0d free cells",
-+             port_frames, counters[CNT_ADMITTED], counters[CNT_SENT], counters[CNT_FLUSHED], counters[CNT_DROPPED],
-+             counters[CNT_CUT], counters[CNT_REFUSED_MAP], counters[CNT_REFUSED_LENGTH], counters[CNT_REFUSED_CELLS],
-+             counters[CNT_REFUSED_DESC], counters[CNT_REFUSED_QUOTA], counters[CNT_EARLY_TLAST], status[26:16]);
++    $display("flood: %0d offered, %0d admitted, %0d sent, %0d flushed, %0d dropped, %0d cut; %0d free cells", port_frames,
++             counters[CNT_ADMITTED], counters[CNT_SENT], counters[CNT_FLUSHED], counters[CNT_DROPPED], counters[CNT_CUT],
++             status[26:16]);
++    $display("flood: refused %0d map, %0d length, %0d cells, %0d descriptor, %0d quota; %0d early and %0d late TLAST",
++             counters[CNT_REFUSED_MAP], counters[CNT_REFUSED_LENGTH], counters[CNT_REFUSED_CELLS],
++             counters[CNT_REFUSED_DESC], counters[CNT_REFUSED_QUOTA], counters[CNT_EARLY_TLAST], counters[CNT_LATE_TLAST]);
 +    flood_mismatch("ADMITTED plus the refusals against the frames offered", counters[CNT_ADMITTED] + refusals,
 +                   port_frames);
 +    flood_mismatch("SENT plus FLUSHED plus DROPPED against ADMITTED",
@@ -671,9 +675,9 @@
 +    flood_mismatch("REFUSED_CELLS", counters[CNT_REFUSED_CELLS], 0);
 +    flood_mismatch("REFUSED_DESC against the frames refused for a full ring", counters[CNT_REFUSED_DESC],
 +                   refused_by[CNT_REFUSED_DESC]);
-+    flood_mismatch("REFUSED_QUOTA", counters[CNT_REFUSED_QUOTA], 0);
++    flood_mismatch("REFUSED_QUOTA", counters[CNT_REFUSED_QUOTA], expected_by[CNT_REFUSED_QUOTA]);
 +    flood_mismatch("EARLY_TLAST", counters[CNT_EARLY_TLAST], flood_early_tlast);
-+    flood_mismatch("LATE_TLAST", counters[CNT_LATE_TLAST], 0);
++    flood_mismatch("LATE_TLAST", counters[CNT_LATE_TLAST], flood_late_tlast);
 +    flood_mismatch("free cells in STATUS", status[26:16], NUM_CELLS);
 +  endfunction
 +
@@ -741,6 +745,22 @@
 +    wait_source_idle();
 +    wait_pulses(2);
 +    wait_drained();
++    expect_delivered();
++
++    // QUOTA
++    // Carrier 0 stops in the idle slots and the quota drops to 10 cells. Of 14 one-cell frames of beam 20 the tenth
++    // fills the quota exactly and the last four are refused for it. The fourth runs 2 words past its length.
++    write_reg(REG_CELL_QUOTA, 10);
++    cycles(CROSSING_BOUND + 8);
++    while (cycle < model.pulse_cycle(model.sf_count - 1) + 8 * 37) @(posedge clk);
++    #1;
++    request_percent[0] = 0;
++    for (int i = 0; i < 14; i++) flood_frame(FLOOD_BEAM, 1, (i == 3) ? 6 : 4, (i < 10) ? EXPECT_ADMITTED : CNT_REFUSED_QUOTA);
++    wait_source_idle();
++    wait_pulses(1);
++    #1;
++    request_percent[0] = 100;
++    wait_pulses(3);
 +    expect_delivered();
 +
 +    // ACCOUNTING
