@@ -142,6 +142,9 @@ The findings R1 to R9, C1 to C6 and S1 to S5 are those of ``doc/design_review.rs
    * - ``random`` (seeds 4 and 17)
      - random maps of all 46 beams, offsets, plans of 2 to 8 entries, longest frames, ``SF_SLOTS``, quota, frame lengths, ``in_tlast`` errors, request rates and source gaps, with a second plan committed halfway and register reads throughout
      - all
+   * - ``flood`` (bench patch of release 1.3)
+     - beams 20 to 27, two on each carrier, whose plans give every beam data parts of 1 and 2 slots behind guards of 3 slots; 644 frames offered at one word a cycle in bursts of 1 to 6 a beam (1-slot frames, one-word frames padded to a slot, 2-slot frames, and a few that the map or the length rule refuses), a drain, one closing frame a beam, six frames flushed and three dropped at a swap, and 14 frames against a quota of 10 cells; then the counters must give ADMITTED plus the refusals equal to the frames offered at the port, ADMITTED equal to SENT plus FLUSHED plus DROPPED, SENT equal to the frames seen on the carriers, every refusal under the rule the model gives it, both TLAST counts, no cut and 1024 free cells. It fails on 18 of the 19 broken copies of the table under "Descriptor-ring flood"
+     - descriptor ring full, frame accounting, quota at equality
 
 R9 (hold at the SRAM inputs) is a timing finding and is covered by the routed runs, not by the testbench.
 
@@ -653,6 +656,128 @@ With the swap counter set to 8 in a scratch copy of ``bhs_config``, the swap pro
 
 Our run of the check, ``signoff run signoff/frydek_bhs.toml --only lock,design,bench,mutants -j 4 --out build/signoff/mutants13`` on the RTL and testbench of commit ``c41482d``, passed all four checks (mutants in 881 s).
 It caught 28 of 30 mutants over all modules and 16 of 20 in control logic (90 % and 80 % by the twelve runs of ``design.json`` alone), the figures of release 1.2, with the same six survivors.
+
+Descriptor-ring flood
+---------------------
+
+The record of release 1.3 lists a scratch stimulus that flooded beams 20 to 27 with one-word frames under 2-slot dwells without guard and left 41 admitted frames unsent.
+Its model held a frame as possibly admitted whenever a dequeue of its beam fell within the admission window of the frame's first word, and nothing was ever asserted about such frames, so a refused frame could not be told from a lost one.
+The ``flood`` case of the patched bench asks the question again in a form that has a single answer:
+
+- Every data part follows a guard of 3 slots, so the interface note requires any queued frame to be ready at the data start, and the dummy rule applies in every data part.
+- After the drain each beam gets one closing frame on an empty ring. Frames of one beam leave in order, so once it has gone the model knows every earlier frame of that beam as sent or refused.
+- The counters and ``STATUS`` are read once past the model's range check, so that every rule of the accounting that fails is reported, and then again with the check.
+- A swap unmaps beam 27 with six frames queued and lowers the longest frame of beam 25 to 1 slot under three 2-slot frames, so ``FLUSHED`` and ``DROPPED`` are not zero.
+- With carrier 0 stopped and ``CELL_QUOTA`` at 10, beam 20 takes 14 one-cell frames, so the tenth meets the quota exactly and the last four are refused for it.
+
+On the patched RTL the run passes in 10,093 cycles (0.32 s in Verilator).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - count
+   * - frames offered at the port
+     - 678
+   * - ``ADMITTED``
+     - 346
+   * - ``SENT``, ``FLUSHED``, ``DROPPED``, ``CUT``
+     - 337, 6, 3, 0
+   * - ``REFUSED_MAP``, ``_LENGTH``, ``_CELLS``, ``_DESC``, ``_QUOTA``
+     - 24, 7, 0, 297, 4
+   * - ``EARLY_TLAST``, ``LATE_TLAST``
+     - 169, 1
+   * - free cells at the end
+     - 1024
+   * - frames still possibly admitted after the drain
+     - 19
+
+All 19 frames that the drain left undecided turned out to be refused for a full descriptor ring, and ``REFUSED_DESC`` counts exactly the 297 frames that the model holds refused by rule 4.
+No admitted frame was lost.
+A scratch copy of the case with the plan of the old stimulus (2-slot dwells without guard), run before the quota phase was added, also passed, with 583 frames admitted, 574 sent, 6 flushed, 3 dropped and 5 frames undecided after the drain, all of them refused.
+The old stimulus itself is not kept, so we could not run it again, and its 41 frames are explained only in that the same plan and beams leave no admitted frame unsent here.
+
+To see the case fail, we changed scratch copies of the patched RTL outside the repository, one change each, and ran all 27 runs of the patched bench on each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 44
+
+   * - change
+     - runs that fail
+     - first failing line of ``flood``
+   * - descriptor rule passes at ``<=`` (a ring holds one frame too many)
+     - ``short_frames``, ``admission``, ``flood``
+     - ``frame number 92 of beam 22 sent at request cycle 2550 is not queued``
+   * - descriptor rule refuses one frame early
+     - ``short_frames``, ``admission``, ``flood``
+     - ``frame 87 (beam 21, number 87, 1 slots) overtaken by frame 115``
+   * - the frame enqueued in the decision cycle not counted against the ring
+     - ``flood`` only
+     - ``frame number 199 of beam 27 sent at request cycle 2942 is not queued``
+   * - decided frames not yet enqueued not counted against the ring
+     - ``admission``, ``flood``
+     - ``frame number 107 of beam 26 sent at request cycle 1734 is not queued``
+   * - descriptor refusals counted as quota refusals
+     - ``short_frames``, ``flood``
+     - ``REFUSED_DESC against the frames refused for a full ring is 4, want 297``
+   * - descriptor refusals not counted
+     - ``short_frames``, ``admission``, ``flood``
+     - ``ADMITTED plus the refusals against the frames offered is 381, want 678``
+   * - carrier 3's sent frames not counted
+     - 13, ``flood`` among them
+     - ``SENT plus FLUSHED plus DROPPED against ADMITTED is 264, want 346``
+   * - length refusals also counted as admitted
+     - ``admission``, both ``random``, ``flood``
+     - ``ADMITTED plus the refusals against the frames offered is 685, want 678``
+   * - flushed frames not counted
+     - ``unmap``, ``admission``, both ``random``, ``flood``
+     - ``SENT plus FLUSHED plus DROPPED against ADMITTED is 340, want 346``
+   * - dropped frames not counted
+     - ``admission``, ``random`` seed 17, ``flood``
+     - ``SENT plus FLUSHED plus DROPPED against ADMITTED is 343, want 346``
+   * - dropped frames also counted as cut
+     - ``admission``, ``random`` seed 17, ``flood``
+     - ``CUT is 3, want 0``
+   * - map and cell refusals counted under each other's counter
+     - ``reset_core``, ``admission``, both ``random``, ``flood``
+     - ``REFUSED_MAP is 0, want 24``
+   * - length refusals counted as late ``in_tlast``
+     - ``admission``, both ``random``, ``flood``
+     - ``ADMITTED plus the refusals against the frames offered is 671, want 678``
+   * - early ``in_tlast`` on a first word not counted
+     - ``admission``, ``flood``
+     - ``EARLY_TLAST is 0, want 169``
+   * - the drain never frees the last cell of a chain
+     - 7, ``flood`` among them
+     - ``free cells in STATUS is 1015, want 1024``
+   * - an enqueue that meets a dequeue of its beam not added to the frame count
+     - ``short_frames``, ``enq_deq``, ``flood``
+     - ``frame number 114 of beam 20 sent at request cycle 2798 is not queued``
+   * - quota rule refuses at equality
+     - ``flood`` only
+     - ``carrier 0: dummy at slot 16 (request cycle 9694) where frame 673 (beam 20, number 673, 1 slots) could be sent``
+   * - late ``in_tlast`` counted only for frames of length 0
+     - both ``random``, ``flood``
+     - ``LATE_TLAST is 0, want 1``
+   * - cell rule refuses at equality
+     - none
+     - none, because no run fills the cell buffer to exactly the need of a frame
+
+The ring full tests, the counting of frames in flight, the frame count and the drain show as wrong words or wrong order at the carriers, and the counters' wiring shows only in the accounting.
+The copy that forgets the enqueue of the decision cycle fails no other run, because only a burst of one-slot frames to one beam against a full ring brings that enqueue and a decision of the same beam together.
+Before the quota phase was added, the quota copy passed all 27 runs and the late ``in_tlast`` copy failed only the random runs.
+
+The bench's own guards of the case (every frame decided, a single refusal reason, the outcome the stimulus wants, a ring filled at all, the frame count at the port) were each seen to fail on a changed copy of the bench, four of them before the quota phase was added: without the closing frames the frames left by the drain stay undecided, with only 8 frames offered no ring fills, with a quota of 11 cells during the flood the model cannot tell rule 4 from rule 5, a wrong count of flushed frames fails against the model, and a lost entry of the outcome list fails against the port count.
+
+We ran the 27 runs of the patched bench (the twelve of ``design.json``, the five ``carrier_open`` cases, ``swap_walk``, the eight ``idle`` cases and ``flood``) in Verilator on the patched RTL, and all pass.
+``signoff run signoff/frydek_bhs_metal.toml --only lock,design,bench`` passed its three checks, but its bench check runs the twelve runs of ``design.json`` only. The extra runs, ``flood`` among them, count in the mutant and coverage checks, which we did not run for this case.
+
+What the case leaves out:
+
+- Requests come every cycle, so it says nothing of the flood at lower request rates.
+- The cell rule is never met at equality, and no run of the bench does it.
+- It runs one seed and one sequence of bursts.
 
 Faults found in the RTL
 -----------------------
