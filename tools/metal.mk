@@ -177,3 +177,66 @@ metal-scan-shift:
 
 metal-x-check:
 	$(MAKE) x-check-route GATE_NETLIST=$(METAL_NETLIST) XCHECK_BUILD=$(BUILD)/xcheck_metal
+
+# PATCHED BENCH RUNS
+# Sign-off's bench and netlist checks take the twelve runs of the design file, and the patched bench's other runs
+# (carrier_open, swap_walk, the idle cases and flood) count there only for mutants and coverage. So every run of the
+# patched bench goes through the four-state simulator on the patched RTL and on both fixed revisions' routed
+# netlists. The base's routed netlist must fail the idle cases.
+METAL_BENCH_RUNS := workload reset_core reset_ring short_frames enq_deq dwells unmap commit_sweep admission pulses \
+  random-4 random-17 carrier_open-1 carrier_open-2 carrier_open-3 carrier_open-4 carrier_open-5 swap_walk \
+  idle-1 idle-2 idle-3 idle-4 idle-5 idle-6 idle-7 idle-8 flood
+METAL_BENCH_TB = $(addprefix $(METAL_SRC)/,tb/bhs_ref_model.sv tb/frydek_bhs_tb.sv)
+METAL_BENCH_PKG = $(METAL_SRC)/rtl/bhs_pkg.sv
+
+# Arguments: folder, options, runs.
+define metal_bench_runs
+	@failed=0; \
+	for run in $(3); do \
+	  case $$run in \
+	    random-*) args="+test=random +seed=$${run#random-}" ;; \
+	    carrier_open-*) args="+test=carrier_open +case=$${run#carrier_open-}" ;; \
+	    idle-*) args="+test=idle +case=$${run#idle-}" ;; \
+	    *) args="+test=$$run" ;; \
+	  esac; \
+	  $(POPPY_RUN) $(2) -f $(1)/files.f --top frydek_bhs_tb --cache $(1)/cache $$args +period_ns=$(BENCH_PERIOD_NS) \
+	    > $(1)/$$run.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(grep -v -e '^ *Time:' -e '^- ' $(1)/$$run.log | tail -n 1)" = "BENCH PASS" ] && \
+	    ! grep -q "BENCH FAIL" $(1)/$$run.log; then echo "pass $$run"; \
+	  else echo "FAIL $$run"; grep -m 3 -E "check failed|BENCH FAIL|ERROR|error" $(1)/$$run.log; failed=1; fi; \
+	done; \
+	exit $$failed
+endef
+
+.PHONY: metal-bench-rtl metal-bench-gate eco-bench-gate metal-bench-selftest
+
+metal-bench-rtl: metal-src
+	@mkdir -p $(METAL_DIR)/bench_rtl
+	@printf '%s\n' -DFUNCTIONAL $(METAL_RTL) $(BENCH_MODELS) $(METAL_BENCH_TB) $(METAL_SRC)/tb/bhs_design_rules.sv \
+	  > $(METAL_DIR)/bench_rtl/files.f
+	$(call metal_bench_runs,$(METAL_DIR)/bench_rtl,,$(METAL_BENCH_RUNS))
+
+metal-bench-gate: metal-src
+	$(call gate_files,$(METAL_DIR)/bench_gate,$(METAL_NETLIST),$(METAL_BENCH_PKG) $(METAL_BENCH_TB))
+	$(call metal_bench_runs,$(METAL_DIR)/bench_gate,-nospecify,$(METAL_BENCH_RUNS))
+
+eco-bench-gate: metal-src
+	$(call gate_files,$(ECO_DIR)/bench_gate,$(ECO_NETLIST),$(METAL_BENCH_PKG) $(METAL_BENCH_TB))
+	$(call metal_bench_runs,$(ECO_DIR)/bench_gate,-nospecify,$(METAL_BENCH_RUNS))
+
+# The base's routed netlist sends kind 1 on idle words, so cases 1 and 6 must fail on it, with case 3 passing.
+metal-bench-selftest: metal-src
+	$(call gate_files,$(METAL_DIR)/bench_selftest,$(ROUTE_DIR)/$(TOP).route.v,$(METAL_BENCH_PKG) $(METAL_BENCH_TB))
+	@for run in idle-1 idle-6; do \
+	  if $(MAKE) -s metal-bench-one BENCH_ONE_DIR=$(METAL_DIR)/bench_selftest BENCH_ONE_RUN=$$run > /dev/null 2>&1; then \
+	    echo "FAIL $$run passes on the base's netlist"; exit 1; fi; \
+	  grep -q "check failed: carrier .* got .* kind 1 .* want .* kind 3 " $(METAL_DIR)/bench_selftest/$$run.log || \
+	    { echo "FAIL $$run did not fail on an idle word's kind"; exit 1; }; \
+	  echo "$$run fails on the base's netlist: $$(grep -m 1 'check failed' $(METAL_DIR)/bench_selftest/$$run.log | cut -c 1-80)"; \
+	done
+	@$(MAKE) -s metal-bench-one BENCH_ONE_DIR=$(METAL_DIR)/bench_selftest BENCH_ONE_RUN=idle-3
+
+.PHONY: metal-bench-one
+metal-bench-one:
+	$(call metal_bench_runs,$(BENCH_ONE_DIR),-nospecify,$(BENCH_ONE_RUN))
