@@ -18,10 +18,10 @@ METAL_CONFIG := signoff/frydek_bhs_metal.toml
 ECO_CONFIG := signoff/frydek_bhs_eco.toml
 OWN_CHECKS := check-floorplan check-floorplan-routed check-targets scan-shift x-check
 METAL_CHECKS := metal-feasibility metal-equivalence metal-equivalence-synth metal-check-floorplan metal-check-targets \
-  metal-scan-shift metal-x-check metal-report
-ECO_CHECKS := check-eco eco-check-floorplan eco-equivalence eco-check-targets eco-scan-shift eco-x-check
+  metal-scan-shift metal-x-check metal-report metal-bench-rtl metal-bench-gate
+ECO_CHECKS := check-eco eco-check-floorplan eco-equivalence eco-check-targets eco-scan-shift eco-x-check eco-bench-gate
 OWN_SELFTESTS := check-floorplan-selftest check-targets-selftest scan-shift-selftest x-check-selftest check-eco-selftest \
-  metal-feasibility-selftest metal-equivalence-selftest idle-selftest lyrdb-selftest
+  metal-feasibility-selftest metal-equivalence-selftest idle-selftest lyrdb-selftest metal-bench-selftest
 SIGNOFF_ARGS ?=
 
 signoff: gds metal-src metal-synth metal metal-gds eco
