@@ -383,7 +383,7 @@ Release 1.3 adds the idle kind (``car{k}_kind`` 3) on the beam-0 dummy frames ou
 vias alone on release 1.2's spare cells (records ``metal_feasibility``, ``metal_fix`` and ``signoff_1_3``).
 The plan of that change was read before the work by a reader who had only the requirements and the plan, and who
 worked cases through it (M1 to M5, m1 to m3).
-The rows E1 to E8 are faults and weaknesses that we found while doing the work.
+The rows E1 to E9 are faults and weaknesses that we found while doing the work.
 
 .. list-table::
    :header-rows: 1
@@ -472,5 +472,10 @@ The rows E1 to E8 are faults and weaknesses that we found while doing the work.
    * - E8
      - A scratch stimulus that flooded beams 20 to 27 under 2-slot dwells without guard left 41 admitted frames unsent, and its cause was not shown.
      - minor
-     - A directed case for the patched testbench (``+test=flood``) is under way; until it lands this stays open.
-     - listed as open
+     - ``+test=flood`` decides every frame with a closing frame a beam and holds the counters to the model: all frames left by the drain were refused for a full descriptor ring, and no admitted frame is lost. The old stimulus is not kept, so its 41 frames are not rerun.
+     - ``+test=flood``, which fails 18 of 19 broken copies (verification note, descriptor-ring flood)
+   * - E9
+     - The sign-off command's bench and netlist checks take only the twelve runs of the design file, and it counts the extra runs only for mutants and coverage and not at a release, so the idle cases and ``flood`` would never run on a fixed netlist.
+     - serious
+     - All 27 runs of the patched bench run in the four-state simulator on the patched RTL and on both fixed netlists as own checks, with a self-test on the base's netlist.
+     - ``metal-bench-rtl``, ``metal-bench-gate``, ``eco-bench-gate``, ``metal-bench-selftest``

@@ -610,8 +610,12 @@ The idle kind is a patch on copies of the RTL, the model and the testbench (``ec
 ``eco/idle_kind_bench.patch``), which ``make metal-src`` applies under the build folder.
 In the patched model every word outside every dwell wants kind 3, and the bench compares the kind of every answered
 word with it, as it compares every other field.
-The bench patch only adds: the eighteen runs keep every check, and ``+test=idle`` adds eight cases, which the fixed
-base's and the ECO revision's sign-off configurations run as extra bench runs.
+The bench patch only adds: the eighteen runs keep every check, and ``+test=idle`` adds eight cases.
+The fixed base's and the ECO revision's sign-off configurations list them as extra bench runs, which the sign-off
+command counts in its mutant and coverage checks only, and not at a release.
+``make metal-bench-rtl``, ``metal-bench-gate`` and ``eco-bench-gate`` run all 27 runs of the patched bench in the
+four-state simulator on the patched RTL and on both fixed revisions' routed netlists, and all pass.
+``make metal-bench-selftest`` requires idle cases 1 and 6 to fail on the base's routed netlist.
 Each case also counts the idle words of each carrier and superframe and requires them from the slot where the model
 puts the first one.
 

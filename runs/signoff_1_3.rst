@@ -38,8 +38,12 @@ It was not a clean clone, so it does not stand for the release run.
    FAIL  routing      5 of 6 items passed, 2402 s
    SIGNOFF FAIL frydek_bhs_eco (not signed off): 27 passed; failed: frozen, grid, routing
 
-The fixed base passes ``bench`` with the patched testbench's idle runs, ``equiv`` and ``rtl`` against the patched
-design, ``drc``, ``lvs``, ``antenna`` and the goal on ``nets_rerouted``.
+The fixed base passes ``bench`` and ``gatesim`` with the twelve runs of the patched design file, ``equiv`` and ``rtl``
+against the patched design, ``drc``, ``lvs``, ``antenna`` and the goal on ``nets_rerouted``.
+An earlier version of this record said that ``bench`` ran the idle cases. It does not: the sign-off command runs the
+extra bench runs (``carrier_open``, ``swap_walk``, the idle cases and, since then, ``flood``) only in its mutant and
+coverage checks, and not at a release. ``make metal-bench-rtl``, ``metal-bench-gate`` and ``eco-bench-gate`` now run
+them with the twelve on the patched RTL and on both fixed netlists.
 
 The ECO revision's three failures have one cause.
 Its stage now starts from the fixed base's database, which ``eco/metal_views.tcl`` reads from the fixed DEF.
