@@ -418,7 +418,7 @@ The rows E1 to E9 are faults and weaknesses that we found while doing the work.
      - The extra DRC rules, run after a rebuild and beside other runs, cannot end in a session, and running both revisions at once can take 40 GB.
      - serious
      - The extra rules run at the start of a session with nothing else heavy, both revisions together while the measured peak memory allows, with a wall limit of about six hours, else a ``tool:`` row and a stand-in.
-     - record ``drc_extra_1_3``
+     - record ``drc_extra_1_3``: both revisions together, peak 37.2 GB, both clean under 862 rules in 3 h 44 min
    * - m1
      - "No plan committed since reset" misses the superframes between a commit and its swap, which also carry beam-0 dummy frames.
      - minor
