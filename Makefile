@@ -21,7 +21,7 @@ METAL_CHECKS := metal-feasibility metal-equivalence metal-equivalence-synth meta
   metal-scan-shift metal-x-check metal-report metal-bench-rtl metal-bench-gate
 ECO_CHECKS := check-eco eco-check-floorplan eco-equivalence eco-check-targets eco-scan-shift eco-x-check eco-bench-gate
 OWN_SELFTESTS := check-floorplan-selftest check-targets-selftest scan-shift-selftest x-check-selftest check-eco-selftest \
-  metal-feasibility-selftest metal-equivalence-selftest idle-selftest lyrdb-selftest metal-bench-selftest
+  metal-feasibility-selftest metal-equivalence-selftest idle-selftest metal-bench-selftest
 SIGNOFF_ARGS ?=
 
 signoff: gds metal-src metal-synth metal metal-gds eco
@@ -92,34 +92,6 @@ drc-extra: metal-gds eco
 	signoff run signoff/frydek_bhs_drc.toml --only drc -j 2 -D revision=eco -D def=build/eco/frydek_bhs_eco.route.def \
 	  -D gds=build/eco/frydek_bhs_eco.gds --out $(BUILD)/signoff/drc_extra_eco; eco=$$?; \
 	wait $$metal && test $$eco -eq 0
-
-# STAND-IN FOR THE EXTRA RULES
-# Only where the run above cannot end in a session: the kit's full deck, read from the kit's folder, on the same GDS
-# in KLayout's deep mode with several threads, one revision a call, with its time and peak memory.
-DRC_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc
-DRC_STANDIN_THREADS ?= 4
-DRC_STANDIN_GDS = $(if $(filter metal,$*),build/metal/frydek_bhs_metal.gds,build/eco/frydek_bhs_eco.gds)
-
-.PHONY: drc-standin-metal drc-standin-eco lyrdb-selftest
-drc-standin-metal drc-standin-eco: drc-standin-%:
-	@test -f $(DRC_DECK) || { echo "FAIL the kit's deck $(DRC_DECK) is missing"; exit 1; }
-	@test -f $(DRC_STANDIN_GDS) || { echo "FAIL $(DRC_STANDIN_GDS) is missing"; exit 1; }
-	@mkdir -p $(BUILD)/drc_standin/$*
-	/usr/bin/time -v -o $(BUILD)/drc_standin/$*/time.txt klayout -b -r $(DRC_DECK) -rd input=$(ROOT)/$(DRC_STANDIN_GDS) \
-	  -rd report=$(BUILD)/drc_standin/$*/markers.lyrdb -rd topcell=frydek_bhs -rd top_cell=frydek_bhs -rd run_mode=deep \
-	  -rd threads=$(DRC_STANDIN_THREADS) -rd no_recommended=false > $(BUILD)/drc_standin/$*/drc.log 2>&1
-	@grep -E "Elapsed|Maximum resident" $(BUILD)/drc_standin/$*/time.txt
-	python3 scripts/lyrdb_rules.py $(BUILD)/drc_standin/$*/markers.lyrdb
-
-# The marker summary must count a report with markers by rule and refuse a cut-off one.
-lyrdb-selftest:
-	@mkdir -p $(BUILD)/selftest
-	@python3 scripts/lyrdb_rules.py tests/cases/drc_markers.lyrdb > $(BUILD)/selftest/lyrdb.log 2>&1; test $$? -eq 1 && \
-	  grep -qE "^  M1.b +2 " $(BUILD)/selftest/lyrdb.log && grep -qE "^  V1.a +1 " $(BUILD)/selftest/lyrdb.log \
-	  || { echo "FAIL the marker summary misreads tests/cases/drc_markers.lyrdb"; cat $(BUILD)/selftest/lyrdb.log; exit 1; }
-	@python3 scripts/lyrdb_rules.py tests/cases/drc_truncated.lyrdb > $(BUILD)/selftest/lyrdb_cut.log 2>&1; test $$? -eq 2 \
-	  || { echo "FAIL the marker summary accepts a cut-off report"; cat $(BUILD)/selftest/lyrdb_cut.log; exit 1; }
-	@echo "lyrdb-selftest: both bad reports are caught"
 
 # FIXED BASE SOURCES
 # Release 1.3's idle kind is a patch on copies of the RTL, the model and the bench, so rtl/ and tb/ stay those of
