@@ -112,5 +112,50 @@ all five checks (record ``signoff_1_3_eco_start``).
      - 1,608
      - 1,357
 
-The whole sign-off of the mended ECO revision has not run yet; the pending row ``eco_from_fixed_base`` stays until it
-passes.
+The whole sign-off of the mended revision follows below, and the pending row ``eco_from_fixed_base`` is gone.
+
+Whole sign-off of the mended ECO revision
+-----------------------------------------
+
+``signoff run signoff/frydek_bhs_eco.toml -j 8`` on the same layout (DEF ``e365e9eb...``) in the working build,
+started at commit ``3bd67dd`` (whose configuration and sources ``af44f85`` keeps), gave SIGNOFF PASS with all 31 checks, comparing its figures with the record of this release
+(``record`` 18 of 18), in 32 min 26 s with a largest process of 15.1 GB (record ``signoff_1_3_eco``).
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 658 s
+   PASS  routing      6 of 6 items passed, 1241 s
+   PASS  gatesim      24 of 24 items passed, 1271 s
+   PASS  lvs          12 of 12 items passed, 1508 s
+   PASS  drc          3 of 3 items passed, 1556 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS frydek_bhs_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``func``, slow / typical / fast
+     - ``shift``, slow / typical / fast
+   * - setup slack (ns)
+     - +0.497 / +2.170 / +2.816
+     - +6.612 / +8.756 / +9.953
+   * - hold slack at 60 ps (ns)
+     - +0.284 / +0.175 / +0.047
+     - +0.284 / +0.175 / +0.047
+
+Power on the workload run is 52.25 mW, the worst transition 0.685 ns against 0.7 ns, no signal wiring lies on
+TopMetal1, and the router, DRC main rules, LVS and antennas are clean.
+Mutants: 28 of 30 and 16 of 20 caught, lines 100 % and branches 94.0 %.
+Against the fixed base, 180 cells were added, 133 resized and 41 moved (goal at most 4,200), and 1,357 nets routed
+again.
+
+The own checks of the ECO revision then passed on this layout: its change list (hold buffers 0.066 % of the cell
+area), equivalence with the fixed netlist, the floorplan check, scan shift, the four-state reset check, all 27 runs
+of the patched bench on its netlist, and the target check with sign-off's SPEF (``clk`` 2.084 to 2.240 ns and skew
+0.157 ns at the slow corner, ``ring_clk`` 0.981 to 1.012 ns, macro lead 0.266 to 0.527 ns, hold at 60 ps +0.285 and
++0.047 ns).
+The ``clk`` skew of 0.157 ns is 9 ps over release 1.2's ECO revision and 3 ps under the 0.16 ns limit.
+The fixed base's target check, read here with the flow's own extraction since its sign-off SPEF is not in this build,
+gave ``clk`` 2.091 to 2.236 ns and skew 0.145 ns, ``ring_clk`` 0.985 to 1.015 ns and macro lead 0.271 to 0.521 ns.
