@@ -119,7 +119,7 @@ Whole sign-off of the mended ECO revision
 
 ``signoff run signoff/frydek_bhs_eco.toml -j 8`` on the same layout (DEF ``e365e9eb...``) in the working build,
 started at commit ``3bd67dd`` (whose configuration and sources ``af44f85`` keeps), gave SIGNOFF PASS with all 31 checks, comparing its figures with the record of this release
-(``record`` 18 of 18), in 32 min 26 s with a largest process of 15.1 GB (record ``signoff_1_3_eco``).
+(``record`` 18 of 18), in 32 min 26 s with a largest process of 15.1 GB (record ``signoff_1_3_eco_mended``).
 
 .. code-block:: text
 
