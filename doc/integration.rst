@@ -182,27 +182,26 @@ fixed base, 60 ps for the extended-temperature revision).
      - fixed base
      - extended-temperature revision
    * - setup slack, ``func``, slow / typical / fast (ns)
-     - +0.499 worst (record ``signoff_1_3``)
+     - +0.499 worst of both modes (record ``signoff_1_3``)
      - +0.497 / +2.170 / +2.816
    * - setup slack, ``shift``, slow / typical / fast (ns)
-     - the same run's worst covers both modes
+     - as above
      - +6.612 / +8.756 / +9.953
    * - hold slack, ``func``, slow / typical / fast (ns)
-     - +0.096 worst (record ``signoff_1_3``)
+     - +0.096 worst of both modes (record ``signoff_1_3``)
      - +0.284 / +0.175 / +0.047
    * - hold slack, ``shift``, slow / typical / fast (ns)
-     - the same run's worst covers both modes
+     - as above
      - +0.284 / +0.175 / +0.047
    * - max transition
      - under 1.0 ns; the new nets 0.739 ns at most
-     - under 0.7 ns
+     - under 0.7 ns, worst 0.685 ns
    * - power on the workload run
      - 52.22 mW
-     - to come from the record run
+     - 52.25 mW
 
-The extended-temperature figures come from the partial sign-off run of the mended ECO stage (record
-``signoff_1_3_eco_start``). Its whole sign-off and the fixed base's figures by corner and mode come from the record run
-of release 1.3, which has not run on this layout yet.
+The extended-temperature figures come from its sign-off run with SIGNOFF PASS (record ``signoff_1_3_eco_mended``).
+The fixed base's figures by corner and mode will come from the record run of release 1.3, which has not run yet.
 
 Release 1.2
 ~~~~~~~~~~~
