@@ -458,12 +458,12 @@ The rows E1 to E9 are faults and weaknesses that we found while doing the work.
      - Two decide-term nets with their branch reach 0.739 and 0.717 ns at the slow corner, under the fixed base's 1.0 ns but over the extended-temperature revision's 0.7 ns.
      - minor
      - The ECO revision, which starts from the fixed base, brings them under 0.7 ns. The fixed base alone does not meet the extended-temperature limit.
-     - ``electrical`` of the ECO revision (record ``signoff_1_3``, after the mend of E6)
+     - ``electrical`` of the ECO revision, worst 0.685 ns (record ``signoff_1_3_eco_mended``)
    * - E6
      - The ECO stage read the fixed base from DEF, which lacks the routing layers' bound and the supply connection rules, so it put 123 nets on TopMetal1 and left 382,702 supply pins on no net, and failed ``frozen``, ``routing`` and ``grid``.
      - serious
      - The views step sets both as the base's flow does (commit ``29ae4af``). The ECO revision then has no signal wiring on TopMetal1 and passes those checks.
-     - record ``signoff_1_3``, section on the mended start
+     - record ``signoff_1_3``: ``frozen``, ``routing`` and ``grid`` pass, and the whole sign-off of the mended revision passes (``signoff_1_3_eco_mended``)
    * - E7
      - Three of the six surviving mutants of 1.2 (2, 10 and 93) are not equivalent: they move the cycle in which a head frame or a free cell becomes available, inside bounds that the interface note leaves open. For mutant 2 that rests on a measurement, not a proof.
      - minor
