@@ -159,3 +159,10 @@ of the patched bench on its netlist, and the target check with sign-off's SPEF (
 The ``clk`` skew of 0.157 ns is 9 ps over release 1.2's ECO revision and 3 ps under the 0.16 ns limit.
 The fixed base's target check, read here with the flow's own extraction since its sign-off SPEF is not in this build,
 gave ``clk`` 2.091 to 2.236 ns and skew 0.145 ns, ``ring_clk`` 0.985 to 1.015 ns and macro lead 0.271 to 0.521 ns.
+
+After that run, ``make -k own-checks THREADS=4`` in the same build ran every own check of the three revisions and
+every self-test, the new ``idle-selftest`` and ``metal-bench-selftest`` among them, and ended with exit 0 in 12.5
+minutes: all 27 runs of the patched bench passed on the patched RTL and on both fixed netlists, idle cases 1, 2 and 4
+to 8 failed on the base RTL with case 3 passing, and idle cases 1 and 6 failed on the base's netlist.
+The fixed base's own checks read the flow's extraction here, since its sign-off was not rerun in this build.
+A record run of all three revisions at one commit from a clean clone has not been made yet.
