@@ -182,16 +182,16 @@ fixed base, 60 ps for the extended-temperature revision).
      - fixed base
      - extended-temperature revision
    * - setup slack, ``func``, slow / typical / fast (ns)
-     - +0.499 worst of both modes (record ``signoff_1_3``)
-     - +0.497 / +2.170 / +2.816
+     - +0.499 / +2.166 / +2.863
+     - +0.497 / +2.170 / +2.863
    * - setup slack, ``shift``, slow / typical / fast (ns)
-     - as above
-     - +6.612 / +8.756 / +9.953
+     - +6.996 / +8.993 / +10.098
+     - +6.996 / +8.993 / +10.098
    * - hold slack, ``func``, slow / typical / fast (ns)
-     - +0.096 worst of both modes (record ``signoff_1_3``)
+     - +0.297 / +0.177 / +0.096
      - +0.284 / +0.175 / +0.047
    * - hold slack, ``shift``, slow / typical / fast (ns)
-     - as above
+     - +0.298 / +0.177 / +0.096
      - +0.284 / +0.175 / +0.047
    * - max transition
      - under 1.0 ns; the new nets 0.739 ns at most
@@ -200,8 +200,12 @@ fixed base, 60 ps for the extended-temperature revision).
      - 52.22 mW
      - 52.25 mW
 
-The extended-temperature figures come from its sign-off run with SIGNOFF PASS (record ``signoff_1_3_eco_mended``).
-The fixed base's figures by corner and mode will come from the record run of release 1.3, which has not run yet.
+The figures come from the record run of release 1.3 in a clean clone, where all three revisions gave SIGNOFF PASS
+(record ``record_1_3``).
+As for release 1.2, each setup and hold figure is the worst register check of that mode and corner.
+The fixed base's slack equals the base's at every corner, because the five spares sit on paths with more slack.
+The transition figures come from the fix's record (``metal_fix``) and the ECO revision's sign-off run
+(``signoff_1_3_eco_mended``), whose layout the record run rebuilt to the bit.
 
 Release 1.2
 ~~~~~~~~~~~

@@ -712,6 +712,7 @@ It caught 28 of 30 mutants over all modules and 16 of 20 in control logic (90 % 
 On the patched RTL and bench of commit ``1101ae6``, with the idle cases and ``flood`` among the extra runs, ``signoff run signoff/frydek_bhs_metal.toml --only lock,design,bench,mutants,coverage -j 2`` passed all five checks (mutants in 1,734 s).
 It left the same six survivors (2, 10, 93, 94, 105 and 110), so 28 of 30 and 16 of 20 are caught, with 90 % and 80 % by the twelve runs alone, and the twelve runs cover 100 % of the lines and 93.8 % of the branches.
 The score does not fall with the patch, and neither the idle cases nor ``flood`` kill a survivor.
+The record run of release 1.3 in a clean clone of ``7899008`` gave the same 28 of 30 and 16 of 20, with the same six survivors, on all three revisions (record ``record_1_3``).
 
 Descriptor-ring flood
 ---------------------

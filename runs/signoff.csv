@@ -18,19 +18,19 @@ frydek_bhs,wire_length_um,1.13799e+07
 frydek_bhs_eco,bench_carrier_words_per_cycle,1
 frydek_bhs_eco,bench_ingress_words_per_cycle,1
 frydek_bhs_eco,bench_workload_drops,0
-frydek_bhs_eco,cell_area_um2,2.49255e+06
+frydek_bhs_eco,cell_area_um2,2.4924e+06
 frydek_bhs_eco,core_area_um2,6.09311e+06
 frydek_bhs_eco,die_area_um2,7.57229e+06
 frydek_bhs_eco,excepted_endpoints,13436
 frydek_bhs_eco,exceptions,16
-frydek_bhs_eco,hold_slack_ns,0.019081
+frydek_bhs_eco,hold_slack_ns,0.04655
 frydek_bhs_eco,max_delays_ns,63.7645
 frydek_bhs_eco,period_ns,7.843
-frydek_bhs_eco,power_mw,52.2113
-frydek_bhs_eco,setup_slack_ns,0.504165
+frydek_bhs_eco,power_mw,52.2464
+frydek_bhs_eco,setup_slack_ns,0.496612
 frydek_bhs_eco,synth_cells,142134
 frydek_bhs_eco,timed_endpoints,97238
-frydek_bhs_eco,wire_length_um,1.1381e+07
+frydek_bhs_eco,wire_length_um,1.13906e+07
 frydek_bhs_metal,bench_carrier_words_per_cycle,1
 frydek_bhs_metal,bench_ingress_words_per_cycle,1
 frydek_bhs_metal,bench_workload_drops,0
