@@ -200,8 +200,9 @@ fixed base, 60 ps for the extended-temperature revision).
      - 52.22 mW
      - 52.25 mW
 
-The figures come from the record run of release 1.3 in a clean clone, where all three revisions gave SIGNOFF PASS
-(record ``record_1_3``).
+The figures come from the record run of release 1.3 in a clean clone (record ``record_1_3``), and the release run at
+commit ``2473410`` (tag ``v1.3``) gave the same figures with SIGNOFF PASS and the release bars on all three revisions
+(record ``release_1_3``).
 As for release 1.2, each setup and hold figure is the worst register check of that mode and corner.
 The fixed base's slack equals the base's at every corner, because the five spares sit on paths with more slack.
 The transition figures come from the fix's record (``metal_fix``) and the ECO revision's sign-off run

@@ -92,3 +92,4 @@ mutants_1_3_patched,sign-off,,,,,,,,signoff --only lock design bench mutants cov
 drc_extra_1_3,drc,,,,,,0,,make drc-extra at 29ae4af layouts: fixed base and ECO revision side by side; 862 KLayout rules main and extra; 0 markers each; 3 h 44 min and 3 h 36 min; extra jobs flat one core 13.2 and 13.3 GB; machine peak 37.2 GB
 signoff_1_3_eco_mended,sign-off,142134,0.497,0,0.047,0,0,2492400,signoff of the mended ECO revision (DEF e365e9eb) in the working build at 3bd67dd: SIGNOFF PASS 31 checks; 52.25 mW; worst slew 0.685 ns; 180 added 133 resized 41 moved; 32 min
 record_1_3,sign-off,,0.499,0,0.096,0,0,2490300,make signoff --record THREADS=8 in a clean clone of 7899008: base PASS 28 checks; fixed base PASS 29 (frozen 9/9; 26 nets rerouted); ECO PASS 29 (setup 0.497 hold 0.047 at 60 ps; 52.246 mW); lock not applicable in that folder and --only lock passed in a second clone; own checks and self-tests pass; make exit 0; 113 min
+release_1_3,sign-off,,0.499,0,0.096,0,0,2490300,make signoff --release THREADS=8 in a clean clone of 2473410 (tag v1.3): base PASS 30 checks; fixed base PASS 31 (frozen 9/9; 26 nets rerouted); ECO PASS 31 (setup 0.497 hold 0.047 at 60 ps; 52.246 mW); lock and record compared; own checks and self-tests pass; make exit 0; 107 min; DEFs equal the record's
