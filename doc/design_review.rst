@@ -59,7 +59,7 @@ Each row names the fix that the plan or the specification took and the bench run
      - SRAM input hold was budgeted at the fast corner only, although the slow corner binds (0.85 to 0.99 ns), so macro inputs would sit at zero hold slack there.
      - minor
      - Hold margin of 0.1 ns on macro inputs at both corners; useful skew leads the macro clock on the read path.
-     - routed run: macro-input hold at both corners, at 40 and 60 ps uncertainty (not yet run)
+     - sign-off's hold at every corner, macro inputs included, at 40 ps on the bases and 60 ps on the ECO revision (record ``release_1_3``)
    * - C1
      - A dwell that starts right after a dwell shifted later found no lookahead for its beam at its first data slot, sent a dummy, and its longest-length head frame (D - G slots) then never fitted, so the beam stalled for good.
      - serious
@@ -383,7 +383,7 @@ Release 1.3 adds the idle kind (``car{k}_kind`` 3) on the beam-0 dummy frames ou
 vias alone on release 1.2's spare cells (records ``metal_feasibility``, ``metal_fix`` and ``signoff_1_3``).
 The plan of that change was read before the work by a reader who had only the requirements and the plan, and who
 worked cases through it (M1 to M5, m1 to m3).
-The rows E1 to E9 are faults and weaknesses that we found while doing the work.
+The rows E1 to E11 are faults and weaknesses that we found while doing the work.
 
 .. list-table::
    :header-rows: 1
@@ -479,3 +479,13 @@ The rows E1 to E9 are faults and weaknesses that we found while doing the work.
      - serious
      - All 27 runs of the patched bench run in the four-state simulator on the patched RTL and on both fixed netlists as own checks, with a self-test on the base's netlist.
      - ``metal-bench-rtl``, ``metal-bench-gate``, ``eco-bench-gate``, ``metal-bench-selftest``
+   * - E10
+     - A clean clone placed in a folder without the locked limits beside it runs sign-off with ``lock`` not applicable, and still ends with SIGNOFF PASS, so a record run there does not hold the limits to the lock.
+     - minor
+     - The record run's lock was checked apart in a second clone, and the release run was made in a clone beside the locked limits, where ``lock`` passed on all three revisions.
+     - records ``record_1_3`` and ``release_1_3``
+   * - E11
+     - The integration note's ECO column of 1.3 took the worst of the register, output and recovery checks (fast ``func`` +2.816 ns, ``shift`` +6.612 ns), while release 1.2's table gives register checks alone, so the two did not compare.
+     - minor
+     - The note now gives the register checks of every revision, and the record lists the output and recovery checks apart.
+     - record ``record_1_3``
