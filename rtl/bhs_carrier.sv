@@ -137,7 +137,7 @@ module bhs_carrier
   logic               sf_first;           // next word is word 0 of a superframe
   logic [2:0]         word_pos;
   logic [POS_W-1:0]   slot;
-  logic [1:0]         slot_kind;          // guard or dummy, for words 1 to 7 of the slot
+  logic [1:0]         slot_kind;          // guard, dummy or idle, for words 1 to 7 of the slot
   logic [BEAM_W-1:0]  slot_beam;          // beam of a dummy slot
 
   // PLAN WALKER
@@ -326,7 +326,7 @@ module bhs_carrier
 
   always_ff @(posedge clk) begin
     if (open_slot) begin
-      slot_kind <= (decide_slot | dummy_slot) ? KIND_DUMMY : KIND_GUARD;
+      slot_kind <= dummy_slot ? KIND_IDLE : (decide_slot ? KIND_DUMMY : KIND_GUARD);
       slot_beam <= dummy_slot ? '0 : dwell_beam;
     end
   end
@@ -704,7 +704,7 @@ module bhs_carrier
         word_beam <= (slot_kind == KIND_GUARD) ? dwell_beam : slot_beam;
         word_modcod <= '0;
       end else if (open_slot) begin
-        word_kind <= take ? KIND_DATA : ((decide_slot | dummy_slot) ? KIND_DUMMY : KIND_GUARD);
+        word_kind <= take ? KIND_DATA : (dummy_slot ? KIND_IDLE : (decide_slot ? KIND_DUMMY : KIND_GUARD));
         word_beam <= dummy_slot ? '0 : dwell_beam;
         word_modcod <= take ? head_modcod : '0;
       end else begin

@@ -26,6 +26,7 @@ package bhs_pkg;
   localparam logic [1:0] KIND_DATA = 2'd0;
   localparam logic [1:0] KIND_DUMMY = 2'd1;
   localparam logic [1:0] KIND_GUARD = 2'd2;
+  localparam logic [1:0] KIND_IDLE = 2'd3;
 
   // MAP ENTRY
   // Bit 2 maps the beam, bits 1:0 name its carrier.

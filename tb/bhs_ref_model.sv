@@ -18,6 +18,8 @@ package bhs_ref_model;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
   localparam int MAX_SLOTS = 512;
   localparam int GUARD_MSB = 27;          // plan entry guard field is bits 27:20, and bits 30:28 are unused
+  // The base package has no idle kind, so the bench keeps its own value and builds against either RTL.
+  localparam logic [1:0] IDLE_KIND = 2'd3;
 
   typedef enum int {
     ADM_NO,
@@ -355,6 +357,12 @@ package bhs_ref_model;
     int run_dummies;
     bit measuring;
 
+    // WORDS BY SUPERFRAME
+    // Keyed by superframe number since the last core reset, -1 before the first pulse.
+    int answered_in[int];
+    int idle_seen[int];
+    int idle_wanted[int];
+
     function new(bhs_model model, int carrier);
       this.model = model;
       this.carrier = carrier;
@@ -419,6 +427,9 @@ package bhs_ref_model;
     function void core_reset();
       foreach (pipe[i]) pipe[i].optional = 1'b1;
       reset_state();
+      answered_in.delete();
+      idle_seen.delete();
+      idle_wanted.delete();
       if (frame != null) frame = null;
     endfunction
 
@@ -453,7 +464,10 @@ package bhs_ref_model;
         return;
       end
 
-      if (have && entry.optional) return;
+      if (have && entry.optional) begin
+        if (!model.core_answers(n)) fail("valid high while the core is in reset");
+        return;
+      end
       if (!have || !entry.answer) begin
         fail($sformatf("valid without a request sampled in cycle %0d", n - LATENCY));
         return;
@@ -463,7 +477,21 @@ package bhs_ref_model;
         return;
       end
       answers++;
+      answered_in[entry.sf] += 1;
+      if (kind === IDLE_KIND) idle_seen[entry.sf] += 1;
       check_word(entry, data, sosf, sod, sof, kind, beam, modcod);
+    endfunction
+
+    function int answered_words(int index);
+      return answered_in.exists(index) ? answered_in[index] : 0;
+    endfunction
+
+    function int idle_words(int index);
+      return idle_seen.exists(index) ? idle_seen[index] : 0;
+    endfunction
+
+    function int idle_expected(int index);
+      return idle_wanted.exists(index) ? idle_wanted[index] : 0;
     endfunction
 
     function void start_superframe(request_t entry);
@@ -509,12 +537,16 @@ package bhs_ref_model;
       if (entry.sf < 0) begin
         if (sof === 1'b1 && pre_phase < 0) pre_phase = int'(entry.word % 8);
         want_sof = (pre_phase >= 0) && (int'(entry.word % 8) == pre_phase);
+        idle_wanted[entry.sf] += 1;
         compare(n, entry.word, data, sosf, sod, sof, kind, beam, modcod,
-                want_data, 1'b0, 1'b0, want_sof, KIND_DUMMY, '0, '0, 1'b0);
+                want_data, 1'b0, 1'b0, want_sof, IDLE_KIND, '0, '0, 1'b0);
         return;
       end
 
-      if (cfg == null) return;
+      if (cfg == null) begin
+        model.fail($sformatf("bench: carrier %0d has no configuration for superframe %0d", carrier, entry.sf));
+        return;
+      end
       want_sosf = (entry.word == 0);
       slot = int'(entry.word / 8);
       phase = int'(entry.word % 8);
@@ -522,8 +554,9 @@ package bhs_ref_model;
 
       // NO PLAN
       if (!cfg.plan_active) begin
+        idle_wanted[entry.sf] += 1;
         compare(n, entry.word, data, sosf, sod, sof, kind, beam, modcod,
-                '0, want_sosf, 1'b0, phase == 0, KIND_DUMMY, '0, '0, 1'b0);
+                '0, want_sosf, 1'b0, phase == 0, IDLE_KIND, '0, '0, 1'b0);
         return;
       end
 
@@ -540,8 +573,9 @@ package bhs_ref_model;
           fail($sformatf("%s runs past its data part", frame.name()));
           item = 0;
         end
+        idle_wanted[entry.sf] += 1;
         compare(n, entry.word, data, sosf, sod, sof, kind, beam, modcod,
-                '0, want_sosf, 1'b0, phase == 0, KIND_DUMMY, '0, '0, 1'b0);
+                '0, want_sosf, 1'b0, phase == 0, IDLE_KIND, '0, '0, 1'b0);
         return;
       end
 
@@ -1006,9 +1040,9 @@ package bhs_ref_model;
 
     function bit first_word_matches(bhs_config cfg, int carrier, logic sod, logic [1:0] kind, logic [6:0] beam);
       bhs_timeline line = new();
-      if (!cfg.plan_active) return kind === KIND_DUMMY && beam === 0;
+      if (!cfg.plan_active) return kind === IDLE_KIND && beam === 0;
       line.build(cfg, carrier);
-      if (line.parts.size() == 0) return kind === KIND_DUMMY && beam === 0;
+      if (line.parts.size() == 0) return kind === IDLE_KIND && beam === 0;
       if (line.parts[0].data_start > 0) begin
         return kind === KIND_GUARD && (beam === line.parts[0].beam || line.parts[0].skipped[beam] === 1'b1) &&
                sod === (line.parts[0].sod_slot == 0);
