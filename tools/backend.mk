@@ -89,7 +89,6 @@ $(HANDOFF_DIR)/$(TOP)_fast.lib: $(HANDOFF_INPUTS) $(wildcard $(BUILD)/signoff/$(
 	$(call logged,handoff_fast,env INPUT_DB=$(ROUTE_DIR)/$(TOP).route.odb CORNER=fast OUTPUT=$(HANDOFF_DIR)/$(TOP)_fast USED_SPARES=$(USED_SPARES) \
 	  SIGNOFF_SPEF=$(call signoff_spef,$(TOP),$(ROUTE_DIR)/$(TOP).route.def,fast_1p32V_m40C) $(LAYPNR) flow/handoff.tcl)
 
-# The base is not shipped since release 1.3, whose fixed base replaces it, so its views are made only on request.
 .PHONY: base-handoff
 base-handoff: $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib $(GDS_DIR)/$(TOP).gds
 	cp $(GDS_DIR)/$(TOP).gds constraints/frydek_bhs_shift.sdc $(HANDOFF_DIR)/

@@ -63,14 +63,14 @@ equivalence: eqcheck
 equivalence-synth: eqcheck-synth
 
 # ECO
-# The ECO's netlist against the fixed base, register by register, since the ECO keeps every register and its name.
+# The ECO's netlist against the routed base, register by register, since the ECO keeps every register and its name.
 # Both netlists hold the same scan chains, so nothing is held and the scan ports are compared too.
 EQCHECK_ECO_JOB := tools/eqcheck_eco.yaml
 ECO_NETLIST ?= $(ECO_DIR)/$(ECO_TOP).route.v
 
 .PHONY: eco-equivalence
 
-eco-equivalence: $(ECO_START).v $(ECO_NETLIST) $(EQCHECK_ECO_JOB)
+eco-equivalence: $(ECO_START).def $(ECO_NETLIST) $(EQCHECK_ECO_JOB)
 	@rm -rf $(EQCHECK_DIR)/eco
 	@mkdir -p $(EQCHECK_DIR)/eco/in
 	@cp $(ECO_START).v $(EQCHECK_DIR)/eco/in/base.v

@@ -9,23 +9,26 @@ SIM_THREADS ?= 4
 sim:
 	@mkdir -p $(SIM_BUILD)
 	@printf '%s\n' -DFUNCTIONAL $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) > $(SIM_BUILD)/files.f
+	$(call poppy_bench_runs,$(SIM_BUILD),,$(BENCH_RUNS))
+
+# Arguments: folder, options, runs. A run passes when poppy ends with 0 and BENCH PASS is its last line.
+define poppy_bench_runs
 	@failed=0; \
-	for run in $(BENCH_RUNS); do \
+	for run in $(3); do \
 	  case $$run in \
 	    random-*) args="+test=random +seed=$${run#random-}" ;; \
-	    carrier_open-*) args="+test=carrier_open +case=$${run#carrier_open-}" ;; \
+	    *-*) args="+test=$${run%-*} +case=$${run##*-}" ;; \
 	    *) args="+test=$$run" ;; \
 	  esac; \
-	  poppy sim -f $(SIM_BUILD)/files.f --top frydek_bhs_tb --timescale 1ns/1ps --threads $(SIM_THREADS) \
-	    --cache $(SIM_BUILD)/cache $$args +period_ns=$(BENCH_PERIOD_NS) > $(SIM_BUILD)/$$run.log 2>&1; \
+	  $(POPPY_RUN) $(2) -f $(1)/files.f --top frydek_bhs_tb --cache $(1)/cache $$args +period_ns=$(BENCH_PERIOD_NS) \
+	    > $(1)/$$run.log 2>&1; \
 	  status=$$?; \
-	  if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $(SIM_BUILD)/$$run.log && ! grep -q "BENCH FAIL" $(SIM_BUILD)/$$run.log; then \
-	    echo "pass $$run"; \
-	  else \
-	    echo "FAIL $$run"; grep -m 5 -E "check failed|BENCH FAIL|ERROR" $(SIM_BUILD)/$$run.log; failed=1; \
-	  fi; \
+	  if [ $$status -eq 0 ] && [ "$$(grep -v -e '^ *Time:' -e '^- ' $(1)/$$run.log | tail -n 1)" = "BENCH PASS" ] && \
+	    ! grep -q "BENCH FAIL" $(1)/$$run.log; then echo "pass $$run"; \
+	  else echo "FAIL $$run"; grep -m 3 -E "check failed|BENCH FAIL|ERROR|error" $(1)/$$run.log; failed=1; fi; \
 	done; \
 	exit $$failed
+endef
 
 # GATE-LEVEL RUNS
 # The routed netlist runs from X with the kit's cell models and without specify blocks. It is not a prerequisite,
@@ -116,3 +119,21 @@ x-check-selftest: x-check-rtl
 	@grep -m 3 '^ERROR' $(XCHECK_BUILD)/selftest/run.log
 	@grep -E 'unknown control|^X CHECK FAIL' $(XCHECK_BUILD)/selftest/run.log
 	@echo "x-check-selftest: the unreset copy fails as it should"
+
+# BENCH RUNS ON RTL AND NETLISTS
+# Sign-off's bench and netlist checks take the twelve runs of the design file, and the other runs count there only
+# for mutants and coverage. So every run of make bench also goes through poppy, four-state, on the RTL and on both
+# revisions' routed netlists. The design-rule binds reach inside the design and stay out of the netlist runs.
+GATE_BENCH_TB := rtl/bhs_pkg.sv tb/bhs_ref_model.sv tb/frydek_bhs_tb.sv
+
+.PHONY: bench-rtl bench-gate eco-bench-gate
+
+bench-rtl: sim
+
+bench-gate:
+	$(call gate_files,$(BUILD)/bench_gate,$(GATE_NETLIST),$(GATE_BENCH_TB))
+	$(call poppy_bench_runs,$(BUILD)/bench_gate,-nospecify,$(BENCH_RUNS))
+
+eco-bench-gate:
+	$(call gate_files,$(ECO_DIR)/bench_gate,$(ECO_DIR)/$(ECO_TOP).route.v,$(GATE_BENCH_TB))
+	$(call poppy_bench_runs,$(ECO_DIR)/bench_gate,-nospecify,$(BENCH_RUNS))
