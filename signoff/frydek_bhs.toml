@@ -20,16 +20,6 @@ sdc = ["constraints/frydek_bhs_func.sdc"]
 name = "shift"
 sdc = ["constraints/frydek_bhs_shift.sdc"]
 
-# EXTRA RUNS
-# The carrier's swap-superframe cases and the swap before the walk of the armed plan has ended, beside the twelve
-# runs that design.json holds (its limit).
-[[extra_bench]]
-top = "frydek_bhs_tb"
-files = ["tb/bhs_ref_model.sv", "tb/frydek_bhs_tb.sv"]
-plusargs = ["+test=carrier_open +case=1", "+test=carrier_open +case=2", "+test=carrier_open +case=3",
-            "+test=carrier_open +case=4", "+test=carrier_open +case=5", "+test=swap_walk"]
-timescale = "1ns/1ps"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

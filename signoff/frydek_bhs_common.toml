@@ -7,6 +7,19 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
+# EXTRA RUNS
+# The runs of make bench beyond the twelve that design.json holds (its limit): the carrier's swap-superframe cases,
+# the swap before the walk of the armed plan has ended, the idle cases and the flood.
+[[extra_bench]]
+top = "frydek_bhs_tb"
+files = ["tb/bhs_ref_model.sv", "tb/frydek_bhs_tb.sv"]
+plusargs = ["+test=carrier_open +case=1", "+test=carrier_open +case=2", "+test=carrier_open +case=3",
+            "+test=carrier_open +case=4", "+test=carrier_open +case=5", "+test=swap_walk",
+            "+test=idle +case=1", "+test=idle +case=2", "+test=idle +case=3", "+test=idle +case=4",
+            "+test=idle +case=5", "+test=idle +case=6", "+test=idle +case=7", "+test=idle +case=8",
+            "+test=flood"]
+timescale = "1ns/1ps"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

@@ -1,5 +1,5 @@
 include = ["signoff/frydek_bhs.limits.toml", "signoff/frydek_bhs_power.toml", "signoff/frydek_bhs_common.toml"]
-design = "build/metal/src/design.json"
+design = "design.json"
 patience = 4
 
 # The kit's extra rules run on one core and take over an hour on this die; a release leaves them out above 10,000
@@ -8,7 +8,7 @@ patience = 4
 extra_rules = false
 
 [files]
-synth = "build/metal/frydek_bhs_metal.route.v"
+synth = "build/route/frydek_bhs.route.v"
 def = "build/eco/frydek_bhs_eco.route.def"
 gds = "build/eco/frydek_bhs_eco.gds"
 
@@ -28,10 +28,10 @@ name = ["clk", "ring_clk"]
 uncertainty_ns = [0.06, 0.235]
 
 # FROZEN BASE
-# The revision starts from the fixed base, the base with the metal-only fix of release 1.3. Placement is not kept whole, since a resized cell may have to move; the goal below bounds the moves. TopMetal1
-# holds only the grid, whose Metal5 straps share their layer with signal wires.
+# The revision starts from the routed base. Placement is not kept whole, since a resized cell may have to move; the
+# goal below bounds the moves. TopMetal1 holds only the grid, whose Metal5 straps share their layer with signal wires.
 [frozen]
-start = "build/metal/frydek_bhs_metal.route.def"
+start = "build/route/frydek_bhs.route.def"
 keep = ["ports", "clock_tree", "logic", "pins", "pin_order", "outline"]
 layers = ["TopMetal1"]
 
@@ -41,20 +41,8 @@ layers = ["TopMetal1"]
 figure = "cells_moved"
 max = 4200
 
-# EXTRA RUNS
-# The base's extra runs, the idle kind's cases and the flood, from the patched copy of the bench.
-[[extra_bench]]
-top = "frydek_bhs_tb"
-files = ["build/metal/src/tb/bhs_ref_model.sv", "build/metal/src/tb/frydek_bhs_tb.sv"]
-plusargs = ["+test=carrier_open +case=1", "+test=carrier_open +case=2", "+test=carrier_open +case=3",
-            "+test=carrier_open +case=4", "+test=carrier_open +case=5", "+test=swap_walk",
-            "+test=idle +case=1", "+test=idle +case=2", "+test=idle +case=3", "+test=idle +case=4",
-            "+test=idle +case=5", "+test=idle +case=6", "+test=idle +case=7", "+test=idle +case=8",
-            "+test=flood"]
-timescale = "1ns/1ps"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "synthesis"
-reason = "the fixed base, which the ECO is compared with, holds the scan chains, so equivalence compares them too"
+reason = "the routed base, which the ECO is compared with, holds the scan chains, so equivalence compares them too"

@@ -3,7 +3,8 @@
 BENCH_BUILD := $(BUILD)/bench
 BENCH_THREADS ?= 4
 BENCH_RUNS := workload reset_core reset_ring short_frames enq_deq dwells unmap commit_sweep admission pulses random-4 random-17 \
-  carrier_open-1 carrier_open-2 carrier_open-3 carrier_open-4 carrier_open-5 swap_walk
+  carrier_open-1 carrier_open-2 carrier_open-3 carrier_open-4 carrier_open-5 swap_walk \
+  idle-1 idle-2 idle-3 idle-4 idle-5 idle-6 idle-7 idle-8 flood
 BENCH_PERIOD_NS ?= 7.843
 
 BENCH_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -22,7 +23,8 @@ ifeq ($(strip $(BENCH_RTL)),)
 BENCH_RTL := rtl/bhs_pkg.sv $(filter-out rtl/bhs_pkg.sv rtl/frydek_bhs.sv,$(wildcard rtl/*.sv)) rtl/frydek_bhs.sv
 endif
 
-bench_plusargs = $(if $(findstring random-,$(1)),+test=random +seed=$(subst random-,,$(1)),$(if $(findstring carrier_open-,$(1)),+test=carrier_open +case=$(subst carrier_open-,,$(1)),+test=$(1)))
+# A run named NAME-N is +test=NAME +case=N, and random-N takes N as its seed.
+bench_plusargs = $(if $(findstring random-,$(1)),+test=random +seed=$(subst random-,,$(1)),$(if $(word 2,$(subst -, ,$(1))),+test=$(word 1,$(subst -, ,$(1))) +case=$(word 2,$(subst -, ,$(1))),+test=$(1)))
 
 .PHONY: bench bench-build $(addprefix bench-,$(BENCH_RUNS))
 
