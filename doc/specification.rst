@@ -374,6 +374,7 @@ The plan store reads the active macro on a 4-cycle schedule, cycle t mod 4 = k f
 
 Each crossing FIFO is reset as a unit.
 Within each domain, the other domain's reset arrives through ``bhs_sync`` as a synchronous clear that empties that side and blocks its transfers; the Gray pointer synchronizers have three stages, one more than the clear's, so the clear acts before a reset pointer can be seen.
+The ring side of the command FIFO is the exception, because it closes as soon as the core reset asserts (see "Ring node").
 A reset of either domain thus empties both FIFOs, and commands in flight are lost.
 Until each side has seen the other out of reset, the ring node refuses commands.
 
@@ -395,7 +396,11 @@ We therefore reset each crossing FIFO through a handshake on both sides:
 - A side that is not open holds its Gray and binary pointers at zero and accepts no transfer.
 
 The pointer synchronizers have three stages, so a side closes before the other side's reset pointer can reach it.
-Nothing in one domain is cleared asynchronously by the other domain's reset.
+The core reset also clears the ring side's copy of the core's up flag in the command FIFO asynchronously.
+The ring side is then closed from the moment the core reset asserts, so no command is accepted while the core is in reset, however short the reset.
+The flag is released while the core's up flag is still low, so the release cannot leave it metastable.
+The response FIFO keeps the synchronous clear on its core side, because a response taken there during a ring reset is dropped in any case.
+Nothing else in one domain is cleared by the other domain's reset.
 The FIFO storage has no reset and is written only in a slot that the reader cannot be reading.
 
 Note that a command already in the command FIFO when ``ring_rst_n`` asserts can still execute in the two or three ``clk`` cycles before the core side closes, and a response already in the response FIFO when ``rst_n`` asserts can still leave in the next two or three ``ring_clk`` cycles.

@@ -1,6 +1,7 @@
 // Eight-entry clock-crossing FIFO with Gray pointers, emptied as a unit when either side resets.
 module bhs_async_fifo #(
-  parameter int WIDTH = 48
+  parameter int WIDTH = 48,
+  parameter logic CLOSE_ON_READ_RESET = 1'b0  // write side closes as the read reset asserts
 ) (
   input  logic             test_enable,
 
@@ -22,6 +23,7 @@ module bhs_async_fifo #(
   localparam int INDEX_W = 3;
   localparam int PTR_W = INDEX_W + 1;
 
+  logic             wr_peer_rst_n;
   logic             wr_up;
   logic             wr_peer_up;
   logic             wr_echo;
@@ -46,9 +48,13 @@ module bhs_async_fifo #(
   // WRITE SIDE RESET HANDSHAKE
   // Each side holds its up flag low until the other side has been seen to notice it,
   // because a core reset can be shorter than a ring clock period.
+  // The read reset clears the peer flag at once, so that no word is taken while the reader is in reset.
+  // Its release is safe because rd_up, the flag's input, is still low then.
+  assign wr_peer_rst_n = CLOSE_ON_READ_RESET ? wr_rst_n & rd_rst_n : wr_rst_n;
+
   bhs_sync u_wr_peer_up (
     .clk(wr_clk),
-    .rst_n(wr_rst_n),
+    .rst_n(wr_peer_rst_n),
     .d(rd_up),
     .q(wr_peer_up)
   );

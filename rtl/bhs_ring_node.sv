@@ -93,7 +93,8 @@ module bhs_ring_node
 
   // COMMANDS TO THE CORE
   bhs_async_fifo #(
-    .WIDTH(CMD_W)
+    .WIDTH(CMD_W),
+    .CLOSE_ON_READ_RESET(1'b1)
   ) u_cmd_fifo (
     .test_enable(scan_en),
     .wr_clk(ring_clk),
