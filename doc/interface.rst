@@ -275,6 +275,8 @@ A command for node 2 (response bit 0) is consumed if accepted, and passes on one
 A write produces no response.
 A read produces one response word: node 2, read 1, response 1, refused 0, the address and the data.
 Responses leave in command order, each in the first ring output cycle that carries no passing word.
+While ``ring_out_valid`` is low, ``ring_out_data`` holds the last word sent, also during and after ``ring_rst_n``.
+It is unknown only until the first word after power-up.
 Commands execute in ring order.
 
 Registers

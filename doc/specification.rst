@@ -385,6 +385,8 @@ Every input word is registered on entry, and the output register is loaded one `
 A command for node 2 is accepted when the command FIFO's ring side is open and not full.
 Otherwise it leaves in its own slot with bit 57 set.
 An output slot carries a response when its input slot held no word or held a command that was accepted, so a read can be answered in the slot that a later command of the same burst frees.
+The output data register is loaded only in a slot that sends a word, and holds the last word sent through idle slots and the ring reset.
+The response FIFO is therefore read only when its write pointer shows the entry written.
 
 A core reset can be shorter than one ``ring_clk`` period, so a plain synchronized reset could be missed by the ring side.
 We therefore reset each crossing FIFO through a handshake on both sides:

@@ -87,8 +87,16 @@ module bhs_ring_node
     end
   end
 
+  // The data is loaded only with a word that is sent, so it holds through idle slots and the ring reset, and the
+  // response FIFO is sampled only when its word is valid.
   always_ff @(posedge ring_clk) begin
-    ring_out_data <= pass ? pass_word : response_word;
+    if (ring_reset_n) begin
+      if (pass) begin
+        ring_out_data <= pass_word;
+      end else if (send_response) begin
+        ring_out_data <= response_word;
+      end
+    end
   end
 
   // COMMANDS TO THE CORE
