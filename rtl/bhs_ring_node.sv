@@ -87,13 +87,22 @@ module bhs_ring_node
     end
   end
 
+  // The data is loaded only with a word that is sent, so it holds through idle slots and the ring reset, and the
+  // response FIFO is sampled only when its word is valid.
   always_ff @(posedge ring_clk) begin
-    ring_out_data <= pass ? pass_word : response_word;
+    if (ring_reset_n) begin
+      if (pass) begin
+        ring_out_data <= pass_word;
+      end else if (send_response) begin
+        ring_out_data <= response_word;
+      end
+    end
   end
 
   // COMMANDS TO THE CORE
   bhs_async_fifo #(
-    .WIDTH(CMD_W)
+    .WIDTH(CMD_W),
+    .CLOSE_ON_READ_RESET(1'b1)
   ) u_cmd_fifo (
     .test_enable(scan_en),
     .wr_clk(ring_clk),
