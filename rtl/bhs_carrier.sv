@@ -24,12 +24,16 @@ module bhs_carrier
   input  logic                 swap,
   input  logic [SLOT_W-1:0]    sf_slots,     // new in the swap cycle, registered here
   input  logic                 plan_active,
-  input  logic                 first_valid,
-  input  logic [31:0]          first_entry,
-  input  logic [31:0]          second_entry,
-  input  logic                 armed_known,
   input  logic                 armed_none,
   input  logic [6:0]           armed_last,
+  input  logic [BEAM_W-1:0]    armed_first_beam,
+  input  logic [SLOT_W:0]      armed_first_start,
+  input  logic [SLOT_W:0]      armed_first_end,
+  input  logic [SLOT_W:0]      armed_first_sod,
+  input  logic                 armed_second,
+  input  logic [31:0]          armed_second_entry,
+  input  logic [6:0]           armed_second_index,
+  input  logic [SLOT_W-1:0]    armed_second_nominal,
 
   // PLAN READS
   output logic                 plan_req,
@@ -113,6 +117,7 @@ module bhs_carrier
   logic        entry_pop;
   logic        fetch_enable;
   logic        fetch_restart;
+  logic [6:0]  fetch_first;
 
   bhs_carrier_plan_fetch u_plan_fetch (
     .clk(clk),
@@ -120,9 +125,10 @@ module bhs_carrier
     .scan_en(scan_en),
     .enable(fetch_enable),
     .restart(fetch_restart),
+    .first_index(fetch_first),
     .reuse(~swap),
-    .preload(swap & first_valid),
-    .preload_entry(second_entry),
+    .preload(swap),
+    .preload_entry(armed_second_entry),
     .pop(entry_pop),
     .entry_valid(entry_valid),
     .entry(entry),
@@ -169,11 +175,15 @@ module bhs_carrier
     .sf_pulse(sf_pulse),
     .swap(swap),
     .plan_active(plan_active),
-    .first_valid(first_valid),
-    .first_entry(first_entry),
-    .armed_known(armed_known),
     .armed_none(armed_none),
     .armed_last(armed_last),
+    .armed_first_beam(armed_first_beam),
+    .armed_first_start(armed_first_start),
+    .armed_first_end(armed_first_end),
+    .armed_first_sod(armed_first_sod),
+    .armed_second(armed_second),
+    .armed_second_index(armed_second_index),
+    .armed_second_nominal(armed_second_nominal),
     .sf_slots(sf_slots_q),
     .sel_beam(sel_beam),
     .sel_offset(sel_offset),
@@ -184,6 +194,7 @@ module bhs_carrier
     .entry_pop(entry_pop),
     .fetch_enable(fetch_enable),
     .fetch_restart(fetch_restart),
+    .fetch_first(fetch_first),
     .slot(slot),
     .filled_to(filled_to),
     .hand_over(hand_over),

@@ -5,9 +5,10 @@ module bhs_carrier_plan_fetch (
   input  logic        scan_en,
 
   input  logic        enable,        // reads allowed
-  input  logic        restart,       // drop held entries and read again from entry 1
-  input  logic        reuse,         // the restart keeps this plan, so entries 1 and 2 are reloaded
-  input  logic        preload,       // a restart with a new plan whose entry 1 is at hand
+  input  logic        restart,       // drop held entries and read again from first_index
+  input  logic [6:0]  first_index,
+  input  logic        reuse,         // the restart keeps this plan, so the two kept entries are reloaded
+  input  logic        preload,       // a restart with a new plan whose first entry is at hand
   input  logic [31:0] preload_entry,
   input  logic        pop,           // head entry taken
   output logic        entry_valid,
@@ -22,7 +23,7 @@ module bhs_carrier_plan_fetch (
 
   localparam int DEPTH = 2;
 
-  logic [7:0]  next_index;           // 1 to 128, 128 when the plan is exhausted
+  logic [7:0]  next_index;           // 128 when the plan is exhausted
   logic        waiting;              // read issued, response due
   logic        stale;                // outstanding read belongs to the run before a restart
   logic [1:0]  count;
@@ -33,9 +34,9 @@ module bhs_carrier_plan_fetch (
   logic [1:0]  slot_load;
   logic [1:0]  slot_clk;
   logic        reload;
-  logic        fresh;                // restart of a new plan with entry 1 preloaded
+  logic        fresh;                // restart of a new plan with its first entry preloaded
   logic [31:0] fill_data;
-  logic [1:0]  kept_count;           // entries 1 and up held in g_kept
+  logic [1:0]  kept_count;           // entries held in g_kept
   logic [1:0]  kept_load;
   logic [1:0]  kept_clk;
 
@@ -72,7 +73,7 @@ module bhs_carrier_plan_fetch (
       end
 
       if (restart) begin
-        next_index <= reuse ? 8'd1 + 8'(kept_count) : 8'd1 + 8'(preload);
+        next_index <= reuse ? 8'(first_index) + 8'(kept_count) : 8'(first_index) + 8'(preload);
       end else if (plan_req & plan_ack & ~stale) begin
         next_index <= next_index + 8'd1;
       end
@@ -80,9 +81,9 @@ module bhs_carrier_plan_fetch (
   end
 
   // KEPT ENTRIES
-  // Entries 1 and 2 of the active plan are kept, so a pulse before the plan's end does not wait
-  // for the plan store to reach entry 1 again. At a swap the plan store hands over entry 1 of the
-  // new plan, which was read at the commit.
+  // The first two entries that a restart reads are kept, so a pulse before the plan's end does not
+  // wait for the plan store to reach them again. At a swap the plan store hands over the first of
+  // them, which its walk of the new plan read after the commit.
   assign reload = restart & reuse;
   assign fresh = restart & ~reuse & preload;
   assign fill_data = fresh ? preload_entry : plan_rsp_data;

@@ -10,11 +10,15 @@ module bhs_carrier_walker
   input  logic                sf_pulse,
   input  logic                swap,
   input  logic                plan_active,
-  input  logic                first_valid,
-  input  logic [31:0]         first_entry,
-  input  logic                armed_known,   // the armed plan's last dwell with a data part is known
   input  logic                armed_none,
   input  logic [6:0]          armed_last,
+  input  logic [BEAM_W-1:0]   armed_first_beam,
+  input  logic [SLOT_W:0]     armed_first_start,
+  input  logic [SLOT_W:0]     armed_first_end,
+  input  logic [SLOT_W:0]     armed_first_sod,
+  input  logic                armed_second,
+  input  logic [6:0]          armed_second_index,
+  input  logic [SLOT_W-1:0]   armed_second_nominal,
   input  logic [SLOT_W-1:0]   sf_slots,
 
   // QUEUE STATE SELECT
@@ -29,6 +33,7 @@ module bhs_carrier_walker
   output logic                entry_pop,
   output logic                fetch_enable,
   output logic                fetch_restart,
+  output logic [6:0]          fetch_first,   // first entry that a restart reads
 
   // TIMELINE
   input  logic [SLOT_W:0]     slot,
@@ -45,11 +50,11 @@ module bhs_carrier_walker
   output logic                part_over,     // current part fully given out
   output logic                next_near,     // the next part's shifted start is inside this part and close
   output logic                plan_done,     // no data part follows
-  output logic                first_open,    // entry 0 not yet placed
+  output logic                first_open,    // the first part is not yet placed
   output logic                first_data,    // slot 0 is in a data part
   output logic                first_sod,
   output logic                first_dummy,   // no data part in the superframe
-  output logic [DWELL_W-1:0]  first_dwell    // entry 0's dwell, before the superframe limit
+  output logic [DWELL_W-1:0]  first_dwell    // slots of the first part from slot 0
 );
 
   localparam int ROOM_W = SLOT_W + 2;   // signed difference of two slot positions
@@ -61,6 +66,7 @@ module bhs_carrier_walker
 
   typedef enum logic [2:0] {
     W_IDLE,
+    W_START,
     W_LOAD,
     W_PROBE,
     W_CAPTURE,
@@ -70,20 +76,25 @@ module bhs_carrier_walker
   } walk_e;
 
   walk_e               state;
-  logic [31:0]         entry0;
-  logic                entry0_load;
-  logic                entry0_clk;
-  logic [31:0]         start_entry;
-  logic                wrapped;       // entries 1 and up were read again for the next superframe
+  logic                starting;      // the first part is placed in this cycle
+  logic                wrapped;       // the entries after the second part were read again for the next superframe
   logic                part_final;    // no dwell after the current part has data
   logic [SLOT_W:0]     part_start;
-  logic                known_valid;   // the walk of the armed plan had ended at the swap
+
+  // Armed walk result of the active plan
   logic                known_none;
   logic [6:0]          known_last;
+  logic [BEAM_W-1:0]   first_beam;
+  logic [SLOT_W:0]     first_start;
+  logic [SLOT_W:0]     first_end;
+  logic [SLOT_W:0]     first_sod_slot;
+  logic                second_valid;
+  logic [6:0]          second_index;
+  logic [SLOT_W-1:0]   second_nominal;
+  logic                known_clk;
 
   // Candidate dwell
   logic [BEAM_W-1:0]   cand_beam;
-  logic                cand_last;
   logic [6:0]          cand_index;
   logic [SLOT_W-1:0]   cand_nominal;      // T
   logic [SLOT_W-1:0]   cand_nominal_end;  // T + D
@@ -113,7 +124,10 @@ module bhs_carrier_walker
   logic                final_dwell;
   logic                has_data;
   logic                limit_on;
+  logic                eval_data;
   logic                place_current;
+  logic                place_now;         // the candidate becomes the current part
+  logic                place_next;        // the candidate becomes the next part
   logic                enter_end;
   logic                probe_ok;
   logic                probe_start;
@@ -123,46 +137,52 @@ module bhs_carrier_walker
   logic [BEAM_W-1:0]   entry_beam;
   logic [DWELL_W-1:0]  entry_dwell;
   logic [GUARD_W-1:0]  entry_guard;
-  logic [GUARD_W-1:0]  first_guard;
-  logic                first_has_data;
-  logic                first_final;
-  logic [SLOT_W-1:0]   limit_after_guard;
 
   assign limit_on = sf_slots != '0;
 
-  // ENTRY 0
-  // The carrier keeps its own copy, so a pulse needs no plan read.
-  assign entry0_load = swap & first_valid;
-  assign start_entry = entry0_load ? first_entry : entry0;
-
-  bhs_clock_gate u_entry0_gate (
+  // ARMED WALK RESULT
+  // The plan store's walk of the armed plan gives the first data part with its slots, the second
+  // data part's entry, index and T, and the last dwell with a data part. The plan, offsets and
+  // SF_SLOTS change only at a swap, so the result holds for every superframe up to the next one, and
+  // the commit rule lets no swap come before the walk has ended.
+  bhs_clock_gate u_known_gate (
     .clk(clk),
-    .enable(entry0_load | ~rst_n),
+    .enable(swap | ~rst_n),
     .test_enable(scan_en),
-    .gated_clk(entry0_clk)
+    .gated_clk(known_clk)
   );
 
-  always_ff @(posedge entry0_clk or negedge rst_n) begin
+  always_ff @(posedge known_clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry0 <= '0;
-    end else if (entry0_load) begin
-      entry0 <= first_entry;
+      known_none <= 1'b1;
+      known_last <= '0;
+      first_beam <= '0;
+      first_start <= '0;
+      first_end <= '0;
+      first_sod_slot <= '0;
+      second_valid <= 1'b0;
+      second_index <= '0;
+      second_nominal <= '0;
+    end else if (swap) begin
+      known_none <= armed_none;
+      known_last <= armed_last;
+      first_beam <= armed_first_beam;
+      first_start <= armed_first_start;
+      first_end <= armed_first_end;
+      first_sod_slot <= armed_first_sod;
+      second_valid <= armed_second;
+      second_index <= armed_second_index;
+      second_nominal <= armed_second_nominal;
     end
   end
 
-  // SLOT 0 FROM ENTRY 0
-  // Word 0 can reach the timeline before entry 0 is placed, so slot 0 is judged directly from the
-  // offset that the select returns in that cycle.
-  assign first_dwell = entry0[PLAN_GUARD_LSB-1:PLAN_DWELL_LSB];
-  assign first_guard = entry0[PLAN_GUARD_LSB+GUARD_W-1:PLAN_GUARD_LSB];
-  assign limit_after_guard = sf_slots - SLOT_W'(first_guard);
-  assign first_has_data = (first_dwell > DWELL_W'(first_guard))
-                          & (~limit_on | ((sf_slots > SLOT_W'(first_guard)) & (limit_after_guard > SLOT_W'(sel_offset))));
-  assign first_final = entry0[PLAN_LAST_BIT] | (limit_on & (SLOT_W'(first_dwell) >= sf_slots))
-                       | (known_valid & (known_none | (known_last == '0)));
-  assign first_data = (sel_offset == '0) & (first_guard == '0) & (first_dwell != '0);
-  assign first_sod = (sel_offset == '0) & first_has_data;
-  assign first_dummy = ~first_has_data & first_final;
+  // SLOT 0
+  // The first part is placed in the cycle after the pulse, which word 0 can reach, so slot 0 is
+  // judged from the kept copy in that cycle.
+  assign first_data = ~known_none & (first_start == '0);
+  assign first_sod = ~known_none & (first_sod_slot == '0);
+  assign first_dummy = known_none;
+  assign first_dwell = DWELL_W'(first_end);
 
   // PART PLACEMENT
   // The candidate's slots are worked out in W_SUM and registered, and W_EVAL places the part from
@@ -173,12 +193,22 @@ module bhs_carrier_walker
   assign guard_end = {1'b0, cand_guard_end} + (SLOT_W+1)'(offset_q);
   assign has_data = stop > data_start;
 
+  assign starting = (state == W_START) & ~sf_pulse;
   assign part_over = part_valid & (filled_to >= part_end);
-  assign place_current = ~part_valid | part_over;
+  assign place_current = ~part_valid | (part_over & ~next_valid);
+
+  // A part found while the current and next parts are held waits in the evaluation registers. When
+  // the current part ends, the next one takes over and the waiting part moves up a cycle later.
+  assign eval_data = (state == W_EVAL) & has_data & ~sf_pulse;
+  assign place_now = eval_data & place_current;
+  assign place_next = eval_data & ~place_current & ~next_valid;
 
   // The carrier registers its slot compares from these.
   always_comb begin
-    if (~sf_pulse & (state == W_EVAL) & has_data & place_current) begin
+    if (starting) begin
+      part_start_next = first_start;
+      part_end_next = first_end;
+    end else if (place_now) begin
       part_start_next = data_start;
       part_end_next = stop;
     end else if (~sf_pulse & part_over) begin
@@ -196,9 +226,7 @@ module bhs_carrier_walker
   assign entry_guard = entry[PLAN_GUARD_LSB+GUARD_W-1:PLAN_GUARD_LSB];
   assign entry_pop = (state == W_LOAD) & entry_valid & ~sf_pulse;
 
-  assign enter_end = ~sf_pulse
-                     & (((state == W_EVAL) & ~has_data & final_dwell & place_current)
-                        | (part_over & ~next_valid & part_final));
+  assign enter_end = ~sf_pulse & ((starting & known_none) | (part_over & ~next_valid & part_final));
 
   // OFFSET PROBE
   // While a part runs, sel_beam leaves its beam for one cycle to read a candidate's offset, and
@@ -215,17 +243,18 @@ module bhs_carrier_walker
       target_beam = next_beam;
     end else if (part_valid & ~part_over) begin
       target_beam = (handed_over | hand_over) ? next_beam : part_beam;
-    end else if ((state == W_END) | enter_end | (part_over & part_final)) begin
-      target_beam = entry0[PLAN_DWELL_LSB-1:PLAN_BEAM_LSB];
+    end else if (starting | (state == W_END) | enter_end | (part_over & part_final)) begin
+      target_beam = first_beam;
     end else begin
       target_beam = cand_beam;
     end
   end
 
-  // Entries 1 and up are read again for the next superframe once the plan is done; a pulse
-  // without a swap keeps them.
+  // The entries from the second part on are read again for the next superframe once the plan is
+  // done; a pulse without a swap keeps them.
   assign fetch_enable = plan_on;
   assign fetch_restart = (sf_pulse & (swap | ~wrapped)) | enter_end;
+  assign fetch_first = swap ? armed_second_index : second_index;
 
   // WALK
   always_ff @(posedge clk or negedge rst_n) begin
@@ -241,27 +270,23 @@ module bhs_carrier_walker
       next_valid <= 1'b0;
       cand_beam <= '0;
     end else if (sf_pulse) begin
-      state <= (plan_active | swap) ? W_CAPTURE : W_IDLE;
+      state <= (plan_active | swap) ? W_START : W_IDLE;
       plan_on <= plan_active | swap;
       first_open <= plan_active | swap;
       wrapped <= 1'b0;
-      sel_beam <= start_entry[PLAN_DWELL_LSB-1:PLAN_BEAM_LSB];
+      sel_beam <= swap ? armed_first_beam : first_beam;
       part_valid <= 1'b0;
       handed_over <= 1'b0;
       next_valid <= 1'b0;
-      cand_beam <= start_entry[PLAN_DWELL_LSB-1:PLAN_BEAM_LSB];
     end else begin
       sel_beam <= probe_start ? probe_beam : target_beam;
 
       // Current part ends: the next one takes over at once.
       if (part_over) begin
         part_valid <= next_valid;
-        part_final <= next_valid & next_final;
+        part_final <= next_final;
         handed_over <= 1'b0;
         next_valid <= 1'b0;
-        if (next_valid & ~next_final) begin
-          state <= W_LOAD;
-        end
         if (~next_valid & part_final) begin
           state <= W_END;
         end
@@ -270,6 +295,17 @@ module bhs_carrier_walker
       end
 
       case (state)
+        W_START: begin
+          first_open <= 1'b0;
+          part_valid <= ~known_none;
+          part_final <= ~second_valid;
+          if (known_none) begin
+            state <= W_END;
+          end else begin
+            state <= second_valid ? W_LOAD : W_IDLE;
+          end
+        end
+
         W_LOAD: begin
           if (entry_pop) begin
             cand_beam <= entry_beam;
@@ -292,18 +328,15 @@ module bhs_carrier_walker
         end
 
         W_EVAL: begin
-          first_open <= 1'b0;
-          if (has_data & place_current) begin
+          if (place_now) begin
             part_valid <= 1'b1;
             part_final <= final_dwell;
-            state <= final_dwell ? W_IDLE : W_LOAD;
-          end else if (has_data) begin
+          end else if (place_next) begin
             next_valid <= 1'b1;
-            state <= W_IDLE;
-          end else if (final_dwell) begin
-            part_final <= 1'b1;
-            state <= place_current ? W_END : W_IDLE;
-          end else begin
+          end
+          if (place_now | place_next) begin
+            state <= final_dwell ? W_IDLE : W_LOAD;
+          end else if (~has_data) begin
             state <= W_LOAD;
           end
         end
@@ -311,7 +344,7 @@ module bhs_carrier_walker
         default: ;
       endcase
 
-      // Before the next superframe the lookahead serves entry 0's beam.
+      // Before the next superframe the lookahead serves the first part's beam.
       if (enter_end) begin
         wrapped <= 1'b1;
       end
@@ -319,9 +352,9 @@ module bhs_carrier_walker
   end
 
   // DWELL REGISTERS
-  // Each group is clocked only in the cycles in which the walk loads it. The candidate and the end of the data
-  // part restart at the pulse, and the other groups hold through it.
-  logic eval_data;
+  // Each group is clocked only in the cycles in which the walk loads it. The candidate and the end of
+  // the data part restart from the second part's place in the plan, and the other groups hold through
+  // the pulse.
   logic candidate_load;
   logic capture_load;
   logic sum_load;
@@ -335,13 +368,12 @@ module bhs_carrier_walker
   logic part_clk;
   logic next_clk;
 
-  assign eval_data = (state == W_EVAL) & has_data;
-  assign candidate_load = sf_pulse | entry_pop;
+  assign candidate_load = starting | entry_pop;
   assign capture_load = ~sf_pulse & (state == W_CAPTURE);
   assign sum_load = ~sf_pulse & (state == W_SUM);
-  assign end_load = sf_pulse | eval_data;
-  assign part_load = ~sf_pulse & (part_over | (eval_data & place_current));
-  assign next_load = ~sf_pulse & eval_data & ~place_current;
+  assign end_load = starting | place_now | place_next;
+  assign part_load = starting | place_now | (~sf_pulse & part_over);
+  assign next_load = place_next;
 
   bhs_clock_gate u_candidate_gate (
     .clk(clk),
@@ -350,15 +382,14 @@ module bhs_carrier_walker
     .gated_clk(candidate_clk)
   );
 
+  // The walk resumes at the second part, with the index of the entry before it.
   always_ff @(posedge candidate_clk) begin
-    if (sf_pulse) begin
-      cand_last <= start_entry[PLAN_LAST_BIT];
-      cand_index <= '0;
-      cand_nominal <= '0;
-      cand_nominal_end <= SLOT_W'(start_entry[PLAN_GUARD_LSB-1:PLAN_DWELL_LSB]);
-      cand_guard_end <= SLOT_W'(start_entry[PLAN_GUARD_LSB+GUARD_W-1:PLAN_GUARD_LSB]);
+    if (starting) begin
+      cand_index <= second_index - 7'd1;
+      cand_nominal <= second_nominal;
+      cand_nominal_end <= second_nominal;
+      cand_guard_end <= second_nominal;
     end else begin
-      cand_last <= entry[PLAN_LAST_BIT];
       cand_index <= cand_index + 7'd1;
       cand_nominal <= cand_nominal_end;
       cand_nominal_end <= cand_nominal_end + SLOT_W'(entry_dwell);
@@ -380,8 +411,7 @@ module bhs_carrier_walker
     start_room <= ROOM_W'(data_end) - ROOM_W'(cand_nominal);
   end
 
-  // Once T + D reaches SF_SLOTS, every later dwell starts at or after the limit. S goes straight
-  // to next_shifted, because the walk waits while a next part is held.
+  // The walk ends at the last dwell with a data part, which the armed walk gives.
   bhs_clock_gate u_sum_gate (
     .clk(clk),
     .enable(sum_load),
@@ -393,9 +423,7 @@ module bhs_carrier_walker
     stop <= (limit_on & below_offset(limit_room, offset_q)) ? {1'b0, sf_slots} : stop_full;
     data_start <= below_offset(guard_room, offset_q) ? guard_end : data_end;
     sod_slot <= below_offset(start_room, offset_q) ? shifted : data_end;
-    final_dwell <= cand_last | (cand_index == 7'(PLAN_ENTRIES - 1)) | (limit_on & (cand_nominal_end >= sf_slots))
-                   | (known_valid & (known_none | (cand_index == known_last)));
-    next_shifted <= shifted;
+    final_dwell <= cand_index == known_last;
   end
 
   bhs_clock_gate u_end_gate (
@@ -406,7 +434,7 @@ module bhs_carrier_walker
   );
 
   always_ff @(posedge end_clk) begin
-    data_end <= sf_pulse ? '0 : stop;
+    data_end <= starting ? first_end : stop;
   end
 
   // A part placed at once takes precedence over the hand-over of the held one in the same cycle.
@@ -418,7 +446,10 @@ module bhs_carrier_walker
   );
 
   always_ff @(posedge part_clk) begin
-    if (eval_data & place_current) begin
+    if (starting) begin
+      part_beam <= first_beam;
+      part_sod <= first_sod_slot;
+    end else if (place_now) begin
       part_beam <= cand_beam;
       part_sod <= sod_slot;
     end else begin
@@ -427,6 +458,7 @@ module bhs_carrier_walker
     end
   end
 
+  // The candidate registers hold until the next pop, so S is taken from them when the part moves up.
   bhs_clock_gate u_next_gate (
     .clk(clk),
     .enable(next_load),
@@ -436,6 +468,7 @@ module bhs_carrier_walker
 
   always_ff @(posedge next_clk) begin
     next_beam <= cand_beam;
+    next_shifted <= shifted;
     next_start <= data_start;
     next_end <= stop;
     next_sod <= sod_slot;
@@ -445,23 +478,6 @@ module bhs_carrier_walker
   always_ff @(posedge clk) begin
     part_start <= part_start_next;
     part_end <= part_end_next;
-  end
-
-  // LAST DATA PART
-  // The plan, offsets and SF_SLOTS change only at a swap, so the last dwell with a data part also
-  // ends every walk of the superframes after it. Without it, slots after the last part would stay
-  // guard slots until the walker had passed every later dwell. The plan store's walk of the armed
-  // plan gives it at the swap, and the commit rule lets no swap come before that walk has ended.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      known_valid <= 1'b0;
-      known_none <= 1'b0;
-      known_last <= '0;
-    end else if (swap) begin
-      known_valid <= armed_known;
-      known_none <= armed_none;
-      known_last <= armed_last;
-    end
   end
 
   assign plan_done = state == W_END;

@@ -21,12 +21,18 @@ module bhs_plan_store
   output logic [31:0]                rd_data,
 
   output logic                       plan_active,
-  output logic                       first_valid,
-  output logic [NUM_CARRIERS*32-1:0] first_entry,
-  output logic [NUM_CARRIERS*32-1:0] second_entry,
-  output logic                       armed_known,    // the walk of the armed plan has finished
   output logic [NUM_CARRIERS-1:0]    armed_none,     // no dwell of the armed plan has a data part
-  output logic [NUM_CARRIERS*7-1:0]  armed_last      // last dwell of the armed plan with a data part
+  output logic [NUM_CARRIERS*7-1:0]  armed_last,     // last dwell of the armed plan with a data part
+
+  // FIRST TWO DATA PARTS OF THE ARMED PLAN
+  output logic [NUM_CARRIERS*BEAM_W-1:0]     first_beam,
+  output logic [NUM_CARRIERS*(SLOT_W+1)-1:0] first_start,   // DS
+  output logic [NUM_CARRIERS*(SLOT_W+1)-1:0] first_end,     // E
+  output logic [NUM_CARRIERS*(SLOT_W+1)-1:0] first_sod,
+  output logic [NUM_CARRIERS-1:0]            second_valid,
+  output logic [NUM_CARRIERS*32-1:0]         second_entry,
+  output logic [NUM_CARRIERS*7-1:0]          second_index,
+  output logic [NUM_CARRIERS*SLOT_W-1:0]     second_nominal // T
 );
 
   localparam int CARRIER_W = $clog2(NUM_CARRIERS);
@@ -42,6 +48,7 @@ module bhs_plan_store
   logic                    walk_busy;
   logic [ROW_W-1:0]        walk_step;         // entry in the upper bits, carrier in the lower ones
   logic [NUM_CARRIERS-1:0] walk_done;
+  logic                    armed_known;       // the walk of every carrier has ended
   logic                    shadow_en;
   logic [8:0]              shadow_row;
   logic [31:0]             macro_data [2];
@@ -65,6 +72,8 @@ module bhs_plan_store
   logic [OFFSET_W-1:0]     step_offset;
   logic [DWELL_W-1:0]      step_dwell;
   logic [GUARD_W-1:0]      step_guard;
+  logic [BEAM_W-1:0]       step_beam;
+  logic                    step_last;
   logic                    step_final;
   logic [SLOT_W-1:0]       step_nominal;      // T
   logic [SLOT_W-1:0]       step_nominal_end;  // T + D
@@ -81,6 +90,13 @@ module bhs_plan_store
   logic                    place_open;        // E lies past S + G
   logic                    place_final;
   logic [SLOT_W:0]         place_data_end;    // DE of the carrier's earlier entries
+  logic [BEAM_W-1:0]       place_beam;
+  logic [DWELL_W-1:0]      place_dwell;
+  logic [GUARD_W-1:0]      place_guard;
+  logic                    place_last;
+  logic [SLOT_W-1:0]       place_nominal;     // T
+  logic [SLOT_W:0]         place_shifted;     // S
+  logic [SLOT_W:0]         place_guard_end;   // S + G
   logic                    place_has_data;
   logic [NUM_CARRIERS-1:0] place_here;
 
@@ -115,9 +131,9 @@ module bhs_plan_store
 
   // ARMED PLAN WALK
   // From the commit on, the shadow macro is read one row a cycle, entry e of carrier k in step
-  // 4e + k, so entries 0 and 1 of every carrier arrive first. A carrier's entries are 4 steps apart,
-  // which gives its running sums a whole cycle in every stage. The commit rule lets no swap come
-  // before the walk has ended, so the macro never changes role under it.
+  // 4e + k. A carrier's entries are 4 steps apart, which gives its running sums a whole cycle in
+  // every stage. The commit rule lets no swap come before the walk has ended, so the macro never
+  // changes role under it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_busy <= 1'b0;
@@ -126,7 +142,7 @@ module bhs_plan_store
       walk_busy <= 1'b1;
       walk_step <= '0;
     end else if (walk_busy) begin
-      walk_busy <= ~(&walk_done) & (walk_step != '1);
+      walk_busy <= ~armed_known & (walk_step != '1);
       walk_step <= walk_step + 1'b1;
     end
   end
@@ -193,64 +209,10 @@ module bhs_plan_store
   assign rd_valid = read_valid[READ_DELAY-1];
   assign rd_data = macro_data[read_macro[READ_DELAY-1]];
 
-  // FIRST ENTRIES
-  // Entries 0 and 1 of every carrier are kept for the swap, so the first two dwells start on time.
+  // WALK ENTRY
   assign walk_entry = macro_data[~active_macro];
   assign walk_carrier = fetch_step[READ_DELAY-1][CARRIER_W-1:0];
   assign walk_index = fetch_step[READ_DELAY-1][ROW_W-1:CARRIER_W];
-
-  for (genvar k = 0; k < NUM_CARRIERS; k++) begin : g_first
-    logic        here;
-    logic        load_first;
-    logic        load_second;
-    logic        first_clk;
-    logic        second_clk;
-    logic [31:0] first_q;
-    logic [31:0] second_q;
-
-    assign here = fetch_valid[READ_DELAY-1] & (walk_carrier == CARRIER_W'(k));
-    assign load_first = here & (walk_index == ENTRY_W'(0));
-    assign load_second = here & (walk_index == ENTRY_W'(1));
-
-    bhs_clock_gate u_first_gate (
-      .clk(clk),
-      .enable(load_first),
-      .test_enable(scan_en),
-      .gated_clk(first_clk)
-    );
-
-    always_ff @(posedge first_clk) begin
-      if (load_first) begin
-        first_q <= walk_entry;
-      end
-    end
-
-    bhs_clock_gate u_second_gate (
-      .clk(clk),
-      .enable(load_second),
-      .test_enable(scan_en),
-      .gated_clk(second_clk)
-    );
-
-    always_ff @(posedge second_clk) begin
-      if (load_second) begin
-        second_q <= walk_entry;
-      end
-    end
-
-    assign first_entry[k*32 +: 32] = first_q;
-    assign second_entry[k*32 +: 32] = second_q;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      first_valid <= 1'b0;
-    end else if (swap) begin
-      first_valid <= 1'b0;
-    end else if (fetch_valid[READ_DELAY-1] & (fetch_step[READ_DELAY-1] == ROW_W'(2 * NUM_CARRIERS - 1))) begin
-      first_valid <= 1'b1;
-    end
-  end
 
   // WALK OFFSET
   assign walk_beam = walk_entry[PLAN_DWELL_LSB-1:PLAN_BEAM_LSB];
@@ -276,8 +238,11 @@ module bhs_plan_store
     step_offset <= walk_offset;
     step_dwell <= walk_entry[PLAN_GUARD_LSB-1:PLAN_DWELL_LSB];
     step_guard <= walk_entry[PLAN_GUARD_LSB+GUARD_W-1:PLAN_GUARD_LSB];
-    step_final <= walk_entry[PLAN_LAST_BIT] | (walk_index == ENTRY_W'(PLAN_ENTRIES - 1));
+    step_beam <= walk_beam;
+    step_last <= walk_entry[PLAN_LAST_BIT];
   end
+
+  assign step_final = step_last | (step_index == ENTRY_W'(PLAN_ENTRIES - 1));
 
   // WALK SLOTS
   // E and DS are the walker's: E = S + D cut at SF_SLOTS, DS = max(S + G, DE), and the walk ends
@@ -309,6 +274,13 @@ module bhs_plan_store
     place_end <= (limit_on & (step_stop_full > {1'b0, shadow_sf_slots})) ? {1'b0, shadow_sf_slots} : step_stop_full;
     place_open <= (DWELL_W'(step_guard) < step_dwell) & (~limit_on | (step_guard_end < {1'b0, shadow_sf_slots}));
     place_final <= step_final | (limit_on & (step_nominal_end >= shadow_sf_slots));
+    place_beam <= step_beam;
+    place_dwell <= step_dwell;
+    place_guard <= step_guard;
+    place_last <= step_last;
+    place_nominal <= step_nominal;
+    place_shifted <= step_shifted;
+    place_guard_end <= step_guard_end;
   end
 
   // WALK RESULT
@@ -330,7 +302,19 @@ module bhs_plan_store
     logic [SLOT_W-1:0] nominal;       // T of the carrier's next entry
     logic [SLOT_W:0]   data_end;      // DE of the carrier's entries walked so far
     logic              none;
+    logic              second;        // a second data part was found
     logic [6:0]        last;
+    logic              first_load;
+    logic              second_load;
+    logic              first_clk;
+    logic              second_clk;
+    logic [BEAM_W-1:0] first_beam_q;
+    logic [SLOT_W:0]   first_start_q;
+    logic [SLOT_W:0]   first_end_q;
+    logic [SLOT_W:0]   first_sod_q;
+    logic [31:0]       second_entry_q;
+    logic [6:0]        second_index_q;
+    logic [SLOT_W-1:0] second_nominal_q;
 
     assign step_here = step_valid & (step_carrier == CARRIER_W'(k));
     assign place_here[k] = place_valid & (place_carrier == CARRIER_W'(k)) & ~walk_done[k];
@@ -363,18 +347,61 @@ module bhs_plan_store
       if (commit) begin
         data_end <= '0;
         none <= 1'b1;
+        second <= 1'b0;
         last <= '0;
       end else if (place_here[k] & place_has_data) begin
         data_end <= place_end;
         none <= 1'b0;
+        second <= ~none;
         last <= place_index;
       end
+    end
+
+    // FIRST TWO DATA PARTS
+    // The first part is kept with its slots, since DE is 0 before it. The second is kept as its entry
+    // and T, so the walker places it from the entry with DE set to the first part's E.
+    assign first_load = place_here[k] & place_has_data & none;
+    assign second_load = place_here[k] & place_has_data & ~none & ~second;
+
+    bhs_clock_gate u_first_gate (
+      .clk(clk),
+      .enable(first_load),
+      .test_enable(scan_en),
+      .gated_clk(first_clk)
+    );
+
+    always_ff @(posedge first_clk) begin
+      first_beam_q <= place_beam;
+      first_start_q <= place_guard_end;
+      first_end_q <= place_end;
+      first_sod_q <= place_shifted;
+    end
+
+    bhs_clock_gate u_second_gate (
+      .clk(clk),
+      .enable(second_load),
+      .test_enable(scan_en),
+      .gated_clk(second_clk)
+    );
+
+    always_ff @(posedge second_clk) begin
+      second_entry_q <= {place_last, 3'b000, place_guard, place_dwell, place_beam};
+      second_index_q <= place_index;
+      second_nominal_q <= place_nominal;
     end
 
     assign walk_nominal[k*SLOT_W +: SLOT_W] = nominal;
     assign walk_data_end[k*(SLOT_W+1) +: SLOT_W+1] = data_end;
     assign armed_none[k] = none;
     assign armed_last[k*7 +: 7] = last;
+    assign first_beam[k*BEAM_W +: BEAM_W] = first_beam_q;
+    assign first_start[k*(SLOT_W+1) +: SLOT_W+1] = first_start_q;
+    assign first_end[k*(SLOT_W+1) +: SLOT_W+1] = first_end_q;
+    assign first_sod[k*(SLOT_W+1) +: SLOT_W+1] = first_sod_q;
+    assign second_valid[k] = second;
+    assign second_entry[k*32 +: 32] = second_entry_q;
+    assign second_index[k*7 +: 7] = second_index_q;
+    assign second_nominal[k*SLOT_W +: SLOT_W] = second_nominal_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -202,12 +202,16 @@ module frydek_bhs
   logic [NUM_CARRIERS-1:0]       plan_rsp_valid;
   logic [31:0]                   plan_rsp_data;
   logic                          plan_active;
-  logic                          first_valid;
-  logic [NUM_CARRIERS*32-1:0]    first_entry;
-  logic [NUM_CARRIERS*32-1:0]    second_entry;
-  logic                          armed_known;
   logic [NUM_CARRIERS-1:0]       armed_none;
   logic [NUM_CARRIERS*7-1:0]     armed_last;
+  logic [NUM_CARRIERS*BEAM_W-1:0]     first_beam;
+  logic [NUM_CARRIERS*(SLOT_W+1)-1:0] first_start;
+  logic [NUM_CARRIERS*(SLOT_W+1)-1:0] first_end;
+  logic [NUM_CARRIERS*(SLOT_W+1)-1:0] first_sod;
+  logic [NUM_CARRIERS-1:0]            second_valid;
+  logic [NUM_CARRIERS*32-1:0]         second_entry;
+  logic [NUM_CARRIERS*7-1:0]          second_index;
+  logic [NUM_CARRIERS*SLOT_W-1:0]     second_nominal;
 
   bhs_plan_store u_plan_store (
     .clk(clk),
@@ -226,12 +230,16 @@ module frydek_bhs
     .rd_valid(plan_rsp_valid),
     .rd_data(plan_rsp_data),
     .plan_active(plan_active),
-    .first_valid(first_valid),
-    .first_entry(first_entry),
-    .second_entry(second_entry),
-    .armed_known(armed_known),
     .armed_none(armed_none),
-    .armed_last(armed_last)
+    .armed_last(armed_last),
+    .first_beam(first_beam),
+    .first_start(first_start),
+    .first_end(first_end),
+    .first_sod(first_sod),
+    .second_valid(second_valid),
+    .second_entry(second_entry),
+    .second_index(second_index),
+    .second_nominal(second_nominal)
   );
 
   // FREE CELLS
@@ -461,12 +469,16 @@ module frydek_bhs
       .swap(swap),
       .sf_slots(sf_slots),
       .plan_active(plan_active),
-      .first_valid(first_valid),
-      .first_entry(first_entry[k*32 +: 32]),
-      .second_entry(second_entry[k*32 +: 32]),
-      .armed_known(armed_known),
       .armed_none(armed_none[k]),
       .armed_last(armed_last[k*7 +: 7]),
+      .armed_first_beam(first_beam[k*BEAM_W +: BEAM_W]),
+      .armed_first_start(first_start[k*(SLOT_W+1) +: SLOT_W+1]),
+      .armed_first_end(first_end[k*(SLOT_W+1) +: SLOT_W+1]),
+      .armed_first_sod(first_sod[k*(SLOT_W+1) +: SLOT_W+1]),
+      .armed_second(second_valid[k]),
+      .armed_second_entry(second_entry[k*32 +: 32]),
+      .armed_second_index(second_index[k*7 +: 7]),
+      .armed_second_nominal(second_nominal[k*SLOT_W +: SLOT_W]),
       .plan_req(plan_req[k]),
       .plan_entry(plan_entry[k*7 +: 7]),
       .plan_ack(plan_ack[k]),
