@@ -24,8 +24,8 @@ module bhs_carrier_plan_fetch (
   localparam int DEPTH = 2;
 
   logic [7:0]  next_index;           // 128 when the plan is exhausted
-  logic        waiting;              // read issued, response due
-  logic        stale;                // outstanding read belongs to the run before a restart
+  logic [1:0]  outstanding;          // reads issued whose answers are due
+  logic [1:0]  stale;                // oldest outstanding reads, of the run before a restart
   logic [1:0]  count;
   logic        write_slot;
   logic        read_slot;
@@ -41,16 +41,18 @@ module bhs_carrier_plan_fetch (
   logic [1:0]  kept_clk;
 
   // READS
-  // A request stays up until it is acknowledged, so a restart lets it finish and drops its answer.
-  assign push = waiting & plan_rsp_valid & ~stale & ~restart;
-  assign issue = enable & ~restart & ~plan_req & ~waiting & ~next_index[7] & (count < 2'(DEPTH));
+  // A second read is issued while the first is answered, so the queue takes an entry in every
+  // turn of the plan store's schedule. A request stays up until it is acknowledged, so a restart
+  // lets every outstanding read finish and drops its answer, and answers come in order.
+  assign push = plan_rsp_valid & (stale == '0) & ~restart;
+  assign issue = enable & ~restart & ~plan_req & ~next_index[7] & ((count + outstanding) < 2'(DEPTH));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       plan_req <= 1'b0;
       plan_entry <= '0;
-      waiting <= 1'b0;
-      stale <= 1'b0;
+      outstanding <= '0;
+      stale <= '0;
       next_index <= 8'd1;
     end else begin
       if (issue) begin
@@ -60,21 +62,17 @@ module bhs_carrier_plan_fetch (
         plan_req <= 1'b0;
       end
 
-      if (plan_req & plan_ack) begin
-        waiting <= 1'b1;
-      end else if (plan_rsp_valid) begin
-        waiting <= 1'b0;
-      end
+      outstanding <= outstanding + 2'(issue) - 2'(plan_rsp_valid);
 
       if (restart) begin
-        stale <= plan_req | (waiting & ~plan_rsp_valid);
-      end else if (waiting & plan_rsp_valid) begin
-        stale <= 1'b0;
+        stale <= outstanding - 2'(plan_rsp_valid);
+      end else if (plan_rsp_valid & (stale != '0)) begin
+        stale <= stale - 2'd1;
       end
 
       if (restart) begin
         next_index <= reuse ? 8'(first_index) + 8'(kept_count) : 8'(first_index) + 8'(preload);
-      end else if (plan_req & plan_ack & ~stale) begin
+      end else if (issue) begin
         next_index <= next_index + 8'd1;
       end
     end

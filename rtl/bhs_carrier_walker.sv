@@ -203,22 +203,37 @@ module bhs_carrier_walker
   assign place_now = eval_data & place_current;
   assign place_next = eval_data & ~place_current & ~next_valid;
 
-  // The carrier registers its slot compares from these.
+  // The carrier registers its slot compares from these. The bounds are formed for a cycle in which
+  // the current part goes on and for one in which it ends, and part_over, which arrives late from its
+  // compare, only chooses between them.
+  logic [SLOT_W:0] start_on;
+  logic [SLOT_W:0] end_on;
+  logic [SLOT_W:0] start_over;
+  logic [SLOT_W:0] end_over;
+
   always_comb begin
     if (starting) begin
-      part_start_next = first_start;
-      part_end_next = first_end;
-    end else if (place_now) begin
-      part_start_next = data_start;
-      part_end_next = stop;
-    end else if (~sf_pulse & part_over) begin
-      part_start_next = next_start;
-      part_end_next = next_end;
+      start_on = first_start;
+      end_on = first_end;
+    end else if (eval_data & ~part_valid) begin
+      start_on = data_start;
+      end_on = stop;
     end else begin
-      part_start_next = part_start;
-      part_end_next = part_end;
+      start_on = part_start;
+      end_on = part_end;
+    end
+
+    if (eval_data & ~next_valid) begin
+      start_over = data_start;
+      end_over = stop;
+    end else begin
+      start_over = next_start;
+      end_over = next_end;
     end
   end
+
+  assign part_start_next = (~sf_pulse & part_over) ? start_over : start_on;
+  assign part_end_next = (~sf_pulse & part_over) ? end_over : end_on;
   assign next_near = next_valid & (next_shifted < part_end) & ((slot + (SLOT_W+1)'(2)) >= next_shifted);
 
   assign entry_beam = entry[PLAN_DWELL_LSB-1:PLAN_BEAM_LSB];
