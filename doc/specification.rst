@@ -316,23 +316,7 @@ Each slot is opened as one of three classes: a slot of a data part (``decide_slo
 ``dummy_slot`` holds whenever the superframe runs no plan (``plan_on`` low), and otherwise when slot 0 finds no data part in the superframe or a later slot finds the walk ended with no part in hand.
 The two classes never hold together, so the kind of the slot's words is idle for ``dummy_slot``, dummy for ``decide_slot`` without a frame, and guard otherwise.
 In the fixed base and the extended-temperature revision of release 1.3 an idle slot's kind is 3, made by a metal-only fix on spare cells (see the integration note); the base sends 1 there.
-The plan walker (``bhs_carrier_walker``) places one data part at a time and places the next part while the current one runs, so the next part takes over in the cycle after the current one is given out.
-It reads a candidate dwell's offset by pointing ``sel_beam`` at the candidate's beam for one cycle.
-A candidate then takes 4 cycles: the entry is taken and the probe placed, the offset is registered, the candidate's slots are worked out with it and registered, and the part is placed from these registers.
-The probe waits for a safe cycle where needed, and entry 0 is placed at the end of the third cycle after the pulse.
-Such a probe is placed only in a cycle whose word is not the first of a slot, so it never meets a fit decision, and the lookahead starts no read in that cycle.
-Once T + D reaches ``SF_SLOTS``, no later dwell can have a data part, and the walk ends there.
-The walker also keeps the index of the last dwell with a data part, or that none has one.
-The plan store's walk of the armed plan gives it at the swap (see below), so the walk of every superframe, the swap's included, ends at that dwell, and slot 0 is judged a dummy frame at once when no dwell has a data part.
-The plan, the offsets and ``SF_SLOTS`` change only at a swap, so the index holds until the next one.
-Entry 0 is kept in the carrier and loaded from ``first_entry`` at each swap.
-Entries 1 and up come through a two-entry prefetch queue (``bhs_carrier_plan_fetch``).
-The queue also keeps a copy of entries 1 and 2 of the active plan.
-At a swap, entry 1 comes from ``second_entry`` into the queue and the copy in the swap cycle, and the queue reads on from entry 2, whose read fills the rest of the copy.
-When a superframe's plan is done, and at a pulse before that without a swap, the queue is reloaded from the copy in one cycle and reads on from entry 3.
-Entry 1 is therefore ready in the cycle after every pulse.
-Word 0 can reach the timeline before entry 0 is placed, so slot 0 is judged directly from entry 0 and the offset that the select returns in that cycle.
-Its length check compares the frame with entry 0's dwell and with ``SF_SLOTS`` side by side.
+The plan walker (``bhs_carrier_walker``) gives the timeline the current data part and the next one, so the next part takes over in the cycle after the current one is given out (see "Plan walker" below).
 
 The fit loop runs in one cycle at the first word of every slot of a data part where no frame is in progress.
 It selects the dwell beam's state (one of ``NUM_BEAMS``, in ``bhs_queue_state``), checks that the beam is mapped to this carrier, the head cache is valid, the head frame's first cell is in the lookahead buffer, and the length fits the slots from this one to E (13-bit compare), and records the first slot that the frame or dummy leaves free.
@@ -356,11 +340,51 @@ We had to fix these points of the lookahead and the cut:
 - When the next part's shifted start lies inside the current part, the lookahead turns to the next part's beam from slot S - 2 on, as soon as the current part's head can no longer follow the frame in progress. The current part's remaining slots are then dummy frames.
 - At a cut, a read of the cut frame that is still pending is withdrawn and the chain starts at its cell. A read that is already taken is waited for, its cell is freed on arrival, and the chain starts at its link. A lookahead read in flight lands and is ignored if the lookahead was dropped.
 
-The plan store reads one entry per carrier every 4 cycles, so the walker sees later dwells late.
-The interface note allows for this in the guard words:
+Plan walker
+~~~~~~~~~~~
 
-- When entry 0 has no data part, the guard words of slot 0 that come before the walker has placed the first data part name entry 0's beam, for about 5 words.
-- Guard words name the next part's beam only after the walker has passed the dwells without a data part that lie before it. The walker passes about one such dwell every 4 cycles while the current part runs, so a run of them after a short part can leave guard words naming an earlier candidate's beam.
+The walker holds up to three data parts: the current part, the next part, and a part found beyond the next one, which waits in the evaluation registers.
+When the current part has been given out, the next part takes over in the cycle after, and the waiting part moves up one cycle later.
+
+A candidate dwell takes 4 cycles: the entry is taken and the probe placed, the offset is registered, the candidate's slots are worked out with it and registered, and the part is placed from these registers.
+The probe points ``sel_beam`` at the candidate's beam for one cycle to read its offset.
+It is placed only in a cycle whose word is not the first of a slot, so it never meets a fit decision, and the lookahead starts no read in that cycle.
+Where the probe has to wait for such a cycle, the candidate takes 5 cycles.
+
+Each superframe starts from the result of the plan store's walk of the armed plan, which the walker copies at the swap:
+
+- the first data part, with its beam, DS, E and sod slot;
+- the second data part's entry, index and T;
+- the index of the last dwell with a data part, or that no dwell has one.
+
+The plan, the offsets and ``SF_SLOTS`` change only at a swap, so the copy holds until the next one.
+Entries from the second data part on come through a two-entry prefetch queue (``bhs_carrier_plan_fetch``), which keeps two reads in flight and so takes one entry in every 4-cycle turn of the plan store's schedule.
+The queue also keeps a copy of its first two entries, the second part's entry and the one after it.
+At a swap the second part's entry comes from the plan store into the queue and the copy in the swap cycle, and the queue reads on from the entry after it.
+When a superframe's plan is done, and at a pulse before that without a swap, the queue is reloaded from the copy in one cycle and reads on after it.
+
+The walker guarantees the following in every superframe, the first after a swap included:
+
+- The first data part is placed in the cycle after the pulse. Word 0 can reach the timeline in that cycle, so slot 0 is judged from the copy: whether it lies in the first part, whether it carries the dwell marker, and whether the frame fits the part's slots from slot 0, compared side by side with ``SF_SLOTS``. Without any data part, slot 0 and every later slot are idle frames.
+- The second data part is placed from its own entry with DE set to the first part's E, so no dwell before it is walked. Its entry is taken 2 cycles after the pulse and the part is placed at the end of the fifth cycle after the pulse, or the sixth when the probe waits. The first word of slot 1 reaches the timeline 9 cycles after the pulse at the earliest.
+- After the second part the walker passes one dwell every 4 cycles, or 5 where a probe waits, and walks on as long as it holds fewer than three parts. In the superframe of a swap the first dwell after the second part is taken up to 3 cycles later, because only the second part's entry is at hand at the pulse.
+- The walk ends at the last dwell with a data part, so the slots after its E are idle frames, however many dwells follow it.
+
+Guard words before a placed part carry that part's beam.
+Between the end of a part and the placement of the next one, they carry ``sel_beam``, which shows the candidate being walked, so they name a dwell that lies after the previous data part, as the interface note allows.
+
+A data part after the second can still be placed late, because the walk through dwells without a data part costs 4 cycles each however short the parts around them are.
+Let part p be the third or a later data part of the superframe, and n the number of dwells from the one after part p - 1 up to part p's own.
+The walk towards part p starts in cycle e, the later of two cycles: the one in which part p - 1 is placed, and the second cycle after the fit decision in the last slot of part p - 3 (for p = 3, only the placement of the second part counts).
+Part p is placed in cycle e + 4n, plus one cycle for each probe that waits, and it is late when that cycle is not before the one in which the first word of its sod slot reaches the timeline.
+At one request a cycle a slot lasts 8 cycles, so this takes a run of dwells without a data part that is long against the parts before it.
+For example, of 1-slot parts in a row, each after five or more dwells with D = 0, the third is late, and so is a part that follows many dwells lying inside an earlier part's large offset and starts soon after that part's end.
+For a late part the ports show the following:
+
+- The slots up to its placement are guard slots, and their words carry the beam of a dwell that the walker is passing, all of which lie after part p - 1.
+- ``car{k}_sod`` is missing when the placement comes after the first word of its sod slot.
+- Slots opened after the placement follow the timeline again, so the rest of the data part carries frames and dummy frames, and a part placed after its E is not sent at all.
+- When the late part is the last one, the idle frames start only after its placement.
 
 Plans, ring and configuration
 -----------------------------
@@ -369,7 +393,7 @@ The ring node passes words for other nodes through one ``ring_clk`` register sta
 ``bhs_config`` executes one command a cycle at most, in order.
 A commit arms the swap, and the swap happens at the first pulse sampled at least 520 cycles after the commit executes.
 The bound comes from the walk of the armed plan, which must have ended at the swap (see below).
-At commit, ``bhs_plan_store`` walks the armed plan in the shadow macro, so the first two dwells after the swap start on time and the last dwell with a data part is known at the swap.
+At commit, ``bhs_plan_store`` walks the armed plan in the shadow macro, so the first two data parts and the last dwell with a data part are known at the swap.
 The plan store reads the active macro on a 4-cycle schedule, cycle t mod 4 = k for carrier k, and answers 3 cycles after the read is issued.
 
 Each crossing FIFO is reset as a unit.
@@ -434,21 +458,20 @@ A two-bit phase counter, 0 in the first cycle after reset, gives the carrier rea
 The macro that served each read is carried down the three-cycle read pipeline, so a read issued in the swap cycle still returns the old plan's entry.
 
 From the cycle after the ``commit`` pulse, the plan store reads the shadow macro one row a cycle.
-Entry e of carrier k is read in step 4e + k, so entries 0 and 1 of every carrier come in the first 8 steps, and each carrier's entries follow each other 4 cycles apart.
-Entries 0 and 1 load ``first_entry`` and ``second_entry``.
-``first_valid`` rises 12 cycles after the ``commit`` pulse, before the earliest swap, and drops at the end of the swap cycle.
+Entry e of carrier k is read in step 4e + k, so each carrier's entries follow each other 4 cycles apart.
 
 The walk works out every entry's slots exactly as the walker does, from the shadow offsets and the shadow ``SF_SLOTS``, which no write can change from the commit on.
 A read takes 3 cycles, and each entry then passes three stages:
 
 1. the entry and its beam's offset (a ``NUM_BEAMS``-way select) are registered;
 2. T comes from the carrier's running sum, and E and whether E lies past S + G are registered;
-3. the carrier's DE is compared with E, and DE, the index of the last dwell with a data part and whether there is one are updated.
+3. the carrier's DE is compared with E, and DE, the index of the last dwell with a data part and whether there is one are updated. The first and second data parts are kept.
 
 Each carrier's running T and DE are read and written once in every 4 cycles, so the sums have a whole cycle.
 A carrier's walk ends at the entry with the last flag, at entry 127, or where T + D reaches ``SF_SLOTS``, as the walker's does.
 ``armed_known`` rises when every carrier's walk has ended, 4n + 6 cycles after the ``commit`` pulse for plans of up to n entries, and the walk stops.
-The walker loads ``armed_known``, ``armed_none`` and ``armed_last`` at the swap.
+For the first data part the walk keeps its beam, DS (S + G, since DE is 0 before it), E and sod slot (S), and for the second its entry, index and T.
+The walker copies these with ``armed_none`` and ``armed_last`` at the swap.
 
 The commit rule comes from the largest plan.
 With 128 entries on every carrier the walk ends 4 x 128 + 6 = 518 cycles after the ``commit`` pulse, so ``armed_known`` is high from 519 cycles after the commit executes.
