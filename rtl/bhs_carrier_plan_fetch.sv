@@ -5,9 +5,10 @@ module bhs_carrier_plan_fetch (
   input  logic        scan_en,
 
   input  logic        enable,        // reads allowed
-  input  logic        restart,       // drop held entries and read again from entry 1
-  input  logic        reuse,         // the restart keeps this plan, so entries 1 and 2 are reloaded
-  input  logic        preload,       // a restart with a new plan whose entry 1 is at hand
+  input  logic        restart,       // drop held entries and read again from first_index
+  input  logic [6:0]  first_index,
+  input  logic        reuse,         // the restart keeps this plan, so the two kept entries are reloaded
+  input  logic        preload,       // a restart with a new plan whose first entry is at hand
   input  logic [31:0] preload_entry,
   input  logic        pop,           // head entry taken
   output logic        entry_valid,
@@ -22,9 +23,9 @@ module bhs_carrier_plan_fetch (
 
   localparam int DEPTH = 2;
 
-  logic [7:0]  next_index;           // 1 to 128, 128 when the plan is exhausted
-  logic        waiting;              // read issued, response due
-  logic        stale;                // outstanding read belongs to the run before a restart
+  logic [7:0]  next_index;           // 128 when the plan is exhausted
+  logic [1:0]  outstanding;          // reads issued whose answers are due
+  logic [1:0]  stale;                // oldest outstanding reads, of the run before a restart
   logic [1:0]  count;
   logic        write_slot;
   logic        read_slot;
@@ -33,23 +34,25 @@ module bhs_carrier_plan_fetch (
   logic [1:0]  slot_load;
   logic [1:0]  slot_clk;
   logic        reload;
-  logic        fresh;                // restart of a new plan with entry 1 preloaded
+  logic        fresh;                // restart of a new plan with its first entry preloaded
   logic [31:0] fill_data;
-  logic [1:0]  kept_count;           // entries 1 and up held in g_kept
+  logic [1:0]  kept_count;           // entries held in g_kept
   logic [1:0]  kept_load;
   logic [1:0]  kept_clk;
 
   // READS
-  // A request stays up until it is acknowledged, so a restart lets it finish and drops its answer.
-  assign push = waiting & plan_rsp_valid & ~stale & ~restart;
-  assign issue = enable & ~restart & ~plan_req & ~waiting & ~next_index[7] & (count < 2'(DEPTH));
+  // A second read is issued while the first is answered, so the queue takes an entry in every
+  // turn of the plan store's schedule. A request stays up until it is acknowledged, so a restart
+  // lets every outstanding read finish and drops its answer, and answers come in order.
+  assign push = plan_rsp_valid & (stale == '0) & ~restart;
+  assign issue = enable & ~restart & ~plan_req & ~next_index[7] & ((count + outstanding) < 2'(DEPTH));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       plan_req <= 1'b0;
       plan_entry <= '0;
-      waiting <= 1'b0;
-      stale <= 1'b0;
+      outstanding <= '0;
+      stale <= '0;
       next_index <= 8'd1;
     end else begin
       if (issue) begin
@@ -59,30 +62,26 @@ module bhs_carrier_plan_fetch (
         plan_req <= 1'b0;
       end
 
-      if (plan_req & plan_ack) begin
-        waiting <= 1'b1;
-      end else if (plan_rsp_valid) begin
-        waiting <= 1'b0;
+      outstanding <= outstanding + 2'(issue) - 2'(plan_rsp_valid);
+
+      if (restart) begin
+        stale <= outstanding - 2'(plan_rsp_valid);
+      end else if (plan_rsp_valid & (stale != '0)) begin
+        stale <= stale - 2'd1;
       end
 
       if (restart) begin
-        stale <= plan_req | (waiting & ~plan_rsp_valid);
-      end else if (waiting & plan_rsp_valid) begin
-        stale <= 1'b0;
-      end
-
-      if (restart) begin
-        next_index <= reuse ? 8'd1 + 8'(kept_count) : 8'd1 + 8'(preload);
-      end else if (plan_req & plan_ack & ~stale) begin
+        next_index <= reuse ? 8'(first_index) + 8'(kept_count) : 8'(first_index) + 8'(preload);
+      end else if (issue) begin
         next_index <= next_index + 8'd1;
       end
     end
   end
 
   // KEPT ENTRIES
-  // Entries 1 and 2 of the active plan are kept, so a pulse before the plan's end does not wait
-  // for the plan store to reach entry 1 again. At a swap the plan store hands over entry 1 of the
-  // new plan, which was read at the commit.
+  // The first two entries that a restart reads are kept, so a pulse before the plan's end does not
+  // wait for the plan store to reach them again. At a swap the plan store hands over the first of
+  // them, which its walk of the new plan read after the commit.
   assign reload = restart & reuse;
   assign fresh = restart & ~reuse & preload;
   assign fill_data = fresh ? preload_entry : plan_rsp_data;
