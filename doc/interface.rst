@@ -171,6 +171,9 @@ A frame is sent only within a data part of its beam's dwell on the carrier that 
 At each slot of a data part where no frame is in progress, the carrier sends the beam's head frame when the beam is mapped to it, the frame's first cell is in its lookahead buffer and the frame fits in the remaining slots of the data part; otherwise it sends one dummy frame and decides again at the next slot.
 A frame's descriptor reaches its beam's head no later than 12 cycles after the frame before it is dequeued (at once if the frame is enqueued into an empty queue).
 The head frame's first cell is then in the carrier's lookahead buffer no later than 9 cycles after the latest of three events: the descriptor reaching the head, the beam becoming the beam of the carrier's current or next data part, and the other cell buffer becoming free.
+The next part's beam takes the place of the current part's beam once every slot of the current part has been given to a frame or a dummy frame.
+Where the next part's shifted start S lies inside the current part, the carrier may stop serving the current part's beam earlier, from slot S - 2 on, but only once that beam holds no frame or its head frame cannot be sent in the slots that the frame in progress leaves (the beam is not mapped to the carrier, or the frame is longer than the beam's longest frame or than those slots).
+The rest of the current part is then dummy frames.
 So when requests come every cycle, a frame already at its beam's head is ready at DS(e) whenever G(e) is at least 2 slots after any overlap, and any queued frame is ready whenever G(e) is at least 3.
 While a frame's last cell streams, the other buffer fetches the next head cell, so frames of 4 slots or more follow each other without a dummy between them when requests come every cycle.
 A head frame that is longer than its beam's active longest frame is never sent: it is dropped and counted in ``DROPPED``.

@@ -269,6 +269,7 @@ Per beam, in flops: descriptor ring head and tail, frame count, queued cell coun
 - A refill is requested for a beam whenever its frame count after the merge is 1 or more, its head cache is invalid and no refill is pending; beams are served round robin.
   The returned descriptor loads the head cache.
 - The admission select returns the state of ``adm_beam``; each carrier select returns the state of ``sel_beam[k]`` combinationally, so the carrier's fit loop completes in one cycle.
+  The carrier select also tells whether the beam holds a frame (``sel_queued``), which the hand-over needs while the head cache refills.
   The map entry of a carrier select is the beam's entry when it names that carrier and zero otherwise.
 - At ``swap`` the active map, offsets and longest frames load from the shadows.
 - The flush dequeues, one frame at a time, the head of any beam that is not mapped in the active map and has a valid head cache, pushes its cells to the drain as a chain and counts it.
@@ -353,7 +354,7 @@ We had to fix these points of the lookahead and the cut:
 - The fit loop accepts a lookahead whose data arrives in the decision cycle, because the frame's first word is selected in the cycle after. A lookahead read is raised in the cycle in which the head shows in the select, waits up to 5 cycles for the carrier's bank slot and lands 3 cycles later, so the fit loop can use it 9 cycles after the head appears.
 - With both rules, the read for an odd frame's successor, whose last cell streams only 8 words, lands no later than the next decision at one request per cycle. Frames of 3 slots or more therefore follow each other without a dummy, odd or even.
 - No lookahead is read for a head frame longer than the beam's longest frame. The lookahead is dropped at a swap and when its frame is dropped, and a dropped lookahead is never freed.
-- When the next part's shifted start lies inside the current part, the lookahead turns to the next part's beam from slot S - 2 on, as soon as the current part's head can no longer follow the frame in progress. The current part's remaining slots are then dummy frames.
+- When the next part's shifted start lies inside the current part, the lookahead turns to the next part's beam from slot S - 2 on, as soon as the current part's beam holds no frame or its head can no longer follow the frame in progress. The current part's remaining slots are then dummy frames. While the head cache refills after a dequeue or a drop, the turn waits for the new head (at most 12 cycles), because an empty cache says nothing about the next frame.
 - At a cut, a read of the cut frame that is still pending is withdrawn and the chain starts at its cell. A read that is already taken is waited for, its cell is freed on arrival, and the chain starts at its link. A lookahead read in flight lands and is ignored if the lookahead was dropped.
 
 The plan store reads one entry per carrier every 4 cycles, so the walker sees later dwells late.

@@ -47,6 +47,7 @@ module bhs_carrier
   input  logic [MAP_W-1:0]     sel_map,
   input  logic [OFFSET_W-1:0]  sel_offset,
   input  logic [LEN_W-1:0]     sel_longest,
+  input  logic                 sel_queued,
   output logic                 deq,
 
   // CELL READS
@@ -413,11 +414,17 @@ module bhs_carrier
   // beam once this part's head can no longer follow the frame in progress.
   logic [POS_W-1:0] room;
   logic             successor_fits;
+  logic             successor_refill;
 
   assign room = part_end - filled_to;
   assign successor_fits = head_valid & mapped & ~too_long & (POS_W'(head_len) <= room);
+
+  // The head cache is empty for up to 12 cycles after every dequeue and drop. The hand-over waits
+  // for the new head while the beam still holds a frame, since an empty cache says nothing about it.
+  assign successor_refill = ~head_valid & mapped & sel_queued;
+
   assign hand_over = part_valid & next_near & ~handed_over & ~probing & ~open_slot & port_idle & look_clear
-                     & ~successor_fits;
+                     & ~successor_fits & ~successor_refill;
 
   // At a swap the beam may change carrier and be flushed, and a dropped head goes to the drain,
   // so in both cases the lookahead cell is no longer ours to use.

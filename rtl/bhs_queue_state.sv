@@ -29,6 +29,7 @@ module bhs_queue_state
   output logic [NUM_CARRIERS*MAP_W-1:0]     sel_map,
   output logic [NUM_CARRIERS*OFFSET_W-1:0]  sel_offset,
   output logic [NUM_CARRIERS*LEN_W-1:0]     sel_longest,
+  output logic [NUM_CARRIERS-1:0]           sel_queued,    // the beam holds a frame, the head included
   input  logic [NUM_CARRIERS-1:0]           deq,
 
   // DESCRIPTOR STORE
@@ -475,6 +476,7 @@ module bhs_queue_state
     sel_mapped = '0;
     sel_offset = '0;
     sel_longest = '0;
+    sel_queued = '0;
     for (int k = 0; k < NUM_CARRIERS; k++) begin
       for (int b = 0; b < NUM_BEAMS; b++) begin
         head_valid[k] = head_valid[k] | (sel_hit[k][b] & cache_valid[b]);
@@ -484,6 +486,7 @@ module bhs_queue_state
         head_cell[k*CELL_W +: CELL_W] = head_cell[k*CELL_W +: CELL_W] | (sel_hit[k][b] ? cache_cell_of[b] : '0);
         sel_offset[k*OFFSET_W +: OFFSET_W] = sel_offset[k*OFFSET_W +: OFFSET_W] | (sel_hit[k][b] ? offset_of[b] : '0);
         sel_longest[k*LEN_W +: LEN_W] = sel_longest[k*LEN_W +: LEN_W] | (sel_hit[k][b] ? longest_of[b] : '0);
+        sel_queued[k] = sel_queued[k] | (sel_hit[k][b] & (count_of[b] != '0));
       end
     end
   end

@@ -272,6 +272,7 @@ module frydek_bhs
   logic [NUM_CARRIERS*MAP_W-1:0]   sel_map;
   logic [NUM_CARRIERS*OFFSET_W-1:0] sel_offset;
   logic [NUM_CARRIERS*LEN_W-1:0]   sel_longest;
+  logic [NUM_CARRIERS-1:0]         sel_queued;
   logic [NUM_CARRIERS-1:0]         deq;
   logic                            dw_valid;
   logic [8:0]                      dw_row;
@@ -310,6 +311,7 @@ module frydek_bhs
     .sel_map(sel_map),
     .sel_offset(sel_offset),
     .sel_longest(sel_longest),
+    .sel_queued(sel_queued),
     .deq(deq),
     .dw_valid(dw_valid),
     .dw_row(dw_row),
@@ -480,6 +482,7 @@ module frydek_bhs
       .sel_map(sel_map[k*MAP_W +: MAP_W]),
       .sel_offset(sel_offset[k*OFFSET_W +: OFFSET_W]),
       .sel_longest(sel_longest[k*LEN_W +: LEN_W]),
+      .sel_queued(sel_queued[k]),
       .deq(deq[k]),
       .bank_slot(carrier_slot[k]),
       .rd_req(rd_req[k]),
