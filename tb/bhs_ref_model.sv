@@ -157,7 +157,7 @@ package bhs_ref_model;
     int data_start;  // DS
     int data_end;    // E
     int sod_slot;
-    logic [127:0] skipped;  // beams of earlier dwells without a data part
+    logic [127:0] skipped;  // beams of dwells without a data part since the previous data part
   } part_t;
 
   class bhs_timeline;
@@ -200,6 +200,7 @@ package bhs_ref_model;
           part.skipped = skipped;
           parts.push_back(part);
           data_end_prev = stop;
+          skipped = '0;
         end else begin
           skipped[beam] = 1'b1;
         end
@@ -348,6 +349,8 @@ package bhs_ref_model;
     bhs_frame last_frame;
     int last_frame_end_slot;
     int last_frame_part;
+    int frame_end_slot;
+    int handover_part;    // part whose beam the carrier may have stopped serving
 
     // FIGURES
     longint requests;
@@ -373,6 +376,8 @@ package bhs_ref_model;
       index = 0;
       last_frame_end_slot = 0;
       last_frame_part = 0;
+      frame_end_slot = 0;
+      handover_part = -1;
       run_dummies = 0;
       requests = 0;
       answers = 0;
@@ -510,6 +515,7 @@ package bhs_ref_model;
         model.fail($sformatf("bench: carrier %0d runs a plan with entries the bench never wrote", carrier));
       end
       part_index = 0;
+      handover_part = -1;
       slot_cycle.delete();
     endfunction
 
@@ -578,6 +584,8 @@ package bhs_ref_model;
                 '0, want_sosf, 1'b0, phase == 0, IDLE_KIND, '0, '0, 1'b0);
         return;
       end
+
+      note_handover(n, slot);
 
       // GUARD
       if (slot < timeline.parts[part_index].data_start) begin
@@ -648,6 +656,7 @@ package bhs_ref_model;
         end
         run_dummies = 0;
         frame = found;
+        frame_end_slot = slot + found.slots;
         item = 1;
         return;
       end
@@ -656,6 +665,29 @@ package bhs_ref_model;
       run_dummies++;
       if (!dummy_allowed(entry, slot, part, remaining, why)) begin
         fail($sformatf("dummy at slot %0d (request cycle %0d) where %s", slot, entry.cycle, why));
+      end
+    endfunction
+
+    // Once the next dwell's shifted start is near and inside this part, the lookahead may turn to the next beam,
+    // but only when this part's beam has no queued frame that fits the rest of the part. Frames enqueued within
+    // the last few cycles count as possibly absent.
+    function void note_handover(longint n, int slot);
+      part_t part;
+      part_t next;
+      bhs_frame head;
+      int room;
+      if (handover_part == part_index || part_index + 1 >= timeline.parts.size()) return;
+      part = timeline.parts[part_index];
+      next = timeline.parts[part_index + 1];
+      if (next.start >= part.data_end || slot < next.start - 2) return;
+      if (slot < part.data_start) room = part.data_end - part.data_start;
+      else if (item == 1) room = part.data_end - frame_end_slot;
+      else room = part.data_end - slot;
+      head = model.head_of(part.beam);
+      if (!cfg.mapped_to(part.beam, carrier) || head == null || head.adm != ADM_YES || head.flush_maybe ||
+          !head.complete || head.enqueue_hi() + LATENCY > n || head.slots > cfg.beam_longest(part.beam) ||
+          head.slots > room) begin
+        handover_part = part_index;
       end
     endfunction
 
@@ -677,12 +709,7 @@ package bhs_ref_model;
       head_time = model.head_time(head);
       why = $sformatf("%s could be sent (head since cycle %0d)", head.name(), head_time);
 
-      // The lookahead may turn to the next dwell once its shifted start is near.
-      if (part_index + 1 < timeline.parts.size()) begin
-        part_t next;
-        next = timeline.parts[part_index + 1];
-        if (next.start < part.data_end && slot >= next.start - 2) return 1'b1;
-      end
+      if (handover_part == part_index) return 1'b1;
 
       // Frames of 4 slots or more follow each other without a dummy.
       if (last_frame != null) begin
