@@ -3,7 +3,8 @@
 BENCH_BUILD := $(BUILD)/bench
 BENCH_THREADS ?= 4
 BENCH_RUNS := workload reset_core reset_ring short_frames enq_deq dwells unmap commit_sweep admission pulses random-4 random-17 \
-  carrier_open-1 carrier_open-2 carrier_open-3 carrier_open-4 carrier_open-5 swap_walk
+  carrier_open-1 carrier_open-2 carrier_open-3 carrier_open-4 carrier_open-5 swap_walk \
+  walk-1 walk-2 walk-3 handover-1 handover-2
 BENCH_PERIOD_NS ?= 7.843
 
 BENCH_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -22,7 +23,10 @@ ifeq ($(strip $(BENCH_RTL)),)
 BENCH_RTL := rtl/bhs_pkg.sv $(filter-out rtl/bhs_pkg.sv rtl/frydek_bhs.sv,$(wildcard rtl/*.sv)) rtl/frydek_bhs.sv
 endif
 
-bench_plusargs = $(if $(findstring random-,$(1)),+test=random +seed=$(subst random-,,$(1)),$(if $(findstring carrier_open-,$(1)),+test=carrier_open +case=$(subst carrier_open-,,$(1)),+test=$(1)))
+# A run named NAME-N is case N of NAME, except random-N, which is seed N.
+bench_name = $(word 1,$(subst -, ,$(1)))
+bench_case = $(word 2,$(subst -, ,$(1)))
+bench_plusargs = $(if $(findstring random-,$(1)),+test=random +seed=$(call bench_case,$(1)),$(if $(call bench_case,$(1)),+test=$(call bench_name,$(1)) +case=$(call bench_case,$(1)),+test=$(1)))
 
 .PHONY: bench bench-build $(addprefix bench-,$(BENCH_RUNS))
 

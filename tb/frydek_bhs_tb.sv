@@ -93,6 +93,7 @@ module frydek_bhs_tb;
   bhs_random rng;
   bhs_random ring_rng;
   string test_name = "workload";
+  int test_case = 1;
   int seed = 1;
   longint cycle = 0;
   longint watchdog_limit = 40000;
@@ -271,6 +272,7 @@ module frydek_bhs_tb;
   bhs_ring_command ring_queue[$];
   bhs_ring_command ring_reads[$];
   int ring_foreign_percent = 30;
+  int ring_read_limit = 5;
   longint ring_edge = 0;
   bit ring_reset_seen = 1'b1;
   longint ring_reset_edge = 0;
@@ -289,9 +291,13 @@ module frydek_bhs_tb;
   bhs_ring_command ring_last_command;
 
   always @(negedge ring_clk) begin
+    bit held;
     ring_drive_command = null;
-    // Reads are held back while six responses are due, so the response side never fills.
-    if (ring_queue.size() != 0 && ring_rst_n && !(ring_queue[0].read && ring_reads.size() >= 5)) begin
+    // Reads are held back while six responses are due, so the response side never fills. The queue is looked at
+    // only when it holds a command, since Verilator may evaluate both sides of a condition.
+    held = 1'b1;
+    if (ring_queue.size() != 0 && ring_rst_n) held = ring_queue[0].read && ring_reads.size() >= ring_read_limit;
+    if (!held) begin
       ring_drive_command = ring_queue.pop_front();
       ring_in_valid = 1'b1;
       ring_in_data = ring_drive_command.word();
@@ -324,7 +330,8 @@ module frydek_bhs_tb;
       model.fail($sformatf("ring word %h in a free slot is not a response of this node", word));
       return;
     end
-    while (ring_reads.size() != 0 && ring_reads[0].optional && ring_reads[0].addr != addr) begin
+    while (ring_reads.size() != 0) begin
+      if (!ring_reads[0].optional || ring_reads[0].addr == addr) break;
       ring_reads[0].state = 5;
       void'(ring_reads.pop_front());
     end
@@ -411,8 +418,10 @@ module frydek_bhs_tb;
     end
 
     // READ TIMEOUT
-    if (ring_reads.size() != 0 && !ring_reads[0].optional && ring_edge - ring_reads[0].ring_edge > 200) begin
-      model.fail($sformatf("no response to the read of %h", ring_reads[0].addr));
+    if (ring_reads.size() != 0) begin
+      if (!ring_reads[0].optional && ring_edge - ring_reads[0].ring_edge > 200) begin
+        model.fail($sformatf("no response to the read of %h", ring_reads[0].addr));
+      end
     end
 
     // WORD SAMPLED AT THIS EDGE
@@ -1669,8 +1678,7 @@ module frydek_bhs_tb;
 
   // SWAP SUPERFRAME CASES
   task automatic run_carrier_open();
-    int which = 1;
-    void'($value$plusargs("case=%d", which));
+    int which = test_case;
     watchdog_limit = 20000;
     clear_plans();
     for (int k = 0; k < 4; k++) begin
@@ -1949,6 +1957,15 @@ module frydek_bhs_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("case=%d", test_case));
+    // A run named NAME-N is case N of NAME, for runners that pass the name alone.
+    for (int i = test_name.len() - 1; i > 0; i--) begin
+      if (test_name[i] == "-") begin
+        test_case = test_name.substr(i + 1, test_name.len() - 1).atoi();
+        test_name = test_name.substr(0, i - 1);
+        break;
+      end
+    end
     model = new();
     rng = new(seed);
     ring_rng = new(seed * 7 + 3);
@@ -1969,6 +1986,8 @@ module frydek_bhs_tb;
       "random": run_random();
       "carrier_open": run_carrier_open();
       "swap_walk": run_swap_walk();
+      "walk": run_walk();
+      "handover": run_handover();
       default: finish_fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
@@ -2322,8 +2341,7 @@ module frydek_bhs_tb;
   endtask
 
   task automatic run_idle();
-    int which = 1;
-    void'($value$plusargs("case=%d", which));
+    int which = test_case;
     watchdog_limit = 20000;
     case (which)
       1: idle_last_dwell_early();
@@ -2606,6 +2624,218 @@ module frydek_bhs_tb;
     flood_accounting(counters, status, 6, 3);
     read_counters(counters);
     read_check(REG_STATUS);
+  endtask
+
+  // WALKS AND HAND-OVERS ON CARRIER 0
+  // The beams are mapped and their frames queued under a plan that gives them no dwell. The case's plan then swaps
+  // in, so its frames are ready from the swap superframe on.
+  task automatic plan_for_frames(int period);
+    clear_plans();
+    write_plans();
+    start_pulses(40, period);
+    commit_and_swap();
+  endtask
+
+  // Carriers 1 to 3 change beam at the swap, so that their first word shows it too.
+  task automatic swap_case_plan();
+    for (int k = 1; k < 4; k++) add_dwell(k, 126, 4, 1);
+    write_plans();
+    commit_and_swap();
+  endtask
+
+  // The model's timeline of carrier 0, one data part at a time as beam:[DS,E)@sod.
+  function automatic void expect_timeline(string want);
+    bhs_timeline line = new();
+    string got = "";
+    line.build(model.active, 0);
+    foreach (line.parts[p]) begin
+      got = {got, (p == 0) ? "" : " ", $sformatf("%0d:[%0d,%0d)@%0d", line.parts[p].beam, line.parts[p].data_start,
+                                                 line.parts[p].data_end, line.parts[p].sod_slot)};
+    end
+    $display("timeline of carrier 0: %s", got);
+    if (got != want) model.fail($sformatf("bench: the model's timeline is %s, the interface gives %s", got, want));
+  endfunction
+
+  // Requests run every cycle, so word w of superframe sf is requested in cycle pulse + w.
+  function automatic void expect_sent_at(int id, int sf, int slot);
+    bhs_frame f = model.frames[id];
+    longint start = model.pulse_cycle(sf);
+    if (f.t_decision == NEVER) begin
+      model.fail($sformatf("%s never sent, want slot %0d of superframe %0d", f.name(), slot, sf));
+    end else if (f.t_decision != start + 8 * slot) begin
+      int seen_sf = 0;
+      for (int p = 0; p < model.sf_count; p++) if (model.pulse_cycle(p) <= f.t_decision) seen_sf = p;
+      model.fail($sformatf("%s sent at word %0d of superframe %0d, want slot %0d of superframe %0d", f.name(),
+                           f.t_decision - model.pulse_cycle(seen_sf), seen_sf, slot, sf));
+    end
+  endfunction
+
+  task automatic drain_frames();
+    for (int i = 0; i < 6 && model.undelivered() != 0; i++) wait_pulses(1);
+    cycles(LATENCY + 2);
+    expect_delivered();
+  endtask
+
+  // PLAN WALK
+  // Superframes of 20 slots. Each case queues one frame a superframe for its last data part, and every frame must
+  // leave at that part's data start.
+  localparam int WALK_SUPERFRAMES = 3;
+
+  task automatic run_walk();
+    int first_id;
+    int swap_sf;
+    int frame_slots;
+    int send_slot;
+    watchdog_limit = 20000;
+    clear_plans();
+    case (test_case)
+      // Sixteen dwells of zero slots between two data parts of beam 0
+      1: begin
+        set_beam(0, 0, 1'b1, 0, 8);
+        set_beam(40, 0, 1'b1, 0, 8);
+        frame_slots = 8;
+        send_slot = 4;
+      end
+
+      // Offset dwells, three of them inside an earlier data part
+      2: begin
+        set_beam(0, 0, 1'b1, 0, 7);
+        for (int b = 1; b <= 4; b++) set_beam(b, 0, 1'b1, 4, 8);
+        frame_slots = 6;
+        send_slot = 13;
+      end
+
+      // A zero-slot dwell ahead of a guarded first data part
+      3: begin
+        set_beam(0, 0, 1'b1, 0, 12);
+        set_beam(37, 0, 1'b1, 0, 8);
+        frame_slots = 9;
+        send_slot = 3;
+      end
+
+      default: finish_fail($sformatf("unknown case %0d", test_case));
+    endcase
+    plan_for_frames(20 * 8);
+    first_id = model.frames.size();
+    for (int i = 0; i < WALK_SUPERFRAMES; i++) queue_frame(0, 20 + i, frame_slots);
+    wait_source_idle();
+    cycles(60);
+
+    clear_plans();
+    case (test_case)
+      1: begin
+        add_dwell(0, 0, 2, 0);
+        for (int i = 0; i < 16; i++) add_dwell(0, 40, 0, 0);
+        add_dwell(0, 0, 10, 2);
+      end
+      2: begin
+        add_dwell(0, 1, 8, 0);
+        add_dwell(0, 2, 1, 0);
+        add_dwell(0, 3, 1, 1);
+        add_dwell(0, 4, 1, 1);
+        add_dwell(0, 1, 1, 1);
+        add_dwell(0, 0, 7, 0);
+      end
+      default: begin
+        add_dwell(0, 37, 0, 0);
+        add_dwell(0, 0, 12, 3);
+      end
+    endcase
+    swap_case_plan();
+    swap_sf = model.sf_count - 1;
+    case (test_case)
+      1: expect_timeline("0:[0,2)@0 0:[4,12)@2");
+      2: expect_timeline("1:[4,12)@4 2:[12,13)@12 0:[13,19)@13");
+      default: expect_timeline("0:[3,12)@0");
+    endcase
+
+    // EVERY SUPERFRAME FROM THE SWAP ON
+    wait_pulses(WALK_SUPERFRAMES + 1);
+    cycles(LATENCY + 2);
+    for (int i = 0; i < WALK_SUPERFRAMES; i++) expect_sent_at(first_id + i, swap_sf + i, send_slot);
+    expect_delivered();
+  endtask
+
+  // HAND-OVER BETWEEN OVERLAPPING DWELLS
+  task automatic run_handover();
+    int set_ids[$];
+    int follower_ids[$];
+    int swap_sf;
+    int lengths[$];
+    int sf_slots;
+    int queue_slot;
+    watchdog_limit = 30000;
+    case (test_case)
+      // Beam 1's shifted start lies one slot into beam 0's data part [26, 46).
+      1: begin
+        set_beam(0, 0, 1'b1, 26, 8);
+        set_beam(1, 0, 1'b1, 7, 1);
+        lengths = '{1, 3, 2, 5, 4};
+        sf_slots = 60;
+        queue_slot = 48;
+      end
+
+      // Beam 0's data part [16, 36) is filled with frames and more wait behind them. Beam 1's shifted start lies
+      // inside it at slot 20, and its guard ends 2 slots after the part, so its head frame is due at slot 38.
+      2: begin
+        set_beam(0, 0, 1'b1, 16, 5);
+        set_beam(1, 0, 1'b1, 0, 22);
+        lengths = '{2, 1, 3, 5, 4, 5};
+        sf_slots = 64;
+        queue_slot = 24;
+      end
+
+      default: finish_fail($sformatf("unknown case %0d", test_case));
+    endcase
+    plan_for_frames(sf_slots * 8);
+
+    // FIRST SET BEFORE THE SWAP
+    set_ids.push_back(model.frames.size());
+    foreach (lengths[i]) queue_frame(0, 10 + i, lengths[i]);
+    if (test_case == 2) begin
+      follower_ids.push_back(model.frames.size() + lengths.size());
+      queue_frame(1, 30, 22);
+    end
+    wait_source_idle();
+    cycles(60);
+    clear_plans();
+    if (test_case == 1) begin
+      add_dwell(0, 0, 20, 0);
+      add_dwell(0, 1, 20, 0);
+    end else begin
+      add_dwell(0, 0, 20, 0);
+      add_dwell(0, 1, 40, 18);
+    end
+    swap_case_plan();
+    swap_sf = model.sf_count - 1;
+    expect_timeline((test_case == 1) ? "0:[26,46)@26 1:[46,47)@46" : "0:[16,36)@16 1:[38,60)@36");
+
+    // ONE SET A SUPERFRAME
+    for (int sf = 1; sf < 3; sf++) begin
+      while (cycle < model.pulse_cycle(swap_sf + sf - 1) + 8 * queue_slot) @(posedge clk);
+      set_ids.push_back(model.frames.size());
+      foreach (lengths[i]) queue_frame(0, 10 * sf + 10 + i, lengths[i]);
+      if (test_case == 2) begin
+        follower_ids.push_back(set_ids[sf] + lengths.size());
+        queue_frame(1, 30 + sf, 22);
+      end
+    end
+    wait_pulses(4);
+    cycles(LATENCY + 2);
+
+    // FRAMES BACK TO BACK, OR THE NEXT HEAD AT ITS DATA START
+    for (int sf = 0; sf < 3; sf++) begin
+      if (test_case == 1) begin
+        int slot = 26;
+        foreach (lengths[i]) begin
+          expect_sent_at(set_ids[sf] + i, swap_sf + sf, slot);
+          slot += lengths[i];
+        end
+      end else begin
+        expect_sent_at(follower_ids[sf], swap_sf + sf, 38);
+      end
+    end
+    drain_frames();
   endtask
 
 endmodule
