@@ -782,6 +782,7 @@ package bhs_ref_model;
     int state;            // 0 waiting, 1 sampled, 2 accepted, 3 refused, 4 answered, 5 lost
     logic [31:0] answer;
     longint t_sample;     // core cycle when the node sampled it
+    realtime sampled_at;
     longint ring_edge;
     bit optional;
     bit may_refuse;
@@ -794,6 +795,7 @@ package bhs_ref_model;
       state = 0;
       answer = '0;
       t_sample = 0;
+      sampled_at = 0;
       ring_edge = 0;
       optional = 1'b0;
       may_refuse = 1'b0;
@@ -961,9 +963,10 @@ package bhs_ref_model;
       return !core_in_reset && n >= core_leave_edge + 1;
     endfunction
 
-    // Ring acceptance rules around a core reset, for a command sampled at core cycle t.
+    // Ring acceptance rules around a core reset, for a command sampled at core cycle t. The bench adds the time
+    // from the fall of rst_n to the next clock edge, which no cycle count covers.
     function bit ring_must_refuse(longint t);
-      return t >= core_reset_edge + 16 && t <= core_leave_edge;
+      return core_in_reset || (t >= core_reset_edge && t <= core_leave_edge);
     endfunction
 
     function bit ring_may_refuse(longint t);

@@ -273,6 +273,7 @@ module frydek_bhs_tb;
   bhs_ring_command ring_reads[$];
   int ring_foreign_percent = 30;
   int ring_read_limit = 5;
+  realtime core_fall_time = -1.0;
   longint ring_edge = 0;
   bit ring_reset_seen = 1'b1;
   longint ring_reset_edge = 0;
@@ -318,6 +319,8 @@ module frydek_bhs_tb;
       ring_drive_kind = 0;
     end
   end
+
+  always @(negedge rst_n) core_fall_time = $realtime;
 
   function automatic void ring_core_reset();
     foreach (ring_reads[i]) ring_reads[i].optional = 1'b1;
@@ -406,7 +409,12 @@ module frydek_bhs_tb;
         ring_last_command.state = 2;
         if (ring_last_command.must_refuse) model.fail($sformatf("ring command %h accepted during a core reset", ring_last_data));
         if (ring_last_command.read) begin
-          if (ring_last_command.may_refuse) ring_last_command.optional = 1'b1;
+          // Only a reset after the sample, or a ring reset, may lose the response.
+          if (ring_last_command.sampled_at < core_fall_time ||
+              (ring_last_command.ring_edge >= ring_reset_edge &&
+               ring_last_command.ring_edge <= ring_leave_edge + 8 + RING_DELAY)) begin
+            ring_last_command.optional = 1'b1;
+          end
           ring_reads.push_back(ring_last_command);
         end else begin
           model.ring_write(ring_last_command.addr, ring_last_command.data, ring_last_command.t_sample, 1'b0);
@@ -433,10 +441,11 @@ module frydek_bhs_tb;
     end else if (ring_drive_kind == 2) begin
       ring_drive_command.state = 1;
       ring_drive_command.t_sample = model.now;
+      ring_drive_command.sampled_at = $realtime;
       ring_drive_command.ring_edge = ring_edge;
-      ring_drive_command.may_refuse = model.ring_may_refuse(model.now) ||
+      ring_drive_command.must_refuse = !rst_n || model.ring_must_refuse(model.now);
+      ring_drive_command.may_refuse = ring_drive_command.must_refuse || model.ring_may_refuse(model.now) ||
                                       (ring_edge >= ring_reset_edge && ring_edge <= ring_leave_edge + 8 + RING_DELAY);
-      ring_drive_command.must_refuse = model.ring_must_refuse(model.now);
       if (ring_drive_command == pulse_on_sample) begin
         pulse_next = model.now + pulse_after;
         if (pulse_after == 1) sf_pulse = 1'b1;
@@ -1986,6 +1995,8 @@ module frydek_bhs_tb;
       "random": run_random();
       "carrier_open": run_carrier_open();
       "swap_walk": run_swap_walk();
+      "reset_short": run_reset_short();
+      "reset_long": run_reset_long();
       "walk": run_walk();
       "handover": run_handover();
       default: finish_fail($sformatf("unknown run %s", test_name));
@@ -2623,6 +2634,69 @@ module frydek_bhs_tb;
     read_counters_unchecked(counters, status);
     flood_accounting(counters, status, 6, 3);
     read_counters(counters);
+    read_check(REG_STATUS);
+  endtask
+
+  // CORE RESET UNDER A FULL RING
+  // Every ring slot carries a command for this node while rst_n falls at a given point of a clock period. Reads go to
+  // unlisted addresses, each its own, so that a response given in place of another shows. In the write rounds the
+  // commands after the fall write OFFSET[0] to OFFSET[19], which are read back once the stream has passed.
+  localparam logic [15:0] UNLISTED_BASE = 16'h0800;
+  int stream_address = 0;
+
+  task automatic reset_in_stream(int length, int phase_percent, bit writes, int round);
+    bhs_ring_command stream[$];
+    bhs_ring_command marker;
+    string kind = "reads";
+    int after;
+    if (writes) kind = "writes";
+    after = int'(length * period_ns / 25.0) + 16;
+    ring_read_limit = 64;
+    $display("reset round %0d: rst_n low for %0d cycles from %0d%% of a clock period, %s after the fall", round, length,
+             phase_percent, kind);
+
+    // STREAM
+    // The fall comes 12 to 29 ns after the marker is sampled, so the command after it may be sampled on either side
+    // and every write is sampled after the fall.
+    for (int i = 0; i < 6; i++) stream.push_back(ring_post(1'b1, UNLISTED_BASE + stream_address++));
+    marker = stream[stream.size() - 1];
+    stream.push_back(ring_post(1'b1, UNLISTED_BASE + stream_address++));
+    for (int i = 0; i < after; i++) begin
+      if (writes) stream.push_back(ring_post(1'b0, REG_OFFSET_BASE + i % 20, 1 + (20 * round + i) % 1000));
+      else stream.push_back(ring_post(1'b1, UNLISTED_BASE + stream_address++));
+    end
+
+    // RESET
+    while (marker.state < 1) @(negedge ring_clk);
+    @(posedge clk);
+    #(period_ns * phase_percent / 100.0);
+    rst_n = 1'b0;
+    #(period_ns * length);
+    rst_n = 1'b1;
+
+    // EVERY COMMAND DECIDED, EVERY ACCEPTED READ ANSWERED
+    foreach (stream[i]) ring_wait(stream[i], 2);
+    for (int i = 0; i < 400 && ring_reads.size() != 0; i++) @(posedge ring_clk);
+    ring_read_limit = 5;
+    if (writes) read_block(REG_OFFSET_BASE, 20);
+    cycles(40);
+  endtask
+
+  task automatic run_reset_short();
+    int round = 0;
+    watchdog_limit = 30000;
+    for (int length = 1; length <= 3; length++) begin
+      for (int i = 0; i < 4; i++) begin
+        reset_in_stream(length, rng.range(0, 99), i % 2 == 1, round);
+        round++;
+      end
+    end
+    read_check(REG_STATUS);
+  endtask
+
+  task automatic run_reset_long();
+    watchdog_limit = 30000;
+    for (int round = 0; round < 4; round++) reset_in_stream(rng.range(40, 80), rng.range(0, 99), round % 2 == 1, round);
     read_check(REG_STATUS);
   endtask
 
