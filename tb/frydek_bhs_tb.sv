@@ -273,6 +273,9 @@ module frydek_bhs_tb;
   bhs_ring_command ring_reads[$];
   int ring_foreign_percent = 30;
   int ring_read_limit = 5;
+  bit ring_hold_check = 1'b0;
+  logic [63:0] ring_held_data;
+  bit ring_held_known = 1'b0;
   realtime core_fall_time = -1.0;
   longint ring_edge = 0;
   bit ring_reset_seen = 1'b1;
@@ -423,6 +426,18 @@ module frydek_bhs_tb;
       end
     end else if (ring_out_valid === 1'b1) begin
       ring_response(ring_out_data);
+    end
+
+    // OUTPUT HELD WHILE NOT VALID
+    if (ring_edge < 3 || in_reset_window) begin
+      ring_held_known = 1'b0;
+    end else begin
+      if (ring_hold_check && ring_held_known && ring_out_valid === 1'b0 && ring_out_data !== ring_held_data) begin
+        model.fail($sformatf("ring_out_data changed from %h to %h while ring_out_valid is low", ring_held_data,
+                             ring_out_data));
+      end
+      ring_held_data = ring_out_data;
+      ring_held_known = 1'b1;
     end
 
     // READ TIMEOUT
@@ -1997,6 +2012,7 @@ module frydek_bhs_tb;
       "swap_walk": run_swap_walk();
       "reset_short": run_reset_short();
       "reset_long": run_reset_long();
+      "ring_hold": run_ring_hold();
       "walk": run_walk();
       "handover": run_handover();
       default: finish_fail($sformatf("unknown run %s", test_name));
@@ -2698,6 +2714,28 @@ module frydek_bhs_tb;
     watchdog_limit = 30000;
     for (int round = 0; round < 4; round++) reset_in_stream(rng.range(40, 80), rng.range(0, 99), round % 2 == 1, round);
     read_check(REG_STATUS);
+  endtask
+
+  // RING OUTPUT BETWEEN WORDS
+  // Responses leave into an otherwise idle ring, alone and in bursts, and then among passing words.
+  task automatic run_ring_hold();
+    watchdog_limit = 20000;
+    ring_hold_check = 1'b1;
+    ring_foreign_percent = 0;
+    repeat (20) @(posedge ring_clk);
+    read_check(REG_ID);
+    repeat (10) @(posedge ring_clk);
+    for (int i = 0; i < 6; i++) begin
+      read_check(REG_COUNTER_BASE + i);
+      repeat (i + 1) @(posedge ring_clk);
+    end
+    write_reg(REG_OFFSET_BASE + 3, 32'h155);
+    read_block(REG_OFFSET_BASE, 12);
+    repeat (20) @(posedge ring_clk);
+    ring_foreign_percent = 40;
+    read_block(REG_MAP_BASE, 12);
+    read_check(REG_STATUS);
+    repeat (20) @(posedge ring_clk);
   endtask
 
   // WALKS AND HAND-OVERS ON CARRIER 0
