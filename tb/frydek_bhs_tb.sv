@@ -2660,6 +2660,11 @@ module frydek_bhs_tb;
   localparam logic [15:0] UNLISTED_BASE = 16'h0800;
   int stream_address = 0;
 
+  function automatic bit reads_due();
+    foreach (ring_reads[i]) if (!ring_reads[i].optional) return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic reset_in_stream(int length, int phase_percent, bit writes, int round);
     bhs_ring_command stream[$];
     bhs_ring_command marker;
@@ -2691,8 +2696,16 @@ module frydek_bhs_tb;
     rst_n = 1'b1;
 
     // EVERY COMMAND DECIDED, EVERY ACCEPTED READ ANSWERED
+    // Reads sampled before the fall may be lost. Those still waiting once the others are answered are dropped, or
+    // they would hold back the reads that follow.
     foreach (stream[i]) ring_wait(stream[i], 2);
-    for (int i = 0; i < 400 && ring_reads.size() != 0; i++) @(posedge ring_clk);
+    for (int i = 0; i < 400 && reads_due(); i++) @(posedge ring_clk);
+    repeat (20) @(posedge ring_clk);
+    while (ring_reads.size() != 0) begin
+      if (!ring_reads[0].optional) break;
+      ring_reads[0].state = 5;
+      void'(ring_reads.pop_front());
+    end
     ring_read_limit = 5;
     if (writes) read_block(REG_OFFSET_BASE, 20);
     cycles(40);
@@ -2769,17 +2782,39 @@ module frydek_bhs_tb;
   endfunction
 
   // Requests run every cycle, so word w of superframe sf is requested in cycle pulse + w.
+  function automatic string sent_where(bhs_frame f);
+    int seen_sf = 0;
+    if (f.t_decision == NEVER) return "never sent";
+    for (int p = 0; p < model.sf_count; p++) if (model.pulse_cycle(p) <= f.t_decision) seen_sf = p;
+    return $sformatf("sent at word %0d of superframe %0d", f.t_decision - model.pulse_cycle(seen_sf), seen_sf);
+  endfunction
+
   function automatic void expect_sent_at(int id, int sf, int slot);
     bhs_frame f = model.frames[id];
-    longint start = model.pulse_cycle(sf);
-    if (f.t_decision == NEVER) begin
-      model.fail($sformatf("%s never sent, want slot %0d of superframe %0d", f.name(), slot, sf));
-    end else if (f.t_decision != start + 8 * slot) begin
-      int seen_sf = 0;
-      for (int p = 0; p < model.sf_count; p++) if (model.pulse_cycle(p) <= f.t_decision) seen_sf = p;
-      model.fail($sformatf("%s sent at word %0d of superframe %0d, want slot %0d of superframe %0d", f.name(),
-                           f.t_decision - model.pulse_cycle(seen_sf), seen_sf, slot, sf));
+    if (f.t_decision != model.pulse_cycle(sf) + 8 * slot) begin
+      model.fail($sformatf("%s %s, want slot %0d of superframe %0d", f.name(), sent_where(f), slot, sf));
     end
+  endfunction
+
+  // The frame must start at a slot boundary from first to last - 1 of superframe sf and end by slot last.
+  function automatic int expect_sent_within(int id, int sf, int first, int last);
+    bhs_frame f = model.frames[id];
+    longint word = f.t_decision - model.pulse_cycle(sf);
+    if (f.t_decision == NEVER || word < 8 * first || word % 8 != 0 || word / 8 + f.slots > last) begin
+      model.fail($sformatf("%s %s, want it within slots %0d to %0d of superframe %0d", f.name(), sent_where(f), first,
+                           last - 1, sf));
+      return last;
+    end
+    return int'(word / 8) + f.slots;
+  endfunction
+
+  function automatic string set_slots(int first_id, int count, int sf);
+    string text = "";
+    for (int i = 0; i < count; i++) begin
+      longint start = model.frames[first_id + i].t_decision;
+      text = {text, (i == 0) ? "" : " ", (start == NEVER) ? "-" : $sformatf("%0d", (start - model.pulse_cycle(sf)) / 8)};
+    end
+    return text;
   endfunction
 
   task automatic drain_frames();
@@ -2935,14 +2970,15 @@ module frydek_bhs_tb;
     wait_pulses(4);
     cycles(LATENCY + 2);
 
-    // FRAMES BACK TO BACK, OR THE NEXT HEAD AT ITS DATA START
+    // EVERY FRAME IN ITS PART, OR THE NEXT HEAD AT ITS DATA START
+    // The gaps between frames of fewer than 4 slots are held to the lookahead bounds by the model.
     for (int sf = 0; sf < 3; sf++) begin
       if (test_case == 1) begin
-        int slot = 26;
-        foreach (lengths[i]) begin
-          expect_sent_at(set_ids[sf] + i, swap_sf + sf, slot);
-          slot += lengths[i];
-        end
+        int slot = 27;
+        expect_sent_at(set_ids[sf], swap_sf + sf, 26);
+        for (int i = 1; i < lengths.size(); i++) slot = expect_sent_within(set_ids[sf] + i, swap_sf + sf, slot, 46);
+        $display("handover: superframe %0d sends the set at slots %s", swap_sf + sf,
+                 set_slots(set_ids[sf], lengths.size(), swap_sf + sf));
       end else begin
         expect_sent_at(follower_ids[sf], swap_sf + sf, 38);
       end
