@@ -93,6 +93,7 @@ module frydek_bhs_tb;
   bhs_random rng;
   bhs_random ring_rng;
   string test_name = "workload";
+  int test_case = 1;
   int seed = 1;
   longint cycle = 0;
   longint watchdog_limit = 40000;
@@ -271,6 +272,11 @@ module frydek_bhs_tb;
   bhs_ring_command ring_queue[$];
   bhs_ring_command ring_reads[$];
   int ring_foreign_percent = 30;
+  int ring_read_limit = 5;
+  bit ring_hold_check = 1'b0;
+  logic [63:0] ring_held_data;
+  bit ring_held_known = 1'b0;
+  realtime core_fall_time = -1.0;
   longint ring_edge = 0;
   bit ring_reset_seen = 1'b1;
   longint ring_reset_edge = 0;
@@ -289,9 +295,13 @@ module frydek_bhs_tb;
   bhs_ring_command ring_last_command;
 
   always @(negedge ring_clk) begin
+    bit held;
     ring_drive_command = null;
-    // Reads are held back while six responses are due, so the response side never fills.
-    if (ring_queue.size() != 0 && ring_rst_n && !(ring_queue[0].read && ring_reads.size() >= 5)) begin
+    // Reads are held back while six responses are due, so the response side never fills. The queue is looked at
+    // only when it holds a command, since Verilator may evaluate both sides of a condition.
+    held = 1'b1;
+    if (ring_queue.size() != 0 && ring_rst_n) held = ring_queue[0].read && ring_reads.size() >= ring_read_limit;
+    if (!held) begin
       ring_drive_command = ring_queue.pop_front();
       ring_in_valid = 1'b1;
       ring_in_data = ring_drive_command.word();
@@ -313,6 +323,8 @@ module frydek_bhs_tb;
     end
   end
 
+  always @(negedge rst_n) core_fall_time = $realtime;
+
   function automatic void ring_core_reset();
     foreach (ring_reads[i]) ring_reads[i].optional = 1'b1;
   endfunction
@@ -324,7 +336,8 @@ module frydek_bhs_tb;
       model.fail($sformatf("ring word %h in a free slot is not a response of this node", word));
       return;
     end
-    while (ring_reads.size() != 0 && ring_reads[0].optional && ring_reads[0].addr != addr) begin
+    while (ring_reads.size() != 0) begin
+      if (!ring_reads[0].optional || ring_reads[0].addr == addr) break;
       ring_reads[0].state = 5;
       void'(ring_reads.pop_front());
     end
@@ -399,7 +412,12 @@ module frydek_bhs_tb;
         ring_last_command.state = 2;
         if (ring_last_command.must_refuse) model.fail($sformatf("ring command %h accepted during a core reset", ring_last_data));
         if (ring_last_command.read) begin
-          if (ring_last_command.may_refuse) ring_last_command.optional = 1'b1;
+          // Only a reset after the sample, or a ring reset, may lose the response.
+          if (ring_last_command.sampled_at < core_fall_time ||
+              (ring_last_command.ring_edge >= ring_reset_edge &&
+               ring_last_command.ring_edge <= ring_leave_edge + 8 + RING_DELAY)) begin
+            ring_last_command.optional = 1'b1;
+          end
           ring_reads.push_back(ring_last_command);
         end else begin
           model.ring_write(ring_last_command.addr, ring_last_command.data, ring_last_command.t_sample, 1'b0);
@@ -410,9 +428,23 @@ module frydek_bhs_tb;
       ring_response(ring_out_data);
     end
 
+    // OUTPUT HELD WHILE NOT VALID
+    if (ring_edge < 3 || in_reset_window) begin
+      ring_held_known = 1'b0;
+    end else begin
+      if (ring_hold_check && ring_held_known && ring_out_valid === 1'b0 && ring_out_data !== ring_held_data) begin
+        model.fail($sformatf("ring_out_data changed from %h to %h while ring_out_valid is low", ring_held_data,
+                             ring_out_data));
+      end
+      ring_held_data = ring_out_data;
+      ring_held_known = 1'b1;
+    end
+
     // READ TIMEOUT
-    if (ring_reads.size() != 0 && !ring_reads[0].optional && ring_edge - ring_reads[0].ring_edge > 200) begin
-      model.fail($sformatf("no response to the read of %h", ring_reads[0].addr));
+    if (ring_reads.size() != 0) begin
+      if (!ring_reads[0].optional && ring_edge - ring_reads[0].ring_edge > 200) begin
+        model.fail($sformatf("no response to the read of %h", ring_reads[0].addr));
+      end
     end
 
     // WORD SAMPLED AT THIS EDGE
@@ -424,10 +456,11 @@ module frydek_bhs_tb;
     end else if (ring_drive_kind == 2) begin
       ring_drive_command.state = 1;
       ring_drive_command.t_sample = model.now;
+      ring_drive_command.sampled_at = $realtime;
       ring_drive_command.ring_edge = ring_edge;
-      ring_drive_command.may_refuse = model.ring_may_refuse(model.now) ||
+      ring_drive_command.must_refuse = !rst_n || model.ring_must_refuse(model.now);
+      ring_drive_command.may_refuse = ring_drive_command.must_refuse || model.ring_may_refuse(model.now) ||
                                       (ring_edge >= ring_reset_edge && ring_edge <= ring_leave_edge + 8 + RING_DELAY);
-      ring_drive_command.must_refuse = model.ring_must_refuse(model.now);
       if (ring_drive_command == pulse_on_sample) begin
         pulse_next = model.now + pulse_after;
         if (pulse_after == 1) sf_pulse = 1'b1;
@@ -1669,8 +1702,7 @@ module frydek_bhs_tb;
 
   // SWAP SUPERFRAME CASES
   task automatic run_carrier_open();
-    int which = 1;
-    void'($value$plusargs("case=%d", which));
+    int which = test_case;
     watchdog_limit = 20000;
     clear_plans();
     for (int k = 0; k < 4; k++) begin
@@ -1949,6 +1981,15 @@ module frydek_bhs_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("case=%d", test_case));
+    // A run named NAME-N is case N of NAME, for runners that pass the name alone.
+    for (int i = test_name.len() - 1; i > 0; i--) begin
+      if (test_name[i] == "-") begin
+        test_case = test_name.substr(i + 1, test_name.len() - 1).atoi();
+        test_name = test_name.substr(0, i - 1);
+        break;
+      end
+    end
     model = new();
     rng = new(seed);
     ring_rng = new(seed * 7 + 3);
@@ -1969,6 +2010,11 @@ module frydek_bhs_tb;
       "random": run_random();
       "carrier_open": run_carrier_open();
       "swap_walk": run_swap_walk();
+      "reset_short": run_reset_short();
+      "reset_long": run_reset_long();
+      "ring_hold": run_ring_hold();
+      "walk": run_walk();
+      "handover": run_handover();
       default: finish_fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
@@ -2322,8 +2368,7 @@ module frydek_bhs_tb;
   endtask
 
   task automatic run_idle();
-    int which = 1;
-    void'($value$plusargs("case=%d", which));
+    int which = test_case;
     watchdog_limit = 20000;
     case (which)
       1: idle_last_dwell_early();
@@ -2606,6 +2651,339 @@ module frydek_bhs_tb;
     flood_accounting(counters, status, 6, 3);
     read_counters(counters);
     read_check(REG_STATUS);
+  endtask
+
+  // CORE RESET UNDER A FULL RING
+  // Every ring slot carries a command for this node while rst_n falls at a given point of a clock period. Reads go to
+  // unlisted addresses, each its own, so that a response given in place of another shows. In the write rounds the
+  // commands after the fall write OFFSET[0] to OFFSET[19], which are read back once the stream has passed.
+  localparam logic [15:0] UNLISTED_BASE = 16'h0800;
+  int stream_address = 0;
+
+  function automatic bit reads_due();
+    foreach (ring_reads[i]) if (!ring_reads[i].optional) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic reset_in_stream(int length, int phase_percent, bit writes, int round);
+    bhs_ring_command stream[$];
+    bhs_ring_command marker;
+    string kind = "reads";
+    int after;
+    if (writes) kind = "writes";
+    after = int'(length * period_ns / 25.0) + 16;
+    ring_read_limit = 64;
+    $display("reset round %0d: rst_n low for %0d cycles from %0d%% of a clock period, %s after the fall", round, length,
+             phase_percent, kind);
+
+    // STREAM
+    // The fall comes 12 to 29 ns after the marker is sampled, so the command after it may be sampled on either side
+    // and every write is sampled after the fall.
+    for (int i = 0; i < 6; i++) stream.push_back(ring_post(1'b1, UNLISTED_BASE + stream_address++));
+    marker = stream[stream.size() - 1];
+    stream.push_back(ring_post(1'b1, UNLISTED_BASE + stream_address++));
+    for (int i = 0; i < after; i++) begin
+      if (writes) stream.push_back(ring_post(1'b0, REG_OFFSET_BASE + i % 20, 1 + (20 * round + i) % 1000));
+      else stream.push_back(ring_post(1'b1, UNLISTED_BASE + stream_address++));
+    end
+
+    // RESET
+    while (marker.state < 1) @(negedge ring_clk);
+    @(posedge clk);
+    #(period_ns * phase_percent / 100.0);
+    rst_n = 1'b0;
+    #(period_ns * length);
+    rst_n = 1'b1;
+
+    // EVERY COMMAND DECIDED, EVERY ACCEPTED READ ANSWERED
+    // Reads sampled before the fall may be lost. Those still waiting once the others are answered are dropped, or
+    // they would hold back the reads that follow.
+    foreach (stream[i]) ring_wait(stream[i], 2);
+    for (int i = 0; i < 400 && reads_due(); i++) @(posedge ring_clk);
+    repeat (20) @(posedge ring_clk);
+    while (ring_reads.size() != 0) begin
+      if (!ring_reads[0].optional) break;
+      ring_reads[0].state = 5;
+      void'(ring_reads.pop_front());
+    end
+    ring_read_limit = 5;
+    if (writes) read_block(REG_OFFSET_BASE, 20);
+    cycles(40);
+  endtask
+
+  task automatic run_reset_short();
+    int round = 0;
+    watchdog_limit = 30000;
+    for (int length = 1; length <= 3; length++) begin
+      for (int i = 0; i < 4; i++) begin
+        reset_in_stream(length, rng.range(0, 99), i % 2 == 1, round);
+        round++;
+      end
+    end
+    read_check(REG_STATUS);
+  endtask
+
+  task automatic run_reset_long();
+    watchdog_limit = 30000;
+    for (int round = 0; round < 4; round++) reset_in_stream(rng.range(40, 80), rng.range(0, 99), round % 2 == 1, round);
+    read_check(REG_STATUS);
+  endtask
+
+  // RING OUTPUT BETWEEN WORDS
+  // Responses leave into an otherwise idle ring, alone and in bursts, and then among passing words.
+  task automatic run_ring_hold();
+    watchdog_limit = 20000;
+    ring_hold_check = 1'b1;
+    ring_foreign_percent = 0;
+    repeat (20) @(posedge ring_clk);
+    read_check(REG_ID);
+    repeat (10) @(posedge ring_clk);
+    for (int i = 0; i < 6; i++) begin
+      read_check(REG_COUNTER_BASE + i);
+      repeat (i + 1) @(posedge ring_clk);
+    end
+    write_reg(REG_OFFSET_BASE + 3, 32'h155);
+    read_block(REG_OFFSET_BASE, 12);
+    repeat (20) @(posedge ring_clk);
+    ring_foreign_percent = 40;
+    read_block(REG_MAP_BASE, 12);
+    read_check(REG_STATUS);
+    repeat (20) @(posedge ring_clk);
+  endtask
+
+  // WALKS AND HAND-OVERS ON CARRIER 0
+  // The beams are mapped and their frames queued under a plan that gives them no dwell. The case's plan then swaps
+  // in, so its frames are ready from the swap superframe on.
+  task automatic plan_for_frames(int period);
+    clear_plans();
+    write_plans();
+    start_pulses(40, period);
+    commit_and_swap();
+  endtask
+
+  // Carriers 1 to 3 change beam at the swap, so that their first word shows it too.
+  task automatic swap_case_plan();
+    for (int k = 1; k < 4; k++) add_dwell(k, 126, 4, 1);
+    write_plans();
+    commit_and_swap();
+  endtask
+
+  // The model's timeline of carrier 0, one data part at a time as beam:[DS,E)@sod.
+  function automatic void expect_timeline(string want);
+    bhs_timeline line = new();
+    string got = "";
+    line.build(model.active, 0);
+    foreach (line.parts[p]) begin
+      got = {got, (p == 0) ? "" : " ", $sformatf("%0d:[%0d,%0d)@%0d", line.parts[p].beam, line.parts[p].data_start,
+                                                 line.parts[p].data_end, line.parts[p].sod_slot)};
+    end
+    $display("timeline of carrier 0: %s", got);
+    if (got != want) model.fail($sformatf("bench: the model's timeline is %s, the interface gives %s", got, want));
+  endfunction
+
+  // Requests run every cycle, so word w of superframe sf is requested in cycle pulse + w.
+  function automatic string sent_where(bhs_frame f);
+    int seen_sf = 0;
+    if (f.t_decision == NEVER) return "never sent";
+    for (int p = 0; p < model.sf_count; p++) if (model.pulse_cycle(p) <= f.t_decision) seen_sf = p;
+    return $sformatf("sent at word %0d of superframe %0d", f.t_decision - model.pulse_cycle(seen_sf), seen_sf);
+  endfunction
+
+  function automatic void expect_sent_at(int id, int sf, int slot);
+    bhs_frame f = model.frames[id];
+    if (f.t_decision != model.pulse_cycle(sf) + 8 * slot) begin
+      model.fail($sformatf("%s %s, want slot %0d of superframe %0d", f.name(), sent_where(f), slot, sf));
+    end
+  endfunction
+
+  // The frame must start at a slot boundary from first to last - 1 of superframe sf and end by slot last.
+  function automatic int expect_sent_within(int id, int sf, int first, int last);
+    bhs_frame f = model.frames[id];
+    longint word = f.t_decision - model.pulse_cycle(sf);
+    if (f.t_decision == NEVER || word < 8 * first || word % 8 != 0 || word / 8 + f.slots > last) begin
+      model.fail($sformatf("%s %s, want it within slots %0d to %0d of superframe %0d", f.name(), sent_where(f), first,
+                           last - 1, sf));
+      return last;
+    end
+    return int'(word / 8) + f.slots;
+  endfunction
+
+  function automatic string set_slots(int first_id, int count, int sf);
+    string text = "";
+    for (int i = 0; i < count; i++) begin
+      longint start = model.frames[first_id + i].t_decision;
+      text = {text, (i == 0) ? "" : " ", (start == NEVER) ? "-" : $sformatf("%0d", (start - model.pulse_cycle(sf)) / 8)};
+    end
+    return text;
+  endfunction
+
+  task automatic drain_frames();
+    for (int i = 0; i < 6 && model.undelivered() != 0; i++) wait_pulses(1);
+    cycles(LATENCY + 2);
+    expect_delivered();
+  endtask
+
+  // PLAN WALK
+  // Superframes of 20 slots. Each case queues one frame a superframe for its last data part, and every frame must
+  // leave at that part's data start.
+  localparam int WALK_SUPERFRAMES = 3;
+
+  task automatic run_walk();
+    int first_id;
+    int swap_sf;
+    int frame_slots;
+    int send_slot;
+    watchdog_limit = 20000;
+    clear_plans();
+    case (test_case)
+      // Sixteen dwells of zero slots between two data parts of beam 0
+      1: begin
+        set_beam(0, 0, 1'b1, 0, 8);
+        set_beam(40, 0, 1'b1, 0, 8);
+        frame_slots = 8;
+        send_slot = 4;
+      end
+
+      // Offset dwells, three of them inside an earlier data part
+      2: begin
+        set_beam(0, 0, 1'b1, 0, 7);
+        for (int b = 1; b <= 4; b++) set_beam(b, 0, 1'b1, 4, 8);
+        frame_slots = 6;
+        send_slot = 13;
+      end
+
+      // A zero-slot dwell ahead of a guarded first data part
+      3: begin
+        set_beam(0, 0, 1'b1, 0, 12);
+        set_beam(37, 0, 1'b1, 0, 8);
+        frame_slots = 9;
+        send_slot = 3;
+      end
+
+      default: finish_fail($sformatf("unknown case %0d", test_case));
+    endcase
+    plan_for_frames(20 * 8);
+    first_id = model.frames.size();
+    for (int i = 0; i < WALK_SUPERFRAMES; i++) queue_frame(0, 20 + i, frame_slots);
+    wait_source_idle();
+    cycles(60);
+
+    clear_plans();
+    case (test_case)
+      1: begin
+        add_dwell(0, 0, 2, 0);
+        for (int i = 0; i < 16; i++) add_dwell(0, 40, 0, 0);
+        add_dwell(0, 0, 10, 2);
+      end
+      2: begin
+        add_dwell(0, 1, 8, 0);
+        add_dwell(0, 2, 1, 0);
+        add_dwell(0, 3, 1, 1);
+        add_dwell(0, 4, 1, 1);
+        add_dwell(0, 1, 1, 1);
+        add_dwell(0, 0, 7, 0);
+      end
+      default: begin
+        add_dwell(0, 37, 0, 0);
+        add_dwell(0, 0, 12, 3);
+      end
+    endcase
+    swap_case_plan();
+    swap_sf = model.sf_count - 1;
+    case (test_case)
+      1: expect_timeline("0:[0,2)@0 0:[4,12)@2");
+      2: expect_timeline("1:[4,12)@4 2:[12,13)@12 0:[13,19)@13");
+      default: expect_timeline("0:[3,12)@0");
+    endcase
+
+    // EVERY SUPERFRAME FROM THE SWAP ON
+    wait_pulses(WALK_SUPERFRAMES + 1);
+    cycles(LATENCY + 2);
+    for (int i = 0; i < WALK_SUPERFRAMES; i++) expect_sent_at(first_id + i, swap_sf + i, send_slot);
+    expect_delivered();
+  endtask
+
+  // HAND-OVER BETWEEN OVERLAPPING DWELLS
+  task automatic run_handover();
+    int set_ids[$];
+    int follower_ids[$];
+    int swap_sf;
+    int lengths[$];
+    int sf_slots;
+    int queue_slot;
+    watchdog_limit = 30000;
+    case (test_case)
+      // Beam 1's shifted start lies one slot into beam 0's data part [26, 46).
+      1: begin
+        set_beam(0, 0, 1'b1, 26, 8);
+        set_beam(1, 0, 1'b1, 7, 1);
+        lengths = '{1, 3, 2, 5, 4};
+        sf_slots = 60;
+        queue_slot = 48;
+      end
+
+      // Beam 0's data part [16, 36) is filled with frames and more wait behind them. Beam 1's shifted start lies
+      // inside it at slot 20, and its guard ends 2 slots after the part, so its head frame is due at slot 38.
+      2: begin
+        set_beam(0, 0, 1'b1, 16, 5);
+        set_beam(1, 0, 1'b1, 0, 22);
+        lengths = '{2, 1, 3, 5, 4, 5};
+        sf_slots = 64;
+        queue_slot = 24;
+      end
+
+      default: finish_fail($sformatf("unknown case %0d", test_case));
+    endcase
+    plan_for_frames(sf_slots * 8);
+
+    // FIRST SET BEFORE THE SWAP
+    set_ids.push_back(model.frames.size());
+    foreach (lengths[i]) queue_frame(0, 10 + i, lengths[i]);
+    if (test_case == 2) begin
+      follower_ids.push_back(model.frames.size() + lengths.size());
+      queue_frame(1, 30, 22);
+    end
+    wait_source_idle();
+    cycles(60);
+    clear_plans();
+    if (test_case == 1) begin
+      add_dwell(0, 0, 20, 0);
+      add_dwell(0, 1, 20, 0);
+    end else begin
+      add_dwell(0, 0, 20, 0);
+      add_dwell(0, 1, 40, 18);
+    end
+    swap_case_plan();
+    swap_sf = model.sf_count - 1;
+    expect_timeline((test_case == 1) ? "0:[26,46)@26 1:[46,47)@46" : "0:[16,36)@16 1:[38,60)@36");
+
+    // ONE SET A SUPERFRAME
+    for (int sf = 1; sf < 3; sf++) begin
+      while (cycle < model.pulse_cycle(swap_sf + sf - 1) + 8 * queue_slot) @(posedge clk);
+      set_ids.push_back(model.frames.size());
+      foreach (lengths[i]) queue_frame(0, 10 * sf + 10 + i, lengths[i]);
+      if (test_case == 2) begin
+        follower_ids.push_back(set_ids[sf] + lengths.size());
+        queue_frame(1, 30 + sf, 22);
+      end
+    end
+    wait_pulses(4);
+    cycles(LATENCY + 2);
+
+    // EVERY FRAME IN ITS PART, OR THE NEXT HEAD AT ITS DATA START
+    // The gaps between frames of fewer than 4 slots are held to the lookahead bounds by the model.
+    for (int sf = 0; sf < 3; sf++) begin
+      if (test_case == 1) begin
+        int slot = 27;
+        expect_sent_at(set_ids[sf], swap_sf + sf, 26);
+        for (int i = 1; i < lengths.size(); i++) slot = expect_sent_within(set_ids[sf] + i, swap_sf + sf, slot, 46);
+        $display("handover: superframe %0d sends the set at slots %s", swap_sf + sf,
+                 set_slots(set_ids[sf], lengths.size(), swap_sf + sf));
+      end else begin
+        expect_sent_at(follower_ids[sf], swap_sf + sf, 38);
+      end
+    end
+    drain_frames();
   endtask
 
 endmodule
