@@ -15,9 +15,8 @@ The locked limits hold the die of the RTL freeze, 3471.84 x 2181.06 um (7,572,30
 Size
 ----
 
-The specification plans about 105,000 cells, and synthesis gives 109,530 at 46 beams in release 1.1 (113,516 in release 1.0).
-The locked limits give 210,000 cells, twice that estimate, and the sign-off size check accepts up to 1.5 times the locked figure.
-The locked figure is a ceiling, not an estimate, because synthesis settings alone move the count by about half.
+The specification plans about 105,000 cells, and synthesis gives 110,604 at 46 beams in release 1.4 (109,530 in release 1.1, 113,516 in release 1.0).
+The locked limits give 105,000 cells, the specification's figure, and the sign-off size check accepts up to 1.5 times the locked figure (157,500).
 
 .. list-table::
    :header-rows: 1
