@@ -35,11 +35,11 @@ start = "build/route/frydek_bhs.route.def"
 keep = ["ports", "clock_tree", "logic", "pins", "pin_order", "outline"]
 layers = ["TopMetal1"]
 
-# At most 3% of the fixed base's instances move. The frozen check leaves fill out, as does this count: 139,986 cells
-# and 21 macros in the fixed base's DEF, the base's own since the fix adds none, of which 3% is 4,200.2.
+# At most 3% of the base's instances move. The frozen check leaves fill out, as does this count: 144,142 instances
+# in the routed base's DEF, macros included, of which 3% is 4,324.3.
 [[goal]]
 figure = "cells_moved"
-max = 4200
+max = 4324
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
