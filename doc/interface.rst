@@ -122,7 +122,7 @@ An admitted frame is counted in ``ADMITTED``.
 If ``in_tlast`` comes before word 4L, the frame is padded with zero words to its stated length, stored, and counted in ``EARLY_TLAST``.
 If word 4L has no ``in_tlast``, the words after it up to and including the one with ``in_tlast`` are discarded and counted once in ``LATE_TLAST``.
 The same ``in_tlast`` rules apply to refused frames, which count their refusal reason and also ``EARLY_TLAST`` or ``LATE_TLAST``.
-A frame with L = 0 is refused for its length and counted in ``LATE_TLAST``, since its first word already lies past its stated length.
+A frame with L = 0 fails the length rule unless an earlier rule fails, and is counted in ``LATE_TLAST``.
 
 A frame is enqueued on its beam once its last cell is written.
 Frames of one beam leave in the order of their first words.
@@ -157,7 +157,7 @@ Where a dwell's shifted start lies inside the previous dwell's data part, its gu
 
 Every slot before DE of the last dwell that lies in no data part is a guard slot.
 Guard words carry ``kind`` guard, zero data, MODCOD 0, and the beam of the next dwell that has a data part.
-Where dwells without a data part lie before that dwell, the guard words may instead carry the beam of any of those dwells.
+Where dwells without a data part lie before that dwell, the guard words may instead carry the beam of any of those that lie after the previous dwell with a data part.
 Slots from DE of the last dwell up to the next pulse are idle frames (below).
 
 ``car{k}_sod`` marks the first word of slot max(S(e), DE(e-1)) for every dwell e that has a data part.
@@ -170,14 +170,16 @@ A frame is sent only within a data part of its beam's dwell on the carrier that 
 
 At each slot of a data part where no frame is in progress, the carrier sends the beam's head frame when the beam is mapped to it, the frame's first cell is in its lookahead buffer and the frame fits in the remaining slots of the data part; otherwise it sends one dummy frame and decides again at the next slot.
 A frame's descriptor reaches its beam's head no later than 12 cycles after the frame before it is dequeued (at once if the frame is enqueued into an empty queue).
-The head frame's first cell is then in the carrier's lookahead buffer no later than 9 cycles after the latest of three events: the descriptor reaching the head, the beam becoming the beam of the carrier's current or next data part, and the other cell buffer becoming free.
+The head frame's first cell is then in the carrier's lookahead buffer no later than 9 cycles after the latest of four events: the descriptor reaching the head, the beam becoming the beam of the carrier's current or next data part, the other cell buffer becoming free, and, after a drop or a cut on that carrier, the drain taking its chain.
 The next part's beam takes the place of the current part's beam once every slot of the current part has been given to a frame or a dummy frame.
 Where the next part's shifted start S lies inside the current part, the carrier may stop serving the current part's beam earlier, from slot S - 2 on, but only once that beam holds no frame or its head frame cannot be sent in the slots that the frame in progress leaves (the beam is not mapped to the carrier, or the frame is longer than the beam's longest frame or than those slots).
 The rest of the current part is then dummy frames.
 So when requests come every cycle, a frame already at its beam's head is ready at DS(e) whenever G(e) is at least 2 slots after any overlap, and any queued frame is ready whenever G(e) is at least 3.
-While a frame's last cell streams, the other buffer fetches the next head cell, so frames of 4 slots or more follow each other without a dummy between them when requests come every cycle.
+While a frame's last cell streams, the other buffer fetches the next head cell, so frames of 3 slots or more follow each other without a dummy between them when requests come every cycle.
 A head frame that is longer than its beam's active longest frame is never sent: it is dropped and counted in ``DROPPED``.
 A head frame that does not fit the remaining slots waits for a later dwell of its beam.
+``LONGEST[b]`` must not exceed the shortest data part of b's dwells, less the slots that a dwell with fewer than 2 guard slots after an overlap can lose at its start.
+A longer head frame waits for ever and holds back the frames behind it.
 
 Until the first pulse after reset, and for every superframe that starts with no plan swapped in since reset, the carrier sends idle frames; ``car{k}_sosf`` is still asserted after every pulse.
 A committed plan that waits for its swap does not count, so the superframes between a commit and its swap are idle too.
@@ -197,9 +199,7 @@ A pulse that arrives before DE of the last dwell leaves no idle frame in that su
 Dummy frames inside a data part keep kind 1 and their dwell's beam, and guard words keep kind 2.
 The modulator mutes the carrier on idle words, where no beam is lit.
 
-The idle kind came with release 1.3 as a metal-only fix of the base's layout.
-The fixed base and the extended-temperature revision of release 1.3 send it.
-The base of releases 1.0 to 1.2 sends kind 1 on these words and is otherwise the same at every port.
+Releases 1.0 to 1.2 send kind 1 on these words.
 
 A pulse that arrives while a frame is being sent cuts it: the word of the first request sampled in or after the pulse cycle starts the new superframe, the rest of the frame is never sent, its cells are freed, and the cut is counted in ``CUT``.
 A pulse that arrives before the plan's last dwell has ended starts the new superframe in the same way.
@@ -334,7 +334,7 @@ Addresses are word addresses. Reads of an address that is not listed return 0, a
    * - 0x1000 + 128k + e
      - ``PLAN[k][e]``
      - W, shadowed
-     - plan entry e of carrier k: bits 6:0 beam, 19:7 dwell slots D, 27:20 guard slots G, 31 last, with bits 30:28 ignored; reads 0
+     - plan entry e of carrier k: bits 6:0 beam, 19:7 dwell slots D, 27:20 guard slots G, 31 last, with bits 30:28 ignored; reads 0. D may be 0, which gives a dwell without a data part. No reset value; after a core reset, software writes every entry it uses before the first commit
 
 Reads of a shadowed register return the shadow.
 Beam registers with b at or above ``NUM_BEAMS`` read 0 and ignore writes, which are not counted as refused.

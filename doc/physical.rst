@@ -424,8 +424,10 @@ The floorplan check holds a layout to that list.
 Metal-only fix
 --------------
 
-Release 1.3's idle kind is made on the base's routed DEF by ``eco/metal_fix.tcl``, which changes only metal and vias
-(record ``metal_fix``).
+Release 1.3 made the idle kind on release 1.2's routed DEF with ``eco/metal_fix.tcl``, which changes only metal and
+vias (record ``metal_fix``).
+Since release 1.4 the idle kind is in the RTL, so the fix, its patches in ``eco/``, ``tools/metal.mk`` and
+``signoff/frydek_bhs_metal.toml`` stay in the tree outside the build and CI; they run at commit ``71017bc``.
 
 * Logic: five spares of clusters 037, 042, 047 and 048 take over the kind registers' bit-1 term from the decide and
   ``plan_on`` nets, as ``eco/metal_fix.tsv`` lists pin by pin. The spares' inputs leave their tie nets, and the three

@@ -316,7 +316,6 @@ The timeline follows the interface note: dwell data parts from the plan, offsets
 Each slot is opened as one of three classes: a slot of a data part (``decide_slot``), a slot outside every dwell (``dummy_slot``, the idle frames of the interface note) or a guard slot.
 ``dummy_slot`` holds whenever the superframe runs no plan (``plan_on`` low), and otherwise when slot 0 finds no data part in the superframe or a later slot finds the walk ended with no part in hand.
 The two classes never hold together, so the kind of the slot's words is idle for ``dummy_slot``, dummy for ``decide_slot`` without a frame, and guard otherwise.
-In the fixed base and the extended-temperature revision of release 1.3 an idle slot's kind is 3, made by a metal-only fix on spare cells (see the integration note); the base sends 1 there.
 The plan walker (``bhs_carrier_walker``) gives the timeline the current data part and the next one, so the next part takes over in the cycle after the current one is given out (see "Plan walker" below).
 
 The fit loop runs in one cycle at the first word of every slot of a data part where no frame is in progress.
@@ -406,7 +405,7 @@ Until each side has seen the other out of reset, the ring node refuses commands.
 Ring node
 ~~~~~~~~~
 
-Every input word is registered on entry, and the output register is loaded one ``ring_clk`` cycle later.
+The node decodes the input ports straight into its output register, so a passing word leaves one ``ring_clk`` cycle after it is sampled.
 A command for node 2 is accepted when the command FIFO's ring side is open and not full.
 Otherwise it leaves in its own slot with bit 57 set.
 An output slot carries a response when its input slot held no word or held a command that was accepted, so a read can be answered in the slot that a later command of the same burst frees.
