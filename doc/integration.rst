@@ -265,8 +265,8 @@ The ECO revision's change list, one line per instance with its kind, its master 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the two revisions that release 1.3 ships, the fixed base into ``build/handoff/metal`` and the extended-temperature revision into ``build/handoff/eco``, and ``make base-handoff`` those of the base into ``build/handoff/base``.
-The files are named after the revision (``frydek_bhs_metal``, ``frydek_bhs_eco``) in place of ``frydek_bhs``, and the ECO revision's folder also holds ``changes.tsv``, the list of every instance that the ECO added, resized or moved against the fixed base.
+``make handoff`` writes the views of the two revisions that ship, the base into ``build/handoff/base`` and the extended-temperature revision into ``build/handoff/eco``.
+The ECO revision's files are named ``frydek_bhs_eco`` in place of ``frydek_bhs``, and its folder also holds ``changes.tsv``, the list of every instance that the ECO added, resized or moved against the base.
 
 .. list-table::
    :header-rows: 1
