@@ -142,9 +142,25 @@ The findings R1 to R9, C1 to C6 and S1 to S5 are those of ``doc/design_review.rs
    * - ``random`` (seeds 4 and 17)
      - random maps of all 46 beams, offsets, plans of 2 to 8 entries, longest frames, ``SF_SLOTS``, quota, frame lengths, ``in_tlast`` errors, request rates and source gaps, with a second plan committed halfway and register reads throughout
      - all
-   * - ``flood`` (bench patch of release 1.3)
+   * - ``flood``
      - beams 20 to 27, two on each carrier, whose plans give every beam data parts of 1 and 2 slots behind guards of 3 slots; 644 frames offered at one word a cycle in bursts of 1 to 6 a beam (1-slot frames, one-word frames padded to a slot, 2-slot frames, and a few that the map or the length rule refuses), a drain, one closing frame a beam, six frames flushed and three dropped at a swap, and 14 frames against a quota of 10 cells; then the counters must give ADMITTED plus the refusals equal to the frames offered at the port, ADMITTED equal to SENT plus FLUSHED plus DROPPED, SENT equal to the frames seen on the carriers, every refusal under the rule the model gives it, both TLAST counts, no cut and 1024 free cells. It fails on 18 of the 19 broken copies of the table under "Descriptor-ring flood"
      - descriptor ring full, frame accounting, quota at equality
+
+   * - ``idle`` (cases 1 to 8)
+     - the idle-frame cases of the table under "Idle kind of release 1.3"
+     - idle frames outside every dwell
+   * - ``reset_short``, ``reset_long``
+     - a command for node 2 in every ring slot (reads of distinct unlisted addresses and writes of distinct values to ``OFFSET``), with ``rst_n`` low for 1 to 3 cycles from a random point of a ``clk`` period in 12 rounds, or for 40 to 80 cycles in 4 rounds; every command sampled from the fall of ``rst_n`` until the core has left reset must leave refused, every other one must execute, every accepted read must be answered with its own address, and the writes are read back
+     - no command taken during a core reset (D1)
+   * - ``ring_hold``
+     - reads whose responses leave while the ring is otherwise idle; ``ring_out_data`` must not change while ``ring_out_valid`` is low (checked in this run only, so that the other runs fail on their own faults first)
+     - response word loaded only when sent (D2)
+   * - ``walk`` (cases 1 to 3)
+     - carrier 0 with a pulse every 20 slots: a 2-slot part, 16 zero-slot dwells and a part from slot 4; offset dwells that lie inside an earlier part before a part from slot 13; a zero-slot dwell ahead of a part whose sod is word 0; each with a queued frame that fills the part, checked word by word in every superframe, the swap's included, and against hard-coded parts
+     - walker ahead of the timeline (D3)
+   * - ``handover`` (cases 1 and 2)
+     - five frames of 1, 3, 2, 5 and 4 slots in a part that the next dwell's shifted start overlaps, which must all leave within the part, the first at its start; a next dwell 2 guard slots after an overlap while the current beam has frames through the whole part, whose queued head frame must leave at its DS
+     - hand-over during a head refill (D4), readiness at DS
 
 R9 (hold at the SRAM inputs) is a timing finding and is covered by the routed runs, not by the testbench.
 
@@ -606,8 +622,9 @@ The spare cells of its layout are not in the RTL, so the testbench and the check
 Idle kind of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The idle kind is a patch on copies of the RTL, the model and the testbench (``eco/idle_kind_rtl.patch`` and
-``eco/idle_kind_bench.patch``), which ``make metal-src`` applies under the build folder.
+Release 1.3 made the idle kind as a patch on copies of the RTL, the model and the testbench
+(``eco/idle_kind_rtl.patch`` and ``eco/idle_kind_bench.patch``); since release 1.4 the patches are applied in the
+tree, and what follows describes release 1.3 at commit ``71017bc``.
 In the patched model every word outside every dwell wants kind 3, and the bench compares the kind of every answered
 word with it, as it compares every other field.
 The bench patch only adds: the eighteen runs keep every check, and ``+test=idle`` adds eight cases.
@@ -1015,9 +1032,10 @@ What these runs leave out
 Running
 -------
 
-``make bench`` builds the testbench in Verilator and runs all eighteen cases, one log each in ``build/bench``.
+``make bench`` builds the testbench in Verilator and runs all 35 runs, one log each in ``build/bench``.
 ``make sim`` runs the same cases in the four-state simulator (see ``tools/README.rst``).
 Both include the design-rule assertions, which the sign-off bench leaves out.
+``make bench-gate`` and ``make eco-bench-gate`` run the same 35 in the four-state simulator on the two revisions' routed netlists, without the design-rule assertions, which reach inside the design.
 ``make scan-shift`` and ``make x-check`` run the two checks above on ``build/route/frydek_bhs.route.v`` and the RTL,
 and ``make scan-shift-selftest`` and ``make x-check-selftest`` their failing runs.
 Another netlist can be given as ``GATE_NETLIST``.

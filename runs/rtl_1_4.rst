@@ -1,0 +1,119 @@
+RTL mends of release 1.4
+========================
+
+Release 1.4 mends four faults of the RTL of release 1.3 and takes the idle kind into the RTL, so its layout is a new
+synthesis and layout run, with the extended-temperature ECO made again on the new base.
+The bench cases below were written from the interface note and the fault reports, by another engineer than the
+mends, and run in Verilator on the RTL of release 1.3 with the idle kind (commit ``ca131ab``) and on the merged RTL
+(commit ``ef2819f``).
+
+Core reset at the ring node
+---------------------------
+
+The command FIFO's ring side learnt of a core reset only through its two-flop chains, so it stayed open for two or
+three ``ring_clk`` edges after ``rst_n`` fell.
+A command for node 2 taken in that window was written and then thrown away when the pointers cleared, so it left
+the ring without the refused bit and never executed.
+After a reset shorter than a ring cycle the core was already out of reset by then, and a lost read let the next
+read's response take its place.
+
+The write side's peer-up chain of the command FIFO is now also cleared by the read side's reset
+(``CLOSE_ON_READ_RESET``), so the ring side closes as soon as the core reset asserts.
+The chain's input is held low by the same reset, so its release cannot go metastable.
+The new reset path is listed in the crossing configuration.
+The response FIFO keeps its synchronous clear, since a ring reset only loses responses in flight, which the
+interface note allows.
+
+Response word in idle slots
+---------------------------
+
+``ring_out_data`` was loaded with the response FIFO's read entry in every slot without a passing word, so while the
+FIFO was empty it sampled an entry that the core could be writing.
+It is now loaded only in a slot that sends a word and holds otherwise, so the crossing waiver's reason (read only
+while the synchronized pointer shows the entry written) is true.
+The interface note states the hold.
+
+Walker behind a run of dwells without a data part
+-------------------------------------------------
+
+The walker took 4 cycles for each candidate dwell, held one next part, and walked on only once the current part was
+over, so after a short part a run of dwells without a data part placed the next part after its sod slot.
+Slot 0 was judged from entry 0 alone, so a plan starting with a zero-slot dwell lost its first sod.
+
+The plan store's walk of the armed plan at commit now keeps each carrier's first data part, worked out in full, and
+its second data part as entry, index and T.
+Every superframe starts from these, slot 0 is judged from the first data part, and the walker walks ahead while it
+holds fewer than three parts.
+The prefetch queue keeps two plan reads in flight, so the walk runs at one dwell every 4 cycles (5 when a probe
+waits), as measured.
+The walk of the armed plan is no longer than before, so the 520-cycle commit rule stands.
+
+A third or later data part can still be late when the dwells before it cost more walk than the parts ahead of it
+leave, for example two parts of 2 slots followed by 6 dwells with D = 0 and a part whose sod falls in slot 4
+(with 4 such dwells it is on time; 5 were not run).
+The specification states the bound.
+
+Hand-over during a head refill
+------------------------------
+
+``successor_fits`` needed the head cache valid, which is low during the refill after every dequeue, so from slot
+S - 2 of an overlapping next dwell the carrier handed the part over right after each dequeue and filled the rest
+with dummy frames.
+The hand-over now waits while the selected beam still holds a frame and its head is being refilled (the queue
+state's new ``sel_queued``).
+The interface note states from which slot the carrier may stop serving the current part's beam.
+
+Bench cases
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - release 1.3 RTL (``ca131ab``)
+     - mended RTL (``ef2819f``)
+   * - ``reset_short``
+     - ``ring command 2800080600000000 accepted during a core reset``
+     - pass
+   * - ``reset_long``
+     - ``ring command 2800080600000000 accepted during a core reset``
+     - pass
+   * - ``reset_core`` (window now from the assertion)
+     - ``ring command 2800000100000000 accepted during a core reset``
+     - pass
+   * - ``ring_hold``
+     - ``ring_out_data changed from 03b451412a13cc6f to 2c00000000000000 while ring_out_valid is low``
+     - pass
+   * - ``walk-1``
+     - word 16 of superframe 10: ``sod 0`` where ``sod 1`` is due
+     - pass
+   * - ``walk-2``
+     - word 104 of superframe 9: guard of beam 1 where beam 0's first dummy with sod is due
+     - pass
+   * - ``walk-3``
+     - word 0 of superframe 9: ``sod 0`` where ``sod 1`` is due
+     - pass
+   * - ``handover-1``
+     - ``dummy at slot 29 ... where frame 1 (beam 0, number 1, 3 slots) could be sent``
+     - pass
+   * - ``handover-2``
+     - ``dummy at slot 21 ... where frame 2 (beam 0, number 2, 3 slots) could be sent``
+     - pass
+   * - ``random-4`` (model's hand-over allowance tightened)
+     - ``carrier 2: dummy at slot 92 ... frame 89 (beam 17, number 89, 1 slots) could be sent``
+     - pass
+
+Each case failed on the check that names its fault, and each passed on its own mend's branch while the other
+faults' cases still failed there.
+With the four mends merged, all 35 runs of ``make bench`` pass.
+
+Layout
+------
+
+Synthesis of the mended RTL gave 110,604 cells (109,833 for ``ca131ab`` with the same script, measured on the
+walker's branch).
+The flow routed it with no router marker and no antenna violation.
+The routed base's own report gave setup WNS +0.582 ns at the slow corner and hold WNS +0.098 ns at the fast corner
+at 40 ps (+0.078 ns at 60 ps), with no pin over either transition limit.
+The ECO stage added 54 hold buffers and 93 wire buffers, resized 113 drivers and moved 33 instances (0.02% of the
+base's 144,142), with hold buffers at 0.015% of the cell area.
