@@ -162,6 +162,12 @@ Slots from DE of the last dwell up to the next pulse are idle frames (below).
 
 ``car{k}_sod`` marks the first word of slot max(S(e), DE(e-1)) for every dwell e that has a data part.
 
+The carrier works out the data parts while it sends, one dwell every 4 or 5 cycles, and holds at most three parts ahead.
+The first two data parts of every superframe always meet the timeline above.
+A later data part p meets it, when requests come every cycle, if 5n + 9 < 8 (sod(p) - s), where sod(p) is its sod slot, n is the number of dwells after part p - 1 up to and including part p's own, and s is the later of sod(p - 1) and E(p - 3) - 1 (0 for the third part).
+Plans must keep to this rule.
+A part that is worked out late starts at the first slot opened after that, its earlier slots are guard slots, its ``car{k}_sod`` can be missing, and a part worked out after its end is not sent.
+
 A data part holds whole frames of its dwell's beam and dummy frames of one slot, which together fill it exactly.
 Data and dummy words carry the dwell's beam; data words carry the frame's MODCOD, and dummy words MODCOD 0 and zero data.
 ``car{k}_sof`` marks the first word of every frame and dummy frame, idle frames included.
@@ -278,8 +284,8 @@ A command for node 2 (response bit 0) is consumed if accepted, and passes on one
 A write produces no response.
 A read produces one response word: node 2, read 1, response 1, refused 0, the address and the data.
 Responses leave in command order, each in the first ring output cycle that carries no passing word.
-While ``ring_out_valid`` is low, ``ring_out_data`` holds the last word sent, also during and after ``ring_rst_n``.
-It is unknown only until the first word after power-up.
+While ``ring_out_valid`` is low, ``ring_out_data`` holds the last word sent.
+It is unknown until the first word after power-up, and from the assertion of ``ring_rst_n`` until the next word is sent.
 Commands execute in ring order.
 
 Registers

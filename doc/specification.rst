@@ -409,7 +409,7 @@ The node decodes the input ports straight into its output register, so a passing
 A command for node 2 is accepted when the command FIFO's ring side is open and not full.
 Otherwise it leaves in its own slot with bit 57 set.
 An output slot carries a response when its input slot held no word or held a command that was accepted, so a read can be answered in the slot that a later command of the same burst frees.
-The output data register is loaded only in a slot that sends a word, and holds the last word sent through idle slots and the ring reset.
+The output data register is loaded only in a slot that sends a word, and holds the last word sent through idle slots. Its load enable includes the synchronized ring reset, so a ring reset asserted just before a clock edge can load part of a passing word while the valid bit clears.
 The response FIFO is therefore read only when its write pointer shows the entry written.
 
 A core reset can be shorter than one ``ring_clk`` period, so a plain synchronized reset could be missed by the ring side.
