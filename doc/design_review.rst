@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed twice before design work, each time by readers who had only the requirements and the plan.
 They worked concrete cases through it and reported the faults they could show.
-The first review gave R1 to R9, the second C1 to C6. Later changes to the floorplan (F1 to F4), the clock structure (K1 to K7), the clock skew trim (T1 to T3), the commit rule (S1 to S5), the spare cells and ring clock boxes (P1 to P6) and the idle kind's metal-only fix (M1 to M5, m1 to m3) were reviewed in the same way.
+The first review gave R1 to R9, the second C1 to C6. Later changes to the floorplan (F1 to F4), the clock structure (K1 to K7), the clock skew trim (T1 to T3), the commit rule (S1 to S5), the spare cells and ring clock boxes (P1 to P6) the idle kind's metal-only fix (M1 to M5, m1 to m3) and the mends of release 1.4 (D1 to D4, V1 to V3) were reviewed in the same way.
 Each row names the fix that the plan or the specification took and the bench run (``+test=NAME``) or layout run that covers it.
 
 .. list-table::
@@ -68,7 +68,7 @@ Each row names the fix that the plan or the specification took and the bench run
    * - C2
      - A reset of one domain changed the other side of a crossing FIFO in mid-cycle, so the running domain could read a mixed command or corrupt a passing ring word.
      - serious
-     - The other domain's reset enters each side through a synchronizer as a synchronous clear; the pointer synchronizers are one stage longer than the clear's.
+     - The other domain's reset enters each side through a synchronizer as a synchronous clear; the pointer synchronizers are one stage longer than the clear's. Since release 1.4 the core reset also closes the command FIFO's ring side at once (D1, V1).
      - ``reset_ring``, ``reset_core``
    * - C3
      - With every beam offset by 2 slots, the last dwell ended 2 slots after the next pulse, so a frame was cut in every superframe.
@@ -489,3 +489,57 @@ The rows E1 to E11 are faults and weaknesses that we found while doing the work.
      - minor
      - The note now gives the register checks of every revision, and the record lists the output and recovery checks apart.
      - record ``record_1_3``
+
+Release 1.4: four mends in the RTL
+----------------------------------
+
+Release 1.4 takes the idle kind into the RTL and mends four faults of release 1.3, found at its ports after the
+release (D1 to D4), so its layout is a new synthesis and layout run (record ``rtl_1_4``).
+The mends were then reviewed by a reader who had only the requirements, the interface note, the specification and
+the RTL changes, and who worked cases through them and ran the bench on scratch copies (V1 to V3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 25 20
+
+   * - #
+     - finding and failing case
+     - severity
+     - fix
+     - test or run that covers it
+   * - D1
+     - The command FIFO's ring side learnt of a core reset through two-flop chains and stayed open for two or three ``ring_clk`` edges after ``rst_n`` fell, so a command for node 2 was taken and lost, and a lost read let the next read's response take its place.
+     - serious
+     - The core reset also clears the ring side's peer-up flag at once; its release stays synchronous, with the flag's input held low by the same reset.
+     - ``reset_short``, ``reset_long``, ``reset_core`` from the assertion
+   * - D2
+     - ``ring_out_data`` was loaded with the response FIFO's read entry in every idle slot, so the crossing waiver's reason was not true while the FIFO was empty.
+     - minor
+     - The register is loaded only in a slot that sends a word.
+     - ``ring_hold``; sign-off ``crossings``
+   * - D3
+     - After a short data part, a run of dwells without a data part placed the next part after its sod slot (a 2-slot part, 16 zero-slot dwells and a part from slot 4 never sent its part), and slot 0 was judged from entry 0 alone.
+     - serious
+     - The armed walk keeps the first two data parts, every superframe starts from them, and the walker walks ahead holding up to three parts; the prefetch queue keeps two reads in flight.
+     - ``walk-1`` to ``walk-3``
+   * - D4
+     - During the head refill after every dequeue, the carrier handed an overlapped part over to the next dwell, so four of five queued frames waited for later superframes.
+     - serious
+     - The hand-over waits while the beam holds a frame and its head is being refilled.
+     - ``handover-1``, ``handover-2``, ``random-4``
+   * - V1
+     - The core reset now closes the ring side asynchronously, and the close reaches ``accept`` and ``pass`` combinationally. A reset that falls within the logic delay before a ``ring_clk`` edge while a command for node 2 is decoded lets the output registers and the FIFO's write logic sample different values, so the command can vanish unrefused, or a valid ring word can mix bits of the passing word and a response.
+     - serious
+     - None in release 1.4; listed as open. A sampled close would let commands in through the synchronizer's latency, which D1 forbids; a safe mend takes the response word's slot choice and the ring's valid bit off the decision, which changes when responses leave.
+     - reasoned, not simulated: an RTL run has no delays, and no gate-level run with delays was made
+   * - V2
+     - The walk still costs 4 or 5 cycles a dwell, so a third or later data part behind a long run of dwells without a data part is late (entry 0 of 1 slot, then three times five zero-slot dwells and a 1-slot part: slot 2 is guard without sod in the swap superframe), while the interface note gave the timeline for every plan.
+     - serious
+     - The interface note states the rule that plans must keep for a third or later part and what the ports show when a part is late; the timeline for every plan is not reached (open).
+     - shown in a scratch run of the reviewer; the rule's limits agree with ``walk`` runs of 4 zero-slot dwells (on time) and 6 (late)
+   * - V3
+     - The output data register's load enable includes the ring reset, which falls asynchronously, so a ring reset just before an edge can load part of a passing word while the valid bit clears, and "holds the last word sent" was not true across a ring reset.
+     - minor
+     - The interface note gives ``ring_out_data`` as unknown from the assertion of ``ring_rst_n`` until the next word.
+     - reasoned; ``ring_out_valid`` is low in that cycle, so no port takes the word
+
