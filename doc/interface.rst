@@ -108,6 +108,7 @@ The first word of a frame carries the frame's attributes in ``in_tuser``; ``in_t
 A frame is expected to carry exactly 4L words with ``in_tlast`` on the last.
 ``in_tready`` is a registered output and words are transferred when ``in_tvalid`` and ``in_tready`` are both high.
 With frames of any length, the ingress sustains one word per cycle, so ``in_tready`` stays high under a continuous stream while cells are available and the admission rules pass.
+Refused frames are accepted and discarded at one word a cycle, so ``in_tready`` stays high under a continuous stream of well-formed frames, refused ones included, while cells are available for the admitted ones.
 
 Admission is decided on the first word, in this order; the first rule that fails names the refusal reason and its counter:
 
@@ -120,11 +121,13 @@ Admission is decided on the first word, in this order; the first rule that fails
 A refused frame is accepted word by word and discarded up to its ``in_tlast``.
 An admitted frame is counted in ``ADMITTED``.
 If ``in_tlast`` comes before word 4L, the frame is padded with zero words to its stated length, stored, and counted in ``EARLY_TLAST``.
+The padding cells are written one every 3 cycles, and once the following words have filled the ingress buffers, ``in_tready`` may stay low for 3 cycles for each padded cell (767 cycles after an early ``in_tlast`` on word 1 of a 512-slot frame).
 If word 4L has no ``in_tlast``, the words after it up to and including the one with ``in_tlast`` are discarded and counted once in ``LATE_TLAST``.
 The same ``in_tlast`` rules apply to refused frames, which count their refusal reason and also ``EARLY_TLAST`` or ``LATE_TLAST``.
 A frame with L = 0 fails the length rule unless an earlier rule fails, and is counted in ``LATE_TLAST``.
 
-A frame is enqueued on its beam once its last cell is written.
+A frame is enqueued on its beam once its last cell is written, no later than 6 cycles after the frame's last word, or 1 cycle after its last padding cell for an early ``in_tlast``, when no earlier frame is still being written.
+Cells of earlier frames, padding included, are written first, one every 3 cycles, so a frame behind a padded one waits for that padding.
 Frames of one beam leave in the order of their first words.
 If the beam is no longer mapped in the active map when the frame is enqueued, the frame is flushed (see below) and counted in ``FLUSHED``, never transmitted.
 
@@ -217,9 +220,12 @@ Plan entries, the map, the offsets, the longest frames and ``SF_SLOTS`` are writ
 A write of 1 to bit 0 of ``COMMIT`` arms a swap.
 The swap takes place at the first ``sf_pulse`` that is sampled at least 520 cycles after the commit executes in the core, which can be several superframes later when superframes are short.
 So a commit must execute at least 520 cycles before the pulse that is meant to swap, and the ring and its crossing come on top of that.
+A command for node 2 executes at the 5th or 6th ``clk`` edge after the ``ring_clk`` edge that samples it, and commands execute in order, at most one a cycle, so a read that waits for room in the response FIFO holds back the commands behind it.
 From the commit until the swap, ``STATUS`` shows the swap as pending, and every write to a shadow register, to a plan entry or to ``COMMIT`` is refused and counted in ``WRITES_REFUSED``.
 At the swap, the shadow plan becomes active and all shadows are copied to their active copies in the same cycle; the superframe that the pulse starts uses the new plan completely.
 At the swap, every beam that the new map leaves unmapped is flushed: its queued frames are dropped, their cells freed and every frame is counted in ``FLUSHED``.
+The cells of dropped, cut and flushed frames return to the free count through one drain, at one cell every 4 cycles at most, and only in bank cycles that the ingress and the carriers leave idle.
+While the ingress and all four carriers use every cycle of their schedule, the drain makes no progress, so no return rate is guaranteed under such a load (padding after an early ``in_tlast`` can fill the ingress cycles for up to 768 cycles).
 After a swap the shadow plan is the one that was active before the swap, with its old entries, so software rewrites every entry it needs before the next commit.
 ``CELL_QUOTA`` has no shadow and acts from the cycle after its write.
 
@@ -292,6 +298,7 @@ Registers
 ---------
 
 Addresses are word addresses. Reads of an address that is not listed return 0, and writes to one are ignored.
+Bits outside a register's fields read 0 and are ignored on writes.
 
 .. list-table::
    :header-rows: 1
