@@ -23,7 +23,7 @@ module bhs_async_fifo #(
   localparam int INDEX_W = 3;
   localparam int PTR_W = INDEX_W + 1;
 
-  logic             wr_peer_rst_n;
+  logic             wr_reader_up;
   logic             wr_up;
   logic             wr_peer_up;
   logic             wr_echo;
@@ -48,16 +48,26 @@ module bhs_async_fifo #(
   // WRITE SIDE RESET HANDSHAKE
   // Each side holds its up flag low until the other side has been seen to notice it,
   // because a core reset can be shorter than a ring clock period.
-  // The read reset clears the peer flag at once, so that no word is taken while the reader is in reset.
-  // Its release is safe because rd_up, the flag's input, is still low then.
-  assign wr_peer_rst_n = CLOSE_ON_READ_RESET ? wr_rst_n & rd_rst_n : wr_rst_n;
-
   bhs_sync u_wr_peer_up (
     .clk(wr_clk),
-    .rst_n(wr_peer_rst_n),
+    .rst_n(wr_rst_n),
     .d(rd_up),
     .q(wr_peer_up)
   );
+
+  // A second copy of the reader's flag is cleared by the read reset itself, so that the write side closes as
+  // that reset asserts and takes no word while the reader is in reset. Its release is safe because rd_up, its
+  // input, is held low by the same reset.
+  if (CLOSE_ON_READ_RESET) begin : g_reader_up
+    bhs_sync u_wr_reader_up (
+      .clk(wr_clk),
+      .rst_n(rd_rst_n),
+      .d(rd_up),
+      .q(wr_reader_up)
+    );
+  end else begin : g_reader_open
+    assign wr_reader_up = 1'b1;
+  end
 
   bhs_sync #(
     .RESET_VALUE(1'b1)
@@ -76,7 +86,7 @@ module bhs_async_fifo #(
     end
   end
 
-  assign wr_open = wr_up & wr_echo & wr_peer_up;
+  assign wr_open = wr_up & wr_echo & wr_peer_up & wr_reader_up;
 
   // WRITE POINTER
   bhs_sync #(

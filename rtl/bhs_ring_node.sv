@@ -87,15 +87,13 @@ module bhs_ring_node
     end
   end
 
-  // The data is loaded only with a word that is sent, so it holds through idle slots and the ring reset, and the
-  // response FIFO is sampled only when its word is valid.
+  // The data is loaded only with a word that is sent, so it holds through idle slots, and the response FIFO is
+  // sampled only when its word is valid.
   always_ff @(posedge ring_clk) begin
-    if (ring_reset_n) begin
-      if (pass) begin
-        ring_out_data <= pass_word;
-      end else if (send_response) begin
-        ring_out_data <= response_word;
-      end
+    if (pass) begin
+      ring_out_data <= pass_word;
+    end else if (send_response) begin
+      ring_out_data <= response_word;
     end
   end
 
