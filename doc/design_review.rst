@@ -510,7 +510,7 @@ the RTL changes, and who worked cases through them and ran the bench on scratch 
    * - D1
      - The command FIFO's ring side learnt of a core reset through two-flop chains and stayed open for two or three ``ring_clk`` edges after ``rst_n`` fell, so a command for node 2 was taken and lost, and a lost read let the next read's response take its place.
      - serious
-     - The core reset also clears the ring side's peer-up flag at once; its release stays synchronous, with the flag's input held low by the same reset.
+     - A second copy of the core's up flag on the ring side, a synchronizer that the core reset alone clears, closes the ring side at once; its release stays synchronous, with its input held low by the same reset. A first version cleared the existing copy by the AND of both resets, which sign-off's ``rtl`` check could not pair (record ``record_1_4``).
      - ``reset_short``, ``reset_long``, ``reset_core`` from the assertion
    * - D2
      - ``ring_out_data`` was loaded with the response FIFO's read entry in every idle slot, so the crossing waiver's reason was not true while the FIFO was empty.
@@ -540,6 +540,6 @@ the RTL changes, and who worked cases through them and ran the bench on scratch 
    * - V3
      - The output data register's load enable includes the ring reset, which falls asynchronously, so a ring reset just before an edge can load part of a passing word while the valid bit clears, and "holds the last word sent" was not true across a ring reset.
      - minor
-     - The interface note gives ``ring_out_data`` as unknown from the assertion of ``ring_rst_n`` until the next word.
+     - The ring reset left the load enable, so the register takes passing words during the reset while the valid bit is held low, and the interface note gives ``ring_out_data`` as unknown from the assertion of ``ring_rst_n`` until the next word.
      - reasoned; ``ring_out_valid`` is low in that cycle, so no port takes the word
 

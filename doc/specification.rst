@@ -409,7 +409,8 @@ The node decodes the input ports straight into its output register, so a passing
 A command for node 2 is accepted when the command FIFO's ring side is open and not full.
 Otherwise it leaves in its own slot with bit 57 set.
 An output slot carries a response when its input slot held no word or held a command that was accepted, so a read can be answered in the slot that a later command of the same burst frees.
-The output data register is loaded only in a slot that sends a word, and holds the last word sent through idle slots. Its load enable includes the synchronized ring reset, so a ring reset asserted just before a clock edge can load part of a passing word while the valid bit clears.
+The output data register is loaded only in a slot that sends a word, and holds the last word sent through idle slots.
+During the ring reset it still takes passing words, while the valid bit is held low.
 The response FIFO is therefore read only when its write pointer shows the entry written.
 
 A core reset can be shorter than one ``ring_clk`` period, so a plain synchronized reset could be missed by the ring side.
@@ -422,9 +423,9 @@ We therefore reset each crossing FIFO through a handshake on both sides:
 - A side that is not open holds its Gray and binary pointers at zero and accepts no transfer.
 
 The pointer synchronizers have three stages, so a side closes before the other side's reset pointer can reach it.
-The core reset also clears the ring side's copy of the core's up flag in the command FIFO asynchronously.
+The ring side of the command FIFO keeps a second copy of the core's up flag, a ``bhs_sync`` chain that the core reset itself clears, and is open only while both copies are up.
 The ring side is then closed from the moment the core reset asserts, so no command is accepted while the core is in reset, however short the reset.
-The flag is released while the core's up flag is still low, so the release cannot leave it metastable.
+The chain is released while the core's up flag, its input, is still low, so the release cannot leave it metastable.
 The response FIFO keeps the synchronous clear on its core side, because a response taken there during a ring reset is dropped in any case.
 Nothing else in one domain is cleared by the other domain's reset.
 The FIFO storage has no reset and is written only in a slot that the reader cannot be reading.
