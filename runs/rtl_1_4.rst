@@ -17,10 +17,22 @@ the ring without the refused bit and never executed.
 After a reset shorter than a ring cycle the core was already out of reset by then, and a lost read let the next
 read's response take its place.
 
-The write side's peer-up chain of the command FIFO is now also cleared by the read side's reset
-(``CLOSE_ON_READ_RESET``), so the ring side closes as soon as the core reset asserts.
+The command FIFO's ring side now keeps a second copy of the core's up flag (``CLOSE_ON_READ_RESET``), a two-flop
+chain that the core reset alone clears, and is open only while both copies are up, so it closes as soon as the core
+reset asserts.
 The chain's input is held low by the same reset, so its release cannot go metastable.
 The new reset path is listed in the crossing configuration.
+
+The first version cleared the existing copy by the AND of both resets.
+Its layout passed every sign-off check but ``rtl``, which read the command FIFO's ring-side registers under other
+names on its RTL side (``wr_gray`` as ``u_rd_wr_gray.d``) and so left 469 ring-side registers unmatched, while the
+equivalence tool proved the same routed netlist equal to the RTL (``make equivalence``, EQUIVALENT)::
+
+   FAIL  rtl          5 of 6 items passed, 2204 s
+           fail registers: 469 of 20203 registers' next states differ from the RTL: u_ring_node.u_cmd_fifo.u_rd_wr_gray.d, ...
+
+The second copy with a reset of its own gives the same behaviour, and ``signoff run --only rtl,crossings`` on its
+layout passed both checks (7 of 7 and 8 of 8 items).
 The response FIFO keeps its synchronous clear, since a ring reset only loses responses in flight, which the
 interface note allows.
 
@@ -31,6 +43,8 @@ Response word in idle slots
 FIFO was empty it sampled an entry that the core could be writing.
 It is now loaded only in a slot that sends a word and holds otherwise, so the crossing waiver's reason (read only
 while the synchronized pointer shows the entry written) is true.
+The ring reset is not part of the load enable, so during a ring reset the register still takes passing words while
+the valid bit is held low.
 The interface note states the hold.
 
 Walker behind a run of dwells without a data part
@@ -110,10 +124,34 @@ With the four mends merged, all 35 runs of ``make bench`` pass.
 Layout
 ------
 
-Synthesis of the mended RTL gave 110,604 cells (109,833 for ``ca131ab`` with the same script, measured on the
-walker's branch).
-The flow routed it with no router marker and no antenna violation.
-The routed base's own report gave setup WNS +0.582 ns at the slow corner and hold WNS +0.098 ns at the fast corner
-at 40 ps (+0.078 ns at 60 ps), with no pin over either transition limit.
-The ECO stage added 54 hold buffers and 93 wire buffers, resized 113 drivers and moved 33 instances (0.02% of the
-base's 144,142), with hold buffers at 0.015% of the cell area.
+Both versions were synthesized, placed and routed by ``make gds eco THREADS=8`` in about 6 minutes, with no router
+marker and no antenna violation.
+The figures are the flow's own reports (``build/route`` and ``build/eco/eco.txt``), before sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first version (``cde5203``)
+     - second version (``290a6c2``)
+   * - synthesized cells
+     - 110,604
+     - 109,896
+   * - base instances without fill
+     - 144,142
+     - 144,623
+   * - setup WNS, slow corner (ns)
+     - +0.582
+     - +0.390
+   * - hold WNS, fast corner, at 40 / 60 ps (ns)
+     - +0.098 / +0.078
+     - +0.080 / +0.060
+   * - ECO: hold buffers, wire buffers, resized, moved
+     - 54, 93, 113, 33
+     - 236, 113, 122, 36
+   * - ECO hold buffer area
+     - 0.015%
+     - 0.067%
+
+Synthesis of release 1.3's RTL with the idle kind (``ca131ab``) gave 109,833 cells with the same script.
+The two layouts differ by more than the ring node's few cells because a changed netlist places differently.
