@@ -95,4 +95,4 @@ record_1_3,sign-off,,0.499,0,0.096,0,0,2490300,make signoff --record THREADS=8 i
 release_1_3,sign-off,,0.499,0,0.096,0,0,2490300,make signoff --release THREADS=8 in a clean clone of 2473410 (tag v1.3): base PASS 30 checks; fixed base PASS 31 (frozen 9/9; 26 nets rerouted); ECO PASS 31 (setup 0.497 hold 0.047 at 60 ps; 52.246 mW); lock and record compared; own checks and self-tests pass; make exit 0; 107 min; DEFs equal the record's
 route_1_4,routed,144142,0.582,0,0.098,0,0,,make gds eco THREADS=8 at cde5203 (idle kind and the four mends in the RTL; first version of the core-reset mend): synthesis 110604 cells; routed with 0 router markers and 0 antenna violations; flow report setup slow +0.582 hold fast +0.098 at 40 ps (+0.078 at 60 ps); ECO 54 hold and 93 wire buffers; 113 resized; 33 moved; about 6 min
 route_1_4b,routed,144623,0.390,0,0.080,0,0,,make gds eco THREADS=8 at 290a6c2 (second version of the core-reset mend: a second copy of the core up flag with a reset of its own): synthesis 109896 cells; routed with 0 router markers; flow report setup slow +0.390 hold fast +0.080 at 40 ps (+0.060 at 60 ps); ECO 236 hold and 113 wire buffers; 122 resized; 36 moved; about 6 min
-record_1_4a,sign-off,,0.58,0,0.10,0,0,2565180,make signoff --record THREADS=8 in the working build at cde5203 layout (first core-reset mend): base SIGNOFF FAIL on rtl alone (469 of 20203 registers unmatched after the RTL side named the command FIFO ring-side registers otherwise); 28 checks passed; equivalence tool EQUIVALENT on the same netlist; the ECO run was stopped once the second version passed --only rtl
+record_1_4a,sign-off,,,,0.104,0,0,2565180,make signoff --record THREADS=8 in the working build at cde5203 layout (first core-reset mend): base SIGNOFF FAIL on rtl alone (469 of 20203 registers unmatched after the RTL side named the command FIFO ring-side registers otherwise); 28 checks passed; equivalence tool EQUIVALENT on the same netlist; the ECO run was stopped once the second version passed --only rtl
