@@ -731,6 +731,39 @@ It left the same six survivors (2, 10, 93, 94, 105 and 110), so 28 of 30 and 16 
 The score does not fall with the patch, and neither the idle cases nor ``flood`` kill a survivor.
 The record run of release 1.3 in a clean clone of ``7899008`` gave the same 28 of 30 and 16 of 20, with the same six survivors, on all three revisions (record ``record_1_3``).
 
+Mutants of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+The mends of release 1.4 changed the RTL that the check draws from.
+``signoff run signoff/frydek_bhs.toml --only lock,design,bench,mutants,coverage -j 4`` on the RTL and testbench of
+commit ``cde5203`` passed the bench, mutant and coverage checks (mutants in 1,516 s; ``lock`` failed only because the
+limits file was copied after that run started).
+It caught 28 of 30 mutants over all modules and 17 of 20 in control logic, 93.3 % and 85.0 % by the twelve runs of
+``design.json`` alone, and the twelve runs cover 99.7 % of the lines and 94.2 % of the branches.
+The survivors are 2, 10 and 93, the same changes as the survivors of those numbers in release 1.3, and two new ones:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 52 20
+
+   * - mutant
+     - change
+     - argument and evidence
+     - run
+   * - 94
+     - the case match for ``W_START`` inverted in carrier 0's walker, in the logic of ``first_open``
+     - ``first_open`` stays high one cycle longer after the pulse. The slot-0 path gives the same answers in that cycle, but the longer flag also keeps ``look_serves`` high, so when the first part is one slot at slot 0 and the second part is not yet placed, the mutant can raise a lookahead read for the first beam one cycle early. A two-copy comparison of carrier 0 in SymbiYosys (RTL against mutant, with consistent armed values and pulse spacing) found that trace. At the ports this only moves a lookahead read inside the note's 9-cycle bound, which the bench accepts. It is not equivalent, and no test kills it yet.
+     - all 33 fixed runs and ``random`` seeds 1 to 30 pass on a copy with the mutant
+   * - 108
+     - ``free_valid`` of carrier 3 without its reset value
+     - The same change as mutant 105 of release 1.3. The proof is connected to the carrier's current ports and passes.
+     - ``free_valid_reset.sby`` passes by k-induction, and a copy with the condition inverted fails
+
+``tests/cases/mutants/swap_first_valid.sv`` and ``.sby`` no longer elaborate, because the plan store's ``first_valid``,
+``first_entry`` and ``armed_known`` ports are gone; they hold the proof of release 1.3 at commit ``71017bc``.
+The walker now needs the armed walk to be complete at every swap, which the plan store's internal ``armed_known``
+states, and no proof of that has been written.
+
 Descriptor-ring flood
 ---------------------
 
