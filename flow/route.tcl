@@ -62,11 +62,13 @@ switch $step {
 
     # TIMING REPAIR
     report_slack $report.before
+    # The SRAM data inputs allow 0.595 ns at the slow corner, and sign-off's extraction put one of them 1 ps over it
+    # after a repair with no margin, so both repairs keep 10% of every slew limit in hand.
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin 10
     repair_timing -setup
     repair_timing -hold -hold_margin 0.03
-    repair_design
+    repair_design -slew_margin 10
     detailed_placement
     global_route -end_incremental
 
