@@ -155,3 +155,19 @@ The figures are the flow's own reports (``build/route`` and ``build/eco/eco.txt`
 
 Synthesis of release 1.3's RTL with the idle kind (``ca131ab``) gave 109,833 cells with the same script.
 The two layouts differ by more than the ring node's few cells because a changed netlist places differently.
+
+Slew at an SRAM data input
+--------------------------
+
+The record run on the second version's layout (``make signoff SIGNOFF_ARGS=--record`` at ``290a6c2``) failed the
+base's ``electrical`` check on one pin, while every other check that had finished passed:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 1130 s
+           fail slew/func/slow_1p08V_125C: 1 pins over; worst u_bank_array.g_payload[9].u_payload.u_macro/A_DIN[54] 0.5962 ns (at most 0.5952)
+
+The SRAM's data inputs carry their own limit of 0.595 ns at the slow corner, and the flow's repairs had aimed at it
+with no margin, on parasitics that sign-off's extraction prices higher.
+The design repairs after global routing now keep 10% of every slew limit in hand, and the repair on the extracted
+design 5%; the record run was stopped and started again on the new layout.
