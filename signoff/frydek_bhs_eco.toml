@@ -35,11 +35,11 @@ start = "build/route/frydek_bhs.route.def"
 keep = ["ports", "clock_tree", "logic", "pins", "pin_order", "outline"]
 layers = ["TopMetal1"]
 
-# At most 3% of the base's instances move. The frozen check leaves fill out, as does this count: 144,623 instances
-# in the routed base's DEF, macros included, of which 3% is 4,338.7.
+# At most 3% of the base's instances move. The frozen check leaves fill out, as does this count: 143,544 instances
+# in the routed base's DEF, macros included, of which 3% is 4,306.3.
 [[goal]]
 figure = "cells_moved"
-max = 4338
+max = 4306
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
