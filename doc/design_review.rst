@@ -478,7 +478,7 @@ The rows E1 to E11 are faults and weaknesses that we found while doing the work.
      - The sign-off command's bench and netlist checks take only the twelve runs of the design file, and it counts the extra runs only for mutants and coverage and not at a release, so the idle cases and ``flood`` would never run on a fixed netlist.
      - serious
      - All 27 runs of the patched bench run in the four-state simulator on the patched RTL and on both fixed netlists as own checks, with a self-test on the base's netlist.
-     - ``metal-bench-rtl``, ``metal-bench-gate``, ``eco-bench-gate``, ``metal-bench-selftest``
+     - ``metal-bench-rtl``, ``metal-bench-gate``, ``eco-bench-gate``, ``metal-bench-selftest`` in 1.3; since 1.4 every run of ``make bench`` on the RTL and both routed netlists (``bench-rtl``, ``bench-gate``, ``eco-bench-gate``)
    * - E10
      - A clean clone placed in a folder without the locked limits beside it runs sign-off with ``lock`` not applicable, and still ends with SIGNOFF PASS, so a record run there does not hold the limits to the lock.
      - minor
