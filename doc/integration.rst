@@ -125,6 +125,52 @@ Each bypass is a mux cell of its own (``u_bypass`` in each synchronizer), which 
 Revisions
 ---------
 
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 ships two revisions again: the base (``frydek_bhs``), a new synthesis and layout of the RTL with the idle
+kind and four mends, and the extended-temperature revision (``frydek_bhs_eco``), made from it by ``make eco``.
+At the ports it differs from release 1.3 as follows; the interface note states each rule:
+
+* a command for this node that the ring samples during a core reset leaves refused, and every accepted read is
+  answered;
+* ``ring_out_data`` holds the last word sent while ``ring_out_valid`` is low, outside a ring reset;
+* the first two data parts of every superframe meet the timeline for any plan, and later parts do within the rule
+  that the interface note gives for the walk's rate;
+* a data part that the next dwell overlaps is no longer given up while its beam's head is being refilled.
+
+The idle kind is sent as in release 1.3.
+
+**Slack.** Setup at the slow corner with OCV, hold at each revision's own uncertainty (40 ps for the base, 60 ps for
+the extended-temperature revision); each figure is sign-off's worst of that mode and corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - extended-temperature revision
+   * - setup slack, ``func``, slow / typical / fast (ns)
+     - +0.415 / +2.012 / +2.679
+     - +0.430 / +2.214 / +2.718
+   * - setup slack, ``shift``, slow / typical / fast (ns)
+     - +5.955 / +8.377 / +9.715
+     - +5.952 / +8.376 / +9.714
+   * - hold slack, ``func``, slow / typical / fast (ns)
+     - +0.332 / +0.198 / +0.122
+     - +0.314 / +0.168 / +0.065
+   * - hold slack, ``shift``, slow / typical / fast (ns)
+     - +0.332 / +0.198 / +0.122
+     - +0.314 / +0.168 / +0.065
+   * - power on the workload run
+     - 50.53 mW
+     - 50.55 mW
+   * - instances changed against the base
+     - none
+     - 4 hold buffers and 115 wire buffers added, 122 drivers resized, 39 instances moved (0.03% of 143,544), hold buffers 0.001% of the cell area
+
+The figures come from the record run of release 1.4 (record ``record_1_4``).
+
 Release 1.3
 ~~~~~~~~~~~
 
