@@ -98,3 +98,4 @@ route_1_4b,routed,144623,0.390,0,0.080,0,0,,make gds eco THREADS=8 at 290a6c2 (s
 record_1_4a,sign-off,,,,0.104,0,0,2565180,make signoff --record THREADS=8 in the working build at cde5203 layout (first core-reset mend): base SIGNOFF FAIL on rtl alone (469 of 20203 registers unmatched after the RTL side named the command FIFO ring-side registers otherwise); 28 checks passed; equivalence tool EQUIVALENT on the same netlist; the ECO run was stopped once the second version passed --only rtl
 route_1_4c,routed,143544,0.390,0,0.073,0,0,,make gds eco THREADS=8 at 25b5a41 (slew margins of 10% in the design repairs after global routing and 5% in the repair on the extracted design): routed with 0 router markers; flow report setup slow +0.390 hold fast +0.073 at 40 ps (+0.053 at 60 ps); ECO 4 hold and 115 wire buffers; 122 resized; 39 moved; about 8 min
 record_1_4b,sign-off,,,,,0,0,,make signoff --record THREADS=8 in the working build at 290a6c2 layout: base electrical failed on one SRAM data input (A_DIN[54] of payload 9 at 0.5962 ns against 0.5952); 22 other checks passed, crossings among them; stopped before rtl and mutants reported, to mend the margin
+record_1_4,sign-off,,0.415,0,0.122,0,0,2529949,make signoff --record THREADS=8 in the working build at 25b5a41: base PASS 29 checks; ECO PASS 30 (frozen 7/7; 39 moved; hold 0.065 at 60 ps; 50.55 mW); runs/signoff.csv renewed; own checks missed: clk targets (skew 0.160-0.175 ns) and four-state bench runs (3 of 35 fail on RTL and 8 on each netlist); make exit 1; 77 min
