@@ -35,8 +35,8 @@ The run was made in the project folder, so ``lock`` was compared in it.
    * - mutants, all / control
      - 28 of 30 / 17 of 20
      - 28 of 30 / 17 of 20
-   * - coverage by the twelve runs, lines / branches
-     - 99.8 % / 94.4 %
+   * - coverage, lines / branches
+     - 99.7 % / 94.2 % by the twelve runs, 99.8 % / 94.4 % with the extra runs
      - as the base
    * - cells moved, ``frozen``
      - none
