@@ -15,9 +15,11 @@ all: gds handoff
 # command does not check, on each revision, and each check's run on a bad input. Every one runs whatever the others
 # gave, and the target fails if any failed.
 ECO_CONFIG := signoff/frydek_bhs_eco.toml
-OWN_CHECKS := check-floorplan check-floorplan-routed check-targets scan-shift x-check bench-rtl bench-gate
+OWN_CHECKS := check-floorplan check-floorplan-routed check-targets scan-shift x-check bench-rtl bench-gate \
+  check-reset-crossings
 ECO_CHECKS := check-eco eco-check-floorplan eco-equivalence eco-check-targets eco-scan-shift eco-x-check eco-bench-gate
-OWN_SELFTESTS := check-floorplan-selftest check-targets-selftest scan-shift-selftest x-check-selftest check-eco-selftest
+OWN_SELFTESTS := check-floorplan-selftest check-targets-selftest scan-shift-selftest x-check-selftest check-eco-selftest \
+  check-reset-crossings-selftest
 SIGNOFF_ARGS ?=
 
 signoff: gds eco
@@ -111,5 +113,6 @@ include tools/equivalence.mk
 include tools/targets.mk
 include tools/power.mk
 include tools/sim.mk
+include tools/checks.mk
 include tb/bench.mk
 include model/model.mk

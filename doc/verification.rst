@@ -1062,6 +1062,120 @@ What these runs leave out
   ``reset_ring``.
 * The failing run of the reset check was made on the RTL only.
 
+Reset crossings
+---------------
+
+Each domain's flops are cleared asynchronously by that domain's synchronized reset (specification, "Clocks, resets
+and modes").
+A flop that the core reset clears can change at any moment of a ``ring_clk`` cycle, and one that the ring reset
+clears at any moment of a ``clk`` cycle.
+A register of the other domain that takes data from such a flop can therefore go metastable when that reset
+asserts, unless a synchronizer or a qualifier stands between them.
+``make check-reset-crossings`` lists every such register and fails unless the crossing tables of
+``signoff/frydek_bhs_common.toml`` name it.
+
+The check reads the RTL, which synthesis elaborates into a flat netlist of one-bit generic gates, before any logic
+optimization or mapping and with no register dropped or joined.
+The kit's cells in the wrappers stay instances.
+``scripts/reset_crossings.py`` then applies these rules to the netlist:
+
+- The clock domain of a flop is the clock port (``clk`` or ``ring_clk``) that its clock pin reaches through
+  buffers, inverters and clock gates.
+- A flop is cleared by a reset when its asynchronous reset or set pin reaches that reset port (``rst_n`` or
+  ``ring_rst_n``) through logic, the bypass muxes and the flops of the reset synchronizers.
+  ``test_mode`` reaches it only through the mux select and is not a reset.
+- The data cone of a flop R starts at all its inputs but the clock and the asynchronous reset and set (D, enable,
+  synchronous reset), and at the enables of the clock gates on its clock path.
+  It runs back through logic to flops, ports and SRAM outputs.
+- R and a flop F in its data cone form a pair when F is cleared by the reset of the domain that R is not clocked
+  in. The pair is direct when F reaches R through buffers alone, and through logic otherwise.
+
+A pair is accepted when a crossing table names it as follows, where a name covers its bits and ``*`` stands for
+any index.
+Every other pair fails, and so does a flop whose clock or reset leads anywhere but these ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - scheme
+     - accepted pair
+   * - ``synchroniser``
+     - F in ``from``, and the pair direct, so R is the first stage of the chain
+   * - ``qualified``
+     - F in ``from`` and R in ``to``
+   * - ``reset``
+     - F and R both in ``to``, and the pair direct
+
+The ``reset`` row covers the second stage of a synchronizer chain whose two stages the other domain's reset
+clears together.
+The second stage is then in reset whenever its input is cleared, so the pair can't go metastable.
+The only such chain is the command FIFO's second copy of the core's up flag.
+
+The check prints every pair, the bits of one vector with the same source on one line, with the table that accepts
+it, and ends with ``RESET CROSSINGS PASS`` or ``RESET CROSSINGS FAIL``.
+``build/reset_crossings/pairs.tsv`` lists the pairs bit by bit.
+
+Result on the release 1.4 RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At commit ``7212450`` the netlist holds 20,228 flops, 19,717 on ``clk`` and 511 on ``ring_clk``.
+The check lists 499 pairs and fails on 473 of them::
+
+   FAIL u_ring_node.ring_out_valid (ring_clk) takes u_ring_node.u_cmd_fifo.g_reader_up.u_wr_reader_up.stage[1] (cleared by rst_n) through logic, 1 pairs: not named by any crossing
+   RESET CROSSINGS FAIL: 473 of 499 pairs are not named, 14 failing lines
+
+Every failing pair has the same source, the last stage of ``u_ring_node.u_cmd_fifo.g_reader_up.u_wr_reader_up``,
+which the core reset clears on ``ring_clk``.
+It enters the command FIFO's ``wr_open`` and through it the ring node's ``accept``, ``pass`` and
+``send_response``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers on ``ring_clk``
+     - bits
+     - path
+   * - ``u_ring_node.ring_out_valid``
+     - 1
+     - ``pass`` and ``send_response``
+   * - ``u_ring_node.ring_out_data``
+     - 64
+     - ``pass`` and ``send_response`` in the load enable
+   * - ``u_ring_node.u_cmd_fifo.wr_bin``, ``wr_gray``
+     - 8
+     - ``wr_open`` clears them and ``wr_take`` advances them
+   * - ``u_ring_node.u_cmd_fifo.g_entry[0:7].entry``
+     - 392
+     - ``wr_take`` in the load and in the clock gate enable
+   * - ``u_ring_node.u_rsp_fifo.rd_bin``, ``rd_gray``
+     - 8
+     - ``send_response`` is the response FIFO's read pop
+
+The 26 accepted pairs are the first stages of the twelve ``bhs_sync`` chains of the two FIFOs, each taking an up
+flag, an echo flag or a Gray pointer of the other side directly (``synchroniser`` table), and the second stage of
+``u_wr_reader_up`` (``reset`` table).
+No pair of the two ``qualified`` tables shows up, because the FIFO storage has no reset.
+
+``make check-reset-crossings-selftest`` runs the check on ``tests/cases/reset_crossing_bad.sv`` with the crossing
+table ``tests/cases/reset_crossing_bad.toml``.
+In that case a ``clk_b`` flop cleared by the domain A reset feeds the register ``busy_b`` through an AND gate, and
+a two-flop chain takes a domain A flag, which the table names.
+The target passes only when the check fails on ``busy_b`` alone and accepts the chain::
+
+   FAIL busy_b (clk_b) takes hold_b (cleared by rst_a_n) through logic, 1 pairs: not named by any crossing
+   ok   up_sync_b[0] (clk_b) takes up_a (cleared by rst_a_n) direct, 1 pairs: crossing 1 (synchroniser), domain A up flag through a two-flop chain on clk_b
+   RESET CROSSINGS FAIL: 1 of 2 pairs are not named, 1 failing lines
+
+What the check leaves out:
+
+* It follows structure alone, so a path that logic blocks while the reset can assert still counts as a pair.
+* Flops without a reset are sources of no pair, so plain data crossings, the FIFO storage among them, are outside
+  the check.
+* SRAM macros end a cone, and their inputs are not checked. They come from registers of the SRAM wrappers, which
+  are checked.
+* In test mode the reset ports reach the flops through the bypass muxes. The check takes them as the same resets,
+  and it does not look at shift mode further.
+
 Running
 -------
 
@@ -1071,6 +1185,8 @@ Both include the design-rule assertions, which the sign-off bench leaves out.
 ``make bench-gate`` and ``make eco-bench-gate`` run the same 35 in the four-state simulator on the two revisions' routed netlists, without the design-rule assertions, which reach inside the design.
 ``make scan-shift`` and ``make x-check`` run the two checks above on ``build/route/frydek_bhs.route.v`` and the RTL,
 and ``make scan-shift-selftest`` and ``make x-check-selftest`` their failing runs.
+``make check-reset-crossings`` and ``make check-reset-crossings-selftest`` run the reset crossing check and its
+failing case.
 Another netlist can be given as ``GATE_NETLIST``.
 A single case runs as, for example::
 
