@@ -231,6 +231,7 @@ module frydek_bhs_tb;
     for (int k = 0; k < 4; k++) begin
       if (car_req[k]) model.carriers[k].request(cycle, model.core_answers(cycle));
     end
+    if (walk_last_sf >= 0) walk_check_word(cycle);
     // Outputs are judged from the third edge, once the reset has acted from any start state.
     for (int k = 0; k < 4; k++) begin
       if (cycle >= 3) begin
@@ -2833,6 +2834,10 @@ module frydek_bhs_tb;
     int swap_sf;
     int frame_slots;
     int send_slot;
+    if (test_case > 3) begin
+      run_slot_walk();
+      return;
+    end
     watchdog_limit = 20000;
     clear_plans();
     case (test_case)
@@ -2901,6 +2906,378 @@ module frydek_bhs_tb;
     cycles(LATENCY + 2);
     for (int i = 0; i < WALK_SUPERFRAMES; i++) expect_sent_at(first_id + i, swap_sf + i, send_slot);
     expect_delivered();
+  endtask
+
+  // SLOT LISTS ON CARRIER 0
+  // Cases 4 to 6 check every word of carrier 0 against a slot list, from the swap superframe on. Most parts of
+  // these plans have no guard, so a data part slot may hold a dummy in place of the beam's next frame. The model
+  // holds each such dummy to the lookahead bound.
+  localparam int SLOT_SUPERFRAMES = 4;     // the swap superframe and three after it
+
+  typedef enum int {
+    SLOT_GUARD,
+    SLOT_PART,
+    SLOT_IDLE
+  } slot_kind_e;
+
+  typedef struct {
+    slot_kind_e kind;
+    int beam;
+    logic [127:0] also;    // other beams a guard word may carry
+    bit sod;
+    int part_end;          // first slot after the data part
+  } walk_slot_t;
+
+  walk_slot_t walk_slots[$];
+  walk_slot_t walk_derived[$];
+  int walk_offsets[int];
+  int walk_frame_slots[int];
+  int walk_parts[int];               // data parts of each beam in one superframe
+  int walk_queued[128][$];           // frames not yet seen on carrier 0, in queue order
+  int walk_first_sf = 0;
+  int walk_last_sf = -1;
+  int walk_words[int];
+  string walk_seen[int];
+  int walk_frame = -1;
+  int walk_index = 0;
+  int walk_modcod = 16;
+
+  task automatic walk_beam(int beam, int offset, int frame_slots);
+    set_beam(beam, 0, 1'b1, offset, frame_slots);
+    walk_offsets[beam] = offset;
+    walk_frame_slots[beam] = frame_slots;
+  endtask
+
+  function automatic void walk_expect(slot_kind_e kind, int beam, int count, bit sod);
+    int first = walk_slots.size();
+    for (int i = 0; i < count; i++) begin
+      walk_slot_t slot;
+      slot.kind = kind;
+      slot.beam = beam;
+      slot.also = '0;
+      slot.sod = sod && (i == 0);
+      slot.part_end = (kind == SLOT_PART) ? first + count : 0;
+      walk_slots.push_back(slot);
+    end
+  endfunction
+
+  function automatic string slot_text(walk_slot_t slot);
+    string text;
+    case (slot.kind)
+      SLOT_IDLE: text = "idle";
+      SLOT_GUARD: begin
+        text = $sformatf("guard of beam %0d", slot.beam);
+        for (int b = 0; b < 128; b++) if (slot.also[b]) text = {text, $sformatf(" or %0d", b)};
+      end
+      default: text = $sformatf("data part of beam %0d up to slot %0d", slot.beam, slot.part_end);
+    endcase
+    return slot.sod ? {text, " with sod"} : text;
+  endfunction
+
+  // Slot list of carrier 0 from its plan and the offsets, by the timeline formulas of the interface. Returns the
+  // data parts in the model's notation.
+  function automatic string walk_derive(int sf_slots);
+    int nominal = 0;
+    int data_end = 0;
+    logic [127:0] skipped = '0;
+    string parts = "";
+    walk_derived.delete();
+    walk_parts.delete();
+    foreach (plans[0][e]) begin
+      dwell_t entry = plans[0][e];
+      int start = nominal + walk_offsets[entry.beam];
+      int stop = start + entry.dwell;
+      int data_start = int'(max2(start + entry.guard, data_end));
+      if (stop > data_start) begin
+        int sod = int'(max2(start, data_end));
+        for (int s = data_end; s < stop; s++) begin
+          walk_slot_t slot;
+          slot.kind = (s < data_start) ? SLOT_GUARD : SLOT_PART;
+          slot.beam = entry.beam;
+          slot.also = (s < data_start) ? skipped : '0;
+          slot.sod = (s == sod);
+          slot.part_end = (s < data_start) ? 0 : stop;
+          walk_derived.push_back(slot);
+        end
+        parts = {parts, (parts == "") ? "" : " ", $sformatf("%0d:[%0d,%0d)@%0d", entry.beam, data_start, stop, sod)};
+        if (walk_parts.exists(entry.beam)) walk_parts[entry.beam] += 1;
+        else walk_parts[entry.beam] = 1;
+        data_end = stop;
+        skipped = '0;
+      end else begin
+        skipped[entry.beam] = 1'b1;
+      end
+      nominal += entry.dwell;
+    end
+    while (walk_derived.size() < sf_slots) begin
+      walk_slot_t slot;
+      slot.kind = SLOT_IDLE;
+      slot.beam = 0;
+      slot.also = '0;
+      slot.sod = 1'b0;
+      slot.part_end = 0;
+      walk_derived.push_back(slot);
+    end
+    return parts;
+  endfunction
+
+  function automatic void walk_compare_lists();
+    if (walk_slots.size() != walk_derived.size()) begin
+      model.fail($sformatf("bench: the stated list has %0d slots, the formulas give %0d", walk_slots.size(),
+                           walk_derived.size()));
+      return;
+    end
+    foreach (walk_slots[s]) begin
+      if (slot_text(walk_slots[s]) != slot_text(walk_derived[s])) begin
+        model.fail($sformatf("bench: slot %0d is stated as %s, the formulas give %s", s, slot_text(walk_slots[s]),
+                             slot_text(walk_derived[s])));
+        return;
+      end
+    end
+  endfunction
+
+  // Tops every beam up to one frame for each of its data parts. The source is idle first, so the frame numbers
+  // of the model follow the order of the queue.
+  task automatic walk_top_up();
+    wait_source_idle();
+    foreach (walk_parts[b]) begin
+      for (int i = walk_queued[b].size(); i < walk_parts[b]; i++) begin
+        walk_queued[b].push_back(model.frames.size() + source_queue.size());
+        queue_frame(b, walk_modcod, walk_frame_slots[b]);
+        walk_modcod = (walk_modcod + 1) % 128;
+      end
+    end
+  endtask
+
+  // Word of carrier 0 answered in cycle n. Requests run every cycle, so the word number follows from the pulse.
+  function automatic void walk_check_word(longint n);
+    int sf = -1;
+    longint word;
+    int slot;
+    int phase;
+    walk_slot_t want;
+    string mark;
+    string got;
+    string wanted;
+    bit want_sod;
+    bit want_sof = 1'b0;
+    logic [1:0] want_kind = KIND_DUMMY;
+    logic [6:0] want_beam = '0;
+    logic [6:0] want_modcod = '0;
+    logic [31:0] want_data = '0;
+
+    for (int p = model.sf_count - 1; p >= 0; p--) begin
+      if (model.pulse_cycle(p) <= n - LATENCY) begin
+        sf = p;
+        break;
+      end
+    end
+    if (sf < walk_first_sf || sf > walk_last_sf) return;
+    word = n - LATENCY - model.pulse_cycle(sf);
+    slot = int'(word / 8);
+    phase = int'(word % 8);
+    if (walk_words.exists(sf)) walk_words[sf] += 1;
+    else walk_words[sf] = 1;
+    if (car_valid[0] !== 1'b1) begin
+      model.fail($sformatf("carrier 0: slot %0d of superframe %0d, word %0d: no answer", slot, sf, phase));
+      return;
+    end
+    if (slot >= walk_slots.size()) begin
+      model.fail($sformatf("carrier 0: slot %0d of superframe %0d lies past the slot list", slot, sf));
+      return;
+    end
+    want = walk_slots[slot];
+    if (word == 0 && walk_frame >= 0) begin
+      model.fail($sformatf("carrier 0: %s still in progress at the pulse of superframe %0d",
+                           model.frames[walk_frame].name(), sf));
+      walk_frame = -1;
+    end
+
+    // EXPECTED WORD
+    want_sod = want.sod && (phase == 0);
+    mark = ".";
+    case (want.kind)
+      SLOT_IDLE: begin
+        want_kind = IDLE_KIND;
+        want_sof = (phase == 0);
+        mark = "i";
+      end
+      SLOT_GUARD: begin
+        want_kind = KIND_GUARD;
+        want_beam = 7'(want.beam);
+        if (car_beam[0] !== want_beam && want.also[car_beam[0]] === 1'b1) want_beam = car_beam[0];
+        mark = "g";
+      end
+      default: begin
+        if (phase == 0 && walk_frame < 0 && car_kind[0] === KIND_DATA) begin
+          if (walk_queued[want.beam].size() == 0) begin
+            model.fail($sformatf("carrier 0: slot %0d of superframe %0d starts a frame, but beam %0d has none queued",
+                                 slot, sf, want.beam));
+            return;
+          end
+          walk_frame = walk_queued[want.beam].pop_front();
+          walk_index = 0;
+          if (slot + model.frames[walk_frame].slots > want.part_end) begin
+            model.fail($sformatf("carrier 0: %s starts at slot %0d of superframe %0d and runs past slot %0d",
+                                 model.frames[walk_frame].name(), slot, sf, want.part_end - 1));
+          end
+        end
+        want_beam = 7'(want.beam);
+        if (walk_frame >= 0) begin
+          bhs_frame f = model.frames[walk_frame];
+          want_kind = KIND_DATA;
+          want_sof = (walk_index == 0);
+          want_modcod = 7'(f.modcod);
+          want_data = payload_word(f.beam, f.seq, walk_index);
+          mark = (walk_index == 0) ? "F" : "f";
+          walk_index++;
+          if (walk_index == 8 * f.slots) walk_frame = -1;
+        end else begin
+          want_sof = (phase == 0);
+          mark = "d";
+        end
+      end
+    endcase
+    if (!walk_seen.exists(sf)) walk_seen[sf] = "";
+
+    // COMPARE
+    if (car_data[0] !== want_data || car_sosf[0] !== (word == 0) || car_sod[0] !== want_sod ||
+        car_sof[0] !== want_sof || car_kind[0] !== want_kind || car_beam[0] !== want_beam ||
+        car_modcod[0] !== want_modcod) begin
+      got = $sformatf("kind %0d beam %0d sod %b sof %b sosf %b modcod %0d data %h", car_kind[0], car_beam[0],
+                      car_sod[0], car_sof[0], car_sosf[0], car_modcod[0], car_data[0]);
+      wanted = $sformatf("kind %0d beam %0d sod %b sof %b sosf %b modcod %0d data %h", want_kind, want_beam, want_sod,
+                         want_sof, word == 0, want_modcod, want_data);
+      model.fail($sformatf("carrier 0: slot %0d of superframe %0d (%s), word %0d: got %s, want %s; slots before it %s",
+                           slot, sf, slot_text(want), phase, got, wanted, walk_seen[sf]));
+    end else if (phase == 0) begin
+      walk_seen[sf] = {walk_seen[sf], mark};
+    end
+  endfunction
+
+  task automatic run_slot_walk();
+    int sf_slots;
+    int swap_sf;
+    string parts;
+    int runs[12] = '{0, 12, 3, 0, 0, 17, 5, 10, 1, 24, 0, 44};
+    int guards[12] = '{0, 0, 2, 0, 0, 1, 0, 3, 0, 0, 0, 2};
+    clear_plans();
+    walk_slots.delete();
+    walk_offsets.delete();
+    walk_frame_slots.delete();
+    case (test_case)
+      // Five one-slot parts of beam 0 with runs of five zero-slot dwells of beam 40 between them
+      4: begin
+        walk_beam(0, 0, 1);
+        walk_beam(40, 0, 1);
+        sf_slots = 20;
+      end
+
+      // Thirty dwells of beam 3 inside the offset parts of beams 0 to 2 and none of their own
+      5: begin
+        walk_beam(0, 30, 2);
+        walk_beam(1, 30, 1);
+        walk_beam(2, 30, 1);
+        walk_beam(3, 0, 1);
+        walk_beam(4, 0, 1);
+        sf_slots = 40;
+      end
+
+      // All 128 entries: twelve one-slot parts of beams 1 to 12, some behind guards, with runs of 0 to 44
+      // zero-slot dwells of beams 40 to 43 ahead of them
+      6: begin
+        for (int b = 1; b <= 12; b++) walk_beam(b, 0, 1);
+        for (int b = 40; b <= 43; b++) walk_beam(b, 0, 1);
+        sf_slots = 96;
+      end
+
+      default: finish_fail($sformatf("unknown case %0d", test_case));
+    endcase
+    watchdog_limit = 4000 + 14 * 8 * sf_slots;
+    plan_for_frames(8 * sf_slots);
+
+    // PLAN AND SLOT LIST
+    clear_plans();
+    case (test_case)
+      4: begin
+        add_dwell(0, 0, 1, 0);
+        for (int run = 0; run < 4; run++) begin
+          for (int i = 0; i < 5; i++) add_dwell(0, 40, 0, 0);
+          add_dwell(0, 0, 1, 0);
+        end
+        for (int p = 0; p < 5; p++) walk_expect(SLOT_PART, 0, 1, 1'b1);
+        walk_expect(SLOT_IDLE, 0, 15, 1'b0);
+      end
+      5: begin
+        add_dwell(0, 0, 2, 0);
+        add_dwell(0, 1, 1, 0);
+        add_dwell(0, 2, 1, 0);
+        for (int i = 0; i < 30; i++) add_dwell(0, 3, 1, 0);
+        add_dwell(0, 4, 1, 0);
+        walk_expect(SLOT_GUARD, 0, 30, 1'b0);
+        walk_expect(SLOT_PART, 0, 2, 1'b1);
+        walk_expect(SLOT_PART, 1, 1, 1'b1);
+        walk_expect(SLOT_PART, 2, 1, 1'b1);
+        walk_expect(SLOT_PART, 4, 1, 1'b1);
+        walk_expect(SLOT_IDLE, 0, 5, 1'b0);
+      end
+      default: begin
+        int zero_beam = 0;
+        foreach (runs[p]) begin
+          for (int i = 0; i < runs[p]; i++) begin
+            add_dwell(0, 40 + zero_beam, 0, 0);
+            zero_beam = (zero_beam + 1) % 4;
+          end
+          add_dwell(0, p + 1, guards[p] + 1, guards[p]);
+        end
+      end
+    endcase
+    if (plans[0].size() > PLAN_ENTRIES) finish_fail("bench: the plan has more entries than the carrier holds");
+    parts = walk_derive(sf_slots);
+    if (test_case == 6) walk_slots = walk_derived;
+    else walk_compare_lists();
+    for (int s = 0, first = 0; s < walk_slots.size(); s++) begin
+      if (s + 1 < walk_slots.size() && slot_text(walk_slots[s + 1]) == slot_text(walk_slots[first])) continue;
+      $display("slots %0d to %0d of carrier 0: %s", first, s, slot_text(walk_slots[first]));
+      first = s + 1;
+    end
+
+    // FRAMES AHEAD OF THE SWAP
+    walk_top_up();
+    wait_source_idle();
+    cycles(60);
+    swap_case_plan();
+    swap_sf = model.sf_count - 1;
+    walk_first_sf = swap_sf;
+    walk_last_sf = swap_sf + SLOT_SUPERFRAMES - 1;
+    case (test_case)
+      4: expect_timeline("0:[0,1)@0 0:[1,2)@1 0:[2,3)@2 0:[3,4)@3 0:[4,5)@4");
+      5: expect_timeline("0:[30,32)@30 1:[32,33)@32 2:[33,34)@33 4:[34,35)@34");
+      default: expect_timeline(parts);
+    endcase
+
+    // TOP-UP AFTER EVERY PART OF A SUPERFRAME
+    // The plan's last data part ends at the first idle slot, so frames queued after its answer reach the next
+    // superframe only.
+    for (int sf = swap_sf; sf < walk_last_sf; sf++) begin
+      int idle_slot = 0;
+      while (idle_slot < walk_slots.size() && walk_slots[idle_slot].kind != SLOT_IDLE) idle_slot++;
+      while (model.sf_count <= sf) @(posedge clk);
+      while (cycle < model.pulse_cycle(sf) + 8 * idle_slot + LATENCY + 2) @(posedge clk);
+      walk_top_up();
+    end
+    while (model.sf_count <= walk_last_sf + 1) @(posedge clk);
+    cycles(LATENCY + 2);
+
+    // EVERY WORD OF THE CHECKED SUPERFRAMES
+    for (int sf = walk_first_sf; sf <= walk_last_sf; sf++) begin
+      int words = walk_words.exists(sf) ? walk_words[sf] : 0;
+      $display("walk: superframe %0d of carrier 0: %s", sf, walk_seen.exists(sf) ? walk_seen[sf] : "");
+      if (words != 8 * sf_slots) begin
+        model.fail($sformatf("carrier 0: %0d words checked in superframe %0d, want %0d", words, sf, 8 * sf_slots));
+      end
+    end
+    drain_frames();
   endtask
 
   // HAND-OVER BETWEEN OVERLAPPING DWELLS
