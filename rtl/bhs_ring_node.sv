@@ -42,6 +42,7 @@ module bhs_ring_node
   logic             cmd_full;
   logic             rsp_open;
   logic             rsp_full;
+  logic             rsp_ring_up;
   logic             rsp_pending;
   logic [RSP_W-1:0] rsp_entry;
 
@@ -100,7 +101,7 @@ module bhs_ring_node
   // COMMANDS TO THE CORE
   bhs_async_fifo #(
     .WIDTH(CMD_W),
-    .CLOSE_ON_READ_RESET(1'b1)
+    .EMPTY_ON_WRITE_RESET(1'b1)
   ) u_cmd_fifo (
     .test_enable(scan_en),
     .wr_clk(ring_clk),
@@ -109,6 +110,7 @@ module bhs_ring_node
     .wr_data({in_word[RING_READ_BIT], in_word[RING_ADDR_LSB +: 16], in_word[31:0]}),
     .wr_open(cmd_open),
     .wr_full(cmd_full),
+    .wr_reader_up(),
     .rd_clk(clk),
     .rd_rst_n(core_rst_n),
     .rd_pop(cmd_ready),
@@ -117,12 +119,13 @@ module bhs_ring_node
   );
 
   // RESPONSES TO THE RING
-  // While the ring side is not open a response is taken and dropped, so that a read held
+  // While the ring side is seen down a response is taken and dropped, so that a read held
   // in the core across a ring reset never reaches the ring.
-  assign rsp_ready = ~rsp_open | ~rsp_full;
+  assign rsp_ready = ~rsp_ring_up | (rsp_open & ~rsp_full);
 
   bhs_async_fifo #(
-    .WIDTH(RSP_W)
+    .WIDTH(RSP_W),
+    .EMPTY_ON_WRITE_RESET(1'b0)
   ) u_rsp_fifo (
     .test_enable(scan_en),
     .wr_clk(clk),
@@ -131,6 +134,7 @@ module bhs_ring_node
     .wr_data({rsp_addr, rsp_data}),
     .wr_open(rsp_open),
     .wr_full(rsp_full),
+    .wr_reader_up(rsp_ring_up),
     .rd_clk(ring_clk),
     .rd_rst_n(ring_reset_n),
     .rd_pop(send_response),
