@@ -41,12 +41,6 @@ to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
 reason = "core reset, asserted asynchronously and released through its synchronizer on clk"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_core_reset_sync.stage2"]
-to = ["u_ring_node.u_cmd_fifo.g_reader_up.u_wr_reader_up.stage[0]", "u_ring_node.u_cmd_fifo.g_reader_up.u_wr_reader_up.stage[1]"]
-reason = "synchronized core reset clears the command FIFO's ring-side second copy of the core up flag at once, so that no command is accepted while the core is in reset; it releases while that flag's input is low"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.u_rsp_fifo.g_entry[*].entry"]
 to = ["u_ring_node.ring_out_data"]
