@@ -249,16 +249,17 @@ The ring node leaves reset at the second rising edge of ``ring_clk`` after ``rin
      - ``car{k}_valid`` is low. The first request answered is one sampled in the cycle after the core leaves reset or later, and from then on every request is answered. Carriers send idle frames until a plan is committed and swapped.
      - unaffected; the core keeps running on its active configuration
    * - ring
-     - the ring keeps passing words for other nodes; commands for this node pass on unexecuted with the refused bit set until both domains are out of reset
+     - the ring keeps passing words for other nodes. Commands for this node sampled at the first 3 ``ring_clk`` edges after ``rst_n`` asserts may still be accepted. Later ones pass on unexecuted with the refused bit set until the node has seen the core out of reset, which is no later than 8 ``ring_clk`` cycles after the core leaves reset
      - ``ring_out_valid`` is low and input words are ignored. From the first ``ring_clk`` cycle after the node leaves reset, words pass again; commands for this node are refused until the node has seen the core out of reset
    * - registers
      - all registers and counters return to their reset values; no plan is active
      - registers keep their values
    * - in flight
-     - read responses waiting in the crossing FIFO may still leave during the first 3 ``ring_clk`` cycles after ``rst_n`` asserts; later ones are lost
+     - commands and read responses waiting in the crossing FIFOs are kept. The commands, with those accepted after the assertion, execute in order once the node has seen the core out of reset. The responses may still leave during the first 3 ``ring_clk`` cycles after ``rst_n`` asserts, and the rest leave once the node has seen the core out of reset. A command that the core has already taken from its FIFO, and a read response that it has not yet passed to the other FIFO, are lost, so only a command sampled before ``rst_n`` asserts can be lost
      - commands waiting in the crossing FIFO may still execute during the first 3 ``clk`` cycles after ``ring_rst_n`` asserts; later ones are lost
 
-A command for this node is accepted only when both domains are out of reset and the command FIFO has room; otherwise it passes on with the refused bit set, unexecuted.
+A command for this node is accepted only when the node is out of reset, has seen the core out of reset and has room in its command FIFO.
+Otherwise it passes on with the refused bit set, unexecuted.
 
 Ring
 ----

@@ -396,11 +396,9 @@ The bound comes from the walk of the armed plan, which must have ended at the sw
 At commit, ``bhs_plan_store`` walks the armed plan in the shadow macro, so the first two data parts and the last dwell with a data part are known at the swap.
 The plan store reads the active macro on a 4-cycle schedule, cycle t mod 4 = k for carrier k, and answers 3 cycles after the read is issued.
 
-Each crossing FIFO is reset as a unit.
-Within each domain, the other domain's reset arrives through ``bhs_sync`` as a synchronous clear that empties that side and blocks its transfers; the Gray pointer synchronizers have three stages, one more than the clear's, so the clear acts before a reset pointer can be seen.
-The ring side of the command FIFO is the exception, because it closes as soon as the core reset asserts (see "Ring node").
-A reset of either domain thus empties both FIFOs, and commands in flight are lost.
-Until each side has seen the other out of reset, the ring node refuses commands.
+Only the ring reset empties the crossing FIFOs.
+A core reset closes them for a while but leaves their contents in place, so commands and responses in flight survive it (see "Ring node").
+Until the ring node has seen the core out of reset, it refuses commands.
 
 Ring node
 ~~~~~~~~~
@@ -414,27 +412,35 @@ During the ring reset it still takes passing words, while the valid bit is held 
 The response FIFO is therefore read only when its write pointer shows the entry written.
 
 A core reset can be shorter than one ``ring_clk`` period, so a plain synchronized reset could be missed by the ring side.
-We therefore reset each crossing FIFO through a handshake on both sides:
+We therefore keep a handshake on both sides of each crossing FIFO:
 
 - Each side has an up flag that its own reset clears, and two ``bhs_sync`` chains.
   One carries the other side's up flag, and the other (reset to 1) echoes back the other side's view of this side's flag.
 - A side sets its up flag only once the echo has shown the flag seen low, so the other side notices every reset, however short.
 - A side is open while its own flag is up, the echo shows it seen up, and it sees the other side's flag up.
-- A side that is not open holds its Gray and binary pointers at zero and accepts no transfer.
+  Only an open side takes a transfer.
 
-The pointer synchronizers have three stages, so a side closes before the other side's reset pointer can reach it.
-The ring side of the command FIFO keeps a second copy of the core's up flag, a ``bhs_sync`` chain that the core reset itself clears, and is open only while both copies are up.
-The ring side is then closed from the moment the core reset asserts, so no command is accepted while the core is in reset, however short the reset.
-The chain is released while the core's up flag, its input, is still low, so the release cannot leave it metastable.
-The response FIFO keeps the synchronous clear on its core side, because a response taken there during a ring reset is dropped in any case.
-Nothing else in one domain is cleared by the other domain's reset.
+The ring reset clears the ring side's pointer, flag and chains.
+The core side keeps its pointer across a core reset, so that pointer and the two chains that carry the ring side's flag and pointer into ``clk`` have no reset.
+They settle from their inputs on the running clock, and the pointer is cleared synchronously while the core side sees the ring side's flag low.
+The core reset clears only the core side's flag and echo chain, so it closes both sides of both FIFOs without moving a pointer, and nothing in the ring domain depends on it except the first stages of the chains that sample the core's flags.
+
+The ring side sees the core's flag low only two or three ``ring_clk`` edges after ``rst_n`` asserts, so a command sampled at those edges is accepted and waits in the command FIFO.
+Every command in the FIFO executes once both sides are open again, and responses already in the response FIFO stay there until then.
+A command that ``bhs_config`` has taken into its command register, and a response in its response register, are lost with those registers.
+
+Three details keep a transfer whole:
+
+- Each pointer is a single Gray register from which the binary count is derived, so a core reset that asserts near a ``clk`` edge can take or skip one transfer on the core side but never half of one.
+- The free entry at the write pointer is loaded in every cycle in which the writer sees the reader up and the FIFO is not full, whether or not a word is pushed. A push that the core reset stops near an edge therefore cannot move the pointer past an entry that was not loaded.
+- The pointer synchronizers have three stages, one more than the handshake's, so the core side closes before the reset value of the ring side's pointer can reach it.
+
 The FIFO storage has no reset and is written only in a slot that the reader cannot be reading.
 
-Note that a command already in the command FIFO when ``ring_rst_n`` asserts can still execute in the two or three ``clk`` cycles before the core side closes, and a response already in the response FIFO when ``rst_n`` asserts can still leave in the next two or three ``ring_clk`` cycles.
+Note that a command already in the command FIFO when ``ring_rst_n`` asserts can still execute in the two or three ``clk`` cycles before the core side closes.
 Every later command and response in flight is lost.
-While the response FIFO is closed, ``rsp_ready`` is high and the core's response is dropped, so a read held in ``bhs_config`` across a ring reset never reaches the ring.
-
-The FIFO storage entries are gated with ``test_mode`` as the test enable, because the ring node has no ``scan_en`` port.
+While the core side sees the ring side's flag low, ``rsp_ready`` is high and the core's response is dropped, so a read held in ``bhs_config`` across a ring reset never reaches the ring.
+While the ring side is up but the response FIFO's core side is not yet open, the response waits in ``bhs_config``.
 
 Configuration
 ~~~~~~~~~~~~~
