@@ -129,9 +129,9 @@ module bhs_async_fifo #(
   end
 
   // STORAGE
-  // The free entry at the write pointer is loaded in every cycle while the read side is seen up, pushed or not.
-  // Its load then does not hang on the push, so a reset that stops a push near an edge cannot leave the pointer
-  // past an entry that was not written.
+  // The free entry at the write pointer is loaded in every cycle in which the read side is seen up and the FIFO is
+  // not full, pushed or not. The load then does not depend on the push, so a reset that stops a push near an edge
+  // cannot leave the pointer past an entry that was not written.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic             load;
     logic             entry_clk;
