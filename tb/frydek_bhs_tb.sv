@@ -2909,7 +2909,7 @@ module frydek_bhs_tb;
   endtask
 
   // SLOT LISTS ON CARRIER 0
-  // Cases 4 to 6 check every word of carrier 0 against a slot list, from the swap superframe on. Most parts of
+  // Cases 4 to 7 check every word of carrier 0 against a slot list, from the swap superframe on. Most parts of
   // these plans have no guard, so a data part slot may hold a dummy in place of the beam's next frame. The model
   // holds each such dummy to the lookahead bound.
   localparam int SLOT_SUPERFRAMES = 4;     // the swap superframe and three after it
@@ -3191,6 +3191,14 @@ module frydek_bhs_tb;
         sf_slots = 96;
       end
 
+      // Five 1-slot parts of beam 5 at offset 1023, then 122 dwells of beam 6 that end by the fifth part's end, and
+      // a 1-slot part of beam 6 right after it
+      7: begin
+        walk_beam(5, 1023, 1);
+        walk_beam(6, 0, 1);
+        sf_slots = 1032;
+      end
+
       default: finish_fail($sformatf("unknown case %0d", test_case));
     endcase
     watchdog_limit = 4000 + 14 * 8 * sf_slots;
@@ -3220,6 +3228,31 @@ module frydek_bhs_tb;
         walk_expect(SLOT_PART, 2, 1, 1'b1);
         walk_expect(SLOT_PART, 4, 1, 1'b1);
         walk_expect(SLOT_IDLE, 0, 5, 1'b0);
+      end
+
+      // Rows 5 to 125 have D = 8 and row 126 has D = 55, so rows 5 to 126 add 1,023 slots to T.
+      //   row  beam  off   D   T     S     E     DS    DE    data part
+      //   0    5     1023  1   0     1023  1024  1023  1024  [1023, 1024)
+      //   1    5     1023  1   1     1024  1025  1024  1025  [1024, 1025)
+      //   2    5     1023  1   2     1025  1026  1025  1026  [1025, 1026)
+      //   3    5     1023  1   3     1026  1027  1026  1027  [1026, 1027)
+      //   4    5     1023  1   4     1027  1028  1027  1028  [1027, 1028)
+      //   5    6     0     8   5     5     13    1028  1028  none
+      //   126  6     0     55  973   973   1028  1028  1028  none, E = DE
+      //   127  6     0     1   1028  1028  1029  1028  1029  [1028, 1029)
+      // Rows 6 to 125 end at 21 to 973, inside DE = 1028 as well. Slots 0 to 1022 are guard slots of beam 5, and
+      // 1029 to 1031 are idle.
+      // The parts of rows 3, 4 and 127 break the lookahead rule of the interface note (5n + 9 < 8 (sod - s)).
+      // Rows 3 and 4 give 14 against 8, and row 127, with n = 123 and s = 1027, gives 624 against 8.
+      7: begin
+        for (int row = 0; row < 5; row++) add_dwell(0, 5, 1, 0);
+        for (int row = 5; row < 126; row++) add_dwell(0, 6, 8, 0);
+        add_dwell(0, 6, 55, 0);
+        add_dwell(0, 6, 1, 0);
+        walk_expect(SLOT_GUARD, 5, 1023, 1'b0);
+        for (int p = 0; p < 5; p++) walk_expect(SLOT_PART, 5, 1, 1'b1);
+        walk_expect(SLOT_PART, 6, 1, 1'b1);
+        walk_expect(SLOT_IDLE, 0, 3, 1'b0);
       end
       default: begin
         int zero_beam = 0;
@@ -3253,6 +3286,8 @@ module frydek_bhs_tb;
     case (test_case)
       4: expect_timeline("0:[0,1)@0 0:[1,2)@1 0:[2,3)@2 0:[3,4)@3 0:[4,5)@4");
       5: expect_timeline("0:[30,32)@30 1:[32,33)@32 2:[33,34)@33 4:[34,35)@34");
+      7: expect_timeline({"5:[1023,1024)@1023 5:[1024,1025)@1024 5:[1025,1026)@1025 5:[1026,1027)@1026 ",
+                          "5:[1027,1028)@1027 6:[1028,1029)@1028"});
       default: expect_timeline(parts);
     endcase
 
