@@ -3239,20 +3239,21 @@ module frydek_bhs_tb;
       //   4    5     1023  1   4     1027  1028  1027  1028  [1027, 1028)
       //   5    6     0     8   5     5     13    1028  1028  none
       //   126  6     0     55  973   973   1028  1028  1028  none, E = DE
-      //   127  6     0     1   1028  1028  1029  1028  1029  [1028, 1029)
-      // Rows 6 to 125 end at 21 to 973, inside DE = 1028 as well. Slots 0 to 1022 are guard slots of beam 5, and
-      // 1029 to 1031 are idle.
-      // The parts of rows 3, 4 and 127 break the lookahead rule of the interface note (5n + 9 < 8 (sod - s)).
-      // Rows 3 and 4 give 14 against 8, and row 127, with n = 123 and s = 1027, gives 624 against 8.
+      //   127  6     0     3   1028  1028  1031  1030  1031  [1030, 1031), sod at 1028
+      // Rows 6 to 125 end at 21 to 973, inside DE = 1028 as well. Slots 0 to 1022 are guard slots of beam 5, 1028 and
+      // 1029 guard slots of beam 6, and 1031 is idle. Row 127 has 2 guard slots after DE, so its frame is ready at DS.
       7: begin
         for (int row = 0; row < 5; row++) add_dwell(0, 5, 1, 0);
         for (int row = 5; row < 126; row++) add_dwell(0, 6, 8, 0);
         add_dwell(0, 6, 55, 0);
-        add_dwell(0, 6, 1, 0);
+        add_dwell(0, 6, 3, 2);
         walk_expect(SLOT_GUARD, 5, 1023, 1'b0);
         for (int p = 0; p < 5; p++) walk_expect(SLOT_PART, 5, 1, 1'b1);
-        walk_expect(SLOT_PART, 6, 1, 1'b1);
-        walk_expect(SLOT_IDLE, 0, 3, 1'b0);
+        walk_expect(SLOT_GUARD, 6, 2, 1'b1);
+        walk_slots[1028].also[6] = 1'b1;
+        walk_slots[1029].also[6] = 1'b1;
+        walk_expect(SLOT_PART, 6, 1, 1'b0);
+        walk_expect(SLOT_IDLE, 0, 1, 1'b0);
       end
       default: begin
         int zero_beam = 0;
@@ -3287,7 +3288,7 @@ module frydek_bhs_tb;
       4: expect_timeline("0:[0,1)@0 0:[1,2)@1 0:[2,3)@2 0:[3,4)@3 0:[4,5)@4");
       5: expect_timeline("0:[30,32)@30 1:[32,33)@32 2:[33,34)@33 4:[34,35)@34");
       7: expect_timeline({"5:[1023,1024)@1023 5:[1024,1025)@1024 5:[1025,1026)@1025 5:[1026,1027)@1026 ",
-                          "5:[1027,1028)@1027 6:[1028,1029)@1028"});
+                          "5:[1027,1028)@1027 6:[1030,1031)@1028"});
       default: expect_timeline(parts);
     endcase
 
