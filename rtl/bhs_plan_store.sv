@@ -363,31 +363,47 @@ module bhs_plan_store
     assign first_load = place_here[k] & place_has_data & none;
     assign second_load = place_here[k] & place_has_data & ~none & ~second;
 
+    // Both parts have a reset value, because the walker copies them at every swap, also from a plan
+    // with fewer data parts. The prefetch queue then restarts from the second part's index, and the
+    // select shows the first part's beam.
     bhs_clock_gate u_first_gate (
       .clk(clk),
-      .enable(first_load),
+      .enable(first_load | ~rst_n),
       .test_enable(scan_en),
       .gated_clk(first_clk)
     );
 
-    always_ff @(posedge first_clk) begin
-      first_beam_q <= place_beam;
-      first_start_q <= place_guard_end;
-      first_end_q <= place_end;
-      first_sod_q <= place_shifted;
+    always_ff @(posedge first_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        first_beam_q <= '0;
+        first_start_q <= '0;
+        first_end_q <= '0;
+        first_sod_q <= '0;
+      end else begin
+        first_beam_q <= place_beam;
+        first_start_q <= place_guard_end;
+        first_end_q <= place_end;
+        first_sod_q <= place_shifted;
+      end
     end
 
     bhs_clock_gate u_second_gate (
       .clk(clk),
-      .enable(second_load),
+      .enable(second_load | ~rst_n),
       .test_enable(scan_en),
       .gated_clk(second_clk)
     );
 
-    always_ff @(posedge second_clk) begin
-      second_entry_q <= {place_last, 3'b000, place_guard, place_dwell, place_beam};
-      second_index_q <= place_index;
-      second_nominal_q <= place_nominal;
+    always_ff @(posedge second_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        second_entry_q <= '0;
+        second_index_q <= '0;
+        second_nominal_q <= '0;
+      end else begin
+        second_entry_q <= {place_last, 3'b000, place_guard, place_dwell, place_beam};
+        second_index_q <= place_index;
+        second_nominal_q <= place_nominal;
+      end
     end
 
     assign walk_nominal[k*SLOT_W +: SLOT_W] = nominal;
