@@ -486,6 +486,9 @@ A carrier's walk ends at the entry with the last flag, at entry 127, or where T 
 ``armed_known`` rises when every carrier's walk has ended, 4n + 6 cycles after the ``commit`` pulse for plans of up to n entries, and the walk stops.
 For the first data part the walk keeps its beam, DS (S + G, since DE is 0 before it), E and sod slot (S), and for the second its entry, index and T.
 The walker copies these with ``armed_none`` and ``armed_last`` at the swap.
+The kept parts have a reset value, and a plan with fewer than two data parts leaves the missing part as it was.
+The walker copies both parts at every swap, and the prefetch queue restarts from the second part's index, while ``sel_beam`` shows the first part's beam even where that part does not exist.
+Neither reaches the timeline then, but an unset index would leave the queue's count of reads in flight unknown, and a netlist would then send unknown plan reads to the active macro, which holds every carrier's entries.
 
 The commit rule comes from the largest plan.
 With 128 entries on every carrier the walk ends 4 x 128 + 6 = 518 cycles after the ``commit`` pulse, so ``armed_known`` is high from 519 cycles after the commit executes.
