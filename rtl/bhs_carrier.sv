@@ -41,6 +41,8 @@ module bhs_carrier
   input  logic                 plan_ack,
   input  logic                 plan_rsp_valid,
   input  logic [31:0]          plan_rsp_data,
+  input  logic [6:0]           plan_rsp_index,
+  input  logic [PLAN_ENTRIES-1:0] plan_zero,  // entries with D = 0
 
   // QUEUE STATE
   output logic [BEAM_W-1:0]    sel_beam,
@@ -113,12 +115,14 @@ module bhs_carrier
   end
 
   // PLAN ENTRIES
-  logic        entry_valid;
-  logic [31:0] entry;
-  logic        entry_pop;
-  logic        fetch_enable;
-  logic        fetch_restart;
-  logic [6:0]  fetch_first;
+  logic                     entry_valid;
+  logic [PLAN_FIELDS_W-1:0] entry;
+  logic [6:0]               entry_index;
+  logic                     entry_pop;
+  logic                     fetch_enable;
+  logic                     fetch_restart;
+  logic [6:0]               fetch_first;
+  logic [6:0]               fetch_last;
 
   bhs_carrier_plan_fetch u_plan_fetch (
     .clk(clk),
@@ -130,14 +134,18 @@ module bhs_carrier
     .reuse(~swap),
     .preload(swap),
     .preload_entry(armed_second_entry),
+    .last_index(fetch_last),
+    .row_zero(plan_zero),
     .pop(entry_pop),
     .entry_valid(entry_valid),
     .entry(entry),
+    .entry_index(entry_index),
     .plan_req(plan_req),
     .plan_entry(plan_entry),
     .plan_ack(plan_ack),
     .plan_rsp_valid(plan_rsp_valid),
-    .plan_rsp_data(plan_rsp_data)
+    .plan_rsp_data(plan_rsp_data),
+    .plan_rsp_index(plan_rsp_index)
   );
 
   // TIMELINE STATE
@@ -192,10 +200,12 @@ module bhs_carrier
     .probing(probing),
     .entry_valid(entry_valid),
     .entry(entry),
+    .entry_index(entry_index),
     .entry_pop(entry_pop),
     .fetch_enable(fetch_enable),
     .fetch_restart(fetch_restart),
     .fetch_first(fetch_first),
+    .fetch_last(fetch_last),
     .slot(slot),
     .filled_to(filled_to),
     .hand_over(hand_over),

@@ -1,51 +1,97 @@
-// Prefetch of one carrier's plan entries from the active plan.
-module bhs_carrier_plan_fetch (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
+// Prefetch of one carrier's plan entries from the active plan, skipping entries with D = 0.
+module bhs_carrier_plan_fetch
+  import bhs_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
 
-  input  logic        enable,        // reads allowed
-  input  logic        restart,       // drop held entries and read again from first_index
-  input  logic [6:0]  first_index,
-  input  logic        reuse,         // the restart keeps this plan, so the two kept entries are reloaded
-  input  logic        preload,       // a restart with a new plan whose first entry is at hand
-  input  logic [31:0] preload_entry,
-  input  logic        pop,           // head entry taken
-  output logic        entry_valid,
-  output logic [31:0] entry,
+  input  logic                     enable,        // reads allowed
+  input  logic                     restart,       // drop held entries and read again from first_index
+  input  logic [6:0]               first_index,
+  input  logic                     reuse,         // the restart keeps this plan, so the two kept entries are reloaded
+  input  logic                     preload,       // a restart with a new plan whose first entry is at hand
+  input  logic [31:0]              preload_entry,
+  input  logic [6:0]               last_index,    // last entry with a data part, the last one read
+  input  logic [PLAN_ENTRIES-1:0]  row_zero,      // entries with D = 0, which are never read
+  input  logic                     pop,           // head entry taken
+  output logic                     entry_valid,
+  output logic [PLAN_FIELDS_W-1:0] entry,
+  output logic [6:0]               entry_index,
 
-  output logic        plan_req,
-  output logic [6:0]  plan_entry,
-  input  logic        plan_ack,
-  input  logic        plan_rsp_valid,
-  input  logic [31:0] plan_rsp_data
+  output logic                     plan_req,
+  output logic [6:0]               plan_entry,
+  input  logic                     plan_ack,
+  input  logic                     plan_rsp_valid,
+  input  logic [31:0]              plan_rsp_data,
+  input  logic [6:0]               plan_rsp_index
 );
 
   localparam int DEPTH = 2;
+  localparam int INDEX_W = 7;
 
-  logic [7:0]  next_index;           // 128 when the plan is exhausted
-  logic [1:0]  outstanding;          // reads issued whose answers are due
-  logic [1:0]  stale;                // oldest outstanding reads, of the run before a restart
-  logic [1:0]  count;
-  logic        write_slot;
-  logic        read_slot;
-  logic        push;
-  logic        issue;
-  logic [1:0]  slot_load;
-  logic [1:0]  slot_clk;
-  logic        reload;
-  logic        fresh;                // restart of a new plan with its first entry preloaded
-  logic [31:0] fill_data;
-  logic [1:0]  kept_count;           // entries held in g_kept
-  logic [1:0]  kept_load;
-  logic [1:0]  kept_clk;
+  // Index of the lowest set bit, found by halving the vector.
+  function automatic logic [INDEX_W-1:0] lowest_row(input logic [PLAN_ENTRIES-1:0] rows);
+    logic [PLAN_ENTRIES-1:0] part;
+    logic [INDEX_W-1:0]      index;
+    part = rows;
+    for (int level = INDEX_W - 1; level >= 0; level--) begin
+      index[level] = ~|(part & ((PLAN_ENTRIES'(1) << (1 << level)) - PLAN_ENTRIES'(1)));
+      if (index[level]) begin
+        part = part >> (1 << level);
+      end
+    end
+    return index;
+  endfunction
+
+  logic [6:0]               last_issued;     // entry of the last read, or where a restart resumes
+  logic [6:0]               restart_base;
+  logic [6:0]               search_base;
+  logic [PLAN_ENTRIES-1:0]  search_rows;
+  logic                     next_found;
+  logic [6:0]               next_row;
+  logic [1:0]               outstanding;     // reads issued whose answers are due
+  logic [1:0]               stale;           // oldest outstanding reads, of the run before a restart
+  logic [1:0]               count;
+  logic                     write_slot;
+  logic                     read_slot;
+  logic                     push;
+  logic                     issue;
+  logic [1:0]               slot_load;
+  logic [1:0]               slot_clk;
+  logic                     reload;
+  logic                     fresh;           // restart of a new plan with its first entry preloaded
+  logic [PLAN_FIELDS_W-1:0] fill_data;
+  logic [6:0]               fill_index;
+  logic [1:0]               kept_count;      // entries held in g_kept
+  logic [1:0]               kept_load;
+  logic [1:0]               kept_clk;
+  logic [6:0]               kept_index;      // entry of the second kept one; the first is always first_index
+
+  // NEXT ENTRY
+  // The next entry to read is the first one after the search base whose D is not 0. The search is registered.
+  // A read is never issued in the cycle after another, so the registered result always follows the last read.
+  assign restart_base = (reuse & (kept_count == 2'd2)) ? kept_index : first_index;
+  assign search_base = restart ? restart_base : last_issued;
+  assign search_rows = ~row_zero & ({PLAN_ENTRIES{1'b1}} << (8'(search_base) + 8'd1));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_found <= 1'b0;
+      next_row <= '0;
+    end else begin
+      next_found <= |search_rows;
+      next_row <= lowest_row(search_rows);
+    end
+  end
 
   // READS
   // A second read is issued while the first is answered, so the queue takes an entry in every
   // turn of the plan store's schedule. A request stays up until it is acknowledged, so a restart
   // lets every outstanding read finish and drops its answer, and answers come in order.
   assign push = plan_rsp_valid & (stale == '0) & ~restart;
-  assign issue = enable & ~restart & ~plan_req & ~next_index[7] & ((count + outstanding) < 2'(DEPTH));
+  assign issue = enable & ~restart & ~plan_req & next_found & (next_row <= last_index)
+                 & ((count + outstanding) < 2'(DEPTH));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -53,11 +99,11 @@ module bhs_carrier_plan_fetch (
       plan_entry <= '0;
       outstanding <= '0;
       stale <= '0;
-      next_index <= 8'd1;
+      last_issued <= '0;
     end else begin
       if (issue) begin
         plan_req <= 1'b1;
-        plan_entry <= next_index[6:0];
+        plan_entry <= next_row;
       end else if (plan_ack) begin
         plan_req <= 1'b0;
       end
@@ -71,9 +117,9 @@ module bhs_carrier_plan_fetch (
       end
 
       if (restart) begin
-        next_index <= reuse ? 8'(first_index) + 8'(kept_count) : 8'(first_index) + 8'(preload);
+        last_issued <= restart_base;
       end else if (issue) begin
-        next_index <= next_index + 8'd1;
+        last_issued <= next_row;
       end
     end
   end
@@ -84,7 +130,8 @@ module bhs_carrier_plan_fetch (
   // them, which its walk of the new plan read after the commit.
   assign reload = restart & reuse;
   assign fresh = restart & ~reuse & preload;
-  assign fill_data = fresh ? preload_entry : plan_rsp_data;
+  assign fill_data = fresh ? preload_entry[PLAN_FIELDS_W-1:0] : plan_rsp_data[PLAN_FIELDS_W-1:0];
+  assign fill_index = fresh ? first_index : plan_rsp_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -97,7 +144,7 @@ module bhs_carrier_plan_fetch (
   end
 
   for (genvar s = 0; s < DEPTH; s++) begin : g_kept
-    logic [31:0] data;
+    logic [PLAN_FIELDS_W-1:0] data;
 
     assign kept_load[s] = (push & (kept_count == 2'(s))) | (fresh & (s == 0));
 
@@ -112,6 +159,12 @@ module bhs_carrier_plan_fetch (
       if (kept_load[s]) begin
         data <= fill_data;
       end
+    end
+  end
+
+  always_ff @(posedge kept_clk[1]) begin
+    if (kept_load[1]) begin
+      kept_index <= fill_index;
     end
   end
 
@@ -133,7 +186,8 @@ module bhs_carrier_plan_fetch (
   end
 
   for (genvar s = 0; s < DEPTH; s++) begin : g_slot
-    logic [31:0] data;
+    logic [PLAN_FIELDS_W-1:0] data;
+    logic [6:0]               index;
 
     assign slot_load[s] = (push & (write_slot == 1'(s))) | (reload & (kept_count > 2'(s))) | (fresh & (s == 0));
 
@@ -147,11 +201,13 @@ module bhs_carrier_plan_fetch (
     always_ff @(posedge slot_clk[s]) begin
       if (slot_load[s]) begin
         data <= reload ? g_kept[s].data : fill_data;
+        index <= reload ? ((s == 0) ? first_index : kept_index) : fill_index;
       end
     end
   end
 
   assign entry_valid = count != '0;
   assign entry = read_slot ? g_slot[1].data : g_slot[0].data;
+  assign entry_index = read_slot ? g_slot[1].index : g_slot[0].index;
 
 endmodule

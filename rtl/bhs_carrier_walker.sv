@@ -27,13 +27,15 @@ module bhs_carrier_walker
   input  logic                probe_safe,    // no fit decision in the next cycle
   output logic                probing,       // sel_beam shows a beam whose offset is being read
 
-  // ENTRIES 1 AND UP
+  // ENTRIES WITH D ABOVE 0, FROM THE SECOND PART ON
   input  logic                entry_valid,
-  input  logic [31:0]         entry,
+  input  logic [PLAN_FIELDS_W-1:0] entry,
+  input  logic [6:0]          entry_index,
   output logic                entry_pop,
   output logic                fetch_enable,
   output logic                fetch_restart,
   output logic [6:0]          fetch_first,   // first entry that a restart reads
+  output logic [6:0]          fetch_last,    // last entry with a data part
 
   // TIMELINE
   input  logic [SLOT_W:0]     slot,
@@ -114,6 +116,15 @@ module bhs_carrier_walker
   logic [SLOT_W:0]     next_sod;
   logic                next_final;
 
+  // Part queued behind the next one
+  logic                queue_valid;
+  logic [BEAM_W-1:0]   queue_beam;
+  logic [SLOT_W:0]     queue_shifted;     // S
+  logic [SLOT_W:0]     queue_start;
+  logic [SLOT_W:0]     queue_end;
+  logic [SLOT_W:0]     queue_sod;
+  logic                queue_final;
+
   // Candidate placed with its beam's offset
   logic [SLOT_W:0]     shifted;           // S
   logic [SLOT_W:0]     stop_full;         // S + D
@@ -128,6 +139,8 @@ module bhs_carrier_walker
   logic                place_current;
   logic                place_now;         // the candidate becomes the current part
   logic                place_next;        // the candidate becomes the next part
+  logic                place_queue;       // the candidate is queued behind the next part
+  logic                promote;           // the queued part becomes the next part
   logic                enter_end;
   logic                probe_ok;
   logic                probe_start;
@@ -195,13 +208,18 @@ module bhs_carrier_walker
 
   assign starting = (state == W_START) & ~sf_pulse;
   assign part_over = part_valid & (filled_to >= part_end);
-  assign place_current = ~part_valid | (part_over & ~next_valid);
+  assign place_current = ~part_valid | (part_over & ~next_valid & ~queue_valid);
 
-  // A part found while the current and next parts are held waits in the evaluation registers. When
-  // the current part ends, the next one takes over and the waiting part moves up a cycle later.
+  // A part found while the current, next and queued parts are held waits in the evaluation registers.
+  // When the current part ends, the next part takes over at once. The queued part moves up a cycle
+  // later, so the next part's registers change only when next_valid rises, and the waiting part is
+  // queued in that same cycle. A late part can end as soon as it takes over, and the queued part then
+  // takes over directly.
   assign eval_data = (state == W_EVAL) & has_data & ~sf_pulse;
+  assign promote = ~sf_pulse & ~next_valid & queue_valid & ~part_over;
   assign place_now = eval_data & place_current;
-  assign place_next = eval_data & ~place_current & ~next_valid;
+  assign place_next = eval_data & ~place_current & ~next_valid & ~queue_valid;
+  assign place_queue = eval_data & ~place_current & ((next_valid & ~queue_valid & ~part_over) | promote);
 
   // The carrier registers its slot compares from these. The bounds are formed for a cycle in which
   // the current part goes on and for one in which it ends, and part_over, which arrives late from its
@@ -223,7 +241,10 @@ module bhs_carrier_walker
       end_on = part_end;
     end
 
-    if (eval_data & ~next_valid) begin
+    if (~next_valid & queue_valid) begin
+      start_over = queue_start;
+      end_over = queue_end;
+    end else if (eval_data & ~next_valid) begin
       start_over = data_start;
       end_over = stop;
     end else begin
@@ -241,7 +262,7 @@ module bhs_carrier_walker
   assign entry_guard = entry[PLAN_GUARD_LSB+GUARD_W-1:PLAN_GUARD_LSB];
   assign entry_pop = (state == W_LOAD) & entry_valid & ~sf_pulse;
 
-  assign enter_end = ~sf_pulse & ((starting & known_none) | (part_over & ~next_valid & part_final));
+  assign enter_end = ~sf_pulse & ((starting & known_none) | (part_over & ~next_valid & ~queue_valid & part_final));
 
   // OFFSET PROBE
   // While a part runs, sel_beam leaves its beam for one cycle to read a candidate's offset, and
@@ -256,6 +277,8 @@ module bhs_carrier_walker
   always_comb begin
     if (part_over & next_valid) begin
       target_beam = next_beam;
+    end else if (part_over & queue_valid) begin
+      target_beam = queue_beam;
     end else if (part_valid & ~part_over) begin
       target_beam = (handed_over | hand_over) ? next_beam : part_beam;
     end else if (starting | (state == W_END) | enter_end | (part_over & part_final)) begin
@@ -267,9 +290,10 @@ module bhs_carrier_walker
 
   // The entries from the second part on are read again for the next superframe once the plan is
   // done; a pulse without a swap keeps them.
-  assign fetch_enable = plan_on;
+  assign fetch_enable = plan_on & second_valid;
   assign fetch_restart = (sf_pulse & (swap | ~wrapped)) | enter_end;
   assign fetch_first = swap ? armed_second_index : second_index;
+  assign fetch_last = known_last;
 
   // WALK
   always_ff @(posedge clk or negedge rst_n) begin
@@ -283,6 +307,7 @@ module bhs_carrier_walker
       part_final <= 1'b0;
       handed_over <= 1'b0;
       next_valid <= 1'b0;
+      queue_valid <= 1'b0;
       cand_beam <= '0;
     end else if (sf_pulse) begin
       state <= (plan_active | swap) ? W_START : W_IDLE;
@@ -293,20 +318,29 @@ module bhs_carrier_walker
       part_valid <= 1'b0;
       handed_over <= 1'b0;
       next_valid <= 1'b0;
+      queue_valid <= 1'b0;
     end else begin
       sel_beam <= probe_start ? probe_beam : target_beam;
 
-      // Current part ends: the next one takes over at once.
+      // Current part ends: the next one takes over at once, or the queued one where no next part is held.
       if (part_over) begin
-        part_valid <= next_valid;
-        part_final <= next_final;
+        part_valid <= next_valid | queue_valid;
+        part_final <= next_valid ? next_final : queue_final;
         handed_over <= 1'b0;
         next_valid <= 1'b0;
-        if (~next_valid & part_final) begin
+        if (~next_valid) begin
+          queue_valid <= 1'b0;
+        end
+        if (~next_valid & ~queue_valid & part_final) begin
           state <= W_END;
         end
       end else if (hand_over) begin
         handed_over <= 1'b1;
+      end
+
+      if (promote) begin
+        next_valid <= 1'b1;
+        queue_valid <= place_queue;
       end
 
       case (state)
@@ -348,8 +382,10 @@ module bhs_carrier_walker
             part_final <= final_dwell;
           end else if (place_next) begin
             next_valid <= 1'b1;
+          end else if (place_queue & ~promote) begin
+            queue_valid <= 1'b1;
           end
-          if (place_now | place_next) begin
+          if (place_now | place_next | place_queue) begin
             state <= final_dwell ? W_IDLE : W_LOAD;
           end else if (~has_data) begin
             state <= W_LOAD;
@@ -376,19 +412,22 @@ module bhs_carrier_walker
   logic end_load;
   logic part_load;
   logic next_load;
+  logic queue_load;
   logic candidate_clk;
   logic capture_clk;
   logic sum_clk;
   logic end_clk;
   logic part_clk;
   logic next_clk;
+  logic queue_clk;
 
   assign candidate_load = starting | entry_pop;
   assign capture_load = ~sf_pulse & (state == W_CAPTURE);
   assign sum_load = ~sf_pulse & (state == W_SUM);
-  assign end_load = starting | place_now | place_next;
+  assign end_load = starting | place_now | place_next | place_queue;
   assign part_load = starting | place_now | (~sf_pulse & part_over);
-  assign next_load = place_next;
+  assign next_load = place_next | promote;
+  assign queue_load = place_queue;
 
   bhs_clock_gate u_candidate_gate (
     .clk(clk),
@@ -397,15 +436,15 @@ module bhs_carrier_walker
     .gated_clk(candidate_clk)
   );
 
-  // The walk resumes at the second part, with the index of the entry before it.
+  // The walk resumes at the second part. Entries with D = 0 never reach the walker, and they would add
+  // nothing to T, so each entry brings its own index.
   always_ff @(posedge candidate_clk) begin
     if (starting) begin
-      cand_index <= second_index - 7'd1;
       cand_nominal <= second_nominal;
       cand_nominal_end <= second_nominal;
       cand_guard_end <= second_nominal;
     end else begin
-      cand_index <= cand_index + 7'd1;
+      cand_index <= entry_index;
       cand_nominal <= cand_nominal_end;
       cand_nominal_end <= cand_nominal_end + SLOT_W'(entry_dwell);
       cand_guard_end <= cand_nominal_end + SLOT_W'(entry_guard);
@@ -467,9 +506,12 @@ module bhs_carrier_walker
     end else if (place_now) begin
       part_beam <= cand_beam;
       part_sod <= sod_slot;
-    end else begin
+    end else if (next_valid) begin
       part_beam <= next_beam;
       part_sod <= next_sod;
+    end else begin
+      part_beam <= queue_beam;
+      part_sod <= queue_sod;
     end
   end
 
@@ -482,12 +524,37 @@ module bhs_carrier_walker
   );
 
   always_ff @(posedge next_clk) begin
-    next_beam <= cand_beam;
-    next_shifted <= shifted;
-    next_start <= data_start;
-    next_end <= stop;
-    next_sod <= sod_slot;
-    next_final <= final_dwell;
+    if (place_next) begin
+      next_beam <= cand_beam;
+      next_shifted <= shifted;
+      next_start <= data_start;
+      next_end <= stop;
+      next_sod <= sod_slot;
+      next_final <= final_dwell;
+    end else begin
+      next_beam <= queue_beam;
+      next_shifted <= queue_shifted;
+      next_start <= queue_start;
+      next_end <= queue_end;
+      next_sod <= queue_sod;
+      next_final <= queue_final;
+    end
+  end
+
+  bhs_clock_gate u_queue_gate (
+    .clk(clk),
+    .enable(queue_load),
+    .test_enable(scan_en),
+    .gated_clk(queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    queue_beam <= cand_beam;
+    queue_shifted <= shifted;
+    queue_start <= data_start;
+    queue_end <= stop;
+    queue_sod <= sod_slot;
+    queue_final <= final_dwell;
   end
 
   always_ff @(posedge clk) begin

@@ -37,6 +37,7 @@ package bhs_pkg;
   localparam int PLAN_DWELL_LSB = 7;
   localparam int PLAN_GUARD_LSB = 20;
   localparam int PLAN_LAST_BIT = 31;
+  localparam int PLAN_FIELDS_W = PLAN_GUARD_LSB + GUARD_W;  // beam, D and G
 
   // DESCRIPTOR ROW
   localparam int DESC_HEAD_LSB = 0;

@@ -19,6 +19,8 @@ module bhs_plan_store
   output logic [NUM_CARRIERS-1:0]    rd_ack,
   output logic [NUM_CARRIERS-1:0]    rd_valid,
   output logic [31:0]                rd_data,
+  output logic [6:0]                 rd_index,       // entry of the answered read
+  output logic [NUM_CARRIERS*PLAN_ENTRIES-1:0] row_zero, // D = 0, in the plan active from the next cycle
 
   output logic                       plan_active,
   output logic [NUM_CARRIERS-1:0]    armed_none,     // no dwell of the armed plan has a data part
@@ -55,6 +57,7 @@ module bhs_plan_store
 
   logic [NUM_CARRIERS-1:0] read_valid [READ_DELAY];
   logic                    read_macro [READ_DELAY];
+  logic [ENTRY_W-1:0]      read_entry [READ_DELAY];
   logic                    fetch_valid [READ_DELAY];
   logic [ROW_W-1:0]        fetch_step [READ_DELAY];
 
@@ -180,6 +183,54 @@ module bhs_plan_store
     end
   end
 
+  // ZERO-SLOT ROWS
+  // Every plan write also records whether its D field is 0, in the flag set of the macro that it writes. The sets
+  // swap roles with the macros, so the active set always describes the active plan and needs no copy at the swap.
+  // Each group of 64 flags is clocked only by a write into one of its rows, and during reset.
+  localparam int ROWS = NUM_CARRIERS * PLAN_ENTRIES;
+  localparam int FLAG_GROUP_W = 64;
+  localparam int FLAG_GROUPS = ROWS / FLAG_GROUP_W;
+  localparam int FLAG_INDEX_W = $clog2(FLAG_GROUP_W);
+  localparam int FLAG_GROUP_SEL_W = $clog2(FLAG_GROUPS);
+
+  logic            write_zero;
+  logic [ROWS-1:0] zero_flags [2];
+  logic            next_macro;        // macro that holds the active plan from the next cycle on
+
+  assign write_zero = plan_wr_data[PLAN_GUARD_LSB-1:PLAN_DWELL_LSB] == '0;
+
+  for (genvar m = 0; m < 2; m++) begin : g_zero
+    for (genvar g = 0; g < FLAG_GROUPS; g++) begin : g_group
+      logic                    load;
+      logic                    group_clk;
+      logic [FLAG_GROUP_W-1:0] flags_q;
+
+      assign load = ~rst_n | (plan_wr_valid & (active_macro != 1'(m))
+                              & (plan_wr_addr[8:FLAG_INDEX_W] == FLAG_GROUP_SEL_W'(g)));
+
+      bhs_clock_gate u_gate (
+        .clk(clk),
+        .enable(load),
+        .test_enable(scan_en),
+        .gated_clk(group_clk)
+      );
+
+      always_ff @(posedge group_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          flags_q <= '0;
+        end else begin
+          flags_q[plan_wr_addr[FLAG_INDEX_W-1:0]] <= write_zero;
+        end
+      end
+
+      assign zero_flags[m][g*FLAG_GROUP_W +: FLAG_GROUP_W] = flags_q;
+    end
+  end
+
+  // The carriers' restart at a swap searches the new plan's rows in the swap cycle itself.
+  assign next_macro = active_macro ^ swap;
+  assign row_zero = next_macro ? zero_flags[1] : zero_flags[0];
+
   // READ PIPELINE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -199,15 +250,18 @@ module bhs_plan_store
 
   always_ff @(posedge clk) begin
     read_macro[0] <= active_macro;
+    read_entry[0] <= carrier_entry;
     fetch_step[0] <= walk_step;
     for (int i = 1; i < READ_DELAY; i++) begin
       read_macro[i] <= read_macro[i-1];
+      read_entry[i] <= read_entry[i-1];
       fetch_step[i] <= fetch_step[i-1];
     end
   end
 
   assign rd_valid = read_valid[READ_DELAY-1];
   assign rd_data = macro_data[read_macro[READ_DELAY-1]];
+  assign rd_index = read_entry[READ_DELAY-1];
 
   // WALK ENTRY
   assign walk_entry = macro_data[~active_macro];

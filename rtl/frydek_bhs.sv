@@ -201,6 +201,8 @@ module frydek_bhs
   logic [NUM_CARRIERS-1:0]       plan_ack;
   logic [NUM_CARRIERS-1:0]       plan_rsp_valid;
   logic [31:0]                   plan_rsp_data;
+  logic [6:0]                    plan_rsp_index;
+  logic [NUM_CARRIERS*PLAN_ENTRIES-1:0] plan_zero;
   logic                          plan_active;
   logic [NUM_CARRIERS-1:0]       armed_none;
   logic [NUM_CARRIERS*7-1:0]     armed_last;
@@ -229,6 +231,8 @@ module frydek_bhs
     .rd_ack(plan_ack),
     .rd_valid(plan_rsp_valid),
     .rd_data(plan_rsp_data),
+    .rd_index(plan_rsp_index),
+    .row_zero(plan_zero),
     .plan_active(plan_active),
     .armed_none(armed_none),
     .armed_last(armed_last),
@@ -486,6 +490,8 @@ module frydek_bhs
       .plan_ack(plan_ack[k]),
       .plan_rsp_valid(plan_rsp_valid[k]),
       .plan_rsp_data(plan_rsp_data),
+      .plan_rsp_index(plan_rsp_index),
+      .plan_zero(plan_zero[k*PLAN_ENTRIES +: PLAN_ENTRIES]),
       .sel_beam(sel_beam[k*BEAM_W +: BEAM_W]),
       .head_valid(head_valid[k]),
       .head_len(head_len[k*LEN_W +: LEN_W]),
