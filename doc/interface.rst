@@ -165,9 +165,16 @@ Slots from DE of the last dwell up to the next pulse are idle frames (below).
 
 ``car{k}_sod`` marks the first word of slot max(S(e), DE(e-1)) for every dwell e that has a data part.
 
-The carrier works out the data parts while it sends, one dwell every 4 or 5 cycles, and holds at most three parts ahead.
+The carrier works out the data parts while it sends.
+A dwell with D = 0 takes no time, every other dwell takes 4 or 5 cycles, and the carrier holds at most four parts ahead.
 The first two data parts of every superframe always meet the timeline above.
-A later data part p meets it, when requests come every cycle, if 5n + 9 < 8 (sod(p) - s), where sod(p) is its sod slot, n is the number of dwells after part p - 1 up to and including part p's own, and s is the later of sod(p - 1) and E(p - 3) - 1 (0 for the third part).
+For a later part p, n(p) is the number of dwells with D > 0 after part p - 1 up to and including part p's own, and the walk bound c(p) counts cycles from the pulse:
+
+- c(2) = 6, or 9 in the superframe of a swap;
+- c(p) = c(p - 1) + 5 n(p) for p = 3 and 4;
+- c(p) = max(c(p - 1), 8 E(p - 4) - 5) + 5 n(p) for p from 5 on.
+
+Part p meets the timeline, when requests come every cycle, if c(p) is at most 8 sod(p), where sod(p) is its sod slot.
 Plans must keep to this rule.
 A part that is worked out late starts at the first slot opened after that, its earlier slots are guard slots, its ``car{k}_sod`` can be missing, and a part worked out after its end is not sent.
 

@@ -79,7 +79,7 @@ Units
    * - ``bhs_carrier`` (x4)
      - plan walker, dwell timer, fit loop, lookahead, streaming, cell frees, cut and drop hand-off to the drain, output
    * - ``bhs_plan_store``
-     - active and shadow plan macros, swap, 4-slot read schedule, walk of the armed plan from the commit
+     - active and shadow plan macros, a zero flag per macro row, swap, 4-slot read schedule, walk of the armed plan from the commit
    * - ``bhs_config``
      - register file, shadows of map, offsets, longest frames and superframe length, commit and swap, quota, counters
    * - ``bhs_ring_node``
@@ -343,8 +343,11 @@ We had to fix these points of the lookahead and the cut:
 Plan walker
 ~~~~~~~~~~~
 
-The walker holds up to three data parts: the current part, the next part, and a part found beyond the next one, which waits in the evaluation registers.
-When the current part has been given out, the next part takes over in the cycle after, and the waiting part moves up one cycle later.
+The walker holds up to four data parts: the current part, the next part, a queued part behind it, and a part found beyond these, which waits in the evaluation registers.
+When the current part has been given out, the next part takes over in the cycle after.
+The queued part becomes the next part one cycle later, and a waiting part is queued in that same cycle.
+The next part's registers are therefore written only in a cycle in which ``next_valid`` rises.
+A part that is placed late can end as soon as it takes over, and the queued part then takes over directly.
 
 A candidate dwell takes 4 cycles: the entry is taken and the probe placed, the offset is registered, the candidate's slots are worked out with it and registered, and the part is placed from these registers.
 The probe points ``sel_beam`` at the candidate's beam for one cycle to read its offset.
@@ -359,7 +362,11 @@ Each superframe starts from the result of the plan store's walk of the armed pla
 
 The plan, the offsets and ``SF_SLOTS`` change only at a swap, so the copy holds until the next one.
 Entries from the second data part on come through a two-entry prefetch queue (``bhs_carrier_plan_fetch``), which keeps two reads in flight and so takes one entry in every 4-cycle turn of the plan store's schedule.
-The queue also keeps a copy of its first two entries, the second part's entry and the one after it.
+It reads only entries with D > 0, because a dwell with D = 0 never has a data part and adds nothing to T, so skipping it changes no result.
+After each read, a find-first over the carrier's 128 zero flags of the active plan (see "Plan store"), masked to the entries after the one just read, gives the next entry to read, and the result is registered.
+A read is never issued in the cycle after another, so the registered result always follows the last read, and a restart starts the search from its own entry in the restart cycle.
+The prefetch never reads past the last dwell with a data part, and every entry carries its index, which the walker compares with that dwell.
+The queue also keeps a copy of its first two entries, the second part's entry and the next one with D > 0.
 At a swap the second part's entry comes from the plan store into the queue and the copy in the swap cycle, and the queue reads on from the entry after it.
 When a superframe's plan is done, and at a pulse before that without a swap, the queue is reloaded from the copy in one cycle and reads on after it.
 
@@ -367,18 +374,31 @@ The walker guarantees the following in every superframe, the first after a swap 
 
 - The first data part is placed in the cycle after the pulse. Word 0 can reach the timeline in that cycle, so slot 0 is judged from the copy: whether it lies in the first part, whether it carries the dwell marker, and whether the frame fits the part's slots from slot 0, compared side by side with ``SF_SLOTS``. Without any data part, slot 0 and every later slot are idle frames.
 - The second data part is placed from its own entry with DE set to the first part's E, so no dwell before it is walked. Its entry is taken 2 cycles after the pulse and the part is placed at the end of the fifth cycle after the pulse, or the sixth when the probe waits. The first word of slot 1 reaches the timeline 9 cycles after the pulse at the earliest.
-- After the second part the walker passes one dwell every 4 cycles, or 5 where a probe waits, and walks on as long as it holds fewer than three parts. In the superframe of a swap the first dwell after the second part is taken up to 3 cycles later, because only the second part's entry is at hand at the pulse.
+- After the second part the walker passes one dwell with D > 0 every 4 cycles, or 5 where a probe waits, and walks on as long as it holds fewer than four parts. In the superframe of a swap the first dwell after the second part is taken up to 3 cycles later, because only the second part's entry is at hand at the pulse.
 - The walk ends at the last dwell with a data part, so the slots after its E are idle frames, however many dwells follow it.
 
 Guard words before a placed part carry that part's beam.
 Between the end of a part and the placement of the next one, they carry ``sel_beam``, which shows the candidate being walked, so they name a dwell that lies after the previous data part, as the interface note allows.
 
-A data part after the second can still be placed late, because the walk through dwells without a data part costs 4 cycles each however short the parts around them are.
-Let part p be the third or a later data part of the superframe, and n the number of dwells from the one after part p - 1 up to part p's own.
-The walk towards part p starts in cycle e, the later of two cycles: the one in which part p - 1 is placed, and the second cycle after the fit decision in the last slot of part p - 3 (for p = 3, only the placement of the second part counts).
-Part p is placed in cycle e + 4n, plus one cycle for each probe that waits, and it is late when that cycle is not before the one in which the first word of its sod slot reaches the timeline.
-At one request a cycle a slot lasts 8 cycles, so this takes a run of dwells without a data part that is long against the parts before it.
-For example, of 1-slot parts in a row, each after five or more dwells with D = 0, the third is late, and so is a part that follows many dwells lying inside an earlier part's large offset and starts soon after that part's end.
+A data part after the second can still be placed late, because every dwell with D > 0 costs 4 or 5 cycles whether or not it has a data part, and the walk stops while four parts are held.
+Let part p be the third or a later data part of the superframe, and n(p) the number of dwells with D > 0 from the one after part p - 1 up to part p's own.
+A part is found in the cycle in which it is worked out in the evaluation registers, and it is placed in that cycle unless four parts are held, which happens only well ahead of its sod slot.
+The walk towards part p starts in cycle e, the later of two cycles: the one in which part p - 1 is found, and the second cycle after the fit decision in the last slot of part p - 4 (for p = 3 and 4, only part p - 1 counts).
+Part p is found in cycle e + 4n(p), plus one cycle for each probe that waits.
+The prefetch can fall one cycle behind the walk after a restart or a pause, and the fifth cycle of each dwell in the rule covers it.
+Part p is on time when it is found before the first word of its sod slot reaches the timeline, in cycle 8 sod(p) + 1 at one request a cycle.
+We derive the walk bound c(p) of the interface note from this:
+
+- Part 2 is found by cycle 6, and in the superframe of a swap the walk on from it starts up to 3 cycles later.
+- The fit decision in the last slot of part p - 4 comes by cycle 8 E(p - 4) - 7, so the walk can resume from cycle 8 E(p - 4) - 5.
+- Each dwell costs at most 5 cycles, so c(p) bounds the cycle in which part p is found, and a c(p) of at most 8 sod(p) places it on time.
+
+The bound is safe rather than exact, because a probe waits far less often than once a dwell.
+A plan outside it can only be late where a run of dwells with D > 0 and no data part comes before a part whose sod slot follows soon after the parts ahead of it.
+Such dwells lie inside an earlier part's large offset, or have D no larger than G.
+For example, four 1-slot parts of a beam with offset 100 come first, at slots 100 to 103, then k dwells of 1 slot of a beam with offset 0, which lie inside that offset, then a part of a beam with offset 0 at slot 104.
+Part 4 waits in the evaluation registers until part 1 has been given out, so the walk towards part 5 starts in cycle 803, and part 5 is found in cycle 807 + 4k plus at most one waiting probe.
+It is late from k = 7 on, and the rule accepts it up to k = 4.
 For a late part the ports show the following:
 
 - The slots up to its placement are guard slots, and their words carry the beam of a dwell that the walker is passing, all of which lie after part p - 1.
@@ -470,6 +490,15 @@ Since no plan is active until the first swap, the reset roles are not visible at
 A two-bit phase counter, 0 in the first cycle after reset, gives the carrier read schedule.
 ``plan_ack[k]`` is ``plan_req[k]`` in phase k and is combinational, so the carrier sees it in the cycle the read is issued.
 The macro that served each read is carried down the three-cycle read pipeline, so a read issued in the swap cycle still returns the old plan's entry.
+The entry index is carried with it, and every answer returns it on ``rd_index``.
+
+Beside the two macros we keep a zero flag for every macro row, set when the row's D field is 0.
+The flags are 2 x 512 flops in 16 groups of 64, and a group is clocked only by a plan write into one of its rows and while the core reset is asserted.
+
+- Every plan write updates its row's flag in the set of the macro that it writes, which is the shadow.
+- The sets change roles with the macros at the swap, so the active set always belongs to the active plan and no copy is made.
+- The carriers get the flags of the macro that is active from the next cycle on (``row_zero``), so a restart in the swap cycle already searches the new plan.
+- The core reset clears every flag. A plan row written before the reset is then read as if its D were above 0 until it is written again, which costs walk time but changes no result.
 
 From the cycle after the ``commit`` pulse, the plan store reads the shadow macro one row a cycle.
 Entry e of carrier k is read in step 4e + k, so each carrier's entries follow each other 4 cycles apart.
@@ -500,7 +529,7 @@ Between a commit and its swap at least 4.1 us pass at 127.5 MHz, and every shado
 Whether a dwell has a data part depends on DE of all earlier dwells, on its beam's offset and on ``SF_SLOTS``.
 With ``SF_SLOTS`` at 0, a dwell can have one only when D > G, but an earlier dwell with a larger offset can still reach past its E, so which dwell is the last with a data part depends on the offsets.
 With ``SF_SLOTS`` set, a dwell whose S + G reaches ``SF_SLOTS`` has none either, which depends on T and the offset.
-A flag kept per entry at write time could not give the answer, because a later write of an earlier entry, an offset or ``SF_SLOTS`` changes it.
+A flag kept per entry at write time, like the zero flag, could not give the answer, because a later write of an earlier entry, an offset or ``SF_SLOTS`` changes it.
 The walk is therefore made once the commit has frozen all of them.
 
 Config writes reach the shadow macro in order through the same input register, and writes are refused from the commit until the swap, so a write and a walk read never meet.
