@@ -46,10 +46,10 @@ module bhs_carrier_plan_fetch
 
   logic [6:0]               last_issued;     // entry of the last read, or where a restart resumes
   logic [6:0]               restart_base;
-  logic [6:0]               search_base;
   logic [PLAN_ENTRIES-1:0]  search_rows;
   logic                     next_found;
   logic [6:0]               next_row;
+  logic                     search_stale;    // the search does not yet start from a restart
   logic [1:0]               outstanding;     // reads issued whose answers are due
   logic [1:0]               stale;           // oldest outstanding reads, of the run before a restart
   logic [1:0]               count;
@@ -69,19 +69,21 @@ module bhs_carrier_plan_fetch
   logic [6:0]               kept_index;      // entry of the second kept one; the first is always first_index
 
   // NEXT ENTRY
-  // The next entry to read is the first one after the search base whose D is not 0. The search is registered.
-  // A read is never issued in the cycle after another, so the registered result always follows the last read.
+  // The next entry to read is the first one after the last read whose D is not 0, and the search is registered.
+  // A read is never issued in the cycle after another, so the result always follows the last read. After a
+  // restart the first read waits a cycle for the search, which also lets a swap's new flags show first.
   assign restart_base = (reuse & (kept_count == 2'd2)) ? kept_index : first_index;
-  assign search_base = restart ? restart_base : last_issued;
-  assign search_rows = ~row_zero & ({PLAN_ENTRIES{1'b1}} << (8'(search_base) + 8'd1));
+  assign search_rows = ~row_zero & ({PLAN_ENTRIES{1'b1}} << (8'(last_issued) + 8'd1));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_found <= 1'b0;
       next_row <= '0;
+      search_stale <= 1'b0;
     end else begin
       next_found <= |search_rows;
       next_row <= lowest_row(search_rows);
+      search_stale <= restart;
     end
   end
 
@@ -90,7 +92,7 @@ module bhs_carrier_plan_fetch
   // turn of the plan store's schedule. A request stays up until it is acknowledged, so a restart
   // lets every outstanding read finish and drops its answer, and answers come in order.
   assign push = plan_rsp_valid & (stale == '0) & ~restart;
-  assign issue = enable & ~restart & ~plan_req & next_found & (next_row <= last_index)
+  assign issue = enable & ~restart & ~search_stale & ~plan_req & next_found & (next_row <= last_index)
                  & ((count + outstanding) < 2'(DEPTH));
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -20,7 +20,7 @@ module bhs_plan_store
   output logic [NUM_CARRIERS-1:0]    rd_valid,
   output logic [31:0]                rd_data,
   output logic [6:0]                 rd_index,       // entry of the answered read
-  output logic [NUM_CARRIERS*PLAN_ENTRIES-1:0] row_zero, // D = 0, in the plan active from the next cycle
+  output logic [NUM_CARRIERS*PLAN_ENTRIES-1:0] row_zero, // D = 0, in the active plan
 
   output logic                       plan_active,
   output logic [NUM_CARRIERS-1:0]    armed_none,     // no dwell of the armed plan has a data part
@@ -195,7 +195,6 @@ module bhs_plan_store
 
   logic            write_zero;
   logic [ROWS-1:0] zero_flags [2];
-  logic            next_macro;        // macro that holds the active plan from the next cycle on
 
   assign write_zero = plan_wr_data[PLAN_GUARD_LSB-1:PLAN_DWELL_LSB] == '0;
 
@@ -227,9 +226,7 @@ module bhs_plan_store
     end
   end
 
-  // The carriers' restart at a swap searches the new plan's rows in the swap cycle itself.
-  assign next_macro = active_macro ^ swap;
-  assign row_zero = next_macro ? zero_flags[1] : zero_flags[0];
+  assign row_zero = active_macro ? zero_flags[1] : zero_flags[0];
 
   // READ PIPELINE
   always_ff @(posedge clk or negedge rst_n) begin
