@@ -170,7 +170,7 @@ A dwell with D = 0 takes no time, every other dwell takes 4 or 5 cycles, and the
 The first two data parts of every superframe always meet the timeline above.
 For a later part p, n(p) is the number of dwells with D > 0 after part p - 1 up to and including part p's own, and the walk bound c(p) counts cycles from the pulse:
 
-- c(2) = 6, or 9 in the superframe of a swap;
+- c(2) = 6, or 10 in the superframe of a swap and in a superframe whose pulse follows the one before by fewer than 10 cycles;
 - c(p) = c(p - 1) + 5 n(p) for p = 3 and 4;
 - c(p) = max(c(p - 1), 8 E(p - 4) - 5) + 5 n(p) for p from 5 on.
 

@@ -364,7 +364,7 @@ The plan, the offsets and ``SF_SLOTS`` change only at a swap, so the copy holds 
 Entries from the second data part on come through a two-entry prefetch queue (``bhs_carrier_plan_fetch``), which keeps two reads in flight and so takes one entry in every 4-cycle turn of the plan store's schedule.
 It reads only entries with D > 0, because a dwell with D = 0 never has a data part and adds nothing to T, so skipping it changes no result.
 After each read, a find-first over the carrier's 128 zero flags of the active plan (see "Plan store"), masked to the entries after the one just read, gives the next entry to read, and the result is registered.
-A read is never issued in the cycle after another, so the registered result always follows the last read, and a restart starts the search from its own entry in the restart cycle.
+A read is never issued in the cycle after another, so the registered result always follows the last read. After a restart the first read waits a cycle for the search, which also lets the new plan's flags show after a swap.
 The prefetch never reads past the last dwell with a data part, and every entry carries its index, which the walker compares with that dwell.
 The queue also keeps a copy of its first two entries, the second part's entry and the next one with D > 0.
 At a swap the second part's entry comes from the plan store into the queue and the copy in the swap cycle, and the queue reads on from the entry after it.
@@ -374,7 +374,7 @@ The walker guarantees the following in every superframe, the first after a swap 
 
 - The first data part is placed in the cycle after the pulse. Word 0 can reach the timeline in that cycle, so slot 0 is judged from the copy: whether it lies in the first part, whether it carries the dwell marker, and whether the frame fits the part's slots from slot 0, compared side by side with ``SF_SLOTS``. Without any data part, slot 0 and every later slot are idle frames.
 - The second data part is placed from its own entry with DE set to the first part's E, so no dwell before it is walked. Its entry is taken 2 cycles after the pulse and the part is placed at the end of the fifth cycle after the pulse, or the sixth when the probe waits. The first word of slot 1 reaches the timeline 9 cycles after the pulse at the earliest.
-- After the second part the walker passes one dwell with D > 0 every 4 cycles, or 5 where a probe waits, and walks on as long as it holds fewer than four parts. In the superframe of a swap the first dwell after the second part is taken up to 3 cycles later, because only the second part's entry is at hand at the pulse.
+- After the second part the walker passes one dwell with D > 0 every 4 cycles, or 5 where a probe waits, and walks on as long as it holds fewer than four parts. In the superframe of a swap the first dwell after the second part is taken up to 4 cycles later, because only the second part's entry is at hand at the pulse. The same holds after a superframe of fewer than 10 cycles, whose pulse came before the copy held its second entry.
 - The walk ends at the last dwell with a data part, so the slots after its E are idle frames, however many dwells follow it.
 
 Guard words before a placed part carry that part's beam.
@@ -389,7 +389,7 @@ The prefetch can fall one cycle behind the walk after a restart or a pause, and 
 Part p is on time when it is found before the first word of its sod slot reaches the timeline, in cycle 8 sod(p) + 1 at one request a cycle.
 We derive the walk bound c(p) of the interface note from this:
 
-- Part 2 is found by cycle 6, and in the superframe of a swap the walk on from it starts up to 3 cycles later.
+- Part 2 is found by cycle 6, and in the superframe of a swap the walk on from it starts up to 4 cycles later.
 - The fit decision in the last slot of part p - 4 comes by cycle 8 E(p - 4) - 7, so the walk can resume from cycle 8 E(p - 4) - 5.
 - Each dwell costs at most 5 cycles, so c(p) bounds the cycle in which part p is found, and a c(p) of at most 8 sod(p) places it on time.
 
@@ -497,7 +497,7 @@ The flags are 2 x 512 flops in 16 groups of 64, and a group is clocked only by a
 
 - Every plan write updates its row's flag in the set of the macro that it writes, which is the shadow.
 - The sets change roles with the macros at the swap, so the active set always belongs to the active plan and no copy is made.
-- The carriers get the flags of the macro that is active from the next cycle on (``row_zero``), so a restart in the swap cycle already searches the new plan.
+- The carriers get the flags of the active macro (``row_zero``), which change with the roles in the cycle after the swap.
 - The core reset clears every flag. A plan row written before the reset is then read as if its D were above 0 until it is written again, which costs walk time but changes no result.
 
 From the cycle after the ``commit`` pulse, the plan store reads the shadow macro one row a cycle.
