@@ -81,7 +81,6 @@ module bhs_carrier_walker
   logic                starting;      // the first part is placed in this cycle
   logic                wrapped;       // the entries after the second part were read again for the next superframe
   logic                part_final;    // no dwell after the current part has data
-  logic                ended;         // the walk ended in the cycle before
   logic [SLOT_W:0]     part_start;
 
   // Armed walk result of the active plan
@@ -242,15 +241,15 @@ module bhs_carrier_walker
       end_on = part_end;
     end
 
-    if (~next_valid & queue_valid) begin
-      start_over = queue_start;
-      end_over = queue_end;
-    end else if (eval_data & ~next_valid) begin
+    if (eval_data & ~next_valid & ~queue_valid) begin
       start_over = data_start;
       end_over = stop;
-    end else begin
+    end else if (next_valid) begin
       start_over = next_start;
       end_over = next_end;
+    end else begin
+      start_over = queue_start;
+      end_over = queue_end;
     end
   end
 
@@ -290,20 +289,11 @@ module bhs_carrier_walker
   end
 
   // The entries from the second part on are read again for the next superframe once the plan is
-  // done; a pulse without a swap keeps them. The restart at the plan's end comes a cycle late, because
-  // enter_end arrives late from the part compare and the prefetch searches from a restart in its own cycle.
+  // done; a pulse without a swap keeps them.
   assign fetch_enable = plan_on & second_valid;
-  assign fetch_restart = (sf_pulse & (swap | ~wrapped)) | ended;
+  assign fetch_restart = (sf_pulse & (swap | ~wrapped)) | enter_end;
   assign fetch_first = swap ? armed_second_index : second_index;
   assign fetch_last = known_last;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ended <= 1'b0;
-    end else begin
-      ended <= enter_end;
-    end
-  end
 
   // WALK
   always_ff @(posedge clk or negedge rst_n) begin
