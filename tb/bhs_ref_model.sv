@@ -11,6 +11,7 @@ package bhs_ref_model;
   localparam int ADMIT_BOUND = 4;          // first ingress word to the admission decision
   localparam int ENQUEUE_BOUND = 24;       // last ingress word to the enqueue
   localparam int CROSSING_BOUND = 28;      // ring sample to execution in the core
+  localparam int RESTART_BOUND = 48;       // core leaving reset to a kept command's execution
   localparam int SWAP_MARGIN = 520;        // commit execution to the first pulse that may swap (interface note)
   localparam int FLUSH_BOUND = 512;
   localparam int DRAIN_BOUND = 64;         // plus DRAIN_CYCLES for every cell queued for the drain
@@ -766,11 +767,13 @@ package bhs_ref_model;
   // WRITE LOG
   typedef struct {
     int addr;
+    logic [31:0] data;
     logic [31:0] old_value;
     logic [31:0] new_value;
     longint t_lo;
     longint t_hi;
     bit refused;
+    bit unsure;           // may have been lost at a core reset
     int event_index;
   } write_t;
 
@@ -785,6 +788,7 @@ package bhs_ref_model;
     realtime sampled_at;
     longint ring_edge;
     bit optional;
+    int loss_reset;       // the core reset that may take it, 0 for none
     bit may_refuse;
     bit must_refuse;
 
@@ -798,6 +802,7 @@ package bhs_ref_model;
       sampled_at = 0;
       ring_edge = 0;
       optional = 1'b0;
+      loss_reset = 0;
       may_refuse = 1'b0;
       must_refuse = 1'b0;
     endfunction
@@ -845,6 +850,7 @@ package bhs_ref_model;
     // REGISTER WRITES
     write_t writes[$];
     logic [31:0] maybe_value[int];
+    write_t kept_writes[$];  // waiting in the command FIFO across a core reset
 
     // FRAMES
     bhs_frame frames[$];
@@ -941,6 +947,19 @@ package bhs_ref_model;
     // CORE RESET
     function void core_reset_assert(longint clock_edge);
       window_t change;
+
+      // WRITES STILL CROSSING
+      // A write that may not have run before the fall waits in the command FIFO, or was lost with the command
+      // register, or ran and is cleared now.
+      kept_writes.delete();
+      foreach (writes[i]) begin
+        if (writes[i].t_hi >= clock_edge) begin
+          write_t kept = writes[i];
+          kept.unsure = 1'b1;
+          kept_writes.push_back(kept);
+        end
+      end
+
       core_in_reset = 1'b1;
       core_reset_edge = clock_edge;
       core_leave_edge = NEVER;
@@ -955,18 +974,29 @@ package bhs_ref_model;
 
     // rst_n was seen high at this edge; the core leaves reset at the next one.
     function void core_reset_release(longint clock_edge);
+      logic [31:0] reset_values[int];
       core_in_reset = 1'b0;
       core_leave_edge = clock_edge + 1;
+
+      // KEPT WRITES IN RING ORDER
+      // An unsure write leaves its register at the new value or at the reset value, whatever came between.
+      foreach (kept_writes[i]) reset_values[kept_writes[i].addr] = register_value(kept_writes[i].addr);
+      foreach (kept_writes[i]) begin
+        int addr = kept_writes[i].addr;
+        ring_write(addr, kept_writes[i].data, core_leave_edge, kept_writes[i].unsure, core_leave_edge + RESTART_BOUND);
+        if (kept_writes[i].unsure && maybe_value.exists(addr)) maybe_value[addr] = reset_values[addr];
+      end
+      kept_writes.delete();
     endfunction
 
     function bit core_answers(longint n);
       return !core_in_reset && n >= core_leave_edge + 1;
     endfunction
 
-    // Ring acceptance rules around a core reset, for a command sampled at core cycle t. The bench adds the time
-    // from the fall of rst_n to the next clock edge, which no cycle count covers.
-    function bit ring_must_refuse(longint t);
-      return core_in_reset || (t >= core_reset_edge && t <= core_leave_edge);
+    // Ring acceptance rules around a core reset, at core cycle t. The bench counts the ring_clk edges after the
+    // fall of rst_n itself, since no cycle count covers them.
+    function bit core_has_left(longint t);
+      return !core_in_reset && t >= core_leave_edge;
     endfunction
 
     function bit ring_may_refuse(longint t);
@@ -1113,16 +1143,23 @@ package bhs_ref_model;
     endfunction
 
     // An accepted ring write, applied in ring order; t_lo is the core cycle of its sampling.
-    function void ring_write(int addr, logic [31:0] data, longint t_lo, bit maybe_lost);
+    function void ring_write(int addr, logic [31:0] data, longint t_lo, bit maybe_lost, longint t_hi = -1);
       write_t entry;
       entry.addr = addr;
+      entry.data = data;
       entry.old_value = register_value(addr);
       entry.new_value = data;
       entry.t_lo = t_lo;
-      entry.t_hi = t_lo + CROSSING_BOUND;
+      entry.t_hi = (t_hi < 0) ? t_lo + CROSSING_BOUND : t_hi;
       entry.refused = 1'b0;
+      entry.unsure = maybe_lost;
       entry.event_index = -1;
-      if (core_in_reset) return;
+
+      // Accepted while the core is in reset, it runs once the core is back
+      if (core_in_reset) begin
+        kept_writes.push_back(entry);
+        return;
+      end
 
       // REFUSED WHILE PENDING
       if (pending && is_shadowed(addr)) begin

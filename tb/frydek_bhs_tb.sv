@@ -278,6 +278,10 @@ module frydek_bhs_tb;
   logic [63:0] ring_held_data;
   bit ring_held_known = 1'b0;
   realtime core_fall_time = -1.0;
+  longint core_fall_ring_edge = 0;
+  bit ring_core_was_up = 1'b0;
+  int core_falls = 0;
+  int reset_losses[int];
   longint ring_edge = 0;
   bit ring_reset_seen = 1'b1;
   longint ring_reset_edge = 0;
@@ -324,10 +328,29 @@ module frydek_bhs_tb;
     end
   end
 
-  always @(negedge rst_n) core_fall_time = $realtime;
+  always @(negedge rst_n) begin
+    core_fall_time = $realtime;
+    core_fall_ring_edge = ring_edge;
+    core_falls++;
+    reset_losses[core_falls] = 0;
+  end
 
   function automatic void ring_core_reset();
-    foreach (ring_reads[i]) ring_reads[i].optional = 1'b1;
+    foreach (ring_reads[i]) begin
+      ring_reads[i].optional = 1'b1;
+      if (ring_reads[i].loss_reset == 0) ring_reads[i].loss_reset = core_falls;
+    end
+  endfunction
+
+  // A core reset loses at most the read in the command register and the response in the response register.
+  function automatic void ring_give_up(bhs_ring_command command);
+    command.state = 5;
+    if (command.loss_reset != 0 && command.ring_edge > ring_leave_edge + 8 + RING_DELAY) begin
+      reset_losses[command.loss_reset]++;
+      if (reset_losses[command.loss_reset] > 2) begin
+        model.fail($sformatf("read of %h is the third read lost in one core reset", command.addr));
+      end
+    end
   endfunction
 
   function automatic void ring_response(logic [63:0] word);
@@ -339,8 +362,7 @@ module frydek_bhs_tb;
     end
     while (ring_reads.size() != 0) begin
       if (!ring_reads[0].optional || ring_reads[0].addr == addr) break;
-      ring_reads[0].state = 5;
-      void'(ring_reads.pop_front());
+      ring_give_up(ring_reads.pop_front());
     end
     if (ring_reads.size() == 0) begin
       model.fail($sformatf("ring response %h without a read", word));
@@ -358,6 +380,7 @@ module frydek_bhs_tb;
 
   always @(posedge ring_clk) begin
     bit in_reset_window;
+    bit fall_window;
     ring_edge++;
 
     // RESET EDGES
@@ -411,17 +434,22 @@ module frydek_bhs_tb;
         end
       end else begin
         ring_last_command.state = 2;
-        if (ring_last_command.must_refuse) model.fail($sformatf("ring command %h accepted during a core reset", ring_last_data));
+        if (ring_last_command.must_refuse) begin
+          model.fail($sformatf("ring command %h accepted at ring_clk edge %0d after the fall of rst_n", ring_last_data,
+                               ring_last_command.ring_edge - core_fall_ring_edge));
+        end
+        // Only a core reset after the sample, or a ring reset, may lose a command.
+        if (ring_last_command.sampled_at < core_fall_time) ring_last_command.loss_reset = core_falls;
         if (ring_last_command.read) begin
-          // Only a reset after the sample, or a ring reset, may lose the response.
-          if (ring_last_command.sampled_at < core_fall_time ||
+          if (ring_last_command.loss_reset != 0 ||
               (ring_last_command.ring_edge >= ring_reset_edge &&
                ring_last_command.ring_edge <= ring_leave_edge + 8 + RING_DELAY)) begin
             ring_last_command.optional = 1'b1;
           end
           ring_reads.push_back(ring_last_command);
         end else begin
-          model.ring_write(ring_last_command.addr, ring_last_command.data, ring_last_command.t_sample, 1'b0);
+          model.ring_write(ring_last_command.addr, ring_last_command.data, ring_last_command.t_sample,
+                           ring_last_command.loss_reset != 0);
         end
         if (ring_out_valid === 1'b1) ring_response(ring_out_data);
       end
@@ -459,9 +487,15 @@ module frydek_bhs_tb;
       ring_drive_command.t_sample = model.now;
       ring_drive_command.sampled_at = $realtime;
       ring_drive_command.ring_edge = ring_edge;
-      ring_drive_command.must_refuse = !rst_n || model.ring_must_refuse(model.now);
-      ring_drive_command.may_refuse = ring_drive_command.must_refuse || model.ring_may_refuse(model.now) ||
-                                      (ring_edge >= ring_reset_edge && ring_edge <= ring_leave_edge + 8 + RING_DELAY);
+      // The node may still take a command at the first 3 edges after the fall of rst_n. From then on it must refuse
+      // until it can have seen the core out of reset, which takes an edge after the core has left. A full command
+      // FIFO holds 8 commands, which are all reads still unanswered in the runs that fill it.
+      fall_window = ring_edge <= core_fall_ring_edge + 3;
+      ring_drive_command.must_refuse = !fall_window && !ring_core_was_up;
+      ring_drive_command.may_refuse = ring_drive_command.must_refuse || fall_window ||
+                                      model.ring_may_refuse(model.now) ||
+                                      (ring_edge >= ring_reset_edge && ring_edge <= ring_leave_edge + 8 + RING_DELAY) ||
+                                      ring_reads.size() >= 8;
       if (ring_drive_command == pulse_on_sample) begin
         pulse_next = model.now + pulse_after;
         if (pulse_after == 1) sf_pulse = 1'b1;
@@ -469,6 +503,7 @@ module frydek_bhs_tb;
       end
     end
     ring_drive_kind = 0;
+    ring_core_was_up = rst_n && model.core_has_left(model.now);
     if (model.failed) finish_fail(model.first_failure);
   end
 
@@ -818,6 +853,7 @@ module frydek_bhs_tb;
   task automatic run_reset_core();
     int period = 96 * 8 + 8;
     logic [31:0] counters[NUM_COUNTERS];
+    bhs_ring_command kept;
     watchdog_limit = 14000;
     ring_foreign_percent = 40;
     small_config(0);
@@ -828,9 +864,14 @@ module frydek_bhs_tb;
     cycles(period + period / 2);
 
     // RESET IN MID-TRAFFIC
+    // The fall comes right after the ring samples the write, so the write still waits in the command FIFO, and the
+    // reads behind it fill the first ring slots after the fall.
     reader_enable = 1'b0;
+    kept = ring_post(1'b0, REG_OFFSET_BASE + 5, 32'h2a);
     void'(ring_post(1'b1, REG_STATUS));
     void'(ring_post(1'b1, REG_COUNTER_BASE + CNT_ADMITTED));
+    for (int i = 0; i < 4; i++) void'(ring_post(1'b1, REG_ID));
+    while (kept.state < 1) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b0;
     source_abort();
@@ -2704,11 +2745,78 @@ module frydek_bhs_tb;
     repeat (20) @(posedge ring_clk);
     while (ring_reads.size() != 0) begin
       if (!ring_reads[0].optional) break;
-      ring_reads[0].state = 5;
-      void'(ring_reads.pop_front());
+      ring_give_up(ring_reads.pop_front());
     end
     ring_read_limit = 5;
     if (writes) read_block(REG_OFFSET_BASE, 20);
+    cycles(40);
+  endtask
+
+  // CORE RESET BEHIND HELD RESPONSES
+  // Reads of distinct unlisted addresses fill the ring slots and a passing word fills every other slot, so a
+  // response leaves only in the slot of an accepted read. A first short core reset makes the node take reads for a
+  // few slots before any response is ready again, which holds the most responses that the ring allows in the
+  // response FIFO, in the core and in the command FIFO. The reset under test falls in that state.
+  bhs_ring_command stream[$];
+
+  task automatic stream_reads(int slots);
+    repeat (slots) begin
+      while (ring_queue.size() < 4) stream.push_back(ring_post(1'b1, UNLISTED_BASE + stream_address++));
+      @(posedge ring_clk);
+    end
+  endtask
+
+  task automatic reset_behind_responses(int length, int phase_percent, int round);
+    realtime fall;
+    int waiting;
+    int later = 0;
+    int answered = 0;
+    stream.delete();
+    ring_read_limit = 64;
+    ring_foreign_percent = 100;
+    stream_reads(12);
+
+    // RESPONSES HELD
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    stream_reads(20);
+    waiting = ring_reads.size();
+    if (waiting < 6) model.fail($sformatf("bench: only %0d reads wait for their responses before the reset", waiting));
+
+    // RESET UNDER TEST
+    @(posedge clk);
+    #(period_ns * phase_percent / 100.0);
+    rst_n = 1'b0;
+    fall = $realtime;
+    #(period_ns * length);
+    rst_n = 1'b1;
+    stream_reads(24);
+    $display("reset round %0d: rst_n low for %0d cycles from %0d%% of a clock period, %0d reads unanswered at the fall",
+             round, length, phase_percent, waiting);
+
+    // PASSING WORDS ALONE FOR A WHILE
+    foreach (stream[i]) ring_wait(stream[i], 2);
+    repeat (30) @(posedge ring_clk);
+    ring_foreign_percent = 30;
+
+    // EVERY READ SAMPLED AFTER THE FALL ANSWERED
+    for (int i = 0; i < 400 && reads_due(); i++) @(posedge ring_clk);
+    repeat (20) @(posedge ring_clk);
+    foreach (stream[i]) begin
+      if (stream[i].sampled_at < fall) continue;
+      later++;
+      if (stream[i].state == 4) answered++;
+      else if (stream[i].state != 3) model.fail($sformatf("read of %h after the fall unanswered", stream[i].addr));
+    end
+    while (ring_reads.size() != 0) begin
+      if (!ring_reads[0].optional) break;
+      ring_give_up(ring_reads.pop_front());
+    end
+    $display("reset round %0d: %0d reads sampled after the fall, %0d answered, %0d reads lost in the reset", round,
+             later, answered, reset_losses[core_falls]);
+    ring_read_limit = 5;
     cycles(40);
   endtask
 
@@ -2720,6 +2828,10 @@ module frydek_bhs_tb;
         reset_in_stream(length, rng.range(0, 99), i % 2 == 1, round);
         round++;
       end
+    end
+    for (int length = 1; length <= 3; length += 2) begin
+      reset_behind_responses(length, rng.range(0, 99), round);
+      round++;
     end
     read_check(REG_STATUS);
   endtask
