@@ -48,7 +48,9 @@ Checks
    * - registers
      - ``ID``, shadows, ``CELL_QUOTA`` and unlisted addresses exact; ``STATUS`` and the counters within the range the model allows for the read's window
    * - resets
-     - the reset table of the note: ``in_tready`` low and no answers while the core is in reset, ``in_tready`` back within 8 cycles, answers from the cycle after the core leaves reset, idle ring outputs during a ring reset, commands refused while the core is in reset, reset values afterwards
+     - the reset table of the note: ``in_tready`` low and no answers while the core is in reset, ``in_tready`` back within 8 cycles, answers from the cycle after the core leaves reset, idle ring outputs during a ring reset, reset values afterwards
+   * - ring at a core reset
+     - a command for node 2 sampled at the first 3 ``ring_clk`` edges after the fall of ``rst_n`` may go either way, and one accepted later but before a ``ring_clk`` edge has followed the core's leaving reset fails the bench; every accepted command sampled after the fall executes (a write is read back, a read is answered once); a write sampled before the fall and not surely executed leaves its register at the written value or at the reset value; at most two reads sampled before the fall go unanswered in each core reset; words of other nodes pass unchanged throughout
 
 A counter read is checked against a range.
 Its low end counts the events that surely happened before the read was sampled on the ring, and its high end the events that may have happened before its response came back.
@@ -84,6 +86,8 @@ The note gives no figure for the following, so the bench uses generous values th
      - 64 cycles plus 6 cycles per cell waiting for the drain
    * - commands may be refused after the core leaves reset
      - 48 cycles
+   * - core leaving reset to the execution of a command kept across the reset
+     - 48 cycles
    * - commands may be refused after the ring node leaves reset
      - 8 ``ring_clk`` cycles
    * - ring command to its read response
@@ -107,7 +111,7 @@ The findings R1 to R9, C1 to C6 and S1 to S5 are those of ``doc/design_review.rs
      - sixteen beams on four carriers, four dwells of 96 slots each, frames of 2 to 60 slots offered every cycle for three superframes while every carrier requests every cycle, then drained; prints ``ingress_words_per_cycle``, ``carrier_words_per_cycle`` and ``workload_drops``, and gives the activity for power
      - sustained rate, R2, R6
    * - ``reset_core``
-     - ``rst_n`` alone in mid-traffic with reads in flight and commands sent during the reset, the source and all carriers active from the first cycle after it, reset values of every register and of every beam's map, offset and longest frame read back, then a new plan
+     - ``rst_n`` alone in mid-traffic, falling in the core cycle after the ring samples a write to ``OFFSET[5]``, with reads in flight and commands sent during the reset; the source and all carriers active from the first cycle after it, reset values of every register and of every beam's map, offset and longest frame read back (``OFFSET[5]`` may read the written value), then a new plan
      - R5, C2
    * - ``reset_ring``
      - map, offset and longest frame of beams 8 to 45 written without a commit, each field with both levels of every bit, and beams 46, 127 and 255 written and read as 0; then ``ring_rst_n`` alone with writes and reads in flight, commands from the first ``ring_clk`` cycle after it, every beam's shadows read back, no swap, and the shadows committed at the end
@@ -150,8 +154,8 @@ The findings R1 to R9, C1 to C6 and S1 to S5 are those of ``doc/design_review.rs
      - the idle-frame cases of the table under "Idle kind of release 1.3"
      - idle frames outside every dwell
    * - ``reset_short``, ``reset_long``
-     - a command for node 2 in every ring slot (reads of distinct unlisted addresses and writes of distinct values to ``OFFSET``), with ``rst_n`` low for 1 to 3 cycles from a random point of a ``clk`` period in 12 rounds, or for 40 to 80 cycles in 4 rounds; every command sampled from the fall of ``rst_n`` until the core has left reset must leave refused, every other one must execute, every accepted read must be answered with its own address, and the writes are read back
-     - no command taken during a core reset (D1)
+     - a command for node 2 in every ring slot (reads of distinct unlisted addresses and writes of distinct values to ``OFFSET``), with ``rst_n`` low for 1 to 3 cycles from a random point of a ``clk`` period in 12 rounds, or for 40 to 80 cycles in 4 rounds, checked by the ring rules of a core reset above; every accepted read must be answered with its own address, and the writes are read back. ``reset_short`` adds two rounds in which every free ring slot carries a passing word, so responses leave only in the slots of accepted reads. A first reset of 1 cycle leaves reads waiting for their responses, and the reset under test (1 or 3 cycles) falls with them in the response FIFO, the core and the command FIFO while reads of distinct addresses go on in every slot
+     - commands and responses kept across a core reset
    * - ``ring_hold``
      - reads whose responses leave while the ring is otherwise idle; ``ring_out_data`` must not change while ``ring_out_valid`` is low (checked in this run only, so that the other runs fail on their own faults first)
      - response word loaded only when sent (D2)
@@ -197,9 +201,9 @@ In ``dwells`` the D-G frame of dwell 5 left at slot 242, the first slot of its d
      - 0
      - 0
    * - ``reset_core``
-     - 6,705
-     - 20
-     - 40
+     - 6,712
+     - 17
+     - 36
      - 0
      - 0
      - 0
@@ -317,7 +321,7 @@ In ``dwells`` the D-G frame of dwell 5 left at slot 242, the first slot of its d
      - 0
 
 The table gives the Verilator runs. The four-state simulator gives the same figures except for three runs.
-``reset_core`` counts 16 frames sent after its reset, and the random runs take another course there (seed 4: 20,971 cycles, 78 sent, 88 refused, 4 flushed, none cut; seed 17: 19,951 cycles, 92 sent, 85 refused, 5 flushed, none dropped, 2 cut).
+``reset_core`` counts 20 frames sent after its reset, and the random runs take another course there (seed 4: 20,971 cycles, 78 sent, 88 refused, 4 flushed, none cut; seed 17: 19,951 cycles, 92 sent, 85 refused, 5 flushed, none dropped, 2 cut).
 The frame counts of ``reset_core`` start at its reset.
 The random runs leave frames queued at their end, since their plans visit only some of the beams that the source feeds.
 All of seeds 1 to 40 pass, also with the model that reads the guard from bits 27:20, and ``design.json`` runs seeds 4 and 17.
@@ -329,6 +333,39 @@ The counts of the assertion section below were taken before that phase was added
 On the RTL and bench of commit ``7c6deff`` we ran ``make bench``, ``make sim``, ``random`` seeds 1 to 40 in Verilator, the sign-off checks lock, design, bench, mutants and coverage, and the scratch copies that the sections below name.
 Of the wrong expectations in the next section we repeated only that of the swap.
 We did not repeat the copy with a fixed-priority arbiter, nor the scan shift and reset X runs below, which were made on netlists from before the commit rule changed.
+
+Ring at a core reset
+--------------------
+
+Since the crossing FIFOs and their contents are kept across a core reset, the ring checks of ``reset_short``, ``reset_long`` and ``reset_core`` follow the rules of the ring table above.
+The bench counts ``ring_clk`` edges from the fall of ``rst_n`` itself, and it takes the node to have possibly seen the core out of reset only from the first ``ring_clk`` edge after the core has left reset.
+The model holds the writes accepted during the reset and applies them in ring order when the core leaves reset.
+A write that was still crossing at the fall is applied then as well, and its register may read either its new value or its reset value.
+The bench cannot tell which command the core had taken at the fall, so it allows this for every write sampled before the fall and within the crossing bound of it, and limits only the reads, at two per reset.
+
+In the two added rounds of ``reset_short``, 7 reads were unanswered at the fall.
+Of the reads sampled after the fall, 25 of 27 and 26 of 28 were answered once with their own address and the others were refused, and one read sampled before the fall went unanswered in each round.
+We could not fill the response FIFO from the ports.
+Under passing traffic only an accepted read frees an output slot, and every free slot carries the oldest response that is ready.
+So the responses waiting at the ring side never outnumber the reads taken within one crossing latency, about 6 ``ring_clk`` cycles, and the round holds at most 8 reads unanswered, most of them still in the command FIFO, the core or the pointer synchronizers.
+A trial with up to eight 1-cycle resets ahead of the reset under test still left 7 reads unanswered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - scratch copy of the RTL
+     - run
+     - first failure
+   * - the ring side of the command FIFO samples the core's flag through 4 stages, so it accepts up to the fourth edge after the fall
+     - ``reset_long``, ``reset_core``
+     - ``ring command 2800080900000000 accepted at ring_clk edge 4 after the fall of rst_n``
+   * - the core side's read pointer follows the write pointer while the core is in reset, which empties the command FIFO
+     - ``reset_short``, ``reset_long``, ``reset_core``
+     - ``ring response for 0000081d while the read of 00000806 is due`` (``reset_long``)
+
+``reset_short`` passes on the first copy.
+Its resets of 1 to 3 cycles end before the fourth edge after the fall, and a node that has seen the core out of reset may then accept.
 
 Checks shown to fail
 --------------------
