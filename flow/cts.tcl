@@ -133,6 +133,10 @@ foreach clock {clk ring_clk} {
 # leaves drive 8 pins at most. Only the largest buffer builds the trees, because the top levels cross the die and
 # the gated branches run three levels deep: with buf_8 as well the builder put it on branches of up to 550 um, and
 # on one gated netlist the latest clk register came at 2.316 ns, over the 2.26 ns limit (record clock_layers).
+# The builder prices its nets on the clock's routing layers, so they are set as the router takes them, with Metal4 and
+# Metal5 above the leaves. On the floorplan's Metal2 to Metal5 it built the tree for slower wire, with more levels,
+# and the latest register came 0.2 ns later (record clock_strips).
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 clock_tree_synthesis -sink_clustering_size $fanout_limit -buf_list $tree_cells -root_buf $root_cell {*}$cts_args
 
