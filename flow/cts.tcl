@@ -140,6 +140,147 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 clock_tree_synthesis -sink_clustering_size $fanout_limit -buf_list $tree_cells -root_buf $root_cell {*}$cts_args
 
+# BRANCHES ACROSS THE STRIPS
+# The builder clusters by distance alone, so some of its nets run from one side of a strip to the other, where the
+# strip blocks Metal1 to Metal4 and the wire goes over it on Metal5 or round it through a gap. It prices that wire
+# as a straight one, and each crossing left the registers behind it about 60 ps later than the rest once routed
+# (record clock_strips).
+# Every load of a tree net whose driver stands across a strip, in the strip's own column, is hung on the net of the
+# same tree and behind the same gate whose driver stands on the load's side, has a free slot and comes closest to
+# the arrival that the builder aimed at, no later and at most 0.12 ns earlier. The trim after routing takes up the
+# difference.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set strip_reach 500.0
+set strip_early 0.12
+
+source flow/clock_strips.tcl
+
+proc inst_centre {inst} {
+  global dbu
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# Tree nets of each clock with the gate that they lie behind, or the clock itself.
+set tree_nets {}
+foreach clock {clk ring_clk} {
+  set queue [list [$block findNet $clock] $clock]
+  while {[llength $queue]} {
+    set queue [lassign $queue net domain]
+    lappend tree_nets $net $domain
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {![$load isInputSignal] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        if {[$load getMTerm] ne [[$inst findITerm CLK] getMTerm]} {
+          continue
+        }
+        set next [[$inst findITerm GCLK] getNet]
+        set next_domain [$inst getName]
+      } elseif {[is_buffer $inst]} {
+        set next [[driver_of_inst $inst] getNet]
+        set next_domain $domain
+      } else {
+        continue
+      }
+      if {$next ne "NULL"} {
+        lappend queue $next $next_domain
+      }
+    }
+  }
+}
+
+# A register only joins a net that drives registers alone, and a buffer or gate one that drives none, so that the
+# trim still finds every register below a leaf of its own.
+proc drives_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] findITerm SCD] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set taps {}
+foreach {net domain} $tree_nets {
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+    continue
+  }
+  lappend taps [list $net $domain [get_property [sta::db_to_sta_pin $driver] arrival_max_rise] \
+    [inst_centre [$driver getInst]] [drives_registers $net]]
+}
+
+set moved 0
+set kept 0
+set emptied {}
+foreach {net domain} $tree_nets {
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set from [inst_centre [$driver getInst]]
+  set aim [get_property [sta::db_to_sta_pin $driver] arrival_max_rise]
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} {
+      continue
+    }
+    set to [inst_centre [$load getInst]]
+    if {![across_strip $from $to]} {
+      continue
+    }
+    set register [expr {[[$load getInst] findITerm SCD] ne "NULL"}]
+    set chosen "NULL"
+    foreach tap $taps {
+      lassign $tap tap_net tap_domain arrival place leaf
+      if {$tap_domain ne $domain || $tap_net eq $net || $leaf != $register || $arrival > $aim ||
+          $arrival < $aim - $strip_early || [load_count $tap_net] >= $fanout_limit || [across_strip $place $to] ||
+          abs([lindex $place 0] - [lindex $to 0]) + abs([lindex $place 1] - [lindex $to 1]) > $strip_reach} {
+        continue
+      }
+      if {$chosen eq "NULL" || $arrival > $chosen_arrival} {
+        set chosen $tap_net
+        set chosen_arrival $arrival
+      }
+    }
+    if {$chosen eq "NULL"} {
+      incr kept
+      puts [format "strip crossing: %s stays on %s, no net on its side" [[$load getInst] getName] [$net getName]]
+      continue
+    }
+    $load disconnect
+    $load connect $chosen
+    lappend emptied [$net getName]
+    incr moved
+    puts [format "strip crossing: %s from %s (%.3f ns) to %s (%.3f ns)" [[$load getInst] getName] [$net getName] \
+      $aim [$chosen getName] $chosen_arrival]
+  }
+}
+
+# Buffers left without loads are removed, up to the net that still has others.
+set removed 0
+foreach name [lsort -unique $emptied] {
+  set net [$block findNet $name]
+  while {$net ne "NULL" && [load_count $net] == 0 && [set driver [driver_of $net]] ne "NULL" &&
+         [is_buffer [$driver getInst]]} {
+    set buffer [$driver getInst]
+    set input "NULL"
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr removed
+    set net $input
+  }
+}
+puts "strip crossing: $moved loads hung on their own side, $kept left, $removed buffers removed"
+
 # RING CLOCK ROOT
 # The builder stands the root buffer among the sinks. The ring_clk sinks lie in their box 450 um and more above the
 # pin, and the root stood at the box's far edge, so the pin's own driver drove 680 um of wire alone (0.43 ns at the
