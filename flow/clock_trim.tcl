@@ -15,6 +15,7 @@ set trim_passes 5
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+source flow/clock_strips.tcl
 
 # Extracted as the ECO-size report does, with the capacitance scaled for each corner.
 proc trim_extract {} {
@@ -132,8 +133,9 @@ proc trim_remove {name} {
 # LATE TAIL
 # The latest leaves of the routed tree hang below a few clock gates in the channels under the northern strips, up to
 # eleven levels from the pin at the south edge (record ring_region). Each gate with a leaf within 50 ps of the latest
-# register gets a buffer of its own, fed from a net of the ungated tree within 600 um and standing beside that net's
-# driver, chosen so that the gate's clock comes about 70 ps earlier. The whole branch then comes earlier, and the trim
+# register gets a buffer of its own, fed from a net of the ungated tree within 600 um and on the gate's side of every
+# strip, and standing beside that net's driver, chosen so that the gate's clock comes about 70 ps earlier. The step
+# runs twice, each time against the latest register left. The whole branch then comes earlier, and the trim
 # below brings it back into its window where it overshoots. Nets that feed a macro's clock buffer are not taken, so
 # that no macro's own clock moves, and a buffer that fed the gate alone is removed. A moved gate that clocks a
 # macro's output registers shortens that macro's lead by its gain, which the target check reads.
@@ -143,6 +145,8 @@ set tail_gain 0.070
 set tail_buffer sg13g2_buf_16
 set tail_buffer_delay 0.200
 set tail_reach 600.0
+# Once the latest gate has moved, the next ones lie a few ps below it, so a second round takes those.
+set tail_rounds 2
 
 proc trim_driver {net} {
   foreach iterm [$net getITerms] {
@@ -218,128 +222,136 @@ proc trim_centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
-trim_extract
-set register_pins [trim_register_pins $trim_clock]
-set leaves [trim_leaves $register_pins]
-set latest [trim_latest $register_pins]
-set tail_gates [dict create]
-foreach leaf $leaves {
-  set range [trim_leaf_range $leaf $register_pins]
-  if {[llength $range] && [lindex $range 1] >= $latest - $tail_window} {
-    set gate [trim_gate_above $leaf]
-    if {$gate ne ""} {
-      dict set tail_gates [$gate getName] $gate
+set moved_gates [dict create]
+for {set round 1} {$round <= $tail_rounds} {incr round} {
+  trim_extract
+  set register_pins [trim_register_pins $trim_clock]
+  set leaves [trim_leaves $register_pins]
+  set latest [trim_latest $register_pins]
+  set tail_gates [dict create]
+  foreach leaf $leaves {
+    set range [trim_leaf_range $leaf $register_pins]
+    if {[llength $range] && [lindex $range 1] >= $latest - $tail_window} {
+      set gate [trim_gate_above $leaf]
+      if {$gate ne "" && ![dict exists $moved_gates [$gate getName]]} {
+        dict set tail_gates [$gate getName] $gate
+      }
     }
   }
-}
 
-# The latest register below each net of the tree. A tap whose own registers come near the latest is not taken,
-# since the new buffer's load and the tap's new route make them a few ps later.
-set subtree_latest [dict create]
-dict for {name unused} $register_pins {
-  set time [get_property [get_pins $name] arrival_max_rise]
-  set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
-  for {set level 0} {$level < 40 && $net ne "NULL"} {incr level} {
-    if {[dict exists $subtree_latest [$net getName]] && [dict get $subtree_latest [$net getName]] >= $time} {
-      break
-    }
-    dict set subtree_latest [$net getName] $time
-    set driver [trim_driver $net]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set inst [$driver getInst]
-    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[trim_is_buffer $inst]} {
-      set net [trim_input_net $inst]
-    } else {
-      break
+  # The latest register below each net of the tree. A tap whose own registers come near the latest is not taken,
+  # since the new buffer's load and the tap's new route make them a few ps later.
+  set subtree_latest [dict create]
+  dict for {name unused} $register_pins {
+    set time [get_property [get_pins $name] arrival_max_rise]
+    set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    for {set level 0} {$level < 40 && $net ne "NULL"} {incr level} {
+      if {[dict exists $subtree_latest [$net getName]] && [dict get $subtree_latest [$net getName]] >= $time} {
+        break
+      }
+      dict set subtree_latest [$net getName] $time
+      set driver [trim_driver $net]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        set net [[$inst findITerm CLK] getNet]
+      } elseif {[trim_is_buffer $inst]} {
+        set net [trim_input_net $inst]
+      } else {
+        break
+      }
     }
   }
-}
 
-set taps {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]] || ![trim_ungated $inst]} {
-    continue
-  }
-  set output "NULL"
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set output $iterm
-    }
-  }
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-    continue
-  }
-  set net [$output getNet]
-  set feeds_macro 0
-  foreach iterm [$net getITerms] {
-    if {[string match clk_macro* [[$iterm getInst] getName]]} {
-      set feeds_macro 1
-    }
-  }
-  if {!$feeds_macro && [dict exists $subtree_latest [$net getName]]} {
-    lappend taps [list $net [get_property [sta::db_to_sta_pin [trim_driver $net]] arrival_max_rise] \
-      {*}[trim_centre $inst]]
-  }
-}
-
-global_route -start_incremental
-set tail_nets {}
-set tail_cells {}
-dict for {name gate} $tail_gates {
-  set clock_pin [$gate findITerm CLK]
-  set old_net [$clock_pin getNet]
-  set arrival [get_property [sta::db_to_sta_pin $clock_pin] arrival_max_rise]
-  set aim [expr {$arrival - $tail_gain - $tail_buffer_delay}]
-  lassign [trim_centre $gate] gate_x gate_y
-  set chosen "NULL"
-  foreach tap $taps {
-    lassign $tap net tap_arrival tap_x tap_y
-    if {$net eq $old_net || $tap_arrival > $aim + 0.5 * $tail_gain || $tap_arrival < $aim - 2 * $tail_gain ||
-        [dict get $subtree_latest [$net getName]] > $latest - $tail_clear ||
-        abs($tap_x - $gate_x) + abs($tap_y - $gate_y) > $tail_reach || [llength [$net getITerms]] > 8} {
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] || ![trim_ungated $inst]} {
       continue
     }
-    if {$chosen eq "NULL" || abs($tap_arrival - $aim) < abs($chosen_arrival - $aim)} {
-      set chosen $net
-      set chosen_arrival $tap_arrival
-      set chosen_place [list $tap_x $tap_y]
+    set output "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      }
+    }
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    set feeds_macro 0
+    foreach iterm [$net getITerms] {
+      if {[string match clk_macro* [[$iterm getInst] getName]]} {
+        set feeds_macro 1
+      }
+    }
+    if {!$feeds_macro && [dict exists $subtree_latest [$net getName]]} {
+      lappend taps [list $net [get_property [sta::db_to_sta_pin [trim_driver $net]] arrival_max_rise] \
+        {*}[trim_centre $inst]]
     }
   }
-  if {$chosen eq "NULL"} {
-    puts "clock tail: $name has no earlier net within $tail_reach um"
-    continue
-  }
-  $clock_pin disconnect
-  $clock_pin connect $chosen
-  set taps [lmap tap $taps { expr {[lindex $tap 0] eq $chosen ? [continue] : $tap} }]
-  set buffer [insert_buffer -load_pins [sta::db_to_sta_pin $clock_pin] -buffer_cell $tail_buffer \
-    -location $chosen_place -buffer_name clk_tail -net_name clk_tail]
-  lappend tail_cells [get_full_name $buffer]
-  lappend tail_nets $chosen
-  puts [format "clock tail: %s from %s (%.3f ns) to %s (%.3f ns) through %s" $name [$old_net getName] $arrival \
-    [$chosen getName] $chosen_arrival [get_full_name $buffer]]
 
-  # A buffer chain that now drives nothing is removed up to the net that still has other loads.
-  set net $old_net
-  while {[llength [$net getITerms]] == 1 && [set driver [trim_driver $net]] ne "NULL" &&
-         [trim_is_buffer [$driver getInst]]} {
-    set buffer [$driver getInst]
-    set input_net [trim_input_net $buffer]
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
-    set net $input_net
+  global_route -start_incremental
+  set tail_nets {}
+  set tail_cells {}
+  dict for {name gate} $tail_gates {
+    set clock_pin [$gate findITerm CLK]
+    set old_net [$clock_pin getNet]
+    set arrival [get_property [sta::db_to_sta_pin $clock_pin] arrival_max_rise]
+    set aim [expr {$arrival - $tail_gain - $tail_buffer_delay}]
+    lassign [trim_centre $gate] gate_x gate_y
+    set chosen "NULL"
+    foreach tap $taps {
+      lassign $tap net tap_arrival tap_x tap_y
+      # The new buffer stands beside the tap, so a tap across a strip from the gate is never taken. In release 1.4 a
+    # buffer in the band drove 594 um of wire over payload strip 10 to its access gate, whose registers then came
+    # 0.11 ns later and became the latest.
+    if {$net eq $old_net || $tap_arrival > $aim + 0.5 * $tail_gain || $tap_arrival < $aim - 2 * $tail_gain ||
+          [dict get $subtree_latest [$net getName]] > $latest - $tail_clear ||
+          abs($tap_x - $gate_x) + abs($tap_y - $gate_y) > $tail_reach || [llength [$net getITerms]] > 8 ||
+          [across_strip [list $tap_x $tap_y] [list $gate_x $gate_y]]} {
+        continue
+      }
+      if {$chosen eq "NULL" || abs($tap_arrival - $aim) < abs($chosen_arrival - $aim)} {
+        set chosen $net
+        set chosen_arrival $tap_arrival
+        set chosen_place [list $tap_x $tap_y]
+      }
+    }
+    if {$chosen eq "NULL"} {
+      puts "clock tail: $name has no earlier net within $tail_reach um"
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $chosen
+    set taps [lmap tap $taps { expr {[lindex $tap 0] eq $chosen ? [continue] : $tap} }]
+    set buffer [insert_buffer -load_pins [sta::db_to_sta_pin $clock_pin] -buffer_cell $tail_buffer \
+      -location $chosen_place -buffer_name clk_tail -net_name clk_tail]
+    lappend tail_cells [get_full_name $buffer]
+    dict set moved_gates $name 1
+    lappend tail_nets $chosen
+    puts [format "clock tail: %s from %s (%.3f ns) to %s (%.3f ns) through %s" $name [$old_net getName] $arrival \
+      [$chosen getName] $chosen_arrival [get_full_name $buffer]]
+
+    # A buffer chain that now drives nothing is removed up to the net that still has other loads.
+    set net $old_net
+    while {[llength [$net getITerms]] == 1 && [set driver [trim_driver $net]] ne "NULL" &&
+           [trim_is_buffer [$driver getInst]]} {
+      set buffer [$driver getInst]
+      set input_net [trim_input_net $buffer]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      set net $input_net
+    }
+    lappend tail_nets $net
   }
-  lappend tail_nets $net
-}
-puts "clock tail: [dict size $tail_gates] gates in the late tail, [llength $tail_cells] given a buffer"
-if {[llength $tail_cells]} {
-  trim_route $tail_cells [lsort -unique $tail_nets]
-} else {
-  global_route -end_incremental
+  puts "clock tail round $round: [dict size $tail_gates] gates in the late tail, [llength $tail_cells] given a buffer"
+  if {[llength $tail_cells]} {
+    trim_route $tail_cells [lsort -unique $tail_nets]
+  } else {
+    global_route -end_incremental
+  }
 }
 
 # PASSES
