@@ -13,7 +13,7 @@ CTS_ARGS := -max_skew 0.15
 
 # CLOCK TREE
 $(CTS_DIR)/cts.stamp: STAMP_WORDS = $(LAYPNR_VERSION) $(CTS_ARGS)
-$(CTS_DIR)/cts.stamp: $(PLACE_DIR)/$(TOP).place.odb $(FUNC_SDC) flow/cts.tcl flow/scan_order.tcl flow/corners.tcl flow/parasitics.tcl $(BACKEND_HOOK) FORCE
+$(CTS_DIR)/cts.stamp: $(PLACE_DIR)/$(TOP).place.odb $(FUNC_SDC) flow/cts.tcl flow/clock_strips.tcl flow/scan_order.tcl flow/corners.tcl flow/parasitics.tcl $(BACKEND_HOOK) FORCE
 	$(stamp)
 
 $(CTS_DIR)/$(TOP).cts.odb: $(CTS_DIR)/cts.stamp
@@ -32,7 +32,7 @@ $(ROUTE_DIR)/$(TOP).global.odb: $(ROUTE_DIR)/global.stamp
 	$(call logged,global,env INPUT_DB=$(CTS_DIR)/$(TOP).cts.odb STEP=global OUTPUT=$(ROUTE_DIR)/$(TOP).global RESULT_DIR=$(@D) PRE_ROUTE_TCL=$(BACKEND_HOOK) $(LAYPNR) flow/route.tcl)
 
 $(ROUTE_DIR)/detail.stamp: STAMP_WORDS = $(LAYPNR_VERSION)
-$(ROUTE_DIR)/detail.stamp: $(ROUTE_DIR)/$(TOP).global.odb flow/route.tcl flow/clock_trim.tcl flow/corners.tcl flow/parasitics.tcl $(BACKEND_HOOK) $(POST_ROUTE_HOOK) FORCE
+$(ROUTE_DIR)/detail.stamp: $(ROUTE_DIR)/$(TOP).global.odb flow/route.tcl flow/clock_trim.tcl flow/clock_strips.tcl flow/corners.tcl flow/parasitics.tcl $(BACKEND_HOOK) $(POST_ROUTE_HOOK) FORCE
 	$(stamp)
 
 $(ROUTE_DIR)/$(TOP).detail.odb: $(ROUTE_DIR)/detail.stamp
