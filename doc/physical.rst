@@ -242,6 +242,18 @@ The trunk was not tried again on the split array.
 * The builder balances on estimates that price each cut from Via1 to Via4 at the LEF's 20 ohms, where the platform's values give 2 ohms.
   The routed clock nets of release 1.0 had a cut every 26 um above the leaves and every 8 um in the leaf nets, which gave most of their resistance, so a tree balanced without the cuts spread further once routed (record ``clock_layers``).
 * The clock nets above the leaves route on Metal4 and Metal5, and the leaf nets on the signal layers.
+  The builder prices its nets on the clock's layers, so the tree step sets them as the router takes them.
+  Left at the floorplan's Metal2 to Metal5, it built the tree of release 1.4 for slower wire, and the latest ``clk``
+  register came 0.2 ns later before the trim (record ``clock_strips``).
+* The builder clusters by distance, so some of its nets join loads on either side of a strip, within its column.
+  Such a net goes over the strip on Metal5 or round it through a gap, and each crossing left its registers about
+  60 ps later once routed.
+  After the builder, every such load is hung on a net of the same tree, behind the same gate, whose driver stands on
+  its own side, has a free slot and arrives at most 0.12 ns before the old driver (``flow/clock_strips.tcl`` holds
+  the test).
+  Registers join only nets that drive registers, so that the trim still reaches them.
+  On release 1.4 this moved 23 loads and left 59, mostly registers of gated groups that the placer split across a
+  strip.
 * On the netlist of release 1.0 a bound of 100 um on each leaf cluster narrowed the leaf stage, whose nets behind the clock gates spanned up to 826 um, and cut the trim to 247 buffers.
   On the gated netlist of release 1.1 the same bound built 5,438 buffers over 12 levels, put the latest ``clk`` register at 2.280 ns, over the limit of 2.26 ns, and still took 2,421 trim buffers, so the flow leaves the clusters to the builder.
 * The tree of ``clk`` on the netlist of release 1.1 has 3,693 buffers over up to 12 levels, and that of ``ring_clk`` 133.
@@ -264,12 +276,18 @@ The trunk was not tried again on the split array.
   On the netlist of release 1.0 the via-aware tree with 100 um clusters spread 0.201 ns once routed and took 247 trim buffers.
   On the gated netlist of release 1.1 the tree of ``buf_16`` spreads 0.246 ns once routed, most leaves lie more than 0.145 ns before the latest register, and 2,108 trim buffers bring it to 0.145 ns.
   The late tail is a few branches whose routes the builder's model does not foresee, and the 150 trim buffers that we aim for are not reached (record ``clock_layers``).
+  On release 1.4 the flow of that release took 2,702 trim cells and ended at 0.157 ns, and with the clock's layers,
+  the branches kept off the strips and two tail rounds it takes 379 and ends at 0.145 ns, with the latest register at
+  2.007 ns (record ``clock_strips``).
   Upsizing the 27 leaves of the latest registers to ``buf_16`` made the latest register later (2.035 to 2.098 ns), because their parents slowed, and a tighter window of 0.135 ns took 2,567 leaves and still ended at 0.145 ns, so neither was kept.
   A leaf that also feeds a macro's clock buffer is never trimmed, so the macros keep their lead.
 * Before the trim, each clock gate with a leaf within 50 ps of the latest ``clk`` register gets a ``buf_16`` of its own
-  (``clk_tail*``), fed from a net of the ungated tree within 600 um whose registers come at least 30 ps before the
-  latest, so that the gate's clock comes about 70 ps earlier.
+  (``clk_tail*``), fed from a net of the ungated tree within 600 um, on the gate's side of every strip, whose
+  registers come at least 30 ps before the latest, so that the gate's clock comes about 70 ps earlier.
+  The step runs twice, the second time against the latest register that the first left.
   A tap feeds one such buffer at most and never a macro's clock buffer.
+  In release 1.4 a tap in the band fed payload 10's access gate over strip 10, and its registers came 0.11 ns later,
+  the latest of that release.
   On the layout of release 1.2 it gave four of the five late gates a tap, took the latest register from 2.254 to
   2.236 ns and the trim from 1,779 to 1,104 buffers, and cost 20 ps of setup (record ``ring_region``).
   A moved gate that clocks a macro's output registers shortens that macro's lead by its gain, and the target check

@@ -99,3 +99,10 @@ record_1_4a,sign-off,,,,0.104,0,0,2565180,make signoff --record THREADS=8 in the
 route_1_4c,routed,143544,0.390,0,0.073,0,0,,make gds eco THREADS=8 at 25b5a41 (slew margins of 10% in the design repairs after global routing and 5% in the repair on the extracted design): routed with 0 router markers; flow report setup slow +0.390 hold fast +0.073 at 40 ps (+0.053 at 60 ps); ECO 4 hold and 115 wire buffers; 122 resized; 39 moved; about 8 min
 record_1_4b,sign-off,,,,,0,0,,make signoff --record THREADS=8 in the working build at 290a6c2 layout: base electrical failed on one SRAM data input (A_DIN[54] of payload 9 at 0.5962 ns against 0.5952); 22 other checks passed, crossings among them; stopped before rtl and mutants reported, to mend the margin
 record_1_4,sign-off,,0.415,0,0.122,0,0,2529949,make signoff --record THREADS=8 in the working build at 25b5a41: base PASS 29 checks; ECO PASS 30 (frozen 7/7; 39 moved; hold 0.065 at 60 ps; 50.55 mW); runs/signoff.csv renewed; own checks missed: clk targets (skew 0.160-0.175 ns) and four-state bench runs (3 of 35 fail on RTL and 8 on each netlist); make exit 1; 77 min
+clock_strips_base,routed,,0.377,0,0.121,0,,,make route THREADS=8 at 7212450 (flow of release 1.4 on its netlist): clk 2.224 to 2.381 ns; skew 0.157 slow 0.166 fast (flow extraction); 2702 trim cells; check-targets fails
+clock_strips_layers,global route,,0.611,0,,,,,scratch: clock priced on Metal4-Metal5 at the tree step; builder 1713 to 1851 ps; clk 1.814 to 2.079 ns on a detailed route before the trim (2.027 to 2.277 before)
+clock_strips_v1,routed,,,,0.069,0,,,first strip step (registers allowed onto buffer nets): trim stopped at 0.314 ns with 1185 cells; skew 0.314 slow 0.200 fast; not kept
+clock_strips_one_round,routed,,0.401,0,0.097,0,,,layers and strip step with one late-tail round: 552 trim cells; clk 1.862 to 2.007 ns; skew 0.145 slow 0.145 fast; ECO revision 0.147 and 0.146
+clock_strips,routed,,0.406,0,0.055,0,,,two late-tail rounds: 379 trim cells; clk 1.862 to 2.007 ns; skew 0.145 slow 0.141 fast; ECO revision 0.143 and 0.140; ECO setup +0.279; sign-off electrical failed on a plan macro A_DIN[13] (0.6001 ns)
+clock_strips_window130,routed,,0.401,0,,0,,,trim window 0.130 ns: 942 trim cells; skew 0.130 slow 0.140 fast; not kept
+clock_strips_slew10,routed,,0.406,0,,0,,,post-route repair keeps 10% of slew limits: signoff --only slack electrical clocks sdc PASS (setup +0.396 hold +0.071); check-targets on sign-off SPEF: clk 1.861 to 2.007 ns; skew 0.146 slow 0.138 fast; ECO revision 0.143 and 0.140 (flow)
