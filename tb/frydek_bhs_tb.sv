@@ -3112,8 +3112,12 @@ module frydek_bhs_tb;
           walk_derived.push_back(slot);
         end
         parts = {parts, (parts == "") ? "" : " ", $sformatf("%0d:[%0d,%0d)@%0d", entry.beam, data_start, stop, sod)};
-        if (walk_parts.exists(entry.beam)) walk_parts[entry.beam] += 1;
-        else walk_parts[entry.beam] = 1;
+        // In case 6 a part with fewer than 2 guard slots after any overlap gets no frame, because the interface
+        // note does not have the frame ready at its data start, so it may wait there for ever.
+        if (test_case != 6 || data_start - sod >= 2) begin
+          if (walk_parts.exists(entry.beam)) walk_parts[entry.beam] += 1;
+          else walk_parts[entry.beam] = 1;
+        end
         data_end = stop;
         skipped = '0;
       end else begin
