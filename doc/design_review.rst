@@ -543,3 +543,66 @@ the RTL changes, and who worked cases through them and ran the bench on scratch 
      - The ring reset left the load enable, so the register takes passing words during the reset while the valid bit is held low, and the interface note gives ``ring_out_data`` as unknown from the assertion of ``ring_rst_n`` until the next word.
      - reasoned; ``ring_out_valid`` is low in that cycle, so no port takes the word
 
+
+Release 1.4: second layout
+--------------------------
+
+The first layout of release 1.4 left two of its mends short of the cause (W1, W3), and its four-state bench runs
+failed (W4), so release 1.4 gets a second synthesis and layout (record ``rtl_1_4b``).
+The planned changes were then reviewed by a reader who had no part in them and worked cases through the plan and the
+RTL (F1 to F5 and W2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 25 20
+
+   * - #
+     - finding and failing case
+     - severity
+     - fix
+     - test or run that covers it
+   * - W1
+     - A data part after the second of a superframe was placed late or never, behind dwells with D = 0 (five 1-slot parts of beam 0, each after five zero-slot dwells: the parts at slots 2 to 4 never sent) and behind dwells lying inside three parts held at once (thirty such dwells after parts at slots 30 to 33: beam 4's part at slot 34 never sent).
+     - serious
+     - The walk of the armed plan marks every row with D = 0, the prefetch reads only unmarked rows, and the walker holds one more part, so it walks on past a part found early.
+     - ``walk-4``, ``walk-5``, ``walk-6``
+   * - W2
+     - The walker still reads every dwell with D > 0. A walk held by four parts placed early can meet a long run of such dwells that lie inside them: five 1-slot parts at offset 1023 (slots 1023 to 1027), then 122 dwells inside them, then a part whose sod slot is 1028; the walk resumes near slot 1024 and needs about 500 cycles, so that part is not sent.
+     - serious
+     - None in this layout; listed as open. Holding a gap sum for every part of the active and the armed plan takes about 11,000 scan flops (about 0.7 mm2) against about 0.11 mm2 left under the floorplan's utilization bound. Writing each gap's sum into the armed plan's row before the part would fit, but lengthens the commit rule to about 780 cycles and alters the shadow plan's rows after a swap, both changes at the ports. The interface note states the bound that plans meet.
+     - ``walk-7`` (fails, listed in ``signoff/pending``)
+   * - W3
+     - The first mend of D1 closed the command FIFO's ring side through a flag that the core reset cleared asynchronously, and the flag reached ``ring_out_valid``, the 64-bit load select of ``ring_out_data``, the command FIFO's write pointer and entries and the response FIFO's read pointer through logic (design review V1), so an assertion near a ``ring_clk`` edge could lose a command unrefused, mix an output word or send a response twice.
+     - serious
+     - A core reset no longer clears the crossing FIFOs. The ring side refuses commands once its synchronized view shows the core down, so a command sampled at the first 3 ``ring_clk`` edges after the assertion can be accepted and executes after the reset; the core side's pointers have no core reset. No ``ring_clk`` register depends on the core reset except the first stages of the synchronizers.
+     - ``check-reset-crossings`` (fails on the first layout's RTL with 473 pairs, passes with 14 pairs, all named); ``reset_short``, ``reset_long``, ``reset_core``; sign-off ``crossings``
+   * - W4
+     - The four-state runs failed where two-state runs passed: the plan store's second data part had no reset and is copied at every swap, so a swap to a plan with one data part on a carrier restarted its prefetch queue from an unknown row.
+     - serious
+     - The kept first and second data parts get a reset value.
+     - ``bench-rtl``, ``bench-gate``, ``eco-bench-gate`` (record ``four_state_bench``)
+   * - F1
+     - The planned core-side pointer was a binary and a Gray register, whose enables change when the core reset asserts, so the two could split at a ``clk`` edge (a command FIFO pointer from 0111 to 0000 replays eight commands); a push that the reset stops could also move the response FIFO's pointer past an entry that was never loaded.
+     - serious
+     - Each pointer is one Gray register with the binary count derived from it, and the free entry loads in every cycle in which the writer sees the reader up and the FIFO has room.
+     - reasoned; ``reset_short``, ``reset_core``
+   * - F2
+     - The core side's chains from ``ring_clk`` have no reset, so a power-up in which ``clk`` starts only after ``ring_rst_n`` has risen leaves the core side's pointer unknown.
+     - serious
+     - The integration note requires ``clk`` to run while ``ring_rst_n`` is asserted at power-up, as the reset synchronizers already need.
+     - ``x-check`` runs both clocks through both resets; no run stops ``clk``
+   * - F3
+     - Commands waiting in the command FIFO at a core reset now execute after it, on the reset state (a ``COMMIT`` sampled just before the fall arms a swap of the shadow's old rows).
+     - serious
+     - Kept: it is the price of executing every command accepted after the assertion, and the interface note states it, so software that resets the core does not leave commands in flight.
+     - ``reset_core`` (a write waiting at the fall reads back)
+   * - F4
+     - A read held in ``bhs_config``'s response register at a core reset is lost while reads behind it in the FIFO are answered after the reset, so a master that pairs responses by order and not by address takes a later response for the lost read.
+     - minor
+     - None; the interface note gives every response its address and says that a read sampled before the assertion can be lost.
+     - ``reset_short`` (every read sampled after the fall answered once, with its own address)
+   * - F5
+     - After a core reset the command side can open before the response side, and a response taken while the response side is still closed was dropped.
+     - minor
+     - A response is dropped only while the core side sees the ring side down; otherwise it waits in ``bhs_config``.
+     - ``reset_short``, ``reset_long``

@@ -83,6 +83,8 @@ Clocks and resets
      - released inside on ``ring_clk``
 
 Either reset may be asserted alone; the other domain keeps running, as the interface note states.
+At power-up ``clk`` must run for at least 8 cycles while ``ring_rst_n`` is asserted, because the core side of the ring
+crossing has no reset of its own and is cleared on ``clk`` while it sees the ring side in reset.
 
 Timing budgets
 --------------
@@ -132,11 +134,12 @@ Release 1.4 ships two revisions again: the base (``frydek_bhs``), a new synthesi
 kind and four mends, and the extended-temperature revision (``frydek_bhs_eco``), made from it by ``make eco``.
 At the ports it differs from release 1.3 as follows; the interface note states each rule:
 
-* a command for this node that the ring samples during a core reset leaves refused, and every accepted read is
-  answered;
+* a core reset keeps the ring crossing FIFOs: a command for this node that the ring samples at the first 3
+  ``ring_clk`` edges after ``rst_n`` asserts can be accepted and executes after the reset, later ones leave refused
+  until the node has seen the core out of reset, and commands and responses waiting in the FIFOs are kept;
 * ``ring_out_data`` holds the last word sent while ``ring_out_valid`` is low, outside a ring reset;
-* the first two data parts of every superframe meet the timeline for any plan, and later parts do within the rule
-  that the interface note gives for the walk's rate;
+* the first two data parts of every superframe meet the timeline for any plan; dwells with D = 0 cost the walk
+  nothing, and later parts meet it within the walk bound that the interface note gives;
 * a data part that the next dwell overlaps is no longer given up while its beam's head is being refilled.
 
 The idle kind is sent as in release 1.3.
