@@ -10,7 +10,7 @@ name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 # EXTRA RUNS
 # The runs of make bench beyond the twelve that design.json holds (its limit): the carrier's swap-superframe cases,
 # the swap before the walk of the armed plan has ended, the idle cases, the flood, the short and long core resets
-# under a full ring, the ring output's hold, the walk cases and the hand-over cases.
+# under a full ring, the ring output's hold, the walk cases that the walker meets and the hand-over cases.
 [[extra_bench]]
 top = "frydek_bhs_tb"
 files = ["tb/bhs_ref_model.sv", "tb/frydek_bhs_tb.sv"]
@@ -19,7 +19,8 @@ plusargs = ["+test=carrier_open +case=1", "+test=carrier_open +case=2", "+test=c
             "+test=idle +case=1", "+test=idle +case=2", "+test=idle +case=3", "+test=idle +case=4",
             "+test=idle +case=5", "+test=idle +case=6", "+test=idle +case=7", "+test=idle +case=8",
             "+test=flood", "+test=reset_short", "+test=reset_long", "+test=ring_hold", "+test=walk +case=1",
-            "+test=walk +case=2", "+test=walk +case=3", "+test=handover +case=1", "+test=handover +case=2"]
+            "+test=walk +case=2", "+test=walk +case=3", "+test=walk +case=4", "+test=walk +case=5",
+            "+test=walk +case=6", "+test=handover +case=1", "+test=handover +case=2"]
 timescale = "1ns/1ps"
 
 # CROSSINGS
