@@ -1143,13 +1143,6 @@ Every other pair fails, and so does a flop whose clock or reset leads anywhere b
      - F in ``from``, and the pair direct, so R is the first stage of the chain
    * - ``qualified``
      - F in ``from`` and R in ``to``
-   * - ``reset``
-     - F and R both in ``to``, and the pair direct
-
-The ``reset`` row covers the second stage of a synchronizer chain whose two stages the other domain's reset
-clears together.
-The second stage is then in reset whenever its input is cleared, so the pair can't go metastable.
-The only such chain is the command FIFO's second copy of the core's up flag.
 
 The check prints every pair, the bits of one vector with the same source on one line, with the table that accepts
 it, and ends with ``RESET CROSSINGS PASS`` or ``RESET CROSSINGS FAIL``.
@@ -1159,10 +1152,10 @@ Result on the release 1.4 RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At commit ``7212450`` the netlist holds 20,228 flops, 19,717 on ``clk`` and 511 on ``ring_clk``.
-The check lists 499 pairs and fails on 473 of them::
+The check lists 499 pairs and fails on 474 of them::
 
    FAIL u_ring_node.ring_out_valid (ring_clk) takes u_ring_node.u_cmd_fifo.g_reader_up.u_wr_reader_up.stage[1] (cleared by rst_n) through logic, 1 pairs: not named by any crossing
-   RESET CROSSINGS FAIL: 473 of 499 pairs are not named, 14 failing lines
+   RESET CROSSINGS FAIL: 474 of 499 pairs are not named, 15 failing lines
 
 Every failing pair has the same source, the last stage of ``u_ring_node.u_cmd_fifo.g_reader_up.u_wr_reader_up``,
 which the core reset clears on ``ring_clk``.
@@ -1191,10 +1184,15 @@ It enters the command FIFO's ``wr_open`` and through it the ring node's ``accept
      - 8
      - ``send_response`` is the response FIFO's read pop
 
-The 26 accepted pairs are the first stages of the twelve ``bhs_sync`` chains of the two FIFOs, each taking an up
-flag, an echo flag or a Gray pointer of the other side directly (``synchroniser`` table), and the second stage of
-``u_wr_reader_up`` (``reset`` table).
+The 25 accepted pairs are the first stages of the twelve ``bhs_sync`` chains of the two FIFOs, each taking an up
+flag, an echo flag or a Gray pointer of the other side directly (``synchroniser`` table).
+The second stage of ``u_wr_reader_up`` takes the first stage, which the core reset also clears, and fails too.
 No pair of the two ``qualified`` tables shows up, because the FIFO storage has no reset.
+
+With the crossing FIFOs kept across a core reset the second copy of the flag is gone, and the check passes with
+14 pairs, each the first stage of a ``bhs_sync`` chain named in the ``synchroniser`` table::
+
+   RESET CROSSINGS PASS: 14 pairs, all named
 
 ``make check-reset-crossings-selftest`` runs the check on ``tests/cases/reset_crossing_bad.sv`` with the crossing
 table ``tests/cases/reset_crossing_bad.toml``.

@@ -292,9 +292,6 @@ def acceptance(register, source, kind):
             return index
         if scheme == "qualified" and named(crossing["from_patterns"], source) and named(crossing["to_patterns"], register):
             return index
-        if scheme == "reset" and kind == "direct" and named(crossing["to_patterns"], source) \
-                and named(crossing["to_patterns"], register):
-            return index
     return None
 
 
