@@ -37,12 +37,13 @@ module bhs_carrier
 
   // PLAN READS
   output logic                 plan_req,
-  output logic [6:0]           plan_entry,
+  output logic [6:0]           plan_after,
+  output logic [6:0]           plan_last,
   input  logic                 plan_ack,
+  input  logic [6:0]           plan_row,
   input  logic                 plan_rsp_valid,
   input  logic [31:0]          plan_rsp_data,
   input  logic [6:0]           plan_rsp_index,
-  input  logic [PLAN_ENTRIES-1:0] plan_zero,  // entries with D = 0
 
   // QUEUE STATE
   output logic [BEAM_W-1:0]    sel_beam,
@@ -135,14 +136,15 @@ module bhs_carrier
     .preload(swap),
     .preload_entry(armed_second_entry),
     .last_index(fetch_last),
-    .row_zero(plan_zero),
     .pop(entry_pop),
     .entry_valid(entry_valid),
     .entry(entry),
     .entry_index(entry_index),
     .plan_req(plan_req),
-    .plan_entry(plan_entry),
+    .plan_after(plan_after),
+    .plan_last(plan_last),
     .plan_ack(plan_ack),
+    .plan_row(plan_row),
     .plan_rsp_valid(plan_rsp_valid),
     .plan_rsp_data(plan_rsp_data),
     .plan_rsp_index(plan_rsp_index)

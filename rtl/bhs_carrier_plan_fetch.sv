@@ -1,4 +1,4 @@
-// Prefetch of one carrier's plan entries from the active plan, skipping entries with D = 0.
+// Prefetch of one carrier's plan entries from the active plan.
 module bhs_carrier_plan_fetch
   import bhs_pkg::*;
 (
@@ -13,50 +13,31 @@ module bhs_carrier_plan_fetch
   input  logic                     preload,       // a restart with a new plan whose first entry is at hand
   input  logic [31:0]              preload_entry,
   input  logic [6:0]               last_index,    // last entry with a data part, the last one read
-  input  logic [PLAN_ENTRIES-1:0]  row_zero,      // entries with D = 0, which are never read
   input  logic                     pop,           // head entry taken
   output logic                     entry_valid,
   output logic [PLAN_FIELDS_W-1:0] entry,
   output logic [6:0]               entry_index,
 
   output logic                     plan_req,
-  output logic [6:0]               plan_entry,
+  output logic [6:0]               plan_after,    // the read is of the next entry after this one
+  output logic [6:0]               plan_last,
   input  logic                     plan_ack,
+  input  logic [6:0]               plan_row,      // entry of the acknowledged read
   input  logic                     plan_rsp_valid,
   input  logic [31:0]              plan_rsp_data,
   input  logic [6:0]               plan_rsp_index
 );
 
   localparam int DEPTH = 2;
-  localparam int INDEX_W = 7;
-
-  // Index of the lowest set bit, found by halving the vector.
-  function automatic logic [INDEX_W-1:0] lowest_row(input logic [PLAN_ENTRIES-1:0] rows);
-    logic [PLAN_ENTRIES-1:0] part;
-    logic [INDEX_W-1:0]      index;
-    part = rows;
-    for (int level = INDEX_W - 1; level >= 0; level--) begin
-      index[level] = ~|(part & ((PLAN_ENTRIES'(1) << (1 << level)) - PLAN_ENTRIES'(1)));
-      if (index[level]) begin
-        part = part >> (1 << level);
-      end
-    end
-    return index;
-  endfunction
 
   logic [6:0]               last_issued;     // entry of the last read, or where a restart resumes
   logic [6:0]               restart_base;
-  logic [PLAN_ENTRIES-1:0]  search_rows;
-  logic                     next_found;
-  logic [6:0]               next_row;
-  logic                     search_stale;    // the search does not yet start from a restart
-  logic [1:0]               outstanding;     // reads issued whose answers are due
+  logic [1:0]               outstanding;     // reads acknowledged whose answers are due
   logic [1:0]               stale;           // oldest outstanding reads, of the run before a restart
   logic [1:0]               count;
   logic                     write_slot;
   logic                     read_slot;
   logic                     push;
-  logic                     issue;
   logic [1:0]               slot_load;
   logic [1:0]               slot_clk;
   logic                     reload;
@@ -68,60 +49,36 @@ module bhs_carrier_plan_fetch
   logic [1:0]               kept_clk;
   logic [6:0]               kept_index;      // entry of the second kept one; the first is always first_index
 
-  // NEXT ENTRY
-  // The next entry to read is the first one after the last read whose D is not 0, and the search is registered.
-  // A read is never issued in the cycle after another, so the result always follows the last read. After a
-  // restart the first read waits a cycle for the search, which also lets a swap's new flags show first.
-  assign restart_base = (reuse & (kept_count == 2'd2)) ? kept_index : first_index;
-  assign search_rows = ~row_zero & ({PLAN_ENTRIES{1'b1}} << (8'(last_issued) + 8'd1));
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      next_found <= 1'b0;
-      next_row <= '0;
-      search_stale <= 1'b0;
-    end else begin
-      next_found <= |search_rows;
-      next_row <= lowest_row(search_rows);
-      search_stale <= restart;
-    end
-  end
-
   // READS
-  // A second read is issued while the first is answered, so the queue takes an entry in every
-  // turn of the plan store's schedule. A request stays up until it is acknowledged, so a restart
-  // lets every outstanding read finish and drops its answer, and answers come in order.
+  // The plan store searches for the next entry after plan_after in the cycle before this carrier's
+  // read slot, and acknowledges the read in the slot. The request is registered, so it is down in the
+  // cycle after a restart, when the search still started from the old plan_after. An outstanding read
+  // at a restart is answered and its answer dropped, and answers come in order.
+  assign restart_base = (reuse & (kept_count == 2'd2)) ? kept_index : first_index;
   assign push = plan_rsp_valid & (stale == '0) & ~restart;
-  assign issue = enable & ~restart & ~search_stale & ~plan_req & next_found & (next_row <= last_index)
-                 & ((count + outstanding) < 2'(DEPTH));
+  assign plan_after = last_issued;
+  assign plan_last = last_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       plan_req <= 1'b0;
-      plan_entry <= '0;
       outstanding <= '0;
       stale <= '0;
       last_issued <= '0;
     end else begin
-      if (issue) begin
-        plan_req <= 1'b1;
-        plan_entry <= next_row;
-      end else if (plan_ack) begin
-        plan_req <= 1'b0;
-      end
-
-      outstanding <= outstanding + 2'(issue) - 2'(plan_rsp_valid);
+      plan_req <= enable & ~restart & ((3'(count) + 3'(outstanding)) < 3'(DEPTH));
+      outstanding <= outstanding + 2'(plan_ack) - 2'(plan_rsp_valid);
 
       if (restart) begin
-        stale <= outstanding - 2'(plan_rsp_valid);
+        stale <= outstanding + 2'(plan_ack) - 2'(plan_rsp_valid);
       end else if (plan_rsp_valid & (stale != '0)) begin
         stale <= stale - 2'd1;
       end
 
       if (restart) begin
         last_issued <= restart_base;
-      end else if (issue) begin
-        last_issued <= next_row;
+      end else if (plan_ack) begin
+        last_issued <= plan_row;
       end
     end
   end

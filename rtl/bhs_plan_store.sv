@@ -15,12 +15,13 @@ module bhs_plan_store
   input  logic [SLOT_W-1:0]          shadow_sf_slots,
 
   input  logic [NUM_CARRIERS-1:0]    rd_req,
-  input  logic [NUM_CARRIERS*7-1:0]  rd_entry,
+  input  logic [NUM_CARRIERS*7-1:0]  rd_after,       // entry of the carrier's last read, or its restart point
+  input  logic [NUM_CARRIERS*7-1:0]  rd_last,        // last entry that the carrier reads
   output logic [NUM_CARRIERS-1:0]    rd_ack,
+  output logic [6:0]                 rd_row,         // entry of the acknowledged read
   output logic [NUM_CARRIERS-1:0]    rd_valid,
   output logic [31:0]                rd_data,
   output logic [6:0]                 rd_index,       // entry of the answered read
-  output logic [NUM_CARRIERS*PLAN_ENTRIES-1:0] row_zero, // D = 0, in the active plan
 
   output logic                       plan_active,
   output logic [NUM_CARRIERS-1:0]    armed_none,     // no dwell of the armed plan has a data part
@@ -45,12 +46,10 @@ module bhs_plan_store
   logic                    active_macro;      // macro that holds the active plan
   logic [CARRIER_W-1:0]    phase;
   logic                    carrier_issue;
-  logic [ENTRY_W-1:0]      carrier_entry;
   logic [8:0]              carrier_row;
   logic                    walk_busy;
   logic [ROW_W-1:0]        walk_step;         // entry in the upper bits, carrier in the lower ones
   logic [NUM_CARRIERS-1:0] walk_done;
-  logic                    armed_known;       // the walk of every carrier has ended
   logic                    shadow_en;
   logic [8:0]              shadow_row;
   logic [31:0]             macro_data [2];
@@ -107,6 +106,33 @@ module bhs_plan_store
   logic [NUM_CARRIERS*SLOT_W-1:0]     walk_nominal;
   logic [NUM_CARRIERS*(SLOT_W+1)-1:0] walk_data_end;
 
+  // Skip flags of the active plan
+  logic [PLAN_ENTRIES-1:0] active_skip [NUM_CARRIERS];
+
+  // Next-entry search
+  logic [CARRIER_W-1:0]    search_carrier;
+  logic [PLAN_ENTRIES-1:0] search_skip;
+  logic [ENTRY_W-1:0]      search_after;
+  logic [ENTRY_W-1:0]      search_last;
+  logic [PLAN_ENTRIES-1:0] search_rows;
+  logic [ENTRY_W-1:0]      search_first;
+  logic                    search_hit;
+  logic [ENTRY_W-1:0]      search_row;
+
+  // Index of the lowest set bit, found by halving the vector.
+  function automatic logic [ENTRY_W-1:0] lowest_row(input logic [PLAN_ENTRIES-1:0] rows);
+    logic [PLAN_ENTRIES-1:0] part;
+    logic [ENTRY_W-1:0]      index;
+    part = rows;
+    for (int level = ENTRY_W - 1; level >= 0; level--) begin
+      index[level] = ~|(part & ((PLAN_ENTRIES'(1) << (1 << level)) - PLAN_ENTRIES'(1)));
+      if (index[level]) begin
+        part = part >> (1 << level);
+      end
+    end
+    return index;
+  endfunction
+
   // CARRIER READ SCHEDULE
   // Carrier k owns the active macro in cycles where phase equals k.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -117,26 +143,49 @@ module bhs_plan_store
     end
   end
 
-  for (genvar k = 0; k < NUM_CARRIERS; k++) begin : g_ack
-    assign rd_ack[k] = rd_req[k] & (phase == CARRIER_W'(k));
-  end
-
-  assign carrier_issue = |rd_ack;
+  // NEXT ENTRY SEARCH
+  // In the cycle before its read slot, carrier k's next entry is searched for among its entries after
+  // rd_after that are not flagged to skip, up to rd_last, and the result is registered.
+  assign search_carrier = phase + 1'b1;
 
   always_comb begin
-    carrier_entry = '0;
+    search_skip = '0;
+    search_after = '0;
+    search_last = '0;
     for (int k = 0; k < NUM_CARRIERS; k++) begin
-      carrier_entry = carrier_entry | (rd_entry[k*ENTRY_W +: ENTRY_W] & {ENTRY_W{phase == CARRIER_W'(k)}});
+      search_skip = search_skip | (active_skip[k] & {PLAN_ENTRIES{search_carrier == CARRIER_W'(k)}});
+      search_after = search_after | (rd_after[k*ENTRY_W +: ENTRY_W] & {ENTRY_W{search_carrier == CARRIER_W'(k)}});
+      search_last = search_last | (rd_last[k*ENTRY_W +: ENTRY_W] & {ENTRY_W{search_carrier == CARRIER_W'(k)}});
     end
   end
 
-  assign carrier_row = {phase, carrier_entry};
+  assign search_rows = ~search_skip & ({PLAN_ENTRIES{1'b1}} << (8'(search_after) + 8'd1));
+  assign search_first = lowest_row(search_rows);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_hit <= 1'b0;
+      search_row <= '0;
+    end else begin
+      search_hit <= (|search_rows) & (search_first <= search_last);
+      search_row <= search_first;
+    end
+  end
+
+  // CARRIER READS
+  for (genvar k = 0; k < NUM_CARRIERS; k++) begin : g_ack
+    assign rd_ack[k] = rd_req[k] & search_hit & (phase == CARRIER_W'(k));
+  end
+
+  assign carrier_issue = |rd_ack;
+  assign carrier_row = {phase, search_row};
+  assign rd_row = search_row;
 
   // ARMED PLAN WALK
   // From the commit on, the shadow macro is read one row a cycle, entry e of carrier k in step
-  // 4e + k. A carrier's entries are 4 steps apart, which gives its running sums a whole cycle in
-  // every stage. The commit rule lets no swap come before the walk has ended, so the macro never
-  // changes role under it.
+  // 4e + k, through every row. A carrier's entries are 4 steps apart, which gives its running sums
+  // a whole cycle in every stage. The commit rule lets no swap come before the walk has ended, so
+  // the macro never changes role under it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_busy <= 1'b0;
@@ -145,7 +194,7 @@ module bhs_plan_store
       walk_busy <= 1'b1;
       walk_step <= '0;
     end else if (walk_busy) begin
-      walk_busy <= ~armed_known & (walk_step != '1);
+      walk_busy <= walk_step != '1;
       walk_step <= walk_step + 1'b1;
     end
   end
@@ -183,51 +232,6 @@ module bhs_plan_store
     end
   end
 
-  // ZERO-SLOT ROWS
-  // Every plan write also records whether its D field is 0, in the flag set of the macro that it writes. The sets
-  // swap roles with the macros, so the active set always describes the active plan and needs no copy at the swap.
-  // Each group of 64 flags is clocked only by a write into one of its rows, and during reset.
-  localparam int ROWS = NUM_CARRIERS * PLAN_ENTRIES;
-  localparam int FLAG_GROUP_W = 64;
-  localparam int FLAG_GROUPS = ROWS / FLAG_GROUP_W;
-  localparam int FLAG_INDEX_W = $clog2(FLAG_GROUP_W);
-  localparam int FLAG_GROUP_SEL_W = $clog2(FLAG_GROUPS);
-
-  logic            write_zero;
-  logic [ROWS-1:0] zero_flags [2];
-
-  assign write_zero = plan_wr_data[PLAN_GUARD_LSB-1:PLAN_DWELL_LSB] == '0;
-
-  for (genvar m = 0; m < 2; m++) begin : g_zero
-    for (genvar g = 0; g < FLAG_GROUPS; g++) begin : g_group
-      logic                    load;
-      logic                    group_clk;
-      logic [FLAG_GROUP_W-1:0] flags_q;
-
-      assign load = ~rst_n | (plan_wr_valid & (active_macro != 1'(m))
-                              & (plan_wr_addr[8:FLAG_INDEX_W] == FLAG_GROUP_SEL_W'(g)));
-
-      bhs_clock_gate u_gate (
-        .clk(clk),
-        .enable(load),
-        .test_enable(scan_en),
-        .gated_clk(group_clk)
-      );
-
-      always_ff @(posedge group_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          flags_q <= '0;
-        end else begin
-          flags_q[plan_wr_addr[FLAG_INDEX_W-1:0]] <= write_zero;
-        end
-      end
-
-      assign zero_flags[m][g*FLAG_GROUP_W +: FLAG_GROUP_W] = flags_q;
-    end
-  end
-
-  assign row_zero = active_macro ? zero_flags[1] : zero_flags[0];
-
   // READ PIPELINE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -247,7 +251,7 @@ module bhs_plan_store
 
   always_ff @(posedge clk) begin
     read_macro[0] <= active_macro;
-    read_entry[0] <= carrier_entry;
+    read_entry[0] <= search_row;
     fetch_step[0] <= walk_step;
     for (int i = 1; i < READ_DELAY; i++) begin
       read_macro[i] <= read_macro[i-1];
@@ -366,10 +370,15 @@ module bhs_plan_store
     logic [31:0]       second_entry_q;
     logic [6:0]        second_index_q;
     logic [SLOT_W-1:0] second_nominal_q;
+    logic              shift_here;
+    logic              shift_clk;
+    logic              copy_clk;
+    logic [PLAN_ENTRIES-1:0] armed_skip;
+    logic [PLAN_ENTRIES-1:0] active_skip_q;
 
     assign step_here = step_valid & (step_carrier == CARRIER_W'(k));
     assign place_here[k] = place_valid & (place_carrier == CARRIER_W'(k)) & ~walk_done[k];
-    assign nominal_load = commit | step_here;
+    assign nominal_load = commit | (step_here & ~walk_done[k]);
     assign result_load = commit | (place_here[k] & place_has_data);
 
     bhs_clock_gate u_nominal_gate (
@@ -457,6 +466,43 @@ module bhs_plan_store
       end
     end
 
+    // SKIP FLAGS
+    // Every walked row shifts in whether the carrier's reads pass over it: D is 0, or the row lies
+    // after the carrier's walk has ended. After the whole walk, entry e sits in bit e.
+    assign shift_here = place_valid & (place_carrier == CARRIER_W'(k));
+
+    bhs_clock_gate u_shift_gate (
+      .clk(clk),
+      .enable(shift_here | ~rst_n),
+      .test_enable(scan_en),
+      .gated_clk(shift_clk)
+    );
+
+    always_ff @(posedge shift_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        armed_skip <= '0;
+      end else begin
+        armed_skip <= {(place_dwell == '0) | walk_done[k], armed_skip[PLAN_ENTRIES-1:1]};
+      end
+    end
+
+    bhs_clock_gate u_copy_gate (
+      .clk(clk),
+      .enable(swap | ~rst_n),
+      .test_enable(scan_en),
+      .gated_clk(copy_clk)
+    );
+
+    always_ff @(posedge copy_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        active_skip_q <= '0;
+      end else begin
+        active_skip_q <= armed_skip;
+      end
+    end
+
+    assign active_skip[k] = active_skip_q;
+
     assign walk_nominal[k*SLOT_W +: SLOT_W] = nominal;
     assign walk_data_end[k*(SLOT_W+1) +: SLOT_W+1] = data_end;
     assign armed_none[k] = none;
@@ -480,7 +526,5 @@ module bhs_plan_store
       walk_done <= walk_done | place_here;
     end
   end
-
-  assign armed_known = &walk_done;
 
 endmodule

@@ -197,12 +197,13 @@ module frydek_bhs
 
   // PLANS
   logic [NUM_CARRIERS-1:0]       plan_req;
-  logic [NUM_CARRIERS*7-1:0]     plan_entry;
+  logic [NUM_CARRIERS*7-1:0]     plan_after;
+  logic [NUM_CARRIERS*7-1:0]     plan_last;
   logic [NUM_CARRIERS-1:0]       plan_ack;
+  logic [6:0]                    plan_row;
   logic [NUM_CARRIERS-1:0]       plan_rsp_valid;
   logic [31:0]                   plan_rsp_data;
   logic [6:0]                    plan_rsp_index;
-  logic [NUM_CARRIERS*PLAN_ENTRIES-1:0] plan_zero;
   logic                          plan_active;
   logic [NUM_CARRIERS-1:0]       armed_none;
   logic [NUM_CARRIERS*7-1:0]     armed_last;
@@ -227,12 +228,13 @@ module frydek_bhs
     .shadow_offset(shadow_offset),
     .shadow_sf_slots(shadow_sf_slots),
     .rd_req(plan_req),
-    .rd_entry(plan_entry),
+    .rd_after(plan_after),
+    .rd_last(plan_last),
     .rd_ack(plan_ack),
+    .rd_row(plan_row),
     .rd_valid(plan_rsp_valid),
     .rd_data(plan_rsp_data),
     .rd_index(plan_rsp_index),
-    .row_zero(plan_zero),
     .plan_active(plan_active),
     .armed_none(armed_none),
     .armed_last(armed_last),
@@ -486,12 +488,13 @@ module frydek_bhs
       .armed_second_index(second_index[k*7 +: 7]),
       .armed_second_nominal(second_nominal[k*SLOT_W +: SLOT_W]),
       .plan_req(plan_req[k]),
-      .plan_entry(plan_entry[k*7 +: 7]),
+      .plan_after(plan_after[k*7 +: 7]),
+      .plan_last(plan_last[k*7 +: 7]),
       .plan_ack(plan_ack[k]),
+      .plan_row(plan_row),
       .plan_rsp_valid(plan_rsp_valid[k]),
       .plan_rsp_data(plan_rsp_data),
       .plan_rsp_index(plan_rsp_index),
-      .plan_zero(plan_zero[k*PLAN_ENTRIES +: PLAN_ENTRIES]),
       .sel_beam(sel_beam[k*BEAM_W +: BEAM_W]),
       .head_valid(head_valid[k]),
       .head_len(head_len[k*LEN_W +: LEN_W]),

@@ -328,7 +328,7 @@ bind bhs_plan_store bhs_plan_store_rules u_plan_store_rules (
   .clk(clk),
   .rst_n(rst_n),
   .swap(swap),
-  .armed_known(armed_known),
+  .armed_known(&walk_done),
   .walk_busy(walk_busy),
   .fetch_valid(fetch_valid),
   .step_valid(step_valid),
