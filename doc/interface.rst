@@ -166,9 +166,9 @@ Slots from DE of the last dwell up to the next pulse are idle frames (below).
 ``car{k}_sod`` marks the first word of slot max(S(e), DE(e-1)) for every dwell e that has a data part.
 
 The carrier works out the data parts while it sends.
-A dwell with D = 0 takes no time once its entry has been written after reset, every other dwell takes 4 or 5 cycles, and the carrier holds at most four parts ahead.
+A dwell with D = 0 takes no time, every other dwell takes 4 or 5 cycles, and the carrier holds at most four parts ahead.
 The first two data parts of every superframe always meet the timeline above.
-For a later part p, n(p) is the number of dwells after part p - 1 up to and including part p's own that have D > 0 or whose entry has not been written since the core left reset, and the walk bound c(p) counts cycles from the pulse:
+For a later part p, n(p) is the number of dwells after part p - 1 up to and including part p's own that have D > 0, and the walk bound c(p) counts cycles from the pulse:
 
 - c(2) = 6, or 10 in the superframe of a swap and in a superframe whose pulse follows the one before by fewer than 10 cycles;
 - c(p) = c(p - 1) + 5 n(p) for p = 3 and 4;

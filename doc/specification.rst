@@ -79,7 +79,7 @@ Units
    * - ``bhs_carrier`` (x4)
      - plan walker, dwell timer, fit loop, lookahead, streaming, cell frees, cut and drop hand-off to the drain, output
    * - ``bhs_plan_store``
-     - active and shadow plan macros, a zero flag per macro row, swap, 4-slot read schedule, walk of the armed plan from the commit
+     - active and shadow plan macros, armed and active skip flags for every carrier's entries, swap, 4-slot read schedule with one next-entry search, walk of the armed plan from the commit
    * - ``bhs_config``
      - register file, shadows of map, offsets, longest frames and superframe length, commit and swap, quota, counters
    * - ``bhs_ring_node``
@@ -363,9 +363,10 @@ Each superframe starts from the result of the plan store's walk of the armed pla
 The plan, the offsets and ``SF_SLOTS`` change only at a swap, so the copy holds until the next one.
 Entries from the second data part on come through a two-entry prefetch queue (``bhs_carrier_plan_fetch``), which keeps two reads in flight and so takes one entry in every 4-cycle turn of the plan store's schedule.
 It reads only entries with D > 0, because a dwell with D = 0 never has a data part and adds nothing to T, so skipping it changes no result.
-After each read, a find-first over the carrier's 128 zero flags of the active plan (see "Plan store"), masked to the entries after the one just read, gives the next entry to read, and the result is registered.
-A read is never issued in the cycle after another, so the registered result always follows the last read. After a restart the first read waits a cycle for the search, which also lets the new plan's flags show after a swap.
-The prefetch never reads past the last dwell with a data part, and every entry carries its index, which the walker compares with that dwell.
+The queue does not search for its entries itself.
+It asks the plan store for the next entry after the one it read last (``plan_after``), and the plan store's search over the carrier's skip flags (see "Plan store") returns that entry's index with the acknowledge.
+The request is registered, so it is low in the cycle after a restart, and the first read after a restart is made in the carrier's first read slot from the second cycle after the restart on.
+The prefetch never reads past the last dwell with a data part (``plan_last``), and every entry carries its index, which the walker compares with that dwell.
 The queue also keeps a copy of its first two entries, the second part's entry and the next one with D > 0.
 At a swap the second part's entry comes from the plan store into the queue and the copy in the swap cycle, and the queue reads on from the entry after it.
 When a superframe's plan is done, and at a pulse before that without a swap, the queue is reloaded from the copy in one cycle and reads on after it.
@@ -488,17 +489,48 @@ Macro 0 holds the active plan after reset and macro 1 the shadow.
 The roles flip at every swap, so the new shadow holds the plan that was active before.
 Since no plan is active until the first swap, the reset roles are not visible at the ports.
 A two-bit phase counter, 0 in the first cycle after reset, gives the carrier read schedule.
-``plan_ack[k]`` is ``plan_req[k]`` in phase k and is combinational, so the carrier sees it in the cycle the read is issued.
+``plan_ack[k]`` is ``plan_req[k]`` in phase k, when the search has found an entry, and is combinational, so the carrier sees it in the cycle the read is issued.
 The macro that served each read is carried down the three-cycle read pipeline, so a read issued in the swap cycle still returns the old plan's entry.
 The entry index is carried with it, and every answer returns it on ``rd_index``.
 
-Beside the two macros we keep a zero flag for every macro row, set when the row's D field is 0.
-The flags are 2 x 512 flops in 16 groups of 64, and a group is clocked only by a plan write into one of its rows and while the core reset is asserted.
+Each carrier has a skip flag for every one of its 128 entries, in an armed register and an active register, so the flags take 2 x 512 flops.
+A carrier's reads pass over every entry whose active flag is set.
 
-- Every plan write updates its row's flag in the set of the macro that it writes, which is the shadow.
-- The sets change roles with the macros at the swap, so the active set always belongs to the active plan and no copy is made.
-- The carriers get the flags of the active macro (``row_zero``), which change with the roles in the cycle after the swap.
-- The core reset clears every flag. A plan row written before the reset is then read as if its D were above 0 until it is written again, which costs walk time but changes no result.
+- The walk of the armed plan (below) sets the flag of an entry whose D is 0 and of every entry after the carrier's walk has ended.
+- The armed register is a shift register. The walk shifts in one flag each time it reaches one of the carrier's entries, and the register's clock gate is enabled only by these steps, so no flop needs a hold multiplexer. After the walk, entry e's flag is in bit e.
+- At the swap every active register loads its armed twin, through one clock gate per carrier that the swap enables. The active flags therefore change in the cycle after the swap, with the macro roles.
+- The core reset clears both registers. No read uses the flags before the first swap, and every swap follows a complete walk.
+
+One search serves the four carriers on the read schedule.
+In phase k - 1 it takes carrier k's active flags, the entry of that carrier's last read (``rd_after``) and its last entry with a data part (``rd_last``).
+It finds the first entry after ``rd_after`` whose flag is clear, and registers its index and whether it lies at or before ``rd_last``.
+In phase k the read is acknowledged when the carrier requests one and the search found an entry. The macro then reads that entry, and ``rd_row`` gives its index to the carrier.
+Only entry indices cross to the carriers.
+
+.. list-table:: Plan read port of carrier k
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``rd_req[k]``
+     - in
+     - a read is wanted, from a carrier register
+   * - ``rd_after[k]``
+     - in
+     - entry of the carrier's last read, or the entry after which a restart resumes
+   * - ``rd_last[k]``
+     - in
+     - last entry that the carrier may read
+   * - ``rd_ack[k]``
+     - out
+     - read issued in this cycle
+   * - ``rd_row``
+     - out
+     - entry of the acknowledged read, shared by the carriers
+   * - ``rd_valid[k]``, ``rd_data``, ``rd_index``
+     - out
+     - answer 3 cycles after the acknowledge, with its entry
 
 From the cycle after the ``commit`` pulse, the plan store reads the shadow macro one row a cycle.
 Entry e of carrier k is read in step 4e + k, so each carrier's entries follow each other 4 cycles apart.
@@ -512,7 +544,7 @@ A read takes 3 cycles, and each entry then passes three stages:
 
 Each carrier's running T and DE are read and written once in every 4 cycles, so the sums have a whole cycle.
 A carrier's walk ends at the entry with the last flag, at entry 127, or where T + D reaches ``SF_SLOTS``, as the walker's does.
-``armed_known`` rises when every carrier's walk has ended, 4n + 6 cycles after the ``commit`` pulse for plans of up to n entries, and the walk stops.
+The reads go on to entry 127 of every carrier whatever the plan's length, and the entries after a carrier's walk has ended only shift in their skip flags.
 For the first data part the walk keeps its beam, DS (S + G, since DE is 0 before it), E and sod slot (S), and for the second its entry, index and T.
 The walker copies these with ``armed_none`` and ``armed_last`` at the swap.
 The kept parts have a reset value, and a plan with fewer than two data parts leaves the missing part as it was.
@@ -520,16 +552,16 @@ The walker copies both parts at every swap, and the prefetch queue restarts from
 Neither reaches the timeline then, but an unset index would leave the queue's count of reads in flight unknown, and a netlist would then send unknown plan reads to the active macro, which holds every carrier's entries.
 
 The commit rule comes from the largest plan.
-With 128 entries on every carrier the walk ends 4 x 128 + 6 = 518 cycles after the ``commit`` pulse, so ``armed_known`` is high from 519 cycles after the commit executes.
+The walk reads all 4 x 128 rows, so it ends 4 x 128 + 6 = 518 cycles after the ``commit`` pulse, and its results and skip flags are complete from 519 cycles after the commit executes.
 The earliest swap comes 521 cycles after it, from a port pulse sampled at 520, which leaves two cycles to spare.
-So ``armed_known`` is high at every swap, and the macro never changes role under the walk.
+So the walk has ended at every swap, and the macro never changes role under it.
 The counter's end value is derived from ``NUM_CARRIERS`` and ``PLAN_ENTRIES``.
 Between a commit and its swap at least 4.1 us pass at 127.5 MHz, and every shadow write is refused while the swap is pending.
 
 Whether a dwell has a data part depends on DE of all earlier dwells, on its beam's offset and on ``SF_SLOTS``.
 With ``SF_SLOTS`` at 0, a dwell can have one only when D > G, but an earlier dwell with a larger offset can still reach past its E, so which dwell is the last with a data part depends on the offsets.
 With ``SF_SLOTS`` set, a dwell whose S + G reaches ``SF_SLOTS`` has none either, which depends on T and the offset.
-A flag kept per entry at write time, like the zero flag, could not give the answer, because a later write of an earlier entry, an offset or ``SF_SLOTS`` changes it.
+A flag kept per entry at write time could not give the answer, because a later write of an earlier entry, an offset or ``SF_SLOTS`` changes it.
 The walk is therefore made once the commit has frozen all of them.
 
 Config writes reach the shadow macro in order through the same input register, and writes are refused from the commit until the swap, so a write and a walk read never meet.

@@ -488,7 +488,7 @@ The file is not in the sign-off bench lists, because the sign-off design check r
      - the link of a cell names the cell of its frame's next write
    * - ``a_swap_after_walk``
      - plan store
-     - at every swap the walk of the armed plan has ended (``armed_known`` high, ``walk_busy`` low) and none of its reads, steps or placements is still in flight
+     - at every swap the walk of the armed plan has ended (every carrier's ``walk_done`` high, ``walk_busy`` low) and none of its reads, steps or placements is still in flight
 
 All eighteen runs pass with the assertions in Verilator and in the four-state simulator, and so do ``random`` seeds 1 to 40 in Verilator.
 We counted the cases with counters in a scratch file bound beside the checkers, which is not kept.
