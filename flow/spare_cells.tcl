@@ -121,7 +121,8 @@ puts "spare cells: [llength $centres] clusters, [expr {[llength $centres] - $fir
 
 # SITES
 # Each cluster takes two neighbouring rows at the site nearest its centre where both rows run on under it and no
-# fixed cell, macro or other cluster stands. Rows are cut around the macros' halos, so a row piece holds only legal
+# fixed cell, macro or other cluster stands. The search runs along the row and the column of the centre and along
+# the diagonals, because a centre added for reach can sit at the core's edge beside a macro's halo. Rows are cut around the macros' halos, so a row piece holds only legal
 # sites.
 set spare_width 0
 foreach row_cells $spare_rows {
@@ -172,7 +173,9 @@ foreach centre $centres {
   set want_y [expr {int(round(($cy * $dbu - $row_height - $row_origin) / $row_height)) * $row_height + $row_origin}]
   set found ""
   for {set step 0} {$step < 400 && $found eq ""} {incr step} {
-    foreach {dx dy} [list $step 0 [expr {-$step}] 0 0 $step 0 [expr {-$step}]] {
+    set rows [expr {$step / 8}]
+    foreach {dx dy} [list $step 0 [expr {-$step}] 0 0 $step 0 [expr {-$step}] \
+        [expr {-$step}] $rows [expr {-$step}] [expr {-$rows}] $step $rows $step [expr {-$rows}]] {
       set x [expr {$want_x + $dx * $site_width}]
       set y [expr {$want_y + $dy * $row_height}]
       if {[row_piece_at $x $y $spare_width] ne "NULL" &&
