@@ -175,7 +175,7 @@ For a later part p, n(p) is the number of dwells after part p - 1 up to and incl
 - c(p) = max(c(p - 1), 8 E(p - 4) - 5) + 5 n(p) for p from 5 on.
 
 Part p meets the timeline, when requests come every cycle, if c(p) is at most 8 sod(p), where sod(p) is its sod slot.
-Plans must keep to this rule.
+Outside this bound a part can be worked out late, which happens only after a run of dwells with D > 0 that the walk reaches while it holds four parts (for example many dwells lying inside early parts with a large offset).
 A part that is worked out late starts at the first slot opened after that, its earlier slots are guard slots, its ``car{k}_sod`` can be missing, and a part worked out after its end is not sent.
 
 A data part holds whole frames of its dwell's beam and dummy frames of one slot, which together fill it exactly.
