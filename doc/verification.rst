@@ -956,7 +956,7 @@ The plan store now reads entries 0 and 1 of every carrier at the commit and hand
 
 Cases 2 and 3 came from the last dwell with a data part, which the walker learned only by passing every later dwell.
 The plan store now walks the armed plan from the commit, with the shadow offsets and ``SF_SLOTS``, and gives each carrier that index at the swap.
-The walk ends 4n + 6 cycles after the commit pulse for plans of up to n entries, 518 cycles for the largest plan of 128 entries.
+The walk then ended 4n + 6 cycles after the commit pulse for plans of up to n entries; since release 1.4 it reads every row and ends at 518 cycles.
 The specification gives the reason and the bound.
 
 We ran ``make bench`` and ``make sim`` with the three cases added to the run list, ``random`` with seeds 1 to 40 in Verilator, and the sign-off checks lock, design, bench, mutants and coverage.
