@@ -69,6 +69,39 @@ switch $step {
     repair_timing -setup
     repair_timing -hold -hold_margin 0.03
     repair_design -slew_margin 10
+
+    # A write-data bit drives both halves of a payload macro, two pins up to 430 um apart along its edge. Sign-off's
+    # extraction put one such net behind a buf_2 at 0.601 ns against the pin's 0.595 ns where the flow's repair saw
+    # no need, so every buffer or inverter of drive 1 or 2 that drives more than one SRAM pin takes drive 4.
+    set upsized {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getType] ne "BLOCK"} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        set macro_pins 0
+        set driver ""
+        foreach other [$net getITerms] {
+          if {[[[$other getInst] getMaster] getType] eq "BLOCK"} {
+            incr macro_pins
+          } elseif {[$other getIoType] eq "OUTPUT"} {
+            set driver [$other getInst]
+          }
+        }
+        if {$macro_pins > 1 && $driver ne "" &&
+            [regexp {^sg13g2_(buf|inv)_[12]$} [[$driver getMaster] getName] -> kind]} {
+          dict set upsized [$driver getName] sg13g2_${kind}_4
+        }
+      }
+    }
+    dict for {name master} $upsized {
+      replace_cell $name $master
+    }
+    puts "global route: [dict size $upsized] drivers of shared SRAM inputs take drive 4"
     detailed_placement
     global_route -end_incremental
 
