@@ -64,6 +64,10 @@ switch $step {
     report_slack $report.before
     # The SRAM data inputs allow 0.595 ns at the slow corner, and sign-off's extraction put one of them 1 ps over it
     # after a repair with no margin, so both repairs keep 10% of every slew limit in hand.
+    # The design repairs aim at 0.65 ns, under the ECO revision's 0.7 ns, because the ECO on the routed layout keeps
+    # the registers' size and finds little room beside them: on the second layout of release 1.4 it left an ingress
+    # register's net at 0.76 ns after five rounds, its wire buffer placed 49 um away.
+    set_max_transition 0.65 [current_design]
     global_route -start_incremental
     repair_design -slew_margin 10
     repair_timing -setup
