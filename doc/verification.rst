@@ -163,8 +163,11 @@ The findings R1 to R9, C1 to C6 and S1 to S5 are those of ``doc/design_review.rs
      - carrier 0 with a pulse every 20 slots: a 2-slot part, 16 zero-slot dwells and a part from slot 4; offset dwells that lie inside an earlier part before a part from slot 13; a zero-slot dwell ahead of a part whose sod is word 0; each with a queued frame that fills the part, checked word by word in every superframe, the swap's included, and against hard-coded parts
      - walker ahead of the timeline (D3)
    * - ``walk`` (cases 4 to 6)
-     - carrier 0 checked word by word against a slot list in the swap superframe and the three after it (kind, beam, ``sod`` only at each part's sod slot, the frames in order, idle words from DE of the last dwell). Case 4 has five 1-slot parts of beam 0 with runs of five zero-slot dwells between them. In case 5 thirty 1-slot dwells of beam 3 lie inside the offset parts of beams 0 to 2 and have no part, and beam 4's part is slot 34. Case 6 is a 128-entry plan with twelve 1-slot parts behind runs of 0 to 44 zero-slot dwells, and its list is derived from the plan in the bench. Every beam is topped up to one frame per part after the last part of each superframe
-     - data parts after the second of a superframe
+     - carrier 0 checked word by word against a slot list in the swap superframe and the three after it (kind, beam, ``sod`` only at each part's sod slot, the frames in order, idle words from DE of the last dwell). Case 4 has five 1-slot parts of beam 0 with runs of five zero-slot dwells between them. In case 5 thirty 1-slot dwells of beam 3 lie inside the offset parts of beams 0 to 2 and have no part, and beam 4's part is slot 34. Case 6 is a 128-entry plan with twelve 1-slot parts behind runs of 0 to 44 zero-slot dwells, and its list is derived from the plan in the bench. Every beam is topped up to one frame per part after the last part of each superframe; in case 6 only parts with at least 2 guard slots after any overlap get a frame, since the interface note does not have the others' frames ready at their data start
+     - data parts after the second of a superframe (W1)
+   * - ``walk`` (case 7)
+     - the same checks on a 128-entry plan whose five 1-slot parts at offset 1023 (slots 1023 to 1027) are followed by 122 dwells with D > 0 that lie inside them and a last part with its sod at slot 1028, superframes of 1,032 slots. It fails on the current RTL and stands in ``signoff/pending``
+     - a part after a run of dwells that the walk reaches while it holds four parts (W2, open)
    * - ``handover`` (cases 1 and 2)
      - five frames of 1, 3, 2, 5 and 4 slots in a part that the next dwell's shifted start overlaps, which must all leave within the part, the first at its start; a next dwell 2 guard slots after an overlap while the current beam has frames through the whole part, whose queued head frame must leave at its DS
      - hand-over during a head refill (D4), readiness at DS
