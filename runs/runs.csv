@@ -106,3 +106,7 @@ clock_strips_one_round,routed,,0.401,0,0.097,0,,,layers and strip step with one 
 clock_strips,routed,,0.406,0,0.055,0,,,two late-tail rounds: 379 trim cells; clk 1.862 to 2.007 ns; skew 0.145 slow 0.141 fast; ECO revision 0.143 and 0.140; ECO setup +0.279; sign-off electrical failed on a plan macro A_DIN[13] (0.6001 ns)
 clock_strips_window130,routed,,0.401,0,,0,,,trim window 0.130 ns: 942 trim cells; skew 0.130 slow 0.140 fast; not kept
 clock_strips_slew10,routed,,0.406,0,,0,,,post-route repair keeps 10% of slew limits: signoff --only slack electrical clocks sdc PASS (setup +0.396 hold +0.071); check-targets on sign-off SPEF: clk 1.861 to 2.007 ns; skew 0.146 slow 0.138 fast; ECO revision 0.143 and 0.140 (flow)
+route_1_4d,routed,,0.178,0,0.059,0,0,,make gds eco THREADS=8 at 9385fd2 (second layout of release 1.4: zero-slot skip from the walk of the armed plan; crossing FIFOs kept across a core reset; clock tree of record clock_strips): flow report base setup slow +0.178; ECO left 4 pins over 0.7 ns after five rounds (an ingress register's net at 0.76 ns)
+record_1_4c,sign-off,,,,,0,0,,make signoff --record THREADS=8 in the working build at 9385fd2: base electrical failed on payload 14's A_DIN[37] at 0.6008 ns against 0.5952 ns (a buf_2 driving both halves of the macro); stopped after the base checks had reported
+route_1_4e,routed,,0.404,0,0.086,0,0,,make gds eco THREADS=8 at the commit that aims the design repairs after global routing at 0.65 ns and gives drive 4 to 236 drivers of shared SRAM inputs: flow report base setup slow +0.404 hold fast +0.106 at 40 ps; ECO 0 pins over 0.7 ns; 30 hold buffers
+record_1_4b,sign-off,114048,0.484,0,0.075,0,0,2718031,make signoff --record THREADS=8 in the working build at 06d1a4c: base PASS 29 checks; ECO PASS 30 (frozen 7/7; 19 moved; 54 added; hold 0.082 at 60 ps; 52.76 mW); runs/signoff.csv renewed; own checks missed: walk-7 in the four-state runs on RTL and both netlists and the ECO revision's clk skew 0.169 ns; make exit 2; 88 min
