@@ -154,25 +154,25 @@ the extended-temperature revision); each figure is sign-off's worst of that mode
      - base
      - extended-temperature revision
    * - setup slack, ``func``, slow / typical / fast (ns)
-     - +0.415 / +2.012 / +2.679
-     - +0.430 / +2.214 / +2.718
+     - +0.484 / +2.018 / +2.705
+     - +0.484 / +2.050 / +2.724
    * - setup slack, ``shift``, slow / typical / fast (ns)
-     - +5.955 / +8.377 / +9.715
-     - +5.952 / +8.376 / +9.714
+     - +6.054 / +8.452 / +9.784
+     - +6.048 / +8.448 / +9.781
    * - hold slack, ``func``, slow / typical / fast (ns)
-     - +0.332 / +0.198 / +0.122
-     - +0.314 / +0.168 / +0.065
+     - +0.280 / +0.147 / +0.075
+     - +0.253 / +0.153 / +0.082
    * - hold slack, ``shift``, slow / typical / fast (ns)
-     - +0.332 / +0.198 / +0.122
-     - +0.314 / +0.168 / +0.065
+     - +0.280 / +0.147 / +0.075
+     - +0.253 / +0.153 / +0.082
    * - power on the workload run
-     - 50.53 mW
-     - 50.55 mW
+     - 52.73 mW
+     - 52.76 mW
    * - instances changed against the base
      - none
-     - 4 hold buffers and 115 wire buffers added, 122 drivers resized, 39 instances moved (0.03% of 143,544), hold buffers 0.001% of the cell area
+     - 30 hold buffers and 24 wire buffers added, 64 drivers resized, 19 instances moved (0.01% of the base's instances), hold buffers 0.008% of the cell area
 
-The figures come from the record run of release 1.4 (record ``record_1_4``).
+The figures come from the record run of release 1.4's second layout (record ``record_1_4b``).
 
 Release 1.3
 ~~~~~~~~~~~
