@@ -804,8 +804,17 @@ The survivors are 2, 10 and 93, the same changes as the survivors of those numbe
 
 ``tests/cases/mutants/swap_first_valid.sv`` and ``.sby`` no longer elaborate, because the plan store's ``first_valid``,
 ``first_entry`` and ``armed_known`` ports are gone; they hold the proof of release 1.3 at commit ``71017bc``.
-The walker now needs the armed walk to be complete at every swap, which the plan store's internal ``armed_known``
-states, and no proof of that has been written.
+The walker now needs the armed walk to be complete at every swap, which the bench assertion ``a_swap_after_walk``
+checks in every run (with ``walk_done`` of every carrier since the walk reads every row), and no proof of that has
+been written.
+
+The record run of release 1.4's second layout (record ``record_1_4b``) caught 28 of 30 mutants over all modules and
+16 of 20 in control logic, 93.3 % and 80.0 % by the twelve runs of ``design.json`` alone, and the twelve runs cover
+99.7 % of the lines and 94.4 % of the branches.
+Its survivors are 2, 10, 93 and 94 as above, 106 (carrier 3's ``free_valid`` never reset, the change that the first
+layout's numbering called 108; its proof was not run again on this RTL) and 112 (the response FIFO's echo chain on
+the ring side never reset).
+Mutant 112 is new with the crossing FIFOs that a core reset keeps, and no test or proof covers it yet.
 
 Descriptor-ring flood
 ---------------------
