@@ -814,7 +814,21 @@ The record run of release 1.4's second layout (record ``record_1_4b``) caught 28
 Its survivors are 2, 10, 93 and 94 as above, 106 (carrier 3's ``free_valid`` never reset, the change that the first
 layout's numbering called 108; its proof was not run again on this RTL) and 112 (the response FIFO's echo chain on
 the ring side never reset).
-Mutant 112 is new with the crossing FIFOs that a core reset keeps, and no test or proof covers it yet.
+Mutant 112 is new with the crossing FIFOs that a core reset keeps, and it is argued equivalent at the ports, not proved.
+The chain holds 1, its reset value, except in the first four or so ``ring_clk`` edges after a ring reset ends, so the
+mutant acts only on a second ring reset within that time, where it lets the ring side's up flag rise up to two edges
+early.
+The core still sees the ring side down, because the node stays in reset for at least one 25 ns period and the core
+samples its flag every 7.843 ns, so it clears its write pointer and drops any response whatever the echo says; and
+the command FIFO's own handshake opens at the edge at which the unchanged echo would, so no read is in flight while
+the mutant's chain holds 0.
+A scratch case of 24 rounds (a ring reset, then a second one 0 to 7 edges after the node leaves it, low for 1, 30 or
+80 ns at four points of the clock period, with reads before and after) passed on the RTL and on a copy with the
+mutant, with identical ``ring_out_valid`` and ``ring_out_data`` on all 1,725 edges, while the mutant's response side
+opened two edges early; the case was not committed, since it cannot fail on the mutant.
+The same work found two weaknesses of the bench: its ring monitor samples ``ring_rst_n`` on rising ``ring_clk`` edges
+only, so a ring reset pulse between two edges is missed and the node would be failed for it, and a ring reset only
+marks pending reads optional, so a response to a read sampled before the reset would still be accepted.
 
 Descriptor-ring flood
 ---------------------
