@@ -126,7 +126,7 @@ If word 4L has no ``in_tlast``, the words after it up to and including the one w
 The same ``in_tlast`` rules apply to refused frames, which count their refusal reason and also ``EARLY_TLAST`` or ``LATE_TLAST``.
 A frame with L = 0 fails the length rule unless an earlier rule fails, and is counted in ``LATE_TLAST``.
 
-A frame is enqueued on its beam once its last cell is written, no later than 6 cycles after the frame's last word, or 1 cycle after its last padding cell for an early ``in_tlast``, when no earlier frame is still being written.
+A frame is enqueued on its beam once its last cell is written, when no earlier frame is still being written, no later than 6 cycles after the frame's last word, or, after an early ``in_tlast``, no later than 3c + 8 cycles after the word with ``in_tlast``, where c = ceil(L/2) is the frame's cell count.
 Cells of earlier frames, padding included, are written first, one every 3 cycles, so a frame behind a padded one waits for that padding.
 Frames of one beam leave in the order of their first words.
 If the beam is no longer mapped in the active map when the frame is enqueued, the frame is flushed (see below) and counted in ``FLUSHED``, never transmitted.
