@@ -37,6 +37,21 @@ if {[info exists ::env(PRE_ECO_TCL)]} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# FROZEN CLOCK WIRES
+# The clock nets' wires are marked FIXED while the step routes, since the routers move ROUTED wires to make way for
+# new ones. Left ROUTED, eight clock nets of the base were moved by the transition step's routes, which made registers
+# up to 23 ps later and the clk skew 0.169 ns against the base's 0.147 ns. A dont_touch mark on the nets did not hold
+# them. Note that the router keeps only the default spacing from FIXED wires, also where a clock net has a non-default
+# rule. The wires are marked ROUTED again before the database is written.
+set frozen_clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+    $net setWireType FIXED
+    lappend frozen_clock_nets $net
+  }
+}
+puts "eco: [llength $frozen_clock_nets] clock nets kept as routed"
+
 # REPAIR SETTINGS
 # The scan enable is free, so that the shift paths are repaired with the functional ones, as in the route stage.
 # Transitions aim 50 ps under the limit of 0.7 ns and hold 20 ps over its slack of 0, on an extraction that takes
@@ -168,9 +183,10 @@ proc signal_nets {inst} {
   return $nets
 }
 
-# Legalizes the round's new and resized cells with every other placed cell locked, so that no unchanged cell moves,
-# and routes the nets at their pins again.
-proc place_and_route {changed} {
+# Legalizes the round's new and resized cells with every other placed cell locked, so that no unchanged cell moves.
+# The nets of new cells are routed anew. Those of resized cells keep their wires, which the router mends at the new
+# pins.
+proc place_and_route {changed before} {
   global block report
   set moving [dict create]
   foreach inst $changed {
@@ -191,6 +207,9 @@ proc place_and_route {changed} {
 
   set nets [dict create]
   foreach inst $changed {
+    if {[dict exists $before [$inst getName]]} {
+      continue
+    }
     foreach net [signal_nets $inst] {
       dict set nets [$net getName] $net
     }
@@ -219,7 +238,7 @@ proc antennas {} {
     set before [masters]
     global_route -start_incremental
     repair_antennas sg13g2_antennanp -ratio_margin 10
-    place_and_route [changed_cells $before]
+    place_and_route [changed_cells $before] $before
   }
   set violations [check_antennas -report_file $report.antenna.rpt]
   note "eco antennas: $violations violations"
@@ -528,16 +547,22 @@ proc buffer_wire {net_name} {
   return $buffer
 }
 
-proc repair_transitions {} {
+# Sizes the drivers of the nets over the target, or buffers those nets, worst first.
+proc repair_transitions {mode} {
   global block
-  set sized 0
-  set buffered 0
+  set repaired 0
   set nets [nets_over_target]
   set worst_first [lsort -real -decreasing -index 1 [lmap {name slew} $nets { list $name $slew }]]
   foreach entry $worst_first {
     set net_name [lindex $entry 0]
     set net [$block findNet $net_name]
     if {$net eq "NULL" || [net_slew [get_nets $net_name]] <= $::transition_target} {
+      continue
+    }
+    if {$mode eq "buffer"} {
+      if {[buffer_wire $net_name] ne ""} {
+        incr repaired
+      }
       continue
     }
     set driver ""
@@ -547,17 +572,10 @@ proc repair_transitions {} {
       }
     }
     if {$driver ne "" && [sizable $driver] && [size_driver $driver [get_nets $net_name]] ne ""} {
-      incr sized
-      continue
-    }
-    if {[buffer_wire $net_name] ne ""} {
-      incr buffered
+      incr repaired
     }
   }
-  if {[llength $::clock_nets]} {
-    note "eco: [llength $::clock_nets] clock nets over the target are left to the frozen tree"
-  }
-  list [dict size $nets] $sized $buffered
+  list [dict size $nets] $repaired
 }
 
 # STEPS
@@ -570,12 +588,19 @@ switch $step {
     remove_fillers
     eco_extract
     measure "round 0"
+    # Drivers are sized before the incremental route opens, so that it leaves their nets, which keep their wires.
+    # Routed anew beside the fixed clock wires, these long nets took the free next track, 212 um of it along
+    # clknet_0_clk, and the clk skew stayed at 0.161 ns (slow) and 0.167 ns (fast).
     for {set round 1} {$round <= $rounds} {incr round} {
       set before [masters]
+      lassign [repair_transitions size] nets sized
+      if {[llength $clock_nets]} {
+        note "eco: [llength $clock_nets] clock nets over the target are left to the frozen tree"
+      }
       global_route -start_incremental
-      lassign [repair_transitions] nets sized buffered
+      lassign [repair_transitions buffer] unused buffered
       set changed [changed_cells $before]
-      set rerouted [place_and_route $changed]
+      set rerouted [place_and_route $changed $before]
       note "eco round $round: $nets nets over the target, $sized drivers sized, $buffered wires buffered,\
         $rerouted nets routed again"
       eco_extract
@@ -598,7 +623,7 @@ switch $step {
     set added [llength [lmap inst $changed { expr {[dict exists $before [$inst getName]] ? [continue] : $inst} }]]
     set rerouted 0
     if {[llength $changed]} {
-      set rerouted [place_and_route $changed]
+      set rerouted [place_and_route $changed $before]
       antennas
       eco_extract
     } else {
@@ -610,4 +635,7 @@ switch $step {
 }
 
 # SAVE
+foreach net $frozen_clock_nets {
+  $net setWireType ROUTED
+}
 write_db $::env(OUTPUT).odb
