@@ -2865,20 +2865,35 @@ module frydek_bhs_tb;
   endtask
 
   // WALKS AND HAND-OVERS ON CARRIER 0
+  // Pulses are held off from the commit until COMMIT_ROOM cycles after its latest execution, so the swap falls on
+  // the same pulse for any swap distance up to that.
+  localparam int COMMIT_ROOM = 1100;
+
+  task automatic commit_with_room();
+    int swaps_before = model.swaps;
+    bhs_ring_command command;
+    do begin
+      command = ring_post(1'b0, REG_COMMIT, 1);
+      ring_wait(command, 2);
+    end while (command.state != 2);
+    pulse_next = max2(pulse_next, command.t_sample + CROSSING_BOUND + COMMIT_ROOM);
+    while (model.swaps == swaps_before) @(posedge clk);
+  endtask
+
   // The beams are mapped and their frames queued under a plan that gives them no dwell. The case's plan then swaps
   // in, so its frames are ready from the swap superframe on.
   task automatic plan_for_frames(int period);
     clear_plans();
     write_plans();
     start_pulses(40, period);
-    commit_and_swap();
+    commit_with_room();
   endtask
 
   // Carriers 1 to 3 change beam at the swap, so that their first word shows it too.
   task automatic swap_case_plan();
     for (int k = 1; k < 4; k++) add_dwell(k, 126, 4, 1);
     write_plans();
-    commit_and_swap();
+    commit_with_room();
   endtask
 
   // The model's timeline of carrier 0, one data part at a time as beam:[DS,E)@sod.
