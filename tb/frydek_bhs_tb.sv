@@ -3036,7 +3036,7 @@ module frydek_bhs_tb;
   endtask
 
   // SLOT LISTS ON CARRIER 0
-  // Cases 4 to 7 check every word of carrier 0 against a slot list, from the swap superframe on. Most parts of
+  // Cases 4 and up check every word of carrier 0 against a slot list, from the swap superframe on. Most parts of
   // these plans have no guard, so a data part slot may hold a dummy in place of the beam's next frame. The model
   // holds each such dummy to the lookahead bound.
   localparam int SLOT_SUPERFRAMES = 4;     // the swap superframe and three after it
@@ -3068,6 +3068,7 @@ module frydek_bhs_tb;
   int walk_frame = -1;
   int walk_index = 0;
   int walk_modcod = 16;
+  localparam int WALK_FRAMES_MAX = 8;      // queued frames per beam, inside its descriptor ring
 
   task automatic walk_beam(int beam, int offset, int frame_slots);
     set_beam(beam, 0, 1'b1, offset, frame_slots);
@@ -3075,13 +3076,13 @@ module frydek_bhs_tb;
     walk_frame_slots[beam] = frame_slots;
   endtask
 
-  function automatic void walk_expect(slot_kind_e kind, int beam, int count, bit sod);
+  function automatic void walk_expect(slot_kind_e kind, int beam, int count, bit sod, logic [127:0] also = '0);
     int first = walk_slots.size();
     for (int i = 0; i < count; i++) begin
       walk_slot_t slot;
       slot.kind = kind;
       slot.beam = beam;
-      slot.also = '0;
+      slot.also = also;
       slot.sod = sod && (i == 0);
       slot.part_end = (kind == SLOT_PART) ? first + count : 0;
       walk_slots.push_back(slot);
@@ -3172,7 +3173,7 @@ module frydek_bhs_tb;
   task automatic walk_top_up();
     wait_source_idle();
     foreach (walk_parts[b]) begin
-      for (int i = walk_queued[b].size(); i < walk_parts[b]; i++) begin
+      for (int i = walk_queued[b].size(); i < walk_parts[b] && i < WALK_FRAMES_MAX; i++) begin
         walk_queued[b].push_back(model.frames.size() + source_queue.size());
         queue_frame(b, walk_modcod, walk_frame_slots[b]);
         walk_modcod = (walk_modcod + 1) % 128;
@@ -3286,6 +3287,28 @@ module frydek_bhs_tb;
     end
   endfunction
 
+  // Frames that the checked superframes left queued leave under a plan of one dwell per beam at offset 0, each with
+  // 3 guard slots. A part with fewer than 2 guard slots after its sod need not send a frame, so one may wait there
+  // for ever, and this plan is where every frame must still be sent.
+  task automatic walk_drain(int sf_slots);
+    int drain_slots = 0;
+    clear_plans();
+    foreach (walk_queued[b]) begin
+      if (walk_queued[b].size() != 0) begin
+        add_dwell(0, b, 3 + 3 * walk_queued[b].size() * walk_frame_slots[b], 3);
+        drain_slots += plans[0][$].dwell;
+      end
+    end
+    if (plans[0].size() != 0) begin
+      pulse_period = 8 * int'(max2(sf_slots, drain_slots + 2));
+      watchdog_limit = cycle + 20000 + 8 * pulse_period;
+      foreach (plans[0][e]) set_beam(plans[0][e].beam, 0, 1'b1, 0, walk_frame_slots[plans[0][e].beam]);
+      write_reg(REG_SF_SLOTS, 0);
+      swap_case_plan();
+    end
+    drain_frames();
+  endtask
+
   task automatic run_slot_walk();
     int sf_slots;
     int swap_sf;
@@ -3330,9 +3353,17 @@ module frydek_bhs_tb;
         sf_slots = 1032;
       end
 
+      // Beams 0 to 39 at offsets 80 down to 2 with one 1-slot dwell each, and two 1-slot dwells of beam 40 at offset 0
+      // ahead of every one but the first
+      8: begin
+        for (int b = 0; b < 40; b++) walk_beam(b, 80 - 2 * b, 1);
+        walk_beam(40, 0, 1);
+        sf_slots = 124;
+      end
+
       default: finish_fail($sformatf("unknown case %0d", test_case));
     endcase
-    watchdog_limit = 4000 + 14 * 8 * sf_slots;
+    watchdog_limit = 4000 + 2 * COMMIT_ROOM + 14 * 8 * sf_slots;
     plan_for_frames(8 * sf_slots);
 
     // PLAN AND SLOT LIST
@@ -3386,6 +3417,22 @@ module frydek_bhs_tb;
         walk_expect(SLOT_PART, 6, 1, 1'b0);
         walk_expect(SLOT_IDLE, 0, 1, 1'b0);
       end
+
+      // Rows 3k - 2 and 3k - 1 (beam 40) end at slots 3k - 1 and 3k, inside DE = 80 + k, so they have no part. Row 3k
+      // (beam k) has S = 3k + 80 - 2k = DE, so DS = sod = 80 + k and E = 81 + k. The parts fill slots 80 to 119 back
+      // to back.
+      8: begin
+        add_dwell(0, 0, 1, 0);
+        for (int b = 1; b < 40; b++) begin
+          add_dwell(0, 40, 1, 0);
+          add_dwell(0, 40, 1, 0);
+          add_dwell(0, b, 1, 0);
+        end
+        walk_expect(SLOT_GUARD, 0, 80, 1'b0);
+        for (int b = 0; b < 40; b++) walk_expect(SLOT_PART, b, 1, 1'b1);
+        walk_expect(SLOT_IDLE, 0, 4, 1'b0);
+      end
+
       default: begin
         int zero_beam = 0;
         foreach (runs[p]) begin
@@ -3444,7 +3491,8 @@ module frydek_bhs_tb;
         model.fail($sformatf("carrier 0: %0d words checked in superframe %0d, want %0d", words, sf, 8 * sf_slots));
       end
     end
-    drain_frames();
+    if (test_case >= 8) walk_drain(sf_slots);
+    else drain_frames();
   endtask
 
   // HAND-OVER BETWEEN OVERLAPPING DWELLS
