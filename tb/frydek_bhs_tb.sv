@@ -3361,6 +3361,26 @@ module frydek_bhs_tb;
         sf_slots = 124;
       end
 
+      // A part 928 slots after the one before, then 1-slot parts after runs of dwells that end inside DE, at gaps of
+      // 0, 1, 6, 7 and 8 slots, and two parts whose sod an overlap moved
+      9: begin
+        walk_beam(10, 1000, 4);
+        walk_beam(12, 1020, 6);
+        for (int b = 13; b <= 15; b++) walk_beam(b, 1020, 1);
+        walk_beam(20, 1008, 1);
+        walk_beam(21, 999, 1);
+        walk_beam(22, 989, 1);
+        walk_beam(23, 968, 1);
+        walk_beam(24, 944, 1);
+        walk_beam(30, 944, 2);
+        walk_beam(31, 939, 2);
+        walk_beam(32, 935, 1);
+        walk_beam(43, 929, 1);
+        walk_beam(44, 80, 1);
+        walk_beam(45, 0, 1);
+        sf_slots = 2088;
+      end
+
       default: finish_fail($sformatf("unknown case %0d", test_case));
     endcase
     watchdog_limit = 4000 + 2 * COMMIT_ROOM + 14 * 8 * sf_slots;
@@ -3433,6 +3453,63 @@ module frydek_bhs_tb;
         walk_expect(SLOT_IDLE, 0, 4, 1'b0);
       end
 
+      //   row    beam   off   D    G  T     S     E     DS    DE    data part
+      //   0      10     1000  20   0  0     1000  1020  1000  1020  [1000, 1020)
+      //   1-3    45     0     500, 300, 100   S = T = 20, 520, 820 and E up to 920, none
+      //   4-11   44     80    1    0  920   1000  1001  .     1020  none, S up to 1007 inside part 0
+      //   12     12     1020  90   0  928   1948  2038  1948  2038  [1948, 2038), 928 slots after DE
+      //   13-15  13-15  1020  1    0  1018  2038  2039  2038  2039  [2038, 2039) to [2040, 2041)
+      //   16-27  43     929   1    0  1021  1950  1951  .     2041  none, S up to 1961 inside part 12
+      //   28     20     1008  1    0  1033  2041  2042  2041  2042  [2041, 2042), gap 0
+      //   29-38  43     929   1    0  1034  1963  1964  .     2042  none
+      //   39     21     999   1    0  1044  2043  2044  2043  2044  [2043, 2044), gap 1
+      //   40-55  43     929   1    0  1045  1974  1975  .     2044  none
+      //   56     22     989   1    0  1061  2050  2051  2050  2051  [2050, 2051), gap 6
+      //   57-70  43     929   2    0  1062  1991  1993  .     2051  none, E up to 2019
+      //   71     23     968   1    0  1090  2058  2059  2058  2059  [2058, 2059), gap 7
+      //   72-87  43     929   2    0  1091  2020  2022  .     2059  none, E up to 2052
+      //   88     24     944   1    0  1123  2067  2068  2067  2068  [2067, 2068), gap 8
+      //   89     30     944   8    0  1124  2068  2076  2068  2076  [2068, 2076)
+      //   90     31     939   9    7  1132  2071  2080  2078  2080  [2078, 2080), sod at 2076
+      //   91     32     935   7    2  1141  2076  2083  2080  2083  [2080, 2083), sod at 2080
+      // Row 90 starts 5 slots inside row 89's part, so 2 of its 7 guard slots are left after the moved sod. Row 91
+      // starts 4 slots inside row 90's part with G = 2, so its data starts at the moved sod. Guard slots may carry
+      // the beams of the runs ahead of them.
+      9: begin
+        int gap_beams[5] = '{20, 21, 22, 23, 24};
+        int gap_slots[5] = '{0, 1, 6, 7, 8};
+        int run_rows[5] = '{12, 10, 16, 14, 16};
+        int run_dwell[5] = '{1, 1, 1, 2, 2};
+        add_dwell(0, 10, 20, 0);
+        add_dwell(0, 45, 500, 0);
+        add_dwell(0, 45, 300, 0);
+        add_dwell(0, 45, 100, 0);
+        for (int row = 4; row < 12; row++) add_dwell(0, 44, 1, 0);
+        add_dwell(0, 12, 90, 0);
+        for (int b = 13; b <= 15; b++) add_dwell(0, b, 1, 0);
+        foreach (gap_beams[i]) begin
+          for (int row = 0; row < run_rows[i]; row++) add_dwell(0, 43, run_dwell[i], 0);
+          add_dwell(0, gap_beams[i], 1, 0);
+        end
+        add_dwell(0, 30, 8, 0);
+        add_dwell(0, 31, 9, 7);
+        add_dwell(0, 32, 7, 2);
+
+        walk_expect(SLOT_GUARD, 10, 1000, 1'b0);
+        walk_expect(SLOT_PART, 10, 20, 1'b1);
+        walk_expect(SLOT_GUARD, 12, 928, 1'b0, (128'd1 << 44) | (128'd1 << 45));
+        walk_expect(SLOT_PART, 12, 90, 1'b1);
+        for (int b = 13; b <= 15; b++) walk_expect(SLOT_PART, b, 1, 1'b1);
+        foreach (gap_beams[i]) begin
+          walk_expect(SLOT_GUARD, gap_beams[i], gap_slots[i], 1'b0, 128'd1 << 43);
+          walk_expect(SLOT_PART, gap_beams[i], 1, 1'b1);
+        end
+        walk_expect(SLOT_PART, 30, 8, 1'b1);
+        walk_expect(SLOT_GUARD, 31, 2, 1'b1);
+        walk_expect(SLOT_PART, 31, 2, 1'b0);
+        walk_expect(SLOT_PART, 32, 3, 1'b1);
+        walk_expect(SLOT_IDLE, 0, 5, 1'b0);
+      end
       default: begin
         int zero_beam = 0;
         foreach (runs[p]) begin
