@@ -3068,6 +3068,7 @@ module frydek_bhs_tb;
   int walk_frame = -1;
   int walk_index = 0;
   int walk_modcod = 16;
+  int walk_sf_limit = 0;                   // F, 0 for none
   localparam int WALK_FRAMES_MAX = 8;      // queued frames per beam, inside its descriptor ring
 
   task automatic walk_beam(int beam, int offset, int frame_slots);
@@ -3114,7 +3115,7 @@ module frydek_bhs_tb;
     foreach (plans[0][e]) begin
       dwell_t entry = plans[0][e];
       int start = nominal + walk_offsets[entry.beam];
-      int stop = start + entry.dwell;
+      int stop = (walk_sf_limit != 0) ? int'(min2(start + entry.dwell, walk_sf_limit)) : start + entry.dwell;
       int data_start = int'(max2(start + entry.guard, data_end));
       if (stop > data_start) begin
         int sod = int'(max2(start, data_end));
@@ -3319,6 +3320,7 @@ module frydek_bhs_tb;
     walk_slots.delete();
     walk_offsets.delete();
     walk_frame_slots.delete();
+    walk_sf_limit = 0;
     case (test_case)
       // Five one-slot parts of beam 0 with runs of five zero-slot dwells of beam 40 between them
       4: begin
@@ -3379,6 +3381,17 @@ module frydek_bhs_tb;
         walk_beam(44, 80, 1);
         walk_beam(45, 0, 1);
         sf_slots = 2088;
+      end
+
+      // SF_SLOTS of 60 in a superframe of 66 slots
+      14: begin
+        walk_beam(1, 10, 3);
+        walk_beam(2, 30, 2);
+        walk_beam(3, 0, 1);
+        walk_beam(4, 20, 2);
+        walk_beam(5, 5, 1);
+        walk_sf_limit = 60;
+        sf_slots = 66;
       end
 
       default: finish_fail($sformatf("unknown case %0d", test_case));
@@ -3510,6 +3523,31 @@ module frydek_bhs_tb;
         walk_expect(SLOT_PART, 32, 3, 1'b1);
         walk_expect(SLOT_IDLE, 0, 5, 1'b0);
       end
+
+      //   row  beam  off  D   G  T   S   S + D  E   DS  DE  data part
+      //   0    1     10   12  2  0   10  22     22  12  22  [12, 22), sod at 10
+      //   1    3     0    4   0  12  12  16     16  .   22  none
+      //   2    2     30   10  1  16  46  56     56  47  56  [47, 56), sod at 46
+      //   3    5     5    8   3  26  31  39     39  .   56  none
+      //   4    4     20   20  2  34  54  74     60  56  60  [56, 60), sod at 56
+      //   5    1     10   6   0  54  64  70     60  .   60  none, S past F
+      // Row 4 starts 2 slots inside row 2's part, so its 2 guard slots are used up there, and F cuts it to 4 slots.
+      14: begin
+        add_dwell(0, 1, 12, 2);
+        add_dwell(0, 3, 4, 0);
+        add_dwell(0, 2, 10, 1);
+        add_dwell(0, 5, 8, 3);
+        add_dwell(0, 4, 20, 2);
+        add_dwell(0, 1, 6, 0);
+        walk_expect(SLOT_GUARD, 1, 10, 1'b0);
+        walk_expect(SLOT_GUARD, 1, 2, 1'b1);
+        walk_expect(SLOT_PART, 1, 10, 1'b0);
+        walk_expect(SLOT_GUARD, 2, 24, 1'b0, 128'd1 << 3);
+        walk_expect(SLOT_GUARD, 2, 1, 1'b1, 128'd1 << 3);
+        walk_expect(SLOT_PART, 2, 9, 1'b0);
+        walk_expect(SLOT_PART, 4, 4, 1'b1);
+        walk_expect(SLOT_IDLE, 0, 6, 1'b0);
+      end
       default: begin
         int zero_beam = 0;
         foreach (runs[p]) begin
@@ -3522,6 +3560,7 @@ module frydek_bhs_tb;
       end
     endcase
     if (plans[0].size() > PLAN_ENTRIES) finish_fail("bench: the plan has more entries than the carrier holds");
+    if (walk_sf_limit != 0) write_reg(REG_SF_SLOTS, walk_sf_limit);
     parts = walk_derive(sf_slots);
     if (test_case == 6) walk_slots = walk_derived;
     else walk_compare_lists();
