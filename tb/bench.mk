@@ -5,7 +5,7 @@ BENCH_THREADS ?= 4
 BENCH_RUNS := workload reset_core reset_ring short_frames enq_deq dwells unmap commit_sweep admission pulses random-4 random-17 \
   carrier_open-1 carrier_open-2 carrier_open-3 carrier_open-4 carrier_open-5 swap_walk \
   idle-1 idle-2 idle-3 idle-4 idle-5 idle-6 idle-7 idle-8 flood \
-  reset_short reset_long ring_hold walk-1 walk-2 walk-3 walk-4 walk-5 walk-6 walk-7 walk-8 walk-9 walk-14 handover-1 handover-2
+  reset_short reset_long ring_hold walk-1 walk-2 walk-3 walk-4 walk-5 walk-6 walk-7 walk-8 walk-9 walk-10 walk-11 walk-12 walk-13 walk-14 handover-1 handover-2
 BENCH_PERIOD_NS ?= 7.843
 
 BENCH_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

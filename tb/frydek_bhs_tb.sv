@@ -3310,9 +3310,123 @@ module frydek_bhs_tb;
     drain_frames();
   endtask
 
+  // RANDOM PLANS
+  // Cases 10 to 13 draw carrier 0's plan from the case number and +seed, and the slot list comes from the
+  // derivation alone. Most rows either end inside DE or place a short part at DE or close to it, and a beam's
+  // offset is fixed by the first row that uses it. Runs of rows inside DE between short parts are what a walker
+  // holding a few parts falls behind on.
+  dwell_t walk_random_rows[$];
+
+  task automatic walk_random_plan(output int sf_slots);
+    bhs_random pick = new(seed * 1000 + test_case);
+    int beams = pick.range(4, NUM_BEAMS);
+    int rows = pick.chance(50) ? PLAN_ENTRIES : pick.range(1, PLAN_ENTRIES);
+    int gaps[8] = '{-2, -1, 0, 0, 0, 1, 2, 6};
+    int offset[NUM_BEAMS];
+    int candidates[$];
+    int unused[$];
+    int nominal = 0;
+    int data_end = 0;
+    int busy_rows = 0;
+    int parts = 0;
+    int shortest[int];
+    bit tight[int];
+    int plan_end;
+
+    // ROWS
+    foreach (offset[b]) offset[b] = -1;
+    clear_plans();
+    for (int row = 0; row < rows; row++) begin
+      int size = pick.range(0, 99);
+      int mode = pick.range(0, 99);
+      int dwell;
+      int guard;
+      int gap;
+      int beam = -1;
+      int start;
+      if (size < 10) dwell = 0;
+      else if (size < 75) dwell = pick.range(1, 3);
+      else if (size < 95) dwell = pick.range(4, 12);
+      else dwell = pick.range(20, 200);
+      guard = pick.chance(50) ? 0 : pick.range(1, 4);
+      candidates.delete();
+      unused.delete();
+      for (int b = 0; b < beams; b++) if (offset[b] < 0) unused.push_back(b);
+
+      if (mode < 70) begin
+        for (int b = 0; b < beams; b++) begin
+          if (offset[b] >= 0 && nominal + offset[b] + dwell <= data_end) candidates.push_back(b);
+        end
+        if (candidates.size() != 0) begin
+          beam = candidates[pick.range(0, candidates.size() - 1)];
+        end else if (unused.size() != 0 && data_end - nominal - dwell >= 0) begin
+          beam = unused[pick.range(0, unused.size() - 1)];
+          offset[beam] = pick.range(0, int'(min2(1023, data_end - nominal - dwell)));
+        end
+      end else if (mode < 95) begin
+        // A negative gap starts the dwell inside the last part, with its guard used up there.
+        gap = gaps[pick.range(0, 7)];
+        dwell = (gap < 0) ? 1 - gap : 1;
+        guard = (gap < 0) ? pick.range(0, -gap) : 0;
+        for (int b = 0; b < beams; b++) begin
+          if (offset[b] >= 0 && nominal + offset[b] == data_end + gap) candidates.push_back(b);
+        end
+        if (candidates.size() != 0) begin
+          beam = candidates[pick.range(0, candidates.size() - 1)];
+        end else if (unused.size() != 0 && data_end + gap - nominal >= 0 && data_end + gap - nominal <= 1023) begin
+          beam = unused[pick.range(0, unused.size() - 1)];
+          offset[beam] = data_end + gap - nominal;
+        end
+      end
+      if (beam < 0) begin
+        beam = pick.range(0, beams - 1);
+        if (offset[beam] < 0) offset[beam] = pick.range(0, 1023);
+      end
+
+      add_dwell(0, beam, dwell, guard);
+      start = nominal + offset[beam];
+      if (start + dwell > max2(start + guard, data_end)) data_end = start + dwell;
+      nominal += dwell;
+      if (dwell > 0) busy_rows++;
+    end
+    for (int b = 0; b < beams; b++) walk_offsets[b] = (offset[b] < 0) ? pick.range(0, 1023) : offset[b];
+
+    // SUPERFRAME JUST PAST THE LAST PART, SOMETIMES CUT BY F
+    void'(walk_derive(0));
+    plan_end = walk_derived.size();
+    if (plan_end > 1 && pick.chance(30)) begin
+      walk_sf_limit = pick.range(int'(max2(1, plan_end - 20)), plan_end);
+      void'(walk_derive(0));
+      plan_end = walk_derived.size();
+    end
+    sf_slots = int'(max2(16, plan_end + pick.range(1, 8)));
+
+    // FRAME LENGTHS
+    // Where a beam has a part with fewer than 2 guard slots after its sod, its frames stay 2 slots under its
+    // shortest part, taken as the most that such a part can lose at its start.
+    foreach (walk_derived[s]) begin
+      walk_slot_t slot = walk_derived[s];
+      int length = slot.part_end - s;
+      if (slot.kind == SLOT_PART && (s == 0 || walk_derived[s - 1].part_end != slot.part_end)) begin
+        parts++;
+        if (!shortest.exists(slot.beam) || length < shortest[slot.beam]) shortest[slot.beam] = length;
+        if (slot.sod || (s > 0 && walk_derived[s - 1].sod)) tight[slot.beam] = 1'b1;
+      end
+    end
+    for (int b = 0; b < beams; b++) begin
+      int limit = 1;
+      if (shortest.exists(b)) limit = tight.exists(b) ? shortest[b] - 2 : shortest[b];
+      walk_beam(b, walk_offsets[b], (limit > 1) ? pick.range(1, int'(min2(3, limit))) : 1);
+    end
+    $display("walk: random plan of %0d rows on %0d beams, %0d parts, %0d rows with D > 0 inside DE, F = %0d, %0d slots",
+             rows, beams, parts, busy_rows - parts, walk_sf_limit, sf_slots);
+    walk_random_rows = plans[0];
+  endtask
+
   task automatic run_slot_walk();
     int sf_slots;
     int swap_sf;
+    bit crowded = 1'b0;
     string parts;
     int runs[12] = '{0, 12, 3, 0, 0, 17, 5, 10, 1, 24, 0, 44};
     int guards[12] = '{0, 0, 2, 0, 0, 1, 0, 3, 0, 0, 0, 2};
@@ -3394,9 +3508,11 @@ module frydek_bhs_tb;
         sf_slots = 66;
       end
 
+      10, 11, 12, 13: walk_random_plan(sf_slots);
+
       default: finish_fail($sformatf("unknown case %0d", test_case));
     endcase
-    watchdog_limit = 4000 + 2 * COMMIT_ROOM + 14 * 8 * sf_slots;
+    watchdog_limit = cycle + 10000 + 2 * COMMIT_ROOM + 14 * 8 * sf_slots;
     plan_for_frames(8 * sf_slots);
 
     // PLAN AND SLOT LIST
@@ -3548,6 +3664,8 @@ module frydek_bhs_tb;
         walk_expect(SLOT_PART, 4, 4, 1'b1);
         walk_expect(SLOT_IDLE, 0, 6, 1'b0);
       end
+
+      10, 11, 12, 13: plans[0] = walk_random_rows;
       default: begin
         int zero_beam = 0;
         foreach (runs[p]) begin
@@ -3562,7 +3680,7 @@ module frydek_bhs_tb;
     if (plans[0].size() > PLAN_ENTRIES) finish_fail("bench: the plan has more entries than the carrier holds");
     if (walk_sf_limit != 0) write_reg(REG_SF_SLOTS, walk_sf_limit);
     parts = walk_derive(sf_slots);
-    if (test_case == 6) walk_slots = walk_derived;
+    if (test_case == 6 || test_case inside {[10:13]}) walk_slots = walk_derived;
     else walk_compare_lists();
     for (int s = 0, first = 0; s < walk_slots.size(); s++) begin
       if (s + 1 < walk_slots.size() && slot_text(walk_slots[s + 1]) == slot_text(walk_slots[first])) continue;
@@ -3588,11 +3706,16 @@ module frydek_bhs_tb;
 
     // TOP-UP AFTER EVERY PART OF A SUPERFRAME
     // The plan's last data part ends at the first idle slot, so frames queued after its answer reach the next
-    // superframe only.
+    // superframe only. A beam with more parts than the frames it may hold queued is also topped up every 32 slots.
+    foreach (walk_parts[b]) if (walk_parts[b] > WALK_FRAMES_MAX) crowded = 1'b1;
     for (int sf = swap_sf; sf < walk_last_sf; sf++) begin
       int idle_slot = 0;
       while (idle_slot < walk_slots.size() && walk_slots[idle_slot].kind != SLOT_IDLE) idle_slot++;
       while (model.sf_count <= sf) @(posedge clk);
+      while (crowded && cycle + 256 < model.pulse_cycle(sf) + 8 * idle_slot) begin
+        cycles(256);
+        walk_top_up();
+      end
       while (cycle < model.pulse_cycle(sf) + 8 * idle_slot + LATENCY + 2) @(posedge clk);
       walk_top_up();
     end
