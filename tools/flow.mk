@@ -41,7 +41,7 @@ $(SYNTH_DIR)/synth.stamp: tools/synth.tcl $(FUNC_SDC) $(RTL_FILES) FORCE
 
 $(SYNTH_DIR)/$(TOP).synth.v: $(SYNTH_DIR)/synth.stamp
 	rm -rf $(SYNTH_DIR)/stages
-	$(call logged,synth,$(GATESYN) tools/synth.tcl $@ $(FUNC_SDC) $(TOP) $(RTL_FILES))
+	$(call logged,synth,env SYNTH_THREADS=$(THREADS) $(GATESYN) tools/synth.tcl $@ $(FUNC_SDC) $(TOP) $(RTL_FILES))
 
 synth: $(SYNTH_DIR)/$(TOP).synth.v
 

@@ -13,7 +13,7 @@ $(METAL_SYNTH_DIR)/synth.stamp: tools/synth.tcl $(FUNC_SDC) $(METAL_SRC)/design.
 
 $(METAL_SYNTH_DIR)/$(TOP).synth.v: $(METAL_SYNTH_DIR)/synth.stamp
 	rm -rf $(METAL_SYNTH_DIR)/stages
-	$(call logged,synth,$(GATESYN) tools/synth.tcl $@ $(FUNC_SDC) $(TOP) $(METAL_RTL))
+	$(call logged,synth,env SYNTH_THREADS=$(THREADS) $(GATESYN) tools/synth.tcl $@ $(FUNC_SDC) $(TOP) $(METAL_RTL))
 
 metal-synth: $(METAL_SYNTH_DIR)/$(TOP).synth.v
 

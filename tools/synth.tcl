@@ -10,7 +10,7 @@ set macros {
   RM_IHPSG13_1P_512x16_c2_bm_bist
 }
 
-set_thread_count 8
+set_thread_count [expr {[info exists env(SYNTH_THREADS)] ? $env(SYNTH_THREADS) : 8}]
 
 # LIBRARIES
 # The standard cells come first, since the first library sets the units.
