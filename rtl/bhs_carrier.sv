@@ -42,7 +42,7 @@ module bhs_carrier
   input  logic                 plan_ack,
   input  logic [6:0]           plan_row,
   input  logic                 plan_rsp_valid,
-  input  logic [31:0]          plan_rsp_data,
+  input  logic [PLAN_ENTRY_W-1:0] plan_rsp_data,
   input  logic [6:0]           plan_rsp_index,
 
   // QUEUE STATE
@@ -117,7 +117,7 @@ module bhs_carrier
 
   // PLAN ENTRIES
   logic                     entry_valid;
-  logic [PLAN_FIELDS_W-1:0] entry;
+  logic [PLAN_ENTRY_W-1:0]  entry;
   logic [6:0]               entry_index;
   logic                     entry_pop;
   logic                     fetch_enable;

@@ -15,7 +15,7 @@ module bhs_carrier_plan_fetch
   input  logic [6:0]               last_index,    // last entry with a data part, the last one read
   input  logic                     pop,           // head entry taken
   output logic                     entry_valid,
-  output logic [PLAN_FIELDS_W-1:0] entry,
+  output logic [PLAN_ENTRY_W-1:0]  entry,
   output logic [6:0]               entry_index,
 
   output logic                     plan_req,
@@ -24,7 +24,7 @@ module bhs_carrier_plan_fetch
   input  logic                     plan_ack,
   input  logic [6:0]               plan_row,      // entry of the acknowledged read
   input  logic                     plan_rsp_valid,
-  input  logic [31:0]              plan_rsp_data,
+  input  logic [PLAN_ENTRY_W-1:0]  plan_rsp_data,
   input  logic [6:0]               plan_rsp_index
 );
 
@@ -42,12 +42,13 @@ module bhs_carrier_plan_fetch
   logic [1:0]               slot_clk;
   logic                     reload;
   logic                     fresh;           // restart of a new plan with its first entry preloaded
-  logic [PLAN_FIELDS_W-1:0] fill_data;
+  logic [PLAN_ENTRY_W-1:0]  fill_data;
   logic [6:0]               fill_index;
   logic [1:0]               kept_count;      // entries held in g_kept
   logic [1:0]               kept_load;
   logic [1:0]               kept_clk;
   logic [6:0]               kept_index;      // entry of the second kept one; the first is always first_index
+  logic [ROW_KIND_W-1:0]    kept_kind;       // kind of the second kept one
 
   // READS
   // The plan store searches for the next entry after plan_after in the cycle before this carrier's
@@ -86,10 +87,11 @@ module bhs_carrier_plan_fetch
   // KEPT ENTRIES
   // The first two entries that a restart reads are kept, so a pulse before the plan's end does not
   // wait for the plan store to reach them again. At a swap the plan store hands over the first of
-  // them, which its walk of the new plan read after the commit.
+  // them, which its walk of the new plan read after the commit. That one is the second part's own
+  // row and never a record, so only the second kept entry holds a kind.
   assign reload = restart & reuse;
   assign fresh = restart & ~reuse & preload;
-  assign fill_data = fresh ? preload_entry[PLAN_FIELDS_W-1:0] : plan_rsp_data[PLAN_FIELDS_W-1:0];
+  assign fill_data = fresh ? {ROW_PLAIN, preload_entry[PLAN_FIELDS_W-1:0]} : plan_rsp_data;
   assign fill_index = fresh ? first_index : plan_rsp_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -116,7 +118,7 @@ module bhs_carrier_plan_fetch
 
     always_ff @(posedge kept_clk[s]) begin
       if (kept_load[s]) begin
-        data <= fill_data;
+        data <= fill_data[PLAN_FIELDS_W-1:0];
       end
     end
   end
@@ -124,6 +126,7 @@ module bhs_carrier_plan_fetch
   always_ff @(posedge kept_clk[1]) begin
     if (kept_load[1]) begin
       kept_index <= fill_index;
+      kept_kind <= fill_data[PLAN_ENTRY_W-1:PLAN_FIELDS_W];
     end
   end
 
@@ -145,8 +148,9 @@ module bhs_carrier_plan_fetch
   end
 
   for (genvar s = 0; s < DEPTH; s++) begin : g_slot
-    logic [PLAN_FIELDS_W-1:0] data;
-    logic [6:0]               index;
+    logic [PLAN_ENTRY_W-1:0] data;
+    logic [6:0]              index;
+    logic [PLAN_ENTRY_W-1:0] kept;
 
     assign slot_load[s] = (push & (write_slot == 1'(s))) | (reload & (kept_count > 2'(s))) | (fresh & (s == 0));
 
@@ -157,9 +161,11 @@ module bhs_carrier_plan_fetch
       .gated_clk(slot_clk[s])
     );
 
+    assign kept = {(s == 0) ? ROW_PLAIN : kept_kind, g_kept[s].data};
+
     always_ff @(posedge slot_clk[s]) begin
       if (slot_load[s]) begin
-        data <= reload ? g_kept[s].data : fill_data;
+        data <= reload ? kept : fill_data;
         index <= reload ? ((s == 0) ? first_index : kept_index) : fill_index;
       end
     end

@@ -27,9 +27,9 @@ module bhs_carrier_walker
   input  logic                probe_safe,    // no fit decision in the next cycle
   output logic                probing,       // sel_beam shows a beam whose offset is being read
 
-  // ENTRIES WITH D ABOVE 0, FROM THE SECOND PART ON
+  // ROWS THAT THE WALKER READS, FROM THE SECOND PART ON
   input  logic                entry_valid,
-  input  logic [PLAN_FIELDS_W-1:0] entry,
+  input  logic [PLAN_ENTRY_W-1:0] entry,
   input  logic [6:0]          entry_index,
   output logic                entry_pop,
   output logic                fetch_enable,
@@ -98,6 +98,9 @@ module bhs_carrier_walker
   // Candidate dwell
   logic [BEAM_W-1:0]   cand_beam;
   logic [6:0]          cand_index;
+  logic                cand_short;        // given by a short record
+  logic                cand_inside;       // S lies inside the part before it
+  logic [SLOT_W-1:0]   cand_base;         // T, or DE for a short record
   logic [SLOT_W-1:0]   cand_nominal;      // T
   logic [SLOT_W-1:0]   cand_nominal_end;  // T + D
   logic [SLOT_W-1:0]   cand_guard_end;    // T + G
@@ -110,7 +113,8 @@ module bhs_carrier_walker
   // Next part, placed while the current one runs
   logic                next_valid;
   logic [BEAM_W-1:0]   next_beam;
-  logic [SLOT_W:0]     next_shifted;      // S
+  logic [SLOT_W-1:0]   next_shifted;      // S, which T and the offset keep below 2^20
+  logic                next_inside;       // S counts as next_shifted - 1, inside the current part
   logic [SLOT_W:0]     next_start;
   logic [SLOT_W:0]     next_end;
   logic [SLOT_W:0]     next_sod;
@@ -119,7 +123,8 @@ module bhs_carrier_walker
   // Part queued behind the next one
   logic                queue_valid;
   logic [BEAM_W-1:0]   queue_beam;
-  logic [SLOT_W:0]     queue_shifted;     // S
+  logic [SLOT_W-1:0]   queue_shifted;     // S
+  logic                queue_inside;
   logic [SLOT_W:0]     queue_start;
   logic [SLOT_W:0]     queue_end;
   logic [SLOT_W:0]     queue_sod;
@@ -150,6 +155,9 @@ module bhs_carrier_walker
   logic [BEAM_W-1:0]   entry_beam;
   logic [DWELL_W-1:0]  entry_dwell;
   logic [GUARD_W-1:0]  entry_guard;
+  logic [ROW_KIND_W-1:0] entry_kind;
+  logic                entry_far;         // far record: the part's T, its own row follows
+  logic                entry_short;       // short record: the part's slots from DE
 
   assign limit_on = sf_slots != '0;
 
@@ -255,12 +263,22 @@ module bhs_carrier_walker
 
   assign part_start_next = (~sf_pulse & part_over) ? start_over : start_on;
   assign part_end_next = (~sf_pulse & part_over) ? end_over : end_on;
-  assign next_near = next_valid & (next_shifted < part_end) & ((slot + (SLOT_W+1)'(2)) >= next_shifted);
+  assign next_near = next_valid & (next_inside | ({1'b0, next_shifted} < part_end))
+                   & ((slot + (SLOT_W+1)'(2) + (SLOT_W+1)'(next_inside)) >= {1'b0, next_shifted});
 
   assign entry_beam = entry[PLAN_DWELL_LSB-1:PLAN_BEAM_LSB];
   assign entry_dwell = entry[PLAN_GUARD_LSB-1:PLAN_DWELL_LSB];
   assign entry_guard = entry[PLAN_GUARD_LSB+GUARD_W-1:PLAN_GUARD_LSB];
   assign entry_pop = (state == W_LOAD) & entry_valid & ~sf_pulse;
+
+  // RECORDS
+  // A far record only sets T for the row after it. A short record is placed like a dwell at T = DE with
+  // no offset, which gives sod = DE, DS = DE + G and E = DE + D; where its S lies inside the part before
+  // it, S counts as DE - 1 for the hand-over.
+  assign entry_kind = entry[PLAN_ENTRY_W-1:PLAN_FIELDS_W];
+  assign entry_far = entry_kind == ROW_FAR;
+  assign entry_short = (entry_kind == ROW_SHORT) | (entry_kind == ROW_INSIDE);
+  assign cand_base = entry_short ? data_end[SLOT_W-1:0] : cand_nominal_end;
 
   assign enter_end = ~sf_pulse & ((starting & known_none) | (part_over & ~next_valid & ~queue_valid & part_final));
 
@@ -269,9 +287,9 @@ module bhs_carrier_walker
   // only in a cycle that cannot hold a fit decision. The probe starts with the entry's pop where
   // that cycle allows it.
   assign probe_ok = (probe_safe | ~part_valid) & ~sf_pulse;
-  assign probe_start = ((state == W_PROBE) | entry_pop) & probe_ok;
+  assign probe_start = ((state == W_PROBE) | (entry_pop & (entry_kind == ROW_PLAIN))) & probe_ok;
   assign probe_beam = (state == W_PROBE) ? cand_beam : entry_beam;
-  assign probing = (state == W_CAPTURE) & part_valid;
+  assign probing = (state == W_CAPTURE) & part_valid & ~cand_short;
 
   // Beam that the select serves from the next cycle on.
   always_comb begin
@@ -356,9 +374,9 @@ module bhs_carrier_walker
         end
 
         W_LOAD: begin
-          if (entry_pop) begin
+          if (entry_pop & ~entry_far) begin
             cand_beam <= entry_beam;
-            state <= probe_ok ? W_CAPTURE : W_PROBE;
+            state <= (probe_ok | entry_short) ? W_CAPTURE : W_PROBE;
           end
         end
 
@@ -436,18 +454,21 @@ module bhs_carrier_walker
     .gated_clk(candidate_clk)
   );
 
-  // The walk resumes at the second part. Entries with D = 0 never reach the walker, and they would add
-  // nothing to T, so each entry brings its own index.
+  // The walk resumes at the second part. The rows that the walker passes over add nothing to T, or
+  // lead up to a record, so each row brings its own index. A short record stands in the row before
+  // its part. A far record loads T alone, and the row after it loads the rest again.
   always_ff @(posedge candidate_clk) begin
     if (starting) begin
       cand_nominal <= second_nominal;
       cand_nominal_end <= second_nominal;
       cand_guard_end <= second_nominal;
     end else begin
-      cand_index <= entry_index;
-      cand_nominal <= cand_nominal_end;
-      cand_nominal_end <= cand_nominal_end + SLOT_W'(entry_dwell);
-      cand_guard_end <= cand_nominal_end + SLOT_W'(entry_guard);
+      cand_index <= entry_index + 7'(entry_short);
+      cand_short <= entry_short;
+      cand_inside <= entry_kind == ROW_INSIDE;
+      cand_nominal <= cand_base;
+      cand_nominal_end <= entry_far ? entry[SLOT_W-1:0] : cand_base + SLOT_W'(entry_dwell);
+      cand_guard_end <= cand_base + SLOT_W'(entry_guard);
     end
   end
 
@@ -458,8 +479,9 @@ module bhs_carrier_walker
     .gated_clk(capture_clk)
   );
 
+  // A short record has no offset.
   always_ff @(posedge capture_clk) begin
-    offset_q <= sel_offset;
+    offset_q <= sel_offset & {OFFSET_W{~cand_short}};
     limit_room <= ROOM_W'(sf_slots) - ROOM_W'(cand_nominal_end);
     guard_room <= ROOM_W'(data_end) - ROOM_W'(cand_guard_end);
     start_room <= ROOM_W'(data_end) - ROOM_W'(cand_nominal);
@@ -526,7 +548,8 @@ module bhs_carrier_walker
   always_ff @(posedge next_clk) begin
     if (place_next) begin
       next_beam <= cand_beam;
-      next_shifted <= shifted;
+      next_shifted <= shifted[SLOT_W-1:0];
+      next_inside <= cand_inside;
       next_start <= data_start;
       next_end <= stop;
       next_sod <= sod_slot;
@@ -534,6 +557,7 @@ module bhs_carrier_walker
     end else begin
       next_beam <= queue_beam;
       next_shifted <= queue_shifted;
+      next_inside <= queue_inside;
       next_start <= queue_start;
       next_end <= queue_end;
       next_sod <= queue_sod;
@@ -550,7 +574,8 @@ module bhs_carrier_walker
 
   always_ff @(posedge queue_clk) begin
     queue_beam <= cand_beam;
-    queue_shifted <= shifted;
+    queue_shifted <= shifted[SLOT_W-1:0];
+    queue_inside <= cand_inside;
     queue_start <= data_start;
     queue_end <= stop;
     queue_sod <= sod_slot;

@@ -45,11 +45,13 @@ module bhs_config
 );
 
   localparam logic [OCC_W-1:0] QUOTA_RESET = OCC_W'(NUM_CELLS);
-  // A swap must not come before the walk of the armed plan has ended. For the largest plan that is
-  // 4 x 128 + 6 cycles after the commit pulse, which follows the commit by one cycle, and sf_pulse is
-  // registered once after the port, so a port pulse 520 cycles after the commit leaves two cycles spare.
-  localparam int AGE_W = 10;
-  localparam logic [AGE_W-1:0] AGE_SWAP = AGE_W'(NUM_CARRIERS * PLAN_ENTRIES + 8);  // counter value at the swap, 520
+  // A swap must not come before the walk of the armed plan has ended. The walk reads 4 x 128 rows, and
+  // every record that it writes back holds its reads for one cycle, at most once per row, so for the
+  // largest plan the walk ends 2 x 4 x 128 + 6 cycles after the commit pulse. That pulse follows the
+  // commit by one cycle and sf_pulse is registered once after the port, so a port pulse 1032 cycles
+  // after the commit would leave two cycles spare, and 1040 leaves ten.
+  localparam int AGE_W = 11;
+  localparam logic [AGE_W-1:0] AGE_SWAP = AGE_W'(2 * NUM_CARRIERS * PLAN_ENTRIES + 16);  // counter value at the swap, 1040
   localparam int COUNT_W = $clog2(NUM_CARRIERS + 1);
 
   function automatic logic [COUNT_W-1:0] count_ones(input logic [NUM_CARRIERS-1:0] bits);

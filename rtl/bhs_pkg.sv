@@ -39,6 +39,24 @@ package bhs_pkg;
   localparam int PLAN_LAST_BIT = 31;
   localparam int PLAN_FIELDS_W = PLAN_GUARD_LSB + GUARD_W;  // beam, D and G
 
+  // PLAN RECORD
+  // The walk of the armed plan rewrites a row without a data part into a record of the part after it, marked by
+  // bit 31. A far record gives the part's T in bits 19:0, and the part's own row follows it unchanged. A short
+  // record stands for a part whose sod slot is DE, the end of the part before it: the G field holds DS - DE, the
+  // D field E - DE, and bit 29 tells that S lies inside the part before it. Bit 28 stays 0.
+  localparam int PLAN_RECORD_BIT = 31;
+  localparam int PLAN_FAR_BIT = 30;
+  localparam int PLAN_INSIDE_BIT = 29;
+
+  // ROW KIND
+  // The plan store hands each row read to a carrier over with its kind in place of bits 31:28.
+  localparam int ROW_KIND_W = 2;
+  localparam logic [ROW_KIND_W-1:0] ROW_PLAIN = 2'd0;       // a dwell as software wrote it
+  localparam logic [ROW_KIND_W-1:0] ROW_SHORT = 2'd1;
+  localparam logic [ROW_KIND_W-1:0] ROW_INSIDE = 2'd2;      // short record whose S lies inside the part before it
+  localparam logic [ROW_KIND_W-1:0] ROW_FAR = 2'd3;
+  localparam int PLAN_ENTRY_W = PLAN_FIELDS_W + ROW_KIND_W;
+
   // DESCRIPTOR ROW
   localparam int DESC_HEAD_LSB = 0;
   localparam int DESC_LEN_LSB = 10;

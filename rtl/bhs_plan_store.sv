@@ -20,7 +20,7 @@ module bhs_plan_store
   output logic [NUM_CARRIERS-1:0]    rd_ack,
   output logic [6:0]                 rd_row,         // entry of the acknowledged read
   output logic [NUM_CARRIERS-1:0]    rd_valid,
-  output logic [31:0]                rd_data,
+  output logic [PLAN_ENTRY_W-1:0]    rd_data,        // fields and kind of the answered row
   output logic [6:0]                 rd_index,       // entry of the answered read
 
   output logic                       plan_active,
@@ -51,12 +51,18 @@ module bhs_plan_store
   logic [ROW_W-1:0]        walk_step;         // entry in the upper bits, carrier in the lower ones
   logic [NUM_CARRIERS-1:0] walk_done;
   logic                    shadow_en;
+  logic                    shadow_we;
   logic [8:0]              shadow_row;
+  logic [31:0]             shadow_din;
   logic [31:0]             macro_data [2];
 
   logic [NUM_CARRIERS-1:0] read_valid [READ_DELAY];
   logic                    read_macro [READ_DELAY];
   logic [ENTRY_W-1:0]      read_entry [READ_DELAY];
+  logic [31:0]             read_row;
+  logic [ENTRY_W-1:0]      read_last;          // last entry of the answered carrier
+  logic                    read_record;
+  logic [ROW_KIND_W-1:0]   read_kind;
   logic                    fetch_valid [READ_DELAY];
   logic [ROW_W-1:0]        fetch_step [READ_DELAY];
 
@@ -95,16 +101,32 @@ module bhs_plan_store
   logic [BEAM_W-1:0]       place_beam;
   logic [DWELL_W-1:0]      place_dwell;
   logic [GUARD_W-1:0]      place_guard;
-  logic                    place_last;
   logic [SLOT_W-1:0]       place_nominal;     // T
   logic [SLOT_W:0]         place_shifted;     // S
   logic [SLOT_W:0]         place_guard_end;   // S + G
   logic                    place_has_data;
   logic [NUM_CARRIERS-1:0] place_here;
+  logic                    place_second;      // the carrier has two data parts before this one
+  logic                    place_run;         // a dwell with D above 0 and no data part lies since its last part
+  logic                    place_chain;       // its last part is given by a short record
+
+  // Record of the placed part
+  logic [SLOT_W+1:0]       lead_room;         // S - DE
+  logic [SLOT_W+1:0]       guard_room;        // S + G - DE
+  logic                    record_far;        // S lies past DE
+  logic [GUARD_W-1:0]      record_guard;      // DS - DE
+  logic [DWELL_W-1:0]      record_length;     // E - DE
+  logic                    record_part;
+  logic                    record_write;
+  logic [8:0]              record_row;
+  logic [31:0]             record_data;
 
   // Running sums of every carrier
   logic [NUM_CARRIERS*SLOT_W-1:0]     walk_nominal;
   logic [NUM_CARRIERS*(SLOT_W+1)-1:0] walk_data_end;
+  logic [NUM_CARRIERS-1:0]            walk_second;
+  logic [NUM_CARRIERS-1:0]            walk_run;
+  logic [NUM_CARRIERS-1:0]            walk_chain;
 
   // Skip flags of the active plan
   logic [PLAN_ENTRIES-1:0] active_skip [NUM_CARRIERS];
@@ -184,8 +206,9 @@ module bhs_plan_store
   // ARMED PLAN WALK
   // From the commit on, the shadow macro is read one row a cycle, entry e of carrier k in step
   // 4e + k, through every row. A carrier's entries are 4 steps apart, which gives its running sums
-  // a whole cycle in every stage. The commit rule lets no swap come before the walk has ended, so
-  // the macro never changes role under it.
+  // a whole cycle in every stage. A record written back takes the macro for a cycle and holds the
+  // step, so a carrier's entries only move further apart. The commit rule lets no swap come before
+  // the walk has ended, so the macro never changes role under it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_busy <= 1'b0;
@@ -193,16 +216,19 @@ module bhs_plan_store
     end else if (commit) begin
       walk_busy <= 1'b1;
       walk_step <= '0;
-    end else if (walk_busy) begin
+    end else if (walk_busy & ~record_write) begin
       walk_busy <= walk_step != '1;
       walk_step <= walk_step + 1'b1;
     end
   end
 
   // SHADOW ACCESS
-  // Writes and the walk never meet, because writes are refused from the commit until the swap.
-  assign shadow_en = plan_wr_valid | walk_busy;
-  assign shadow_row = plan_wr_valid ? plan_wr_addr : {walk_step[CARRIER_W-1:0], walk_step[ROW_W-1:CARRIER_W]};
+  // Plan writes meet neither the walk nor its records, because they are refused from the commit until the swap.
+  assign shadow_en = plan_wr_valid | walk_busy | record_write;
+  assign shadow_we = plan_wr_valid | record_write;
+  assign shadow_row = record_write ? record_row :
+                      plan_wr_valid ? plan_wr_addr : {walk_step[CARRIER_W-1:0], walk_step[ROW_W-1:CARRIER_W]};
+  assign shadow_din = record_write ? record_data : plan_wr_data;
 
   // MACROS
   for (genvar m = 0; m < 2; m++) begin : g_macro
@@ -214,9 +240,9 @@ module bhs_plan_store
       .clk(clk),
       .scan_en(scan_en),
       .req_en(active ? carrier_issue : shadow_en),
-      .req_we(~active & plan_wr_valid),
+      .req_we(~active & shadow_we),
       .req_addr(active ? carrier_row : shadow_row),
-      .req_din(plan_wr_data),
+      .req_din(shadow_din),
       .rd_data(macro_data[m])
     );
   end
@@ -241,7 +267,7 @@ module bhs_plan_store
       end
     end else begin
       read_valid[0] <= rd_ack;
-      fetch_valid[0] <= walk_busy;
+      fetch_valid[0] <= walk_busy & ~record_write;
       for (int i = 1; i < READ_DELAY; i++) begin
         read_valid[i] <= read_valid[i-1];
         fetch_valid[i] <= fetch_valid[i-1];
@@ -260,8 +286,24 @@ module bhs_plan_store
     end
   end
 
+  // ROW KIND
+  // Bit 31 of a row read marks a record, except on the carrier's last part's own row, where it is the plan's
+  // last flag.
   assign rd_valid = read_valid[READ_DELAY-1];
-  assign rd_data = macro_data[read_macro[READ_DELAY-1]];
+  assign read_row = macro_data[read_macro[READ_DELAY-1]];
+
+  always_comb begin
+    read_last = '0;
+    for (int k = 0; k < NUM_CARRIERS; k++) begin
+      read_last = read_last | (rd_last[k*ENTRY_W +: ENTRY_W] & {ENTRY_W{read_valid[READ_DELAY-1][k]}});
+    end
+  end
+
+  assign read_record = read_row[PLAN_RECORD_BIT] & (read_entry[READ_DELAY-1] != read_last);
+  assign read_kind = ~read_record ? ROW_PLAIN :
+                     read_row[PLAN_FAR_BIT] ? ROW_FAR :
+                     read_row[PLAN_INSIDE_BIT] ? ROW_INSIDE : ROW_SHORT;
+  assign rd_data = {read_kind, read_row[PLAN_FIELDS_W-1:0]};
   assign rd_index = read_entry[READ_DELAY-1];
 
   // WALK ENTRY
@@ -332,7 +374,6 @@ module bhs_plan_store
     place_beam <= step_beam;
     place_dwell <= step_dwell;
     place_guard <= step_guard;
-    place_last <= step_last;
     place_nominal <= step_nominal;
     place_shifted <= step_shifted;
     place_guard_end <= step_guard_end;
@@ -341,12 +382,37 @@ module bhs_plan_store
   // WALK RESULT
   always_comb begin
     place_data_end = '0;
+    place_second = 1'b0;
+    place_run = 1'b0;
+    place_chain = 1'b0;
     for (int k = 0; k < NUM_CARRIERS; k++) begin
       place_data_end = place_data_end | (walk_data_end[k*(SLOT_W+1) +: SLOT_W+1] & {(SLOT_W+1){place_carrier == CARRIER_W'(k)}});
+      place_second = place_second | (walk_second[k] & (place_carrier == CARRIER_W'(k)));
+      place_run = place_run | (walk_run[k] & (place_carrier == CARRIER_W'(k)));
+      place_chain = place_chain | (walk_chain[k] & (place_carrier == CARRIER_W'(k)));
     end
   end
 
   assign place_has_data = place_open & (place_end > place_data_end);
+
+  // RECORDS
+  // A part from the third on is given by a record in the row before it when a dwell with D above 0 lies
+  // between it and the carrier's last part, or when that last part was given by a short record, since the
+  // carrier's walker then has no T to go on. That row holds no data part or is the short record's own part,
+  // so it is free. A part whose S lies past DE gets a far record, which costs its walker a second read but
+  // leaves it at least one slot more than the part before.
+  assign record_part = place_has_data & place_second & (place_run | place_chain);
+  assign record_write = (|place_here) & record_part;
+
+  assign lead_room = {1'b0, place_shifted} - {1'b0, place_data_end};
+  assign guard_room = {1'b0, place_guard_end} - {1'b0, place_data_end};
+  assign record_far = ~lead_room[SLOT_W+1] & (lead_room != '0);
+  assign record_guard = guard_room[SLOT_W+1] ? '0 : guard_room[GUARD_W-1:0];
+  assign record_length = place_end[DWELL_W-1:0] - place_data_end[DWELL_W-1:0];
+
+  assign record_row = {place_carrier, place_index - ENTRY_W'(1)};
+  assign record_data = record_far ? {2'b11, (32-SLOT_W-2)'(0), place_nominal}
+                                  : {2'b10, lead_room[SLOT_W+1], 1'b0, record_guard, record_length, place_beam};
 
   for (genvar k = 0; k < NUM_CARRIERS; k++) begin : g_walk
     logic              step_here;
@@ -367,12 +433,16 @@ module bhs_plan_store
     logic [SLOT_W:0]   first_start_q;
     logic [SLOT_W:0]   first_end_q;
     logic [SLOT_W:0]   first_sod_q;
-    logic [31:0]       second_entry_q;
+    logic [PLAN_FIELDS_W-1:0] second_entry_q;
     logic [6:0]        second_index_q;
     logic [SLOT_W-1:0] second_nominal_q;
     logic              shift_here;
     logic              shift_clk;
     logic              copy_clk;
+    logic              row_read;      // the carrier's walker reads this row
+    logic              row_record;    // the row before this one takes its record
+    logic              run;
+    logic              chain;
     logic [PLAN_ENTRIES-1:0] armed_skip;
     logic [PLAN_ENTRIES-1:0] active_skip_q;
 
@@ -460,16 +530,19 @@ module bhs_plan_store
         second_index_q <= '0;
         second_nominal_q <= '0;
       end else begin
-        second_entry_q <= {place_last, 3'b000, place_guard, place_dwell, place_beam};
+        second_entry_q <= {place_guard, place_dwell, place_beam};
         second_index_q <= place_index;
         second_nominal_q <= place_nominal;
       end
     end
 
     // SKIP FLAGS
-    // Every walked row shifts in whether the carrier's reads pass over it: D is 0, or the row lies
-    // after the carrier's walk has ended. After the whole walk, entry e sits in bit e.
+    // Every walked row shifts in whether the carrier's reads pass over it. They read the data parts
+    // from the third on that keep their row, the far records' parts, and the records, whose flags are
+    // cleared as the next row shifts in. After the whole walk, entry e sits in bit e.
     assign shift_here = place_valid & (place_carrier == CARRIER_W'(k));
+    assign row_read = place_here[k] & place_has_data & place_second & (~record_part | record_far);
+    assign row_record = place_here[k] & record_part;
 
     bhs_clock_gate u_shift_gate (
       .clk(clk),
@@ -478,11 +551,17 @@ module bhs_plan_store
       .gated_clk(shift_clk)
     );
 
+    // run and chain start again at every data part, so they need no clearing at the commit, and
+    // they are not used after the walk's end.
     always_ff @(posedge shift_clk or negedge rst_n) begin
       if (!rst_n) begin
         armed_skip <= '0;
+        run <= 1'b0;
+        chain <= 1'b0;
       end else begin
-        armed_skip <= {(place_dwell == '0) | walk_done[k], armed_skip[PLAN_ENTRIES-1:1]};
+        armed_skip <= {~row_read, armed_skip[PLAN_ENTRIES-1] & ~row_record, armed_skip[PLAN_ENTRIES-2:1]};
+        run <= ~place_has_data & (run | (place_dwell != '0));
+        chain <= place_has_data ? (record_part & ~record_far) : chain;
       end
     end
 
@@ -505,6 +584,9 @@ module bhs_plan_store
 
     assign walk_nominal[k*SLOT_W +: SLOT_W] = nominal;
     assign walk_data_end[k*(SLOT_W+1) +: SLOT_W+1] = data_end;
+    assign walk_second[k] = second;
+    assign walk_run[k] = run;
+    assign walk_chain[k] = chain;
     assign armed_none[k] = none;
     assign armed_last[k*7 +: 7] = last;
     assign first_beam[k*BEAM_W +: BEAM_W] = first_beam_q;
@@ -512,7 +594,7 @@ module bhs_plan_store
     assign first_end[k*(SLOT_W+1) +: SLOT_W+1] = first_end_q;
     assign first_sod[k*(SLOT_W+1) +: SLOT_W+1] = first_sod_q;
     assign second_valid[k] = second;
-    assign second_entry[k*32 +: 32] = second_entry_q;
+    assign second_entry[k*32 +: 32] = 32'(second_entry_q);
     assign second_index[k*7 +: 7] = second_index_q;
     assign second_nominal[k*SLOT_W +: SLOT_W] = second_nominal_q;
   end

@@ -202,7 +202,7 @@ module frydek_bhs
   logic [NUM_CARRIERS-1:0]       plan_ack;
   logic [6:0]                    plan_row;
   logic [NUM_CARRIERS-1:0]       plan_rsp_valid;
-  logic [31:0]                   plan_rsp_data;
+  logic [PLAN_ENTRY_W-1:0]       plan_rsp_data;
   logic [6:0]                    plan_rsp_index;
   logic                          plan_active;
   logic [NUM_CARRIERS-1:0]       armed_none;

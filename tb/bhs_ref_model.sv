@@ -12,7 +12,7 @@ package bhs_ref_model;
   localparam int ENQUEUE_BOUND = 24;       // last ingress word to the enqueue
   localparam int CROSSING_BOUND = 28;      // ring sample to execution in the core
   localparam int RESTART_BOUND = 48;       // core leaving reset to a kept command's execution
-  localparam int SWAP_MARGIN = 520;        // commit execution to the first pulse that may swap (interface note)
+  localparam int SWAP_MARGIN = 1040;       // commit execution to the first pulse that may swap (interface note)
   localparam int FLUSH_BOUND = 512;
   localparam int DRAIN_BOUND = 64;         // plus DRAIN_CYCLES for every cell queued for the drain
   localparam int DRAIN_CYCLES = 6;

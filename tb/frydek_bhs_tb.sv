@@ -1464,8 +1464,9 @@ module frydek_bhs_tb;
     end
 
     // HEAD FRAMES LONGER THAN A NEW LONGEST FRAME
-    // Beam 1 carries one 20-slot frame a superframe, so three wait when its longest frame drops to 10.
-    for (int i = 0; i < 4; i++) queue_frame(1, 6, 20);
+    // Beam 1 carries one 20-slot frame a superframe, so those still queued at the swap, about 1,040 cycles or three
+    // superframes after the commit, wait when its longest frame drops to 10.
+    for (int i = 0; i < 8; i++) queue_frame(1, 6, 20);
     wait_source_idle();
     wait_pulses(1);
     write_reg(REG_LONGEST_BASE + 1, 10);
@@ -1860,7 +1861,7 @@ module frydek_bhs_tb;
     logic [31:0] counters[NUM_COUNTERS];
     watchdog_limit = 90000;
     if ($value$plusargs("dist=%d", only)) distances.push_back(only);
-    else distances = '{19, 20, 104, 304, 504, 519, 520, 521, 522, 523, 524, 525, 548};
+    else distances = '{19, 20, 104, 304, 504, 1039, 1040, 1041, 1042, 1043, 1044, 1045, 1068};
     for (int k = 0; k < 4; k++) begin
       set_beam(2 * k + 1, k, 1'b1, 0, 8);
       set_beam(2 * k + 2, k, 1'b1, 0, 8);
