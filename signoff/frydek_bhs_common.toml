@@ -20,7 +20,9 @@ plusargs = ["+test=carrier_open +case=1", "+test=carrier_open +case=2", "+test=c
             "+test=idle +case=5", "+test=idle +case=6", "+test=idle +case=7", "+test=idle +case=8",
             "+test=flood", "+test=reset_short", "+test=reset_long", "+test=ring_hold", "+test=walk +case=1",
             "+test=walk +case=2", "+test=walk +case=3", "+test=walk +case=4", "+test=walk +case=5",
-            "+test=walk +case=6", "+test=handover +case=1", "+test=handover +case=2"]
+            "+test=walk +case=6", "+test=walk +case=7", "+test=walk +case=8", "+test=walk +case=9",
+            "+test=walk +case=10", "+test=walk +case=11", "+test=walk +case=12", "+test=walk +case=13",
+            "+test=walk +case=14", "+test=handover +case=1", "+test=handover +case=2"]
 timescale = "1ns/1ps"
 
 # CROSSINGS
