@@ -8,7 +8,7 @@ set spare_rows {
    sg13g2_a21oi_1 aoi21_0 sg13g2_o21ai_1 oai21_0 sg13g2_tielo tie_2 sg13g2_tielo tie_3}
 }
 set spare_tie_fanout 8
-set spare_count 56
+set spare_count 50
 set spare_reach 300.0
 set spare_bin 20.0
 
