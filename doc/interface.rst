@@ -165,19 +165,6 @@ Slots from DE of the last dwell up to the next pulse are idle frames (below).
 
 ``car{k}_sod`` marks the first word of slot max(S(e), DE(e-1)) for every dwell e that has a data part.
 
-The carrier works out the data parts while it sends.
-A dwell with D = 0 takes no time, every other dwell takes 4 or 5 cycles, and the carrier holds at most four parts ahead.
-The first two data parts of every superframe always meet the timeline above.
-For a later part p, n(p) is the number of dwells after part p - 1 up to and including part p's own that have D > 0, and the walk bound c(p) counts cycles from the pulse:
-
-- c(2) = 6, or 10 in the superframe of a swap and in a superframe whose pulse follows the one before by fewer than 10 cycles;
-- c(p) = c(p - 1) + 5 n(p) for p = 3 and 4;
-- c(p) = max(c(p - 1), 8 E(p - 4) - 5) + 5 n(p) for p from 5 on.
-
-Part p meets the timeline, when requests come every cycle, if c(p) is at most 8 sod(p), where sod(p) is its sod slot.
-Outside this bound a part can be worked out late, which happens only after a run of dwells with D > 0 that the walk reaches while it holds four parts (for example many dwells lying inside early parts with a large offset).
-A part that is worked out late starts at the first slot opened after that, its earlier slots are guard slots, its ``car{k}_sod`` can be missing, and a part worked out after its end is not sent.
-
 A data part holds whole frames of its dwell's beam and dummy frames of one slot, which together fill it exactly.
 Data and dummy words carry the dwell's beam; data words carry the frame's MODCOD, and dummy words MODCOD 0 and zero data.
 ``car{k}_sof`` marks the first word of every frame and dummy frame, idle frames included.
@@ -225,15 +212,17 @@ Plans, commits and the swap
 
 Plan entries, the map, the offsets, the longest frames and ``SF_SLOTS`` are written into shadows over the ring.
 A write of 1 to bit 0 of ``COMMIT`` arms a swap.
-The swap takes place at the first ``sf_pulse`` that is sampled at least 520 cycles after the commit executes in the core, which can be several superframes later when superframes are short.
-So a commit must execute at least 520 cycles before the pulse that is meant to swap, and the ring and its crossing come on top of that.
+The swap takes place at the first ``sf_pulse`` that is sampled at least 1040 cycles after the commit executes in the core, which can be several superframes later when superframes are short.
+So a commit must execute at least 1040 cycles before the pulse that is meant to swap, and the ring and its crossing come on top of that.
 A command for node 2 executes at the 5th or 6th ``clk`` edge after the ``ring_clk`` edge that samples it, and commands execute in order, at most one a cycle, so a read that waits for room in the response FIFO holds back the commands behind it.
 From the commit until the swap, ``STATUS`` shows the swap as pending, and every write to a shadow register, to a plan entry or to ``COMMIT`` is refused and counted in ``WRITES_REFUSED``.
 At the swap, the shadow plan becomes active and all shadows are copied to their active copies in the same cycle; the superframe that the pulse starts uses the new plan completely.
 At the swap, every beam that the new map leaves unmapped is flushed: its queued frames are dropped, their cells freed and every frame is counted in ``FLUSHED``.
 The cells of dropped, cut and flushed frames return to the free count through one drain, at one cell every 4 cycles at most, and only in bank cycles that the ingress and the carriers leave idle.
 While the ingress and all four carriers use every cycle of their schedule, the drain makes no progress, so no return rate is guaranteed under such a load (padding after an early ``in_tlast`` can fill the ingress cycles for up to 768 cycles).
-After a swap the shadow plan is the one that was active before the swap, with its old entries, so software rewrites every entry it needs before the next commit.
+After a swap the shadow plan is the one that was active before the swap, with its old entries except those that the block rewrote, so software rewrites every entry it needs before the next commit.
+Between a commit and its swap the block can rewrite entries of the committed plan, which it uses to find the data parts in time.
+It does so only where a dwell with D > 0 and no data part lies before a later data part of the same carrier, and only from that dwell on.
 ``CELL_QUOTA`` has no shadow and acts from the cycle after its write.
 
 Resets
@@ -428,8 +417,8 @@ Requests that meet
      - commands execute in ring order; a write that executes after the commit is refused and counted
    * - ring write and the swap in one cycle
      - the swap copies the shadows first; a write executed in the swap cycle is refused, since the swap is still pending in that cycle
-   * - commit and a pulse fewer than 520 cycles later
-     - the pulse does not swap; the swap waits for the first pulse at least 520 cycles after the commit
+   * - commit and a pulse fewer than 1040 cycles later
+     - the pulse does not swap; the swap waits for the first pulse at least 1040 cycles after the commit
    * - pulse and a frame in flight
      - the frame is cut, as above
    * - cell write and cell read of one cell
