@@ -346,7 +346,7 @@ Each Liberty view is timed with the SPEF beside it.
 Spare cells
 -----------
 
-Both revisions hold 95 clusters of spare cells over the standard-cell area, 1,520 cells in all, so that a fix found later can be made by changing metal and vias alone.
+Both revisions hold 105 clusters of spare cells over the standard-cell area, 1,680 cells in all, so that a fix found later can be made by changing metal and vias alone.
 The specification lists a cluster's cells, and ``frydek_bhs.spares.tsv`` in each hand-off folder lists every spare with its place.
 Every input of a spare is tied low through its cluster's own tie cells and every output is open, so the spares draw only leakage.
 Every standard cell has a cluster within 300 um.

@@ -414,18 +414,19 @@ and the specification lists a cluster's content.
 * Mix: a cluster holds what a small fix needs, two scan flops with reset, a 2:1 mux, a ``buf_8`` that drives across
   a channel, two inverters, NAND2, NOR2, NAND3, NOR3, an AOI21 and an OAI21, and four tie-low cells, 16 cells and
   274 um2 in two abutting rows 36 um wide.
-* Places: the placed cells' area, in bins of 20 um, gives 56 cluster centres by weighted k-means from a regular
+* Places: the placed cells' area, in bins of 20 um, gives 50 cluster centres by weighted k-means from a regular
   grid, which pulls the centres to the dense logic, so the band gets clusters closer together than the strip
   channels.
-  The logic nearest a cluster ranges from 1,036 to 58,054 um2, with a median of 21,784 um2.
   Wherever a bin still lies farther than 260 um from every centre, a centre is added there, which covers the
   channels.
   Each cluster then takes the nearest two rows where both row pieces run on under it and no fixed cell or other
   cluster stands.
 * Reach: every standard cell has a cluster centre within 300 um, Manhattan, at placement and in the routed layouts.
   The 40 um kept in hand covers the moves of the later steps.
-* Size: 95 clusters, 39 of them added for the reach, 1,520 cells and 26,028 um2, 1.15% of the placed standard-cell
-  area. The starting utilization with the spares is 0.611 of the frozen core.
+* Size: 105 clusters on the netlist of release 1.4's third layout, 55 of them added for the reach, 1,680 cells and 28,767 um2.
+  Release 1.4's second layout had 56 centres from the k-means and 95 clusters; on the larger netlist of the walker's records 56
+  centres gave 116 clusters and a starting utilization of 0.6302 against the floorplan check's 0.63, and 50 give
+  0.630 (0.6298).
 * Connection: the cluster's four tie cells drive eight inputs each, and every output is open.
   Every spare is fixed, and all but the flops are marked don't-touch, so no repair sizes, buffers or moves them and
   the tie clean-up of the clock-tree step leaves their tie nets alone.

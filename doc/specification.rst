@@ -28,7 +28,7 @@ Sizes
    * - scan chains
      - 15 on ``clk``, 1 on ``ring_clk``
    * - spare cells
-     - 95 clusters of 16 cells, 1,520 cells and 26,028 um2, placed by the flow and connected to nothing but their
+     - 105 clusters of 16 cells, 1,680 cells and 28,767 um2, placed by the flow and connected to nothing but their
        own tie cells
 
 Clocks, resets and modes
@@ -361,58 +361,44 @@ Each superframe starts from the result of the plan store's walk of the armed pla
 - the index of the last dwell with a data part, or that no dwell has one.
 
 The plan, the offsets and ``SF_SLOTS`` change only at a swap, so the copy holds until the next one.
-Entries from the second data part on come through a two-entry prefetch queue (``bhs_carrier_plan_fetch``), which keeps two reads in flight and so takes one entry in every 4-cycle turn of the plan store's schedule.
-It reads only entries with D > 0, because a dwell with D = 0 never has a data part and adds nothing to T, so skipping it changes no result.
-The queue does not search for its entries itself.
-It asks the plan store for the next entry after the one it read last (``plan_after``), and the plan store's search over the carrier's skip flags (see "Plan store") returns that entry's index with the acknowledge.
+Rows from the second data part on come through a two-entry prefetch queue (``bhs_carrier_plan_fetch``), which keeps two reads in flight and so takes one row in every 4-cycle turn of the plan store's schedule.
+It reads only the rows that the walk of the armed plan left for it (see "Plan store"): the own rows of data parts, and the records that the walk wrote into the row before a part.
+It never reads a dwell without a data part.
+The queue does not search for its rows itself.
+It asks the plan store for the next row after the one it read last (``plan_after``), and the plan store's search over the carrier's skip flags returns that row's index with the acknowledge.
 The request is registered, so it is low in the cycle after a restart, and the first read after a restart is made in the carrier's first read slot from the second cycle after the restart on.
-The prefetch never reads past the last dwell with a data part (``plan_last``), and every entry carries its index, which the walker compares with that dwell.
-The queue also keeps a copy of its first two entries, the second part's entry and the next one with D > 0.
-At a swap the second part's entry comes from the plan store into the queue and the copy in the swap cycle, and the queue reads on from the entry after it.
+The prefetch never reads past the last row that it needs (``plan_last``), and every row carries its index and its kind, which the plan store hands over in place of bits 31:28.
+The queue also keeps a copy of its first two rows, the second part's entry and the next row it read.
+At a swap the second part's entry comes from the plan store into the queue and the copy in the swap cycle, and the queue reads on from the row after it.
 When a superframe's plan is done, and at a pulse before that without a swap, the queue is reloaded from the copy in one cycle and reads on after it.
+
+A row reaches the walker in one of three kinds:
+
+- a plain row, a dwell as software wrote it. The walker works its slots out from the running T, its beam's offset, D and G, and adds D to T;
+- a short record, for a part whose sod slot is DE of the part before it. Its G field holds DS - DE and its D field E - DE, so the walker places the part at DE with no T and no offset. Bit 29 tells that S lies inside the part before, which the hand-over uses (S counts as DE - 1);
+- a far record, for a part whose S lies past DE. It gives the part's T and loads the running T alone, and the part's own row follows as a plain row.
+
+After a short record the walker has no T, so the walk gives every later part a record as well, until a far record sets T again.
 
 The walker guarantees the following in every superframe, the first after a swap included:
 
 - The first data part is placed in the cycle after the pulse. Word 0 can reach the timeline in that cycle, so slot 0 is judged from the copy: whether it lies in the first part, whether it carries the dwell marker, and whether the frame fits the part's slots from slot 0, compared side by side with ``SF_SLOTS``. Without any data part, slot 0 and every later slot are idle frames.
 - The second data part is placed from its own entry with DE set to the first part's E, so no dwell before it is walked. Its entry is taken 2 cycles after the pulse and the part is placed at the end of the fifth cycle after the pulse, or the sixth when the probe waits. The first word of slot 1 reaches the timeline 9 cycles after the pulse at the earliest.
-- After the second part the walker passes one dwell with D > 0 every 4 cycles, or 5 where a probe waits, and walks on as long as it holds fewer than four parts. In the superframe of a swap the first dwell after the second part is taken up to 4 cycles later, because only the second part's entry is at hand at the pulse. The same holds after a superframe of fewer than 10 cycles, whose pulse came before the copy held its second entry.
-- The walk ends at the last dwell with a data part, so the slots after its E are idle frames, however many dwells follow it.
+- After the second part the walker takes one row every 4 cycles, or 5 where a probe waits, and walks on as long as it holds fewer than four parts. Each later part costs one row, or two for a far record.
+  Part p (the third or later) is found by cycle c(p) = max(c(p - 1), 8 E(p - 4) - 5) + 5 n(p), with n(p) = 1, or 2 for a far record, and c(2) = 6, or 10 in the superframe of a swap (for p = 3 and 4 the E term drops out).
+  Every part lasts at least one slot, so sod(p) >= sod(p - 1) + 1 and sod(p) >= E(p - 4) + 3, and a far record's part starts at least one slot after the part before ends, which adds one slot to both.
+  So c(p) is at most 8 sod(p) for every plan, and every part is found before the first word of its sod slot reaches the timeline at one request a cycle.
+- The walk ends at the last row that the walker needs, so the slots after the last part's E are idle frames, however many dwells follow it.
 
 Guard words before a placed part carry that part's beam.
 Between the end of a part and the placement of the next one, they carry ``sel_beam``, which shows the candidate being walked, so they name a dwell that lies after the previous data part, as the interface note allows.
-
-A data part after the second can still be placed late, because every dwell with D > 0 costs 4 or 5 cycles whether or not it has a data part, and the walk stops while four parts are held.
-Let part p be the third or a later data part of the superframe, and n(p) the number of dwells with D > 0 from the one after part p - 1 up to part p's own.
-A part is found in the cycle in which it is worked out in the evaluation registers, and it is placed in that cycle unless four parts are held, which happens only well ahead of its sod slot.
-The walk towards part p starts in cycle e, the later of two cycles: the one in which part p - 1 is found, and the second cycle after the fit decision in the last slot of part p - 4 (for p = 3 and 4, only part p - 1 counts).
-Part p is found in cycle e + 4n(p), plus one cycle for each probe that waits.
-The prefetch can fall one cycle behind the walk after a restart or a pause, and the fifth cycle of each dwell in the rule covers it.
-Part p is on time when it is found before the first word of its sod slot reaches the timeline, in cycle 8 sod(p) + 1 at one request a cycle.
-We derive the walk bound c(p) of the interface note from this:
-
-- Part 2 is found by cycle 6, and in the superframe of a swap the walk on from it starts up to 4 cycles later.
-- The fit decision in the last slot of part p - 4 comes by cycle 8 E(p - 4) - 7, so the walk can resume from cycle 8 E(p - 4) - 5.
-- Each dwell costs at most 5 cycles, so c(p) bounds the cycle in which part p is found, and a c(p) of at most 8 sod(p) places it on time.
-
-The bound is safe rather than exact, because a probe waits far less often than once a dwell.
-A plan outside it can only be late where a run of dwells with D > 0 and no data part comes before a part whose sod slot follows soon after the parts ahead of it.
-Such dwells lie inside an earlier part's large offset, or have D no larger than G.
-For example, four 1-slot parts of a beam with offset 100 come first, at slots 100 to 103, then k dwells of 1 slot of a beam with offset 0, which lie inside that offset, then a part of a beam with offset 0 at slot 104.
-Part 4 waits in the evaluation registers until part 1 has been given out, so the walk towards part 5 starts in cycle 803, and part 5 is found in cycle 807 + 4k plus at most one waiting probe.
-It is late from k = 7 on, and the rule accepts it up to k = 4.
-For a late part the ports show the following:
-
-- The slots up to its placement are guard slots, and their words carry the beam of a dwell that the walker is passing, all of which lie after part p - 1.
-- ``car{k}_sod`` is missing when the placement comes after the first word of its sod slot.
-- Slots opened after the placement follow the timeline again, so the rest of the data part carries frames and dummy frames, and a part placed after its E is not sent at all.
-- When the late part is the last one, the idle frames start only after its placement.
 
 Plans, ring and configuration
 -----------------------------
 
 The ring node passes words for other nodes through one ``ring_clk`` register stage, decodes commands for node 2, and moves them to ``clk`` through an 8-deep ``bhs_async_fifo``; read responses return through a second one and leave in the first idle ring slot.
 ``bhs_config`` executes one command a cycle at most, in order.
-A commit arms the swap, and the swap happens at the first pulse sampled at least 520 cycles after the commit executes.
+A commit arms the swap, and the swap happens at the first pulse sampled at least 1040 cycles after the commit executes.
 The bound comes from the walk of the armed plan, which must have ended at the swap (see below).
 At commit, ``bhs_plan_store`` walks the armed plan in the shadow macro, so the first two data parts and the last dwell with a data part are known at the swap.
 The plan store reads the active macro on a 4-cycle schedule, cycle t mod 4 = k for carrier k, and answers 3 cycles after the read is issued.
@@ -471,8 +457,8 @@ A write executes in that cycle, and a read waits there until the response regist
 The read data is registered with the address and goes to the response FIFO.
 
 - ``commit`` is a registered pulse, high in the first cycle in which ``STATUS`` shows the swap pending.
-  A 10-bit cycle counter starts at 0 in that cycle and stops at 520.
-  ``swap`` is the registered ``sf_pulse`` while pending with the counter at 520, so a pulse sampled at the port 520 cycles after the commit executes is the first that can swap, in the cycle after.
+  An 11-bit cycle counter starts at 0 in that cycle and stops at 1040.
+  ``swap`` is the registered ``sf_pulse`` while pending with the counter at 1040, so a pulse sampled at the port 1040 cycles after the commit executes is the first that can swap, in the cycle after.
 - The ``sf_slots`` output shows the shadow already in the swap cycle, and every carrier registers it before use, so the carriers' copies change in the cycle after the swap, as the active copy does.
 - A write to ``COMMIT`` with bit 0 clear does nothing while idle, but is refused and counted while pending.
 - Beam registers at or above ``NUM_BEAMS`` are not registers, so a write to one is ignored and never counted as refused.
@@ -496,13 +482,13 @@ The entry index is carried with it, and every answer returns it on ``rd_index``.
 Each carrier has a skip flag for every one of its 128 entries, in an armed register and an active register, so the flags take 2 x 512 flops.
 A carrier's reads pass over every entry whose active flag is set.
 
-- The walk of the armed plan (below) sets the flag of an entry whose D is 0 and of every entry after the carrier's walk has ended.
-- The armed register is a shift register. The walk shifts in one flag each time it reaches one of the carrier's entries, and the register's clock gate is enabled only by these steps, so no flop needs a hold multiplexer. After the walk, entry e's flag is in bit e.
+- The walk of the armed plan (below) clears the flag of a data part's own row from the third part on, unless the part is given by a short record, and of every row into which it writes a record. Every other flag is set: dwells without a data part, the first and second parts' rows, and every row after the carrier's walk has ended.
+- The armed register is a shift register. The walk shifts in one flag each time it reaches one of the carrier's entries, and clears the flag shifted in before it when it writes a record into that row. The register's clock gate is enabled only by these steps, so no flop needs a hold multiplexer. After the walk, entry e's flag is in bit e.
 - At the swap every active register loads its armed twin, through one clock gate per carrier that the swap enables. The active flags therefore change in the cycle after the swap, with the macro roles.
 - The core reset clears both registers. No read uses the flags before the first swap, and every swap follows a complete walk.
 
 One search serves the four carriers on the read schedule.
-In phase k - 1 it takes carrier k's active flags, the entry of that carrier's last read (``rd_after``) and its last entry with a data part (``rd_last``).
+In phase k - 1 it takes carrier k's active flags, the entry of that carrier's last read (``rd_after``) and its last data part's own row (``rd_last``).
 It finds the first entry after ``rd_after`` whose flag is clear, and registers its index and whether it lies at or before ``rd_last``.
 In phase k the read is acknowledged when the carrier requests one and the search found an entry. The macro then reads that entry, and ``rd_row`` gives its index to the carrier.
 Only entry indices cross to the carriers.
@@ -521,7 +507,7 @@ Only entry indices cross to the carriers.
      - entry of the carrier's last read, or the entry after which a restart resumes
    * - ``rd_last[k]``
      - in
-     - last entry that the carrier may read
+     - last data part's own row; no read goes past it
    * - ``rd_ack[k]``
      - out
      - read issued in this cycle
@@ -530,7 +516,7 @@ Only entry indices cross to the carriers.
      - entry of the acknowledged read, shared by the carriers
    * - ``rd_valid[k]``, ``rd_data``, ``rd_index``
      - out
-     - answer 3 cycles after the acknowledge, with its entry
+     - answer 3 cycles after the acknowledge, with its entry; bits 31:28 replaced by the row's kind (plain, short record, short record inside the part before, far record)
 
 From the cycle after the ``commit`` pulse, the plan store reads the shadow macro one row a cycle.
 Entry e of carrier k is read in step 4e + k, so each carrier's entries follow each other 4 cycles apart.
@@ -551,12 +537,26 @@ The kept parts have a reset value, and a plan with fewer than two data parts lea
 The walker copies both parts at every swap, and the prefetch queue restarts from the second part's index, while ``sel_beam`` shows the first part's beam even where that part does not exist.
 Neither reaches the timeline then, but an unset index would leave the queue's count of reads in flight unknown, and a netlist would then send unknown plan reads to the active macro, which holds every carrier's entries.
 
+The walk also writes the records.
+Let part p be the third or a later data part of a carrier.
+It gets a record in row p - 1 when a dwell with D > 0 and no data part lies between it and the part before, or when the part before was given by a short record.
+That row is free: it is a dwell without a data part, or the own row of a part that a short record gives.
+The record is short when the part's sod slot is DE (S at or inside DE) and far when S lies past DE.
+A short record holds the beam in bits 6:0, E - DE in bits 19:7 (at most D, so it fits the D field), DS - DE in bits 27:20 (at most G) and in bit 29 whether S lies before DE.
+A far record holds T in bits 19:0, and the part's own row is read after it.
+Both set bit 31, and a far record also bit 30.
+The plan store tells a record by bit 31 on every row read except the carrier's last part's own row, where bit 31 is the plan's last flag, and hands the kind to the carrier in place of bits 31:28.
+Rows before the plan's last entry have bit 31 clear as software wrote them, so a plain row is never taken for a record.
+A plan in which every dwell with D > 0 has a data part gets no record.
+
+A record write takes the shadow macro for one cycle and holds the walk's read step, so a carrier's entries only move further apart in the pipeline.
+
 The commit rule comes from the largest plan.
-The walk reads all 4 x 128 rows, so it ends 4 x 128 + 6 = 518 cycles after the ``commit`` pulse, and its results and skip flags are complete from 519 cycles after the commit executes.
-The earliest swap comes 521 cycles after it, from a port pulse sampled at 520, which leaves two cycles to spare.
+The walk reads all 4 x 128 rows and writes at most one record a row, so it ends at most 2 x 4 x 128 + 6 = 1030 cycles after the ``commit`` pulse, and its results and skip flags are complete from 1031 cycles after the commit executes.
+A port pulse sampled 1032 cycles after the commit would leave two cycles to spare, and the rule of 1040 leaves ten.
 So the walk has ended at every swap, and the macro never changes role under it.
 The counter's end value is derived from ``NUM_CARRIERS`` and ``PLAN_ENTRIES``.
-Between a commit and its swap at least 4.1 us pass at 127.5 MHz, and every shadow write is refused while the swap is pending.
+Between a commit and its swap at least 8.2 us pass at 127.5 MHz, and every shadow write is refused while the swap is pending.
 
 Whether a dwell has a data part depends on DE of all earlier dwells, on its beam's offset and on ``SF_SLOTS``.
 With ``SF_SLOTS`` at 0, a dwell can have one only when D > G, but an earlier dwell with a larger offset can still reach past its E, so which dwell is the last with a data part depends on the offsets.
@@ -564,7 +564,7 @@ With ``SF_SLOTS`` set, a dwell whose S + G reaches ``SF_SLOTS`` has none either,
 A flag kept per entry at write time could not give the answer, because a later write of an earlier entry, an offset or ``SF_SLOTS`` changes it.
 The walk is therefore made once the commit has frozen all of them.
 
-Config writes reach the shadow macro in order through the same input register, and writes are refused from the commit until the swap, so a write and a walk read never meet.
+Config writes reach the shadow macro in order through the same input register, and writes are refused from the commit until the swap, so a write meets neither a walk read nor a record.
 The entry registers and each carrier's running sums are gated, with ``scan_en`` as the test enable.
 
 Limits and errors
