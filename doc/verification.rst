@@ -166,8 +166,17 @@ The findings R1 to R9, C1 to C6 and S1 to S5 are those of ``doc/design_review.rs
      - carrier 0 checked word by word against a slot list in the swap superframe and the three after it (kind, beam, ``sod`` only at each part's sod slot, the frames in order, idle words from DE of the last dwell). Case 4 has five 1-slot parts of beam 0 with runs of five zero-slot dwells between them. In case 5 thirty 1-slot dwells of beam 3 lie inside the offset parts of beams 0 to 2 and have no part, and beam 4's part is slot 34. Case 6 is a 128-entry plan with twelve 1-slot parts behind runs of 0 to 44 zero-slot dwells, and its list is derived from the plan in the bench. Every beam is topped up to one frame per part after the last part of each superframe; in case 6 only parts with at least 2 guard slots after any overlap get a frame, since the interface note does not have the others' frames ready at their data start
      - data parts after the second of a superframe (W1)
    * - ``walk`` (case 7)
-     - the same checks on a 128-entry plan whose five 1-slot parts at offset 1023 (slots 1023 to 1027) are followed by 122 dwells with D > 0 that lie inside them and a last part with its sod at slot 1028, superframes of 1,032 slots. It fails on the current RTL and stands in ``signoff/pending``
-     - a part after a run of dwells that the walk reaches while it holds four parts (W2, open)
+     - the same checks on a 128-entry plan whose five 1-slot parts at offset 1023 (slots 1023 to 1027) are followed by 122 dwells with D > 0 that lie inside them and a last part with its sod at slot 1028, superframes of 1,032 slots
+     - a part after a run of dwells that the walk reaches while it holds four parts (W2)
+   * - ``walk`` (cases 8 and 9)
+     - case 8: forty 1-slot parts back to back in slots 80 to 119, each after two 1-slot dwells of beam 40 that end inside the parts before it, reached by offsets that fall by 2 a part. Case 9: a 2,088-slot superframe with a part 928 slots after the one before, 1-slot parts after runs of 10 to 16 dwells with D > 0 that end inside DE at gaps of 0, 1, 6, 7 and 8 slots, offsets that rise from 80 to 1020 and fall to 935, and two parts whose sod an overlap moved. Both have stated slot lists that must equal the lists derived from the formulas, and every part gets a frame
+     - short records in a chain, far records at every gap (W2)
+   * - ``walk`` (cases 10 to 13)
+     - random plans on carrier 0 drawn from the case number: up to 128 rows on up to ``NUM_BEAMS`` beams, D of 0 to a few slots and sometimes up to 200, G of 0 to 4, offsets of 0 to 1023, most rows ending inside DE or placing a short part at DE or a few slots after it, and ``SF_SLOTS`` cutting the last slots in three plans of ten; the slot list comes from the formulas alone
+     - the timeline for every plan (W2)
+   * - ``walk`` (case 14)
+     - ``SF_SLOTS`` = 60 in a 66-slot superframe, cutting a part that starts inside the one before from 20 slots to 4, and a dwell that starts past F without a part
+     - E = min(S + D, F) in the formulas, the model and the carrier
    * - ``handover`` (cases 1 and 2)
      - five frames of 1, 3, 2, 5 and 4 slots in a part that the next dwell's shifted start overlaps, which must all leave within the part, the first at its start; a next dwell 2 guard slots after an overlap while the current beam has frames through the whole part, whose queued head frame must leave at its DS
      - hand-over during a head refill (D4), readiness at DS
