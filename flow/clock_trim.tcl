@@ -1,11 +1,14 @@
 # CLOCK SKEW TRIM
 # The routed clk tree spreads its register arrivals wider than the builder modelled, and the spread lies between its
-# leaves (record clock_trim). Each leaf buffer whose registers come earlier than a window below the latest register
-# gets one buffer in front of it. Every pass extracts the routes, times both corners and steps each such cell to the
-# next slower candidate while its leaf is still early, or back when it took its leaf past the latest register. Only
-# the cells of the trim are placed, and only the nets at their pins are routed again.
+# leaves (record clock_trim). Each leaf buffer whose registers come earlier than a window below the latest register,
+# at the slow or the fast corner, gets one buffer in front of it. Every pass extracts the routes, times both corners
+# and steps each such cell to the next slower candidate while its leaf is still early at either corner, or back when
+# it took its leaf past the latest register at either corner. Only the cells of the trim are placed, and only the
+# nets at their pins are routed again.
 # The window is the target check's limit of 0.16 ns less 15 ps, since this extraction and sign-off's have differed by
-# up to 5 ps on the spread, and the passes move it by a few more.
+# up to 5 ps on the spread, and the passes move it by a few more. The two corners order the leaves differently, since
+# wire delay falls less than cell delay at the fast corner, so a window kept at the slow corner alone left 0.165 ns
+# at the fast one (record rtl_1_4c).
 set trim_clock clk
 set trim_window 0.145
 set trim_margin 0.010
@@ -41,21 +44,50 @@ proc trim_register_pins {clock} {
   return $pins
 }
 
-# Earliest and latest arrival over a leaf's loads, or nothing when a load is no register of the clock, as where a
-# macro's clock buffer hangs on the leaf.
+# The late rising arrival at one corner. The pin property gives the latest over both corners, which is the slow one.
+proc trim_arrival {pin corner} {
+  global trim_clock
+  if {$corner eq "slow"} {
+    return [get_property $pin arrival_max_rise]
+  }
+  sta::redirect_string_begin
+  report_arrival -scene $corner -digits 5 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp "\\($trim_clock \\^\\) r \\S+:(\\S+)" $text -> time] || ![string is double -strict $time]} {
+    error "clock trim: no $corner arrival of $trim_clock at [get_full_name $pin]"
+  }
+  return $time
+}
+
+# Earliest and latest arrival at each corner over a leaf's loads, as a dictionary by corner, or nothing when a load
+# is no register of the clock, as where a macro's clock buffer hangs on the leaf.
 proc trim_leaf_range {leaf register_pins} {
   set output [get_pins -of_objects [get_cells $leaf] -filter "direction == output"]
-  set earliest 1e9
-  set latest -1e9
+  set range [dict create slow {1e9 -1e9} fast {1e9 -1e9}]
   foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
     if {![dict exists $register_pins [get_full_name $load]]} {
       return {}
     }
-    set time [get_property $load arrival_max_rise]
-    set earliest [expr {min($earliest, $time)}]
-    set latest [expr {max($latest, $time)}]
+    foreach corner {slow fast} {
+      set time [trim_arrival $load $corner]
+      lassign [dict get $range $corner] earliest latest
+      dict set range $corner [list [expr {min($earliest, $time)}] [expr {max($latest, $time)}]]
+    }
   }
-  list $earliest $latest
+  return $range
+}
+
+# Earliest and latest register at each corner, as a dictionary by corner.
+proc trim_spread {register_pins} {
+  set spread [dict create slow {1e9 -1e9} fast {1e9 -1e9}]
+  dict for {name unused} $register_pins {
+    foreach corner {slow fast} {
+      set time [trim_arrival [get_pins $name] $corner]
+      lassign [dict get $spread $corner] earliest latest
+      dict set spread $corner [list [expr {min($earliest, $time)}] [expr {max($latest, $time)}]]
+    }
+  }
+  return $spread
 }
 
 proc trim_leaves {register_pins} {
@@ -231,7 +263,7 @@ for {set round 1} {$round <= $tail_rounds} {incr round} {
   set tail_gates [dict create]
   foreach leaf $leaves {
     set range [trim_leaf_range $leaf $register_pins]
-    if {[llength $range] && [lindex $range 1] >= $latest - $tail_window} {
+    if {[llength $range] && [lindex [dict get $range slow] 1] >= $latest - $tail_window} {
       set gate [trim_gate_above $leaf]
       if {$gate ne "" && ![dict exists $moved_gates [$gate getName]]} {
         dict set tail_gates [$gate getName] $gate
@@ -356,34 +388,38 @@ for {set round 1} {$round <= $tail_rounds} {incr round} {
 
 # PASSES
 # trim_level holds each trimmed leaf's cell and the index of its candidate. A leaf that went past the latest register
-# steps back once, or loses its cell if it had the fastest, and is then left. The pass after the last only steps back,
-# so that no step goes unmeasured.
+# at either corner steps back once, or loses its cell if it had the fastest, and is then left. The pass after the
+# last only steps back, so that no step goes unmeasured. The window at each corner hangs from that corner's latest
+# register before the trim.
 set trim_level [dict create]
 set settled [dict create]
 trim_extract
 set register_pins [trim_register_pins $trim_clock]
 set leaves [trim_leaves $register_pins]
-set latest -1e9
-dict for {name unused} $register_pins {
-  set latest [expr {max($latest, [get_property [get_pins $name] arrival_max_rise])}]
+set floor [dict create]
+set ceiling [dict create]
+dict for {corner range} [trim_spread $register_pins] {
+  set latest [lindex $range 1]
+  dict set floor $corner [expr {$latest - $trim_window}]
+  dict set ceiling $corner [expr {$latest - $trim_margin}]
 }
-set floor [expr {$latest - $trim_window}]
-set ceiling [expr {$latest - $trim_margin}]
+
+proc trim_report {label register_pins} {
+  global trim_clock
+  set line "$label: $trim_clock registers"
+  dict for {corner range} [trim_spread $register_pins] {
+    lassign $range earliest latest
+    append line [format " %s %.3f to %.3f ns, spread %.3f ns;" $corner $earliest $latest [expr {$latest - $earliest}]]
+  }
+  return [string trimright $line ";"]
+}
 
 for {set pass 1} {$pass <= $trim_passes + 1} {incr pass} {
   set last_pass [expr {$pass > $trim_passes}]
   if {$pass > 1} {
     trim_extract
   }
-  set earliest 1e9
-  set now_latest -1e9
-  dict for {name unused} $register_pins {
-    set time [get_property [get_pins $name] arrival_max_rise]
-    set earliest [expr {min($earliest, $time)}]
-    set now_latest [expr {max($now_latest, $time)}]
-  }
-  puts [format "clock trim pass %d: %s registers %.3f to %.3f ns, spread %.3f ns, %d leaves trimmed" $pass \
-    $trim_clock $earliest $now_latest [expr {$now_latest - $earliest}] [dict size $trim_level]]
+  puts "[trim_report "clock trim pass $pass" $register_pins], [dict size $trim_level] leaves trimmed"
 
   global_route -start_incremental
   set changed {}
@@ -396,10 +432,20 @@ for {set pass 1} {$pass <= $trim_passes + 1} {incr pass} {
     if {![llength $range]} {
       continue
     }
-    lassign $range first last
+    set early 0
+    set late 0
+    foreach corner {slow fast} {
+      lassign [dict get $range $corner] first last
+      if {$first < [dict get $floor $corner]} {
+        set early 1
+      }
+      if {$last > [dict get $ceiling $corner]} {
+        set late 1
+      }
+    }
     if {[dict exists $trim_level $leaf]} {
       lassign [dict get $trim_level $leaf] cell level
-      if {$last > $ceiling} {
+      if {$late} {
         dict set settled $leaf 1
         if {$level == 0} {
           lappend freed [trim_remove $cell]
@@ -407,7 +453,7 @@ for {set pass 1} {$pass <= $trim_passes + 1} {incr pass} {
           continue
         }
         incr level -1
-      } elseif {!$last_pass && $first < $floor && $level + 1 < [llength $trim_cells]} {
+      } elseif {!$last_pass && $early && $level + 1 < [llength $trim_cells]} {
         incr level
       } else {
         continue
@@ -415,7 +461,7 @@ for {set pass 1} {$pass <= $trim_passes + 1} {incr pass} {
       replace_cell $cell [lindex $trim_cells $level]
       dict set trim_level $leaf [list $cell $level]
       lappend changed $cell
-    } elseif {!$last_pass && $first < $floor && $last < $ceiling} {
+    } elseif {!$last_pass && $early && !$late} {
       set input [get_pins -of_objects [get_cells $leaf] -filter "direction == input"]
       set box [[$block findInst $leaf] getBBox]
       set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
@@ -438,19 +484,14 @@ dict for {leaf entry} $trim_level {
 }
 puts "clock trim: [dict size $trim_level] cells, [join [lmap cell $trim_cells count $counts { list $cell $count }] {, }]"
 
-trim_extract
-set earliest 1e9
-set latest -1e9
-dict for {name unused} $register_pins {
-  set time [get_property [get_pins $name] arrival_max_rise]
-  set earliest [expr {min($earliest, $time)}]
-  set latest [expr {max($latest, $time)}]
-}
-puts [format "clock trim: %s registers %.3f to %.3f ns, spread %.3f ns" $trim_clock $earliest $latest \
-  [expr {$latest - $earliest}]]
-
 # The target check judges the spread on sign-off's parasitics. A trim that ends outside its window is only reported
 # here.
-if {$latest - $earliest > $trim_window + $trim_margin} {
-  puts [format "clock trim: spread %.3f ns is over the window of %.3f ns" [expr {$latest - $earliest}] $trim_window]
+trim_extract
+puts [trim_report "clock trim" $register_pins]
+dict for {corner range} [trim_spread $register_pins] {
+  lassign $range earliest latest
+  if {$latest - $earliest > $trim_window + $trim_margin} {
+    puts [format "clock trim: %s spread %.3f ns is over the window of %.3f ns" $corner [expr {$latest - $earliest}] \
+      $trim_window]
+  }
 }
