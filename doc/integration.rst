@@ -138,8 +138,9 @@ At the ports it differs from release 1.3 as follows; the interface note states e
   ``ring_clk`` edges after ``rst_n`` asserts can be accepted and executes after the reset, later ones leave refused
   until the node has seen the core out of reset, and commands and responses waiting in the FIFOs are kept;
 * ``ring_out_data`` holds the last word sent while ``ring_out_valid`` is low, outside a ring reset;
-* the first two data parts of every superframe meet the timeline for any plan; dwells with D = 0 cost the walk
-  nothing, and later parts meet it within the walk bound that the interface note gives;
+* every data part of every superframe meets the timeline for any plan, because the walk of the armed plan writes a
+  record of each later part into the row before it, so the walker reads one row for each part; the commit rule is
+  1,040 cycles, and the committed plan's rows can come back changed in the shadow after a later swap;
 * a data part that the next dwell overlaps is no longer given up while its beam's head is being refilled.
 
 The idle kind is sent as in release 1.3.

@@ -30,7 +30,7 @@ What we decided in it:
 - A free is applied at once, because the free map sets the bit at the end of the cycle.
 - The drain walks a whole chain in one step. The cells of a chain stay with the drain until they are freed, so no other unit can touch them during the walk.
 - A swap changes one beam at a time. A swap of several beams is a run of these steps with nothing between them.
-- A swap may come in any step. The models leave out the commit rule, which only spaces a swap at least 520 cycles after its commit, so every swap that the rule allows is among the ones they check.
+- A swap may come in any step. The models leave out the commit rule, which only spaces a swap at least 1,040 cycles after its commit, so every swap that the rule allows is among the ones they check.
 - A carrier can give up its lookahead at any time, as it does when it turns to another beam.
 
 Model B: queue state pipeline

@@ -270,7 +270,7 @@ The trunk was not tried again on the split array.
 * The global-route step prints the ``clk`` register arrivals, so that a tree can be judged before detailed routing.
   In the kept run they read a spread of 0.206 ns against 0.201 ns once routed, but a tree with its clock gates moved read 0.198 ns there and 0.252 ns once routed.
 * After the first detailed route the ``clk`` leaves are trimmed on the extracted routes (``flow/clock_trim.tcl``).
-  Each leaf buffer whose registers arrive more than 0.145 ns before the latest ``clk`` register gets one buffer in front of it, which is legalized and routed alone.
+  Each leaf buffer whose registers arrive more than 0.145 ns before the latest ``clk`` register, at the slow or the fast corner, gets one buffer in front of it, which is legalized and routed alone.
   On the frozen netlist 133 ``buf_8`` brought the spread back to 0.146 ns at the slow corner (record ``clock_trim``).
   On the netlist of the 520-cycle rule the tree of release 1.0 spread 0.238 ns once routed and took 2,411 trim buffers, which delayed the registers that launch into the clock gates' enables, and setup fell from +0.366 to +0.300 ns (record ``signoff_9556d19``).
   On the netlist of release 1.0 the via-aware tree with 100 um clusters spread 0.201 ns once routed and took 247 trim buffers.
@@ -280,6 +280,9 @@ The trunk was not tried again on the split array.
   the branches kept off the strips and two tail rounds it takes 379 and ends at 0.145 ns, with the latest register at
   2.007 ns (record ``clock_strips``).
   Upsizing the 27 leaves of the latest registers to ``buf_16`` made the latest register later (2.035 to 2.098 ns), because their parents slowed, and a tighter window of 0.135 ns took 2,567 leaves and still ended at 0.145 ns, so neither was kept.
+  The two corners order the leaves differently, because wire delay falls less than cell delay at the fast corner.
+  On the third layout of 1.4 a trim judged at the slow corner alone took 1,304 cells and left 0.165 ns at the fast
+  corner; judged at both, it takes 1,336 and ends at 0.145 ns at both (record ``rtl_1_4c``).
   A leaf that also feeds a macro's clock buffer is never trimmed, so the macros keep their lead.
 * Before the trim, each clock gate with a leaf within 50 ps of the latest ``clk`` register gets a ``buf_16`` of its own
   (``clk_tail*``), fed from a net of the ungated tree within 600 um, on the gate's side of every strip, whose

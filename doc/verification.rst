@@ -632,12 +632,12 @@ We applied all seven by hand to a scratch copy of the RTL and ran the eighteen r
 - The dequeue term of ``direct_load`` stuck at 0 for beam 33 (mutant 92). A frame enqueued in the cycle that dequeues the only frame of its beam then reaches the head by a refill of the row it was just written to, which the write-first rule makes correct, a few cycles later. That is exactly what the correct design does when the same frame is enqueued one cycle earlier, and the note fixes no enqueue latency, so no check at the ports can tell the two apart. ``a_direct_load`` catches it in ``enq_deq``.
 - ``place_current`` stuck at 0 in the logic of carrier 3's ``next_beam`` (mutant 93). The register is then also written when a part is placed as the current one. That happens only in ``W_EVAL``, and the walker is never in ``W_EVAL`` while a next part is held, so the next part that is marked valid always writes the register in the same cycle. ``next_beam`` is used only while ``next_valid`` is set, so the extra write is never seen at the ports. ``a_next_part_write`` catches it in 17 of the 18 runs.
 - ``wr_link_valid_q`` stuck at 1 after an issue (mutant 110). The link of a frame's last cell is then written with the cell held for the next frame, in the same cycle as the cell itself. No reader uses that link, because a carrier streams only the frame's cells, a cut hands over only the cells not yet fetched, and the drain reads a link only while more than one cell of its chain is left. ``a_link_last`` catches it in 17 of the 18 runs.
-- ``fresh`` stuck at 1 in carrier 2's ``write_slot`` at a restart (mutant 94). This changes the queue only at a restart that neither keeps the plan nor has entry 1 preloaded, which is a swap with ``first_valid`` low. ``first_valid`` is set 12 cycles after the commit pulse, once the walk of the armed plan has read entries 0 and 1 of every carrier, and only the swap and the core reset clear it. The walk cannot end before its tenth read, so this holds for plans of one entry as well. The swap needs a pulse sampled at least 520 cycles after the commit executes, a second commit is refused while the swap is pending, and a core reset clears the pending swap. So ``first_valid`` has been high for more than 500 cycles at every swap, and after a reset between commit and pulse no swap comes at all. The check's proof did not reach that depth, so it counts the mutant as a survivor and not as equivalent. No assertion can catch this one in a run, because the design with it behaves as the specification requires in every state that a legal stimulus reaches. ``a_restart_source`` checks in every run that the state in which it acts is not reached, and ``a_fetch_slots`` would catch it there.
+- ``fresh`` stuck at 1 in carrier 2's ``write_slot`` at a restart (mutant 94). This changes the queue only at a restart that neither keeps the plan nor has entry 1 preloaded, which is a swap with ``first_valid`` low. ``first_valid`` is set 12 cycles after the commit pulse, once the walk of the armed plan has read entries 0 and 1 of every carrier, and only the swap and the core reset clear it. The walk cannot end before its tenth read, so this holds for plans of one entry as well. The swap needed a pulse sampled at least 520 cycles after the commit executed (1,040 since the walker's records), a second commit is refused while the swap is pending, and a core reset clears the pending swap. So ``first_valid`` has been high for more than 500 cycles at every swap, and after a reset between commit and pulse no swap comes at all. The check's proof did not reach that depth, so it counts the mutant as a survivor and not as equivalent. No assertion can catch this one in a run, because the design with it behaves as the specification requires in every state that a legal stimulus reaches. ``a_restart_source`` checks in every run that the state in which it acts is not reached, and ``a_fetch_slots`` would catch it there.
 - ``map_of[b][MAPPED_BIT-1:0] == 2'(k)`` stuck at 0 in ``mapped_to`` (mutant 97). In the netlist that the check simulates this is the term of carrier 2 and beam 12, so carrier 2 never finds beam 12 mapped to it. The carrier then fills beam 12's dwells with dummy frames while the beam's frames wait, which the dummy rule fails as soon as beam 12 is mapped to carrier 2 with a dwell there and a frame queued. ``dwells`` builds that case in round 2 of its last phase. With the compare forced false for carrier 2 and beam 12 alone, it fails with ``carrier 2: dummy at slot 20 (request cycle 67062) where frame 300 (beam 12, number 300, 3 slots) could be sent (head since cycle 67035), lookahead due by cycle 67057``. Of ``random`` seeds 1 to 40, seeds 8, 16, 20, 22, 29, 31, 33 and 38 fail it at the ports, for example ``carrier 2: dummy at slot 27 (request cycle 16471) where frame 272 (beam 12, number 272, 11 slots) could be sent``. No design-rule assertion covers it.
 - ``mapped_to[28]`` stuck at 0 in ``sel_mapped`` (mutant 109), which is the term of carrier 3, so carrier 3 never finds beam 28 mapped to it. It acts as mutant 97 does. Seeds 9, 13, 20 and 38 fail it at the ports (``carrier 3: dummy at slot 32 (request cycle 6052) where frame 36 (beam 28, number 36, 7 slots) could be sent``), and no assertion covers it. With ``mapped_to[3][28]`` forced low in the ``sel_mapped`` term alone, ``dwells`` fails it in round 3 of its last phase with ``carrier 3: dummy at slot 44 (request cycle 70454) where frame 362 (beam 28, number 362, 2 slots) could be sent (head since cycle 70355), lookahead due by cycle 70449``. On both copies ``dwells`` and ``unmap`` passed before the phase was added.
 
 ``a_restart_source`` checks at every swap that entry 1 is at hand, and ``a_swap_after_walk`` that the walk of the armed plan has ended. Both held at all 90 swaps of the eighteen runs counted before ``dwells`` gained its last phase, and every run passes with them since.
-The bench's own lines give the earliest swap at the ports.
+The bench's own lines gave the earliest swap at the ports under the 520-cycle rule.
 In ``commit_sweep`` and ``swap_walk`` a pulse 524 cycles after the ring sample of the commit waits for the next pulse, and one 525 (``swap_walk``) or 528 (``commit_sweep``) cycles after it swaps.
 A probe in a scratch copy of the bench and RTL, which is not kept, saw each of the 46 commits that these two runs place against a pulse execute 5 cycles after its ring sample.
 So the earliest swap took a pulse sampled 520 cycles after its commit executed, as the rule asks, and at that swap ``armed_known`` had been high for two cycles and ``first_valid`` for 508.
@@ -1015,7 +1015,7 @@ In the whole run of that bench ``a_swap_after_walk`` stops ``swap_walk`` at the 
 ``runs/swap_walk.rst`` gives the outcome by distance and the exact bound.
 
 The fix is in the commit rule.
-A swap now takes the first pulse sampled at least 520 cycles after the commit executes, so the walk of the largest plan has ended two cycles before the earliest swap.
+A swap then took the first pulse sampled at least 520 cycles after the commit executed, so the walk of the largest plan had ended two cycles before the earliest swap. Since the walk writes the walker's records the rule is 1,040 cycles, for the same reason (specification, configuration).
 Since no swap can cut the walk short, the walker's own search for the last dwell with a data part and the plan store's drop of walk reads at a swap are removed, and the index from the walk of the armed plan is the walker's only source.
 On the RTL of the new rule, ``swap_walk`` passes at every distance, and ``a_swap_after_walk`` holds at every swap of the eighteen runs.
 
