@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed twice before design work, each time by readers who had only the requirements and the plan.
 They worked concrete cases through it and reported the faults they could show.
-The first review gave R1 to R9, the second C1 to C6. Later changes to the floorplan (F1 to F4), the clock structure (K1 to K7), the clock skew trim (T1 to T3), the commit rule (S1 to S5), the spare cells and ring clock boxes (P1 to P6) the idle kind's metal-only fix (M1 to M5, m1 to m3) and the mends of release 1.4 (D1 to D4, V1 to V3) were reviewed in the same way.
+The first review gave R1 to R9, the second C1 to C6. Later changes to the floorplan (F1 to F4), the clock structure (K1 to K7), the clock skew trim (T1 to T3), the commit rule (S1 to S5), the spare cells and ring clock boxes (P1 to P6) the idle kind's metal-only fix (M1 to M5, m1 to m3) the mends of release 1.4 (D1 to D4, V1 to V3), its second layout (W1 to W4, F1 to F5) and the walker's records of its third (G1 to G3) were reviewed in the same way.
 Each row names the fix that the plan or the specification took and the bench run (``+test=NAME``) or layout run that covers it.
 
 .. list-table::
@@ -569,8 +569,8 @@ RTL (F1 to F5 and W2).
    * - W2
      - The walker still reads every dwell with D > 0. A walk held by four parts placed early can meet a long run of such dwells that lie inside them: five 1-slot parts at offset 1023 (slots 1023 to 1027), then 122 dwells inside them, then a part whose sod slot is 1028; the walk resumes near slot 1024 and needs about 500 cycles, so that part is not sent.
      - serious
-     - None in this layout; listed as open. Holding a gap sum for every part of the active and the armed plan takes about 11,000 scan flops (about 0.7 mm2) against about 0.11 mm2 left under the floorplan's utilization bound. Writing each gap's sum into the armed plan's row before the part would fit, but lengthens the commit rule to about 780 cycles and alters the shadow plan's rows after a swap, both changes at the ports. The interface note states the bound that plans meet.
-     - ``walk-7`` (fails, listed in ``signoff/pending``)
+     - None in the second layout. Holding a gap sum for every part of the active and the armed plan takes about 11,000 scan flops (about 0.7 mm2) against about 0.11 mm2 left under the floorplan's utilization bound. The third layout writes records into the armed plan's rows (below).
+     - ``walk-7`` fails on the second layout's RTL and passes on the third
    * - W3
      - The first mend of D1 closed the command FIFO's ring side through a flag that the core reset cleared asynchronously, and the flag reached ``ring_out_valid``, the 64-bit load select of ``ring_out_data``, the command FIFO's write pointer and entries and the response FIFO's read pointer through logic (design review V1), so an assertion near a ``ring_clk`` edge could lose a command unrefused, mix an output word or send a response twice.
      - serious
@@ -606,3 +606,54 @@ RTL (F1 to F5 and W2).
      - minor
      - A response is dropped only while the core side sees the ring side down; otherwise it waits in ``bhs_config``.
      - ``reset_short``, ``reset_long``
+
+
+Release 1.4: third layout
+-------------------------
+
+The third layout mends W2 by records that the walk of the armed plan writes into the row before a part, so the
+walker reads one row for each part (record ``rtl_1_4c``).
+The change was reviewed by a reader who had no part in it, with the requirements, the interface note and the
+specification, and then the RTL and the bench to build cases.
+The reader ran walk cases 1 to 14, cases 10 to 13 with 150 seeds each, six new cases in a copy of the bench (far
+records before every part of a 128-row plan, a 500-slot dwell without a part cut by ``SF_SLOTS`` at offsets 0 and
+1023, 500 short records on four carriers with the swap at the first pulse allowed, a superframe shorter than the
+plan), requests at random rates on nine cases with 40 seeds each, a core reset in mid-walk and three commits in a
+row, and all passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 25 20
+
+   * - #
+     - finding and failing case
+     - severity
+     - fix
+     - test or run that covers it
+   * - W2
+     - (second layout, above) a part after a long run of dwells with D > 0 that lie inside parts held early was found too late.
+     - serious
+     - The walk writes a short record (gap and length against the previous DE) or a far record (start slot, with the part's own row after it) into the row before each part from the third on that follows a dwell with D > 0 and no data part or a part given by a short record; the commit rule goes from 520 to 1040 cycles.
+     - ``walk-7`` to ``walk-12`` fail on the second layout's RTL; ``walk-7`` to ``walk-14`` pass on the third, on the RTL and both netlists
+   * - G1
+     - Plan P, whose 17 parts after a dwell without a data part take short records, is committed and swapped, then plan Q, then P is committed again without plan writes. The walk takes the record in P's row 2 as the last flag, so only P's first two parts are sent and slots 102 to 118 are idle. Before the records the same commits swapped back to P unchanged, and the notes gave no outcome.
+     - minor
+     - The interface note and the specification state the outcome: such a plan ends at the first rewritten entry, so switching between two plans needs every entry written again before each commit.
+     - the reader's scratch run of the case (not kept in the bench, whose model has no plan it did not write)
+   * - G2
+     - The specification gave at least 8.2 us between a commit and its swap; the earliest swap comes 1,041 cycles after the commit executes, 8.165 us.
+     - minor
+     - The specification gives more than 8.1 us.
+     - reasoned
+   * - G3
+     - The specification said the walker never reads a dwell without a data part, but it reads such a row where the walk wrote a record into it.
+     - minor
+     - Sentence corrected.
+     - reasoned
+
+The review found the rest sound: the record fields fit their bit fields, a chain of short records ends only at a far
+record, records go only into free rows, no slot position overflows before the last part, the walker takes the third
+part's row in time at the start of a swap superframe, and the walk of 500 records ended 28 cycles before the earliest
+swap (at most 125 records a carrier, so the specification's bound of 1030 cycles holds with room).
+Record writes cannot meet plan writes, which are refused from the commit to the swap, reads issued in the swap cycle
+are dropped by the prefetch, and a core reset in mid-walk clears the walk and both skip-flag registers.

@@ -223,6 +223,8 @@ While the ingress and all four carriers use every cycle of their schedule, the d
 After a swap the shadow plan is the one that was active before the swap, with its old entries except those that the block rewrote, so software rewrites every entry it needs before the next commit.
 Between a commit and its swap the block can rewrite entries of the committed plan, which it uses to find the data parts in time.
 It does so only where a dwell with D > 0 and no data part lies before a later data part of the same carrier, and only from that dwell on.
+A rewritten entry has bit 31 set, so a plan committed again without software writing that entry again ends at the first such entry, whose beam, D and G are then bits of the block's record.
+So switching between two plans by commits alone needs every entry written again before each commit.
 ``CELL_QUOTA`` has no shadow and acts from the cycle after its write.
 
 Resets

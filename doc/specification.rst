@@ -363,7 +363,7 @@ Each superframe starts from the result of the plan store's walk of the armed pla
 The plan, the offsets and ``SF_SLOTS`` change only at a swap, so the copy holds until the next one.
 Rows from the second data part on come through a two-entry prefetch queue (``bhs_carrier_plan_fetch``), which keeps two reads in flight and so takes one row in every 4-cycle turn of the plan store's schedule.
 It reads only the rows that the walk of the armed plan left for it (see "Plan store"): the own rows of data parts, and the records that the walk wrote into the row before a part.
-It never reads a dwell without a data part.
+It reads the row of a dwell without a data part only where the walk wrote a record into it.
 The queue does not search for its rows itself.
 It asks the plan store for the next row after the one it read last (``plan_after``), and the plan store's search over the carrier's skip flags returns that row's index with the acknowledge.
 The request is registered, so it is low in the cycle after a restart, and the first read after a restart is made in the carrier's first read slot from the second cycle after the restart on.
@@ -547,6 +547,7 @@ A far record holds T in bits 19:0, and the part's own row is read after it.
 Both set bit 31, and a far record also bit 30.
 The plan store tells a record by bit 31 on every row read except the carrier's last part's own row, where bit 31 is the plan's last flag, and hands the kind to the carrier in place of bits 31:28.
 Rows before the plan's last entry have bit 31 clear as software wrote them, so a plain row is never taken for a record.
+A record stays in its row after the swap, in the macro that becomes the shadow at the next swap, until software writes the row again. If that plan is committed again without the write, the walk takes the record's bit 31 as the last flag, and the plan ends at that row.
 A plan in which every dwell with D > 0 has a data part gets no record.
 
 A record write takes the shadow macro for one cycle and holds the walk's read step, so a carrier's entries only move further apart in the pipeline.
@@ -556,7 +557,7 @@ The walk reads all 4 x 128 rows and writes at most one record a row, so it ends 
 A port pulse sampled 1032 cycles after the commit would leave two cycles to spare, and the rule of 1040 leaves ten.
 So the walk has ended at every swap, and the macro never changes role under it.
 The counter's end value is derived from ``NUM_CARRIERS`` and ``PLAN_ENTRIES``.
-Between a commit and its swap at least 8.2 us pass at 127.5 MHz, and every shadow write is refused while the swap is pending.
+Between a commit and its swap more than 8.1 us pass at 127.5 MHz, and every shadow write is refused while the swap is pending.
 
 Whether a dwell has a data part depends on DE of all earlier dwells, on its beam's offset and on ``SF_SLOTS``.
 With ``SF_SLOTS`` at 0, a dwell can have one only when D > G, but an earlier dwell with a larger offset can still reach past its E, so which dwell is the last with a data part depends on the offsets.
