@@ -129,4 +129,4 @@ Flow report of the base at 40 ps and the ECO at 60 ps of hold uncertainty (``mak
 
 The ``ring_clk`` insertion is 1.219 ns against 1.22 ns at the slow corner, 1 ps of margin with the flow's extraction.
 The trim cells stay far above the 150 that release 1.1 aimed for (``signoff/pending``).
-The sign-off figures are in record ``release_1_4``.
+The sign-off figures are in record ``record_1_4d``.

@@ -110,3 +110,4 @@ route_1_4d,routed,,0.178,0,0.059,0,0,,make gds eco THREADS=8 at 9385fd2 (second 
 record_1_4c,sign-off,,,,,0,0,,make signoff --record THREADS=8 in the working build at 9385fd2: base electrical failed on payload 14's A_DIN[37] at 0.6008 ns against 0.5952 ns (a buf_2 driving both halves of the macro); stopped after the base checks had reported
 route_1_4e,routed,,0.404,0,0.086,0,0,,make gds eco THREADS=8 at the commit that aims the design repairs after global routing at 0.65 ns and gives drive 4 to 236 drivers of shared SRAM inputs: flow report base setup slow +0.404 hold fast +0.106 at 40 ps; ECO 0 pins over 0.7 ns; 30 hold buffers
 record_1_4b,sign-off,114048,0.484,0,0.075,0,0,2718031,make signoff --record THREADS=8 in the working build at 06d1a4c: base PASS 29 checks; ECO PASS 30 (frozen 7/7; 19 moved; 54 added; hold 0.082 at 60 ps; 52.76 mW); runs/signoff.csv renewed; own checks missed: walk-7 in the four-state runs on RTL and both netlists and the ECO revision's clk skew 0.169 ns; make exit 2; 88 min
+record_1_4d,sign-off,115048,0.675,0,0.117,0,0,2688756,make signoff --record THREADS=8 in a clean clone of 39ff273 (third layout of 1.4: walker records; clock trim at both corners): base PASS 29 checks; ECO PASS 30 (frozen 7/7; 34 moved; 31 added; hold 0.097 at 60 ps; 52.56 mW); every own check passes; make exit 0; 112 min

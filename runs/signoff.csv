@@ -2,35 +2,35 @@ name,figure,value
 frydek_bhs,bench_carrier_words_per_cycle,1
 frydek_bhs,bench_ingress_words_per_cycle,1
 frydek_bhs,bench_workload_drops,0
-frydek_bhs,cell_area_um2,2.71803e+06
+frydek_bhs,cell_area_um2,2.68876e+06
 frydek_bhs,core_area_um2,6.09311e+06
 frydek_bhs,die_area_um2,7.57229e+06
-frydek_bhs,excepted_endpoints,16914
+frydek_bhs,excepted_endpoints,16932
 frydek_bhs,exceptions,16
-frydek_bhs,hold_slack_ns,0.074964
+frydek_bhs,hold_slack_ns,0.117094
 frydek_bhs,max_delays_ns,63.7645
 frydek_bhs,period_ns,7.843
-frydek_bhs,power_mw,52.7309
-frydek_bhs,setup_slack_ns,0.483864
-frydek_bhs,synth_cells,114048
-frydek_bhs,timed_endpoints,109032
-frydek_bhs,wire_length_um,1.22734e+07
+frydek_bhs,power_mw,52.554
+frydek_bhs,setup_slack_ns,0.675336
+frydek_bhs,synth_cells,115048
+frydek_bhs,timed_endpoints,109230
+frydek_bhs,wire_length_um,1.22686e+07
 frydek_bhs_eco,bench_carrier_words_per_cycle,1
 frydek_bhs_eco,bench_ingress_words_per_cycle,1
 frydek_bhs_eco,bench_workload_drops,0
-frydek_bhs_eco,cell_area_um2,2.71872e+06
+frydek_bhs_eco,cell_area_um2,2.68931e+06
 frydek_bhs_eco,core_area_um2,6.09311e+06
 frydek_bhs_eco,die_area_um2,7.57229e+06
-frydek_bhs_eco,excepted_endpoints,16914
+frydek_bhs_eco,excepted_endpoints,16932
 frydek_bhs_eco,exceptions,16
-frydek_bhs_eco,hold_slack_ns,0.082215
+frydek_bhs_eco,hold_slack_ns,0.097094
 frydek_bhs_eco,max_delays_ns,63.7645
 frydek_bhs_eco,period_ns,7.843
-frydek_bhs_eco,power_mw,52.7564
-frydek_bhs_eco,setup_slack_ns,0.483968
-frydek_bhs_eco,synth_cells,149976
-frydek_bhs_eco,timed_endpoints,109032
-frydek_bhs_eco,wire_length_um,1.22755e+07
+frydek_bhs_eco,power_mw,52.5597
+frydek_bhs_eco,setup_slack_ns,0.675336
+frydek_bhs_eco,synth_cells,148598
+frydek_bhs_eco,timed_endpoints,109230
+frydek_bhs_eco,wire_length_um,1.22699e+07
 frydek_bhs_metal,bench_carrier_words_per_cycle,1
 frydek_bhs_metal,bench_ingress_words_per_cycle,1
 frydek_bhs_metal,bench_workload_drops,0
