@@ -155,25 +155,25 @@ the extended-temperature revision); each figure is sign-off's worst of that mode
      - base
      - extended-temperature revision
    * - setup slack, ``func``, slow / typical / fast (ns)
-     - +0.484 / +2.018 / +2.705
-     - +0.484 / +2.050 / +2.724
+     - +0.675 / +2.081 / +2.669
+     - +0.675 / +2.081 / +2.669
    * - setup slack, ``shift``, slow / typical / fast (ns)
-     - +6.054 / +8.452 / +9.784
-     - +6.048 / +8.448 / +9.781
+     - +5.973 / +8.270 / +9.617
+     - +5.962 / +8.264 / +9.613
    * - hold slack, ``func``, slow / typical / fast (ns)
-     - +0.280 / +0.147 / +0.075
-     - +0.253 / +0.153 / +0.082
+     - +0.299 / +0.204 / +0.117
+     - +0.279 / +0.184 / +0.097
    * - hold slack, ``shift``, slow / typical / fast (ns)
-     - +0.280 / +0.147 / +0.075
-     - +0.253 / +0.153 / +0.082
+     - +0.299 / +0.204 / +0.117
+     - +0.279 / +0.184 / +0.097
    * - power on the workload run
-     - 52.73 mW
-     - 52.76 mW
+     - 52.55 mW
+     - 52.56 mW
    * - instances changed against the base
      - none
-     - 30 hold buffers and 24 wire buffers added, 64 drivers resized, 19 instances moved (0.01% of the base's instances), hold buffers 0.008% of the cell area
+     - 2 hold buffers and 29 wire buffers added, 72 drivers resized, 34 instances moved (0.02% of the base's instances), hold buffers 0.001% of the cell area
 
-The figures come from the record run of release 1.4's second layout (record ``record_1_4b``).
+The figures come from the record run of release 1.4's third layout (record ``record_1_4d``).
 
 Release 1.3
 ~~~~~~~~~~~
